@@ -268,7 +268,7 @@ For chroma sample ``(x, y)``, with ``px`` and ``py`` the parity bits::
 
 Shifts are arithmetic (floor). Because phase 0 of both filters is a single tap
 of 64, this form equals the standard's one- and zero-dimensional cases. ``P``
-lies between -16,879 and 33,247, so the inter-prediction buffer stores
+lies between -16,880 and 33,247, so the inter-prediction buffer stores
 ``P - 8192`` as a 16-bit signed value, eight to a 128-bit word.
 
 6.4 Intra prediction
