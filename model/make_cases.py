@@ -557,6 +557,34 @@ def case_reset():
     return units
 
 
+def case_partitions():
+    rng = Random(1010)
+    wide = (16, 8)
+    tall = [(8, 8), (8, 16), (16, 16)]
+
+    # wide on odd members of each angle group, tall or square on even ones
+    shapes = {}
+    k = 0
+    for angle in sorted(set(gm.PARTITION_ANGLE)):
+        group = [p for p in range(64) if gm.PARTITION_ANGLE[p] == angle]
+        for j, partition in enumerate(group):
+            if j % 2 == 1:
+                shapes[partition] = wide
+            else:
+                shapes[partition] = tall[k % 3]
+                k += 1
+
+    units = []
+    for partition in range(64):
+        w, h = shapes[partition]
+        desc = Descriptor(w, h, partition=partition, blend_code=(5 * partition + partition // 8) % 8,
+                          intra_part=(partition + partition // 4) % 2, intra_mode=rng.between(0, 66),
+                          frac_x=rng.between(0, 15), frac_y=rng.between(0, 15), window=partition % 2,
+                          above_right=rng.between(0, w // 4), below_left=rng.between(0, h // 4))
+        units.append(placed(rng, desc))
+    return units
+
+
 CASES = [
     ("smoke", case_smoke, 1),
     ("shapes", case_shapes, 2),
@@ -567,6 +595,7 @@ CASES = [
     ("windows", case_windows, 7),
     ("late", case_late, 8),
     ("reset", case_reset, 9),
+    ("partitions", case_partitions, 10),
 ]
 
 PICTURE = None

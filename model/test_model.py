@@ -169,3 +169,34 @@ def test_descriptor_codes():
     assert (effective.intra_mode, effective.above_right, effective.below_left) == (0, 4, 0)
     assert gm.decode_config(gm.encode_config(Config(12, 1))).effective() == Config(8, 1)
     assert gm.intake([gm.encode_ignored(2, 1), gm.encode_ignored(3, 0), word]) == [(effective, Config(8, 1))]
+
+
+# ============================================================================
+# Partition case coverage
+# ============================================================================
+
+CASE_ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def test_partition_case_coverage():
+    with open(os.path.join(CASE_ROOT, "partitions", "desc.hex")) as handle:
+        packets = [gm.decode_packet(int(line, 16)) for line in handle if line.strip()]
+    assert all(kind == "unit" for kind, _ in packets)
+    units = [desc for _, desc in packets]
+    assert len(units) == 64
+
+    assert {d.partition for d in units} == set(range(64))
+    assert {d.blend_code for d in units} == set(range(8))
+    assert {d.intra_part for d in units} == {0, 1}
+    assert {(d.width, d.height) for d in units} == {(8, 8), (16, 8), (8, 16), (16, 16)}
+
+    # both offset directions, and both aspect sides for every angle
+    shifts = set()
+    sides = {}
+    for d in units:
+        angle = gm.PARTITION_ANGLE[d.partition]
+        shifts.add(0 if angle % 16 == 8 or (angle % 16 != 0 and d.height >= d.width) else 1)
+        sides.setdefault(angle, set()).add(d.height >= d.width)
+    assert shifts == {0, 1}
+    assert set(sides) == set(gm.PARTITION_ANGLE)
+    assert all(side == {False, True} for side in sides.values())
