@@ -1,0 +1,136 @@
+# ============================================================================
+# flow.mk : layout stages of gpm_blender through placement
+# ============================================================================
+
+DESIGN         ?= gpm_blender
+BUILD          ?= build/$(DESIGN)
+RTL_FILES      ?= rtl/files.f
+FLOW_SDC       ?= constraints/gpm_blender.sdc
+FLOW_MODE      ?= place
+FLOW_SCRIPTS   ?= flow
+FLOW_SETTINGS  ?= flow/settings.tcl
+PYTHON         ?= python3
+
+# ---------------------------------------------------------------- kit
+FLOW_HOME      ?= /opt/orfs/flow
+KIT            ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB         = $(KIT)/lib/NLDM
+KIT_FLAVORS     = LVT RVT SLVT
+KIT_MACROS      = fakeram_256x128 fakeram_256x64
+
+kit_libs = $(foreach vt,$(KIT_FLAVORS), \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib)
+
+KIT_SLOW_LIBS   = $(strip $(call kit_libs,SS))
+KIT_FAST_LIBS   = $(strip $(call kit_libs,FF))
+KIT_TECH_LEF    = $(KIT)/lef/asap7_tech_1x_201209.lef
+KIT_LEFS        = $(KIT_TECH_LEF) \
+                  $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(KIT_MACROS),$(KIT)/lef/$(macro).lef)
+KIT_TRACKS      = $(KIT)/openRoad/make_tracks.tcl
+KIT_RC          = $(KIT)/setRC.tcl
+
+# Flip-flops are LVT, which the scan twins keep, and DFFHQx4 has no scan twin.
+SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+
+# ---------------------------------------------------------------- stage files
+SYNTH_NETLIST   = $(BUILD)/synth.v
+SYNTH_REPORTS   = $(BUILD)/reports
+FLOW_LOGS       = $(BUILD)/logs
+FLOORPLAN_TCL   = $(BUILD)/floorplan.tcl
+FLOORPLAN_JSON  = $(BUILD)/floorplan.json
+PLACED_DEF      = $(BUILD)/3_place.def
+EARLY_OUT       = $(BUILD)/early
+
+STAGE_INPUTS    = flow/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+
+export FLOW_BUILD=$(BUILD)
+export FLOW_NETLIST=$(SYNTH_NETLIST)
+export FLOW_SDC FLOW_MODE FLOW_SCRIPTS FLOW_SETTINGS
+export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS KIT_TRACKS KIT_RC
+export SYNTH_TOP=$(DESIGN)
+export SYNTH_FILES=$(RTL_FILES)
+export SYNTH_SDC=$(FLOW_SDC)
+export SYNTH_LIBS=$(KIT_SLOW_LIBS)
+export SYNTH_LEFS=$(KIT_LEFS)
+export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
+
+.PHONY: synth floorplan macros pins taps grid slices place early check-floorplan picture
+
+# ---------------------------------------------------------------- synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FLOW_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(BUILD) $(FLOW_LOGS)
+	$(SYNTH_RUN) > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
+	grep -h "cells" $(SYNTH_REPORTS)/synth_cells.txt | head -1
+
+# ---------------------------------------------------------------- floorplan
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+$(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py flow/settings.py $(FLOW_SETTINGS)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(KIT_LEFS)) \
+	    --settings $(FLOW_SETTINGS) --tcl $(FLOORPLAN_TCL) --json $(FLOORPLAN_JSON)
+
+$(BUILD)/2_1_floorplan.odb: $(FLOORPLAN_TCL) flow/floorplan.tcl flow/scan.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_LOGS)/2_1_floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_1_floorplan.log; exit 1)
+
+# ---------------------------------------------------------------- macros and keep-out
+macros: $(BUILD)/2_2_macros.odb
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macros.tcl flow/keepout.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/macros.tcl > $(FLOW_LOGS)/2_2_macros.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_2_macros.log; exit 1)
+
+# ---------------------------------------------------------------- pins
+pins: $(BUILD)/2_3_pins.odb
+
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/pins.tcl > $(FLOW_LOGS)/2_3_pins.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_3_pins.log; exit 1)
+
+# ---------------------------------------------------------------- taps
+taps: $(BUILD)/2_4_taps.odb
+
+$(BUILD)/2_4_taps.odb: $(BUILD)/2_3_pins.odb flow/taps.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/taps.tcl > $(FLOW_LOGS)/2_4_taps.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_4_taps.log; exit 1)
+
+# ---------------------------------------------------------------- power grid
+grid: $(BUILD)/2_5_grid.odb
+
+$(BUILD)/2_5_grid.odb: $(BUILD)/2_4_taps.odb flow/grid.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/grid.tcl > $(FLOW_LOGS)/2_5_grid.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_5_grid.log; exit 1)
+
+# ---------------------------------------------------------------- lane slices
+slices: $(BUILD)/3_1_slices.odb
+
+$(BUILD)/3_1_slices.odb: $(BUILD)/2_5_grid.odb flow/slices.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/slices.tcl > $(FLOW_LOGS)/3_1_slices.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_1_slices.log; exit 1)
+
+# ---------------------------------------------------------------- placement
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(BUILD)/3_1_slices.odb flow/place.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_place.log; exit 1)
+	grep -h "^place:" $(FLOW_LOGS)/3_2_place.log
+
+# ---------------------------------------------------------------- checks
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
+
+# The chains are stitched after a first global placement; until that stage
+# exists the check reports them as not judged.
+CHECK_FLOORPLAN_FLAGS ?= --unstitched
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) \
+	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv $(CHECK_FLOORPLAN_FLAGS) \
+	    $(addprefix --lef ,$(KIT_LEFS))
+
+picture: $(BUILD)/3_place.png
+
+$(BUILD)/3_place.png: $(PLACED_DEF) flow/picture.tcl
+	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1

@@ -1,0 +1,44 @@
+# ============================================================================
+# load.tcl : kit, design and constraints for a layout stage
+# ============================================================================
+
+# Each stage script sets stage_input (the netlist or an earlier database)
+# before it sources this file. Paths come from flow/flow.mk.
+source $::env(FLOW_SETTINGS)
+set build $::env(FLOW_BUILD)
+set_thread_count $design_threads
+
+# ---------------------------------------------------------------- kit
+define_corners slow fast
+foreach lib $::env(KIT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(KIT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+# ---------------------------------------------------------------- design
+if {[file extension $stage_input] eq ".odb"} {
+    read_db $stage_input
+} else {
+    foreach lef $::env(KIT_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $stage_input
+    link_design $design_top
+}
+
+# ---------------------------------------------------------------- constraints
+set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
+read_sdc $::env(FLOW_SDC)
+source $::env(KIT_RC)
+set_dont_use $kit_dont_use
+
+# ---------------------------------------------------------------- procedures
+proc microns {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+}

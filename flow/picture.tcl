@@ -1,0 +1,18 @@
+# ============================================================================
+# picture.tcl : picture of a placed or routed layout
+# ============================================================================
+
+foreach lef $::env(KIT_LEFS) {
+    read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+
+# The grid would hide the cells, so its wires leave this session's copy.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+save_image -resolution 0.2 $::env(FLOW_PICTURE)

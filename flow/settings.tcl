@@ -1,0 +1,67 @@
+# ============================================================================
+# settings.tcl : layout settings of gpm_blender, by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+set design_top           gpm_blender
+set design_threads       8
+
+# ---------------------------------------------------------------- kit
+set kit_site             asap7sc7p5t
+set kit_tap_cell         TAPCELL_ASAP7_75t_L
+# Repair keeps the flip-flops LVT, whose clock-to-output and setup the
+# timing plan counts on.
+set kit_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+set kit_scan_twins       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ---------------------------------------------------------------- floorplan
+set floorplan_utilization   0.63
+set floorplan_aspect        1.6
+set floorplan_core_margin   1.08
+
+# ---------------------------------------------------------------- macros
+set macro_edge_channel   10.0
+set macro_pin_channel    12.0
+set macro_halo           2.0
+set macro_orientations   {R0 MY}
+
+# ---------------------------------------------------------------- keep-out
+set keepout_size         25.0
+set keepout_center_x     0.40
+set keepout_center_y     0.55
+set keepout_layers       {M1 M2 M3 M4 M5}
+
+# ---------------------------------------------------------------- pins
+set pins_west            {desc_ M6}
+set pins_north           {refw_ {M5 M7}}
+set pins_east            {recon_ M6 pred_ M6}
+set pins_south           {clk {M5 M7} rst_n {M5 M7} scan_ {M5 M7}}
+
+# ---------------------------------------------------------------- taps
+set tap_distance         30.0
+
+# ---------------------------------------------------------------- grid
+set grid_rail_layers     {M1 M2}
+set grid_strap_layer     M5
+set grid_strap_width     0.12
+set grid_strap_spacing   0.072
+set grid_strap_pitch     5.4
+set grid_mesh_layers     {M8 M9}
+set grid_mesh_width      1.6
+set grid_mesh_spacing    1.0
+set grid_mesh_pitch      {14.4 16.0}
+
+# ---------------------------------------------------------------- slices
+set slice_band_height    19.0
+set slice_units          {u_interp u_intra u_blend}
+
+# ---------------------------------------------------------------- routing
+set route_signal_layers  {M2 M7}
+set route_supply_layers  {M8 M9}
+set route_clock_layers   {M4 M7}
+
+# ---------------------------------------------------------------- placement
+set place_density        0.70
+set place_seed           1
+set place_setup_margin   0
+set place_hold_margin    10
