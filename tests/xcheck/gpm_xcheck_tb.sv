@@ -14,7 +14,7 @@ module gpm_xcheck_tb;
   logic [127:0] refw_data = '0;
   logic         recon_valid = 1'b0;
   logic [79:0]  recon_data = '0;
-  logic         pred_ready = 1'b1;
+  logic         pred_ready = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
   wire          desc_ready;
@@ -61,14 +61,15 @@ module gpm_xcheck_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // idle after reset
+    // idle after reset with the sink stalled
     repeat (8) @(negedge clk);
     for (int cycle = 0; cycle < 200; cycle++) begin
       @(negedge clk);
       check_known($sformatf("idle cycle %0d", cycle));
     end
 
-    // a configuration packet and packets of the ignored types
+    // a configuration packet and packets of the ignored types, sink ready
+    pred_ready = 1'b1;
     desc_valid = 1'b1;
     desc_data = 64'h0000_0000_0000_0061;
     @(posedge clk);
