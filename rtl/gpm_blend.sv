@@ -1,0 +1,384 @@
+// ============================================================================
+// gpm_blend.sv : blend sequencer and lanes
+// ============================================================================
+
+module gpm_blend
+  import gpm_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+
+  // unit from control
+  input  logic         start,
+  // verilator lint_off UNUSEDSIGNAL
+  input  unit_t        unit,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic         slot,
+  output logic         done,
+  input  logic [9:0]   words_written,
+
+  // inter-prediction buffer read port
+  output logic         ib_rd_valid,
+  output logic         ib_rd_slot,
+  output logic [9:0]   ib_rd_word,
+  input  logic         ib_rd_ready,
+  input  logic         ib_rd_data_valid,
+  input  logic [127:0] ib_rd_data,
+
+  // weight mask read port
+  output logic         mk_rd_valid,
+  output logic         mk_rd_slot,
+  output logic [7:0]   mk_rd_addr,
+  input  logic         mk_rd_data_valid,
+  input  logic [63:0]  mk_rd_data,
+
+  // intra stream
+  input  logic         intra_valid,
+  output logic         intra_ready,
+  input  logic [79:0]  intra_data,
+
+  // prediction output
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [79:0]  out_data
+);
+
+  // Below 8 lanes each beat takes two passes of four samples.
+  localparam int PASSES = (LANES == 8) ? 1 : 2;
+  localparam int WIDTH  = 8 / PASSES;
+
+  // One read of each buffer serves one pass. The reads return two cycles
+  // later, where the pass joins the intra stream. A pass that cannot enter
+  // the lanes then (no intra beat, or the output stalled) is dropped, and the
+  // sequencer issues it again, because only the intra stream is consumed.
+  typedef struct packed {
+    logic [1:0] comp;
+    logic [2:0] strip;
+    logic [5:0] row;
+    logic [9:0] word;
+    logic [9:0] next_word;
+    logic       pass;
+  } op_t;
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic unit_clk;
+  logic flight_clk;
+  logic issue_q;
+  logic flight_valid_q [2];
+
+  gpm_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (start),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  gpm_clock_gate u_gate_flight (
+    .clk         (clk),
+    .enable      (issue_q | flight_valid_q[0]),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (flight_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Unit registers
+  // ---------------------------------------------------------------------------
+
+  logic       narrow_q;
+  logic       intra_part_q;
+  logic       slot_q;
+  logic [5:0] luma_row_last_q;
+  logic [5:0] chroma_row_last_q;
+  logic [2:0] luma_strip_last_q;
+  logic [2:0] chroma_strip_last_q;
+
+  always_ff @(posedge unit_clk) begin
+    narrow_q            <= (unit.width_code == 2'd0);
+    intra_part_q        <= unit.intra_part;
+    slot_q              <= slot;
+    luma_row_last_q     <= (6'd8 << unit.height_code) - 6'd1;
+    chroma_row_last_q   <= (unit.width_code == 2'd0) ? (6'd2 << unit.height_code) - 6'd1 : (6'd4 << unit.height_code) - 6'd1;
+    luma_strip_last_q   <= (3'd1 << unit.width_code) - 3'd1;
+    chroma_strip_last_q <= (unit.width_code == 2'd0) ? 3'd0 : (3'd1 << (unit.width_code - 2'd1)) - 3'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue sequencer
+  // ---------------------------------------------------------------------------
+
+  op_t        op_q;
+  logic       pending_q;
+  logic       busy_q;
+  op_t        flight_q [2];
+  logic [1:0] flight_last_q;
+
+  logic       take;
+  logic       arrival;
+  logic       commit;
+  logic       drop;
+  logic       stall;
+  logic       row_end;
+  logic       strip_end;
+  logic       beat_end;
+  logic       op_last;
+  op_t        op_succ;
+  op_t        op_next;
+  logic       pending_next;
+  logic       word_ready;
+
+  assign take    = issue_q & ib_rd_ready;
+  assign arrival = flight_valid_q[1];
+  assign commit  = arrival & intra_valid & ~stall;
+  assign drop    = arrival & ~commit;
+
+  // end of row, strip and beat for the op in the issue register
+  assign row_end   = op_q.row == ((op_q.comp == 2'd0) ? luma_row_last_q : chroma_row_last_q);
+  assign strip_end = op_q.strip == ((op_q.comp == 2'd0) ? luma_strip_last_q : chroma_strip_last_q);
+  assign beat_end  = (PASSES == 1) | op_q.pass;
+  assign op_last   = (op_q.comp == 2'd2) & strip_end & row_end & beat_end;
+
+  always_comb begin
+    op_succ = op_q;
+    if (!beat_end) begin
+      op_succ.pass = 1'b1;
+    end else begin
+      op_succ.pass = 1'b0;
+      op_succ.word      = op_q.next_word;
+      op_succ.next_word = op_q.next_word + 10'd1;
+      if (!row_end) begin
+        op_succ.row = op_q.row + 6'd1;
+      end else begin
+        op_succ.row = 6'd0;
+        if (!strip_end) begin
+          op_succ.strip = op_q.strip + 3'd1;
+        end else begin
+          op_succ.strip = 3'd0;
+          op_succ.comp  = op_q.comp + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Take and drop arrive late in the cycle, so every candidate is formed and
+  // compared ahead of the final mux. Each op carries its word + 1 for that.
+  always_comb begin
+    if (start) begin
+      op_next           = '0;
+      op_next.next_word = 10'd1;
+      pending_next      = 1'b1;
+      word_ready        = (words_written != 10'd0);
+    end else if (drop) begin
+      op_next      = flight_q[1];
+      pending_next = 1'b1;
+      word_ready   = (flight_q[1].word < words_written);
+    end else if (take) begin
+      op_next      = op_succ;
+      pending_next = ~op_last;
+      word_ready   = beat_end ? (op_q.next_word < words_written) : (op_q.word < words_written);
+    end else begin
+      op_next      = op_q;
+      pending_next = pending_q;
+      word_ready   = (op_q.word < words_written);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_q      <= '0;
+      pending_q <= 1'b0;
+      issue_q   <= 1'b0;
+    end else begin
+      op_q      <= op_next;
+      pending_q <= pending_next;
+      issue_q   <= pending_next & word_ready;
+    end
+  end
+
+  assign ib_rd_valid = issue_q;
+  assign ib_rd_slot  = slot_q;
+  assign ib_rd_word  = op_q.word;
+  assign mk_rd_valid = issue_q;
+  assign mk_rd_slot  = slot_q;
+
+  // ---------------------------------------------------------------------------
+  // Mask address
+  // ---------------------------------------------------------------------------
+
+  // Mask word {y, x[5:4]} holds luma row y, x = 16c..16c+15. Units 8 wide
+  // keep rows y and y + 2 in one word, at address {y[5:2], y[0], 00}.
+  always_comb begin
+    case ({op_q.comp != 2'd0, narrow_q})
+      2'b00:   mk_rd_addr = {op_q.row, op_q.strip[2:1]};
+      2'b01:   mk_rd_addr = {1'b0, op_q.row[5:2], op_q.row[0], 2'b00};
+      2'b10:   mk_rd_addr = {op_q.row[4:0], 1'b0, op_q.strip[1:0]};
+      default: mk_rd_addr = {1'b0, op_q.row[3:0], 3'b000};
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reads in flight
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid_q[0] <= 1'b0;
+      flight_valid_q[1] <= 1'b0;
+    end else begin
+      flight_valid_q[0] <= take & ~drop;
+      flight_valid_q[1] <= flight_valid_q[0] & ~drop;
+    end
+  end
+
+  always_ff @(posedge flight_clk) begin
+    flight_q[0]   <= op_q;
+    flight_q[1]   <= flight_q[0];
+    flight_last_q <= {flight_last_q[0], op_last};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane inputs
+  // ---------------------------------------------------------------------------
+
+  logic chroma;
+  logic half;
+  logic pass;
+
+  assign chroma = (flight_q[1].comp != 2'd0);
+  assign half   = narrow_q ? flight_q[1].row[1] : flight_q[1].strip[0];
+  assign pass   = (PASSES == 2) & flight_q[1].pass;
+
+  logic [15:0] lane_inter  [WIDTH];
+  logic [9:0]  lane_intra  [WIDTH];
+  logic [3:0]  lane_weight [WIDTH];
+  logic [9:0]  lane_result [WIDTH];
+
+  for (genvar lane = 0; lane < WIDTH; lane++) begin : g_select
+    logic [2:0] sample;
+    logic [3:0] index;
+
+    assign sample = pass ? 3'(lane + 4) : 3'(lane);
+    assign index  = chroma ? {sample, 1'b0} : {half, sample};
+
+    assign lane_inter[lane]  = ib_rd_data[16*sample +: 16];
+    assign lane_intra[lane]  = intra_data[10*sample +: 10];
+    assign lane_weight[lane] = mk_rd_data[4*index +: 4];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane pipeline control
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] stage_valid_q;
+  logic [2:0] stage_pass_q;
+  logic [2:0] stage_last_q;
+  logic       done_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 3'b000;
+      stage_pass_q  <= 3'b000;
+      stage_last_q  <= 3'b000;
+    end else if (!stall) begin
+      stage_valid_q <= {stage_valid_q[1:0], commit};
+      stage_pass_q  <= {stage_pass_q[1:0], pass};
+      stage_last_q  <= {stage_last_q[1:0], flight_last_q[1]};
+    end
+  end
+
+  assign out_valid   = stage_valid_q[2] & ((PASSES == 1) | stage_pass_q[2]);
+  assign stall       = out_valid & ~out_ready;
+  assign intra_ready = arrival & ~stall & ((PASSES == 1) | pass);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      done_q <= out_valid & out_ready & stage_last_q[2];
+      if (start) begin
+        busy_q <= 1'b1;
+      end else if (done_q) begin
+        busy_q <= 1'b0;
+      end
+    end
+  end
+
+  assign done = done_q;
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  logic part_enable;
+  logic res_enable;
+
+  assign part_enable = stage_valid_q[0] & ~stall;
+  assign res_enable  = stage_valid_q[1] & ~stall;
+
+  for (genvar lane = 0; lane < WIDTH; lane++) begin : g_lane
+    gpm_blend_lane u_lane (
+      .clk         (clk),
+      .rst         (rst),
+      .test_enable (test_enable),
+      .in_enable   (commit),
+      .part_enable (part_enable),
+      .res_enable  (res_enable),
+      .intra_part  (intra_part_q),
+      .inter       (lane_inter[lane]),
+      .intra       (lane_intra[lane]),
+      .weight      (lane_weight[lane]),
+      .result      (lane_result[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output beat
+  // ---------------------------------------------------------------------------
+
+  if (PASSES == 1) begin : g_single
+    for (genvar lane = 0; lane < 8; lane++) begin : g_sample
+      assign out_data[10*lane +: 10] = lane_result[lane];
+    end
+  end else begin : g_double
+    // first-pass results wait here for the second pass
+    logic        hold_clk;
+    logic [39:0] hold_q;
+
+    gpm_clock_gate u_gate_hold (
+      .clk         (clk),
+      .enable      (stage_valid_q[2] & ~stage_pass_q[2]),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= {lane_result[3], lane_result[2], lane_result[1], lane_result[0]};
+    end
+
+    assign out_data[39:0]  = hold_q;
+    assign out_data[79:40] = {lane_result[3], lane_result[2], lane_result[1], lane_result[0]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(start && busy_q))
+        else $error("blend started while a unit is in progress");
+      assert (!arrival || (ib_rd_data_valid && mk_rd_data_valid))
+        else $error("buffer read data out of step with the blend sequencer");
+    end
+  end
+
+endmodule

@@ -1,0 +1,525 @@
+// ============================================================================
+// gpm_weight_gen.sv : luma weight masks and their read port
+// ============================================================================
+
+module gpm_weight_gen
+  import gpm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+
+  // unit from control
+  input  logic        start,
+  // verilator lint_off UNUSEDSIGNAL
+  input  unit_t       unit,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        slot,
+  output logic        done,
+
+  // read port for the blend
+  input  logic        rd_valid,
+  input  logic        rd_slot,
+  input  logic [7:0]  rd_addr,
+  output logic        rd_data_valid,
+  output logic [63:0] rd_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Standard tables
+  // ---------------------------------------------------------------------------
+
+  // partition table, ITU-T H.266 Table 36
+  localparam logic [4:0] ANGLE [64] = '{
+    5'd0,  5'd0,  5'd2,  5'd2,  5'd2,  5'd2,  5'd3,  5'd3,
+    5'd3,  5'd3,  5'd4,  5'd4,  5'd4,  5'd4,  5'd5,  5'd5,
+    5'd5,  5'd5,  5'd8,  5'd8,  5'd11, 5'd11, 5'd11, 5'd11,
+    5'd12, 5'd12, 5'd12, 5'd12, 5'd13, 5'd13, 5'd13, 5'd13,
+    5'd14, 5'd14, 5'd14, 5'd14, 5'd16, 5'd16, 5'd18, 5'd18,
+    5'd18, 5'd19, 5'd19, 5'd19, 5'd20, 5'd20, 5'd20, 5'd21,
+    5'd21, 5'd21, 5'd24, 5'd24, 5'd27, 5'd27, 5'd27, 5'd28,
+    5'd28, 5'd28, 5'd29, 5'd29, 5'd29, 5'd30, 5'd30, 5'd30
+  };
+
+  localparam logic [1:0] DISTANCE [64] = '{
+    2'd1, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1,
+    2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1,
+    2'd2, 2'd3, 2'd1, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3,
+    2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3,
+    2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd3, 2'd1, 2'd2,
+    2'd3, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd1,
+    2'd2, 2'd3, 2'd1, 2'd3, 2'd1, 2'd2, 2'd3, 2'd1,
+    2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3
+  };
+
+  // disLut, section 8.5.7.2
+  localparam logic signed [4:0] DISPLACEMENT [32] = '{
+     5'sd8,  5'sd8,  5'sd8,  5'sd8,  5'sd4,  5'sd4,  5'sd2,  5'sd1,
+     5'sd0, -5'sd1, -5'sd2, -5'sd4, -5'sd4, -5'sd8, -5'sd8, -5'sd8,
+    -5'sd8, -5'sd8, -5'sd8, -5'sd8, -5'sd4, -5'sd4, -5'sd2, -5'sd1,
+     5'sd0,  5'sd1,  5'sd2,  5'sd4,  5'sd4,  5'sd8,  5'sd8,  5'sd8
+  };
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic unit_clk;
+  logic setup_clk;
+  logic term_clk;
+  logic base_clk;
+  logic word_clk;
+  logic read_clk;
+  logic setup_busy_q;
+  logic gen_q;
+  logic term_valid_q;
+  logic base_valid_q;
+  logic read_valid_q;
+
+  gpm_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (start),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  gpm_clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (setup_busy_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  gpm_clock_gate u_gate_term (
+    .clk         (clk),
+    .enable      (gen_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
+
+  gpm_clock_gate u_gate_base (
+    .clk         (clk),
+    .enable      (term_valid_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  gpm_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (base_valid_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  gpm_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_valid_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Unit registers
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] angle_q;
+  logic [1:0] distance_q;
+  logic [1:0] width_code_q;
+  logic [1:0] height_code_q;
+  logic [2:0] blend_code_q;
+  logic       slot_q;
+
+  always_ff @(posedge unit_clk) begin
+    angle_q       <= ANGLE[unit.partition];
+    distance_q    <= DISTANCE[unit.partition];
+    width_code_q  <= unit.width_code;
+    height_code_q <= unit.height_code;
+    blend_code_q  <= unit.blend_code;
+    slot_q        <= slot;
+  end
+
+  logic narrow;
+
+  assign narrow = (width_code_q == 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Setup sequence
+  // ---------------------------------------------------------------------------
+
+  // three setup stages after the unit registers, then the word counter runs
+  logic [2:0] setup_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_q      <= 3'b000;
+      setup_busy_q <= 1'b0;
+    end else begin
+      setup_q      <= {setup_q[1:0], start};
+      setup_busy_q <= start | setup_q[0] | setup_q[1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 1: slopes and offsets
+  // ---------------------------------------------------------------------------
+
+  // The slope along an axis is +-2^k or zero after the flip. The offsets are
+  // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code).
+  logic signed [4:0] dis_x;
+  logic signed [4:0] dis_y;
+  logic              flip;
+  logic              shift_h;
+  logic [2:0]        shifted_offset;
+  logic [2:0]        log_x;
+  logic [2:0]        log_y;
+  logic [2:0]        fx;
+  logic [2:0]        fy;
+
+  assign dis_x   = DISPLACEMENT[angle_q];
+  assign dis_y   = DISPLACEMENT[angle_q + 5'd8];
+  assign flip    = ~((angle_q >= 5'd13) & (angle_q <= 5'd27));
+  assign shift_h = ~((angle_q[3:0] == 4'd8) | ((angle_q[3:0] != 4'd0) & (height_code_q >= width_code_q)));
+
+  assign shifted_offset = angle_q[4] ? 3'd4 + {1'b0, distance_q} : 3'd4 - {1'b0, distance_q};
+
+  function automatic logic [2:0] magnitude_log(logic signed [4:0] value);
+    case (value)
+      5'sd1, -5'sd1: return 3'd0;
+      5'sd2, -5'sd2: return 3'd1;
+      5'sd4, -5'sd4: return 3'd2;
+      default:       return 3'd3;
+    endcase
+  endfunction
+
+  assign log_x = magnitude_log(dis_x);
+  assign log_y = magnitude_log(dis_y);
+  assign fx    = shift_h ? shifted_offset : 3'd4;
+  assign fy    = shift_h ? 3'd4 : shifted_offset;
+
+  logic       zero_x_q;
+  logic       neg_x_q;
+  logic [2:0] gain_x_q;
+  logic       zero_y_q;
+  logic       neg_y_q;
+  logic [2:0] gain_y_q;
+  logic [6:0] twice_ox_q;
+  logic [6:0] twice_oy_q;
+
+  always_ff @(posedge setup_clk) begin
+    zero_x_q   <= (dis_x == 5'sd0);
+    neg_x_q    <= flip ? dis_x[4] : (dis_x > 5'sd0);
+    gain_x_q   <= log_x + 3'd4 - blend_code_q;
+    zero_y_q   <= (dis_y == 5'sd0);
+    neg_y_q    <= flip ? dis_y[4] : (dis_y > 5'sd0);
+    gain_y_q   <= log_y + 3'd4 - blend_code_q;
+    twice_ox_q <= 7'(fx) << (3'(width_code_q) + 3'd1);
+    twice_oy_q <= 7'(fy) << (3'(height_code_q) + 3'd1);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 2: axis terms at the first sample
+  // ---------------------------------------------------------------------------
+
+  // A falling axis is walked from its far end: the counters and lane indices
+  // are inverted and the constant moves to index 63 (rows), 3 (words) or
+  // 7 (lanes), so every lane adds a positive offset. Group b is the same
+  // word at x + 8, or at y + 2 in units 8 wide.
+  logic signed [8:0] twice_ox;
+  logic signed [8:0] twice_oy;
+  logic signed [8:0] term_xa;
+  logic signed [8:0] term_xb;
+  logic signed [8:0] term_ya;
+  logic signed [8:0] term_yb;
+
+  assign twice_ox = $signed({2'b00, twice_ox_q});
+  assign twice_oy = $signed({2'b00, twice_oy_q});
+  assign term_xa  = neg_x_q ? twice_ox - 9'sd111 : 9'sd1 - twice_ox;
+  assign term_ya  = neg_y_q ? twice_oy - 9'sd127 : 9'sd1 - twice_oy;
+
+  always_comb begin
+    if (narrow) begin
+      term_xb = term_xa;
+      term_yb = neg_y_q ? twice_oy - 9'sd131 : 9'sd5 - twice_oy;
+    end else begin
+      term_xb = neg_x_q ? twice_ox - 9'sd127 : 9'sd17 - twice_ox;
+      term_yb = term_ya;
+    end
+  end
+
+  // Values are 16 times the weight index before rounding, in 16-bit two's
+  // complement. Only the final lane sums must fit, so wrap-around is intended.
+  logic [15:0] shift_xa_q;
+  logic [15:0] shift_xb_q;
+  logic [15:0] shift_ya_q;
+  logic [15:0] shift_yb_q;
+
+  always_ff @(posedge setup_clk) begin
+    shift_xa_q <= zero_x_q ? 16'd0 : 16'(term_xa) << gain_x_q;
+    shift_xb_q <= zero_x_q ? 16'd0 : 16'(term_xb) << gain_x_q;
+    shift_ya_q <= zero_y_q ? 16'd0 : 16'(term_ya) << gain_y_q;
+    shift_yb_q <= zero_y_q ? 16'd0 : 16'(term_yb) << gain_y_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 3: group constants
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] round_term;
+  logic [15:0] constant_a_q;
+  logic [15:0] constant_b_q;
+
+  assign round_term = (blend_code_q == 3'd0) ? 16'd64 : 16'd72;
+
+  always_ff @(posedge setup_clk) begin
+    constant_a_q <= shift_xa_q + shift_ya_q + round_term;
+    constant_b_q <= shift_xb_q + shift_yb_q + round_term;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word counter
+  // ---------------------------------------------------------------------------
+
+  // Units 8 wide pack rows y and y + 2 into one word, so the counter visits
+  // rows 0, 1, 4, 5, 8 and so on.
+  logic [5:0] row_q;
+  logic [1:0] column_q;
+  logic [5:0] last_row;
+  logic [1:0] last_column;
+  logic       last_word;
+  logic [7:0] word_address;
+
+  assign last_row     = (6'd8 << height_code_q) - (narrow ? 6'd3 : 6'd1);
+  assign last_column  = narrow ? 2'd0 : (2'd1 << (width_code_q - 2'd1)) - 2'd1;
+  assign last_word    = (row_q == last_row) & (column_q == last_column);
+  assign word_address = narrow ? {1'b0, row_q[5:2], row_q[0], 2'b00} : {row_q, column_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen_q <= 1'b0;
+    end else if (setup_q[2]) begin
+      gen_q <= 1'b1;
+    end else if (last_word) begin
+      gen_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_q    <= 6'd0;
+      column_q <= 2'd0;
+    end else if (setup_q[2]) begin
+      row_q    <= 6'd0;
+      column_q <= 2'd0;
+    end else if (gen_q) begin
+      if (narrow) begin
+        row_q <= row_q[0] ? row_q + 6'd3 : row_q + 6'd1;
+      end else if (column_q == last_column) begin
+        row_q    <= row_q + 6'd1;
+        column_q <= 2'd0;
+      end else begin
+        column_q <= column_q + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word terms
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  column_walk;
+  logic [5:0]  row_walk;
+  logic [15:0] column_term_q;
+  logic [15:0] row_term_q;
+  logic [7:0]  term_address_q;
+  logic        term_last_q;
+
+  assign column_walk = column_q ^ {2{neg_x_q}};
+  assign row_walk    = row_q ^ {6{neg_y_q}};
+
+  always_ff @(posedge term_clk) begin
+    column_term_q  <= zero_x_q ? 16'd0 : 16'(column_walk) << (4'(gain_x_q) + 4'd5);
+    row_term_q     <= zero_y_q ? 16'd0 : 16'(row_walk) << (4'(gain_y_q) + 4'd1);
+    term_address_q <= word_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid_q <= 1'b0;
+      term_last_q  <= 1'b0;
+    end else begin
+      term_valid_q <= gen_q;
+      term_last_q  <= gen_q & last_word;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word bases
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] base_a_q;
+  logic [15:0] base_b_q;
+  logic [7:0]  base_address_q;
+  logic        base_last_q;
+
+  always_ff @(posedge base_clk) begin
+    base_a_q       <= constant_a_q + column_term_q + row_term_q;
+    base_b_q       <= constant_b_q + column_term_q + row_term_q;
+    base_address_q <= term_address_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_valid_q <= 1'b0;
+      base_last_q  <= 1'b0;
+    end else begin
+      base_valid_q <= term_valid_q;
+      base_last_q  <= term_last_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Weight lanes
+  // ---------------------------------------------------------------------------
+
+  // clip of a weight index, whose four fraction bits are already dropped
+  function automatic logic [3:0] weight_clip(logic [11:0] index);
+    if (index[11]) begin
+      return 4'd0;
+    end else if (index[10:0] > 11'd8) begin
+      return 4'd8;
+    end else begin
+      return index[3:0];
+    end
+  endfunction
+
+  // weights 0-7 from base a, 8-15 from base b, lane j adds j slope steps
+  logic [63:0] weights;
+
+  for (genvar j = 0; j < 8; j++) begin : g_weight
+    logic [2:0]  walk;
+    logic [15:0] offset;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [15:0] sum_a;
+    logic [15:0] sum_b;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign walk   = 3'(j) ^ {3{neg_x_q}};
+    assign offset = zero_x_q ? 16'd0 : 16'(walk) << (4'(gain_x_q) + 4'd1);
+    assign sum_a  = base_a_q + offset;
+    assign sum_b  = base_b_q + offset;
+
+    assign weights[4*j +: 4]      = weight_clip(sum_a[15:4]);
+    assign weights[4*j + 32 +: 4] = weight_clip(sum_b[15:4]);
+  end
+
+  logic [63:0] word_q;
+  logic [7:0]  word_address_q;
+  logic        word_valid_q;
+  logic        word_last_q;
+  logic        done_q;
+
+  always_ff @(posedge word_clk) begin
+    word_q         <= weights;
+    word_address_q <= base_address_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid_q <= 1'b0;
+      word_last_q  <= 1'b0;
+      done_q       <= 1'b0;
+    end else begin
+      word_valid_q <= base_valid_q;
+      word_last_q  <= base_last_q;
+      done_q       <= word_valid_q & word_last_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mask macros
+  // ---------------------------------------------------------------------------
+
+  // The blend reads a slot only after its mask is complete, so a read never
+  // meets a write on one macro.
+  logic        write_bank0;
+  logic        write_bank1;
+  logic        read_bank0;
+  logic        read_bank1;
+  logic [63:0] bank0_data;
+  logic [63:0] bank1_data;
+
+  assign write_bank0 = word_valid_q & ~slot_q;
+  assign write_bank1 = word_valid_q & slot_q;
+  assign read_bank0  = rd_valid & ~rd_slot;
+  assign read_bank1  = rd_valid & rd_slot;
+
+  gpm_sram_256x64 u_bank0 (
+    .clk     (clk),
+    .ce      (write_bank0 | read_bank0),
+    .we      (write_bank0),
+    .addr    (write_bank0 ? word_address_q : rd_addr),
+    .wr_data (word_q),
+    .rd_data (bank0_data)
+  );
+
+  gpm_sram_256x64 u_bank1 (
+    .clk     (clk),
+    .ce      (write_bank1 | read_bank1),
+    .we      (write_bank1),
+    .addr    (write_bank1 ? word_address_q : rd_addr),
+    .wr_data (word_q),
+    .rd_data (bank1_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  logic        read_slot_q;
+  logic [63:0] read_data_q;
+  logic        read_data_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q      <= 1'b0;
+      read_data_valid_q <= 1'b0;
+    end else begin
+      read_valid_q      <= rd_valid;
+      read_data_valid_q <= read_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      read_slot_q <= rd_slot;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_data_q <= read_slot_q ? bank1_data : bank0_data;
+  end
+
+  assign done          = done_q;
+  assign rd_data_valid = read_data_valid_q;
+  assign rd_data       = read_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(word_valid_q && rd_valid && rd_slot == slot_q))
+        else $error("mask read met a mask write on one macro");
+      assert (!(start && (setup_busy_q || gen_q || term_valid_q || base_valid_q || word_valid_q)))
+        else $error("weight generation started while a mask is in progress");
+    end
+  end
+
+endmodule
