@@ -34,6 +34,9 @@ KIT_LEFS        = $(KIT_TECH_LEF) \
                   $(foreach macro,$(KIT_MACROS),$(KIT)/lef/$(macro).lef)
 KIT_TRACKS      = $(KIT)/openRoad/make_tracks.tcl
 KIT_RC          = $(KIT)/setRC.tcl
+KIT_RCX         = $(KIT)/rcx_patterns.rules
+KIT_LAYERS      = $(KIT)/KLayout/asap7.lyt
+KIT_GDS         = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Flip-flops are LVT, which the scan twins keep, and DFFHQx4 has no scan twin.
 SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
@@ -52,7 +55,7 @@ STAGE_INPUTS    = flow/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 export FLOW_BUILD=$(BUILD)
 export FLOW_NETLIST=$(SYNTH_NETLIST)
 export FLOW_SDC FLOW_MODE FLOW_SCRIPTS FLOW_SETTINGS
-export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS KIT_TRACKS KIT_RC
+export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS KIT_TRACKS KIT_RC KIT_RCX
 export SYNTH_TOP=$(DESIGN)
 export SYNTH_FILES=$(RTL_FILES)
 export SYNTH_SDC=$(FLOW_SDC)
@@ -60,7 +63,7 @@ export SYNTH_LIBS=$(KIT_SLOW_LIBS)
 export SYNTH_LEFS=$(KIT_LEFS)
 export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
-.PHONY: synth floorplan macros pins taps grid slices place early check-floorplan picture
+.PHONY: synth floorplan macros pins taps grid slices place cts grt route early check-floorplan picture
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -113,9 +116,29 @@ $(BUILD)/3_1_slices.odb: $(BUILD)/2_5_grid.odb flow/slices.tcl $(STAGE_INPUTS)
 # ---------------------------------------------------------------- placement
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/3_1_slices.odb flow/place.tcl $(STAGE_INPUTS)
+$(PLACED_DEF): $(BUILD)/3_1_slices.odb flow/place.tcl flow/stitch.tcl $(STAGE_INPUTS)
 	$(PNR_RUN) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_place.log; exit 1)
 	grep -h "^place:" $(FLOW_LOGS)/3_2_place.log
+
+# ---------------------------------------------------------------- clock tree
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(PLACED_DEF) flow/cts.tcl flow/report.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
+	grep -h "^cts:.*WNS" $(FLOW_LOGS)/4_cts.log
+
+# ---------------------------------------------------------------- routing
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/report.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1)
+	grep -h "^grt:.*WNS" $(FLOW_LOGS)/5_1_grt.log
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl flow/report.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1)
+	grep -h "^route:" $(FLOW_LOGS)/5_2_route.log
 
 # ---------------------------------------------------------------- checks
 early: $(PLACED_DEF)

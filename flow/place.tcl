@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_hig
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+
+# ---------------------------------------------------------------- scan chains
+source $::env(FLOW_SCRIPTS)/stitch.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- ports and design rules

@@ -537,7 +537,7 @@ def case_late():
     rng = Random(808)
     luma_heavy = intra_heavy(full_runs(Descriptor(32, 32, partition=3, blend_code=1, intra_mode=30,
                                                   frac_x=7, frac_y=9, window=0)))
-    chroma_refs = intra_heavy(full_runs(Descriptor(16, 16, partition=52, blend_code=2, intra_mode=60,
+    chroma_refs = intra_heavy(full_runs(Descriptor(16, 16, partition=52, blend_code=2, intra_mode=6,
                                                    frac_x=2, frac_y=5, window=1)))
     planar = intra_heavy(full_runs(Descriptor(16, 16, partition=28, blend_code=3, intra_mode=0,
                                               frac_x=12, frac_y=1, window=0)))
