@@ -1,0 +1,162 @@
+// ============================================================================
+// gpm_interbuf.sv : inter-prediction buffer of two unit slots
+// ============================================================================
+
+module gpm_interbuf (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         wr_valid,
+  input  logic         wr_slot,
+  input  logic [9:0]   wr_word,
+  input  logic [127:0] wr_data,
+
+  input  logic         rd_valid,
+  input  logic         rd_slot,
+  input  logic [9:0]   rd_word,
+  output logic         rd_ready,
+  output logic         rd_data_valid,
+  output logic [127:0] rd_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Bank mapping
+  // ---------------------------------------------------------------------------
+
+  // base-4 digits are each 1 modulo 3
+  function automatic logic [1:0] bank_of(input logic [9:0] word);
+    logic [3:0] digits;
+    digits  = 4'(word[1:0]) + 4'(word[3:2]) + 4'(word[5:4]) + 4'(word[7:6]) + 4'(word[9:8]);
+    bank_of = 2'(digits % 4'd3);
+  endfunction
+
+  // 683 / 2048 is close enough to 1/3 for every word index below 1024
+  function automatic logic [7:0] address_of(input logic [9:0] word);
+    logic [20:0] scaled;
+    scaled     = 21'(word) * 21'd683;
+    address_of = scaled[18:11];
+  endfunction
+
+  logic [1:0] wr_bank;
+  logic [1:0] rd_bank;
+  logic [7:0] wr_address;
+  logic [7:0] rd_address;
+  logic       rd_take;
+
+  assign wr_bank    = bank_of(wr_word);
+  assign rd_bank    = bank_of(rd_word);
+  assign wr_address = address_of(wr_word);
+  assign rd_address = address_of(rd_word);
+
+  // a write takes its bank, and a read of that bank waits
+  assign rd_ready = ~(wr_valid & (wr_slot == rd_slot) & (wr_bank == rd_bank));
+  assign rd_take  = rd_valid & rd_ready;
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]   bank_ce;
+  logic [5:0]   bank_we;
+  logic [7:0]   bank_address [6];
+  logic [127:0] bank_data [6];
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      bank_we[b]      = wr_valid & (wr_slot == 1'(b / 3)) & (wr_bank == 2'(b % 3));
+      bank_ce[b]      = bank_we[b] | (rd_take & (rd_slot == 1'(b / 3)) & (rd_bank == 2'(b % 3)));
+      bank_address[b] = bank_we[b] ? wr_address : rd_address;
+    end
+  end
+
+  gpm_sram_256x128 u_bank0 (
+    .clk     (clk),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_address[0]),
+    .wr_data (wr_data),
+    .rd_data (bank_data[0])
+  );
+
+  gpm_sram_256x128 u_bank1 (
+    .clk     (clk),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_address[1]),
+    .wr_data (wr_data),
+    .rd_data (bank_data[1])
+  );
+
+  gpm_sram_256x128 u_bank2 (
+    .clk     (clk),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_address[2]),
+    .wr_data (wr_data),
+    .rd_data (bank_data[2])
+  );
+
+  gpm_sram_256x128 u_bank3 (
+    .clk     (clk),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_address[3]),
+    .wr_data (wr_data),
+    .rd_data (bank_data[3])
+  );
+
+  gpm_sram_256x128 u_bank4 (
+    .clk     (clk),
+    .ce      (bank_ce[4]),
+    .we      (bank_we[4]),
+    .addr    (bank_address[4]),
+    .wr_data (wr_data),
+    .rd_data (bank_data[4])
+  );
+
+  gpm_sram_256x128 u_bank5 (
+    .clk     (clk),
+    .ce      (bank_ce[5]),
+    .we      (bank_we[5]),
+    .addr    (bank_address[5]),
+    .wr_data (wr_data),
+    .rd_data (bank_data[5])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]   pending_q;
+  logic         rd_data_valid_q;
+  logic [127:0] rd_data_q;
+  logic [127:0] bank_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q       <= 6'd0;
+      rd_data_valid_q <= 1'b0;
+    end else begin
+      pending_q       <= bank_ce & ~bank_we;
+      rd_data_valid_q <= |pending_q;
+    end
+  end
+
+  always_comb begin
+    bank_select = '0;
+    for (int b = 0; b < 6; b++) begin
+      bank_select = bank_select | (pending_q[b] ? bank_data[b] : 128'd0);
+    end
+  end
+
+  // the macro output is taken in the cycle after the read, never later
+  always_ff @(posedge clk) begin
+    if (|pending_q) begin
+      rd_data_q <= bank_select;
+    end
+  end
+
+  assign rd_data_valid = rd_data_valid_q;
+  assign rd_data       = rd_data_q;
+
+endmodule
