@@ -1,0 +1,426 @@
+// ============================================================================
+// gpm_refwin.sv : reference window banks and read aligner
+// ============================================================================
+
+module gpm_refwin (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+
+  // window write
+  input  logic         wr_valid,
+  output logic         wr_ready,
+  input  logic [127:0] wr_data,
+
+  // window status
+  output logic [1:0]   win_complete,
+  input  logic         release_valid,
+  input  logic         release_window,
+  input  logic [1:0]   win_in_use,
+
+  // row read
+  input  logic         rd_valid,
+  input  logic         rd_window,
+  input  logic [1:0]   rd_comp,
+  input  logic [6:0]   rd_row,
+  input  logic [6:0]   rd_col,
+  output logic         rd_data_valid,
+  output logic [239:0] rd_data
+);
+
+  localparam int BANKS = 9;
+
+  // ---------------------------------------------------------------------------
+  // Read address
+  // ---------------------------------------------------------------------------
+
+  // Row table, indexed by component and row: the address of the word that
+  // starts the row, that address plus one, and three ones at its bank. A row
+  // of component c starts at word 768 * (c > 0) + 192 * (c > 1) + row * words.
+  // The table stands in for a divider by 9 in front of the macro pins.
+  typedef logic [24:0] row_table_t [512];
+
+  function automatic row_table_t build_row_table();
+    row_table_t table_entries;
+    for (int i = 0; i < 512; i++) begin
+      int comp;
+      int row;
+      int word;
+      comp = i / 128;
+      row  = i % 128;
+      if (comp == 0) begin
+        word = 8 * row;
+      end else if (comp == 1) begin
+        word = 768 + 4 * row;
+      end else begin
+        word = 960 + 4 * row;
+      end
+      table_entries[i] = {7'(word / 9), 7'(word / 9 + 1), 11'(7 << (word % 9))};
+    end
+    return table_entries;
+  endfunction
+
+  localparam row_table_t ROW_TABLE = build_row_table();
+
+  logic [24:0] row_entry;
+  logic [6:0]  row_addr;
+  logic [6:0]  row_addr_next;
+  logic [2:0]  col_word;
+  logic [3:0]  col_offset;
+  logic [17:0] word_slots;
+  logic [17:0] word_starts;
+
+  assign row_entry     = ROW_TABLE[{rd_comp, rd_row}];
+  assign row_addr      = row_entry[24:18];
+  assign row_addr_next = row_entry[17:11];
+
+  // column: twelve samples a word
+  assign col_word   = 3'(rd_col[6:2] / 5'd3);
+  assign col_offset = {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
+
+  // slots 9 to 17 are banks 0 to 8 at the next address
+  assign word_slots  = 18'(row_entry[10:0]) << col_word;
+  assign word_starts = word_slots & ~{word_slots[16:0], 1'b0};
+
+  logic [BANKS-1:0] read_bank;
+  logic [BANKS-1:0] read_wrap;
+  logic [BANKS-1:0] first_bank;
+
+  assign read_bank  = {BANKS{rd_valid}} & (word_slots[8:0] | word_slots[17:9]);
+  assign read_wrap  = word_slots[17:9];
+  assign first_bank = word_starts[8:0] | word_starts[17:9];
+
+  // ---------------------------------------------------------------------------
+  // Write sequence
+  // ---------------------------------------------------------------------------
+
+  logic       writing_q;
+  logic       write_window_q;
+  logic [3:0] write_bank_q;
+  logic [6:0] write_addr_q;
+  logic [1:0] complete_q;
+  logic [1:0] closing_q;
+  logic [1:0] queue_count_q;
+
+  logic       beat_first;
+  logic       beat_window;
+  logic       beat_take;
+  logic       beat_store;
+  logic       beat_last;
+  logic [1:0] window_held;
+
+  assign beat_first  = wr_data[121];
+  assign beat_window = wr_data[120];
+
+  // a window whose last beat waits in the queue is held as well
+  assign window_held = complete_q | closing_q | win_in_use;
+
+  assign wr_ready   = (queue_count_q != 2'd2) & ~(beat_first & window_held[beat_window]);
+  assign beat_take  = wr_valid & wr_ready;
+  assign beat_store = beat_take & (beat_first | writing_q);
+  assign beat_last  = beat_take & ~beat_first & writing_q & (write_bank_q == 4'd8) & (write_addr_q == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writing_q <= 1'b0;
+    end else if (beat_take) begin
+      if (beat_first) begin
+        writing_q <= 1'b1;
+      end else if (beat_last) begin
+        writing_q <= 1'b0;
+      end
+    end
+  end
+
+  // beat position, meaningful only while writing
+  always_ff @(posedge clk) begin
+    if (beat_store) begin
+      if (beat_first) begin
+        write_window_q <= beat_window;
+        write_bank_q   <= 4'd1;
+        write_addr_q   <= 7'd0;
+      end else if (write_bank_q == 4'd8) begin
+        write_bank_q <= 4'd0;
+        write_addr_q <= write_addr_q + 7'd1;
+      end else begin
+        write_bank_q <= write_bank_q + 4'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write queue
+  // ---------------------------------------------------------------------------
+
+  // Two stored beats decouple the bank check from wr_ready, so that the read
+  // address decode never reaches the window skid buffer.
+  typedef struct packed {
+    logic [119:0] samples;
+    logic [3:0]   bank;
+    logic [7:0]   addr;
+    logic         last;
+  } queue_entry_t;
+
+  queue_entry_t queue_entry;
+  queue_entry_t queue_q [2];
+  queue_entry_t queue_head;
+  logic         queue_head_q;
+  logic         queue_pop;
+  logic [15:0]  read_bank_wide;
+
+  assign queue_entry.samples = wr_data[119:0];
+  assign queue_entry.bank    = beat_first ? 4'd0 : write_bank_q;
+  assign queue_entry.addr    = beat_first ? {beat_window, 7'd0} : {write_window_q, write_addr_q};
+  assign queue_entry.last    = beat_last;
+
+  // reads win the bank
+  assign read_bank_wide = 16'(read_bank);
+  assign queue_head     = queue_q[queue_head_q];
+  assign queue_pop      = (queue_count_q != 2'd0) & ~read_bank_wide[queue_head.bank];
+
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic         entry_clk;
+    queue_entry_t entry_q;
+
+    gpm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_store && (queue_head_q ^ queue_count_q[0]) == 1'(i)),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= queue_entry;
+    end
+
+    assign queue_q[i] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count_q <= 2'd0;
+      queue_head_q  <= 1'b0;
+    end else begin
+      queue_count_q <= queue_count_q + 2'(beat_store) - 2'(queue_pop);
+      queue_head_q  <= queue_head_q ^ queue_pop;
+    end
+  end
+
+  // window status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_q <= 2'b00;
+      closing_q  <= 2'b00;
+    end else begin
+      if (release_valid) begin
+        complete_q[release_window] <= 1'b0;
+      end
+      if (beat_last) begin
+        closing_q[write_window_q] <= 1'b1;
+      end
+      if (queue_pop && queue_head.last) begin
+        closing_q[queue_head.addr[7]]  <= 1'b0;
+        complete_q[queue_head.addr[7]] <= 1'b1;
+      end
+    end
+  end
+
+  assign win_complete = complete_q;
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  logic [BANKS-1:0] bank_ce;
+  logic [BANKS-1:0] bank_we;
+  logic [7:0]       bank_addr    [BANKS];
+  logic [127:0]     bank_rd_data [BANKS];
+  logic [127:0]     bank_wr_data;
+
+  assign bank_wr_data = {8'd0, queue_head.samples};
+
+  always_comb begin
+    for (int j = 0; j < BANKS; j++) begin
+      bank_we[j]   = queue_pop & (queue_head.bank == 4'(j));
+      bank_ce[j]   = read_bank[j] | bank_we[j];
+      bank_addr[j] = read_bank[j] ? {rd_window, read_wrap[j] ? row_addr_next : row_addr} : queue_head.addr;
+    end
+  end
+
+  gpm_sram_256x128 u_bank0 (
+    .clk     (clk),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[0])
+  );
+
+  gpm_sram_256x128 u_bank1 (
+    .clk     (clk),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[1])
+  );
+
+  gpm_sram_256x128 u_bank2 (
+    .clk     (clk),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[2])
+  );
+
+  gpm_sram_256x128 u_bank3 (
+    .clk     (clk),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[3])
+  );
+
+  gpm_sram_256x128 u_bank4 (
+    .clk     (clk),
+    .ce      (bank_ce[4]),
+    .we      (bank_we[4]),
+    .addr    (bank_addr[4]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[4])
+  );
+
+  gpm_sram_256x128 u_bank5 (
+    .clk     (clk),
+    .ce      (bank_ce[5]),
+    .we      (bank_we[5]),
+    .addr    (bank_addr[5]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[5])
+  );
+
+  gpm_sram_256x128 u_bank6 (
+    .clk     (clk),
+    .ce      (bank_ce[6]),
+    .we      (bank_we[6]),
+    .addr    (bank_addr[6]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[6])
+  );
+
+  gpm_sram_256x128 u_bank7 (
+    .clk     (clk),
+    .ce      (bank_ce[7]),
+    .we      (bank_we[7]),
+    .addr    (bank_addr[7]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[7])
+  );
+
+  gpm_sram_256x128 u_bank8 (
+    .clk     (clk),
+    .ce      (bank_ce[8]),
+    .we      (bank_we[8]),
+    .addr    (bank_addr[8]),
+    .wr_data (bank_wr_data),
+    .rd_data (bank_rd_data[8])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]       read_valid_q;
+  logic [BANKS-1:0] read_bank_q;
+  logic [BANKS-1:0] first_bank_q;
+  logic [BANKS-1:0] select_q;
+  logic [3:0]       offset_q;
+  logic [3:0]       shift_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 3'b000;
+      read_bank_q  <= '0;
+    end else begin
+      read_valid_q <= {read_valid_q[1:0], rd_valid};
+      read_bank_q  <= read_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_bank_q <= first_bank;
+    offset_q     <= col_offset;
+    select_q     <= first_bank_q;
+    shift_q      <= offset_q;
+  end
+
+  // bank output registers, loaded only in the cycle after their read
+  logic [119:0] bank_q [BANKS];
+
+  for (genvar j = 0; j < BANKS; j++) begin : g_out
+    logic         bank_clk;
+    logic [119:0] data_q;
+
+    gpm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_bank_q[j]),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      data_q <= bank_rd_data[j][119:0];
+    end
+
+    assign bank_q[j] = data_q;
+  end
+
+  // bank select
+  logic [119:0] word [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      word[k] = '0;
+      for (int j = 0; j < BANKS; j++) begin
+        word[k] = word[k] | ({120{select_q[j]}} & bank_q[(j + k) % BANKS]);
+      end
+    end
+  end
+
+  // alignment, 36 samples down to 24
+  logic [359:0] span;
+  logic [359:0] span_8;
+  logic [359:0] span_4;
+  logic [359:0] span_2;
+  logic [359:0] span_1;
+
+  assign span   = {word[2], word[1], word[0]};
+  assign span_8 = shift_q[3] ? {80'd0, span[359:80]}   : span;
+  assign span_4 = shift_q[2] ? {40'd0, span_8[359:40]} : span_8;
+  assign span_2 = shift_q[1] ? {20'd0, span_4[359:20]} : span_4;
+  assign span_1 = shift_q[0] ? {10'd0, span_2[359:10]} : span_2;
+
+  // aligned row register
+  logic         row_clk;
+  logic [239:0] row_q;
+
+  gpm_clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (read_valid_q[1]),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_q <= span_1[239:0];
+  end
+
+  assign rd_data_valid = read_valid_q[2];
+  assign rd_data       = row_q;
+
+endmodule

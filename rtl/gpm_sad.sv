@@ -1,0 +1,732 @@
+// ============================================================================
+// gpm_sad.sv : template search engine
+// ============================================================================
+
+module gpm_sad #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_enable,
+
+  // unit
+  input  logic                start,
+  input  gpm_pkg::unit_t      unit,
+  output logic                done,
+  output logic signed [4:0]   best_dx,
+  output logic signed [4:0]   best_dy,
+
+  // window read
+  output logic                rd_valid,
+  output logic                rd_window,
+  output logic [1:0]          rd_comp,
+  output logic [6:0]          rd_row,
+  output logic [6:0]          rd_col,
+  input  logic                rd_data_valid,
+  input  logic [239:0]        rd_data,
+
+  // template read
+  output logic                tp_rd_valid,
+  output logic                tp_rd_part,
+  output logic [1:0]          tp_rd_line,
+  output logic [2:0]          tp_rd_beat,
+  input  logic                tp_rd_data_valid,
+  input  logic [79:0]         tp_rd_data
+);
+
+  // Lane counts between 5 and 7 run the search at four samples a cycle,
+  // because a template beat holds eight samples.
+  localparam int PATH       = (LANES >= 8) ? 8 : 4;
+  localparam int SETS       = PATH / 4;
+  localparam int CANDIDATES = 17;
+  localparam int COST_BITS  = 19;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_LOAD,
+    PHASE_ABOVE_A,
+    PHASE_ABOVE_B,
+    PHASE_LEFT
+  } phase_t;
+
+  typedef struct packed {
+    logic              valid;
+    logic              left;
+    logic              set;
+    logic              group0;
+    logic              group1;
+    logic              first0;
+    logic              first1;
+    logic              last0;
+    logic              last1;
+    logic              final_row;
+    logic signed [4:0] dy;
+    logic              half;
+    logic              buffer;
+    logic [2:0]        row;
+  } tag_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       buffer;
+    logic [1:0] line;
+  } load_t;
+
+  // ---------------------------------------------------------------------------
+  // Unit registers
+  // ---------------------------------------------------------------------------
+
+  phase_t            phase_q;
+  logic [6:0]        step_q;
+  logic signed [4:0] row_q;
+  logic              parity_q;
+  logic              window_q;
+  logic              above_q;
+  logic              left_q;
+  logic signed [4:0] range_q;
+  logic [1:0]        width_code_q;
+  logic [1:0]        height_code_q;
+  logic [CANDIDATES-1:0] dx_mask_q;
+
+  logic search_active;
+
+  assign search_active = unit.search_enable & (unit.search_range != 4'd0) & (unit.above_avail | unit.left_avail);
+
+  always_ff @(posedge clk) begin
+    if (start && phase_q == PHASE_IDLE) begin
+      window_q      <= unit.window;
+      above_q       <= unit.above_avail;
+      left_q        <= unit.left_avail;
+      range_q       <= 5'(unit.search_range);
+      width_code_q  <= unit.width_code;
+      height_code_q <= unit.height_code;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        dx_mask_q[j] <= (j >= 8 - int'(unit.search_range)) && (j <= 8 + int'(unit.search_range));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+  // ---------------------------------------------------------------------------
+
+  logic [6:0] above_last;
+  logic [6:0] height;
+  logic [3:0] blocks;
+  logic       paired;
+  logic [6:0] left_last;
+  logic       step_end;
+  logic       group_end;
+  logic       unit_end;
+  logic       issuing;
+
+  assign above_last = (PATH == 8) ? (7'd4 << width_code_q) - 7'd1 : (7'd8 << width_code_q) - 7'd1;
+  assign height     = 7'd8 << height_code_q;
+  assign blocks     = 4'd1 << height_code_q;
+  assign paired     = (SETS == 2) && (row_q < range_q);
+  assign left_last  = paired ? height : height - 7'd1;
+  assign issuing    = (phase_q == PHASE_ABOVE_A) | (phase_q == PHASE_ABOVE_B) | (phase_q == PHASE_LEFT);
+
+  always_comb begin
+    case (phase_q)
+      PHASE_LOAD:    step_end = (step_q == 7'd3);
+      PHASE_ABOVE_A: step_end = (step_q == above_last);
+      PHASE_ABOVE_B: step_end = (step_q == above_last);
+      PHASE_LEFT:    step_end = (step_q == left_last);
+      default:       step_end = 1'b0;
+    endcase
+  end
+
+  assign group_end = step_end & ((phase_q == PHASE_LEFT) | (~left_q & ((phase_q == PHASE_ABOVE_B) | ((phase_q == PHASE_ABOVE_A) & ~paired))));
+  assign unit_end  = group_end & (row_q + 5'(SETS) > range_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q <= PHASE_IDLE;
+    end else begin
+      case (phase_q)
+        PHASE_IDLE: begin
+          if (start && search_active) begin
+            phase_q <= unit.left_avail ? PHASE_LOAD : PHASE_ABOVE_A;
+          end
+        end
+        PHASE_LOAD: begin
+          if (step_end) begin
+            phase_q <= above_q ? PHASE_ABOVE_A : PHASE_LEFT;
+          end
+        end
+        PHASE_ABOVE_A: begin
+          if (unit_end) begin
+            phase_q <= PHASE_IDLE;
+          end else if (group_end) begin
+            phase_q <= PHASE_ABOVE_A;
+          end else if (step_end) begin
+            phase_q <= paired ? PHASE_ABOVE_B : PHASE_LEFT;
+          end
+        end
+        PHASE_ABOVE_B: begin
+          if (unit_end) begin
+            phase_q <= PHASE_IDLE;
+          end else if (group_end) begin
+            phase_q <= PHASE_ABOVE_A;
+          end else if (step_end) begin
+            phase_q <= PHASE_LEFT;
+          end
+        end
+        PHASE_LEFT: begin
+          if (unit_end) begin
+            phase_q <= PHASE_IDLE;
+          end else if (step_end) begin
+            phase_q <= above_q ? PHASE_ABOVE_A : PHASE_LEFT;
+          end
+        end
+        default: begin
+          phase_q <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q == PHASE_IDLE) begin
+      step_q   <= 7'd0;
+      row_q    <= -5'(unit.search_range);
+      parity_q <= 1'b0;
+    end else if (step_end) begin
+      step_q <= 7'd0;
+      if (group_end) begin
+        row_q <= row_q + 5'(SETS);
+      end
+      if (phase_q == PHASE_LEFT && height_code_q == 2'd0) begin
+        parity_q <= ~parity_q;
+      end
+    end else begin
+      step_q <= step_q + 7'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue
+  // ---------------------------------------------------------------------------
+
+  logic              issue_left;
+  logic              issue_b;
+  logic signed [4:0] issue_dy;
+  logic [1:0]        issue_line;
+  logic [2:0]        issue_group;
+  logic              issue_half;
+  logic [6:0]        issue_row;
+  logic [6:0]        issue_col;
+  logic              load_step;
+  logic [3:0]        load_block;
+  tag_t              issue_tag;
+  load_t             issue_load;
+  logic              issue_tp_valid;
+  logic              issue_tp_part;
+  logic [1:0]        issue_tp_line;
+  logic [2:0]        issue_tp_beat;
+
+  assign issue_left  = (phase_q == PHASE_LEFT);
+  assign issue_b     = (phase_q == PHASE_ABOVE_B);
+  assign issue_dy    = row_q + 5'(issue_b);
+  assign issue_line  = step_q[1:0];
+  assign issue_half  = (PATH == 4) & step_q[2];
+  assign issue_group = (PATH == 8) ? step_q[4:2] : step_q[5:3];
+
+  assign issue_row = issue_left ? 7'd12 + 7'(row_q) + step_q : 7'd11 + 7'(issue_dy) - 7'(issue_line);
+  assign issue_col = issue_left ? 7'd0 : 7'd4 + {1'b0, issue_group, 3'd0} + {4'd0, issue_half, 2'd0};
+
+  // template blocks of the left sweep load four steps ahead of their use
+  assign load_step  = issue_left & (step_q[2:0] >= 3'd2) & (step_q[2:0] <= 3'd5);
+  assign load_block = step_q[6:3] + 4'd1;
+
+  always_comb begin
+    issue_tp_valid = 1'b0;
+    issue_tp_part  = 1'b0;
+    issue_tp_line  = issue_line;
+    issue_tp_beat  = issue_group;
+    issue_load     = '0;
+    case (phase_q)
+      PHASE_LOAD: begin
+        issue_tp_valid    = 1'b1;
+        issue_tp_part     = 1'b1;
+        issue_tp_beat     = 3'd0;
+        issue_load.valid  = 1'b1;
+        issue_load.buffer = parity_q;
+        issue_load.line   = issue_line;
+      end
+      PHASE_ABOVE_A,
+      PHASE_ABOVE_B: begin
+        issue_tp_valid = 1'b1;
+      end
+      PHASE_LEFT: begin
+        issue_tp_valid    = load_step;
+        issue_tp_part     = 1'b1;
+        issue_tp_line     = 2'(step_q[2:0] - 3'd2);
+        issue_tp_beat     = (load_block == blocks) ? 3'd0 : load_block[2:0];
+        issue_load.valid  = load_step;
+        issue_load.buffer = load_block[0] ^ parity_q;
+        issue_load.line   = 2'(step_q[2:0] - 3'd2);
+      end
+      default: begin
+        issue_tp_valid = 1'b0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    issue_tag           = '0;
+    issue_tag.valid     = issuing;
+    issue_tag.left      = issue_left;
+    issue_tag.set       = issue_b;
+    issue_tag.group0    = issue_left & (step_q < height);
+    issue_tag.group1    = issue_left & paired & (step_q != 7'd0);
+    issue_tag.first0    = (phase_q == PHASE_ABOVE_A || (issue_left && !above_q)) && step_q == 7'd0;
+    issue_tag.first1    = paired && ((issue_b && step_q == 7'd0) || (issue_left && !above_q && step_q == 7'd1));
+    issue_tag.last0     = (phase_q == PHASE_ABOVE_A && step_end && !left_q) || (issue_left && step_q == height - 7'd1);
+    issue_tag.last1     = (issue_b && step_end && !left_q) || (issue_left && paired && step_q == height);
+    issue_tag.final_row = unit_end;
+    issue_tag.dy        = row_q;
+    issue_tag.half      = issue_half;
+    issue_tag.buffer    = step_q[3] ^ parity_q;
+    issue_tag.row       = step_q[2:0];
+  end
+
+  // issue registers drive both read ports
+  tag_t  tag_q  [6];
+  load_t load_q [3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid    <= 1'b0;
+      tp_rd_valid <= 1'b0;
+    end else begin
+      rd_valid    <= issuing;
+      tp_rd_valid <= issue_tp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_row     <= issue_row;
+    rd_col     <= issue_col;
+    tp_rd_part <= issue_tp_part;
+    tp_rd_line <= issue_tp_line;
+    tp_rd_beat <= issue_tp_beat;
+  end
+
+  assign rd_window = window_q;
+  assign rd_comp   = 2'd0;
+
+  // tag pipeline, stage n lines up with data n cycles after the read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int n = 0; n < 6; n++) begin
+        tag_q[n].valid <= 1'b0;
+      end
+      for (int n = 0; n < 3; n++) begin
+        load_q[n].valid <= 1'b0;
+      end
+    end else begin
+      tag_q[0] <= issue_tag;
+      for (int n = 1; n < 6; n++) begin
+        tag_q[n] <= tag_q[n-1];
+      end
+      load_q[0] <= issue_load;
+      for (int n = 1; n < 3; n++) begin
+        load_q[n] <= load_q[n-1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Left template buffer
+  // ---------------------------------------------------------------------------
+
+  // two blocks of eight rows by four columns
+  logic [79:0] column_q [2][4];
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic        column_clk;
+      logic [79:0] data_q;
+
+      gpm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load_q[2].valid && load_q[2].buffer == 1'(b) && load_q[2].line == 2'(c)),
+        .reset       (rst),
+        .test_enable (test_enable),
+        .gated_clk   (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        data_q <= tp_rd_data;
+      end
+
+      assign column_q[b][c] = data_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Template operands
+  // ---------------------------------------------------------------------------
+
+  logic [9:0] template_q [PATH];
+  logic [9:0] template_d [PATH];
+  logic       template_clk;
+
+  always_comb begin
+    for (int l = 0; l < PATH; l++) begin
+      if (!tag_q[2].left) begin
+        template_d[l] = tp_rd_data[10 * ((PATH == 8) ? l : l + 4 * int'(tag_q[2].half)) +: 10];
+      end else if (l < 4) begin
+        template_d[l] = column_q[tag_q[2].buffer][3 - l][10 * tag_q[2].row +: 10];
+      end else begin
+        template_d[l] = template_q[l - 4];
+      end
+    end
+  end
+
+  gpm_clock_gate u_gate_template (
+    .clk         (clk),
+    .enable      (tag_q[2].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    template_q <= template_d;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Absolute differences
+  // ---------------------------------------------------------------------------
+
+  // The difference is kept as t + ~r, inverted when t <= r, and its carry.
+  // The carry adds the missing one in the lane sum, which saves an
+  // incrementer in every lane.
+  logic [9:0] diff_q  [CANDIDATES][PATH];
+  logic [9:0] diff_d  [CANDIDATES][PATH];
+  logic       carry_q [CANDIDATES][PATH];
+  logic       carry_d [CANDIDATES][PATH];
+  logic       diff_clk;
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int l = 0; l < PATH; l++) begin
+        logic [9:0]  sample;
+        logic [10:0] total;
+        if (tag_q[3].left && l >= 4) begin
+          sample = rd_data[10 * (j + l - 4) +: 10];
+        end else begin
+          sample = rd_data[10 * (j + l) +: 10];
+        end
+        total         = {1'b0, template_q[l]} + {1'b0, ~sample};
+        carry_d[j][l] = total[10];
+        diff_d[j][l]  = total[10] ? total[9:0] : ~total[9:0];
+      end
+    end
+  end
+
+  gpm_clock_gate u_gate_diff (
+    .clk         (clk),
+    .enable      (tag_q[3].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
+    diff_q  <= diff_d;
+    carry_q <= carry_d;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane sums
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] sum_q [CANDIDATES][SETS];
+  logic [11:0] sum_d [CANDIDATES][SETS];
+  logic        sum_clk;
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        sum_d[j][s] = 12'(diff_q[j][4*s]) + 12'(diff_q[j][4*s+1]) + 12'(diff_q[j][4*s+2]) + 12'(diff_q[j][4*s+3])
+                    + 12'(carry_q[j][4*s]) + 12'(carry_q[j][4*s+1]) + 12'(carry_q[j][4*s+2]) + 12'(carry_q[j][4*s+3]);
+      end
+    end
+  end
+
+  gpm_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (tag_q[4].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_q <= sum_d;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Candidate row accumulators
+  // ---------------------------------------------------------------------------
+
+  logic [COST_BITS-1:0] acc_q [SETS][CANDIDATES];
+  logic [SETS-1:0]      acc_enable;
+  logic [SETS-1:0]      clear;
+  logic                 both_groups;
+
+  // In the left sweep each set takes its own group of lanes, above it
+  // takes both. A group without a template row leaves its set alone.
+  assign both_groups = (SETS == 2) & ~tag_q[5].left;
+
+  always_comb begin
+    acc_enable = '0;
+    clear      = '0;
+    if (SETS == 1) begin
+      acc_enable[0] = tag_q[5].valid;
+      clear[0]      = tag_q[5].first0;
+    end else begin
+      acc_enable[0]        = tag_q[5].valid & (tag_q[5].left ? tag_q[5].group0 : ~tag_q[5].set);
+      acc_enable[SETS - 1] = tag_q[5].valid & (tag_q[5].left ? tag_q[5].group1 : tag_q[5].set);
+      clear[0]             = tag_q[5].first0;
+      clear[SETS - 1]      = tag_q[5].first1;
+    end
+  end
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic acc_clk;
+
+    gpm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (acc_enable[s]),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (acc_clk)
+    );
+
+    for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
+      logic [COST_BITS-1:0] base;
+      logic [COST_BITS-1:0] cost_q;
+      logic [11:0]          other;
+
+      assign base  = clear[s] ? '0 : acc_q[s][j];
+      assign other = both_groups ? sum_q[j][SETS - 1 - s] : 12'd0;
+
+      always_ff @(posedge acc_clk) begin
+        cost_q <= base + COST_BITS'(sum_q[j][s]) + COST_BITS'(other);
+      end
+
+      assign acc_q[s][j] = cost_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row minimum
+  // ---------------------------------------------------------------------------
+
+  localparam int LEVELS = 5;
+  localparam int ENTRY_BITS = COST_BITS + 1 + 5;
+
+  function automatic int level_size(int level);
+    int size;
+    size = CANDIDATES;
+    for (int n = 0; n < level; n++) begin
+      size = (size + 1) / 2;
+    end
+    return size;
+  endfunction
+
+  // entry register of a finished row
+  logic              entry_valid_q;
+  logic              entry_set_q;
+  logic signed [4:0] entry_dy_q;
+  logic              entry_final_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid_q <= 1'b0;
+    end else begin
+      entry_valid_q <= tag_q[5].valid & (tag_q[5].last0 | tag_q[5].last1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_set_q   <= (SETS == 2) & tag_q[5].last1;
+    entry_dy_q    <= tag_q[5].dy + 5'(tag_q[5].last1);
+    entry_final_q <= tag_q[5].final_row;
+  end
+
+  // entry: invalid flag, cost, candidate index
+  logic [ENTRY_BITS-1:0] level_d [LEVELS+1][CANDIDATES];
+  logic [LEVELS:0]       level_valid;
+  logic signed [4:0]     level_dy    [LEVELS+1];
+  logic [LEVELS:0]       level_final;
+
+  logic [COST_BITS-1:0] entry_cost [CANDIDATES];
+
+  if (SETS == 2) begin : g_entry_pair
+    always_comb begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        entry_cost[j] = entry_set_q ? acc_q[SETS - 1][j] : acc_q[0][j];
+      end
+    end
+  end else begin : g_entry_single
+    always_comb begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        entry_cost[j] = acc_q[0][j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      level_d[0][j] = {~dx_mask_q[j], entry_cost[j], 5'(j)};
+    end
+  end
+
+  assign level_valid[0] = entry_valid_q;
+  assign level_dy[0]    = entry_dy_q;
+  assign level_final[0] = entry_final_q;
+
+  for (genvar n = 1; n <= LEVELS; n++) begin : g_level
+    localparam int SIZE = level_size(n);
+    localparam int FROM = level_size(n - 1);
+
+    logic [ENTRY_BITS-1:0] entry_q [SIZE];
+    logic                  valid_q;
+    logic signed [4:0]     dy_q;
+    logic                  final_q;
+    logic                  level_clk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= level_valid[n-1];
+      end
+    end
+
+    gpm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (level_valid[n-1]),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (level_clk)
+    );
+
+    // ties keep the lower index
+    for (genvar i = 0; i < SIZE; i++) begin : g_pair
+      if (2 * i + 1 < FROM) begin : g_compare
+        logic [ENTRY_BITS-1:0] lower;
+        logic [ENTRY_BITS-1:0] upper;
+
+        assign lower = level_d[n-1][2*i];
+        assign upper = level_d[n-1][2*i+1];
+
+        always_ff @(posedge level_clk) begin
+          entry_q[i] <= (upper[ENTRY_BITS-1:5] < lower[ENTRY_BITS-1:5]) ? upper : lower;
+        end
+      end else begin : g_pass
+        always_ff @(posedge level_clk) begin
+          entry_q[i] <= level_d[n-1][2*i];
+        end
+      end
+    end
+
+    always_ff @(posedge level_clk) begin
+      dy_q    <= level_dy[n-1];
+      final_q <= level_final[n-1];
+    end
+
+    always_comb begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        level_d[n][i] = (i < SIZE) ? entry_q[i % SIZE] : '0;
+      end
+    end
+
+    assign level_valid[n] = valid_q;
+    assign level_dy[n]    = dy_q;
+    assign level_final[n] = final_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+
+  logic [COST_BITS-1:0] zero_cost_q;
+  logic [COST_BITS:0]   best_cost_q;
+  logic [4:0]           best_index_q;
+  logic signed [4:0]    best_row_q;
+  logic                 have_best_q;
+
+  logic [COST_BITS:0]   row_cost;
+  logic [4:0]           row_index;
+  logic                 row_better;
+  logic                 zero_wins;
+
+  assign row_cost   = level_d[LEVELS][0][ENTRY_BITS-1:5];
+  assign row_index  = level_d[LEVELS][0][4:0];
+  assign row_better = ~have_best_q | (row_cost < best_cost_q);
+
+  // (0, 0) goes first, so it keeps a tie with the raster minimum
+  assign zero_wins = row_better ? ({1'b0, zero_cost_q} <= row_cost) : ({1'b0, zero_cost_q} <= best_cost_q);
+
+  always_ff @(posedge clk) begin
+    if (entry_valid_q && entry_dy_q == 5'sd0) begin
+      zero_cost_q <= entry_cost[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q == PHASE_IDLE && start) begin
+      have_best_q <= 1'b0;
+    end else if (level_valid[LEVELS]) begin
+      have_best_q <= 1'b1;
+      if (row_better) begin
+        best_cost_q  <= row_cost;
+        best_index_q <= row_index;
+        best_row_q   <= level_dy[LEVELS];
+      end
+    end
+  end
+
+  // read data lines up with the tag pipeline
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!tag_q[2].valid || tag_q[2].left || tp_rd_data_valid);
+      assert (!load_q[2].valid || tp_rd_data_valid);
+      assert (!tag_q[3].valid || rd_data_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= (phase_q == PHASE_IDLE && start && !search_active) || (level_valid[LEVELS] && level_final[LEVELS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q == PHASE_IDLE && start && !search_active) begin
+      best_dx <= 5'sd0;
+      best_dy <= 5'sd0;
+    end else if (level_valid[LEVELS] && level_final[LEVELS]) begin
+      if (zero_wins) begin
+        best_dx <= 5'sd0;
+        best_dy <= 5'sd0;
+      end else if (row_better) begin
+        best_dx <= signed'(row_index) - 5'sd8;
+        best_dy <= level_dy[LEVELS];
+      end else begin
+        best_dx <= signed'(best_index_q) - 5'sd8;
+        best_dy <= best_row_q;
+      end
+    end
+  end
+
+endmodule
