@@ -414,9 +414,14 @@ descriptor at one beat a cycle, and ``pred_ready`` stays high.
 
 Two further bounds can be seen at the ports. With the search enabled at range
 ``R > 0``, the search of a unit whose available template holds ``T`` samples
-takes at most ``(2R + 1)(T / LANES + 3) + 10`` cycles, so the first
-prediction beat of such a unit leaves no more than that many cycles later than
-it does with the search disabled. A reconstructed sample reaches an intra
+takes at most ``S = (2R + 1)(T / LANES + 3) + 10 + E`` cycles. ``E`` is
+``H/2`` when the left template is available at 8 lanes, and 0 otherwise,
+because one window row a cycle serves two template rows of two candidate rows,
+and the odd count of candidate rows leaves one of them at half rate. The first
+prediction beat of such a unit leaves no more than ``S + 32`` cycles later
+than it does with the search disabled. The 32 cycles are the interpolation and
+blend start, which a unit without the search spends while it waits for its
+intra references. A reconstructed sample reaches an intra
 lane's filter input at most 6 cycles after it transfers on the return port.
 When the prediction output waits on a return beat, the next prediction beat
 therefore leaves at most 16 cycles after that return beat transfers, provided

@@ -13,6 +13,7 @@ module gpm_blender_tb;
   localparam int RECON_MAX      = 8192;
   localparam int PRED_MAX       = 32768;
   localparam int UNIT_MAX       = 256;
+  localparam int SEARCH_START_CYCLES = 32;
   localparam int LEFTOVER_BEATS = 64;
   localparam int WINDOW_BEATS   = 1152;
   localparam int RETURN_DELAY   = 16;
@@ -102,6 +103,7 @@ module gpm_blender_tb;
   int unit_window      [UNIT_MAX];
   int unit_mode        [UNIT_MAX];
   int unit_template    [UNIT_MAX];
+  int unit_left_extra  [UNIT_MAX];
   int unit_range       [UNIT_MAX];
   int unit_search      [UNIT_MAX];
   int unit_luma_beats  [UNIT_MAX];
@@ -247,7 +249,13 @@ module gpm_blender_tb;
 
   function automatic int search_bound(int u);
     if (!unit_search[u]) return 0;
-    return (2 * unit_range[u] + 1) * (unit_template[u] / LANES + 3) + 10;
+    return (2 * unit_range[u] + 1) * (unit_template[u] / LANES + 3) + 10 + unit_left_extra[u];
+  endfunction
+
+  // the search's own time plus the interpolation and blend start that a
+  // unit without the search hides behind its intra references
+  function automatic int first_beat_bound(int u);
+    return search_bound(u) + SEARCH_START_CYCLES;
   endfunction
 
   // recon index of the last beat of the component that pred beat b of unit u shows
@@ -381,6 +389,7 @@ module gpm_blender_tb;
       unit_recon_beats[u] = unit_luma_beats[u] + 2 * unit_chroma[u];
       unit_pred_beats[u]  = 3 * unit_width[u] * unit_height[u] / 16;
       unit_template[u]    = (above ? 4 * unit_width[u] : 0) + (left ? 4 * unit_height[u] : 0);
+      unit_left_extra[u]  = (left && LANES == 8) ? unit_height[u] / 2 : 0;
       unit_range[u]       = range;
       unit_search[u]      = (enable && range > 0 && unit_template[u] > 0) ? 1 : 0;
       u++;
@@ -991,7 +1000,7 @@ module gpm_blender_tb;
         if (!unit_search[u]) continue;
         active++;
         delta = delay_search[u] - delay_plain[u];
-        bound = search_bound(u);
+        bound = first_beat_bound(u);
         $display("search unit %0d: range %0d, template %0d, first beat %0d cycles later than without the search (bound %0d)",
                  u, unit_range[u], unit_template[u], delta, bound);
         if (delta > bound) fail($sformatf("search of unit %0d takes %0d cycles (bound %0d)", u, delta, bound));
