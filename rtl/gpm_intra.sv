@@ -1,0 +1,1644 @@
+// ============================================================================
+// gpm_intra.sv : intra side, reference capture and prediction stream
+// ============================================================================
+
+module gpm_intra #(
+  parameter int LANES = 8
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            test_enable,
+  input  logic            unit_load,
+  input  gpm_pkg::unit_t  unit,
+  output logic            intra_free,
+  input  logic            ref_valid,
+  input  logic [1:0]      ref_comp,
+  input  logic [2:0]      ref_group,
+  input  logic [3:0]      ref_beat,
+  input  logic [79:0]     ref_data,
+  output logic            pred_valid,
+  input  logic            pred_ready,
+  output logic [79:0]     pred_data
+);
+
+  localparam int PASSES = (8 + LANES - 1) / LANES;
+  localparam int DEPTH = 8;
+
+  localparam logic [2:0] GROUP_ROW    = 3'd0;
+  localparam logic [2:0] GROUP_COLUMN = 3'd1;
+  localparam logic [2:0] GROUP_CORNER = 3'd2;
+  localparam logic [2:0] GROUP_RIGHT  = 3'd3;
+  localparam logic [2:0] GROUP_BELOW  = 3'd4;
+
+  // ===========================================================================
+  // Unit decode
+  // ===========================================================================
+
+  function automatic logic signed [9:0] angle_of(input logic signed [7:0] mode);
+    logic signed [9:0] angle;
+    case (mode)
+      -8'sd14: angle = 10'sd512;
+      -8'sd13: angle = 10'sd341;
+      -8'sd12: angle = 10'sd256;
+      -8'sd11: angle = 10'sd171;
+      -8'sd10: angle = 10'sd128;
+      -8'sd9:  angle = 10'sd102;
+      -8'sd8:  angle = 10'sd86;
+      -8'sd7:  angle = 10'sd73;
+      -8'sd6:  angle = 10'sd64;
+      -8'sd5:  angle = 10'sd57;
+      -8'sd4:  angle = 10'sd51;
+      -8'sd3:  angle = 10'sd45;
+      -8'sd2:  angle = 10'sd39;
+      -8'sd1:  angle = 10'sd35;
+      8'sd2:   angle = 10'sd32;
+      8'sd3:   angle = 10'sd29;
+      8'sd4:   angle = 10'sd26;
+      8'sd5:   angle = 10'sd23;
+      8'sd6:   angle = 10'sd20;
+      8'sd7:   angle = 10'sd18;
+      8'sd8:   angle = 10'sd16;
+      8'sd9:   angle = 10'sd14;
+      8'sd10:  angle = 10'sd12;
+      8'sd11:  angle = 10'sd10;
+      8'sd12:  angle = 10'sd8;
+      8'sd13:  angle = 10'sd6;
+      8'sd14:  angle = 10'sd4;
+      8'sd15:  angle = 10'sd3;
+      8'sd16:  angle = 10'sd2;
+      8'sd17:  angle = 10'sd1;
+      8'sd18:  angle = 10'sd0;
+      8'sd19:  angle = -10'sd1;
+      8'sd20:  angle = -10'sd2;
+      8'sd21:  angle = -10'sd3;
+      8'sd22:  angle = -10'sd4;
+      8'sd23:  angle = -10'sd6;
+      8'sd24:  angle = -10'sd8;
+      8'sd25:  angle = -10'sd10;
+      8'sd26:  angle = -10'sd12;
+      8'sd27:  angle = -10'sd14;
+      8'sd28:  angle = -10'sd16;
+      8'sd29:  angle = -10'sd18;
+      8'sd30:  angle = -10'sd20;
+      8'sd31:  angle = -10'sd23;
+      8'sd32:  angle = -10'sd26;
+      8'sd33:  angle = -10'sd29;
+      8'sd34:  angle = -10'sd32;
+      8'sd35:  angle = -10'sd29;
+      8'sd36:  angle = -10'sd26;
+      8'sd37:  angle = -10'sd23;
+      8'sd38:  angle = -10'sd20;
+      8'sd39:  angle = -10'sd18;
+      8'sd40:  angle = -10'sd16;
+      8'sd41:  angle = -10'sd14;
+      8'sd42:  angle = -10'sd12;
+      8'sd43:  angle = -10'sd10;
+      8'sd44:  angle = -10'sd8;
+      8'sd45:  angle = -10'sd6;
+      8'sd46:  angle = -10'sd4;
+      8'sd47:  angle = -10'sd3;
+      8'sd48:  angle = -10'sd2;
+      8'sd49:  angle = -10'sd1;
+      8'sd50:  angle = 10'sd0;
+      8'sd51:  angle = 10'sd1;
+      8'sd52:  angle = 10'sd2;
+      8'sd53:  angle = 10'sd3;
+      8'sd54:  angle = 10'sd4;
+      8'sd55:  angle = 10'sd6;
+      8'sd56:  angle = 10'sd8;
+      8'sd57:  angle = 10'sd10;
+      8'sd58:  angle = 10'sd12;
+      8'sd59:  angle = 10'sd14;
+      8'sd60:  angle = 10'sd16;
+      8'sd61:  angle = 10'sd18;
+      8'sd62:  angle = 10'sd20;
+      8'sd63:  angle = 10'sd23;
+      8'sd64:  angle = 10'sd26;
+      8'sd65:  angle = 10'sd29;
+      8'sd66:  angle = 10'sd32;
+      8'sd67:  angle = 10'sd35;
+      8'sd68:  angle = 10'sd39;
+      8'sd69:  angle = 10'sd45;
+      8'sd70:  angle = 10'sd51;
+      8'sd71:  angle = 10'sd57;
+      8'sd72:  angle = 10'sd64;
+      8'sd73:  angle = 10'sd73;
+      8'sd74:  angle = 10'sd86;
+      8'sd75:  angle = 10'sd102;
+      8'sd76:  angle = 10'sd128;
+      8'sd77:  angle = 10'sd171;
+      8'sd78:  angle = 10'sd256;
+      8'sd79:  angle = 10'sd341;
+      8'sd80:  angle = 10'sd512;
+      default: angle = 10'sd0;
+    endcase
+    return angle;
+  endfunction
+
+  // round(16384 / |angle|) for the negative angles
+  function automatic logic [14:0] inverse_of(input logic [5:0] magnitude);
+    logic [14:0] inverse;
+    case (magnitude)
+      6'd1:    inverse = 15'd16384;
+      6'd2:    inverse = 15'd8192;
+      6'd3:    inverse = 15'd5461;
+      6'd4:    inverse = 15'd4096;
+      6'd6:    inverse = 15'd2731;
+      6'd8:    inverse = 15'd2048;
+      6'd10:   inverse = 15'd1638;
+      6'd12:   inverse = 15'd1365;
+      6'd14:   inverse = 15'd1170;
+      6'd16:   inverse = 15'd1024;
+      6'd18:   inverse = 15'd910;
+      6'd20:   inverse = 15'd819;
+      6'd23:   inverse = 15'd712;
+      6'd26:   inverse = 15'd630;
+      6'd29:   inverse = 15'd565;
+      default: inverse = 15'd512;
+    endcase
+    return inverse;
+  endfunction
+
+  gpm_pkg::unit_t unit_q;
+  logic           busy_q;
+  logic           start_q;
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      unit_q <= unit;
+    end
+  end
+
+  // wide-angle mapping and angle
+  logic [2:0]        unit_log_width;
+  logic [2:0]        unit_log_height;
+  logic [1:0]        ratio;
+  logic signed [7:0] mode_plain;
+  logic signed [7:0] mode_mapped;
+  logic signed [9:0] angle;
+  logic              mode_planar;
+  logic              mode_dc;
+  logic              mode_vertical;
+  logic              mode_negative;
+  logic [14:0]       inverse;
+
+  assign unit_log_width  = 3'd3 + 3'(unit.width_code);
+  assign unit_log_height = 3'd3 + 3'(unit.height_code);
+  assign ratio           = (unit.width_code > unit.height_code) ? unit.width_code - unit.height_code : unit.height_code - unit.width_code;
+  assign mode_plain      = 8'(unit.intra_mode);
+  assign mode_planar     = unit.intra_mode == 7'd0;
+  assign mode_dc         = unit.intra_mode == 7'd1;
+
+  always_comb begin
+    mode_mapped = mode_plain;
+    if (!mode_planar && !mode_dc) begin
+      if ((unit.width_code > unit.height_code) && (mode_plain < ((ratio > 2'd1) ? 8'sd8 + 8'(2 * ratio) : 8'sd8))) begin
+        mode_mapped = mode_plain + 8'sd65;
+      end
+      if ((unit.height_code > unit.width_code) && (mode_plain > ((ratio > 2'd1) ? 8'sd60 - 8'(2 * ratio) : 8'sd60))) begin
+        mode_mapped = mode_plain - 8'sd67;
+      end
+    end
+  end
+
+  assign angle         = angle_of(mode_mapped);
+  assign mode_vertical = mode_planar | mode_dc | (mode_mapped >= 8'sd34);
+  assign mode_negative = ~mode_planar & ~mode_dc & (angle < 10'sd0);
+  assign inverse       = mode_planar ? 15'd512 : inverse_of(6'(-angle));
+
+  // decoded unit
+  logic              planar_q;
+  logic              dc_q;
+  logic              vertical_q;
+  logic              negative_q;
+  logic              project_q;
+  logic signed [9:0] angle_q;
+  logic [7:0]        offset_q;
+  logic [2:0]        log_width_q;
+  logic [2:0]        log_height_q;
+  logic [14:0]       inverse_q;
+  logic [8:0]        step_high_q [1:8];
+  logic [8:0]        step_low_q  [1:8];
+  logic [9:0]        unit_beats_q;
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      planar_q     <= mode_planar;
+      dc_q         <= mode_dc;
+      vertical_q   <= mode_vertical;
+      negative_q   <= mode_negative;
+      project_q    <= mode_planar | mode_negative;
+      angle_q      <= (mode_planar | mode_dc) ? 10'sd0 : angle;
+      offset_q     <= mode_planar ? 8'd64 : (mode_negative ? 8'd63 : 8'd0);
+      log_width_q  <= unit_log_width;
+      log_height_q <= unit_log_height;
+      unit_beats_q <= 10'((15'd3 << (4'(unit_log_width) + 4'(unit_log_height))) >> 4);
+      inverse_q    <= inverse;
+    end
+  end
+
+  // projection steps t * inverse, a cycle after the load
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      for (int t = 1; t <= 8; t++) begin
+        step_high_q[t] <= 9'((18'(t) * 18'(inverse_q)) >> 9);
+        step_low_q[t]  <= 9'(18'(t) * 18'(inverse_q));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= unit_load;
+    end
+  end
+
+  // ===========================================================================
+  // Component parameters
+  // ===========================================================================
+
+  logic [1:0] served_q;
+  logic       switch_now;
+  logic [1:0] switch_comp;
+  logic       param_load;
+  logic [1:0] param_comp;
+
+  assign param_load = start_q | switch_now;
+  assign param_comp = start_q ? 2'd0 : switch_comp;
+
+  // block of one component and its reference runs
+  logic [2:0] next_log_width;
+  logic [2:0] next_log_height;
+  logic [6:0] next_width;
+  logic [6:0] next_height;
+  logic [7:0] next_row_count;
+  logic [7:0] next_column_count;
+  logic [7:0] next_main_length;
+  logic [7:0] next_side_length;
+  logic [7:0] next_main_count;
+  logic [7:0] next_side_count;
+
+  assign next_log_width    = log_width_q - 3'(param_comp != 2'd0);
+  assign next_log_height   = log_height_q - 3'(param_comp != 2'd0);
+  assign next_width        = 7'd1 << next_log_width;
+  assign next_height       = 7'd1 << next_log_height;
+  assign next_row_count    = unit_q.above_avail ? 8'(next_width) + ((param_comp == 2'd0) ? 8'(unit_q.above_right) << 2 : 8'(unit_q.above_right) << 1) : 8'd0;
+  assign next_column_count = unit_q.left_avail ? 8'(next_height) + ((param_comp == 2'd0) ? 8'(unit_q.below_left) << 2 : 8'(unit_q.below_left) << 1) : 8'd0;
+  assign next_main_length  = vertical_q ? 8'(next_width) : 8'(next_height);
+  assign next_side_length  = vertical_q ? 8'(next_height) : 8'(next_width);
+  assign next_main_count   = vertical_q ? next_row_count : next_column_count;
+  assign next_side_count   = vertical_q ? next_column_count : next_row_count;
+
+  // sample source of a main or side index: group, beat and lane
+  function automatic logic [9:0] main_source(input logic [7:0] index, input logic [7:0] length, input logic vertical);
+    logic [7:0] rest;
+    logic [2:0] group;
+    if (index < length) begin
+      rest  = index;
+      group = vertical ? GROUP_ROW : GROUP_COLUMN;
+    end else begin
+      rest  = index - length;
+      group = vertical ? GROUP_RIGHT : GROUP_BELOW;
+    end
+    return {group, rest[6:3], rest[2:0]};
+  endfunction
+
+  function automatic logic [9:0] side_source(input logic [7:0] index, input logic [7:0] length, input logic vertical);
+    logic [7:0] rest;
+    logic [2:0] group;
+    if (index < length) begin
+      rest  = index;
+      group = vertical ? GROUP_COLUMN : GROUP_ROW;
+    end else begin
+      rest  = index - length;
+      group = vertical ? GROUP_BELOW : GROUP_RIGHT;
+    end
+    return {group, rest[6:3], rest[2:0]};
+  endfunction
+
+  // substitution sources, constant 512 when nothing is available
+  logic       next_main_fill_const;
+  logic [9:0] next_main_fill_source;
+  logic       next_side_fill_const;
+  logic [9:0] next_side_fill_source;
+  logic       next_corner_real;
+  logic       next_corner_const;
+  logic [9:0] next_corner_source;
+  logic [6:0] next_limit;
+  logic signed [16:0] next_reach;
+
+  always_comb begin
+    next_main_fill_const  = 1'b0;
+    next_side_fill_const  = 1'b0;
+    next_corner_const     = 1'b0;
+    next_main_fill_source = '0;
+    next_side_fill_source = '0;
+    next_corner_source    = '0;
+    if (next_main_count != 8'd0) begin
+      next_main_fill_source = main_source(next_main_count - 8'd1, next_main_length, vertical_q);
+    end else if (next_side_count != 8'd0) begin
+      next_main_fill_source = side_source(8'd0, next_side_length, vertical_q);
+    end else begin
+      next_main_fill_const = 1'b1;
+    end
+    if (next_side_count != 8'd0) begin
+      next_side_fill_source = side_source(next_side_count - 8'd1, next_side_length, vertical_q);
+    end else if (next_main_count != 8'd0) begin
+      next_side_fill_source = main_source(8'd0, next_main_length, vertical_q);
+    end else begin
+      next_side_fill_const = 1'b1;
+    end
+    if (unit_q.left_avail) begin
+      next_corner_source = vertical_q ? side_source(8'd0, next_side_length, 1'b1) : main_source(8'd0, next_main_length, 1'b0);
+    end else if (unit_q.above_avail) begin
+      next_corner_source = vertical_q ? main_source(8'd0, next_main_length, 1'b1) : side_source(8'd0, next_side_length, 1'b0);
+    end else begin
+      next_corner_const = 1'b1;
+    end
+  end
+
+  assign next_corner_real = unit_q.above_avail & unit_q.left_avail;
+  assign next_reach       = -(($signed({9'd0, next_side_length}) * 17'(angle_q)) >>> 5);
+
+  always_comb begin
+    if (planar_q) begin
+      next_limit = 7'(next_height);
+    end else if (next_reach > 17'sd63) begin
+      next_limit = 7'd63;
+    end else begin
+      next_limit = 7'(next_reach);
+    end
+  end
+
+  logic [2:0] log_width_c_q;
+  logic [2:0] log_height_c_q;
+  logic [6:0] width_c_q;
+  logic [6:0] height_c_q;
+  logic [7:0] main_length_q;
+  logic [7:0] side_length_q;
+  logic [7:0] main_count_q;
+  logic [7:0] side_count_q;
+  logic [9:0] main_fill_source_q;
+  logic [9:0] side_fill_source_q;
+  logic [9:0] corner_source_q;
+  logic       corner_real_q;
+  logic [6:0] limit_q;
+  logic [7:0] main_fill_low_q;
+  logic       above_q;
+  logic       left_q;
+
+  always_ff @(posedge clk) begin
+    if (param_load) begin
+      log_width_c_q      <= next_log_width;
+      log_height_c_q     <= next_log_height;
+      width_c_q          <= next_width;
+      height_c_q         <= next_height;
+      main_length_q      <= next_main_length;
+      side_length_q      <= next_side_length;
+      main_count_q       <= next_main_count;
+      side_count_q       <= next_side_count;
+      corner_real_q      <= next_corner_real;
+      limit_q            <= project_q ? next_limit : 7'd0;
+      main_fill_low_q    <= offset_q + next_main_count + 8'd1;
+      above_q            <= unit_q.above_avail;
+      left_q             <= unit_q.left_avail;
+    end
+  end
+
+  // ===========================================================================
+  // Chroma reference store and replay
+  // ===========================================================================
+
+  // Chroma beats that arrive before their component is served wait here as
+  // beats, and are replayed in return order through the same assembly stage.
+  function automatic logic [4:0] slot_of(input logic [2:0] group, input logic [3:0] beat);
+    logic [4:0] base;
+    case (group)
+      GROUP_ROW:    base = 5'd0;
+      GROUP_COLUMN: base = 5'd4;
+      GROUP_CORNER: base = 5'd8;
+      GROUP_RIGHT:  base = 5'd9;
+      default:      base = 5'd13;
+    endcase
+    return base + 5'(beat[1:0]);
+  endfunction
+
+  // beats of each chroma group
+  logic [2:0] chroma_beats [0:7];
+  logic [2:0] chroma_row_beats;
+  logic [2:0] chroma_column_beats;
+  logic [5:0] chroma_right;
+  logic [5:0] chroma_below;
+
+  assign chroma_row_beats    = (log_width_q == 3'd3) ? 3'd1 : 3'(1 << (log_width_q - 3'd4));
+  assign chroma_column_beats = (log_height_q == 3'd3) ? 3'd1 : 3'(1 << (log_height_q - 3'd4));
+  assign chroma_right        = 6'(unit_q.above_right) << 1;
+  assign chroma_below        = 6'(unit_q.below_left) << 1;
+  assign chroma_beats[0]     = unit_q.above_avail ? chroma_row_beats : 3'd0;
+  assign chroma_beats[1]     = unit_q.left_avail ? chroma_column_beats : 3'd0;
+  assign chroma_beats[2]     = 3'(unit_q.above_avail & unit_q.left_avail);
+  assign chroma_beats[3]     = unit_q.above_avail ? 3'((chroma_right + 6'd7) >> 3) : 3'd0;
+  assign chroma_beats[4]     = unit_q.left_avail ? 3'((chroma_below + 6'd7) >> 3) : 3'd0;
+  assign chroma_beats[5]     = 3'd0;
+  assign chroma_beats[6]     = 3'd0;
+  assign chroma_beats[7]     = 3'd0;
+
+  logic [79:0] slot_data     [0:33];
+  logic [33:0] slot_filled_q;
+
+  logic        replay_valid_q;
+  logic [2:0]  replay_group_q;
+  logic [3:0]  replay_beat_q;
+  logic        port_luma;
+  logic        port_served;
+  logic        port_direct;
+  logic        replay_take;
+  logic        replay_advance;
+  logic [5:0]  replay_index;
+  logic [5:0]  port_index;
+  logic        port_store;
+
+  assign port_luma      = ref_valid & (ref_comp == 2'd0) & (served_q == 2'd0) & busy_q;
+  assign port_served    = ref_valid & (ref_comp == served_q) & (served_q != 2'd0) & busy_q;
+  assign port_direct    = port_served & replay_valid_q & (ref_group == replay_group_q) & (ref_beat == replay_beat_q);
+  assign replay_index   = 6'(slot_of(replay_group_q, replay_beat_q)) + ((served_q == 2'd2) ? 6'd17 : 6'd0);
+  assign port_index     = 6'(slot_of(ref_group, ref_beat)) + ((ref_comp == 2'd2) ? 6'd17 : 6'd0);
+  assign replay_take    = replay_valid_q & ~port_direct & slot_filled_q[replay_index];
+  assign replay_advance = port_direct | replay_take;
+  assign port_store     = ref_valid & (ref_comp != 2'd0) & ~port_direct & busy_q;
+
+  for (genvar s = 0; s < 34; s++) begin : g_slot
+    logic        slot_clk;
+    logic        slot_write;
+    logic [79:0] beat_q;
+
+    assign slot_write = port_store & (port_index == 6'(s));
+
+    gpm_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (slot_write),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat_q <= ref_data;
+    end
+
+    assign slot_data[s] = beat_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      slot_filled_q <= '0;
+    end else if (port_store) begin
+      slot_filled_q[port_index] <= 1'b1;
+    end
+  end
+
+  // next beat of the served chroma component in return order
+  logic       replay_next_valid;
+  logic [2:0] replay_next_group;
+  logic [3:0] replay_next_beat;
+  logic [2:0] replay_from_group;
+  logic [3:0] replay_from_beat;
+  logic       replay_restart;
+
+  assign replay_restart    = switch_now & (switch_comp != 2'd0);
+  assign replay_from_group = replay_restart ? GROUP_ROW : replay_group_q;
+  assign replay_from_beat  = replay_restart ? 4'd0 : replay_beat_q + 4'd1;
+
+  always_comb begin
+    logic found;
+    found             = 1'b0;
+    replay_next_group = GROUP_ROW;
+    replay_next_beat  = 4'd0;
+    if (replay_from_beat < 4'(chroma_beats[replay_from_group])) begin
+      found             = 1'b1;
+      replay_next_group = replay_from_group;
+      replay_next_beat  = replay_from_beat;
+    end
+    for (int g = 0; g < 5; g++) begin
+      if (!found && (3'(g) > replay_from_group) && (chroma_beats[g] != 3'd0)) begin
+        found             = 1'b1;
+        replay_next_group = 3'(g);
+        replay_next_beat  = 4'd0;
+      end
+    end
+    replay_next_valid = found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      replay_valid_q <= 1'b0;
+    end else if (replay_restart || replay_advance) begin
+      replay_valid_q <= replay_next_valid;
+      replay_group_q <= replay_next_group;
+      replay_beat_q  <= replay_next_beat;
+    end
+  end
+
+  // ===========================================================================
+  // Assembly
+  // ===========================================================================
+
+  logic        assembly_valid_q;
+  logic [1:0]  assembly_comp_q;
+  logic [2:0]  assembly_group_q;
+  logic [3:0]  assembly_beat_q;
+  logic [79:0] assembly_data_q;
+  logic        assembly_load;
+
+  assign assembly_load = port_luma | replay_advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assembly_valid_q <= 1'b0;
+    end else begin
+      assembly_valid_q <= assembly_load & ~switch_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assembly_load) begin
+      assembly_comp_q  <= served_q;
+      assembly_group_q <= replay_take ? replay_group_q : ref_group;
+      assembly_beat_q  <= replay_take ? replay_beat_q : ref_beat;
+      assembly_data_q  <= replay_take ? slot_data[replay_index] : ref_data;
+    end
+  end
+
+  // ===========================================================================
+  // Window writes: placement, projection and substitution
+  // ===========================================================================
+
+  logic       beat_here;
+  logic       beat_main;
+  logic       beat_main_ext;
+  logic       beat_side;
+  logic       beat_side_ext;
+  logic       beat_corner;
+  logic [7:0] beat_start;
+  logic [7:0] main_first;
+  logic [7:0] main_group_length;
+  logic [3:0] main_take;
+  logic [7:0] main_position;
+  logic [7:0] side_first;
+  logic [7:0] side_group_length;
+  logic [3:0] side_take;
+  logic [9:0] side_last;
+
+  assign beat_here     = assembly_valid_q & (assembly_comp_q == served_q);
+  assign beat_main_ext = assembly_group_q == (vertical_q ? GROUP_RIGHT : GROUP_BELOW);
+  assign beat_main     = beat_here & (beat_main_ext | (assembly_group_q == (vertical_q ? GROUP_ROW : GROUP_COLUMN)));
+  assign beat_side_ext = assembly_group_q == (vertical_q ? GROUP_BELOW : GROUP_RIGHT);
+  assign beat_side     = beat_here & (beat_side_ext | (assembly_group_q == (vertical_q ? GROUP_COLUMN : GROUP_ROW)));
+  assign beat_corner   = beat_here & (assembly_group_q == GROUP_CORNER);
+  assign beat_start    = {1'b0, assembly_beat_q, 3'b000};
+
+  // main run: samples x0 .. x0 + take - 1 at window position offset + 1 + x
+  assign main_first        = (beat_main_ext ? main_length_q : 8'd0) + beat_start;
+  assign main_group_length = beat_main_ext ? main_count_q - main_length_q : main_length_q;
+  assign main_take         = beat_corner ? 4'd1 : (((main_group_length - beat_start) > 8'd8) ? 4'd8 : 4'(main_group_length - beat_start));
+  assign main_position     = beat_corner ? offset_q : offset_q + 8'd1 + main_first;
+
+  // side run: side indices s0 .. s0 + take - 1, index 0 being the corner
+  assign side_first        = 8'd1 + (beat_side_ext ? side_length_q : 8'd0) + beat_start;
+  assign side_group_length = beat_side_ext ? side_count_q - side_length_q : side_length_q;
+  assign side_take         = ((side_group_length - beat_start) > 8'd8) ? 4'd8 : 4'(side_group_length - beat_start);
+  assign side_last         = 10'(side_first) + 10'(side_take) - 10'd1;
+
+  // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
+  // into its integer part and a 9-bit remainder
+  logic [6:0] cursor_q;
+  logic [9:0] cursor_whole_q;
+  logic [8:0] cursor_part_q;
+
+  logic signed [10:0] cursor_room;
+  logic [10:0]        step_sum     [0:8];
+  logic [9:0]         step_index   [0:8];
+  logic [8:0]         step_part    [0:8];
+  logic [7:0]         project_hit;
+  logic [3:0]         project_take;
+  logic [2:0]         project_lane [0:7];
+  logic               project_beat;
+
+  logic [9:0] cursor_start;
+
+  assign cursor_start = 10'(inverse_q[8:0]) + 10'd256;
+  assign project_beat = beat_side & project_q;
+  assign cursor_room  = $signed({1'b0, side_last}) - $signed({1'b0, cursor_whole_q});
+
+  always_comb begin
+    step_sum[0]   = {2'b00, cursor_part_q};
+    step_index[0] = cursor_whole_q;
+    step_part[0]  = cursor_part_q;
+    for (int t = 1; t <= 8; t++) begin
+      step_sum[t]   = 11'(cursor_part_q) + 11'(step_low_q[t]);
+      step_index[t] = cursor_whole_q + 10'(step_high_q[t]) + 10'(step_sum[t][9]);
+      step_part[t]  = step_sum[t][8:0];
+    end
+  end
+
+  always_comb begin
+    logic open;
+    open         = 1'b1;
+    project_take = 4'd0;
+    for (int t = 0; t < 8; t++) begin
+      logic fits;
+      if (t == 0) begin
+        fits = cursor_room >= 11'sd0;
+      end else if (step_sum[t][9]) begin
+        fits = $signed({2'b00, step_high_q[t]}) < cursor_room;
+      end else begin
+        fits = $signed({2'b00, step_high_q[t]}) <= cursor_room;
+      end
+      project_hit[t] = open & fits & ((cursor_q + 7'(t)) <= limit_q);
+      open           = project_hit[t];
+      if (project_hit[t]) begin
+        project_take = 4'(t + 1);
+      end
+      project_lane[t] = step_index[t][2:0] - side_first[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (param_load) begin
+      cursor_q       <= 7'd1;
+      cursor_whole_q <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
+      cursor_part_q  <= cursor_start[8:0];
+    end else if (project_beat) begin
+      cursor_q       <= cursor_q + 7'(project_take);
+      cursor_whole_q <= step_index[project_take];
+      cursor_part_q  <= step_part[project_take];
+    end
+  end
+
+  // substitution sources met by the assembled beat
+  logic       main_fill_hit;
+  logic       side_fill_hit;
+  logic       corner_fill_hit;
+  logic       main_fill_pending_q;
+  logic       side_fill_pending_q;
+  logic       corner_fill_pending_q;
+  logic [9:0] main_fill_value;
+  logic [9:0] side_fill_value;
+  logic [9:0] corner_fill_value;
+
+  function automatic logic source_hit(input logic [9:0] source, input logic [2:0] group, input logic [3:0] beat);
+    return (source[9:7] == group) & (source[6:3] == beat);
+  endfunction
+
+  assign main_fill_hit     = main_fill_pending_q & (main_fill_source_q[9:7] == 3'd7 | (beat_here & source_hit(main_fill_source_q, assembly_group_q, assembly_beat_q)));
+  assign side_fill_hit     = side_fill_pending_q & (side_fill_source_q[9:7] == 3'd7 | (beat_here & source_hit(side_fill_source_q, assembly_group_q, assembly_beat_q)));
+  assign corner_fill_hit   = corner_fill_pending_q & (corner_source_q[9:7] == 3'd7 | (beat_here & source_hit(corner_source_q, assembly_group_q, assembly_beat_q)));
+  assign main_fill_value   = (main_fill_source_q[9:7] == 3'd7) ? 10'd512 : assembly_data_q[10*main_fill_source_q[2:0] +: 10];
+  assign side_fill_value   = (side_fill_source_q[9:7] == 3'd7) ? 10'd512 : assembly_data_q[10*side_fill_source_q[2:0] +: 10];
+  assign corner_fill_value = (corner_source_q[9:7] == 3'd7) ? 10'd512 : assembly_data_q[10*corner_source_q[2:0] +: 10];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_fill_pending_q   <= 1'b0;
+      side_fill_pending_q   <= 1'b0;
+      corner_fill_pending_q <= 1'b0;
+    end else if (param_load) begin
+      main_fill_pending_q   <= 1'b1;
+      side_fill_pending_q   <= 1'b1;
+      corner_fill_pending_q <= ~next_corner_real;
+    end else begin
+      main_fill_pending_q   <= main_fill_pending_q & ~main_fill_hit;
+      side_fill_pending_q   <= side_fill_pending_q & ~side_fill_hit;
+      corner_fill_pending_q <= corner_fill_pending_q & ~corner_fill_hit;
+    end
+  end
+
+  // A constant source is coded as group 7 so that it fires once the
+  // component parameters are loaded.
+  logic [9:0] main_fill_code;
+  logic [9:0] side_fill_code;
+  logic [9:0] corner_code;
+
+  assign main_fill_code = next_main_fill_const ? 10'h380 : next_main_fill_source;
+  assign side_fill_code = next_side_fill_const ? 10'h380 : next_side_fill_source;
+  assign corner_code    = next_corner_const ? 10'h380 : next_corner_source;
+
+  always_ff @(posedge clk) begin
+    if (param_load) begin
+      main_fill_source_q <= main_fill_code;
+      side_fill_source_q <= side_fill_code;
+      corner_source_q    <= corner_code;
+    end
+  end
+
+  // far-side samples of planar, p(w, -1) and p(-1, h)
+  logic       far_right_hit;
+  logic       far_below_hit;
+  logic [9:0] far_right_value;
+  logic [9:0] far_below_value;
+  logic [7:0] far_right_index;
+  logic [7:0] far_below_index;
+
+  assign far_right_index = 8'(width_c_q);
+  assign far_below_index = 8'(height_c_q) + 8'd1;
+
+  logic [2:0] far_right_lane;
+  logic [2:0] far_below_lane;
+
+  assign far_right_lane = far_right_index[2:0] - main_first[2:0];
+  assign far_below_lane = far_below_index[2:0] - side_first[2:0];
+
+  always_comb begin
+    far_right_hit   = 1'b0;
+    far_right_value = main_fill_value;
+    if (beat_main && !beat_corner && (far_right_index >= main_first) && (far_right_index < main_first + 8'(main_take))) begin
+      far_right_hit   = 1'b1;
+      far_right_value = assembly_data_q[10*far_right_lane +: 10];
+    end else if (main_fill_hit && (far_right_index >= main_count_q)) begin
+      far_right_hit = 1'b1;
+    end
+    far_below_hit   = 1'b0;
+    far_below_value = side_fill_value;
+    if (beat_side && (far_below_index >= side_first) && (10'(far_below_index) <= side_last)) begin
+      far_below_hit   = 1'b1;
+      far_below_value = assembly_data_q[10*far_below_lane +: 10];
+    end else if (side_fill_hit && (far_below_index > side_count_q)) begin
+      far_below_hit = 1'b1;
+    end
+  end
+
+  // DC sums over the row above and the left column
+  logic [12:0] dc_beat_sum;
+  logic [3:0]  dc_lanes;
+
+  assign dc_lanes = (assembly_group_q == GROUP_ROW) ? ((width_c_q == 7'd4) ? 4'd4 : 4'd8) : ((height_c_q == 7'd4) ? 4'd4 : 4'd8);
+
+  always_comb begin
+    dc_beat_sum = 13'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (4'(k) < dc_lanes) begin
+        dc_beat_sum = dc_beat_sum + 13'(assembly_data_q[10*k +: 10]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Placement stage registers
+  // ---------------------------------------------------------------------------
+
+  logic        place_bus_q;
+  logic        place_side_q;
+  logic [7:0]  place_low_q;
+  logic [7:0]  place_high_q;
+  logic [2:0]  place_rotate_q;
+  logic [2:0]  place_lane_q [0:7];
+  logic [79:0] place_data_q;
+  logic [7:0]  place_main_limit_q;
+  logic        place_main_q;
+  logic        place_corner_q;
+  logic [6:0]  place_side_limit_q;
+  logic        place_main_fill_q;
+  logic        place_side_fill_q;
+  logic        place_corner_fill_q;
+  logic [9:0]  place_main_fill_value_q;
+  logic [9:0]  place_side_fill_value_q;
+  logic [9:0]  place_corner_fill_value_q;
+  logic [7:0]  place_side_fill_high_q;
+  logic        place_side_fill_region_q;
+  logic        place_dc_row_q;
+  logic        place_dc_column_q;
+  logic [12:0] place_dc_sum_q;
+  logic        place_far_right_q;
+  logic        place_far_below_q;
+  logic [9:0]  place_far_right_value_q;
+  logic [9:0]  place_far_below_value_q;
+
+  logic [6:0]  side_fill_from;
+  logic [7:0]  project_high;
+
+  assign side_fill_from = project_beat ? cursor_q + 7'(project_take) : cursor_q;
+  assign project_high   = offset_q - 8'(cursor_q);
+
+  always_ff @(posedge clk) begin
+    if (rst || param_load) begin
+      place_bus_q         <= 1'b0;
+      place_main_q        <= 1'b0;
+      place_corner_q      <= 1'b0;
+      place_side_q        <= 1'b0;
+      place_main_fill_q   <= 1'b0;
+      place_side_fill_q   <= 1'b0;
+      place_corner_fill_q <= 1'b0;
+      place_dc_row_q      <= 1'b0;
+      place_dc_column_q   <= 1'b0;
+      place_far_right_q   <= 1'b0;
+      place_far_below_q   <= 1'b0;
+    end else begin
+      place_bus_q         <= beat_main | beat_corner | (project_beat & (project_take != 4'd0));
+      place_main_q        <= beat_main;
+      place_corner_q      <= beat_corner;
+      place_side_q        <= project_beat & (project_take != 4'd0);
+      place_main_fill_q   <= main_fill_hit;
+      place_side_fill_q   <= side_fill_hit;
+      place_corner_fill_q <= corner_fill_hit;
+      place_dc_row_q      <= beat_here & (assembly_group_q == GROUP_ROW);
+      place_dc_column_q   <= beat_here & (assembly_group_q == GROUP_COLUMN);
+      place_far_right_q   <= planar_q & far_right_hit;
+      place_far_below_q   <= planar_q & far_below_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_data_q              <= assembly_data_q;
+    place_main_limit_q        <= main_first + 8'(main_take);
+    place_side_limit_q        <= cursor_q + 7'(project_take) - 7'd1;
+    place_main_fill_value_q   <= main_fill_value;
+    place_side_fill_value_q   <= side_fill_value;
+    place_corner_fill_value_q <= corner_fill_value;
+    place_side_fill_high_q    <= offset_q - 8'(side_fill_from);
+    place_side_fill_region_q  <= project_q & (8'(side_fill_from) <= offset_q);
+    place_dc_sum_q            <= dc_beat_sum;
+    place_far_right_value_q   <= far_right_value;
+    place_far_below_value_q   <= far_below_value;
+    for (int t = 0; t < 8; t++) begin
+      place_lane_q[t] <= project_lane[t];
+    end
+    if (project_beat) begin
+      place_low_q    <= project_high - 8'(project_take) + 8'd1;
+      place_high_q   <= project_high;
+      place_rotate_q <= project_high[2:0];
+    end else begin
+      place_low_q    <= main_position;
+      place_high_q   <= main_position + 8'(main_take) - 8'd1;
+      place_rotate_q <= main_position[2:0];
+    end
+  end
+
+  // write bus: sample q goes to the window positions equal to q modulo 8
+  logic [79:0] bus_data;
+  logic [9:0]  projected [0:7];
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      projected[t] = place_data_q[10*place_lane_q[t] +: 10];
+    end
+    for (int q = 0; q < 8; q++) begin
+      if (place_side_q) begin
+        bus_data[10*q +: 10] = projected[3'(place_rotate_q - 3'(q))];
+      end else begin
+        bus_data[10*q +: 10] = place_data_q[10*(3'(3'(q) - place_rotate_q)) +: 10];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Readiness of the served component
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]  main_ready_q;
+  logic [6:0]  side_ready_q;
+  logic        corner_ok_q;
+  logic        main_fill_ok_q;
+  logic        side_fill_ok_q;
+  logic        far_right_ok_q;
+  logic        far_below_ok_q;
+  logic [9:0]  far_right_q;
+  logic [9:0]  far_below_q;
+  logic [9:0]  main_fill_q;
+  logic [9:0]  side_fill_q;
+  logic [16:0] dc_row_sum_q;
+  logic [16:0] dc_column_sum_q;
+  logic [3:0]  dc_row_beats_q;
+  logic [3:0]  dc_column_beats_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || param_load) begin
+      main_ready_q      <= 8'd0;
+      side_ready_q      <= 7'd0;
+      corner_ok_q       <= 1'b0;
+      main_fill_ok_q    <= 1'b0;
+      side_fill_ok_q    <= 1'b0;
+      far_right_ok_q    <= 1'b0;
+      far_below_ok_q    <= 1'b0;
+      dc_row_sum_q      <= 17'd0;
+      dc_column_sum_q   <= 17'd0;
+      dc_row_beats_q    <= 4'd0;
+      dc_column_beats_q <= 4'd0;
+    end else begin
+      if (place_main_q) begin
+        main_ready_q <= place_main_limit_q;
+      end
+      if (place_side_q) begin
+        side_ready_q <= place_side_limit_q;
+      end
+      if (place_corner_q || place_corner_fill_q) begin
+        corner_ok_q <= 1'b1;
+      end
+      if (place_main_fill_q) begin
+        main_fill_ok_q <= 1'b1;
+      end
+      if (place_side_fill_q) begin
+        side_fill_ok_q <= 1'b1;
+      end
+      if (place_far_right_q) begin
+        far_right_ok_q <= 1'b1;
+      end
+      if (place_far_below_q) begin
+        far_below_ok_q <= 1'b1;
+      end
+      if (place_dc_row_q) begin
+        dc_row_sum_q   <= dc_row_sum_q + 17'(place_dc_sum_q);
+        dc_row_beats_q <= dc_row_beats_q + 4'd1;
+      end
+      if (place_dc_column_q) begin
+        dc_column_sum_q   <= dc_column_sum_q + 17'(place_dc_sum_q);
+        dc_column_beats_q <= dc_column_beats_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_far_right_q) begin
+      far_right_q <= place_far_right_value_q;
+    end
+    if (place_far_below_q) begin
+      far_below_q <= place_far_below_value_q;
+    end
+    if (place_main_fill_q) begin
+      main_fill_q <= place_main_fill_value_q;
+    end
+    if (place_side_fill_q) begin
+      side_fill_q <= place_side_fill_value_q;
+    end
+  end
+
+  // DC value
+  logic [3:0]  dc_row_need;
+  logic [3:0]  dc_column_need;
+  logic        dc_use_row;
+  logic        dc_use_column;
+  logic        dc_ok;
+  logic [17:0] dc_total;
+  logic [3:0]  dc_shift;
+  logic [17:0] dc_rounded;
+  logic [9:0]  dc_value;
+
+  assign dc_row_need    = (width_c_q <= 7'd8) ? 4'd1 : 4'(width_c_q >> 3);
+  assign dc_column_need = (height_c_q <= 7'd8) ? 4'd1 : 4'(height_c_q >> 3);
+  assign dc_use_row     = width_c_q >= height_c_q;
+  assign dc_use_column  = height_c_q >= width_c_q;
+  assign dc_ok          = (~dc_use_row | (above_q ? dc_row_beats_q == dc_row_need : main_fill_ok_q)) & (~dc_use_column | (left_q ? dc_column_beats_q == dc_column_need : side_fill_ok_q));
+
+  always_comb begin
+    logic [17:0] row_part;
+    logic [17:0] column_part;
+    row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << log_width_c_q;
+    column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << log_height_c_q;
+    if (dc_use_row && dc_use_column) begin
+      dc_total = row_part + column_part;
+      dc_shift = 4'(log_width_c_q) + 4'd1;
+    end else if (dc_use_row) begin
+      dc_total = row_part;
+      dc_shift = 4'(log_width_c_q);
+    end else begin
+      dc_total = column_part;
+      dc_shift = 4'(log_height_c_q);
+    end
+    dc_rounded = (dc_total + (18'd1 << (dc_shift - 4'd1))) >> dc_shift;
+    dc_value   = dc_rounded[9:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference shifter
+  // ---------------------------------------------------------------------------
+
+  logic         select_valid;
+  logic [7:0]   select_base;
+  logic [5:0]   left_position;
+  logic [239:0] segment;
+  logic [9:0]   left_sample;
+
+  gpm_intra_shifter u_shifter (
+    .clk             (clk),
+    .rst             (rst),
+    .test_enable     (test_enable),
+    .bus_valid       (place_bus_q),
+    .bus_low         (place_low_q),
+    .bus_high        (place_high_q),
+    .bus_data        (bus_data),
+    .main_fill_valid (place_main_fill_q),
+    .main_fill_low   (main_fill_low_q),
+    .main_fill_value (place_main_fill_value_q),
+    .side_fill_valid (place_side_fill_q & place_side_fill_region_q),
+    .side_fill_high  (place_side_fill_high_q),
+    .side_fill_value (place_side_fill_value_q),
+    .corner_valid    (place_corner_fill_q),
+    .corner_position (offset_q),
+    .corner_value    (place_corner_fill_value_q),
+    .select_valid    (select_valid),
+    .select_base     (select_base),
+    .left_position   (left_position),
+    .segment         (segment),
+    .left            (left_sample)
+  );
+
+  // ===========================================================================
+  // Beat sequencer
+  // ===========================================================================
+
+  logic       sequence_active_q;
+  logic [1:0] sequence_comp_q;
+  logic [2:0] sequence_strip_q;
+  logic [5:0] sequence_row_q;
+  logic [0:0] sequence_pass_q;
+  logic       sequence_take;
+
+  logic [2:0] sequence_log_width;
+  logic [2:0] sequence_log_height;
+  logic       sequence_narrow;
+  logic [2:0] sequence_last_strip;
+  logic [5:0] sequence_last_row;
+  logic       sequence_end_pass;
+  logic       sequence_end_row;
+  logic       sequence_end_strip;
+
+  assign sequence_log_width  = log_width_q - 3'(sequence_comp_q != 2'd0);
+  assign sequence_log_height = log_height_q - 3'(sequence_comp_q != 2'd0);
+  assign sequence_narrow     = sequence_log_width == 3'd2;
+  assign sequence_last_strip = sequence_narrow ? 3'd0 : 3'((7'd1 << (sequence_log_width - 3'd3)) - 7'd1);
+  assign sequence_last_row   = sequence_narrow ? 6'((7'd1 << (sequence_log_height - 3'd1)) - 7'd1) : 6'((7'd1 << sequence_log_height) - 7'd1);
+  assign sequence_end_pass   = int'(sequence_pass_q) == PASSES - 1;
+  assign sequence_end_row    = sequence_end_pass & (sequence_row_q == sequence_last_row);
+  assign sequence_end_strip  = sequence_end_row & (sequence_strip_q == sequence_last_strip);
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      sequence_active_q <= 1'b0;
+      sequence_comp_q   <= 2'd0;
+      sequence_strip_q  <= 3'd0;
+      sequence_row_q    <= 6'd0;
+      sequence_pass_q   <= 1'd0;
+    end else if (start_q) begin
+      sequence_active_q <= 1'b1;
+    end else if (sequence_take) begin
+      if (!sequence_end_pass) begin
+        sequence_pass_q <= sequence_pass_q + 1'd1;
+      end else begin
+        sequence_pass_q <= 1'd0;
+        if (!sequence_end_row) begin
+          sequence_row_q <= sequence_row_q + 6'd1;
+        end else begin
+          sequence_row_q <= 6'd0;
+          if (!sequence_end_strip) begin
+            sequence_strip_q <= sequence_strip_q + 3'd1;
+          end else begin
+            sequence_strip_q <= 3'd0;
+            if (sequence_comp_q == 2'd2) begin
+              sequence_active_q <= 1'b0;
+            end else begin
+              sequence_comp_q <= sequence_comp_q + 2'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // lane coordinates and the angle product
+  logic [5:0]         lane_x      [0:LANES-1];
+  logic [5:0]         lane_y      [0:LANES-1];
+  logic               lane_live   [0:LANES-1];
+  logic signed [16:0] lane_step   [0:LANES-1];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      int sample;
+      logic [6:0] across;
+      sample       = int'(sequence_pass_q) * LANES + k;
+      lane_live[k] = sample < 8;
+      if (sequence_narrow) begin
+        lane_x[k] = 6'(sample % 4);
+        lane_y[k] = 6'({sequence_row_q, 1'b0} + 7'(sample / 4));
+      end else begin
+        lane_x[k] = 6'({sequence_strip_q, 3'b000} + 6'(sample));
+        lane_y[k] = sequence_row_q;
+      end
+      across       = vertical_q ? 7'(lane_y[k]) + 7'd1 : 7'(lane_x[k]) + 7'd1;
+      lane_step[k] = $signed({10'd0, across}) * 17'(angle_q);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Product stage
+  // ---------------------------------------------------------------------------
+
+  logic               step_valid_q;
+  logic [1:0]         step_comp_q;
+  logic               step_first_q;
+  logic               step_live_q [0:LANES-1];
+  logic signed [16:0] step_q      [0:LANES-1];
+  logic [5:0]         step_x_q    [0:LANES-1];
+  logic [5:0]         step_y_q    [0:LANES-1];
+  logic               step_take;
+
+  assign sequence_take = sequence_active_q & (~step_valid_q | step_take);
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      step_valid_q <= 1'b0;
+    end else if (sequence_take) begin
+      step_valid_q <= 1'b1;
+    end else if (step_take) begin
+      step_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequence_take) begin
+      step_comp_q  <= sequence_comp_q;
+      step_first_q <= sequence_pass_q == 1'd0;
+      for (int k = 0; k < LANES; k++) begin
+        step_live_q[k] <= lane_live[k];
+        step_q[k]      <= lane_step[k];
+        step_x_q[k]    <= lane_x[k];
+        step_y_q[k]    <= lane_y[k];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Position stage
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] position_first [0:LANES-1];
+  logic [7:0] position_last  [0:LANES-1];
+  logic [4:0] position_phase [0:LANES-1];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic signed [11:0] whole;
+      logic [4:0]         fraction;
+      logic [5:0]         along;
+      whole    = 12'(step_q[k] >>> 5);
+      fraction = step_q[k][4:0];
+      along    = vertical_q ? step_x_q[k] : step_y_q[k];
+      if (dc_q) begin
+        position_first[k] = 8'd0;
+        position_last[k]  = 8'd0;
+        position_phase[k] = 5'd0;
+      end else if (planar_q) begin
+        position_first[k] = 8'd65 + 8'(step_x_q[k]);
+        position_last[k]  = 8'd65 + 8'(step_x_q[k]);
+        position_phase[k] = 5'd0;
+      end else begin
+        position_first[k] = 8'(12'(offset_q) + 12'(along) + whole + 12'(fraction == 5'd0));
+        position_last[k]  = position_first[k] + ((fraction == 5'd0) ? 8'd0 : 8'd3);
+        position_phase[k] = fraction;
+      end
+    end
+  end
+
+  logic             order_valid_q;
+  logic [1:0]       order_comp_q;
+  logic             order_first_q;
+  logic [LANES-1:0] order_live_q;
+  logic [7:0]       order_first_position_q [0:LANES-1];
+  logic [7:0]       order_last_position_q  [0:LANES-1];
+  logic [4:0]       order_phase_q          [0:LANES-1];
+  logic [5:0]       order_x_q              [0:LANES-1];
+  logic [5:0]       order_y_q              [0:LANES-1];
+  logic             order_lower_q          [0:LANES-1][0:LANES-1];
+  logic             order_span_q           [0:LANES-1][0:LANES-1];
+  logic             order_take;
+  logic             order_done;
+
+  assign step_take = step_valid_q & (~order_valid_q | order_done);
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      order_valid_q <= 1'b0;
+    end else if (step_take) begin
+      order_valid_q <= 1'b1;
+    end else if (order_done) begin
+      order_valid_q <= 1'b0;
+    end
+  end
+
+  // Lane i is taken before lane j when its first position is lower, and a
+  // lane fits the segment of lane i when its last tap is within 23 of it.
+  always_ff @(posedge clk) begin
+    if (step_take) begin
+      order_comp_q  <= step_comp_q;
+      order_first_q <= step_first_q;
+      for (int k = 0; k < LANES; k++) begin
+        order_live_q[k]           <= step_live_q[k];
+        order_first_position_q[k] <= position_first[k];
+        order_last_position_q[k]  <= position_last[k];
+        order_phase_q[k]          <= position_phase[k];
+        order_x_q[k]              <= step_x_q[k];
+        order_y_q[k]              <= step_y_q[k];
+        for (int i = 0; i < LANES; i++) begin
+          order_lower_q[i][k] <= (i < k) ? position_first[i] <= position_first[k] : position_first[i] < position_first[k];
+          order_span_q[k][i]  <= ($signed({1'b0, position_last[k]}) - $signed({1'b0, position_first[i]}) <= 9'sd23) & (~planar_q | (step_y_q[k] == step_y_q[i]));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment issue
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0] pending_q;
+  logic             started_q;
+  logic [LANES-1:0] lowest;
+  logic [LANES-1:0] serve;
+  logic [7:0]       base;
+  logic [5:0]       base_row;
+  logic [LANES-1:0] lane_ready;
+  logic             all_ready;
+  logic             credit_ok;
+  logic             issue;
+  logic             blocked;
+  logic             issue_here;
+  logic [3:0]       outstanding_q;
+  logic             d_valid_q;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lowest[i] = pending_q[i];
+      for (int j = 0; j < LANES; j++) begin
+        if ((j != i) && pending_q[j] && !order_lower_q[i][j]) begin
+          lowest[i] = 1'b0;
+        end
+      end
+    end
+    base     = 8'd0;
+    base_row = 6'd0;
+    for (int i = 0; i < LANES; i++) begin
+      base     = base | ({8{lowest[i]}} & order_first_position_q[i]);
+      base_row = base_row | ({6{lowest[i]}} & order_y_q[i]);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      serve[k] = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        serve[k] = serve[k] | (lowest[i] & order_span_q[k][i]);
+      end
+      serve[k] = serve[k] & pending_q[k];
+    end
+  end
+
+  // A lane is ready when each window position from its first to its last
+  // tap holds its sample, read from the run pointers of the component.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic signed [9:0] first_index;
+      logic signed [9:0] last_index;
+      logic signed [9:0] real_end;
+      logic              ok;
+      first_index = $signed({2'b00, order_first_position_q[k]}) - $signed({2'b00, offset_q});
+      last_index  = $signed({2'b00, order_last_position_q[k]}) - $signed({2'b00, offset_q});
+      real_end    = (last_index < $signed({2'b00, main_count_q})) ? last_index : $signed({2'b00, main_count_q});
+      ok          = 1'b1;
+      if ((first_index < 10'sd0) && !side_fill_ok_q && ((-first_index) > $signed({3'b000, side_ready_q}))) begin
+        ok = 1'b0;
+      end
+      if ((first_index <= 10'sd0) && (last_index >= 10'sd0) && !corner_ok_q) begin
+        ok = 1'b0;
+      end
+      if ((last_index >= 10'sd1) && (real_end >= first_index) && (real_end >= 10'sd1) && (real_end > $signed({2'b00, main_ready_q}))) begin
+        ok = 1'b0;
+      end
+      if ((last_index > $signed({2'b00, main_count_q})) && !main_fill_ok_q) begin
+        ok = 1'b0;
+      end
+      if (planar_q) begin
+        if (!far_right_ok_q || !far_below_ok_q) begin
+          ok = 1'b0;
+        end
+        if (!side_fill_ok_q && (7'(order_y_q[k]) + 7'd1 > side_ready_q)) begin
+          ok = 1'b0;
+        end
+      end
+      if (dc_q) begin
+        ok = dc_ok;
+      end
+      lane_ready[k] = ok;
+    end
+  end
+
+  assign all_ready  = &(~serve | lane_ready);
+  assign credit_ok  = started_q | ~order_first_q | (outstanding_q < 4'(DEPTH));
+  assign issue_here = order_valid_q & (order_comp_q == served_q) & ~switch_now;
+  assign issue      = issue_here & all_ready & credit_ok;
+  assign blocked    = issue_here & ~all_ready;
+  assign order_done = issue & ((pending_q & ~serve) == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      pending_q <= '0;
+      started_q <= 1'b0;
+    end else if (step_take) begin
+      for (int k = 0; k < LANES; k++) begin
+        pending_q[k] <= step_live_q[k];
+      end
+      started_q <= 1'b0;
+    end else if (issue) begin
+      pending_q <= pending_q & ~serve;
+      started_q <= 1'b1;
+    end
+  end
+
+  // component switch once the window is no longer read
+  assign switch_now  = order_valid_q & (order_comp_q != served_q) & ~d_valid_q;
+  assign switch_comp = order_comp_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      served_q <= 2'd0;
+    end else if (switch_now) begin
+      served_q <= switch_comp;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Select stage
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0] d_serve_q;
+  logic [7:0]       d_base_q;
+  logic [5:0]       d_row_q;
+  logic             d_last_q;
+  logic [7:0]       d_first_q [0:LANES-1];
+  logic [4:0]       d_phase_q [0:LANES-1];
+  logic [5:0]       d_x_q     [0:LANES-1];
+  logic [5:0]       d_y_q     [0:LANES-1];
+  logic [9:0]       d_dc_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      d_valid_q <= 1'b0;
+    end else begin
+      d_valid_q <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      d_serve_q <= serve;
+      d_base_q  <= base;
+      d_row_q   <= base_row;
+      d_last_q  <= (pending_q & ~serve) == '0;
+      d_dc_q    <= dc_value;
+      for (int k = 0; k < LANES; k++) begin
+        d_first_q[k] <= order_first_position_q[k];
+        d_phase_q[k] <= order_phase_q[k];
+        d_x_q[k]     <= order_x_q[k];
+        d_y_q[k]     <= order_y_q[k];
+      end
+    end
+  end
+
+  assign select_valid  = d_valid_q;
+  assign select_base   = d_base_q;
+  assign left_position = 6'd63 - d_row_q;
+
+  // ---------------------------------------------------------------------------
+  // Segment stage, broadcast to the lanes
+  // ---------------------------------------------------------------------------
+
+  logic             e_valid_q;
+  logic [LANES-1:0] e_serve_q;
+  logic             e_last_q;
+  logic [4:0]       e_offset_q [0:LANES-1];
+  logic [4:0]       e_phase_q  [0:LANES-1];
+  logic [5:0]       e_x_q      [0:LANES-1];
+  logic [5:0]       e_y_q      [0:LANES-1];
+  logic [9:0]       e_dc_q;
+  logic [9:0]       e_far_right_q;
+  logic [9:0]       e_far_below_q;
+  logic [2:0]       e_log_width_q;
+  logic [2:0]       e_log_height_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      e_valid_q <= 1'b0;
+      e_serve_q <= '0;
+    end else begin
+      e_valid_q <= d_valid_q;
+      e_serve_q <= d_valid_q ? d_serve_q : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid_q) begin
+      e_last_q       <= d_last_q;
+      e_dc_q         <= d_dc_q;
+      e_far_right_q  <= far_right_q;
+      e_far_below_q  <= far_below_q;
+      e_log_width_q  <= log_width_c_q;
+      e_log_height_q <= log_height_c_q;
+      for (int k = 0; k < LANES; k++) begin
+        e_offset_q[k] <= 5'(d_first_q[k] - d_base_q);
+        e_phase_q[k]  <= d_phase_q[k];
+        e_x_q[k]      <= d_x_q[k];
+        e_y_q[k]      <= d_y_q[k];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  logic       f_complete_q;
+  logic       g_complete_q;
+  logic       h_complete_q;
+  logic [0:0] f_pass_q;
+  logic [0:0] g_pass_q;
+  logic [0:0] h_pass_q;
+  logic [0:0] e_pass_q;
+  logic [0:0] d_pass_q;
+  logic [9:0] lane_pred [0:LANES-1];
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      f_complete_q <= 1'b0;
+      g_complete_q <= 1'b0;
+      h_complete_q <= 1'b0;
+    end else begin
+      f_complete_q <= e_valid_q & e_last_q;
+      g_complete_q <= f_complete_q;
+      h_complete_q <= g_complete_q;
+    end
+  end
+
+  // pass of the beat in each stage, for the assembly of a beat at fewer lanes
+  logic [0:0] order_pass_q;
+  logic [0:0] step_pass_q;
+
+  always_ff @(posedge clk) begin
+    if (sequence_take) begin
+      step_pass_q <= sequence_pass_q;
+    end
+    if (step_take) begin
+      order_pass_q <= step_pass_q;
+    end
+    if (issue) begin
+      d_pass_q <= order_pass_q;
+    end
+    if (d_valid_q) begin
+      e_pass_q <= d_pass_q;
+    end
+    f_pass_q <= e_pass_q;
+    g_pass_q <= f_pass_q;
+    h_pass_q <= g_pass_q;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    gpm_intra_lane u_lane (
+      .clk         (clk),
+      .rst         (rst),
+      .test_enable (test_enable),
+      .tap_enable  (e_serve_q[lane]),
+      .prod_enable (f_complete_q),
+      .pred_enable (g_complete_q),
+      .segment     (segment),
+      .offset      (e_offset_q[lane]),
+      .phase       (e_phase_q[lane]),
+      .planar      (planar_q),
+      .dc          (dc_q),
+      .x           (e_x_q[lane]),
+      .y           (e_y_q[lane]),
+      .log_width   (e_log_width_q),
+      .log_height  (e_log_height_q),
+      .left        (left_sample),
+      .far_right   (e_far_right_q),
+      .far_below   (e_far_below_q),
+      .dc_value    (e_dc_q),
+      .pred        (lane_pred[lane])
+    );
+  end
+
+  // ===========================================================================
+  // Output queue
+  // ===========================================================================
+
+  logic [79:0] beat_data;
+  logic        beat_write;
+  logic [79:0] early_q;
+
+  if (PASSES == 1) begin : g_full
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        beat_data[10*k +: 10] = lane_pred[k];
+      end
+    end
+    assign beat_write = h_complete_q;
+    assign early_q    = '0;
+  end else begin : g_split
+    always_ff @(posedge clk) begin
+      if (h_complete_q && (h_pass_q == 1'd0)) begin
+        for (int k = 0; k < LANES; k++) begin
+          early_q[10*k +: 10] <= lane_pred[k];
+        end
+      end
+    end
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        if (k < LANES) begin
+          beat_data[10*k +: 10] = early_q[10*k +: 10];
+        end else begin
+          beat_data[10*k +: 10] = lane_pred[k - LANES];
+        end
+      end
+    end
+    assign beat_write = h_complete_q & (h_pass_q == 1'd1);
+  end
+
+  logic [79:0] queue_q [0:DEPTH-1];
+  logic [2:0]  write_pointer_q;
+  logic [2:0]  read_pointer_q;
+  logic [3:0]  queue_count_q;
+  logic        pop;
+  logic        beat_begin;
+
+  assign pop        = pred_valid & pred_ready;
+  assign beat_begin = issue & ~started_q & order_first_q;
+
+  always_ff @(posedge clk) begin
+    if (beat_write) begin
+      queue_q[write_pointer_q] <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || unit_load) begin
+      write_pointer_q <= 3'd0;
+      read_pointer_q  <= 3'd0;
+      queue_count_q   <= 4'd0;
+      outstanding_q   <= 4'd0;
+    end else begin
+      if (beat_write) begin
+        write_pointer_q <= write_pointer_q + 3'd1;
+      end
+      if (pop) begin
+        read_pointer_q <= read_pointer_q + 3'd1;
+      end
+      queue_count_q <= queue_count_q + 4'(beat_write) - 4'(pop);
+      outstanding_q <= outstanding_q + 4'(beat_begin) - 4'(pop);
+    end
+  end
+
+  assign pred_valid = queue_count_q != 4'd0;
+  assign pred_data  = queue_q[read_pointer_q];
+
+  // unit ends when its last beat has been taken
+  logic [9:0] taken_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q  <= 1'b0;
+      taken_q <= 10'd0;
+    end else if (unit_load) begin
+      busy_q  <= 1'b1;
+      taken_q <= 10'd0;
+    end else if (pop) begin
+      taken_q <= taken_q + 10'd1;
+      if (taken_q + 10'd1 == unit_beats_q) begin
+        busy_q <= 1'b0;
+      end
+    end
+  end
+
+  assign intra_free = ~busy_q;
+
+  // ===========================================================================
+  // Latency check
+  // ===========================================================================
+
+  // A segment that waited on references issues at most two cycles after the
+  // last beat entered assembly, so that beat's samples are at the lane filter
+  // inputs three cycles later: six cycles from the return port register.
+  logic [2:0] event_age_q;
+  logic       blocked_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_age_q <= 3'd7;
+      blocked_q   <= 1'b0;
+    end else begin
+      event_age_q <= (assembly_load | param_load) ? 3'd0 : ((event_age_q == 3'd7) ? 3'd7 : event_age_q + 3'd1);
+      blocked_q   <= blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && blocked_q && issue) begin
+      assert (event_age_q <= 3'd2)
+        else $error("intra reference reached the lanes late: segment issued %0d cycles after the last reference", event_age_q + 3'd1);
+    end
+  end
+
+endmodule
