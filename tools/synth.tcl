@@ -61,7 +61,7 @@ read_rtl {*}$read_options {*}$sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # ---------------------------------------------------------------- build
-synthesize
+synthesize -stages $::env(SYNTH_STAGES)
 
 report_results                > $reports/synth_results.txt
 report_cell_usage             > $reports/synth_cells.txt

@@ -18,6 +18,10 @@ PNR_RUN         = $(PNR) -exit
 VIEWER         ?= openroad
 VIEWER_RUN      = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
+# ---------------------------------------------------------------- GDS merge
+GDS_TOOL       ?= klayout
+GDS_RUN         = $(GDS_TOOL) -zz
+
 # ---------------------------------------------------------------- simulation
 # Four-state run from X: no control output may stay unknown after reset.
 SIM            ?= poppy
@@ -31,4 +35,6 @@ XCHECK_RUN      = $(SIM) sim $(XCHECK_FILES) --top gpm_xcheck_tb --seed 1 \
 # ---------------------------------------------------------------- sign-off
 SIGNOFF        ?= signoff
 
-export SYNTH_SDC_DIR SYNTH_THREADS
+SYNTH_STAGES   ?= $(BUILD)/stages
+
+export SYNTH_SDC_DIR SYNTH_THREADS SYNTH_STAGES
