@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages of gpm_blender through placement
+# flow.mk : layout stages of gpm_blender, synthesis to hand-off
 # ============================================================================
 
 DESIGN         ?= gpm_blender
@@ -63,7 +63,8 @@ export SYNTH_LIBS=$(KIT_SLOW_LIBS)
 export SYNTH_LEFS=$(KIT_LEFS)
 export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
-.PHONY: synth floorplan macros pins taps grid slices place cts grt route early check-floorplan picture
+.PHONY: synth floorplan macros pins taps grid slices place cts grt route eco finish views early \
+        check-floorplan check-layout check-clocks picture picture-final
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -140,20 +141,80 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl flow/report.tcl $(ST
 	$(PNR_RUN) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1)
 	grep -h "^route:" $(FLOW_LOGS)/5_2_route.log
 
+# ---------------------------------------------------------------- ECO
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/report.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1)
+	grep -h "^eco:" $(FLOW_LOGS)/5_3_eco.log
+
+# ---------------------------------------------------------------- final layout
+FINAL_DEF       = $(BUILD)/6_final.def
+FINAL_GDS       = $(BUILD)/6_final.gds
+
+finish: $(FINAL_GDS)
+
+$(FINAL_DEF): $(BUILD)/5_3_eco.odb flow/finish.tcl flow/report.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
+	grep -h "^final:" $(FLOW_LOGS)/6_final.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(GDS_RUN) -rd design=$(DESIGN) -rd def_file=$(FINAL_DEF) -rd lef_files="$(KIT_LEFS)" \
+	    -rd cell_gds="$(KIT_GDS)" -rd layers=$(KIT_LAYERS) -rd out_file=$@ -r flow/gds.py \
+	    > $(FLOW_LOGS)/6_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_gds.log; exit 1)
+	tail -1 $(FLOW_LOGS)/6_gds.log
+
+# ---------------------------------------------------------------- hand-off views
+VIEWS           = $(BUILD)/views
+VIEW_FILES      = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef _ss.lib _ff.lib .sdc .gds)
+
+views: $(VIEW_FILES)
+
+VIEW_LAYOUT     = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef)
+
+$(VIEW_LAYOUT) &: $(FINAL_DEF) flow/views.tcl $(STAGE_INPUTS)
+	$(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_views.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_model.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS)
+	grep -v "^ *set_driving_cell" $(FLOW_SDC) > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_model.sdc flow/timing_model.tcl
+	VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN).sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS)
+	cp $(FLOW_SDC) $@
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $@
+
+# ---------------------------------------------------------------- own layout checks
+check-layout: $(FINAL_DEF)
+	$(PYTHON) scripts/check_layout.py --def $(FINAL_DEF) --settings $(FLOW_SETTINGS) \
+	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv $(addprefix --lef ,$(KIT_LEFS))
+
+check-clocks: $(VIEWS)/$(DESIGN)_ss.spef
+	CLOCK_DATABASE=$(BUILD)/6_final.odb CLOCK_PARASITICS=$(VIEWS)/$(DESIGN)_ss.spef \
+	    $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_LOGS)/check_clocks.log 2>&1 || (tail -20 $(FLOW_LOGS)/check_clocks.log; exit 1)
+	grep -A4 "^corner" $(FLOW_LOGS)/check_clocks.log
+
 # ---------------------------------------------------------------- checks
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
 
-# The chains are stitched after a first global placement; until that stage
-# exists the check reports them as not judged.
-CHECK_FLOORPLAN_FLAGS ?= --unstitched
-
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) \
-	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv $(CHECK_FLOORPLAN_FLAGS) \
+	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv \
 	    $(addprefix --lef ,$(KIT_LEFS))
 
 picture: $(BUILD)/3_place.png
 
 $(BUILD)/3_place.png: $(PLACED_DEF) flow/picture.tcl
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+picture-final: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(FINAL_DEF) flow/picture.tcl
+	FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1

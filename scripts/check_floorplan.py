@@ -105,8 +105,6 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the flow")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--slices", help="slice sites to hold the instances to, within 1 um")
-    parser.add_argument("--unstitched", action="store_true",
-                        help="the scan chains are not stitched yet: report them as not judged")
     args = parser.parse_args()
 
     check = Check()
@@ -238,6 +236,13 @@ def main():
                     last = (x, y)
                     index += 4 if words[index + 3] == ")" else 5
                     continue
+                if word == "RECT" and layer is not None and words[index + 1] == "(" and last is not None:
+                    # a routed net's patch, given as offsets from the last point
+                    offsets = [float(w) / units for w in words[index + 2:index + 6]]
+                    shapes.append((net, layer, (last[0] + offsets[0], last[1] + offsets[1],
+                                                last[0] + offsets[2], last[1] + offsets[3])))
+                    index += 7
+                    continue
                 if word == "RECT" and layer is not None:
                     numbers = [float(w) / units for w in words[index + 1:index + 10] if re.fullmatch(r"-?\d+", w)]
                     shapes.append((net, words[index + 1] if not re.fullmatch(r"-?\d+", words[index + 1]) else layer,
@@ -315,9 +320,8 @@ def main():
     check.result("scan_cells", not plain and scan_cells,
                  f"{len(scan_cells)} scan flip-flops, {len(plain)} plain ones"
                  + (f", such as {plain[0]}" if plain else ""))
-    driven = set()
-    heads = set()
-    scan_names = {c[0] for c in scan_cells}
+    nets = {}
+    net_of = {}
     for words in found.get("NETS", []):
         terms = []
         index = 2
@@ -329,16 +333,83 @@ def main():
                 break
             else:
                 index += 1
-        si = [t for t in terms if t[1] == "SI" and t[0] in scan_names]
-        if si:
-            driven.update(t[0] for t in si)
-            ports = [t[1] for t in terms if t[0] == "PIN" and t[1].startswith("scan_in")]
-            heads.update(ports)
-    if not driven and args.unstitched:
-        print(f"SKIP  chains       not judged: the chains are not stitched yet ({len(scan_cells)} SI pins open), as --unstitched says")
-    else:
-        good = len(heads) == CHAINS and len(driven) == len(scan_cells)
-        check.result("chains", good, f"{len(heads)} chains from scan_in, {len(driven)} of {len(scan_cells)} SI pins driven, target {CHAINS}")
+        nets[words[1]] = terms
+        for term in terms:
+            net_of[term] = words[1]
+    masters = {c[0]: c[1] for c in components}
+    scan_names = {c[0] for c in scan_cells}
+
+    def next_stops(net):
+        """SI pins and scan outputs that a net reaches through buffers and inverters."""
+        stops = []
+        queue = [(net, 0)]
+        seen = set()
+        while queue:
+            current, inverted = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    stops.append(("PIN", pin, inverted))
+                elif inst in scan_names and pin == "SI":
+                    stops.append((inst, pin, inverted))
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", masters.get(inst, "")):
+                    output = net_of.get((inst, "Y"))
+                    if output:
+                        queue.append((output, inverted + masters[inst].startswith("INV")))
+        return stops
+
+    # Each chain is traced from its scan input: through buffers to one SI
+    # pin, from that flip-flop's QN on, until it reaches a scan output.
+    chains = []
+    faults = []
+    stitched = set()
+    for port in sorted((t[1] for n in nets.values() for t in n if t[0] == "PIN" and t[1].startswith("scan_in")),
+                       key=lambda name: int(re.sub(r"\D", "", name) or 0)):
+        net = net_of[("PIN", port)]
+        length = inversions = 0
+        tail = None
+        while True:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                faults.append(f"{port} reaches {len(stops)} SI pins or scan outputs after {length} flip-flops")
+                break
+            inst, pin, inverted = stops[0]
+            inversions += inverted
+            if inst == "PIN":
+                chains.append((port, pin, length, inversions % 2, tail))
+                break
+            if inst in stitched:
+                faults.append(f"{port} loops back to {inst}")
+                break
+            stitched.add(inst)
+            length += 1
+            inversions += 1
+            tail = inst
+            net = net_of.get((inst, "QN"))
+            if net is None:
+                faults.append(f"{port} stops at {inst}, whose QN drives nothing")
+                break
+    lengths = [chain[2] for chain in chains]
+    spread = max(lengths) - min(lengths) if lengths else 0
+    loose = len(scan_cells) - len(stitched)
+    if len(chains) != CHAINS:
+        faults.append(f"{len(chains)} chains, target {CHAINS}")
+    if loose:
+        faults.append(f"{loose} scan flip-flops in no chain")
+    if spread > max(1, sum(lengths) // max(1, len(lengths)) // 100):
+        faults.append(f"lengths {min(lengths)} to {max(lengths)} are not near-equal")
+    crossed = [f"{c[0]} to {c[1]}" for c in chains if re.sub(r"\D", "", c[0]) != re.sub(r"\D", "", c[1])]
+    if crossed:
+        faults.append(f"chains end on another index: {', '.join(crossed[:3])}")
+    synchronized = [c[4] for c in chains if c[4] and c[4].replace("\\", "").startswith("u_reset.")]
+    if synchronized:
+        faults.append(f"chains end on the reset register {synchronized[0]}")
+    check.result("chains", not faults,
+                 f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops, "
+                 f"{len(stitched)} of {len(scan_cells)} stitched, {sum(c[3] for c in chains)} inverted end to end"
+                 if not faults else "; ".join(faults[:4]))
 
     # ------------------------------------------------------------ slices
     if args.slices:

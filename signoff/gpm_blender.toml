@@ -32,7 +32,9 @@ stage  = "layout"
 reason = "the scan flip-flops and chains are made in layout; the RTL declares the scan ports and ties scan_out low"
 
 # ---------------------------------------------------------------- files
-# The layout is the placed DEF until the block is routed.
+# The final layout is given as DEF, since the layout tool's database can't be
+# read by the open tools that sign-off runs.
 [files]
 synth = "build/gpm_blender/synth.v"
-def   = "build/gpm_blender/3_place.def"
+def   = "build/gpm_blender/6_final.def"
+gds   = "build/gpm_blender/6_final.gds"
