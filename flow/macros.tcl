@@ -53,6 +53,9 @@ proc on_step {y} {
     return [expr {floor($y / $::macro_step) * $::macro_step}]
 }
 
+# Back-to-back macros stand four sites apart, because their M4 obstructions
+# at the shared edge otherwise break the M4 spacing rule.
+set macro_gap [expr {4 * $site_width}]
 set column_height [expr {2 * $tall}]
 set column_bottom [on_step [expr {($core_bottom + $core_top - $column_height) / 2.0}]]
 
@@ -66,7 +69,7 @@ proc put {inst x y orient} {
 # a pin channel, and column C turns its pins to the logic.
 set column_a [expr {$core_left + $macro_edge_channel}]
 set column_b [expr {$column_a + $macro_width + $macro_pin_channel}]
-set column_c [expr {$column_b + $macro_width}]
+set column_c [expr {$column_b + $macro_width + $macro_gap}]
 
 put [bank u_interbuf 0] $column_a $column_bottom                       MY
 put [bank u_interbuf 1] $column_a [expr {$column_bottom + $tall}]      MY
@@ -81,11 +84,11 @@ put [bank u_interbuf 5] $column_c [expr {$column_bottom + $tall}]      MY
 # across two pin channels, and the half column of weight masks faces the edge
 # channel at the east.
 set column_6 [expr {$core_right - $macro_edge_channel - $macro_width}]
-set column_5 [expr {$column_6 - $macro_width}]
+set column_5 [expr {$column_6 - $macro_width - $macro_gap}]
 set column_4 [expr {$column_5 - $macro_pin_channel - $macro_width}]
-set column_3 [expr {$column_4 - $macro_width}]
+set column_3 [expr {$column_4 - $macro_width - $macro_gap}]
 set column_2 [expr {$column_3 - $macro_pin_channel - $macro_width}]
-set column_1 [expr {$column_2 - $macro_width}]
+set column_1 [expr {$column_2 - $macro_width - $macro_gap}]
 
 put [bank u_refwin 0]   $column_1 $column_bottom                               R0
 put [bank u_refwin 1]   $column_1 [expr {$column_bottom + $tall}]              R0
