@@ -4,16 +4,18 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/eqcheck.mk
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
 BENCH_CHECKS   ?= lock,design,bench
 
-.PHONY: check model-test cases-check bench xcheck signoff clean
+.PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script
 
 # ---------------------------------------------------------------- landing checks
-# The test command of every landing: model, cases, bench, flow and early checks.
-check: model-test cases-check bench xcheck place early check-floorplan
+# The test command of every landing: model, cases, bench, the flow through
+# routing with its own checks, the early checks and equivalence.
+check: model-test cases-check bench xcheck early check-floorplan route-check check-layout scan equiv
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -31,9 +33,26 @@ xcheck:
 	mkdir -p $(BUILD)/xcheck
 	$(XCHECK_RUN)
 
-# ---------------------------------------------------------------- sign-off
-signoff: place
+# Negative slack or router violations fail unless signoff/pending lists them.
+route-check: $(FINAL_DEF)
+	$(PYTHON) scripts/check_route.py --log $(FLOW_LOGS)/5_3_eco.log --pending signoff/pending --design $(DESIGN)
+
+# ---------------------------------------------------------------- hand-off and sign-off
+handoff: views
+
+# Every result is rebuilt from the committed files before the sign-off run.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) views check-floorplan check-layout check-clocks route-check xcheck scan equiv
+	$(MAKE) signoff-run
+
+signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- analysis
+# Runs a Tcl script with the layout stages' environment (SCRIPT=path).
+run-script:
+	$(PNR_RUN) $(SCRIPT)
