@@ -30,27 +30,20 @@ module gpm_interbuf (
     bank_of = 2'(digits % 4'd3);
   endfunction
 
-  // 683 / 2048 is close enough to 1/3 for every word index below 1024
-  function automatic logic [7:0] address_of(input logic [9:0] word);
-    logic [20:0] scaled;
-    scaled     = 21'(word) * 21'd683;
-    address_of = scaled[18:11];
-  endfunction
-
+  // A unit has at most 768 words, and 256 is 1 modulo 3, so the words of
+  // one bank differ in their low byte. The address is that byte.
   logic [1:0] wr_bank;
   logic [1:0] rd_bank;
   logic [7:0] wr_address;
   logic [7:0] rd_address;
-  logic       rd_take;
 
   assign wr_bank    = bank_of(wr_word);
   assign rd_bank    = bank_of(rd_word);
-  assign wr_address = address_of(wr_word);
-  assign rd_address = address_of(rd_word);
+  assign wr_address = wr_word[7:0];
+  assign rd_address = rd_word[7:0];
 
   // a write takes its bank, and a read of that bank waits
   assign rd_ready = ~(wr_valid & (wr_slot == rd_slot) & (wr_bank == rd_bank));
-  assign rd_take  = rd_valid & rd_ready;
 
   // ---------------------------------------------------------------------------
   // Banks
@@ -61,10 +54,12 @@ module gpm_interbuf (
   logic [7:0]   bank_address [6];
   logic [127:0] bank_data [6];
 
+  // A read that meets the write finds its bank enabled anyway, and its
+  // pending bit stays clear because the bank writes.
   always_comb begin
     for (int b = 0; b < 6; b++) begin
       bank_we[b]      = wr_valid & (wr_slot == 1'(b / 3)) & (wr_bank == 2'(b % 3));
-      bank_ce[b]      = bank_we[b] | (rd_take & (rd_slot == 1'(b / 3)) & (rd_bank == 2'(b % 3)));
+      bank_ce[b]      = bank_we[b] | (rd_valid & (rd_slot == 1'(b / 3)) & (rd_bank == 2'(b % 3)));
       bank_address[b] = bank_we[b] ? wr_address : rd_address;
     end
   end

@@ -333,21 +333,17 @@ module gpm_interp #(
   endfunction
 
   // The horizontal set follows the row into the first lane stage, the
-  // vertical set into the third.
-  logic [39:0]      hcoef_q;
-  logic [39:0]      vcoef_q;
+  // vertical set into the third. Each lane registers its own copy.
+  logic [39:0]      hcoef;
+  logic [39:0]      vcoef;
   logic [LANES-1:0] hchroma_q;
+
+  assign hcoef = lane_coefficients(tag_q[2].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
+  assign vcoef = lane_coefficients(tag_q[4].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
 
   always_ff @(posedge clk) begin
     if (tag_q[2].valid) begin
       hchroma_q <= {LANES{tag_q[2].chroma}};
-      hcoef_q   <= lane_coefficients(tag_q[2].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_q[4].valid) begin
-      vcoef_q <= lane_coefficients(tag_q[4].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
     end
   end
 
@@ -364,14 +360,16 @@ module gpm_interp #(
       .clk          (clk),
       .rst          (rst),
       .test_enable  (test_enable),
+      .hcoef_load   (tag_q[2].valid),
+      .vcoef_load   (tag_q[4].valid),
       .hprod_enable (tag_q[3].valid),
       .hist_enable  (tag_q[4].valid),
       .vprod_enable (tag_q[5].valid),
       .pred_enable  (tag_q[6].valid),
       .chroma       (hchroma_q[lane]),
       .samples      (rd_data[10*lane +: 80]),
-      .hcoef        (hcoef_q),
-      .vcoef        (vcoef_q),
+      .hcoef        (hcoef),
+      .vcoef        (vcoef),
       .pred         (lane_pred[lane])
     );
   end

@@ -8,6 +8,8 @@ module gpm_interp_lane #(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
+  input  logic        hcoef_load,
+  input  logic        vcoef_load,
   input  logic        hprod_enable,
   input  logic        hist_enable,
   input  logic        vprod_enable,
@@ -23,6 +25,15 @@ module gpm_interp_lane #(
   // and the vertical taps are PASSES entries apart.
   localparam int PASSES = (LANES == 8) ? 1 : 2;
   localparam int DEPTH  = 8 * PASSES;
+
+  // Products are summed as 26 rows of WIDTH bits modulo 2**WIDTH, which is
+  // exact because the horizontal sum fits 18 bits and the vertical one 22.
+  localparam int WIDTH  = 22;
+  localparam int ROWS   = 26;
+  localparam int HPARTS = 6;
+  localparam int VPARTS = 4;
+
+  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
 
   // ---------------------------------------------------------------------------
   // Clock gates
@@ -66,145 +77,165 @@ module gpm_interp_lane #(
   );
 
   // ---------------------------------------------------------------------------
-  // Horizontal taps
+  // Coefficients
   // ---------------------------------------------------------------------------
 
-  // Chroma taps sit in positions 2 to 5, where the luma signs match, and
-  // read the samples two places to the left.
-  logic [9:0] tap [8];
+  // Every lane keeps its own copy, loaded the cycle before its stage.
+  logic [39:0] hcoef_q;
+  logic [39:0] vcoef_q;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      tap[j] = samples[10*j +: 10];
+  always_ff @(posedge clk) begin
+    if (hcoef_load) begin
+      hcoef_q <= hcoef;
     end
-    if (chroma) begin
-      for (int j = 2; j < 6; j++) begin
-        tap[j] = samples[10*(j-2) +: 10];
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vcoef_load) begin
+      vcoef_q <= vcoef;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Coefficients
+  // Arithmetic
   // ---------------------------------------------------------------------------
 
-  // Magnitudes, with the sign fixed by the position. The two large taps come
-  // as four radix-4 digits each, {negative, two, one} per digit.
-  logic        ha0;
-  logic [2:0]  ha1;
-  logic [3:0]  ha2;
-  logic [11:0] ha3;
-  logic [11:0] ha4;
-  logic [3:0]  ha5;
-  logic [2:0]  ha6;
-  logic        ha7;
+  // Magnitudes {a7, a6, a5, a4, a3, a2, a1, a0} with the sign fixed by the
+  // position. The two large taps come as four radix-4 digits each,
+  // {negative, two, one} per digit. A negative row is inverted, and its
+  // missing one goes into the last row as a constant or a digit bit.
+  function automatic rows_t product_rows(input logic [39:0] coef, input logic [7:0][WIDTH-1:0] value,
+                                         input logic [WIDTH-1:0] offset);
+    logic [WIDTH-1:0] magnitude;
+    logic [2:0]       digit;
+    product_rows = '0;
 
-  assign ha0 = hcoef[0];
-  assign ha1 = hcoef[3:1];
-  assign ha2 = hcoef[7:4];
-  assign ha3 = hcoef[19:8];
-  assign ha4 = hcoef[31:20];
-  assign ha5 = hcoef[35:32];
-  assign ha6 = hcoef[38:36];
-  assign ha7 = hcoef[39];
-
-  logic        va0;
-  logic [2:0]  va1;
-  logic [3:0]  va2;
-  logic [11:0] va3;
-  logic [11:0] va4;
-  logic [3:0]  va5;
-  logic [2:0]  va6;
-  logic        va7;
-
-  assign va0 = vcoef[0];
-  assign va1 = vcoef[3:1];
-  assign va2 = vcoef[7:4];
-  assign va3 = vcoef[19:8];
-  assign va4 = vcoef[31:20];
-  assign va5 = vcoef[35:32];
-  assign va6 = vcoef[38:36];
-  assign va7 = vcoef[39];
-
-  // ---------------------------------------------------------------------------
-  // Radix-4 products
-  // ---------------------------------------------------------------------------
-
-  // A negative digit inverts its row, and the missing one is added back in
-  // the correction word at the row's lowest bit.
-  function automatic logic signed [17:0] sample_product(input logic [11:0] digits, input logic [9:0] value);
-    logic signed [17:0] sum;
-    logic        [11:0] row;
-    logic        [17:0] correction;
-    sum        = '0;
-    correction = '0;
-    for (int i = 0; i < 4; i++) begin
-      row = (digits[3*i] ? {2'b00, value} : 12'd0) | (digits[3*i+1] ? {1'b0, value, 1'b0} : 12'd0);
-      row = row ^ {12{digits[3*i+2]}};
-      sum = sum + ($signed({{6{digits[3*i+2]}}, row}) <<< (2 * i));
-      correction[2*i] = digits[3*i+2];
+    // single and binary taps
+    product_rows[0]  = ~(coef[0] ? value[0] : '0);
+    product_rows[15] = ~(coef[39] ? value[7] : '0);
+    for (int b = 0; b < 3; b++) begin
+      product_rows[1+b]  = (coef[1+b] ? value[1] : '0) << b;
+      product_rows[12+b] = (coef[36+b] ? value[6] : '0) << b;
     end
-    sample_product = sum + $signed(correction);
+    for (int b = 0; b < 4; b++) begin
+      product_rows[4+b] = ~((coef[4+b] ? value[2] : '0) << b);
+      product_rows[8+b] = ~((coef[32+b] ? value[5] : '0) << b);
+    end
+
+    // radix-4 taps
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        digit     = coef[8+12*t+3*i +: 3];
+        magnitude = (digit[0] ? value[3+t] : '0) | (digit[1] ? (value[3+t] << 1) : '0);
+        product_rows[16+4*t+i] = (magnitude ^ {WIDTH{digit[2]}}) << (2 * i);
+      end
+    end
+
+    // ten negative rows and the offset, then the digit corrections
+    product_rows[24] = offset + WIDTH'(10);
+    for (int i = 0; i < 4; i++) begin
+      product_rows[24][2*i] = coef[20+3*i+2];
+      product_rows[25][2*i] = coef[8+3*i+2];
+    end
   endfunction
 
-  function automatic logic signed [21:0] history_product(input logic [11:0] digits, input logic signed [15:0] value);
-    logic signed [21:0] sum;
-    logic signed [16:0] row;
-    logic        [21:0] correction;
-    sum        = '0;
-    correction = '0;
-    for (int i = 0; i < 4; i++) begin
-      row = (digits[3*i] ? 17'(value) : 17'sd0) | (digits[3*i+1] ? (17'(value) <<< 1) : 17'sd0);
-      row = row ^ {17{digits[3*i+2]}};
-      sum = sum + (22'(row) <<< (2 * i));
-      correction[2*i] = digits[3*i+2];
+  // carry-save levels until at most target rows are left
+  function automatic rows_t compress(input rows_t rows, input int count, input int target);
+    rows_t            next;
+    logic [WIDTH-1:0] a;
+    logic [WIDTH-1:0] b;
+    logic [WIDTH-1:0] c;
+    int               n;
+    n = count;
+    for (int level = 0; level < 8; level++) begin
+      if (n > target) begin
+        next = '0;
+        for (int g = 0; g < ROWS / 3; g++) begin
+          if (g < n / 3) begin
+            a = rows[3*g];
+            b = rows[3*g+1];
+            c = rows[3*g+2];
+            next[2*g]   = a ^ b ^ c;
+            next[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (k < n % 3) begin
+            next[2*(n/3)+k] = rows[3*(n/3)+k];
+          end
+        end
+        rows = next;
+        n    = 2 * (n / 3) + n % 3;
+      end
     end
-    history_product = sum + $signed(correction);
+    compress = rows;
+  endfunction
+
+  // parallel-prefix carry add
+  function automatic logic [WIDTH-1:0] prefix_sum(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
+    logic [WIDTH-1:0] generate_bit;
+    logic [WIDTH-1:0] propagate_bit;
+    int               j;
+    generate_bit  = a & b;
+    propagate_bit = a ^ b;
+    for (int level = 0; (1 << level) < WIDTH; level++) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if (i[level]) begin
+          j = (i & ~((2 << level) - 1)) | ((1 << level) - 1);
+          generate_bit[i]  = generate_bit[i] | (propagate_bit[i] & generate_bit[j]);
+          propagate_bit[i] = propagate_bit[i] & propagate_bit[j];
+        end
+      end
+    end
+    prefix_sum = (a ^ b) ^ {generate_bit[WIDTH-2:0], 1'b0};
   endfunction
 
   // ---------------------------------------------------------------------------
   // Horizontal products
   // ---------------------------------------------------------------------------
 
-  logic [9:0]  hp0;
-  logic [11:0] hp1;
-  logic [13:0] hp2;
-  logic [17:0] hp3;
-  logic [17:0] hp4;
-  logic [13:0] hp5;
-  logic [11:0] hp6;
-  logic [9:0]  hp7;
+  // Chroma taps sit in positions 2 to 5, where the luma signs match, and
+  // read the samples two places to the left.
+  logic [7:0][WIDTH-1:0] tap;
 
-  assign hp0 = ha0 ? tap[0] : 10'd0;
-  assign hp1 = ha1 * tap[1];
-  assign hp2 = ha2 * tap[2];
-  assign hp3 = sample_product(ha3, tap[3]);
-  assign hp4 = sample_product(ha4, tap[4]);
-  assign hp5 = ha5 * tap[5];
-  assign hp6 = ha6 * tap[6];
-  assign hp7 = ha7 ? tap[7] : 10'd0;
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      tap[j] = WIDTH'(samples[10*j +: 10]);
+    end
+    if (chroma) begin
+      for (int j = 2; j < 6; j++) begin
+        tap[j] = WIDTH'(samples[10*(j-2) +: 10]);
+      end
+    end
+  end
 
-  // the large products are below 2**17 and never negative
-  logic signed [13:0] hpair0;
-  logic signed [13:0] hpair3;
-  logic        [89:0] hprod_q;
+  rows_t       hrows;
+  logic [17:0] hpart_q [HPARTS];
 
-  assign hpair0 = 14'(hp1) - 14'(hp0);
-  assign hpair3 = 14'(hp6) - 14'(hp7);
+  assign hrows = compress(product_rows(hcoef_q, tap, '0), ROWS, HPARTS);
 
   always_ff @(posedge hprod_clk) begin
-    hprod_q <= {hpair3, hp5, hp4[16:0], hp3[16:0], hp2, hpair0};
+    for (int k = 0; k < HPARTS; k++) begin
+      hpart_q[k] <= hrows[k][17:0];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Intermediate history
   // ---------------------------------------------------------------------------
 
-  logic signed [17:0] hsum;
-  logic        [15:0] hist_q [DEPTH];
+  rows_t            hsum_rows;
+  logic [WIDTH-1:0] hsum;
+  logic [15:0]      hist_q [DEPTH];
 
-  assign hsum = $signed(hprod_q[13:0]) + $signed({1'b0, hprod_q[44:28]}) + $signed({1'b0, hprod_q[61:45]}) + $signed(hprod_q[89:76])
-              - $signed({1'b0, hprod_q[27:14]}) - $signed({1'b0, hprod_q[75:62]});
+  always_comb begin
+    hsum_rows = '0;
+    for (int k = 0; k < HPARTS; k++) begin
+      hsum_rows[k] = WIDTH'(hpart_q[k]);
+    end
+    hsum_rows = compress(hsum_rows, HPARTS, 2);
+    hsum      = prefix_sum(hsum_rows[0], hsum_rows[1]);
+  end
 
   always_ff @(posedge hist_clk) begin
     hist_q[0] <= hsum[17:2];
@@ -217,54 +248,43 @@ module gpm_interp_lane #(
   // Vertical products
   // ---------------------------------------------------------------------------
 
-  logic signed [15:0] vtap [8];
+  logic [7:0][WIDTH-1:0] vtap;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      vtap[n] = $signed(hist_q[PASSES*(7-n)]);
+      vtap[n] = WIDTH'($signed(hist_q[PASSES*(7-n)]));
     end
   end
 
-  logic signed [15:0] vp0;
-  logic signed [17:0] vp1;
-  logic signed [18:0] vp2;
-  logic signed [21:0] vp3;
-  logic signed [21:0] vp4;
-  logic signed [18:0] vp5;
-  logic signed [17:0] vp6;
-  logic signed [15:0] vp7;
+  // The offset of 8192 is folded in before the shift, since 8192 * 64 is a
+  // whole multiple of the divisor.
+  rows_t            vrows;
+  logic [WIDTH-1:0] vpart_q [VPARTS];
 
-  assign vp0 = va0 ? vtap[0] : 16'sd0;
-  assign vp1 = $signed({1'b0, va1}) * vtap[1];
-  assign vp2 = $signed({1'b0, va2}) * vtap[2];
-  assign vp3 = history_product(va3, vtap[3]);
-  assign vp4 = history_product(va4, vtap[4]);
-  assign vp5 = $signed({1'b0, va5}) * vtap[5];
-  assign vp6 = $signed({1'b0, va6}) * vtap[6];
-  assign vp7 = va7 ? vtap[7] : 16'sd0;
-
-  logic signed [17:0]  vpair0;
-  logic signed [17:0]  vpair3;
-  logic        [117:0] vprod_q;
-
-  assign vpair0 = vp1 - vp0;
-  assign vpair3 = vp6 - vp7;
+  assign vrows = compress(product_rows(vcoef_q, vtap, -WIDTH'(524288)), ROWS, VPARTS);
 
   always_ff @(posedge vprod_clk) begin
-    vprod_q <= {vpair3, vp5, vp4, vp3, vp2, vpair0};
+    for (int k = 0; k < VPARTS; k++) begin
+      vpart_q[k] <= vrows[k];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Final sum
   // ---------------------------------------------------------------------------
 
-  // The offset of 8192 is folded in before the shift, since 8192 * 64 is a
-  // whole multiple of the divisor.
-  logic signed [21:0] vsum;
-  logic        [15:0] pred_q;
+  rows_t            vsum_rows;
+  logic [WIDTH-1:0] vsum;
+  logic [15:0]      pred_q;
 
-  assign vsum = $signed(vprod_q[17:0]) + $signed(vprod_q[58:37]) + $signed(vprod_q[80:59]) + $signed(vprod_q[117:100])
-              - $signed(vprod_q[36:18]) - $signed(vprod_q[99:81]) - 22'sd524288;
+  always_comb begin
+    vsum_rows = '0;
+    for (int k = 0; k < VPARTS; k++) begin
+      vsum_rows[k] = vpart_q[k];
+    end
+    vsum_rows = compress(vsum_rows, VPARTS, 2);
+    vsum      = prefix_sum(vsum_rows[0], vsum_rows[1]);
+  end
 
   always_ff @(posedge pred_clk) begin
     pred_q <= vsum[21:6];
