@@ -8,7 +8,7 @@ include tools/eqcheck.mk
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
-BENCH_CHECKS   ?= lock,design,bench
+BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script
 
