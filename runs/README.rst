@@ -1,0 +1,44 @@
+.. ============================================================================
+.. README.rst : table of the runs of gpm_blender
+.. ============================================================================
+
+==================================
+Arvika-GPM Prediction Blender: Runs
+==================================
+
+1 Run Table
+===========
+
+Each run that decided something is listed in the following table, with the
+commit of the sources it ran on. Slack is setup at SS and hold at FF in mode
+``func``, in ps. Before the clock tree the clocks are ideal, and from routing
+on the parasitics are extracted by the flow. Overflow is the global router's
+count of tracks over the adjusted capacity at its end, and DRC is the
+router's violation count after detailed routing. Area is the flow's design
+area (cells and macros).
+
+.. table:: Runs
+
+   ===== ======== ================= ======== ========== ====== ======== ===== ==========
+   Run   Commit   Stage reached     WNS      TNS        Hold   Overflow DRC   Area um2
+   ===== ======== ================= ======== ========== ====== ======== ===== ==========
+   R01   (tree)   synthesis         -651     -2.19e6    n/a    n/a      n/a   38,474
+   R02   (tree)   placement         -415     -5.99e5    +10    n/a      n/a   n/a
+   R03   (tree)   ECO after routing -275     -4.85e5    +2.3   118      8     43,193
+   R04   2ecdf4b  ECO after routing -281     -5.10e5    +1.7   90       0     42,461
+   ===== ======== ================= ======== ========== ====== ======== ===== ==========
+
+R01 to R03 ran on working copies of the RTL between commits, while the units
+were being written, so they name no commit. Their figures are kept because
+they decided the lane count, the timing pass and the macro gap.
+
+2 Records
+=========
+
+The records below give the cause and the fix of each run.
+
+- ``r01_first_synthesis.rst``: cell count and the lane count.
+- ``r02_first_placement.rst``: placed timing by unit and the RTL timing pass.
+- ``r03_first_route.rst``: the first routed layout and the macro gap.
+- ``r04_landing_flow.rst``: the landing flow from a clean checkout.
+- ``r05_mutants.rst``: the first coverage and mutant run.
