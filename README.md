@@ -11,23 +11,35 @@ nineteen SRAM macros and eight lanes.
 
 ## Targets
 
-The figures below come from the runs that the last column names, at the
-commit given under Status.
+The measured figures come from run R04 (`runs/r04_landing_flow.rst`), the
+landing flow on a clean checkout of commit 2ecdf4b, and the mutant figure from
+run R05.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| 64x64 latency (`cu64_cycles`) | at most 2,400 cycles | pending | bench workload |
-| Setup slack, func, SS | at least 0 ps | pending | placement |
-| Hold slack, FF | at least 0 ps | pending | placement |
-| Outline aspect | 1.59 to 1.61 | pending | floorplan |
-| Starting utilization | 63% | pending | floorplan |
-| SLVT share | at most 28% of cells | pending | placement |
-| Static IR drop | at most 2% per rail | not run | sign-off |
-| Synthesized cells | about 80,000 planned | pending | synthesis |
+| 64x64 latency (`cu64_cycles`) | at most 2,400 cycles | 2,105 | met |
+| Setup slack, func, SS, after routing | at least 0 ps | -281 ps | open |
+| Hold slack, func, FF, after routing | at least 0 ps | +1.7 ps | met (flow's figure) |
+| Shift mode setup and hold | at least 0 ps | +2,539 ps, +1.7 ps | met (flow's figure) |
+| Outline aspect | 1.59 to 1.61 | 1.600 | met |
+| Starting utilization | 63% | 63.0% | met |
+| Keep-out 25 x 25 um, no cells or M1 to M5 | empty | empty | met |
+| Lane registers within 1 um of their sites | all | 4,688 of 4,688 | met |
+| SLVT share | at most 28% of cells | 18.1% | met |
+| Scan chains | 16, near-equal | 16 of 1,207 to 1,208 | met |
+| Router violations | 0 | 0 | met |
+| Static IR drop | at most 2% per rail | not run | open |
+| Synthesized cells | about 80,000 planned | 96,525 | 8 lanes kept (runs/r01) |
+| Mutants over all modules | 85% | 73% (22 of 30) | open |
 
 ## Status
 
-Nothing is signed off yet. Open items stand in `signoff/pending`.
+Nothing is signed off. Closed: the specification, the model, the RTL of every
+unit with all twelve bench runs passing, coverage, the flow from synthesis to
+GDS with its own checks, the scan shift bench, the four-state reset check and
+the equivalence proof of the final netlist. Open, as listed in
+`signoff/pending`: setup at SS, which needs the deep RTL stages split, and the
+mutant draw. A full sign-off run has not completed yet.
 
 ## Use
 
