@@ -38,3 +38,14 @@ reason = "the scan flip-flops and chains are made in layout; the RTL declares th
 synth = "build/gpm_blender/synth.v"
 def   = "build/gpm_blender/6_final.def"
 gds   = "build/gpm_blender/6_final.gds"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]",
+          "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]",
+          "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]",
+          "desc_data[61]", "desc_data[62]", "desc_data[63]",
+          "refw_data[122]", "refw_data[123]", "refw_data[124]", "refw_data[125]", "refw_data[126]",
+          "refw_data[127]"]
+reason = "reserved descriptor bits 63:46 and window-beat bits 127:122 are ignored, as the interface specifies"
