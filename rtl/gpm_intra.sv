@@ -210,7 +210,6 @@ module gpm_intra #(
   logic              planar_q;
   logic              dc_q;
   logic              vertical_q;
-  logic              negative_q;
   logic              project_q;
   logic signed [9:0] angle_q;
   logic [7:0]        offset_q;
@@ -226,7 +225,6 @@ module gpm_intra #(
       planar_q     <= mode_planar;
       dc_q         <= mode_dc;
       vertical_q   <= mode_vertical;
-      negative_q   <= mode_negative;
       project_q    <= mode_planar | mode_negative;
       angle_q      <= (mode_planar | mode_dc) ? 10'sd0 : angle;
       offset_q     <= mode_planar ? 8'd64 : (mode_negative ? 8'd63 : 8'd0);
@@ -383,7 +381,6 @@ module gpm_intra #(
   logic [9:0] main_fill_source_q;
   logic [9:0] side_fill_source_q;
   logic [9:0] corner_source_q;
-  logic       corner_real_q;
   logic [6:0] limit_q;
   logic [7:0] main_fill_low_q;
   logic       above_q;
@@ -399,7 +396,6 @@ module gpm_intra #(
       side_length_q      <= next_side_length;
       main_count_q       <= next_main_count;
       side_count_q       <= next_side_count;
-      corner_real_q      <= next_corner_real;
       limit_q            <= project_q ? next_limit : 7'd0;
       main_fill_low_q    <= offset_q + next_main_count + 8'd1;
       above_q            <= unit_q.above_avail;
@@ -1202,7 +1198,6 @@ module gpm_intra #(
   logic             order_valid_q;
   logic [1:0]       order_comp_q;
   logic             order_first_q;
-  logic [LANES-1:0] order_live_q;
   logic [7:0]       order_first_position_q [0:LANES-1];
   logic [7:0]       order_last_position_q  [0:LANES-1];
   logic [4:0]       order_phase_q          [0:LANES-1];
@@ -1210,7 +1205,6 @@ module gpm_intra #(
   logic [5:0]       order_y_q              [0:LANES-1];
   logic             order_lower_q          [0:LANES-1][0:LANES-1];
   logic             order_span_q           [0:LANES-1][0:LANES-1];
-  logic             order_take;
   logic             order_done;
 
   assign step_take = step_valid_q & (~order_valid_q | order_done);
@@ -1232,7 +1226,6 @@ module gpm_intra #(
       order_comp_q  <= step_comp_q;
       order_first_q <= step_first_q;
       for (int k = 0; k < LANES; k++) begin
-        order_live_q[k]           <= step_live_q[k];
         order_first_position_q[k] <= position_first[k];
         order_last_position_q[k]  <= position_last[k];
         order_phase_q[k]          <= position_phase[k];
