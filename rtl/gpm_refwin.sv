@@ -336,9 +336,7 @@ module gpm_refwin (
   logic [2:0]       read_valid_q;
   logic [BANKS-1:0] read_bank_q;
   logic [BANKS-1:0] first_bank_q;
-  logic [BANKS-1:0] select_q;
   logic [3:0]       offset_q;
-  logic [3:0]       shift_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -353,8 +351,20 @@ module gpm_refwin (
   always_ff @(posedge clk) begin
     first_bank_q <= first_bank;
     offset_q     <= col_offset;
-    select_q     <= first_bank_q;
-    shift_q      <= offset_q;
+  end
+
+  // Select and shift controls are copied, one bank select per half word and
+  // one shift per group of eight output samples, because a single register
+  // fanned out to 360 muxes in the next stage.
+  logic [BANKS-1:0] select_q [3][2];
+  logic [3:0]       shift_q  [3];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      select_q[k][0] <= first_bank_q;
+      select_q[k][1] <= first_bank_q;
+      shift_q[k]     <= offset_q;
+    end
   end
 
   // bank output registers, loaded only in the cycle after their read
@@ -386,23 +396,33 @@ module gpm_refwin (
     for (int k = 0; k < 3; k++) begin
       word[k] = '0;
       for (int j = 0; j < BANKS; j++) begin
-        word[k] = word[k] | ({120{select_q[j]}} & bank_q[(j + k) % BANKS]);
+        word[k][59:0]   = word[k][59:0]   | ({60{select_q[k][0][j]}} & bank_q[(j + k) % BANKS][59:0]);
+        word[k][119:60] = word[k][119:60] | ({60{select_q[k][1][j]}} & bank_q[(j + k) % BANKS][119:60]);
       end
     end
   end
 
-  // alignment, 36 samples down to 24
+  // alignment, 36 samples down to 24, in three groups of eight
   logic [359:0] span;
-  logic [359:0] span_8;
-  logic [359:0] span_4;
-  logic [359:0] span_2;
-  logic [359:0] span_1;
+  logic [239:0] aligned;
 
-  assign span   = {word[2], word[1], word[0]};
-  assign span_8 = shift_q[3] ? {80'd0, span[359:80]}   : span;
-  assign span_4 = shift_q[2] ? {40'd0, span_8[359:40]} : span_8;
-  assign span_2 = shift_q[1] ? {20'd0, span_4[359:20]} : span_4;
-  assign span_1 = shift_q[0] ? {10'd0, span_2[359:10]} : span_2;
+  assign span = {word[2], word[1], word[0]};
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      logic [189:0] slice;
+      logic [189:0] slice_8;
+      logic [189:0] slice_4;
+      logic [189:0] slice_2;
+      logic [189:0] slice_1;
+      slice   = 190'(span >> (80 * g));
+      slice_8 = shift_q[g][3] ? {80'd0, slice[189:80]}   : slice;
+      slice_4 = shift_q[g][2] ? {40'd0, slice_8[189:40]} : slice_8;
+      slice_2 = shift_q[g][1] ? {20'd0, slice_4[189:20]} : slice_4;
+      slice_1 = shift_q[g][0] ? {10'd0, slice_2[189:10]} : slice_2;
+      aligned[80*g +: 80] = slice_1[79:0];
+    end
+  end
 
   // aligned row register
   logic         row_clk;
@@ -417,7 +437,7 @@ module gpm_refwin (
   );
 
   always_ff @(posedge row_clk) begin
-    row_q <= span_1[239:0];
+    row_q <= aligned;
   end
 
   assign rd_data_valid = read_valid_q[2];

@@ -293,7 +293,7 @@ module gpm_sad #(
   end
 
   // issue registers drive both read ports
-  tag_t  tag_q  [6];
+  tag_t  tag_q  [7];
   load_t load_q [3];
 
   always_ff @(posedge clk) begin
@@ -320,7 +320,7 @@ module gpm_sad #(
   // tag pipeline, stage n lines up with data n cycles after the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 7; n++) begin
         tag_q[n].valid <= 1'b0;
       end
       for (int n = 0; n < 3; n++) begin
@@ -328,7 +328,7 @@ module gpm_sad #(
       end
     end else begin
       tag_q[0] <= issue_tag;
-      for (int n = 1; n < 6; n++) begin
+      for (int n = 1; n < 7; n++) begin
         tag_q[n] <= tag_q[n-1];
       end
       load_q[0] <= issue_load;
@@ -399,12 +399,12 @@ module gpm_sad #(
   end
 
   // ---------------------------------------------------------------------------
-  // Absolute differences
+  // Differences
   // ---------------------------------------------------------------------------
 
-  // The difference is kept as t + ~r, inverted when t <= r, and its carry.
-  // The carry adds the missing one in the lane sum, which saves an
-  // incrementer in every lane.
+  // The difference is kept as t + ~r and its carry. The pair stage inverts
+  // it when t <= r and adds the carry back, which keeps the invert out of
+  // this stage and saves an incrementer in every lane.
   logic [9:0] diff_q  [CANDIDATES][PATH];
   logic [9:0] diff_d  [CANDIDATES][PATH];
   logic       carry_q [CANDIDATES][PATH];
@@ -423,7 +423,7 @@ module gpm_sad #(
         end
         total         = {1'b0, template_q[l]} + {1'b0, ~sample};
         carry_d[j][l] = total[10];
-        diff_d[j][l]  = total[10] ? total[9:0] : ~total[9:0];
+        diff_d[j][l]  = total[9:0];
       end
     end
   end
@@ -442,25 +442,67 @@ module gpm_sad #(
   end
 
   // ---------------------------------------------------------------------------
+  // Lane pair sums
+  // ---------------------------------------------------------------------------
+
+  // One carry of each pair goes in as the adder's carry input, the other
+  // is passed on as a spare bit and added in a later stage.
+  localparam int PAIRS = PATH / 2;
+
+  logic [10:0] pair_q       [CANDIDATES][PAIRS];
+  logic [10:0] pair_d       [CANDIDATES][PAIRS];
+  logic        pair_spare_q [CANDIDATES][PAIRS];
+  logic        pair_clk;
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int q = 0; q < PAIRS; q++) begin
+        logic [9:0] first;
+        logic [9:0] second;
+        first        = carry_q[j][2*q]   ? diff_q[j][2*q]   : ~diff_q[j][2*q];
+        second       = carry_q[j][2*q+1] ? diff_q[j][2*q+1] : ~diff_q[j][2*q+1];
+        pair_d[j][q] = 11'(first) + 11'(second) + 11'(carry_q[j][2*q]);
+      end
+    end
+  end
+
+  gpm_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (tag_q[4].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_q <= pair_d;
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int q = 0; q < PAIRS; q++) begin
+        pair_spare_q[j][q] <= carry_q[j][2*q+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Lane sums
   // ---------------------------------------------------------------------------
 
-  logic [11:0] sum_q [CANDIDATES][SETS];
-  logic [11:0] sum_d [CANDIDATES][SETS];
+  logic [11:0] sum_q       [CANDIDATES][SETS];
+  logic [11:0] sum_d       [CANDIDATES][SETS];
+  logic        sum_spare_q [CANDIDATES][SETS];
   logic        sum_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
-        sum_d[j][s] = 12'(diff_q[j][4*s]) + 12'(diff_q[j][4*s+1]) + 12'(diff_q[j][4*s+2]) + 12'(diff_q[j][4*s+3])
-                    + 12'(carry_q[j][4*s]) + 12'(carry_q[j][4*s+1]) + 12'(carry_q[j][4*s+2]) + 12'(carry_q[j][4*s+3]);
+        sum_d[j][s] = 12'(pair_q[j][2*s]) + 12'(pair_q[j][2*s+1]) + 12'(pair_spare_q[j][2*s]);
       end
     end
   end
 
   gpm_clock_gate u_gate_sum (
     .clk         (clk),
-    .enable      (tag_q[4].valid),
+    .enable      (tag_q[5].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
@@ -468,19 +510,23 @@ module gpm_sad #(
 
   always_ff @(posedge sum_clk) begin
     sum_q <= sum_d;
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        sum_spare_q[j][s] <= pair_spare_q[j][2*s+1];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Candidate row accumulators
   // ---------------------------------------------------------------------------
 
-  logic [COST_BITS-1:0] acc_q [SETS][CANDIDATES];
-  logic [SETS-1:0]      acc_enable;
-  logic [SETS-1:0]      clear;
-  logic                 both_groups;
+  // Controls of the accumulate stage are registered once per candidate from
+  // the stage before, because a shared register fans out to 600 bits.
+  logic [SETS-1:0] acc_enable;
+  logic [SETS-1:0] clear;
+  logic            both_groups;
 
-  // In the left sweep each set takes its own group of lanes, above it
-  // takes both. A group without a template row leaves its set alone.
   assign both_groups = (SETS == 2) & ~tag_q[5].left;
 
   always_comb begin
@@ -497,30 +543,83 @@ module gpm_sad #(
     end
   end
 
+  // The cost is held in three segments (bits 6:0, 13:7 and 18:14), each
+  // with the carry out of the segment below still pending, so no stage
+  // ripples more than eight bits. The entry stage resolves the carries.
+  logic [6:0] acc_low_q    [SETS][CANDIDATES];
+  logic [6:0] acc_mid_q    [SETS][CANDIDATES];
+  logic [4:0] acc_high_q   [SETS][CANDIDATES];
+  logic [1:0] acc_carry7_q [SETS][CANDIDATES];
+  logic       acc_carry14_q[SETS][CANDIDATES];
+
   for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic acc_enable_q;
     logic acc_clk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        acc_enable_q <= 1'b0;
+      end else begin
+        acc_enable_q <= acc_enable[s];
+      end
+    end
 
     gpm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (acc_enable[s]),
+      .enable      (acc_enable_q),
       .reset       (rst),
       .test_enable (test_enable),
       .gated_clk   (acc_clk)
     );
 
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-      logic [COST_BITS-1:0] base;
-      logic [COST_BITS-1:0] cost_q;
-      logic [11:0]          other;
+      logic       clear_q;
+      logic       other_q;
+      logic [6:0] low_q;
+      logic [6:0] mid_q;
+      logic [4:0] high_q;
+      logic [1:0] carry7_q;
+      logic       carry14_q;
 
-      assign base  = clear[s] ? '0 : acc_q[s][j];
-      assign other = both_groups ? sum_q[j][SETS - 1 - s] : 12'd0;
+      logic [6:0] low_base;
+      logic [6:0] mid_base;
+      logic [4:0] high_base;
+      logic [1:0] carry7_base;
+      logic       carry14_base;
+      logic [11:0] other;
+      logic        other_spare;
+      logic [8:0]  low_sum;
+      logic [7:0]  mid_sum;
 
-      always_ff @(posedge acc_clk) begin
-        cost_q <= base + COST_BITS'(sum_q[j][s]) + COST_BITS'(other);
+      always_ff @(posedge clk) begin
+        clear_q <= clear[s];
+        other_q <= both_groups;
       end
 
-      assign acc_q[s][j] = cost_q;
+      assign low_base     = clear_q ? 7'd0 : low_q;
+      assign mid_base     = clear_q ? 7'd0 : mid_q;
+      assign high_base    = clear_q ? 5'd0 : high_q;
+      assign carry7_base  = clear_q ? 2'd0 : carry7_q;
+      assign carry14_base = ~clear_q & carry14_q;
+      assign other        = other_q ? sum_q[j][SETS - 1 - s] : 12'd0;
+      assign other_spare  = other_q & sum_spare_q[j][SETS - 1 - s];
+
+      assign low_sum = 9'(low_base) + 9'(sum_q[j][s][6:0]) + 9'(other[6:0]) + 9'(sum_spare_q[j][s]) + 9'(other_spare);
+      assign mid_sum = 8'(mid_base) + 8'(sum_q[j][s][11:7]) + 8'(other[11:7]) + 8'(carry7_base);
+
+      always_ff @(posedge acc_clk) begin
+        low_q     <= low_sum[6:0];
+        carry7_q  <= low_sum[8:7];
+        mid_q     <= mid_sum[6:0];
+        carry14_q <= mid_sum[7];
+        high_q    <= high_base + 5'(carry14_base);
+      end
+
+      assign acc_low_q[s][j]     = low_q;
+      assign acc_mid_q[s][j]     = mid_q;
+      assign acc_high_q[s][j]    = high_q;
+      assign acc_carry7_q[s][j]  = carry7_q;
+      assign acc_carry14_q[s][j] = carry14_q;
     end
   end
 
@@ -540,24 +639,87 @@ module gpm_sad #(
     return size;
   endfunction
 
-  // entry register of a finished row
-  logic              entry_valid_q;
-  logic              entry_set_q;
-  logic signed [4:0] entry_dy_q;
-  logic              entry_final_q;
+  // row end, one cycle after the last accumulate
+  logic              finish_valid_q;
+  logic              finish_set_q;
+  logic signed [4:0] finish_dy_q;
+  logic              finish_final_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_valid_q <= 1'b0;
+    end else begin
+      finish_valid_q <= tag_q[6].valid & (tag_q[6].last0 | tag_q[6].last1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_set_q   <= (SETS == 2) & tag_q[6].last1;
+    finish_dy_q    <= tag_q[6].dy + 5'(tag_q[6].last1);
+    finish_final_q <= tag_q[6].final_row;
+  end
+
+  // entry register of a finished row, with the pending carries resolved
+  logic                 entry_valid_q;
+  logic signed [4:0]    entry_dy_q;
+  logic                 entry_final_q;
+  logic [COST_BITS-1:0] entry_cost [CANDIDATES];
+  logic                 entry_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid_q <= 1'b0;
     end else begin
-      entry_valid_q <= tag_q[5].valid & (tag_q[5].last0 | tag_q[5].last1);
+      entry_valid_q <= finish_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_set_q   <= (SETS == 2) & tag_q[5].last1;
-    entry_dy_q    <= tag_q[5].dy + 5'(tag_q[5].last1);
-    entry_final_q <= tag_q[5].final_row;
+    entry_dy_q    <= finish_dy_q;
+    entry_final_q <= finish_final_q;
+  end
+
+  gpm_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (finish_valid_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  for (genvar j = 0; j < CANDIDATES; j++) begin : g_entry
+    logic                 set_q;
+    logic [6:0]           low;
+    logic [6:0]           mid;
+    logic [4:0]           high;
+    logic [1:0]           carry7;
+    logic                 carry14;
+    logic [7:0]           mid_resolved;
+    logic [4:0]           high_plain;
+    logic [4:0]           high_carry;
+    logic [COST_BITS-1:0] cost_q;
+
+    // a copy of the set select for every candidate
+    always_ff @(posedge clk) begin
+      set_q <= (SETS == 2) & tag_q[6].last1;
+    end
+
+    assign low     = set_q ? acc_low_q[SETS - 1][j]     : acc_low_q[0][j];
+    assign mid     = set_q ? acc_mid_q[SETS - 1][j]     : acc_mid_q[0][j];
+    assign high    = set_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
+    assign carry7  = set_q ? acc_carry7_q[SETS - 1][j]  : acc_carry7_q[0][j];
+    assign carry14 = set_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
+
+    // carry select on the top segment
+    assign mid_resolved = 8'(mid) + 8'(carry7);
+    assign high_plain   = high + 5'(carry14);
+    assign high_carry   = high + 5'(carry14) + 5'd1;
+
+    always_ff @(posedge entry_clk) begin
+      cost_q <= {mid_resolved[7] ? high_carry : high_plain, mid_resolved[6:0], low};
+    end
+
+    assign entry_cost[j] = cost_q;
   end
 
   // entry: invalid flag, cost, candidate index
@@ -565,22 +727,6 @@ module gpm_sad #(
   logic [LEVELS:0]       level_valid;
   logic signed [4:0]     level_dy    [LEVELS+1];
   logic [LEVELS:0]       level_final;
-
-  logic [COST_BITS-1:0] entry_cost [CANDIDATES];
-
-  if (SETS == 2) begin : g_entry_pair
-    always_comb begin
-      for (int j = 0; j < CANDIDATES; j++) begin
-        entry_cost[j] = entry_set_q ? acc_q[SETS - 1][j] : acc_q[0][j];
-      end
-    end
-  end else begin : g_entry_single
-    always_comb begin
-      for (int j = 0; j < CANDIDATES; j++) begin
-        entry_cost[j] = acc_q[0][j];
-      end
-    end
-  end
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
@@ -666,6 +812,7 @@ module gpm_sad #(
   logic [COST_BITS:0]   row_cost;
   logic [4:0]           row_index;
   logic                 row_better;
+  logic                 decide_q;
   logic                 zero_wins;
 
   assign row_cost   = level_d[LEVELS][0][ENTRY_BITS-1:5];
@@ -673,7 +820,7 @@ module gpm_sad #(
   assign row_better = ~have_best_q | (row_cost < best_cost_q);
 
   // (0, 0) goes first, so it keeps a tie with the raster minimum
-  assign zero_wins = row_better ? ({1'b0, zero_cost_q} <= row_cost) : ({1'b0, zero_cost_q} <= best_cost_q);
+  assign zero_wins = {1'b0, zero_cost_q} <= best_cost_q;
 
   always_ff @(posedge clk) begin
     if (entry_valid_q && entry_dy_q == 5'sd0) begin
@@ -703,11 +850,14 @@ module gpm_sad #(
     end
   end
 
+  // the decision takes the cycle after the last row's compare
   always_ff @(posedge clk) begin
     if (rst) begin
-      done <= 1'b0;
+      decide_q <= 1'b0;
+      done     <= 1'b0;
     end else begin
-      done <= (phase_q == PHASE_IDLE && start && !search_active) || (level_valid[LEVELS] && level_final[LEVELS]);
+      decide_q <= level_valid[LEVELS] & level_final[LEVELS];
+      done     <= (phase_q == PHASE_IDLE && start && !search_active) || decide_q;
     end
   end
 
@@ -715,13 +865,10 @@ module gpm_sad #(
     if (phase_q == PHASE_IDLE && start && !search_active) begin
       best_dx <= 5'sd0;
       best_dy <= 5'sd0;
-    end else if (level_valid[LEVELS] && level_final[LEVELS]) begin
+    end else if (decide_q) begin
       if (zero_wins) begin
         best_dx <= 5'sd0;
         best_dy <= 5'sd0;
-      end else if (row_better) begin
-        best_dx <= signed'(row_index) - 5'sd8;
-        best_dy <= level_dy[LEVELS];
       end else begin
         best_dx <= signed'(best_index_q) - 5'sd8;
         best_dy <= best_row_q;
