@@ -33,7 +33,7 @@ module gpm_interp #(
 
   localparam int PASSES = (LANES == 8) ? 1 : 2;
   localparam int FLUSH  = 2 * PASSES;
-  localparam int OUTPUT = 7;
+  localparam int OUTPUT = 13;
   localparam int DELAY  = OUTPUT + FLUSH;
   localparam int HELD   = (PASSES == 2) ? LANES : 4;
 
@@ -333,13 +333,13 @@ module gpm_interp #(
   endfunction
 
   // The horizontal set follows the row into the first lane stage, the
-  // vertical set into the third. Each lane registers its own copy.
+  // vertical set into the sixth. Each lane registers its own copy.
   logic [39:0]      hcoef;
   logic [39:0]      vcoef;
   logic [LANES-1:0] hchroma_q;
 
   assign hcoef = lane_coefficients(tag_q[2].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
-  assign vcoef = lane_coefficients(tag_q[4].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
+  assign vcoef = lane_coefficients(tag_q[7].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
 
   always_ff @(posedge clk) begin
     if (tag_q[2].valid) begin
@@ -361,11 +361,11 @@ module gpm_interp #(
       .rst          (rst),
       .test_enable  (test_enable),
       .hcoef_load   (tag_q[2].valid),
-      .vcoef_load   (tag_q[4].valid),
-      .hprod_enable (tag_q[3].valid),
-      .hist_enable  (tag_q[4].valid),
-      .vprod_enable (tag_q[5].valid),
-      .pred_enable  (tag_q[6].valid),
+      .vcoef_load   (tag_q[7].valid),
+      .hrow_enable  ({tag_q[6].valid, tag_q[5].valid, tag_q[4].valid, tag_q[3].valid}),
+      .hist_enable  (tag_q[7].valid),
+      .vrow_enable  ({tag_q[11].valid, tag_q[10].valid, tag_q[9].valid, tag_q[8].valid}),
+      .pred_enable  (tag_q[12].valid),
       .chroma       (hchroma_q[lane]),
       .samples      (rd_data[10*lane +: 80]),
       .hcoef        (hcoef),
