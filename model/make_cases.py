@@ -137,6 +137,9 @@ class Unit:
     noise: int = 2
     complement: bool = False
     content: object = None
+    strays: int = 0
+    stray_window: int = 0
+    scrambled: bool = False
 
 
 def picture_content(picture, unit, rng):
@@ -241,6 +244,161 @@ def placed(rng, desc, region=REGION_TEXTURE, motion=None, vector_span=16, rows=(
 
 
 # ============================================================================
+# Synthetic content
+# ============================================================================
+
+def random_window(rng):
+    return gm.Window(
+        [[rng.between(0, gm.SAMPLE_MAX) for _ in range(gm.LUMA_WINDOW)] for _ in range(gm.LUMA_WINDOW)],
+        [[rng.between(0, gm.SAMPLE_MAX) for _ in range(gm.CHROMA_WINDOW)] for _ in range(gm.CHROMA_WINDOW)],
+        [[rng.between(0, gm.SAMPLE_MAX) for _ in range(gm.CHROMA_WINDOW)] for _ in range(gm.CHROMA_WINDOW)],
+    )
+
+
+def neighbor_content(window, fixed, rng):
+    # given neighbors first, the rest drawn once
+    cache = dict(fixed)
+
+    def sample(comp, x, y):
+        if (comp, x, y) not in cache:
+            cache[(comp, x, y)] = rng.between(0, gm.SAMPLE_MAX)
+        return cache[(comp, x, y)]
+
+    return window, sample
+
+
+def near_tie_template(desc, window, best, second, anchor, rng):
+    # Each template sample copies the window at the best or the second
+    # candidate, then samples move until the two costs are equal or one apart.
+    luma = window.luma
+
+    def at(candidate, position):
+        x, y = position
+        return luma[gm.LUMA_ORIGIN + candidate[1] + y][gm.LUMA_ORIGIN + candidate[0] + x]
+
+    positions = gm.template_positions(desc.effective())
+    template = {}
+    choice = {}
+    for position in positions:
+        choice[position] = position in anchor or rng.next() % 2 == 0
+        template[position] = at(best if choice[position] else second, position)
+
+    def costs():
+        cost_best = sum(abs(template[p] - at(best, p)) for p in positions)
+        cost_second = sum(abs(template[p] - at(second, p)) for p in positions)
+        return cost_best, cost_second
+
+    cost_best, cost_second = costs()
+    target = (cost_second - cost_best) % 2
+    movable = [p for p in positions if p not in anchor]
+    while cost_second - cost_best != target:
+        gap = cost_second - cost_best - target
+        toward_second = gap > 0
+        for p in movable:
+            goal = at(second if toward_second else best, p)
+            room = abs(goal - template[p])
+            if room == 0 or choice[p] != toward_second:
+                continue
+            step = min(room, abs(gap) // 2)
+            template[p] += step if goal > template[p] else -step
+            break
+        else:
+            return None
+        cost_best, cost_second = costs()
+    return {(0,) + p: v for p, v in template.items()}
+
+
+def near_tie_unit(desc, best, second, seed, search_range=8, anchor=()):
+    # template search whose best and second-best costs are at most one apart
+    def builder(picture, unit, rng):
+        local = Random(seed)
+        for _ in range(16):
+            window = random_window(local)
+            fixed = near_tie_template(unit.desc, window, best, second, set(anchor), local)
+            if fixed is None:
+                continue
+            _, sample = neighbor_content(window, fixed, local)
+            neighbors, _ = gm.parse_return(unit.desc.effective(), gm.return_beats(unit.desc.effective(), sample))
+            found = gm.template_search(unit.desc.effective(), Config(search_range), window.luma, neighbors)
+            costs = sorted(gm.template_cost([(p[1:], v) for p, v in fixed.items()], window.luma, dx, dy)
+                           for dx, dy in gm.search_candidates(search_range)[1:])
+            if found[:2] == best and costs[1] - costs[0] <= 1:
+                return window, sample
+        raise AssertionError(("no near tie", best, second, seed))
+
+    return Unit(desc, content=builder)
+
+
+def substituted(desc, comp):
+    # reference positions of one component that the scan fills in
+    effective = desc.effective()
+    w = effective.width if comp == 0 else effective.width // 2
+    h = effective.height if comp == 0 else effective.height // 2
+    present = gm.parse_return(effective, [0] * gm.return_beat_count(effective))[0]
+    scan = [(-1, y) for y in range(2 * h - 1, -1, -1)] + [(-1, -1)] + [(x, -1) for x in range(2 * w)]
+    return [p for p in scan if (comp,) + p not in present], w, h
+
+
+def flipped_intra(desc, neighbors):
+    # intra planes with every substituted reference's bit 7 flipped
+    effective = desc.effective()
+    planes = []
+    for comp in range(3):
+        positions, w, h = substituted(desc, comp)
+        p = gm.intra_references(neighbors, comp, w, h)
+        for position in positions:
+            p[position] ^= 0x80
+        mode = effective.intra_mode
+        if mode == 0:
+            planes.append(gm.intra_planar(p, w, h))
+        elif mode == 1:
+            planes.append(gm.intra_dc(p, w, h))
+        else:
+            planes.append(gm.intra_angular(p, w, h, gm.wide_angle_mode(mode, w, h)))
+    return planes
+
+
+def fill_unit(w, h, mode, above_right, below_left, seed, window_index, above=1, left=1):
+    # Substituted references take the last returned sample, whose bit 7 is
+    # set, and the partition is the one that shows them most.
+    local = Random(seed)
+    window = random_window(local)
+    base = Descriptor(w, h, intra_mode=mode, frac_x=local.between(0, 15), frac_y=local.between(0, 15),
+                      window=window_index, above_avail=above, left_avail=left, above_right=above_right,
+                      below_left=below_left)
+    effective = base.effective()
+    fixed = {}
+    for comp in range(3):
+        cw = w if comp == 0 else w // 2
+        ch = h if comp == 0 else h // 2
+        step = 4 if comp == 0 else 2
+        fixed[(comp, cw + step * effective.above_right - 1, -1)] = local.between(0, gm.SAMPLE_MAX) | 0x80
+        fixed[(comp, -1, ch + step * effective.below_left - 1)] = local.between(0, gm.SAMPLE_MAX) | 0x80
+    _, sample = neighbor_content(window, fixed, local)
+    neighbors, _ = gm.parse_return(effective, gm.return_beats(effective, sample))
+
+    plain = gm.predict_unit(base, Config(0, 0), window, neighbors)
+    flipped = flipped_intra(base, neighbors)
+    best = None
+    for partition in range(64):
+        for part in (0, 1):
+            desc = replace(base, partition=partition, intra_part=part, blend_code=partition % 5)
+            mask = gm.luma_weights(desc.effective())
+            score = 0
+            for comp in range(3):
+                weights = gm.intra_weights(desc.effective(), mask, comp)
+                for y, row in enumerate(weights):
+                    for x, weight in enumerate(row):
+                        inter = plain.inter[comp][y][x]
+                        if gm.blend_sample(inter, flipped[comp][y][x], weight) != gm.blend_sample(inter, plain.intra[comp][y][x], weight):
+                            score += 1
+            if best is None or score > best[0]:
+                best = (score, desc)
+    assert best[0] > 0, (w, h, mode, above_right, below_left)
+    return Unit(best[1], content=lambda picture, unit, rng: (window, sample))
+
+
+# ============================================================================
 # Case writer
 # ============================================================================
 
@@ -270,7 +428,14 @@ def build_case(name, items, seed):
         builder = item.content or picture_content
         window, sample = builder(picture, item, rng)
         desc_words.append(gm.encode_descriptor(item.desc))
-        refw_words.extend(gm.window_beats(item.desc.window, window))
+
+        # stray beats carry no first flag, and the window bit of later beats is ignored
+        for _ in range(item.strays):
+            refw_words.append(gm.pack([rng.between(0, gm.SAMPLE_MAX) for _ in range(12)]) | (item.stray_window << 120))
+        beats = gm.window_beats(item.desc.window, window)
+        if item.scrambled:
+            beats = beats[:1] + [beat ^ (1 << 120) for beat in beats[1:]]
+        refw_words.extend(beats)
         effective = item.desc.effective()
         beats = gm.return_beats(effective, sample)
         recon_words.extend(beats)
@@ -409,6 +574,25 @@ def case_modes():
         desc = Descriptor(w, h, partition=(13 * j + 6) % 64, blend_code=3, intra_mode=mode,
                           frac_x=(j * 3) % 16, frac_y=(j * 9 + 4) % 16, window=j % 2)
         units.append(placed(rng, intra_heavy(full_runs(desc))))
+
+    # substituted references under deep reads and negative-angle projections
+    fills = [
+        (32, 32, 66, 0, 8), (32, 32, 66, 3, 8), (32, 32, 66, 6, 2), (32, 32, 2, 8, 0), (32, 32, 2, 2, 5),
+        (32, 32, 62, 1, 0), (32, 32, 6, 0, 1), (32, 16, 4, 0, 0), (16, 32, 64, 0, 0), (32, 8, 9, 2, 0),
+        (8, 32, 59, 0, 3), (64, 64, 66, 1, 16), (64, 64, 2, 16, 1), (64, 32, 66, 0, 0),
+        (16, 16, 49, 4, 0), (8, 8, 48, 2, 0), (16, 8, 47, 3, 1), (32, 32, 49, 8, 0), (16, 16, 19, 0, 4),
+        (8, 16, 20, 1, 2), (32, 16, 21, 0, 4), (32, 32, 19, 2, 8), (16, 8, 48, 0, 0), (8, 8, 49, 1, 0), (8, 32, 35, 0, 1),
+    ]
+    for j, (w, h, mode, above_right, below_left) in enumerate(fills):
+        units.append(fill_unit(w, h, mode, above_right, below_left, 4000 + j, (len(specs) + j) % 2))
+
+    # DC and planar with one side missing
+    one_sided = [
+        (16, 16, 1, 1, 0), (8, 16, 1, 1, 0), (32, 32, 1, 1, 0), (8, 8, 1, 1, 0), (16, 32, 1, 1, 0),
+        (16, 16, 1, 0, 1), (32, 16, 1, 0, 1), (16, 8, 0, 1, 0), (8, 16, 0, 0, 1),
+    ]
+    for j, (w, h, mode, above, left) in enumerate(one_sided):
+        units.append(fill_unit(w, h, mode, w // 8, h // 8, 4100 + j, j % 2, above, left))
     return units
 
 
@@ -467,6 +651,57 @@ def case_search():
         unit(16, 16, (-1, 5), window=1, left_avail=0, above_right=2, below_left=3),
         unit(32, 16, (0, -7), window=0, above_right=1, below_left=2),
     ]
+
+    # near ties over every candidate column, as best and as second
+    shapes = [(8, 8, 1, 1), (16, 8, 1, 0), (8, 16, 0, 1), (16, 16, 1, 1)]
+    for k in range(34):
+        w, h, above, left = shapes[k % 4]
+        column = k % 17 - 8
+        other = (7 * k + 3 + (1 if k % 17 == 8 else 0)) % 17 - 8
+        if k >= 17:
+            column, other = other, column
+        first_row = rng.between(-8, 6)
+        best = (column, first_row)
+        second = (other, rng.between(first_row + 1, 8))
+        desc = Descriptor(w, h, partition=rng.between(0, 63), blend_code=rng.between(0, 4),
+                          intra_part=rng.between(0, 1), intra_mode=rng.between(0, 66), frac_x=rng.between(0, 15),
+                          frac_y=rng.between(0, 15), window=k % 2, above_avail=above, left_avail=left)
+        items.append(near_tie_unit(desc, best, second, 5000 + k))
+    for k in range(12):
+        w, h, above, left = shapes[(k + 1) % 4]
+        column = (-3, -2, 2, 3)[k % 4]
+        other = rng.between(-8, 7)
+        other += 1 if other >= column else 0
+        if k % 8 >= 4:
+            column, other = other, column
+        first_row = rng.between(-8, 6)
+        best = (column, first_row)
+        second = (other, rng.between(first_row + 1, 8))
+        desc = Descriptor(w, h, partition=rng.between(0, 63), blend_code=rng.between(0, 4),
+                          intra_part=rng.between(0, 1), intra_mode=rng.between(0, 66), frac_x=rng.between(0, 15),
+                          frac_y=rng.between(0, 15), window=k % 2, above_avail=above, left_avail=left)
+        items.append(near_tie_unit(desc, best, second, 5050 + k))
+
+    # near ties whose best candidate is in the first row, above template only
+    anchor = [(x, -1) for x in range(8)]
+    for search_range, count in ((8, 3), (3, 3)):
+        if search_range != 8:
+            items.append(config_word(search_range))
+        for k in range(count):
+            desc = Descriptor(16, 8, partition=rng.between(0, 63), blend_code=rng.between(0, 4),
+                              intra_mode=rng.between(0, 66), frac_x=rng.between(0, 15), frac_y=rng.between(0, 15),
+                              window=k % 2, left_avail=0)
+            best = (rng.between(-search_range, search_range), -search_range)
+            second = (rng.between(-search_range, search_range), rng.between(1 - search_range, search_range))
+            items.append(near_tie_unit(desc, best, second, 5100 + 10 * search_range + k, search_range, anchor))
+
+    # large units without the search, so the blend meets a fresh mask
+    items.append(config_word(0))
+    items.append(unit(64, 64, (3, -2), window=1))
+    items.append(config_word(8, search_enable=0))
+    items.append(unit(64, 64, (-5, 1), window=0, above_avail=0, left_avail=0))
+    items.append(unit(64, 32, (2, 6), window=1))
+    items.append(config_word(8))
     return items
 
 
@@ -515,6 +750,12 @@ def case_edges():
         if part is None:
             desc = intra_heavy(desc)
         units.append(Unit(desc, content=window_content(luma, chroma)))
+
+    # runs one above the limit act as the limit
+    for j in (0, 3, 5):
+        desc = units[j].desc
+        units[j] = replace(units[j], desc=replace(desc, above_right=desc.width // 4 + 1,
+                                                  below_left=desc.height // 4 + 1))
     return units
 
 
@@ -522,14 +763,18 @@ def case_windows():
     rng = Random(707)
     first = placed(rng, full_runs(Descriptor(16, 16, partition=30, blend_code=3, intra_mode=40,
                                              frac_x=3, frac_y=13, window=0)), motion=(-5, 4))
-    second = Unit(replace(first.desc, partition=9, intra_part=1, intra_mode=12, frac_x=11, frac_y=6),
-                  first.position, first.vector, first.motion, complement=True)
+    # The first descriptor waits for both windows, so the strays and the
+    # scrambled bits must pass while window 0 is held.
+    second = Unit(replace(first.desc, partition=9, intra_part=1, intra_mode=12, frac_x=11, frac_y=6, window=1),
+                  first.position, first.vector, first.motion, complement=True, strays=6, stray_window=0,
+                  scrambled=True)
     units = [first, second]
     for j, (w, h) in enumerate([(8, 8), (16, 8), (8, 16), (8, 8)]):
         desc = Descriptor(w, h, partition=rng.between(0, 63), blend_code=rng.between(0, 4),
                           intra_part=j % 2, intra_mode=rng.between(0, 66), frac_x=rng.between(0, 15),
                           frac_y=rng.between(0, 15), window=(j + 1) % 2)
-        units.append(placed(rng, full_runs(desc)))
+        unit = placed(rng, full_runs(desc))
+        units.append(replace(unit, strays=j % 3, stray_window=j % 2, scrambled=j % 2 == 1))
     return units
 
 

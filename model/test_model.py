@@ -200,3 +200,29 @@ def test_partition_case_coverage():
     assert shifts == {0, 1}
     assert set(sides) == set(gm.PARTITION_ANGLE)
     assert all(side == {False, True} for side in sides.values())
+
+
+# ============================================================================
+# Directed case content
+# ============================================================================
+
+def test_near_tie_costs():
+    import make_cases as mc
+    desc = Descriptor(16, 8, left_avail=0)
+    unit = mc.near_tie_unit(desc, (-8, -8), (5, 2), 17, anchor=[(x, -1) for x in range(8)])
+    window, sample = unit.content(None, unit, mc.Random(1))
+    neighbors, _ = gm.parse_return(desc.effective(), gm.return_beats(desc.effective(), sample))
+    template = [(p, neighbors[(0,) + p]) for p in gm.template_positions(desc.effective())]
+    costs = sorted(gm.template_cost(template, window.luma, dx, dy) for dx, dy in gm.search_candidates(8)[1:])
+    assert gm.template_search(desc.effective(), Config(), window.luma, neighbors)[:2] == (-8, -8)
+    assert costs[1] - costs[0] <= 1
+
+
+def test_fill_unit_shows_substitution():
+    import make_cases as mc
+    unit = mc.fill_unit(16, 16, 1, 0, 0, 3, 0, above=1, left=0)
+    window, sample = unit.content(None, unit, mc.Random(1))
+    neighbors, _ = gm.parse_return(unit.desc.effective(), gm.return_beats(unit.desc.effective(), sample))
+    plain = gm.predict_unit(unit.desc, Config(0, 0), window, neighbors)
+    assert any(w for row in plain.weights[0] for w in row)
+    assert mc.flipped_intra(unit.desc, neighbors)[0] != plain.intra[0]
