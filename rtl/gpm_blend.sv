@@ -50,10 +50,12 @@ module gpm_blend
   localparam int PASSES = (LANES == 8) ? 1 : 2;
   localparam int WIDTH  = 8 / PASSES;
 
-  // One read of each buffer serves one pass. The reads return two cycles
-  // later, where the pass joins the intra stream. A pass that cannot enter
-  // the lanes then (no intra beat, or the output stalled) is dropped, and the
-  // sequencer issues it again, because only the intra stream is consumed.
+  // One read of each buffer serves one pass. The inter read returns two
+  // cycles later, where the pass joins the intra stream. A pass that cannot
+  // enter the lanes then (no intra beat, or the output stalled) is dropped,
+  // and the sequencer issues it again, because only the intra stream is
+  // consumed. The mask read returns a cycle later, into the second lane
+  // stage.
   typedef struct packed {
     logic [1:0] comp;
     logic [2:0] strip;
@@ -130,9 +132,12 @@ module gpm_blend
   logic       beat_end;
   logic       op_last;
   op_t        op_succ;
-  op_t        op_next;
-  logic       pending_next;
-  logic       word_ready;
+  op_t        op_hold;
+  op_t        op_take;
+  logic       pending_hold;
+  logic       pending_take;
+  logic       ready_hold;
+  logic       ready_take;
 
   assign take    = issue_q & ib_rd_ready;
   assign arrival = flight_valid_q[1];
@@ -168,25 +173,34 @@ module gpm_blend
   end
 
   // Take and drop arrive late in the cycle, so every candidate is formed and
-  // compared ahead of the final mux. Each op carries its word + 1 for that.
+  // compared ahead of the final mux, and take only steers that mux. Each op
+  // carries its word + 1 for that.
   always_comb begin
     if (start) begin
-      op_next           = '0;
-      op_next.next_word = 10'd1;
-      pending_next      = 1'b1;
-      word_ready        = (words_written != 10'd0);
+      op_hold           = '0;
+      op_hold.next_word = 10'd1;
+      pending_hold      = 1'b1;
+      ready_hold        = (words_written != 10'd0);
     end else if (drop) begin
-      op_next      = flight_q[1];
-      pending_next = 1'b1;
-      word_ready   = (flight_q[1].word < words_written);
-    end else if (take) begin
-      op_next      = op_succ;
-      pending_next = ~op_last;
-      word_ready   = beat_end ? (op_q.next_word < words_written) : (op_q.word < words_written);
+      op_hold      = flight_q[1];
+      pending_hold = 1'b1;
+      ready_hold   = (flight_q[1].word < words_written);
     end else begin
-      op_next      = op_q;
-      pending_next = pending_q;
-      word_ready   = (op_q.word < words_written);
+      op_hold      = op_q;
+      pending_hold = pending_q;
+      ready_hold   = (op_q.word < words_written);
+    end
+  end
+
+  always_comb begin
+    if (start || drop) begin
+      op_take      = op_hold;
+      pending_take = pending_hold;
+      ready_take   = ready_hold;
+    end else begin
+      op_take      = op_succ;
+      pending_take = ~op_last;
+      ready_take   = beat_end ? (op_q.next_word < words_written) : (op_q.word < words_written);
     end
   end
 
@@ -195,10 +209,14 @@ module gpm_blend
       op_q      <= '0;
       pending_q <= 1'b0;
       issue_q   <= 1'b0;
+    end else if (take) begin
+      op_q      <= op_take;
+      pending_q <= pending_take;
+      issue_q   <= pending_take & ready_take;
     end else begin
-      op_q      <= op_next;
-      pending_q <= pending_next;
-      issue_q   <= pending_next & word_ready;
+      op_q      <= op_hold;
+      pending_q <= pending_hold;
+      issue_q   <= pending_hold & ready_hold;
     end
   end
 
@@ -251,21 +269,76 @@ module gpm_blend
   logic half;
   logic pass;
 
-  assign chroma = (flight_q[1].comp != 2'd0);
-  assign half   = narrow_q ? flight_q[1].row[1] : flight_q[1].strip[0];
+  assign chroma = (flight_q[0].comp != 2'd0);
+  assign half   = narrow_q ? flight_q[0].row[1] : flight_q[0].strip[0];
   assign pass   = (PASSES == 2) & flight_q[1].pass;
+
+  // mask data follows the commit by a cycle
+  logic select_clk;
+  logic fresh_q;
+
+  gpm_clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (commit),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_q <= 1'b0;
+    end else begin
+      fresh_q <= commit;
+    end
+  end
 
   logic [15:0] lane_inter  [WIDTH];
   logic [9:0]  lane_intra  [WIDTH];
   logic [3:0]  lane_weight [WIDTH];
   logic [9:0]  lane_result [WIDTH];
 
+  // Each lane keeps its own copy of the sample select, set a cycle ahead,
+  // and of the mask select, set at the commit.
   for (genvar lane = 0; lane < WIDTH; lane++) begin : g_select
+    logic       chroma_q;
+    logic       half_q;
+    logic       mask_chroma_q;
+    logic       mask_half_q;
     logic [2:0] sample;
+    logic [2:0] mask_sample;
     logic [3:0] index;
 
-    assign sample = pass ? 3'(lane + 4) : 3'(lane);
-    assign index  = chroma ? {sample, 1'b0} : {half, sample};
+    always_ff @(posedge flight_clk) begin
+      chroma_q <= chroma;
+      half_q   <= half;
+    end
+
+    always_ff @(posedge select_clk) begin
+      mask_chroma_q <= chroma_q;
+      mask_half_q   <= half_q;
+    end
+
+    if (PASSES == 2) begin : g_pass
+      logic pass_q;
+      logic mask_pass_q;
+
+      always_ff @(posedge flight_clk) begin
+        pass_q <= flight_q[0].pass;
+      end
+
+      always_ff @(posedge select_clk) begin
+        mask_pass_q <= pass_q;
+      end
+
+      assign sample      = pass_q ? 3'(lane + 4) : 3'(lane);
+      assign mask_sample = mask_pass_q ? 3'(lane + 4) : 3'(lane);
+    end else begin : g_whole
+      assign sample      = 3'(lane);
+      assign mask_sample = 3'(lane);
+    end
+
+    assign index = mask_chroma_q ? {mask_sample, 1'b0} : {mask_half_q, mask_sample};
 
     assign lane_inter[lane]  = ib_rd_data[16*sample +: 16];
     assign lane_intra[lane]  = intra_data[10*sample +: 10];
@@ -331,6 +404,7 @@ module gpm_blend
       .in_enable   (commit),
       .part_enable (part_enable),
       .res_enable  (res_enable),
+      .fresh       (fresh_q),
       .intra_part  (intra_part_q),
       .inter       (lane_inter[lane]),
       .intra       (lane_intra[lane]),
@@ -376,8 +450,10 @@ module gpm_blend
     if (!rst) begin
       assert (!(start && busy_q))
         else $error("blend started while a unit is in progress");
-      assert (!arrival || (ib_rd_data_valid && mk_rd_data_valid))
-        else $error("buffer read data out of step with the blend sequencer");
+      assert (!arrival || ib_rd_data_valid)
+        else $error("inter buffer read data out of step with the blend sequencer");
+      assert (!fresh_q || mk_rd_data_valid)
+        else $error("mask read data out of step with the blend sequencer");
     end
   end
 

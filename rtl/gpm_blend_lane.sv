@@ -9,6 +9,7 @@ module gpm_blend_lane (
   input  logic        in_enable,
   input  logic        part_enable,
   input  logic        res_enable,
+  input  logic        fresh,
   input  logic        intra_part,
   input  logic [15:0] inter,
   input  logic [9:0]  intra,
@@ -21,6 +22,7 @@ module gpm_blend_lane (
   // ---------------------------------------------------------------------------
 
   logic in_clk;
+  logic hold_clk;
   logic part_clk;
   logic res_clk;
 
@@ -30,6 +32,14 @@ module gpm_blend_lane (
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (in_clk)
+  );
+
+  gpm_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (fresh),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
   );
 
   gpm_clock_gate u_gate_part (
@@ -49,79 +59,104 @@ module gpm_blend_lane (
   );
 
   // ---------------------------------------------------------------------------
-  // Weight recoding
-  // ---------------------------------------------------------------------------
-
-  // Each factor 0 to 8 is split into {0, 4, 8} plus {0, +-1, +-2}, so a
-  // product takes two partial terms.
-  function automatic logic [4:0] recode(logic [3:0] factor);
-    logic four;
-    logic eight;
-    logic one;
-    logic two;
-    logic negative;
-    four     = (factor == 4'd3) | (factor == 4'd4) | (factor == 4'd5);
-    eight    = (factor == 4'd6) | (factor == 4'd7) | (factor == 4'd8);
-    one      = factor[0];
-    two      = (factor == 4'd2) | (factor == 4'd6);
-    negative = (factor == 4'd3) | (factor == 4'd6) | (factor == 4'd7);
-    return {negative, two, one, eight, four};
-  endfunction
-
-  // inter factor 8 - w_intra, intra factor w_intra
-  logic [3:0] complement;
-  logic [3:0] inter_factor;
-  logic [3:0] intra_factor;
-
-  assign complement   = 4'd8 - weight;
-  assign inter_factor = intra_part ? weight : complement;
-  assign intra_factor = intra_part ? complement : weight;
-
-  // ---------------------------------------------------------------------------
   // Input stage
   // ---------------------------------------------------------------------------
 
-  logic [35:0] in_q;
+  logic [25:0] in_q;
 
   always_ff @(posedge in_clk) begin
-    in_q <= {recode(intra_factor), recode(inter_factor), intra, inter};
+    in_q <= {intra, inter};
   end
 
-  logic signed [15:0] stored;
-  logic signed [9:0]  centred;
-  logic        [4:0]  inter_code;
-  logic        [4:0]  intra_code;
+  // The weight arrives the cycle after the samples and is used at once. It
+  // is kept here in case the output stalls in that cycle.
+  logic [3:0] hold_q;
+  logic [3:0] weight_now;
 
-  assign stored     = $signed(in_q[15:0]);
-  assign centred    = $signed({~in_q[25], in_q[24:16]});
-  assign inter_code = in_q[30:26];
-  assign intra_code = in_q[35:31];
+  always_ff @(posedge hold_clk) begin
+    hold_q <= weight;
+  end
+
+  assign weight_now = fresh ? weight : hold_q;
+
+  // ---------------------------------------------------------------------------
+  // Adder
+  // ---------------------------------------------------------------------------
+
+  // Parallel-prefix sum. A plain sum here becomes a ripple chain, which is
+  // too slow for the clock.
+  function automatic logic [19:0] add20(logic [19:0] a, logic [19:0] b, logic carry_in);
+    logic [19:0] carry;
+    logic [19:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    carry[0]  = carry[0] | (propagate[0] & carry_in);
+    for (int span = 1; span < 20; span = span * 2) begin
+      for (int i = 19; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return a ^ b ^ {carry[18:0], carry_in};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sample terms
+  // ---------------------------------------------------------------------------
+
+  // With Pe = stored + 8192, Pi = centred + 512 and a = 8 - w_intra the
+  // blend sum is a * (stored - 16 * centred) + 128 * centred + 64 + 65536,
+  // and the last term becomes the +512 of the result. Only the first term
+  // waits on the weight.
+  logic signed [19:0] stored;
+  logic signed [19:0] centred;
+  logic signed [19:0] difference;
+  logic        [19:0] base;
+
+  assign stored     = 20'($signed(in_q[15:0]));
+  assign centred    = 20'($signed({~in_q[25], in_q[24:16]}));
+  assign difference = add20(stored, ~(centred <<< 4), 1'b1);
+  assign base       = {centred[12:0], 7'd64};
+
+  // ---------------------------------------------------------------------------
+  // Weight recoding
+  // ---------------------------------------------------------------------------
+
+  // The inter factor 0 to 8 is split into {0, 4, 8} plus {0, +-1, +-2}, so
+  // its product takes two partial terms.
+  logic [3:0] inter_factor;
+  logic       four;
+  logic       eight;
+  logic       one;
+  logic       two;
+  logic       negative;
+
+  assign inter_factor = intra_part ? weight_now : 4'd8 - weight_now;
+  assign four         = (inter_factor == 4'd3) | (inter_factor == 4'd4) | (inter_factor == 4'd5);
+  assign eight        = (inter_factor == 4'd6) | (inter_factor == 4'd7) | (inter_factor == 4'd8);
+  assign one          = inter_factor[0];
+  assign two          = (inter_factor == 4'd2) | (inter_factor == 4'd6);
+  assign negative     = (inter_factor == 4'd3) | (inter_factor == 4'd6) | (inter_factor == 4'd7);
 
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
 
-  // With Pe = stored + 8192 and Pi = centred + 512 the blend sum is
-  // (8 - w) * stored + 16 * w * centred + 64 + 65536, and the last term
-  // becomes the +512 of the result.
-  logic signed [19:0] inter_coarse;
-  logic signed [19:0] inter_fine;
-  logic signed [19:0] inter_sum;
-  logic signed [13:0] intra_coarse;
-  logic signed [13:0] intra_fine;
-  logic signed [13:0] intra_sum;
-  logic        [33:0] part_q;
+  // A negative fine term is inverted, and its +1 rides in the free low bit
+  // of the carry vector.
+  logic [19:0] coarse;
+  logic [19:0] fine;
+  logic [19:0] sum;
+  logic [19:0] carry;
+  logic [39:0] part_q;
 
-  assign inter_coarse = inter_code[1] ? 20'(stored) <<< 3 : inter_code[0] ? 20'(stored) <<< 2 : 20'sd0;
-  assign inter_fine   = inter_code[2] ? 20'(stored) : inter_code[3] ? 20'(stored) <<< 1 : 20'sd0;
-  assign inter_sum    = inter_coarse + (inter_code[4] ? ~inter_fine : inter_fine) + 20'sd64 + 20'(inter_code[4]);
-
-  assign intra_coarse = intra_code[1] ? 14'(centred) <<< 3 : intra_code[0] ? 14'(centred) <<< 2 : 14'sd0;
-  assign intra_fine   = intra_code[2] ? 14'(centred) : intra_code[3] ? 14'(centred) <<< 1 : 14'sd0;
-  assign intra_sum    = intra_coarse + (intra_code[4] ? ~intra_fine : intra_fine) + 14'(intra_code[4]);
+  assign coarse = eight ? 20'(difference <<< 3) : four ? 20'(difference <<< 2) : 20'd0;
+  assign fine   = (one ? 20'(difference) : two ? 20'(difference <<< 1) : 20'd0) ^ {20{negative}};
+  assign sum    = coarse ^ fine ^ base;
+  assign carry  = {(coarse[18:0] & fine[18:0]) | (coarse[18:0] & base[18:0]) | (fine[18:0] & base[18:0]), negative};
 
   always_ff @(posedge part_clk) begin
-    part_q <= {intra_sum, inter_sum};
+    part_q <= {carry, sum};
   end
 
   // ---------------------------------------------------------------------------
@@ -129,23 +164,23 @@ module gpm_blend_lane (
   // ---------------------------------------------------------------------------
 
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [19:0] total;
+  logic [19:0] total;
   // verilator lint_on UNUSEDSIGNAL
-  logic signed [12:0] shifted;
-  logic        [9:0]  clipped;
-  logic        [9:0]  res_q;
+  logic [12:0] shifted;
+  logic [9:0]  clipped;
+  logic [9:0]  res_q;
 
-  assign total   = $signed(part_q[19:0]) + (20'($signed(part_q[33:20])) <<< 4);
+  assign total   = add20(part_q[19:0], part_q[39:20], 1'b0);
   assign shifted = total[19:7];
 
   // clip to -512..511, then the inverted sign bit adds the 512
   always_comb begin
-    if (shifted > 13'sd511) begin
-      clipped = 10'h1ff;
-    end else if (shifted < -13'sd512) begin
+    if (shifted[12:9] == 4'b0000 || shifted[12:9] == 4'b1111) begin
+      clipped = shifted[9:0];
+    end else if (shifted[12]) begin
       clipped = 10'h200;
     end else begin
-      clipped = shifted[9:0];
+      clipped = 10'h1ff;
     end
   end
 

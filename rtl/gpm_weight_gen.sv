@@ -61,6 +61,35 @@ module gpm_weight_gen
   };
 
   // ---------------------------------------------------------------------------
+  // Adders
+  // ---------------------------------------------------------------------------
+
+  // Parallel-prefix sum. A plain sum here becomes a ripple chain, which is
+  // too slow for the clock.
+  function automatic logic [15:0] add16(logic [15:0] a, logic [15:0] b);
+    logic [15:0] carry;
+    logic [15:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return a ^ b ^ {carry[14:0], 1'b0};
+  endfunction
+
+  // three terms reduced to two, then added
+  function automatic logic [15:0] add16_three(logic [15:0] a, logic [15:0] b, logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum   = a ^ b ^ c;
+    carry = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
+    return add16(sum, carry);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Clock gates
   // ---------------------------------------------------------------------------
 
@@ -68,13 +97,14 @@ module gpm_weight_gen
   logic setup_clk;
   logic term_clk;
   logic base_clk;
-  logic word_clk;
+  logic bank_clk [2];
   logic read_clk;
   logic setup_busy_q;
   logic gen_q;
   logic term_valid_q;
   logic base_valid_q;
-  logic read_valid_q;
+  logic read_fetch_q;
+  logic slot_q;
 
   gpm_clock_gate u_gate_unit (
     .clk         (clk),
@@ -108,17 +138,25 @@ module gpm_weight_gen
     .gated_clk   (base_clk)
   );
 
-  gpm_clock_gate u_gate_word (
+  gpm_clock_gate u_gate_bank0 (
     .clk         (clk),
-    .enable      (base_valid_q),
+    .enable      (base_valid_q & ~slot_q),
     .reset       (rst),
     .test_enable (test_enable),
-    .gated_clk   (word_clk)
+    .gated_clk   (bank_clk[0])
+  );
+
+  gpm_clock_gate u_gate_bank1 (
+    .clk         (clk),
+    .enable      (base_valid_q & slot_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (bank_clk[1])
   );
 
   gpm_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_valid_q),
+    .enable      (read_fetch_q),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
@@ -133,7 +171,6 @@ module gpm_weight_gen
   logic [1:0] width_code_q;
   logic [1:0] height_code_q;
   logic [2:0] blend_code_q;
-  logic       slot_q;
 
   always_ff @(posedge unit_clk) begin
     angle_q       <= ANGLE[unit.partition];
@@ -259,6 +296,19 @@ module gpm_weight_gen
   logic [15:0] shift_ya_q;
   logic [15:0] shift_yb_q;
 
+  // lane j of a word adds j slope steps, a fixed offset for the unit
+  logic [10:0] offset_q [8];
+
+  for (genvar j = 0; j < 8; j++) begin : g_offset
+    logic [2:0] walk;
+
+    assign walk = 3'(j) ^ {3{neg_x_q}};
+
+    always_ff @(posedge setup_clk) begin
+      offset_q[j] <= zero_x_q ? 11'd0 : 11'(walk) << (4'(gain_x_q) + 4'd1);
+    end
+  end
+
   always_ff @(posedge setup_clk) begin
     shift_xa_q <= zero_x_q ? 16'd0 : 16'(term_xa) << gain_x_q;
     shift_xb_q <= zero_x_q ? 16'd0 : 16'(term_xb) << gain_x_q;
@@ -277,8 +327,8 @@ module gpm_weight_gen
   assign round_term = (blend_code_q == 3'd0) ? 16'd64 : 16'd72;
 
   always_ff @(posedge setup_clk) begin
-    constant_a_q <= shift_xa_q + shift_ya_q + round_term;
-    constant_b_q <= shift_xb_q + shift_yb_q + round_term;
+    constant_a_q <= add16_three(shift_xa_q, shift_ya_q, round_term);
+    constant_b_q <= add16_three(shift_xb_q, shift_yb_q, round_term);
   end
 
   // ---------------------------------------------------------------------------
@@ -368,8 +418,8 @@ module gpm_weight_gen
   logic        base_last_q;
 
   always_ff @(posedge base_clk) begin
-    base_a_q       <= constant_a_q + column_term_q + row_term_q;
-    base_b_q       <= constant_b_q + column_term_q + row_term_q;
+    base_a_q       <= add16_three(constant_a_q, column_term_q, row_term_q);
+    base_b_q       <= add16_three(constant_b_q, column_term_q, row_term_q);
     base_address_q <= term_address_q;
   end
 
@@ -398,36 +448,25 @@ module gpm_weight_gen
     end
   endfunction
 
-  // weights 0-7 from base a, 8-15 from base b, lane j adds j slope steps
+  // weights 0-7 from base a, 8-15 from base b
   logic [63:0] weights;
 
   for (genvar j = 0; j < 8; j++) begin : g_weight
-    logic [2:0]  walk;
-    logic [15:0] offset;
     // verilator lint_off UNUSEDSIGNAL
     logic [15:0] sum_a;
     logic [15:0] sum_b;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign walk   = 3'(j) ^ {3{neg_x_q}};
-    assign offset = zero_x_q ? 16'd0 : 16'(walk) << (4'(gain_x_q) + 4'd1);
-    assign sum_a  = base_a_q + offset;
-    assign sum_b  = base_b_q + offset;
+    assign sum_a = add16(base_a_q, 16'(offset_q[j]));
+    assign sum_b = add16(base_b_q, 16'(offset_q[j]));
 
     assign weights[4*j +: 4]      = weight_clip(sum_a[15:4]);
     assign weights[4*j + 32 +: 4] = weight_clip(sum_b[15:4]);
   end
 
-  logic [63:0] word_q;
-  logic [7:0]  word_address_q;
-  logic        word_valid_q;
-  logic        word_last_q;
-  logic        done_q;
-
-  always_ff @(posedge word_clk) begin
-    word_q         <= weights;
-    word_address_q <= base_address_q;
-  end
+  logic word_valid_q;
+  logic word_last_q;
+  logic done_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,64 +484,90 @@ module gpm_weight_gen
   // Mask macros
   // ---------------------------------------------------------------------------
 
-  // The blend reads a slot only after its mask is complete, so a read never
-  // meets a write on one macro.
-  logic        write_bank0;
-  logic        write_bank1;
-  logic        read_bank0;
-  logic        read_bank1;
-  logic [63:0] bank0_data;
-  logic [63:0] bank1_data;
+  // Every macro input comes straight from a register of its own bank, so
+  // that the register can sit at the macro pins. The blend reads a slot only
+  // after its mask is complete, so a read never meets a write on one macro.
+  logic [63:0] bank_data [2];
 
-  assign write_bank0 = word_valid_q & ~slot_q;
-  assign write_bank1 = word_valid_q & slot_q;
-  assign read_bank0  = rd_valid & ~rd_slot;
-  assign read_bank1  = rd_valid & rd_slot;
+  for (genvar k = 0; k < 2; k++) begin : g_bank
+    logic        write;
+    logic        read;
+    logic        ce_q;
+    logic        we_q;
+    logic [7:0]  address_q;
+    logic [63:0] data_q;
+
+    assign write = base_valid_q & (slot_q == 1'(k));
+    assign read  = rd_valid & (rd_slot == 1'(k));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ce_q <= 1'b0;
+        we_q <= 1'b0;
+      end else begin
+        ce_q <= write | read;
+        we_q <= write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write || read) begin
+        address_q <= write ? base_address_q : rd_addr;
+      end
+    end
+
+    always_ff @(posedge bank_clk[k]) begin
+      data_q <= weights;
+    end
+  end
 
   gpm_sram_256x64 u_bank0 (
     .clk     (clk),
-    .ce      (write_bank0 | read_bank0),
-    .we      (write_bank0),
-    .addr    (write_bank0 ? word_address_q : rd_addr),
-    .wr_data (word_q),
-    .rd_data (bank0_data)
+    .ce      (g_bank[0].ce_q),
+    .we      (g_bank[0].we_q),
+    .addr    (g_bank[0].address_q),
+    .wr_data (g_bank[0].data_q),
+    .rd_data (bank_data[0])
   );
 
   gpm_sram_256x64 u_bank1 (
     .clk     (clk),
-    .ce      (write_bank1 | read_bank1),
-    .we      (write_bank1),
-    .addr    (write_bank1 ? word_address_q : rd_addr),
-    .wr_data (word_q),
-    .rd_data (bank1_data)
+    .ce      (g_bank[1].ce_q),
+    .we      (g_bank[1].we_q),
+    .addr    (g_bank[1].address_q),
+    .wr_data (g_bank[1].data_q),
+    .rd_data (bank_data[1])
   );
 
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
 
-  logic        read_slot_q;
-  logic [63:0] read_data_q;
+  // A read is registered at the bank, reaches the macro the next cycle, and
+  // its data is registered the cycle after.
+  logic        read_valid_q;
   logic        read_data_valid_q;
+  logic [1:0]  read_slot_q;
+  logic [63:0] read_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid_q      <= 1'b0;
+      read_fetch_q      <= 1'b0;
       read_data_valid_q <= 1'b0;
     end else begin
       read_valid_q      <= rd_valid;
-      read_data_valid_q <= read_valid_q;
+      read_fetch_q      <= read_valid_q;
+      read_data_valid_q <= read_fetch_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      read_slot_q <= rd_slot;
-    end
+    read_slot_q <= {read_slot_q[0], rd_slot};
   end
 
   always_ff @(posedge read_clk) begin
-    read_data_q <= read_slot_q ? bank1_data : bank0_data;
+    read_data_q <= read_slot_q[1] ? bank_data[1] : bank_data[0];
   end
 
   assign done          = done_q;
@@ -515,7 +580,7 @@ module gpm_weight_gen
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(word_valid_q && rd_valid && rd_slot == slot_q))
+      assert (!(base_valid_q && rd_valid && rd_slot == slot_q))
         else $error("mask read met a mask write on one macro");
       assert (!(start && (setup_busy_q || gen_q || term_valid_q || base_valid_q || word_valid_q)))
         else $error("weight generation started while a mask is in progress");
