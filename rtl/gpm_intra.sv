@@ -358,7 +358,7 @@ module gpm_intra #(
   end
 
   assign next_corner_real = unit_q.above_avail & unit_q.left_avail;
-  assign next_reach       = -(($signed({9'd0, next_side_length}) * 17'(angle_q)) >>> 5);
+  assign next_reach       = -((17'(angle_q) <<< (vertical_q ? next_log_height : next_log_width)) >>> 5);
 
   always_comb begin
     if (planar_q) begin
@@ -447,6 +447,7 @@ module gpm_intra #(
   logic        replay_valid_q;
   logic [2:0]  replay_group_q;
   logic [3:0]  replay_beat_q;
+  logic [5:0]  replay_index_q;
   logic        port_luma;
   logic        port_served;
   logic        port_direct;
@@ -459,7 +460,7 @@ module gpm_intra #(
   assign port_luma      = ref_valid & (ref_comp == 2'd0) & (served_q == 2'd0) & busy_q;
   assign port_served    = ref_valid & (ref_comp == served_q) & (served_q != 2'd0) & busy_q;
   assign port_direct    = port_served & replay_valid_q & (ref_group == replay_group_q) & (ref_beat == replay_beat_q);
-  assign replay_index   = 6'(slot_of(replay_group_q, replay_beat_q)) + ((served_q == 2'd2) ? 6'd17 : 6'd0);
+  assign replay_index   = replay_index_q;
   assign port_index     = 6'(slot_of(ref_group, ref_beat)) + ((ref_comp == 2'd2) ? 6'd17 : 6'd0);
   assign replay_take    = replay_valid_q & ~port_direct & slot_filled_q[replay_index];
   assign replay_advance = port_direct | replay_take;
@@ -502,10 +503,12 @@ module gpm_intra #(
   logic [2:0] replay_from_group;
   logic [3:0] replay_from_beat;
   logic       replay_restart;
+  logic [1:0] replay_next_comp;
 
   assign replay_restart    = switch_now & (switch_comp != 2'd0);
   assign replay_from_group = replay_restart ? GROUP_ROW : replay_group_q;
   assign replay_from_beat  = replay_restart ? 4'd0 : replay_beat_q + 4'd1;
+  assign replay_next_comp  = replay_restart ? switch_comp : served_q;
 
   always_comb begin
     logic found;
@@ -534,6 +537,7 @@ module gpm_intra #(
       replay_valid_q <= replay_next_valid;
       replay_group_q <= replay_next_group;
       replay_beat_q  <= replay_next_beat;
+      replay_index_q <= 6'(slot_of(replay_next_group, replay_next_beat)) + ((replay_next_comp == 2'd2) ? 6'd17 : 6'd0);
     end
   end
 
@@ -549,6 +553,61 @@ module gpm_intra #(
   logic        assembly_load;
 
   assign assembly_load = port_luma | replay_advance;
+
+  // run bounds of the incoming beat, a stage ahead of the window writes
+  logic [2:0] load_group;
+  logic [3:0] load_beat;
+  logic [7:0] load_start;
+  logic [7:0] load_main_length;
+  logic [7:0] load_main_count;
+  logic [7:0] load_side_length;
+  logic [7:0] load_side_count;
+  logic       load_main_ext;
+  logic       load_side_ext;
+  logic       load_corner;
+  logic [7:0] load_main_first;
+  logic [7:0] load_main_end;
+  logic [7:0] load_main_limit;
+  logic [7:0] load_side_base;
+  logic [7:0] load_side_end;
+  logic [7:0] load_side_reach;
+
+  // A run ends eight samples past its start or at the end of its group,
+  // whichever comes first.
+  assign load_group       = replay_take ? replay_group_q : ref_group;
+  assign load_beat        = replay_take ? replay_beat_q : ref_beat;
+  assign load_start       = {1'b0, load_beat, 3'b000};
+  assign load_main_length = param_load ? next_main_length : main_length_q;
+  assign load_main_count  = param_load ? next_main_count : main_count_q;
+  assign load_side_length = param_load ? next_side_length : side_length_q;
+  assign load_side_count  = param_load ? next_side_count : side_count_q;
+  assign load_main_ext    = load_group == (vertical_q ? GROUP_RIGHT : GROUP_BELOW);
+  assign load_side_ext    = load_group == (vertical_q ? GROUP_BELOW : GROUP_RIGHT);
+  assign load_corner      = load_group == GROUP_CORNER;
+  assign load_main_first  = (load_main_ext ? load_main_length : 8'd0) + load_start;
+  assign load_main_end    = load_main_ext ? load_main_count : load_main_length;
+  assign load_main_limit  = ((load_main_first + 8'd8) < load_main_end) ? load_main_first + 8'd8 : load_main_end;
+  assign load_side_base   = (load_side_ext ? load_side_length : 8'd0) + load_start;
+  assign load_side_end    = load_side_ext ? load_side_count : load_side_length;
+  assign load_side_reach  = ((load_side_base + 8'd8) < load_side_end) ? load_side_base + 8'd8 : load_side_end;
+
+  logic [7:0] main_first_q;
+  logic [7:0] main_limit_q;
+  logic       main_corner_q;
+  logic [7:0] main_position_q;
+  logic [7:0] side_first_q;
+  logic [9:0] side_last_q;
+
+  always_ff @(posedge clk) begin
+    if (assembly_load) begin
+      main_first_q    <= load_main_first;
+      main_limit_q    <= load_corner ? load_main_first + 8'd1 : load_main_limit;
+      main_corner_q   <= load_corner;
+      main_position_q <= load_corner ? offset_q : offset_q + 8'd1 + load_main_first;
+      side_first_q    <= load_side_base + 8'd1;
+      side_last_q     <= 10'(load_side_reach);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -577,14 +636,9 @@ module gpm_intra #(
   logic       beat_side;
   logic       beat_side_ext;
   logic       beat_corner;
-  logic [7:0] beat_start;
   logic [7:0] main_first;
-  logic [7:0] main_group_length;
-  logic [3:0] main_take;
   logic [7:0] main_position;
   logic [7:0] side_first;
-  logic [7:0] side_group_length;
-  logic [3:0] side_take;
   logic [9:0] side_last;
 
   assign beat_here     = assembly_valid_q & (assembly_comp_q == served_q);
@@ -593,19 +647,11 @@ module gpm_intra #(
   assign beat_side_ext = assembly_group_q == (vertical_q ? GROUP_BELOW : GROUP_RIGHT);
   assign beat_side     = beat_here & (beat_side_ext | (assembly_group_q == (vertical_q ? GROUP_COLUMN : GROUP_ROW)));
   assign beat_corner   = beat_here & (assembly_group_q == GROUP_CORNER);
-  assign beat_start    = {1'b0, assembly_beat_q, 3'b000};
 
-  // main run: samples x0 .. x0 + take - 1 at window position offset + 1 + x
-  assign main_first        = (beat_main_ext ? main_length_q : 8'd0) + beat_start;
-  assign main_group_length = beat_main_ext ? main_count_q - main_length_q : main_length_q;
-  assign main_take         = beat_corner ? 4'd1 : (((main_group_length - beat_start) > 8'd8) ? 4'd8 : 4'(main_group_length - beat_start));
-  assign main_position     = beat_corner ? offset_q : offset_q + 8'd1 + main_first;
-
-  // side run: side indices s0 .. s0 + take - 1, index 0 being the corner
-  assign side_first        = 8'd1 + (beat_side_ext ? side_length_q : 8'd0) + beat_start;
-  assign side_group_length = beat_side_ext ? side_count_q - side_length_q : side_length_q;
-  assign side_take         = ((side_group_length - beat_start) > 8'd8) ? 4'd8 : 4'(side_group_length - beat_start);
-  assign side_last         = 10'(side_first) + 10'(side_take) - 10'd1;
+  assign main_first    = main_first_q;
+  assign main_position = main_position_q;
+  assign side_first    = side_first_q;
+  assign side_last     = side_last_q;
 
   // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
   // into its integer part and a 9-bit remainder
@@ -618,7 +664,12 @@ module gpm_intra #(
   logic [9:0]         step_index   [0:8];
   logic [8:0]         step_part    [0:8];
   logic [7:0]         project_hit;
-  logic [3:0]         project_take;
+  logic [8:0]         take_select;
+  logic [9:0]         take_whole;
+  logic [8:0]         take_part;
+  logic [6:0]         take_cursor;
+  logic [6:0]         take_last;
+  logic [7:0]         take_low;
   logic [2:0]         project_lane [0:7];
   logic               project_beat;
 
@@ -639,10 +690,9 @@ module gpm_intra #(
     end
   end
 
+  // The hits are a prefix because s(j) grows with j, so the take count is
+  // decoded to one hot and every value that depends on it is a select.
   always_comb begin
-    logic open;
-    open         = 1'b1;
-    project_take = 4'd0;
     for (int t = 0; t < 8; t++) begin
       logic fits;
       if (t == 0) begin
@@ -652,12 +702,25 @@ module gpm_intra #(
       end else begin
         fits = $signed({2'b00, step_high_q[t]}) <= cursor_room;
       end
-      project_hit[t] = open & fits & ((cursor_q + 7'(t)) <= limit_q);
-      open           = project_hit[t];
-      if (project_hit[t]) begin
-        project_take = 4'(t + 1);
-      end
+      project_hit[t]  = fits & ((cursor_q + 7'(t)) <= limit_q);
       project_lane[t] = step_index[t][2:0] - side_first[2:0];
+    end
+    take_select[0] = ~project_hit[0];
+    for (int t = 1; t < 8; t++) begin
+      take_select[t] = project_hit[t-1] & ~project_hit[t];
+    end
+    take_select[8] = project_hit[7];
+    take_whole   = 10'd0;
+    take_part    = 9'd0;
+    take_cursor  = 7'd0;
+    take_last    = 7'd0;
+    take_low     = 8'd0;
+    for (int t = 0; t <= 8; t++) begin
+      take_whole   = take_whole | ({10{take_select[t]}} & step_index[t]);
+      take_part    = take_part | ({9{take_select[t]}} & step_part[t]);
+      take_cursor  = take_cursor | ({7{take_select[t]}} & (cursor_q + 7'(t)));
+      take_last    = take_last | ({7{take_select[t]}} & (cursor_q + 7'(t) - 7'd1));
+      take_low     = take_low | ({8{take_select[t]}} & (offset_q - 8'(cursor_q) - 8'(t) + 8'd1));
     end
   end
 
@@ -667,9 +730,9 @@ module gpm_intra #(
       cursor_whole_q <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
       cursor_part_q  <= cursor_start[8:0];
     end else if (project_beat) begin
-      cursor_q       <= cursor_q + 7'(project_take);
-      cursor_whole_q <= step_index[project_take];
-      cursor_part_q  <= step_part[project_take];
+      cursor_q       <= take_cursor;
+      cursor_whole_q <= take_whole;
+      cursor_part_q  <= take_part;
     end
   end
 
@@ -749,7 +812,7 @@ module gpm_intra #(
   always_comb begin
     far_right_hit   = 1'b0;
     far_right_value = main_fill_value;
-    if (beat_main && !beat_corner && (far_right_index >= main_first) && (far_right_index < main_first + 8'(main_take))) begin
+    if (beat_main && !beat_corner && (far_right_index >= main_first) && (far_right_index < main_limit_q)) begin
       far_right_hit   = 1'b1;
       far_right_value = assembly_data_q[10*far_right_lane +: 10];
     end else if (main_fill_hit && (far_right_index >= main_count_q)) begin
@@ -814,7 +877,7 @@ module gpm_intra #(
   logic [6:0]  side_fill_from;
   logic [7:0]  project_high;
 
-  assign side_fill_from = project_beat ? cursor_q + 7'(project_take) : cursor_q;
+  assign side_fill_from = project_beat ? take_cursor : cursor_q;
   assign project_high   = offset_q - 8'(cursor_q);
 
   always_ff @(posedge clk) begin
@@ -831,10 +894,10 @@ module gpm_intra #(
       place_far_right_q   <= 1'b0;
       place_far_below_q   <= 1'b0;
     end else begin
-      place_bus_q         <= beat_main | beat_corner | (project_beat & (project_take != 4'd0));
+      place_bus_q         <= beat_main | beat_corner | (project_beat & project_hit[0]);
       place_main_q        <= beat_main;
       place_corner_q      <= beat_corner;
-      place_side_q        <= project_beat & (project_take != 4'd0);
+      place_side_q        <= project_beat & project_hit[0];
       place_main_fill_q   <= main_fill_hit;
       place_side_fill_q   <= side_fill_hit;
       place_corner_fill_q <= corner_fill_hit;
@@ -847,8 +910,8 @@ module gpm_intra #(
 
   always_ff @(posedge clk) begin
     place_data_q              <= assembly_data_q;
-    place_main_limit_q        <= main_first + 8'(main_take);
-    place_side_limit_q        <= cursor_q + 7'(project_take) - 7'd1;
+    place_main_limit_q        <= main_limit_q;
+    place_side_limit_q        <= take_last;
     place_main_fill_value_q   <= main_fill_value;
     place_side_fill_value_q   <= side_fill_value;
     place_corner_fill_value_q <= corner_fill_value;
@@ -861,12 +924,12 @@ module gpm_intra #(
       place_lane_q[t] <= project_lane[t];
     end
     if (project_beat) begin
-      place_low_q    <= project_high - 8'(project_take) + 8'd1;
+      place_low_q    <= take_low;
       place_high_q   <= project_high;
       place_rotate_q <= project_high[2:0];
     end else begin
       place_low_q    <= main_position;
-      place_high_q   <= main_position + 8'(main_take) - 8'd1;
+      place_high_q   <= main_corner_q ? offset_q : offset_q + main_limit_q;
       place_rotate_q <= main_position[2:0];
     end
   end
