@@ -34,11 +34,19 @@ set cts_buffers  {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root     BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
 
+# Leaf clusters are kept small, because each SRAM clock pin joins the
+# nearest leaf after the build, and a full leaf then broke the 60 ps clock
+# slew limit at the typical corner.
+set cts_cluster_size     12
+set cts_cluster_diameter 30
+
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter
 
 # ---------------------------------------------------------------- macros on the register tree
 # Each SRAM takes the leaf net of the ungated tree whose driver is nearest
