@@ -9,6 +9,7 @@ include tools/eqcheck.mk
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
 BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS   ?= 4
 
 .PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script
 
@@ -27,7 +28,7 @@ cases-check:
 	test -z "$$(git status --porcelain -- tests/cases)"
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 xcheck:
 	mkdir -p $(BUILD)/xcheck
@@ -47,7 +48,7 @@ signoff:
 	$(MAKE) signoff-run
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)
