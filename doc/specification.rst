@@ -100,13 +100,16 @@ table.
                                                                                address 128w + i div 9
    Inter-prediction buffer 6 x 256x128      eight 16-bit signed samples        word i of slot u: bank
                                                                                3u + i mod 3, address
-                                                                               i div 3
+                                                                               i mod 256
    Neighbor lines          2 x 256x64       one return beat across both macros template beats
    Weight masks            2 x 256x64       sixteen 4-bit weights              one macro per slot
    ======================= ================ ================================== ======================
 
 Any three consecutive window words lie in three banks, so a 24-sample read
-at any column takes one cycle. A luma strip row of the interpolation needs 15
+at any column takes one cycle. An inter-prediction word takes the low byte of
+its index as its address. Because 256 is 1 modulo 3, two of a unit's 768
+words that share a bank never share a low byte, and no multiply is needed on
+the address path. A luma strip row of the interpolation needs 15
 samples and the search 24. The kit's behavioral model of these macros ORs each
 write into the old word and drives X after a cycle without chip enable, so
 every simulation binds the project's own models with plain writes, and the
