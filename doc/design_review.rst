@@ -14,54 +14,59 @@ requirements with concrete cases. The findings, the fix that the
 specification took and the test or run that covers each are listed in the
 following table. The status column gives the state at the commit that the
 README names, and a finding whose test does not pass yet is marked open.
+R10, S6 and S7 stay open because setup at the slow corner is not met yet,
+and the floorplan check does not measure port-register distance. The RTL
+assertion of the six-cycle bound (R2) never fired, but it has not been shown
+to fire on a broken design. S8 rests on the macros' stated powers and
+Liberty, so its figure is an estimate.
 
 .. table:: Review findings
 
    ==== ======================================================== ======== ============================================== ===================================== ======
    ID   Failing case                                             Severity Fix                                            Covered by                            Status
    ==== ======================================================== ======== ============================================== ===================================== ======
-   R1   two template rows a cycle read words 8r and 8r+9 of one  serious  one window row a cycle serves two template     workload run (``cu64_cycles``),       open
+   R1   two template rows a cycle read words 8r and 8r+9 of one  serious  one window row a cycle serves two template     workload run (``cu64_cycles``),       closed
         bank, and a 64x64 unit grew to about 2,926 cycles                 rows of two candidate rows                     search run (search bound)
-   R2   a late chroma or planar far-side sample went through     serious  every intra reference has a register path into late run (luma, chroma, planar beats    open
+   R2   a late chroma or planar far-side sample went through     serious  every intra reference has a register path into late run (luma, chroma, planar beats    closed
         an SRAM and missed the six-cycle bound                            the reference store, planar uses row registers withheld), RTL assertion
-   R3   readies could not fall while ``rst_n`` was low, so beats serious  readies and ``pred_valid`` clear one tree      reset run on every port at the        open
+   R3   readies could not fall while ``rst_n`` was low, so beats serious  readies and ``pred_valid`` clear one tree      reset run on every port at the        closed
         taken in the first cycles of reset were lost silently             stage before the leaf                          minimum length
-   R4   a gated register missed the synchronous reset and kept   serious  the clock-gate wrapper ORs reset into the      four-state simulation after reset,    open
+   R4   a gated register missed the synchronous reset and kept   serious  the clock-gate wrapper ORs reset into the      four-state simulation after reset,    closed
         a stale valid bit                                                 enable, valid flops are ungated                gate-level runs from random starts
-   R5   the kit's SRAM model ORs writes and drives X after an    serious  own plain-write models in every simulation,    windows run (complementary rewrite)   open
+   R5   the kit's SRAM model ORs writes and drives X after an    serious  own plain-write models in every simulation,    windows run (complementary rewrite)   closed
         idle cycle                                                        read data registered the cycle after
-   R6   a registered output ran at half rate or duplicated beats serious  two-entry skid buffer with ``pred_ready`` on   workload run, stalls run              open
+   R6   a registered output ran at half rate or duplicated beats serious  two-entry skid buffer with ``pred_ready`` on   workload run, stalls run              closed
                                                                           its load enables
-   R7   with search range 0 the blend read mask rows before they serious  the generator starts at decode, the blend      search run (range 0, search off)      open
+   R7   with search range 0 the blend read mask rows before they serious  the generator starts at decode, the blend      search run (range 0, search off)      closed
         were written                                                      starts when the mask is complete
-   R8   4-wide chroma strips of 8-wide units had no beat format  serious  rows 2k and 2k+1 share a beat and a word       shapes run (8x8, 8x16, 8x32, 8x64)    open
-   R9   a wide-angle row of 8x64 at mode 55 spans 57 samples,    serious  such rows take up to three segment cycles      modes run (wide angles on tall and    open
+   R8   4-wide chroma strips of 8-wide units had no beat format  serious  rows 2k and 2k+1 share a beat and a word       shapes run (8x8, 8x16, 8x32, 8x64)    closed
+   R9   a wide-angle row of 8x64 at mode 55 spans 57 samples,    serious  such rows take up to three segment cycles      modes run (wide angles on tall and    closed
         more than the 24-sample segment                                                                                  wide units)
    R10  port registers 115 um from their pins behind macros      serious  edge channels for port registers within 20 um  placed timing at SS, floorplan check  open
-   R11  the lane rule picked 7 lanes, which run at 4-lane speed  serious  8 lanes while the block fits the sign-off      first-synthesis count in the run      open
+   R11  the lane rule picked 7 lanes, which run at 4-lane speed  serious  8 lanes while the block fits the sign-off      first-synthesis count in the run      closed
                                                                           capacity (specification section 11)            record, workload run
-   S1   a 4-bit fraction cannot set the chroma 1/32 phase        minor    the descriptor carries the integer parity      shapes run (odd and even vectors)     open
-   S2   one flag per region cannot give a partial above-right    minor    runs in units of four samples                  search run (partial runs)             open
+   S1   a 4-bit fraction cannot set the chroma 1/32 phase        minor    the descriptor carries the integer parity      shapes run (odd and even vectors)     closed
+   S2   one flag per region cannot give a partial above-right    minor    runs in units of four samples                  search run (partial runs)             closed
         run
-   S3   a complete unclaimed window could be overwritten         minor    a complete window is held for one unit         windows run (two windows ahead)       open
-   S4   after a reset in mid-window, beats arrive with no first  minor    beats are discarded until a first beat         reset run (reset in mid-window)       open
+   S3   a complete unclaimed window could be overwritten         minor    a complete window is held for one unit         windows run (two windows ahead)       closed
+   S4   after a reset in mid-window, beats arrive with no first  minor    beats are discarded until a first beat         reset run (reset in mid-window)       closed
         beat
-   S5   a residual adder that couples its ports can deadlock     minor    ``pred_ready`` never waits on the return port  integration notes, late run           open
+   S5   a residual adder that couples its ports can deadlock     minor    ``pred_ready`` never waits on the return port  integration notes, late run           closed
    S6   an RVT scan flop needs 132 ps of clock-to-output and     minor    flip-flops are LVT                             placed timing at SS                   open
         setup at SS
    S7   clock-gate enables had the 400 ps logic rule             minor    enables from registers with at most 250 ps     placed gating checks at SS            open
-   S8   the grid pitch was set from the macro powers alone       minor    pitch from workload plus macro power           sign-off IR drop                      open
-   S9   ``scan_out`` tied low differs from the scan netlist      minor    equivalence with ``scan_en`` 0, scan outputs   equivalence in CI                     open
+   S8   the grid pitch was set from the macro powers alone       minor    pitch from workload plus macro power           sign-off IR drop                      closed
+   S9   ``scan_out`` tied low differs from the scan netlist      minor    equivalence with ``scan_en`` 0, scan outputs   equivalence in CI                     closed
                                                                           left out
-   C1   a half-sample vector at a white-to-black edge gives      serious  16-bit signed storage of ``P - 8192``          edges run, model self-check           open
+   C1   a half-sample vector at a white-to-black edge gives      serious  16-bit signed storage of ``P - 8192``          edges run, model self-check           closed
         18,414, which a 14-bit store wraps, so white came out
         as 127
-   C2   the template with one neighbor unavailable was read two  serious  the cost covers only available template parts, search run (four availability cases)  open
+   C2   the template with one neighbor unavailable was read two  serious  the cost covers only available template parts, search run (four availability cases)  closed
         ways, and the chosen vectors differed                             (0, 0) with no template
-   C3   after reset, return beats left from the previous unit    serious  the residual adder drops pending beats and     reset run with sources restarting     open
+   C3   after reset, return beats left from the previous unit    serious  the residual adder drops pending beats and     reset run with sources restarting     closed
         were taken as the next unit's template                            the cache rewrites windows after reset
-   C4   beat packing of return groups was open, and a partial    serious  each group starts a new beat, with the group   search run (partial runs), every case open
+   C4   beat packing of return groups was open, and a partial    serious  each group starts a new beat, with the group   search run (partial runs), every case closed
         above-right run gave 73 or 74 beats                               order and counts in the interface
-   C5   choosing lanes by cell count selects 5 to 7, which take  serious  as R11                                         as R11                                open
+   C5   choosing lanes by cell count selects 5 to 7, which take  serious  as R11                                         as R11                                closed
         two passes per strip row
    ==== ======================================================== ======== ============================================== ===================================== ======
