@@ -26,6 +26,7 @@ area (cells and macros).
    R02   (tree)   placement         -415     -5.99e5    +10    n/a      n/a   n/a
    R03   (tree)   ECO after routing -275     -4.85e5    +2.3   118      8     43,193
    R04   2ecdf4b  ECO after routing -281     -5.10e5    +1.7   90       0     42,461
+   R06   2ecdf4b  full sign-off     -277     n/a        -0.4   n/a      0     n/a
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -42,3 +43,5 @@ The records below give the cause and the fix of each run.
 - ``r03_first_route.rst``: the first routed layout and the macro gap.
 - ``r04_landing_flow.rst``: the landing flow from a clean checkout.
 - ``r05_mutants.rst``: the first coverage and mutant run.
+- ``r06_full_signoff.rst``: the first full sign-off run.
+- ``r07_timing_pass.rst``: the RTL timing pass by unit.
