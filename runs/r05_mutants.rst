@@ -28,3 +28,22 @@ the intra projection flag. Each gets a directed test from the specification
 past the reference, reserved runs one above the limit, negative angles whose
 projection clamps). The mutant check stands in the pending list until the
 draw passes.
+
+After the directed cases (commit f0a796a) the same draw caught 27 of 30 over
+all modules and 18 of 20 in control logic, and both bars pass. The
+remaining survivors are listed here as weaknesses of the bench.
+
+.. table:: Remaining survivors
+
+   ============================================ ===================================================
+   Mutant                                       Why no port-level test reaches it
+   ============================================ ===================================================
+   weight setup flag inverted (setup_busy_q)    the setup stages are reloaded before their first use
+   SAD left-template parity stuck               only units 8 high differ, where both template
+                                                buffers hold the same block
+   intra projection flag stuck at 1             not analysed
+   intra served-port select stuck (control)     the path it opens seems idle while luma is served;
+                                                not certain
+   SAD start condition inverted (control)       registers load one cycle late, in a cycle that no
+                                                read uses
+   ============================================ ===================================================
