@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : equivalence and scan shift checks of the netlist
+# netlist.mk : equivalence and scan shift checks of the netlist
 # ============================================================================
 
 EQUIV          ?= eqcheck
