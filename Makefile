@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/netlist.mk
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
