@@ -2,9 +2,9 @@
 .. design_review.rst : review findings on the plan and their fixes
 .. ============================================================================
 
-======================================
+=====================================
 Arvika-GPM Prediction Blender: Review
-======================================
+=====================================
 
 1 Findings
 ==========

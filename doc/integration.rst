@@ -2,9 +2,9 @@
 .. integration.rst : notes for placing gpm_blender in the decode core
 .. ============================================================================
 
-============================================
+==========================================
 Arvika-GPM Prediction Blender: Integration
-============================================
+==========================================
 
 1 Block
 =======

@@ -2,9 +2,9 @@
 .. interface.rst : ports, packets and ordering rules of gpm_blender
 .. ============================================================================
 
-=====================================
+========================================
 Arvika-GPM Prediction Blender: Interface
-=====================================
+========================================
 
 1 Ports
 =======
@@ -168,21 +168,21 @@ width and height, ``A`` and ``L`` are ``above_avail`` and ``left_avail``, and
 
 .. table:: Return groups of one unit
 
-   ===== ================================= =============== ======================
-   Order Samples                           Length          Sent when
-   ===== ================================= =============== ======================
-   1-4   luma rows -1, -2, -3, -4, x = 0..W-1   W each     A
-   5-8   luma columns -1, -2, -3, -4, y = 0..H-1  H each   L
-   9     luma corner (-1, -1)              1               A and L
-   10    luma above-right, row -1, x = W..     4 AR          A and AR > 0
-   11    luma below-left, column -1, y = H..   4 BL          L and BL > 0
-   12    Cb row -1, x = 0..W/2-1           W/2             A
-   13    Cb column -1, y = 0..H/2-1        H/2             L
-   14    Cb corner                         1               A and L
-   15    Cb above-right, row -1, x = W/2.. 2 AR            A and AR > 0
-   16    Cb below-left, column -1, y = H/2..   2 BL        L and BL > 0
-   17-21 Cr, as groups 12 to 16            as 12 to 16     as 12 to 16
-   ===== ================================= =============== ======================
+   ===== ========================================= =========== ============
+   Order Samples                                   Length      Sent when
+   ===== ========================================= =========== ============
+   1-4   luma rows -1, -2, -3, -4, x = 0..W-1      W each      A
+   5-8   luma columns -1, -2, -3, -4, y = 0..H-1   H each      L
+   9     luma corner (-1, -1)                      1           A and L
+   10    luma above-right, row -1, x = W..         4 AR        A and AR > 0
+   11    luma below-left, column -1, y = H..       4 BL        L and BL > 0
+   12    Cb row -1, x = 0..W/2-1                   W/2         A
+   13    Cb column -1, y = 0..H/2-1                H/2         L
+   14    Cb corner                                 1           A and L
+   15    Cb above-right, row -1, x = W/2..         2 AR        A and AR > 0
+   16    Cb below-left, column -1, y = H/2..       2 BL        L and BL > 0
+   17-21 Cr, as groups 12 to 16                    as 12 to 16 as 12 to 16
+   ===== ========================================= =========== ============
 
 A group of ``n`` samples takes ``ceil(n/8)`` beats. A 64x64 unit with every
 neighbor available takes 81 luma beats and 17 beats for each chroma

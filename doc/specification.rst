@@ -2,9 +2,9 @@
 .. specification.rst : design specification of the prediction blender
 .. ============================================================================
 
-=========================================
+============================================
 Arvika-GPM Prediction Blender: Specification
-=========================================
+============================================
 
 1 Design
 ========

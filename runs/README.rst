@@ -2,9 +2,9 @@
 .. README.rst : table of the runs of gpm_blender
 .. ============================================================================
 
-==================================
+===================================
 Arvika-GPM Prediction Blender: Runs
-==================================
+===================================
 
 1 Run Table
 ===========

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst : first synthesis and the lane count
 .. ============================================================================
 
-=====================================
+===================================
 R01: First Synthesis and Lane Count
-=====================================
+===================================
 
 The first synthesis of the whole block at 8 lanes, with every register kept,
 the slow LVT, RVT and SLVT libraries and the 680 ps constraints, gave the

@@ -2,9 +2,9 @@
 .. r02_first_placement.rst : placed timing by unit
 .. ============================================================================
 
-==================================
+====================================
 R02: First Placement, Timing by Unit
-==================================
+====================================
 
 Timing-driven placement with repair at both corners left setup at SS far
 from the period. The placement log gave these lines.

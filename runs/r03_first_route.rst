@@ -2,9 +2,9 @@
 .. r03_first_route.rst : first routed layout
 .. ============================================================================
 
-==========================
+========================
 R03: First Routed Layout
-==========================
+========================
 
 The first run through the clock tree, routing, the ECO stage, fill and the
 GDS merge completed in about four minutes of stage time at 8 threads and

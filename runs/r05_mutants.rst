@@ -2,9 +2,9 @@
 .. r05_mutants.rst : first coverage and mutant run
 .. ============================================================================
 
-==============================
+===============================
 R05: First Coverage and Mutants
-==============================
+===============================
 
 Coverage and the mutant draw ran through the sign-off command on the RTL of
 commit 45a3f33 once every bench run passed. Coverage passed (lines and

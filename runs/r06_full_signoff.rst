@@ -2,9 +2,9 @@
 .. r06_full_signoff.rst : first full sign-off run
 .. ============================================================================
 
-===========================
+============================
 R06: First Full Sign-off Run
-===========================
+============================
 
 The whole sign-off ran on the routed layout of commit 2ecdf4b, built by
 ``make check`` in a clean clone, in 41 minutes at four jobs. It ended with

@@ -2,9 +2,9 @@
 .. r07_timing_pass.rst : RTL timing pass by unit
 .. ============================================================================
 
-=========================
+============================
 R07: RTL Timing Pass by Unit
-=========================
+============================
 
 Each unit of R02 was reworked in its RTL and placed again with the whole
 design at 680 ps, SS, with ideal clocks. The other units changed at the same
