@@ -354,10 +354,10 @@ def main():
                     stops.append(("PIN", pin, inverted))
                 elif inst in scan_names and pin == "SI":
                     stops.append((inst, pin, inverted))
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", masters.get(inst, "")):
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", masters.get(inst, "")):
                     output = net_of.get((inst, "Y"))
                     if output:
-                        queue.append((output, inverted + masters[inst].startswith("INV")))
+                        queue.append((output, inverted + ("INV" in masters[inst][:5])))
         return stops
 
     # Each chain is traced from its scan input: through buffers to one SI

@@ -14,7 +14,7 @@ CHAINS = 16
 # buffers and inverters from A to Y.
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7")
-INVERTER = re.compile(r"^INVx\w+_ASAP7")
+INVERTER = re.compile(r"^(CK)?INV\w*x\w+_ASAP7")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
 
 
