@@ -32,3 +32,8 @@ The die is 315.792 by 197.370 um at 63.0% starting utilization, and the
 design area after routing is 42,461 um2 (69%). Setup at SS misses by 281 ps
 and stands in the pending list, and the global router ended 90 tracks over
 its adjusted capacity with no edge short of real tracks.
+
+The routing check of the landing run was seen to fail on bad inputs: with an
+empty pending list it printed ``ROUTE FAIL setup slack -280.5 ps in func at
+slow, not in pending``, and on a copy of the log with three router violations
+it printed ``ROUTE FAIL 3 router violations, not in pending``.
