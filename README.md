@@ -18,7 +18,7 @@ run R05.
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | 64x64 latency (`cu64_cycles`) | at most 2,400 cycles | 2,105 | met |
-| Setup slack, func, SS, after routing | at least 0 ps | -281 ps | open |
+| Setup slack, func, SS, after routing | at least 0 ps | -281 ps (sign-off at b6801b8: -173 ps) | open |
 | Hold slack, func, FF, after routing | at least 0 ps | +1.7 ps | met (flow's figure) |
 | Shift mode setup and hold | at least 0 ps | +2,539 ps, +1.7 ps | met (flow's figure) |
 | Outline aspect | 1.59 to 1.61 | 1.600 | met |
@@ -30,7 +30,7 @@ run R05.
 | Router violations | 0 | 0 | met |
 | Static IR drop | at most 2% per rail | not run | open |
 | Synthesized cells | about 80,000 planned | 96,525 | 8 lanes kept (runs/r01) |
-| Mutants over all modules | 85% | 73% (22 of 30) | open |
+| Mutants over all modules | 85% | 90% (27 of 30) at b6801b8 | met |
 
 ## Status
 
@@ -39,7 +39,7 @@ unit with all twelve bench runs passing, coverage, the flow from synthesis to
 GDS with its own checks, the scan shift bench, the four-state reset check and
 the equivalence proof of the final netlist. Open, as listed in
 `signoff/pending`: setup at SS, which needs the deep RTL stages split, and the
-mutant draw. A full sign-off run has not completed yet.
+register comparison with the RTL and the record file. The full sign-off run at commit b6801b8 gave SIGNOFF FAIL with 24 checks passed, drc and clocks failed, and rtl, slack and record open; it is not recorded in runs/ yet.
 
 ## Use
 
