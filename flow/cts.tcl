@@ -49,8 +49,10 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $cts_cluster_diameter
 
 # ---------------------------------------------------------------- macros on the register tree
-# Each SRAM takes the leaf net of the ungated tree whose driver is nearest
-# its clock pin, so that it is clocked with the registers beside it.
+# Each SRAM gets a leaf buffer of its own, driven by the net that drives the
+# leaf buffer nearest its clock pin, so that it is clocked with the registers
+# beside it. Hung on a leaf net instead, two SRAMs and a full cluster broke
+# the 60 ps clock slew limit at the typical corner.
 proc tree_nets {net} {
     set found [list $net]
     foreach iterm [$net getITerms] {
@@ -79,15 +81,21 @@ foreach net [tree_nets $clock_net] {
             incr registers
         }
     }
-    if {$registers && $driver ne ""} {
+    if {$registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
         set box [$driver getBBox]
-        lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set parent [[$driver findITerm A] getNet]
+        lappend leaves [list $parent [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
 if {![llength $leaves]} {
-    error "cts: the clock tree has no leaf nets with registers"
+    error "cts: the clock tree has no buffered leaf nets with registers"
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+set core_middle [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set buffer_offset [microns [expr {$macro_halo + 1.0}]]
+set index 0
 foreach iterm $macro_clocks {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -95,16 +103,29 @@ foreach iterm $macro_clocks {
     set best ""
     set distance 0
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf parent leaf_x leaf_y
         set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $gap < $distance} {
-            set best $net
+            set best $parent
             set distance $gap
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [expr {$distance / 1000.0}]]
+
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set buffer_x [expr {$x < $core_middle ? $x + $buffer_offset : $x - $buffer_offset}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on clkbuf_macro_%d from %s, %.1f um from the nearest leaf buffer" \
+        $name $index [$best getName] [expr {$distance / 1000.0}]]
+    incr index
 }
+global_connect
 
 detailed_placement
 

@@ -41,10 +41,13 @@ add_pdn_stripe -grid core -layer $mesh_high -width $grid_mesh_width \
     -spacing $grid_mesh_spacing -pitch $mesh_high_pitch -offset 2.0
 
 # Vias above M5 are spread to the kit's cut spacing, which the generator's
-# default arrays break.
+# default arrays break. The stack from M5 to M8 is held to six rows, because
+# a stack across the whole M8 strap leaves M6 pads taller than the 0.64 um
+# that M6 allows and V7 cuts with no M7 enclosure at the array's ends.
 add_pdn_connect -grid core -layers [list $rail_low $rail_high]
 add_pdn_connect -grid core -layers [list $rail_high $grid_strap_layer]
-add_pdn_connect -grid core -layers [list $grid_strap_layer $mesh_low] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers [list $grid_strap_layer $mesh_low] -cut_pitch {0.078 0.078} \
+    -max_rows 6
 add_pdn_connect -grid core -layers [list $mesh_low $mesh_high] -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------- macros
