@@ -50,7 +50,14 @@ FLOORPLAN_JSON  = $(BUILD)/floorplan.json
 PLACED_DEF      = $(BUILD)/3_place.def
 EARLY_OUT       = $(BUILD)/early
 
-STAGE_INPUTS    = flow/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+# ---------------------------------------------------------------- content stamps
+# A stage depends on the stamps of its source files, not on the files, and a
+# stamp is rewritten only when its file's hash changes. A checkout or a touch
+# then redoes nothing, and an edit redoes the stages that read the file.
+STAMPS          = $(BUILD)/stamps
+src             = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+STAGE_INPUTS    = $(call src,flow/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
 export FLOW_BUILD=$(BUILD)
 export FLOW_NETLIST=$(SYNTH_NETLIST)
@@ -69,7 +76,7 @@ export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FLOW_SDC) $(SYNTH_SCRIPT)
+$(SYNTH_NETLIST): $(call src,$(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FLOW_SDC) $(SYNTH_SCRIPT))
 	mkdir -p $(BUILD) $(FLOW_LOGS)
 	$(SYNTH_RUN) > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
 	grep -h "cells" $(SYNTH_REPORTS)/synth_cells.txt | head -1
@@ -77,74 +84,74 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FLOW_SDC)
 # ---------------------------------------------------------------- floorplan
 floorplan: $(BUILD)/2_1_floorplan.odb
 
-$(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py flow/settings.py $(FLOW_SETTINGS)
+$(FLOORPLAN_TCL): $(SYNTH_NETLIST) $(call src,flow/floorplan.py flow/settings.py $(FLOW_SETTINGS))
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(KIT_LEFS)) \
 	    --settings $(FLOW_SETTINGS) --tcl $(FLOORPLAN_TCL) --json $(FLOORPLAN_JSON)
 
-$(BUILD)/2_1_floorplan.odb: $(FLOORPLAN_TCL) flow/floorplan.tcl flow/scan.tcl $(STAGE_INPUTS)
+$(BUILD)/2_1_floorplan.odb: $(FLOORPLAN_TCL) $(STAGE_INPUTS) $(call src,flow/floorplan.tcl flow/scan.tcl)
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_LOGS)/2_1_floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_1_floorplan.log; exit 1)
 
 # ---------------------------------------------------------------- macros and keep-out
 macros: $(BUILD)/2_2_macros.odb
 
-$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macros.tcl flow/keepout.tcl $(STAGE_INPUTS)
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb $(STAGE_INPUTS) $(call src,flow/macros.tcl flow/keepout.tcl)
 	$(PNR_RUN) flow/macros.tcl > $(FLOW_LOGS)/2_2_macros.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_2_macros.log; exit 1)
 
 # ---------------------------------------------------------------- pins
 pins: $(BUILD)/2_3_pins.odb
 
-$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl $(STAGE_INPUTS)
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb $(STAGE_INPUTS) $(call src,flow/pins.tcl)
 	$(PNR_RUN) flow/pins.tcl > $(FLOW_LOGS)/2_3_pins.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_3_pins.log; exit 1)
 
 # ---------------------------------------------------------------- taps
 taps: $(BUILD)/2_4_taps.odb
 
-$(BUILD)/2_4_taps.odb: $(BUILD)/2_3_pins.odb flow/taps.tcl $(STAGE_INPUTS)
+$(BUILD)/2_4_taps.odb: $(BUILD)/2_3_pins.odb $(STAGE_INPUTS) $(call src,flow/taps.tcl)
 	$(PNR_RUN) flow/taps.tcl > $(FLOW_LOGS)/2_4_taps.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_4_taps.log; exit 1)
 
 # ---------------------------------------------------------------- power grid
 grid: $(BUILD)/2_5_grid.odb
 
-$(BUILD)/2_5_grid.odb: $(BUILD)/2_4_taps.odb flow/grid.tcl $(STAGE_INPUTS)
+$(BUILD)/2_5_grid.odb: $(BUILD)/2_4_taps.odb $(STAGE_INPUTS) $(call src,flow/grid.tcl)
 	$(PNR_RUN) flow/grid.tcl > $(FLOW_LOGS)/2_5_grid.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_5_grid.log; exit 1)
 
 # ---------------------------------------------------------------- lane slices
 slices: $(BUILD)/3_1_slices.odb
 
-$(BUILD)/3_1_slices.odb: $(BUILD)/2_5_grid.odb flow/slices.tcl $(STAGE_INPUTS)
+$(BUILD)/3_1_slices.odb: $(BUILD)/2_5_grid.odb $(STAGE_INPUTS) $(call src,flow/slices.tcl)
 	$(PNR_RUN) flow/slices.tcl > $(FLOW_LOGS)/3_1_slices.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_1_slices.log; exit 1)
 
 # ---------------------------------------------------------------- placement
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/3_1_slices.odb flow/place.tcl flow/stitch.tcl $(STAGE_INPUTS)
+$(PLACED_DEF): $(BUILD)/3_1_slices.odb $(STAGE_INPUTS) $(call src,flow/place.tcl flow/stitch.tcl)
 	$(PNR_RUN) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_place.log; exit 1)
 	grep -h "^place:" $(FLOW_LOGS)/3_2_place.log
 
 # ---------------------------------------------------------------- clock tree
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(PLACED_DEF) flow/cts.tcl flow/report.tcl $(STAGE_INPUTS)
+$(BUILD)/4_cts.odb: $(PLACED_DEF) $(STAGE_INPUTS) $(call src,flow/cts.tcl flow/report.tcl)
 	$(PNR_RUN) flow/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
 	grep -h "^cts:.*WNS" $(FLOW_LOGS)/4_cts.log
 
 # ---------------------------------------------------------------- routing
 grt: $(BUILD)/5_1_grt.odb
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/report.tcl $(STAGE_INPUTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAGE_INPUTS) $(call src,flow/global_route.tcl flow/report.tcl)
 	$(PNR_RUN) flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1)
 	grep -h "^grt:.*WNS" $(FLOW_LOGS)/5_1_grt.log
 
 route: $(BUILD)/5_2_route.odb
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl flow/report.tcl $(STAGE_INPUTS)
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAGE_INPUTS) $(call src,flow/route.tcl flow/report.tcl)
 	$(PNR_RUN) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1)
 	grep -h "^route:" $(FLOW_LOGS)/5_2_route.log
 
 # ---------------------------------------------------------------- ECO
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/report.tcl $(STAGE_INPUTS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(STAGE_INPUTS) $(call src,flow/eco.tcl flow/report.tcl)
 	$(PNR_RUN) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1)
 	grep -h "^eco:" $(FLOW_LOGS)/5_3_eco.log
 
@@ -154,11 +161,11 @@ FINAL_GDS       = $(BUILD)/6_final.gds
 
 finish: $(FINAL_GDS)
 
-$(FINAL_DEF): $(BUILD)/5_3_eco.odb flow/finish.tcl flow/report.tcl $(STAGE_INPUTS)
+$(FINAL_DEF): $(BUILD)/5_3_eco.odb $(STAGE_INPUTS) $(call src,flow/finish.tcl flow/report.tcl)
 	$(PNR_RUN) flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
 	grep -h "^final:" $(FLOW_LOGS)/6_final.log
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(FINAL_GDS): $(FINAL_DEF) $(call src,flow/gds.py)
 	$(GDS_RUN) -rd design=$(DESIGN) -rd def_file=$(FINAL_DEF) -rd lef_files="$(KIT_LEFS)" \
 	    -rd cell_gds="$(KIT_GDS)" -rd layers=$(KIT_LAYERS) -rd out_file=$@ -r flow/gds.py \
 	    > $(FLOW_LOGS)/6_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_gds.log; exit 1)
@@ -172,17 +179,17 @@ views: $(VIEW_FILES)
 
 VIEW_LAYOUT     = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef)
 
-$(VIEW_LAYOUT) &: $(FINAL_DEF) flow/views.tcl $(STAGE_INPUTS)
+$(VIEW_LAYOUT) &: $(FINAL_DEF) $(STAGE_INPUTS) $(call src,flow/views.tcl)
 	$(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_views.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_model.sdc: $(FLOW_SDC)
+$(VIEWS)/$(DESIGN)_model.sdc: $(call src,$(FLOW_SDC))
 	mkdir -p $(VIEWS)
 	grep -v "^ *set_driving_cell" $(FLOW_SDC) > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_model.sdc flow/timing_model.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_model.sdc $(call src,flow/timing_model.tcl)
 	VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
 
-$(VIEWS)/$(DESIGN).sdc: $(FLOW_SDC)
+$(VIEWS)/$(DESIGN).sdc: $(call src,$(FLOW_SDC))
 	mkdir -p $(VIEWS)
 	cp $(FLOW_SDC) $@
 
@@ -211,10 +218,19 @@ check-floorplan: $(PLACED_DEF)
 
 picture: $(BUILD)/3_place.png
 
-$(BUILD)/3_place.png: $(PLACED_DEF) flow/picture.tcl
+$(BUILD)/3_place.png: $(PLACED_DEF) $(call src,flow/picture.tcl)
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
 picture-final: $(BUILD)/6_final.png
 
-$(BUILD)/6_final.png: $(FINAL_DEF) flow/picture.tcl
+$(BUILD)/6_final.png: $(FINAL_DEF) $(call src,flow/picture.tcl)
 	FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
+
+# ---------------------------------------------------------------- stamp rule
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
