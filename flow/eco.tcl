@@ -27,6 +27,37 @@ repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 repair_timing -hold -hold_margin $place_hold_margin
 
+# ---------------------------------------------------------------- hold by mode
+# The flow's own constraints leave scan_en free, which moves the arrival at
+# the gated clocks, so each sign-off mode's hold is repaired once more under
+# its own constraints. The repair gives up on a few pins hung on an adder's
+# sum output, and each of those gets a buffer of its own in front, unless its
+# setup slack at SS can't pay for one.
+set hold_buffer  BUFx2_ASAP7_75t_R
+set hold_added   0
+foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(FLOW_SDC)
+    repair_timing -hold -hold_margin $place_hold_margin
+
+    set hold_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $eco_hold_floor]
+    foreach path $hold_paths {
+        set pin [get_property $path endpoint]
+        set setup [find_timing_paths -path_delay max -scenes slow -to $pin]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $eco_hold_setup_room} {
+            puts "eco: $mode hold at [get_full_name $pin] left, setup slack [get_property [lindex $setup 0] slack]"
+            continue
+        }
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+        incr hold_added
+    }
+    puts "eco: $mode, [llength $hold_paths] hold slacks under the floor after the repair"
+}
+puts "eco: $hold_added hold buffers in front of data pins"
+set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
+read_sdc $::env(FLOW_SDC)
+
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that their wires stay as routed.
 set locked {}

@@ -65,3 +65,9 @@ set place_density        0.70
 set place_seed           1
 set place_setup_margin   0
 set place_hold_margin    10
+
+# ---------------------------------------------------------------- ECO
+# Hold slack under the floor (ps) at FF after the repair gets a buffer if
+# setup has the room.
+set eco_hold_floor       10
+set eco_hold_setup_room  40
