@@ -143,6 +143,7 @@ repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
+puts "cts: [row_orientation [$block getInsts]] cells back to row orientation"
 check_placement
 
 save_stage 4_cts

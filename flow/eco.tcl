@@ -70,6 +70,13 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+set moved {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+        lappend moved $inst
+    }
+}
+puts "eco: [row_orientation $moved] cells back to row orientation"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

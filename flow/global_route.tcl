@@ -34,6 +34,7 @@ repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
+puts "grt: [row_orientation [[ord::get_db_block] getInsts]] cells back to row orientation"
 global_route -end_incremental
 check_placement
 

@@ -42,3 +42,23 @@ proc microns {value} {
 proc save_stage {name} {
     write_db $::build/$name.odb
 }
+
+# Puts cells that legalization left mirrored about the vertical axis back to
+# their row's orientation, and returns how many. One such cell gave a
+# GATE.ACTIVE.S.4 marker at sign-off, which no cell in row orientation gives.
+proc row_orientation {insts} {
+    set count 0
+    foreach inst $insts {
+        set orient [$inst getOrient]
+        if {$orient ne "R180" && $orient ne "MY"} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        $inst setLocationOrient [expr {$orient eq "R180" ? "MX" : "R0"}]
+        incr count
+    }
+    return $count
+}
