@@ -49,10 +49,14 @@ module gpm_blender
   // Reset tree
   // ---------------------------------------------------------------------------
 
-  logic rst_early;
-  logic rst_leaf;
+  // leaf per unit: intake, control, refwin, sad, neighbor, interp,
+  // interbuf, intra, weight, blend
+  logic       rst_early;
+  logic [9:0] rst_leaf;
 
-  gpm_reset_tree u_reset (
+  gpm_reset_tree #(
+    .LEAVES (10)
+  ) u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
     .rst_early (rst_early),
@@ -193,7 +197,7 @@ module gpm_blender
 
   gpm_intake u_intake (
     .clk        (clk),
-    .rst        (rst_leaf),
+    .rst        (rst_leaf[0]),
     .desc_valid (desc_beat_valid),
     .desc_ready (desc_beat_ready),
     .desc_data  (desc_beat_data),
@@ -204,7 +208,7 @@ module gpm_blender
 
   gpm_control u_control (
     .clk                  (clk),
-    .rst                  (rst_leaf),
+    .rst                  (rst_leaf[1]),
     .unit_valid           (unit_valid),
     .unit_ready           (unit_ready),
     .unit                 (unit),
@@ -269,7 +273,7 @@ module gpm_blender
 
   gpm_refwin u_refwin (
     .clk            (clk),
-    .rst            (rst_leaf),
+    .rst            (rst_leaf[2]),
     .test_enable    (scan_en),
     .wr_valid       (refw_beat_valid),
     .wr_ready       (refw_beat_ready),
@@ -291,7 +295,7 @@ module gpm_blender
     .LANES (LANES)
   ) u_sad (
     .clk              (clk),
-    .rst              (rst_leaf),
+    .rst              (rst_leaf[3]),
     .test_enable      (scan_en),
     .start            (search_start),
     .unit             (exec_unit),
@@ -325,7 +329,7 @@ module gpm_blender
 
   gpm_neighbor u_neighbor (
     .clk               (clk),
-    .rst               (rst_leaf),
+    .rst               (rst_leaf[4]),
     .unit_load         (load_valid),
     .unit              (load_unit),
     .load_ready        (load_ready),
@@ -369,7 +373,7 @@ module gpm_blender
     .LANES (LANES)
   ) u_interp (
     .clk           (clk),
-    .rst           (rst_leaf),
+    .rst           (rst_leaf[5]),
     .test_enable   (scan_en),
     .start         (interp_start),
     .unit          (exec_unit),
@@ -393,7 +397,7 @@ module gpm_blender
 
   gpm_interbuf u_interbuf (
     .clk           (clk),
-    .rst           (rst_leaf),
+    .rst           (rst_leaf[6]),
     .wr_valid      (ib_wr_valid),
     .wr_slot       (ib_wr_slot),
     .wr_word       (ib_wr_word),
@@ -418,7 +422,7 @@ module gpm_blender
     .LANES (LANES)
   ) u_intra (
     .clk         (clk),
-    .rst         (rst_leaf),
+    .rst         (rst_leaf[7]),
     .test_enable (scan_en),
     .unit_load   (load_valid),
     .unit        (load_unit),
@@ -448,7 +452,7 @@ module gpm_blender
 
   gpm_weight_gen u_weight (
     .clk           (clk),
-    .rst           (rst_leaf),
+    .rst           (rst_leaf[8]),
     .test_enable   (scan_en),
     .start         (weight_start),
     .unit          (weight_unit),
@@ -465,7 +469,7 @@ module gpm_blender
     .LANES (LANES)
   ) u_blend (
     .clk              (clk),
-    .rst              (rst_leaf),
+    .rst              (rst_leaf[9]),
     .test_enable      (scan_en),
     .start            (blend_start),
     .unit             (blend_unit),
