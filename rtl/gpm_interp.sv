@@ -33,7 +33,8 @@ module gpm_interp #(
 
   localparam int PASSES = (LANES == 8) ? 1 : 2;
   localparam int FLUSH  = 2 * PASSES;
-  localparam int OUTPUT = 13;
+  localparam int READ   = 4;
+  localparam int OUTPUT = READ + 10;
   localparam int DELAY  = OUTPUT + FLUSH;
   localparam int HELD   = (PASSES == 2) ? LANES : 4;
 
@@ -338,12 +339,12 @@ module gpm_interp #(
   logic [39:0]      vcoef;
   logic [LANES-1:0] hchroma_q;
 
-  assign hcoef = lane_coefficients(tag_q[2].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
-  assign vcoef = lane_coefficients(tag_q[7].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
+  assign hcoef = lane_coefficients(tag_q[READ-1].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
+  assign vcoef = lane_coefficients(tag_q[READ+4].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
 
   always_ff @(posedge clk) begin
-    if (tag_q[2].valid) begin
-      hchroma_q <= {LANES{tag_q[2].chroma}};
+    if (tag_q[READ-1].valid) begin
+      hchroma_q <= {LANES{tag_q[READ-1].chroma}};
     end
   end
 
@@ -360,12 +361,12 @@ module gpm_interp #(
       .clk          (clk),
       .rst          (rst),
       .test_enable  (test_enable),
-      .hcoef_load   (tag_q[2].valid),
-      .vcoef_load   (tag_q[7].valid),
-      .hrow_enable  ({tag_q[6].valid, tag_q[5].valid, tag_q[4].valid, tag_q[3].valid}),
-      .hist_enable  (tag_q[7].valid),
-      .vrow_enable  ({tag_q[11].valid, tag_q[10].valid, tag_q[9].valid, tag_q[8].valid}),
-      .pred_enable  (tag_q[12].valid),
+      .hcoef_load   (tag_q[READ-1].valid),
+      .vcoef_load   (tag_q[READ+4].valid),
+      .hrow_enable  ({tag_q[READ+3].valid, tag_q[READ+2].valid, tag_q[READ+1].valid, tag_q[READ].valid}),
+      .hist_enable  (tag_q[READ+4].valid),
+      .vrow_enable  ({tag_q[READ+8].valid, tag_q[READ+7].valid, tag_q[READ+6].valid, tag_q[READ+5].valid}),
+      .pred_enable  (tag_q[READ+9].valid),
       .chroma       (hchroma_q[lane]),
       .samples      (rd_data[10*lane +: 80]),
       .hcoef        (hcoef),
@@ -474,7 +475,7 @@ module gpm_interp #(
     if (!rst) begin
       assert (!(start && (armed_q || issue_q || tag_q[1].valid)))
         else $error("interpolation started while a unit is in flight");
-      assert (rd_data_valid == tag_q[3].valid)
+      assert (rd_data_valid == tag_q[READ].valid)
         else $error("window read data out of step with the read sequencer");
     end
   end

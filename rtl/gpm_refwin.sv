@@ -63,30 +63,49 @@ module gpm_refwin (
   localparam row_table_t ROW_TABLE = build_row_table();
 
   logic [24:0] row_entry;
-  logic [6:0]  row_addr;
-  logic [6:0]  row_addr_next;
-  logic [2:0]  col_word;
-  logic [3:0]  col_offset;
+
+  assign row_entry = ROW_TABLE[{rd_comp, rd_row}];
+
+  // Request register. The table and the column split take the request
+  // cycle, so that the macro pins see only the bank decode of the next one.
+  logic        request_valid_q;
+  logic        request_window_q;
+  logic [6:0]  request_addr_q;
+  logic [6:0]  request_addr_next_q;
+  logic [10:0] request_mask_q;
+  logic [2:0]  request_word_q;
+  logic [3:0]  request_offset_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= rd_valid;
+    end
+  end
+
+  // column: twelve samples a word
+  always_ff @(posedge clk) begin
+    request_window_q    <= rd_window;
+    request_addr_q      <= row_entry[24:18];
+    request_addr_next_q <= row_entry[17:11];
+    request_mask_q      <= row_entry[10:0];
+    request_word_q      <= 3'(rd_col[6:2] / 5'd3);
+    request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
+  end
+
+  // slots 9 to 17 are banks 0 to 8 at the next address
   logic [17:0] word_slots;
   logic [17:0] word_starts;
 
-  assign row_entry     = ROW_TABLE[{rd_comp, rd_row}];
-  assign row_addr      = row_entry[24:18];
-  assign row_addr_next = row_entry[17:11];
-
-  // column: twelve samples a word
-  assign col_word   = 3'(rd_col[6:2] / 5'd3);
-  assign col_offset = {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
-
-  // slots 9 to 17 are banks 0 to 8 at the next address
-  assign word_slots  = 18'(row_entry[10:0]) << col_word;
+  assign word_slots  = 18'(request_mask_q) << request_word_q;
   assign word_starts = word_slots & ~{word_slots[16:0], 1'b0};
 
   logic [BANKS-1:0] read_bank;
   logic [BANKS-1:0] read_wrap;
   logic [BANKS-1:0] first_bank;
 
-  assign read_bank  = {BANKS{rd_valid}} & (word_slots[8:0] | word_slots[17:9]);
+  assign read_bank  = {BANKS{request_valid_q}} & (word_slots[8:0] | word_slots[17:9]);
   assign read_wrap  = word_slots[17:9];
   assign first_bank = word_starts[8:0] | word_starts[17:9];
 
@@ -240,11 +259,15 @@ module gpm_refwin (
 
   assign bank_wr_data = {8'd0, queue_head.samples};
 
+  // A write takes its bank only when no read does. The enable needs no
+  // conflict check, because either access enables the bank.
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
-      bank_we[j]   = queue_pop & (queue_head.bank == 4'(j));
-      bank_ce[j]   = read_bank[j] | bank_we[j];
-      bank_addr[j] = read_bank[j] ? {rd_window, read_wrap[j] ? row_addr_next : row_addr} : queue_head.addr;
+      logic write_wanted;
+      write_wanted = (queue_count_q != 2'd0) & (queue_head.bank == 4'(j));
+      bank_we[j]   = write_wanted & ~read_bank[j];
+      bank_ce[j]   = write_wanted | read_bank[j];
+      bank_addr[j] = read_bank[j] ? {request_window_q, read_wrap[j] ? request_addr_next_q : request_addr_q} : queue_head.addr;
     end
   end
 
@@ -333,24 +356,19 @@ module gpm_refwin (
   // Read pipeline
   // ---------------------------------------------------------------------------
 
-  logic [2:0]       read_valid_q;
-  logic [BANKS-1:0] read_bank_q;
-  logic [BANKS-1:0] first_bank_q;
-  logic [3:0]       offset_q;
+  logic [2:0] read_valid_q;
+  logic [3:0] offset_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid_q <= 3'b000;
-      read_bank_q  <= '0;
     end else begin
-      read_valid_q <= {read_valid_q[1:0], rd_valid};
-      read_bank_q  <= read_bank;
+      read_valid_q <= {read_valid_q[1:0], request_valid_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    first_bank_q <= first_bank;
-    offset_q     <= col_offset;
+    offset_q <= request_offset_q;
   end
 
   // Select and shift controls are copied, one bank select per half word and
@@ -361,44 +379,41 @@ module gpm_refwin (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      select_q[k][0] <= first_bank_q;
-      select_q[k][1] <= first_bank_q;
+      select_q[k][0] <= first_bank;
+      select_q[k][1] <= first_bank;
       shift_q[k]     <= offset_q;
     end
   end
 
-  // bank output registers, loaded only in the cycle after their read
-  logic [119:0] bank_q [BANKS];
-
-  for (genvar j = 0; j < BANKS; j++) begin : g_out
-    logic         bank_clk;
-    logic [119:0] data_q;
-
-    gpm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_bank_q[j]),
-      .reset       (rst),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-      data_q <= bank_rd_data[j][119:0];
-    end
-
-    assign bank_q[j] = data_q;
-  end
-
-  // bank select
+  // Bank select straight from the macro outputs, in the cycle after the
+  // read. The bank output registers it replaces had 390 ps of slack.
   logic [119:0] word [3];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       word[k] = '0;
       for (int j = 0; j < BANKS; j++) begin
-        word[k][59:0]   = word[k][59:0]   | ({60{select_q[k][0][j]}} & bank_q[(j + k) % BANKS][59:0]);
-        word[k][119:60] = word[k][119:60] | ({60{select_q[k][1][j]}} & bank_q[(j + k) % BANKS][119:60]);
+        word[k][59:0]   = word[k][59:0]   | ({60{select_q[k][0][j]}} & bank_rd_data[(j + k) % BANKS][59:0]);
+        word[k][119:60] = word[k][119:60] | ({60{select_q[k][1][j]}} & bank_rd_data[(j + k) % BANKS][119:60]);
       end
+    end
+  end
+
+  // word registers
+  logic         word_clk;
+  logic [119:0] word_q [3];
+
+  gpm_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (read_valid_q[0]),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      word_q[k] <= word[k];
     end
   end
 
@@ -406,7 +421,7 @@ module gpm_refwin (
   logic [359:0] span;
   logic [239:0] aligned;
 
-  assign span = {word[2], word[1], word[0]};
+  assign span = {word_q[2], word_q[1], word_q[0]};
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin

@@ -293,7 +293,7 @@ module gpm_sad #(
   end
 
   // issue registers drive both read ports
-  tag_t  tag_q  [7];
+  tag_t  tag_q  [8];
   load_t load_q [3];
 
   always_ff @(posedge clk) begin
@@ -320,7 +320,7 @@ module gpm_sad #(
   // tag pipeline, stage n lines up with data n cycles after the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 7; n++) begin
+      for (int n = 0; n < 8; n++) begin
         tag_q[n].valid <= 1'b0;
       end
       for (int n = 0; n < 3; n++) begin
@@ -328,7 +328,7 @@ module gpm_sad #(
       end
     end else begin
       tag_q[0] <= issue_tag;
-      for (int n = 1; n < 7; n++) begin
+      for (int n = 1; n < 8; n++) begin
         tag_q[n] <= tag_q[n-1];
       end
       load_q[0] <= issue_load;
@@ -395,7 +395,32 @@ module gpm_sad #(
   );
 
   always_ff @(posedge template_clk) begin
-    template_q <= template_d;
+    for (int l = 0; l < PATH; l++) begin
+      template_q[l] <= template_d[l];
+    end
+  end
+
+  // One copy of the template for each group of candidates, loaded as the
+  // window row arrives. The copies also cut the fanout of 17 adders a bit.
+  localparam int COPIES = 4;
+
+  logic [9:0] operand_q [COPIES][PATH];
+  logic       operand_clk;
+
+  gpm_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (tag_q[3].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      for (int l = 0; l < PATH; l++) begin
+        operand_q[c][l] <= template_q[l];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -416,12 +441,12 @@ module gpm_sad #(
       for (int l = 0; l < PATH; l++) begin
         logic [9:0]  sample;
         logic [10:0] total;
-        if (tag_q[3].left && l >= 4) begin
+        if (tag_q[4].left && l >= 4) begin
           sample = rd_data[10 * (j + l - 4) +: 10];
         end else begin
           sample = rd_data[10 * (j + l) +: 10];
         end
-        total         = {1'b0, template_q[l]} + {1'b0, ~sample};
+        total         = {1'b0, operand_q[j * COPIES / CANDIDATES][l]} + {1'b0, ~sample};
         carry_d[j][l] = total[10];
         diff_d[j][l]  = total[9:0];
       end
@@ -430,15 +455,19 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_diff (
     .clk         (clk),
-    .enable      (tag_q[3].valid),
+    .enable      (tag_q[4].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (diff_clk)
   );
 
   always_ff @(posedge diff_clk) begin
-    diff_q  <= diff_d;
-    carry_q <= carry_d;
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int l = 0; l < PATH; l++) begin
+        diff_q[j][l]  <= diff_d[j][l];
+        carry_q[j][l] <= carry_d[j][l];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -468,16 +497,16 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_pair (
     .clk         (clk),
-    .enable      (tag_q[4].valid),
+    .enable      (tag_q[5].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_q <= pair_d;
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int q = 0; q < PAIRS; q++) begin
+        pair_q[j][q]       <= pair_d[j][q];
         pair_spare_q[j][q] <= carry_q[j][2*q+1];
       end
     end
@@ -502,16 +531,16 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_sum (
     .clk         (clk),
-    .enable      (tag_q[5].valid),
+    .enable      (tag_q[6].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_q <= sum_d;
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
+        sum_q[j][s]       <= sum_d[j][s];
         sum_spare_q[j][s] <= pair_spare_q[j][2*s+1];
       end
     end
@@ -527,19 +556,19 @@ module gpm_sad #(
   logic [SETS-1:0] clear;
   logic            both_groups;
 
-  assign both_groups = (SETS == 2) & ~tag_q[5].left;
+  assign both_groups = (SETS == 2) & ~tag_q[6].left;
 
   always_comb begin
     acc_enable = '0;
     clear      = '0;
     if (SETS == 1) begin
-      acc_enable[0] = tag_q[5].valid;
-      clear[0]      = tag_q[5].first0;
+      acc_enable[0] = tag_q[6].valid;
+      clear[0]      = tag_q[6].first0;
     end else begin
-      acc_enable[0]        = tag_q[5].valid & (tag_q[5].left ? tag_q[5].group0 : ~tag_q[5].set);
-      acc_enable[SETS - 1] = tag_q[5].valid & (tag_q[5].left ? tag_q[5].group1 : tag_q[5].set);
-      clear[0]             = tag_q[5].first0;
-      clear[SETS - 1]      = tag_q[5].first1;
+      acc_enable[0]        = tag_q[6].valid & (tag_q[6].left ? tag_q[6].group0 : ~tag_q[6].set);
+      acc_enable[SETS - 1] = tag_q[6].valid & (tag_q[6].left ? tag_q[6].group1 : tag_q[6].set);
+      clear[0]             = tag_q[6].first0;
+      clear[SETS - 1]      = tag_q[6].first1;
     end
   end
 
@@ -649,14 +678,14 @@ module gpm_sad #(
     if (rst) begin
       finish_valid_q <= 1'b0;
     end else begin
-      finish_valid_q <= tag_q[6].valid & (tag_q[6].last0 | tag_q[6].last1);
+      finish_valid_q <= tag_q[7].valid & (tag_q[7].last0 | tag_q[7].last1);
     end
   end
 
   always_ff @(posedge clk) begin
-    finish_set_q   <= (SETS == 2) & tag_q[6].last1;
-    finish_dy_q    <= tag_q[6].dy + 5'(tag_q[6].last1);
-    finish_final_q <= tag_q[6].final_row;
+    finish_set_q   <= (SETS == 2) & tag_q[7].last1;
+    finish_dy_q    <= tag_q[7].dy + 5'(tag_q[7].last1);
+    finish_final_q <= tag_q[7].final_row;
   end
 
   // entry register of a finished row, with the pending carries resolved
@@ -701,7 +730,7 @@ module gpm_sad #(
 
     // a copy of the set select for every candidate
     always_ff @(posedge clk) begin
-      set_q <= (SETS == 2) & tag_q[6].last1;
+      set_q <= (SETS == 2) & tag_q[7].last1;
     end
 
     assign low     = set_q ? acc_low_q[SETS - 1][j]     : acc_low_q[0][j];
@@ -846,7 +875,7 @@ module gpm_sad #(
     if (!rst) begin
       assert (!tag_q[2].valid || tag_q[2].left || tp_rd_data_valid);
       assert (!load_q[2].valid || tp_rd_data_valid);
-      assert (!tag_q[3].valid || rd_data_valid);
+      assert (!tag_q[4].valid || rd_data_valid);
     end
   end
 
