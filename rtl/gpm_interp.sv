@@ -34,7 +34,8 @@ module gpm_interp #(
   localparam int PASSES = (LANES == 8) ? 1 : 2;
   localparam int FLUSH  = 2 * PASSES;
   localparam int READ   = 4;
-  localparam int OUTPUT = READ + 10;
+  localparam int LANE   = READ + 1;
+  localparam int OUTPUT = LANE + 10;
   localparam int DELAY  = OUTPUT + FLUSH;
   localparam int HELD   = (PASSES == 2) ? LANES : 4;
 
@@ -339,18 +340,40 @@ module gpm_interp #(
   logic [39:0]      vcoef;
   logic [LANES-1:0] hchroma_q;
 
-  assign hcoef = lane_coefficients(tag_q[READ-1].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
-  assign vcoef = lane_coefficients(tag_q[READ+4].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
+  assign hcoef = lane_coefficients(tag_q[LANE-1].chroma ? chroma_taps(chroma_fx_q) : luma_taps(luma_fx_q));
+  assign vcoef = lane_coefficients(tag_q[LANE+4].chroma ? chroma_taps(chroma_fy_q) : luma_taps(luma_fy_q));
 
   always_ff @(posedge clk) begin
-    if (tag_q[READ-1].valid) begin
-      hchroma_q <= {LANES{tag_q[READ-1].chroma}};
+    if (tag_q[LANE-1].valid) begin
+      hchroma_q <= {LANES{tag_q[LANE-1].chroma}};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------------------
+
+  // The window row is registered again next to the lanes, once for lanes
+  // 0 to 3 and once for the others, because the refwin row register also
+  // feeds the search engine on the other side of the logic.
+  localparam int GROUPS = (LANES > 4) ? 2 : 1;
+
+  logic [109:0] samples_q [GROUPS];
+  logic         samples_clk;
+
+  gpm_clock_gate u_gate_samples (
+    .clk         (clk),
+    .enable      (tag_q[READ].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (samples_clk)
+  );
+
+  always_ff @(posedge samples_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      samples_q[g] <= rd_data[40*g +: 110];
+    end
+  end
 
   logic [15:0] lane_pred [LANES];
 
@@ -361,14 +384,14 @@ module gpm_interp #(
       .clk          (clk),
       .rst          (rst),
       .test_enable  (test_enable),
-      .hcoef_load   (tag_q[READ-1].valid),
-      .vcoef_load   (tag_q[READ+4].valid),
-      .hrow_enable  ({tag_q[READ+3].valid, tag_q[READ+2].valid, tag_q[READ+1].valid, tag_q[READ].valid}),
-      .hist_enable  (tag_q[READ+4].valid),
-      .vrow_enable  ({tag_q[READ+8].valid, tag_q[READ+7].valid, tag_q[READ+6].valid, tag_q[READ+5].valid}),
-      .pred_enable  (tag_q[READ+9].valid),
+      .hcoef_load   (tag_q[LANE-1].valid),
+      .vcoef_load   (tag_q[LANE+4].valid),
+      .hrow_enable  ({tag_q[LANE+3].valid, tag_q[LANE+2].valid, tag_q[LANE+1].valid, tag_q[LANE].valid}),
+      .hist_enable  (tag_q[LANE+4].valid),
+      .vrow_enable  ({tag_q[LANE+8].valid, tag_q[LANE+7].valid, tag_q[LANE+6].valid, tag_q[LANE+5].valid}),
+      .pred_enable  (tag_q[LANE+9].valid),
       .chroma       (hchroma_q[lane]),
-      .samples      (rd_data[10*lane +: 80]),
+      .samples      (samples_q[lane / 4][10*(lane % 4) +: 80]),
       .hcoef        (hcoef),
       .vcoef        (vcoef),
       .pred         (lane_pred[lane])

@@ -34,47 +34,65 @@ module gpm_refwin (
   // Read address
   // ---------------------------------------------------------------------------
 
-  // Row table, indexed by component and row: the address of the word that
-  // starts the row, that address plus one, and three ones at its bank. A row
-  // of component c starts at word 768 * (c > 0) + 192 * (c > 1) + row * words.
-  // The table stands in for a divider by 9 in front of the macro pins.
-  typedef logic [24:0] row_table_t [512];
+  // A row of component c starts at word base + words * row, with base 0,
+  // 768 and 960 and words 8, 4 and 4. With row = 9 * q + r, that word has
+  // address words * q + (base + words * r) / 9 and bank (base + words * r)
+  // mod 9. The row is split in the request cycle and the small tables of
+  // the remainder are read in the next one, so no divider by 9 stands in
+  // front of the macro pins.
+  localparam int ROW_BASE  [3] = '{0, 768, 960};
+  localparam int ROW_WORDS [3] = '{8, 4, 4};
 
-  function automatic row_table_t build_row_table();
-    row_table_t table_entries;
-    for (int i = 0; i < 512; i++) begin
-      int comp;
-      int row;
-      int word;
-      comp = i / 128;
-      row  = i % 128;
-      if (comp == 0) begin
-        word = 8 * row;
-      end else if (comp == 1) begin
-        word = 768 + 4 * row;
-      end else begin
-        word = 960 + 4 * row;
-      end
-      table_entries[i] = {7'(word / 9), 7'(word / 9 + 1), 11'(7 << (word % 9))};
+  typedef logic [7:0]  split_table_t [128];
+  typedef logic [10:0] mask_table_t  [64];
+  typedef logic [13:0] chroma_table_t [256];
+
+  function automatic split_table_t build_split_table();
+    split_table_t entries;
+    for (int row = 0; row < 128; row++) begin
+      entries[row] = {4'(row / 9), 4'(row % 9)};
     end
-    return table_entries;
+    return entries;
   endfunction
 
-  localparam row_table_t ROW_TABLE = build_row_table();
+  // three ones at the bank of the first word
+  function automatic mask_table_t build_mask_table();
+    mask_table_t entries;
+    for (int i = 0; i < 64; i++) begin
+      int comp;
+      int remainder;
+      comp      = (i / 16 > 2) ? 2 : i / 16;
+      remainder = i % 16;
+      entries[i] = 11'(7 << ((ROW_BASE[comp] + ROW_WORDS[comp] * remainder) % 9));
+    end
+    return entries;
+  endfunction
 
-  logic [24:0] row_entry;
+  // chroma word address and that address plus one, by Cr, quotient, remainder
+  function automatic chroma_table_t build_chroma_table();
+    chroma_table_t entries;
+    for (int i = 0; i < 256; i++) begin
+      int comp;
+      int word;
+      comp = 1 + i / 128;
+      word = ROW_BASE[comp] + 4 * (9 * ((i / 16) % 8) + i % 16);
+      entries[i] = {7'(word / 9), 7'(word / 9 + 1)};
+    end
+    return entries;
+  endfunction
 
-  assign row_entry = ROW_TABLE[{rd_comp, rd_row}];
+  localparam split_table_t  SPLIT_TABLE  = build_split_table();
+  localparam mask_table_t   MASK_TABLE   = build_mask_table();
+  localparam chroma_table_t CHROMA_TABLE = build_chroma_table();
 
-  // Request register. The table and the column split take the request
-  // cycle, so that the macro pins see only the bank decode of the next one.
-  logic        request_valid_q;
-  logic        request_window_q;
-  logic [6:0]  request_addr_q;
-  logic [6:0]  request_addr_next_q;
-  logic [10:0] request_mask_q;
-  logic [2:0]  request_word_q;
-  logic [3:0]  request_offset_q;
+  // request register
+  logic       request_valid_q;
+  logic       request_window_q;
+  logic [1:0] request_comp_q;
+  logic [3:0] request_quotient_q;
+  logic [3:0] request_remainder_q;
+  logic [2:0] request_word_q;
+  logic [3:0] request_offset_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,18 +105,37 @@ module gpm_refwin (
   // column: twelve samples a word
   always_ff @(posedge clk) begin
     request_window_q    <= rd_window;
-    request_addr_q      <= row_entry[24:18];
-    request_addr_next_q <= row_entry[17:11];
-    request_mask_q      <= row_entry[10:0];
+    request_comp_q      <= rd_comp;
+    request_quotient_q  <= SPLIT_TABLE[rd_row][7:4];
+    request_remainder_q <= SPLIT_TABLE[rd_row][3:0];
     request_word_q      <= 3'(rd_col[6:2] / 5'd3);
     request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
+  end
+
+  // row address and the next one
+  logic [2:0]  luma_low;
+  logic [13:0] chroma_entry;
+  logic [6:0]  row_addr;
+  logic [6:0]  row_addr_next;
+
+  assign luma_low     = (request_remainder_q == 4'd0) ? 3'd0 : 3'(request_remainder_q - 4'd1);
+  assign chroma_entry = CHROMA_TABLE[{request_comp_q[1], request_quotient_q[2:0], request_remainder_q}];
+
+  always_comb begin
+    if (request_comp_q == 2'd0) begin
+      row_addr      = {request_quotient_q, luma_low};
+      row_addr_next = (request_remainder_q == 4'd8) ? {request_quotient_q + 4'd1, 3'd0} : {request_quotient_q, luma_low + 3'd1};
+    end else begin
+      row_addr      = chroma_entry[13:7];
+      row_addr_next = chroma_entry[6:0];
+    end
   end
 
   // slots 9 to 17 are banks 0 to 8 at the next address
   logic [17:0] word_slots;
   logic [17:0] word_starts;
 
-  assign word_slots  = 18'(request_mask_q) << request_word_q;
+  assign word_slots  = 18'(MASK_TABLE[{request_comp_q, request_remainder_q}]) << request_word_q;
   assign word_starts = word_slots & ~{word_slots[16:0], 1'b0};
 
   logic [BANKS-1:0] read_bank;
@@ -267,7 +304,7 @@ module gpm_refwin (
       write_wanted = (queue_count_q != 2'd0) & (queue_head.bank == 4'(j));
       bank_we[j]   = write_wanted & ~read_bank[j];
       bank_ce[j]   = write_wanted | read_bank[j];
-      bank_addr[j] = read_bank[j] ? {request_window_q, read_wrap[j] ? request_addr_next_q : request_addr_q} : queue_head.addr;
+      bank_addr[j] = read_bank[j] ? {request_window_q, read_wrap[j] ? row_addr_next : row_addr} : queue_head.addr;
     end
   end
 

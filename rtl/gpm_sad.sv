@@ -292,26 +292,38 @@ module gpm_sad #(
     issue_tag.row       = step_q[2:0];
   end
 
-  // issue registers drive both read ports
-  tag_t  tag_q  [8];
-  load_t load_q [3];
+  // Issue registers drive both read ports. The template read leaves one
+  // cycle after the window read, because its data returns two cycles after
+  // the request and the window row four.
+  tag_t  tag_q  [9];
+  load_t load_q [4];
+
+  logic       tp_issue_valid_q;
+  logic       tp_issue_part_q;
+  logic [1:0] tp_issue_line_q;
+  logic [2:0] tp_issue_beat_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_valid    <= 1'b0;
-      tp_rd_valid <= 1'b0;
+      rd_valid         <= 1'b0;
+      tp_issue_valid_q <= 1'b0;
+      tp_rd_valid      <= 1'b0;
     end else begin
-      rd_valid    <= issuing;
-      tp_rd_valid <= issue_tp_valid;
+      rd_valid         <= issuing;
+      tp_issue_valid_q <= issue_tp_valid;
+      tp_rd_valid      <= tp_issue_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_row     <= issue_row;
-    rd_col     <= issue_col;
-    tp_rd_part <= issue_tp_part;
-    tp_rd_line <= issue_tp_line;
-    tp_rd_beat <= issue_tp_beat;
+    rd_row          <= issue_row;
+    rd_col          <= issue_col;
+    tp_issue_part_q <= issue_tp_part;
+    tp_issue_line_q <= issue_tp_line;
+    tp_issue_beat_q <= issue_tp_beat;
+    tp_rd_part      <= tp_issue_part_q;
+    tp_rd_line      <= tp_issue_line_q;
+    tp_rd_beat      <= tp_issue_beat_q;
   end
 
   assign rd_window = window_q;
@@ -320,19 +332,19 @@ module gpm_sad #(
   // tag pipeline, stage n lines up with data n cycles after the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 8; n++) begin
+      for (int n = 0; n < 9; n++) begin
         tag_q[n].valid <= 1'b0;
       end
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < 4; n++) begin
         load_q[n].valid <= 1'b0;
       end
     end else begin
       tag_q[0] <= issue_tag;
-      for (int n = 1; n < 8; n++) begin
+      for (int n = 1; n < 9; n++) begin
         tag_q[n] <= tag_q[n-1];
       end
       load_q[0] <= issue_load;
-      for (int n = 1; n < 3; n++) begin
+      for (int n = 1; n < 4; n++) begin
         load_q[n] <= load_q[n-1];
       end
     end
@@ -352,7 +364,7 @@ module gpm_sad #(
 
       gpm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load_q[2].valid && load_q[2].buffer == 1'(b) && load_q[2].line == 2'(c)),
+        .enable      (load_q[3].valid && load_q[3].buffer == 1'(b) && load_q[3].line == 2'(c)),
         .reset       (rst),
         .test_enable (test_enable),
         .gated_clk   (column_clk)
@@ -376,10 +388,10 @@ module gpm_sad #(
 
   always_comb begin
     for (int l = 0; l < PATH; l++) begin
-      if (!tag_q[2].left) begin
-        template_d[l] = tp_rd_data[10 * ((PATH == 8) ? l : l + 4 * int'(tag_q[2].half)) +: 10];
+      if (!tag_q[3].left) begin
+        template_d[l] = tp_rd_data[10 * ((PATH == 8) ? l : l + 4 * int'(tag_q[3].half)) +: 10];
       end else if (l < 4) begin
-        template_d[l] = column_q[tag_q[2].buffer][3 - l][10 * tag_q[2].row +: 10];
+        template_d[l] = column_q[tag_q[3].buffer][3 - l][10 * tag_q[3].row +: 10];
       end else begin
         template_d[l] = template_q[l - 4];
       end
@@ -388,7 +400,7 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_template (
     .clk         (clk),
-    .enable      (tag_q[2].valid),
+    .enable      (tag_q[3].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (template_clk)
@@ -409,7 +421,7 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_operand (
     .clk         (clk),
-    .enable      (tag_q[3].valid),
+    .enable      (tag_q[4].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -421,6 +433,39 @@ module gpm_sad #(
         operand_q[c][l] <= template_q[l];
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window row
+  // ---------------------------------------------------------------------------
+
+  // The row is registered here, once for lanes 0 to 3 and once for lanes 4
+  // to 7, because the refwin row register fans out to every interpolation
+  // lane as well. The upper copy is shifted by four samples in the left sweep.
+  localparam int SPAN = 10 * (CANDIDATES + 3);
+
+  logic [SPAN-1:0] window_low_q;
+  logic [SPAN-1:0] window_high_q;
+  logic            window_clk;
+
+  gpm_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (tag_q[4].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_low_q <= rd_data[SPAN-1:0];
+  end
+
+  if (PATH == 8) begin : g_window_high
+    always_ff @(posedge window_clk) begin
+      window_high_q <= tag_q[4].left ? rd_data[SPAN-1:0] : rd_data[SPAN+39:40];
+    end
+  end else begin : g_window_none
+    assign window_high_q = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -441,10 +486,10 @@ module gpm_sad #(
       for (int l = 0; l < PATH; l++) begin
         logic [9:0]  sample;
         logic [10:0] total;
-        if (tag_q[4].left && l >= 4) begin
-          sample = rd_data[10 * (j + l - 4) +: 10];
+        if (l >= 4) begin
+          sample = window_high_q[10 * (j + l - 4) +: 10];
         end else begin
-          sample = rd_data[10 * (j + l) +: 10];
+          sample = window_low_q[10 * (j + l) +: 10];
         end
         total         = {1'b0, operand_q[j * COPIES / CANDIDATES][l]} + {1'b0, ~sample};
         carry_d[j][l] = total[10];
@@ -455,7 +500,7 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_diff (
     .clk         (clk),
-    .enable      (tag_q[4].valid),
+    .enable      (tag_q[5].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (diff_clk)
@@ -497,7 +542,7 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_pair (
     .clk         (clk),
-    .enable      (tag_q[5].valid),
+    .enable      (tag_q[6].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (pair_clk)
@@ -531,7 +576,7 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_sum (
     .clk         (clk),
-    .enable      (tag_q[6].valid),
+    .enable      (tag_q[7].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
@@ -556,19 +601,19 @@ module gpm_sad #(
   logic [SETS-1:0] clear;
   logic            both_groups;
 
-  assign both_groups = (SETS == 2) & ~tag_q[6].left;
+  assign both_groups = (SETS == 2) & ~tag_q[7].left;
 
   always_comb begin
     acc_enable = '0;
     clear      = '0;
     if (SETS == 1) begin
-      acc_enable[0] = tag_q[6].valid;
-      clear[0]      = tag_q[6].first0;
+      acc_enable[0] = tag_q[7].valid;
+      clear[0]      = tag_q[7].first0;
     end else begin
-      acc_enable[0]        = tag_q[6].valid & (tag_q[6].left ? tag_q[6].group0 : ~tag_q[6].set);
-      acc_enable[SETS - 1] = tag_q[6].valid & (tag_q[6].left ? tag_q[6].group1 : tag_q[6].set);
-      clear[0]             = tag_q[6].first0;
-      clear[SETS - 1]      = tag_q[6].first1;
+      acc_enable[0]        = tag_q[7].valid & (tag_q[7].left ? tag_q[7].group0 : ~tag_q[7].set);
+      acc_enable[SETS - 1] = tag_q[7].valid & (tag_q[7].left ? tag_q[7].group1 : tag_q[7].set);
+      clear[0]             = tag_q[7].first0;
+      clear[SETS - 1]      = tag_q[7].first1;
     end
   end
 
@@ -678,14 +723,14 @@ module gpm_sad #(
     if (rst) begin
       finish_valid_q <= 1'b0;
     end else begin
-      finish_valid_q <= tag_q[7].valid & (tag_q[7].last0 | tag_q[7].last1);
+      finish_valid_q <= tag_q[8].valid & (tag_q[8].last0 | tag_q[8].last1);
     end
   end
 
   always_ff @(posedge clk) begin
-    finish_set_q   <= (SETS == 2) & tag_q[7].last1;
-    finish_dy_q    <= tag_q[7].dy + 5'(tag_q[7].last1);
-    finish_final_q <= tag_q[7].final_row;
+    finish_set_q   <= (SETS == 2) & tag_q[8].last1;
+    finish_dy_q    <= tag_q[8].dy + 5'(tag_q[8].last1);
+    finish_final_q <= tag_q[8].final_row;
   end
 
   // entry register of a finished row, with the pending carries resolved
@@ -730,7 +775,7 @@ module gpm_sad #(
 
     // a copy of the set select for every candidate
     always_ff @(posedge clk) begin
-      set_q <= (SETS == 2) & tag_q[7].last1;
+      set_q <= (SETS == 2) & tag_q[8].last1;
     end
 
     assign low     = set_q ? acc_low_q[SETS - 1][j]     : acc_low_q[0][j];
@@ -873,8 +918,8 @@ module gpm_sad #(
   // read data lines up with the tag pipeline
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!tag_q[2].valid || tag_q[2].left || tp_rd_data_valid);
-      assert (!load_q[2].valid || tp_rd_data_valid);
+      assert (!tag_q[3].valid || tag_q[3].left || tp_rd_data_valid);
+      assert (!load_q[3].valid || tp_rd_data_valid);
       assert (!tag_q[4].valid || rd_data_valid);
     end
   end
