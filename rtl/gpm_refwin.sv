@@ -37,33 +37,19 @@ module gpm_refwin (
   // A row of component c starts at word base + words * row, with base 0,
   // 768 and 960 and words 8, 4 and 4. With row = 9 * q + r, that word has
   // address words * q + (base + words * r) / 9 and bank (base + words * r)
-  // mod 9. The row is split in the request cycle and the small tables of
-  // the remainder are read in the next one, so no divider by 9 stands in
-  // front of the macro pins.
+  // mod 9. The row is split in the request cycle, with r one-hot, so that
+  // the next cycle finds the bank by a select of r and no divider by 9
+  // stands in front of the macro pins.
   localparam int ROW_BASE  [3] = '{0, 768, 960};
   localparam int ROW_WORDS [3] = '{8, 4, 4};
 
-  typedef logic [7:0]  split_table_t [128];
-  typedef logic [10:0] mask_table_t  [64];
+  typedef logic [12:0] split_table_t  [128];
   typedef logic [13:0] chroma_table_t [256];
 
   function automatic split_table_t build_split_table();
     split_table_t entries;
     for (int row = 0; row < 128; row++) begin
-      entries[row] = {4'(row / 9), 4'(row % 9)};
-    end
-    return entries;
-  endfunction
-
-  // three ones at the bank of the first word
-  function automatic mask_table_t build_mask_table();
-    mask_table_t entries;
-    for (int i = 0; i < 64; i++) begin
-      int comp;
-      int remainder;
-      comp      = (i / 16 > 2) ? 2 : i / 16;
-      remainder = i % 16;
-      entries[i] = 11'(7 << ((ROW_BASE[comp] + ROW_WORDS[comp] * remainder) % 9));
+      entries[row] = {4'(row / 9), 9'(1 << (row % 9))};
     end
     return entries;
   endfunction
@@ -82,7 +68,6 @@ module gpm_refwin (
   endfunction
 
   localparam split_table_t  SPLIT_TABLE  = build_split_table();
-  localparam mask_table_t   MASK_TABLE   = build_mask_table();
   localparam chroma_table_t CHROMA_TABLE = build_chroma_table();
 
   // request register
@@ -90,7 +75,7 @@ module gpm_refwin (
   logic       request_window_q;
   logic [1:0] request_comp_q;
   logic [3:0] request_quotient_q;
-  logic [3:0] request_remainder_q;
+  logic [8:0] request_remainder_q;
   logic [2:0] request_word_q;
   logic [3:0] request_offset_q;
 
@@ -106,25 +91,52 @@ module gpm_refwin (
   always_ff @(posedge clk) begin
     request_window_q    <= rd_window;
     request_comp_q      <= rd_comp;
-    request_quotient_q  <= SPLIT_TABLE[rd_row][7:4];
-    request_remainder_q <= SPLIT_TABLE[rd_row][3:0];
+    request_quotient_q  <= SPLIT_TABLE[rd_row][12:9];
+    request_remainder_q <= SPLIT_TABLE[rd_row][8:0];
     request_word_q      <= 3'(rd_col[6:2] / 5'd3);
     request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
   end
 
+  // bank of the row's first word, one-hot
+  logic [2:0]  comp_select;
+  logic [8:0]  row_bank;
+  logic [10:0] row_mask;
+
+  assign comp_select = {request_comp_q[1], request_comp_q == 2'd1, request_comp_q == 2'd0};
+
+  always_comb begin
+    row_bank = '0;
+    for (int c = 0; c < 3; c++) begin
+      for (int r = 0; r < 9; r++) begin
+        row_bank[(ROW_BASE[c] + ROW_WORDS[c] * r) % 9] |= comp_select[c] & request_remainder_q[r];
+      end
+    end
+  end
+
+  assign row_mask = {row_bank, 2'b00} | {1'b0, row_bank, 1'b0} | {2'b00, row_bank};
+
   // row address and the next one
   logic [2:0]  luma_low;
+  logic [2:0]  luma_low_next;
   logic [13:0] chroma_entry;
   logic [6:0]  row_addr;
   logic [6:0]  row_addr_next;
 
-  assign luma_low     = (request_remainder_q == 4'd0) ? 3'd0 : 3'(request_remainder_q - 4'd1);
-  assign chroma_entry = CHROMA_TABLE[{request_comp_q[1], request_quotient_q[2:0], request_remainder_q}];
+  always_comb begin
+    luma_low      = '0;
+    luma_low_next = '0;
+    chroma_entry  = '0;
+    for (int r = 0; r < 9; r++) begin
+      luma_low      |= {3{request_remainder_q[r]}} & 3'((8 * r) / 9);
+      luma_low_next |= {3{request_remainder_q[r]}} & 3'((8 * r) / 9 + 1);
+      chroma_entry  |= {14{request_remainder_q[r]}} & CHROMA_TABLE[{request_comp_q[1], request_quotient_q[2:0], 4'(r)}];
+    end
+  end
 
   always_comb begin
     if (request_comp_q == 2'd0) begin
       row_addr      = {request_quotient_q, luma_low};
-      row_addr_next = (request_remainder_q == 4'd8) ? {request_quotient_q + 4'd1, 3'd0} : {request_quotient_q, luma_low + 3'd1};
+      row_addr_next = request_remainder_q[8] ? {request_quotient_q + 4'd1, 3'd0} : {request_quotient_q, luma_low_next};
     end else begin
       row_addr      = chroma_entry[13:7];
       row_addr_next = chroma_entry[6:0];
@@ -135,7 +147,7 @@ module gpm_refwin (
   logic [17:0] word_slots;
   logic [17:0] word_starts;
 
-  assign word_slots  = 18'(MASK_TABLE[{request_comp_q, request_remainder_q}]) << request_word_q;
+  assign word_slots  = 18'(row_mask) << request_word_q;
   assign word_starts = word_slots & ~{word_slots[16:0], 1'b0};
 
   logic [BANKS-1:0] read_bank;
@@ -152,7 +164,7 @@ module gpm_refwin (
 
   logic       writing_q;
   logic       write_window_q;
-  logic [3:0] write_bank_q;
+  logic [8:0] write_bank_q;
   logic [6:0] write_addr_q;
   logic [1:0] complete_q;
   logic [1:0] closing_q;
@@ -174,7 +186,7 @@ module gpm_refwin (
   assign wr_ready   = (queue_count_q != 2'd2) & ~(beat_first & window_held[beat_window]);
   assign beat_take  = wr_valid & wr_ready;
   assign beat_store = beat_take & (beat_first | writing_q);
-  assign beat_last  = beat_take & ~beat_first & writing_q & (write_bank_q == 4'd8) & (write_addr_q == 7'd127);
+  assign beat_last  = beat_take & ~beat_first & writing_q & write_bank_q[8] & (write_addr_q == 7'd127);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,18 +200,18 @@ module gpm_refwin (
     end
   end
 
-  // beat position, meaningful only while writing
+  // beat position, meaningful only while writing, with the bank one-hot
   always_ff @(posedge clk) begin
     if (beat_store) begin
       if (beat_first) begin
         write_window_q <= beat_window;
-        write_bank_q   <= 4'd1;
+        write_bank_q   <= 9'b000000010;
         write_addr_q   <= 7'd0;
-      end else if (write_bank_q == 4'd8) begin
-        write_bank_q <= 4'd0;
-        write_addr_q <= write_addr_q + 7'd1;
       end else begin
-        write_bank_q <= write_bank_q + 4'd1;
+        write_bank_q <= {write_bank_q[7:0], write_bank_q[8]};
+        if (write_bank_q[8]) begin
+          write_addr_q <= write_addr_q + 7'd1;
+        end
       end
     end
   end
@@ -212,7 +224,7 @@ module gpm_refwin (
   // address decode never reaches the window skid buffer.
   typedef struct packed {
     logic [119:0] samples;
-    logic [3:0]   bank;
+    logic [8:0]   bank;
     logic [7:0]   addr;
     logic         last;
   } queue_entry_t;
@@ -222,17 +234,15 @@ module gpm_refwin (
   queue_entry_t queue_head;
   logic         queue_head_q;
   logic         queue_pop;
-  logic [15:0]  read_bank_wide;
 
   assign queue_entry.samples = wr_data[119:0];
-  assign queue_entry.bank    = beat_first ? 4'd0 : write_bank_q;
+  assign queue_entry.bank    = beat_first ? 9'b000000001 : write_bank_q;
   assign queue_entry.addr    = beat_first ? {beat_window, 7'd0} : {write_window_q, write_addr_q};
   assign queue_entry.last    = beat_last;
 
   // reads win the bank
-  assign read_bank_wide = 16'(read_bank);
-  assign queue_head     = queue_q[queue_head_q];
-  assign queue_pop      = (queue_count_q != 2'd0) & ~read_bank_wide[queue_head.bank];
+  assign queue_head = queue_q[queue_head_q];
+  assign queue_pop  = (queue_count_q != 2'd0) & ~|(queue_head.bank & read_bank);
 
   for (genvar i = 0; i < 2; i++) begin : g_queue
     logic         entry_clk;
@@ -263,7 +273,23 @@ module gpm_refwin (
     end
   end
 
-  // window status
+  // Window status. A window turns complete the cycle after its last beat
+  // is written, so that the read decode does not reach these registers.
+  logic closed_q;
+  logic closed_window_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_q <= 1'b0;
+    end else begin
+      closed_q <= queue_pop & queue_head.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_window_q <= queue_head.addr[7];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       complete_q <= 2'b00;
@@ -275,9 +301,9 @@ module gpm_refwin (
       if (beat_last) begin
         closing_q[write_window_q] <= 1'b1;
       end
-      if (queue_pop && queue_head.last) begin
-        closing_q[queue_head.addr[7]]  <= 1'b0;
-        complete_q[queue_head.addr[7]] <= 1'b1;
+      if (closed_q) begin
+        closing_q[closed_window_q]  <= 1'b0;
+        complete_q[closed_window_q] <= 1'b1;
       end
     end
   end
@@ -301,7 +327,7 @@ module gpm_refwin (
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
       logic write_wanted;
-      write_wanted = (queue_count_q != 2'd0) & (queue_head.bank == 4'(j));
+      write_wanted = (queue_count_q != 2'd0) & queue_head.bank[j];
       bank_we[j]   = write_wanted & ~read_bank[j];
       bank_ce[j]   = write_wanted | read_bank[j];
       bank_addr[j] = read_bank[j] ? {request_window_q, read_wrap[j] ? row_addr_next : row_addr} : queue_head.addr;
