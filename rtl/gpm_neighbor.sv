@@ -104,29 +104,14 @@ module gpm_neighbor
   } phase_t;
 
   phase_t            phase_q;
-  logic [1:0]        width_code_q;
-  logic [1:0]        height_code_q;
-  logic              above_avail_q;
-  logic              left_avail_q;
-  logic [4:0]        above_right_q;
-  logic [4:0]        below_left_q;
+  logic [3:0]        unit_beats_q [KINDS];
   logic [3:0]        count_q [KINDS];
   logic [GROUPS-1:0] present_q;
   logic [6:0]        luma_beats_q;
   logic [4:0]        chroma_beats_q;
   logic [6:0]        beats_left_q;
+  logic [3:0]        few_left_q;
   logic              template_done_q;
-
-  always_ff @(posedge clk) begin
-    if (unit_load) begin
-      width_code_q  <= unit.width_code;
-      height_code_q <= unit.height_code;
-      above_avail_q <= unit.above_avail;
-      left_avail_q  <= unit.left_avail;
-      above_right_q <= unit.above_right;
-      below_left_q  <= unit.below_left;
-    end
-  end
 
   // beats per group
   logic [3:0] line_beats;
@@ -138,38 +123,43 @@ module gpm_neighbor
   logic [3:0] chroma_right_beats;
   logic [3:0] chroma_below_beats;
   logic [3:0] corner_beats;
-  logic [3:0] count [KINDS];
 
-  assign line_beats          = above_avail_q ? (4'd1 << width_code_q) : 4'd0;
-  assign column_beats        = left_avail_q ? (4'd1 << height_code_q) : 4'd0;
-  assign chroma_line_beats   = above_avail_q ? ((width_code_q == 2'd0) ? 4'd1 : (4'd1 << (width_code_q - 2'd1))) : 4'd0;
-  assign chroma_column_beats = left_avail_q ? ((height_code_q == 2'd0) ? 4'd1 : (4'd1 << (height_code_q - 2'd1))) : 4'd0;
-  assign right_beats         = 4'((above_right_q + 5'd1) >> 1);
-  assign below_beats         = 4'((below_left_q + 5'd1) >> 1);
-  assign chroma_right_beats  = 4'((above_right_q + 5'd3) >> 2);
-  assign chroma_below_beats  = 4'((below_left_q + 5'd3) >> 2);
-  assign corner_beats        = {3'd0, above_avail_q & left_avail_q};
+  assign line_beats          = unit.above_avail ? (4'd1 << unit.width_code) : 4'd0;
+  assign column_beats        = unit.left_avail ? (4'd1 << unit.height_code) : 4'd0;
+  assign chroma_line_beats   = unit.above_avail ? ((unit.width_code == 2'd0) ? 4'd1 : (4'd1 << (unit.width_code - 2'd1))) : 4'd0;
+  assign chroma_column_beats = unit.left_avail ? ((unit.height_code == 2'd0) ? 4'd1 : (4'd1 << (unit.height_code - 2'd1))) : 4'd0;
+  assign right_beats         = 4'((unit.above_right + 5'd1) >> 1);
+  assign below_beats         = 4'((unit.below_left + 5'd1) >> 1);
+  assign chroma_right_beats  = 4'((unit.above_right + 5'd3) >> 2);
+  assign chroma_below_beats  = 4'((unit.below_left + 5'd3) >> 2);
+  assign corner_beats        = {3'd0, unit.above_avail & unit.left_avail};
 
-  assign count[0] = line_beats;
-  assign count[1] = column_beats;
-  assign count[2] = corner_beats;
-  assign count[3] = right_beats;
-  assign count[4] = below_beats;
-  assign count[5] = chroma_line_beats;
-  assign count[6] = chroma_column_beats;
-  assign count[7] = chroma_right_beats;
-  assign count[8] = chroma_below_beats;
+  // The counts are decoded as the unit loads, which keeps the decode out of
+  // the sums below.
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      unit_beats_q[0] <= line_beats;
+      unit_beats_q[1] <= column_beats;
+      unit_beats_q[2] <= corner_beats;
+      unit_beats_q[3] <= right_beats;
+      unit_beats_q[4] <= below_beats;
+      unit_beats_q[5] <= chroma_line_beats;
+      unit_beats_q[6] <= chroma_column_beats;
+      unit_beats_q[7] <= chroma_right_beats;
+      unit_beats_q[8] <= chroma_below_beats;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase_q == PHASE_COUNT) begin
       for (int k = 0; k < KINDS; k++) begin
-        count_q[k] <= count[k];
+        count_q[k] <= unit_beats_q[k];
       end
       for (int i = 0; i < GROUPS; i++) begin
-        present_q[i] <= (count[group_kind(i)] != 4'd0);
+        present_q[i] <= (unit_beats_q[group_kind(i)] != 4'd0);
       end
-      luma_beats_q   <= {1'b0, line_beats, 2'b00} + {1'b0, column_beats, 2'b00} + {3'd0, corner_beats} + {3'd0, right_beats} + {3'd0, below_beats};
-      chroma_beats_q <= {1'b0, chroma_line_beats} + {1'b0, chroma_column_beats} + {1'b0, corner_beats} + {1'b0, chroma_right_beats} + {1'b0, chroma_below_beats};
+      luma_beats_q   <= {1'b0, unit_beats_q[0], 2'b00} + {1'b0, unit_beats_q[1], 2'b00} + {3'd0, unit_beats_q[2]} + {3'd0, unit_beats_q[3]} + {3'd0, unit_beats_q[4]};
+      chroma_beats_q <= {1'b0, unit_beats_q[5]} + {1'b0, unit_beats_q[6]} + {1'b0, unit_beats_q[2]} + {1'b0, unit_beats_q[7]} + {1'b0, unit_beats_q[8]};
     end
   end
 
@@ -233,12 +223,19 @@ module gpm_neighbor
   assign group_end = pop & ({1'b0, current_beat_q} == current_count_q - 4'd1);
   assign advance   = (phase_q == PHASE_RUN) & (~current_valid_q | group_end);
 
+  // few_left_q[k] is set when exactly k beats are left, so that the port
+  // stall needs no compare of the count.
+  logic [6:0] beats_total;
+
+  assign beats_total = luma_beats_q + {1'b0, chroma_beats_q, 1'b0};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_q         <= PHASE_IDLE;
       current_valid_q <= 1'b0;
       pending_q       <= '0;
       beats_left_q    <= 7'd0;
+      few_left_q      <= 4'b0001;
       template_done_q <= 1'b0;
     end else begin
       case (phase_q)
@@ -254,11 +251,15 @@ module gpm_neighbor
         PHASE_TOTAL: begin
           phase_q      <= PHASE_RUN;
           pending_q    <= present_q;
-          beats_left_q <= luma_beats_q + {1'b0, chroma_beats_q, 1'b0};
+          beats_left_q <= beats_total;
+          for (int k = 0; k < 4; k++) begin
+            few_left_q[k] <= (beats_total == 7'(k));
+          end
         end
         PHASE_RUN: begin
           if (pop) begin
             beats_left_q <= beats_left_q - 7'd1;
+            few_left_q   <= {beats_left_q == 7'd4, few_left_q[3:1]};
           end
           if (advance) begin
             current_valid_q <= |pending_q;
@@ -308,8 +309,14 @@ module gpm_neighbor
 
   assign port_open         = (phase_q == PHASE_IDLE) & intra_free;
   assign beat_ready        = pop;
-  assign port_hold         = ~port_open & ((phase_q != PHASE_RUN) | (beats_left_q <= {5'd0, beat_occupancy}));
-  assign port_hold_on_take = (phase_q == PHASE_RUN) & (beats_left_q == {5'd0, beat_occupancy} + 7'd1);
+  logic few_at_most;
+  logic few_next;
+
+  assign few_at_most = few_left_q[0] | (few_left_q[1] & (beat_occupancy != 2'd0)) | (few_left_q[2] & beat_occupancy[1]);
+  assign few_next    = beat_occupancy[1] ? few_left_q[3] : (beat_occupancy[0] ? few_left_q[2] : few_left_q[1]);
+
+  assign port_hold         = ~port_open & ((phase_q != PHASE_RUN) | few_at_most);
+  assign port_hold_on_take = (phase_q == PHASE_RUN) & few_next;
 
   // ---------------------------------------------------------------------------
   // Intra reference forwarding
