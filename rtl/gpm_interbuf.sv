@@ -23,27 +23,59 @@ module gpm_interbuf (
   // Bank mapping
   // ---------------------------------------------------------------------------
 
-  // base-4 digits are each 1 modulo 3
-  function automatic logic [1:0] bank_of(input logic [9:0] word);
-    logic [3:0] digits;
-    digits  = 4'(word[1:0]) + 4'(word[3:2]) + 4'(word[5:4]) + 4'(word[7:6]) + 4'(word[9:8]);
-    bank_of = 2'(digits % 4'd3);
+  // Residues modulo 3 are one-hot, so that adding two of them is a single
+  // AND-OR per bit. Base-4 digits are each 1 modulo 3, and the bank is the
+  // residue of their sum, added in a tree.
+  function automatic logic [2:0] residue_sum(input logic [2:0] a, input logic [2:0] b);
+    residue_sum[0] = (a[0] & b[0]) | (a[1] & b[2]) | (a[2] & b[1]);
+    residue_sum[1] = (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[2]);
+    residue_sum[2] = (a[0] & b[2]) | (a[2] & b[0]) | (a[1] & b[1]);
+  endfunction
+
+  function automatic logic [2:0] bank_of(input logic [9:0] word);
+    logic [2:0] digit [5];
+    for (int i = 0; i < 5; i++) begin
+      digit[i] = {word[2*i+1] & ~word[2*i], ~word[2*i+1] & word[2*i], ~(word[2*i+1] ^ word[2*i])};
+    end
+    bank_of = residue_sum(residue_sum(residue_sum(digit[0], digit[1]), residue_sum(digit[2], digit[3])), digit[4]);
   endfunction
 
   // A unit has at most 768 words, and 256 is 1 modulo 3, so the words of
   // one bank differ in their low byte. The address is that byte.
-  logic [1:0] wr_bank;
-  logic [1:0] rd_bank;
-  logic [7:0] wr_address;
+  logic [2:0] rd_bank;
   logic [7:0] rd_address;
 
-  assign wr_bank    = bank_of(wr_word);
   assign rd_bank    = bank_of(rd_word);
-  assign wr_address = wr_word[7:0];
   assign rd_address = rd_word[7:0];
 
+  // Writes are registered with their bank, so that the bank decode of a
+  // write stays out of the macro pin paths. A read of the word being written
+  // meets the write on its bank and waits a cycle.
+  logic         write_valid_q;
+  logic         write_slot_q;
+  logic [2:0]   write_bank_q;
+  logic [7:0]   write_address_q;
+  logic [127:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      write_slot_q    <= wr_slot;
+      write_bank_q    <= bank_of(wr_word);
+      write_address_q <= wr_word[7:0];
+      write_data_q    <= wr_data;
+    end
+  end
+
   // a write takes its bank, and a read of that bank waits
-  assign rd_ready = ~(wr_valid & (wr_slot == rd_slot) & (wr_bank == rd_bank));
+  assign rd_ready = ~(write_valid_q & (write_slot_q == rd_slot) & |(write_bank_q & rd_bank));
 
   // ---------------------------------------------------------------------------
   // Banks
@@ -58,9 +90,9 @@ module gpm_interbuf (
   // pending bit stays clear because the bank writes.
   always_comb begin
     for (int b = 0; b < 6; b++) begin
-      bank_we[b]      = wr_valid & (wr_slot == 1'(b / 3)) & (wr_bank == 2'(b % 3));
-      bank_ce[b]      = bank_we[b] | (rd_valid & (rd_slot == 1'(b / 3)) & (rd_bank == 2'(b % 3)));
-      bank_address[b] = bank_we[b] ? wr_address : rd_address;
+      bank_we[b]      = write_valid_q & (write_slot_q == 1'(b / 3)) & write_bank_q[b % 3];
+      bank_ce[b]      = bank_we[b] | (rd_valid & (rd_slot == 1'(b / 3)) & rd_bank[b % 3]);
+      bank_address[b] = bank_we[b] ? write_address_q : rd_address;
     end
   end
 
@@ -69,7 +101,7 @@ module gpm_interbuf (
     .ce      (bank_ce[0]),
     .we      (bank_we[0]),
     .addr    (bank_address[0]),
-    .wr_data (wr_data),
+    .wr_data (write_data_q),
     .rd_data (bank_data[0])
   );
 
@@ -78,7 +110,7 @@ module gpm_interbuf (
     .ce      (bank_ce[1]),
     .we      (bank_we[1]),
     .addr    (bank_address[1]),
-    .wr_data (wr_data),
+    .wr_data (write_data_q),
     .rd_data (bank_data[1])
   );
 
@@ -87,7 +119,7 @@ module gpm_interbuf (
     .ce      (bank_ce[2]),
     .we      (bank_we[2]),
     .addr    (bank_address[2]),
-    .wr_data (wr_data),
+    .wr_data (write_data_q),
     .rd_data (bank_data[2])
   );
 
@@ -96,7 +128,7 @@ module gpm_interbuf (
     .ce      (bank_ce[3]),
     .we      (bank_we[3]),
     .addr    (bank_address[3]),
-    .wr_data (wr_data),
+    .wr_data (write_data_q),
     .rd_data (bank_data[3])
   );
 
@@ -105,7 +137,7 @@ module gpm_interbuf (
     .ce      (bank_ce[4]),
     .we      (bank_we[4]),
     .addr    (bank_address[4]),
-    .wr_data (wr_data),
+    .wr_data (write_data_q),
     .rd_data (bank_data[4])
   );
 
@@ -114,7 +146,7 @@ module gpm_interbuf (
     .ce      (bank_ce[5]),
     .we      (bank_we[5]),
     .addr    (bank_address[5]),
-    .wr_data (wr_data),
+    .wr_data (write_data_q),
     .rd_data (bank_data[5])
   );
 
