@@ -472,39 +472,28 @@ module gpm_sad #(
   // Differences
   // ---------------------------------------------------------------------------
 
-  // The difference t + ~r is kept as two halves of five bits, each with its
-  // own carry, so that no adder here ripples more than five bits. The group
-  // stage joins the halves, inverts the result when t <= r and adds the
-  // carry back.
-  logic [4:0] diff_low_q   [CANDIDATES][PATH];
-  logic [4:0] diff_high_q  [CANDIDATES][PATH];
-  logic       carry_low_q  [CANDIDATES][PATH];
-  logic       carry_high_q [CANDIDATES][PATH];
-  logic [4:0] diff_low_d   [CANDIDATES][PATH];
-  logic [4:0] diff_high_d  [CANDIDATES][PATH];
-  logic       carry_low_d  [CANDIDATES][PATH];
-  logic       carry_high_d [CANDIDATES][PATH];
+  // The difference is kept as t + ~r and its carry. The pair stage inverts
+  // it when t <= r and adds the carry back, which keeps the invert out of
+  // this stage and saves an incrementer in every lane.
+  logic [9:0] diff_q  [CANDIDATES][PATH];
+  logic [9:0] diff_d  [CANDIDATES][PATH];
+  logic       carry_q [CANDIDATES][PATH];
+  logic       carry_d [CANDIDATES][PATH];
   logic       diff_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int l = 0; l < PATH; l++) begin
-        logic [9:0] sample;
-        logic [9:0] operand;
-        logic [5:0] low;
-        logic [5:0] high;
+        logic [9:0]  sample;
+        logic [10:0] total;
         if (l >= 4) begin
           sample = window_high_q[10 * (j + l - 4) +: 10];
         end else begin
           sample = window_low_q[10 * (j + l) +: 10];
         end
-        operand = operand_q[j * COPIES / CANDIDATES][l];
-        low     = {1'b0, operand[4:0]} + {1'b0, ~sample[4:0]};
-        high    = {1'b0, operand[9:5]} + {1'b0, ~sample[9:5]};
-        diff_low_d[j][l]   = low[4:0];
-        carry_low_d[j][l]  = low[5];
-        diff_high_d[j][l]  = high[4:0];
-        carry_high_d[j][l] = high[5];
+        total         = {1'b0, operand_q[j * COPIES / CANDIDATES][l]} + {1'b0, ~sample};
+        carry_d[j][l] = total[10];
+        diff_d[j][l]  = total[9:0];
       end
     end
   end
@@ -520,144 +509,84 @@ module gpm_sad #(
   always_ff @(posedge diff_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int l = 0; l < PATH; l++) begin
-        diff_low_q[j][l]   <= diff_low_d[j][l];
-        carry_low_q[j][l]  <= carry_low_d[j][l];
-        diff_high_q[j][l]  <= diff_high_d[j][l];
-        carry_high_q[j][l] <= carry_high_d[j][l];
+        diff_q[j][l]  <= diff_d[j][l];
+        carry_q[j][l] <= carry_d[j][l];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Lane group sums
+  // Lane pair sums
   // ---------------------------------------------------------------------------
 
-  // The four magnitudes of a lane group and the count of their carries are
-  // reduced to a sum and a carry vector by carry-save adders, with no carry
-  // propagation in this stage.
-  localparam int GROUP_BITS = 13;
+  // One carry of each pair goes in as the adder's carry input, the other
+  // is passed on as a spare bit and added in a later stage.
+  localparam int PAIRS = PATH / 2;
 
-  function automatic logic [2*GROUP_BITS-1:0] carry_save(input logic [GROUP_BITS-1:0] a, input logic [GROUP_BITS-1:0] b,
-                                                         input logic [GROUP_BITS-1:0] c);
-    logic [GROUP_BITS-1:0] majority;
-    majority   = (a & b) | (a & c) | (b & c);
-    carry_save = {a ^ b ^ c, majority[GROUP_BITS-2:0], 1'b0};
-  endfunction
-
-  logic [GROUP_BITS-1:0] group_sum_q   [CANDIDATES][SETS];
-  logic [GROUP_BITS-1:0] group_carry_q [CANDIDATES][SETS];
-  logic [GROUP_BITS-1:0] group_sum_d   [CANDIDATES][SETS];
-  logic [GROUP_BITS-1:0] group_carry_d [CANDIDATES][SETS];
-  logic                  group_clk;
+  logic [10:0] pair_q       [CANDIDATES][PAIRS];
+  logic [10:0] pair_d       [CANDIDATES][PAIRS];
+  logic        pair_spare_q [CANDIDATES][PAIRS];
+  logic        pair_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
-      for (int s = 0; s < SETS; s++) begin
-        logic [GROUP_BITS-1:0]   term [5];
-        logic [2*GROUP_BITS-1:0] first;
-        logic [2*GROUP_BITS-1:0] second;
-        logic [2*GROUP_BITS-1:0] third;
-        logic [2:0]              carries;
-        carries = '0;
-        for (int k = 0; k < 4; k++) begin
-          logic [5:0] high;
-          logic [9:0] value;
-          logic [9:0] magnitude;
-          logic       positive;
-          high      = {1'b0, diff_high_q[j][4*s+k]} + 6'(carry_low_q[j][4*s+k]);
-          value     = {high[4:0], diff_low_q[j][4*s+k]};
-          positive  = carry_high_q[j][4*s+k] | high[5];
-          magnitude = positive ? value : ~value;
-          term[k]   = GROUP_BITS'(magnitude);
-          carries  = carries + 3'(positive);
-        end
-        term[4] = GROUP_BITS'(carries);
-        first   = carry_save(term[0], term[1], term[2]);
-        second  = carry_save(first[2*GROUP_BITS-1:GROUP_BITS], first[GROUP_BITS-1:0], term[3]);
-        third   = carry_save(second[2*GROUP_BITS-1:GROUP_BITS], second[GROUP_BITS-1:0], term[4]);
-        group_sum_d[j][s]   = third[2*GROUP_BITS-1:GROUP_BITS];
-        group_carry_d[j][s] = third[GROUP_BITS-1:0];
+      for (int q = 0; q < PAIRS; q++) begin
+        logic [9:0] first;
+        logic [9:0] second;
+        first        = carry_q[j][2*q]   ? diff_q[j][2*q]   : ~diff_q[j][2*q];
+        second       = carry_q[j][2*q+1] ? diff_q[j][2*q+1] : ~diff_q[j][2*q+1];
+        pair_d[j][q] = 11'(first) + 11'(second) + 11'(carry_q[j][2*q]);
       end
     end
   end
 
-  gpm_clock_gate u_gate_group (
+  gpm_clock_gate u_gate_pair (
     .clk         (clk),
     .enable      (tag_q[6].valid),
     .reset       (rst),
     .test_enable (test_enable),
-    .gated_clk   (group_clk)
+    .gated_clk   (pair_clk)
   );
 
-  always_ff @(posedge group_clk) begin
+  always_ff @(posedge pair_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
-      for (int s = 0; s < SETS; s++) begin
-        group_sum_q[j][s]   <= group_sum_d[j][s];
-        group_carry_q[j][s] <= group_carry_d[j][s];
+      for (int q = 0; q < PAIRS; q++) begin
+        pair_q[j][q]       <= pair_d[j][q];
+        pair_spare_q[j][q] <= carry_q[j][2*q+1];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Row totals
+  // Lane sums
   // ---------------------------------------------------------------------------
 
-  // A set takes the other set's vectors as well in the above sweep, where
-  // all lanes serve one candidate row. The total is left in two segments,
-  // bits 6:0 with their carry and bits 13:7, which the accumulators add
-  // without resolving the carry. The high segment stays below 64.
-  logic [7:0] total_low_q  [CANDIDATES][SETS];
-  logic [6:0] total_high_q [CANDIDATES][SETS];
-  logic [7:0] total_low_d  [CANDIDATES][SETS];
-  logic [6:0] total_high_d [CANDIDATES][SETS];
-  logic       combine_q    [CANDIDATES];
-  logic       total_clk;
-
-  // a copy of the combine flag for every candidate
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < CANDIDATES; j++) begin
-      combine_q[j] <= (SETS == 2) & ~tag_q[6].left;
-    end
-  end
+  logic [11:0] sum_q       [CANDIDATES][SETS];
+  logic [11:0] sum_d       [CANDIDATES][SETS];
+  logic        sum_spare_q [CANDIDATES][SETS];
+  logic        sum_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
-        logic [13:0] own_sum;
-        logic [13:0] own_carry;
-        logic [13:0] other_sum;
-        logic [13:0] other_carry;
-        logic [13:0] first_sum;
-        logic [13:0] first_carry;
-        logic [13:0] second_sum;
-        logic [13:0] second_carry;
-        own_sum      = 14'(group_sum_q[j][s]);
-        own_carry    = 14'(group_carry_q[j][s]);
-        other_sum    = combine_q[j] ? 14'(group_sum_q[j][SETS-1-s]) : 14'd0;
-        other_carry  = combine_q[j] ? 14'(group_carry_q[j][SETS-1-s]) : 14'd0;
-        first_sum    = own_sum ^ own_carry ^ other_sum;
-        first_carry  = {((own_sum[12:0] & own_carry[12:0]) | (own_sum[12:0] & other_sum[12:0]) | (own_carry[12:0] & other_sum[12:0])), 1'b0};
-        second_sum   = first_sum ^ first_carry ^ other_carry;
-        second_carry = {((first_sum[12:0] & first_carry[12:0]) | (first_sum[12:0] & other_carry[12:0]) | (first_carry[12:0] & other_carry[12:0])), 1'b0};
-        total_low_d[j][s]  = 8'(second_sum[6:0]) + 8'(second_carry[6:0]);
-        total_high_d[j][s] = second_sum[13:7] + second_carry[13:7];
+        sum_d[j][s] = 12'(pair_q[j][2*s]) + 12'(pair_q[j][2*s+1]) + 12'(pair_spare_q[j][2*s]);
       end
     end
   end
 
-  gpm_clock_gate u_gate_total (
+  gpm_clock_gate u_gate_sum (
     .clk         (clk),
     .enable      (tag_q[7].valid),
     .reset       (rst),
     .test_enable (test_enable),
-    .gated_clk   (total_clk)
+    .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge total_clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
-        total_low_q[j][s]  <= total_low_d[j][s];
-        total_high_q[j][s] <= total_high_d[j][s];
+        sum_q[j][s]       <= sum_d[j][s];
+        sum_spare_q[j][s] <= pair_spare_q[j][2*s+1];
       end
     end
   end
@@ -670,6 +599,9 @@ module gpm_sad #(
   // the stage before, because a shared register fans out to 600 bits.
   logic [SETS-1:0] acc_enable;
   logic [SETS-1:0] clear;
+  logic            both_groups;
+
+  assign both_groups = (SETS == 2) & ~tag_q[7].left;
 
   always_comb begin
     acc_enable = '0;
@@ -714,8 +646,13 @@ module gpm_sad #(
       .gated_clk   (acc_clk)
     );
 
+    // The clear and combine flags are registered once per segment, because
+    // they gate every bit of the adders below.
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-      logic       clear_q;
+      logic       clear_low_q;
+      logic       clear_high_q;
+      logic       other_low_q;
+      logic       other_high_q;
       logic [6:0] low_q;
       logic [6:0] mid_q;
       logic [4:0] high_q;
@@ -727,21 +664,29 @@ module gpm_sad #(
       logic [4:0] high_base;
       logic [1:0] carry7_base;
       logic       carry14_base;
-      logic [8:0] low_sum;
-      logic [7:0] mid_sum;
+      logic [11:0] other;
+      logic        other_spare;
+      logic [8:0]  low_sum;
+      logic [7:0]  mid_sum;
 
       always_ff @(posedge clk) begin
-        clear_q <= clear[s];
+        clear_low_q  <= clear[s];
+        clear_high_q <= clear[s];
+        other_low_q  <= both_groups;
+        other_high_q <= both_groups;
       end
 
-      assign low_base     = clear_q ? 7'd0 : low_q;
-      assign mid_base     = clear_q ? 7'd0 : mid_q;
-      assign high_base    = clear_q ? 5'd0 : high_q;
-      assign carry7_base  = clear_q ? 2'd0 : carry7_q;
-      assign carry14_base = ~clear_q & carry14_q;
+      assign low_base     = clear_low_q ? 7'd0 : low_q;
+      assign mid_base     = clear_high_q ? 7'd0 : mid_q;
+      assign high_base    = clear_high_q ? 5'd0 : high_q;
+      assign carry7_base  = clear_high_q ? 2'd0 : carry7_q;
+      assign carry14_base = ~clear_high_q & carry14_q;
+      assign other[6:0]   = other_low_q ? sum_q[j][SETS - 1 - s][6:0] : 7'd0;
+      assign other[11:7]  = other_high_q ? sum_q[j][SETS - 1 - s][11:7] : 5'd0;
+      assign other_spare  = other_low_q & sum_spare_q[j][SETS - 1 - s];
 
-      assign low_sum = 9'(low_base) + 9'(total_low_q[j][s]);
-      assign mid_sum = 8'(mid_base) + 8'(total_high_q[j][s]) + 8'(carry7_base);
+      assign low_sum = 9'(low_base) + 9'(sum_q[j][s][6:0]) + 9'(other[6:0]) + 9'(sum_spare_q[j][s]) + 9'(other_spare);
+      assign mid_sum = 8'(mid_base) + 8'(sum_q[j][s][11:7]) + 8'(other[11:7]) + 8'(carry7_base);
 
       always_ff @(posedge acc_clk) begin
         low_q     <= low_sum[6:0];
