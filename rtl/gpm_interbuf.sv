@@ -66,12 +66,10 @@ module gpm_interbuf (
   end
 
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      write_slot_q    <= wr_slot;
-      write_bank_q    <= bank_of(wr_word);
-      write_address_q <= wr_word[7:0];
-      write_data_q    <= wr_data;
-    end
+    write_slot_q    <= wr_slot;
+    write_bank_q    <= bank_of(wr_word);
+    write_address_q <= wr_word[7:0];
+    write_data_q    <= wr_data;
   end
 
   // a write takes its bank, and a read of that bank waits

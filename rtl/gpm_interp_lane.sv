@@ -34,7 +34,7 @@ module gpm_interp_lane #(
 
   // rows left after each carry-save stage
   localparam int HFIRST  = 14;
-  localparam int HSECOND = 5;
+  localparam int HSECOND = 7;
   localparam int VFIRST  = 10;
   localparam int VSECOND = 4;
 

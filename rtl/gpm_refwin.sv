@@ -76,7 +76,7 @@ module gpm_refwin (
   logic [1:0] request_comp_q;
   logic [3:0] request_quotient_q;
   logic [8:0] request_remainder_q;
-  logic [2:0] request_word_q;
+  logic [7:0] request_word_q;
   logic [3:0] request_offset_q;
 
   always_ff @(posedge clk) begin
@@ -93,7 +93,7 @@ module gpm_refwin (
     request_comp_q      <= rd_comp;
     request_quotient_q  <= SPLIT_TABLE[rd_row][12:9];
     request_remainder_q <= SPLIT_TABLE[rd_row][8:0];
-    request_word_q      <= 3'(rd_col[6:2] / 5'd3);
+    request_word_q      <= 8'(1 << (rd_col[6:2] / 5'd3));
     request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
   end
 
@@ -147,7 +147,13 @@ module gpm_refwin (
   logic [17:0] word_slots;
   logic [17:0] word_starts;
 
-  assign word_slots  = 18'(row_mask) << request_word_q;
+  // shift by the one-hot word index
+  always_comb begin
+    word_slots = '0;
+    for (int w = 0; w < 8; w++) begin
+      word_slots |= {18{request_word_q[w]}} & (18'(row_mask) << w);
+    end
+  end
   assign word_starts = word_slots & ~{word_slots[16:0], 1'b0};
 
   logic [BANKS-1:0] read_bank;
