@@ -97,24 +97,6 @@ module gpm_refwin (
     request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
   end
 
-  // bank of the row's first word, one-hot
-  logic [2:0]  comp_select;
-  logic [8:0]  row_bank;
-  logic [10:0] row_mask;
-
-  assign comp_select = {request_comp_q[1], request_comp_q == 2'd1, request_comp_q == 2'd0};
-
-  always_comb begin
-    row_bank = '0;
-    for (int c = 0; c < 3; c++) begin
-      for (int r = 0; r < 9; r++) begin
-        row_bank[(ROW_BASE[c] + ROW_WORDS[c] * r) % 9] |= comp_select[c] & request_remainder_q[r];
-      end
-    end
-  end
-
-  assign row_mask = {row_bank, 2'b00} | {1'b0, row_bank, 1'b0} | {2'b00, row_bank};
-
   // row address and the next one
   logic [2:0]  luma_low;
   logic [2:0]  luma_low_next;
@@ -147,11 +129,34 @@ module gpm_refwin (
   logic [17:0] word_slots;
   logic [17:0] word_starts;
 
-  // shift by the one-hot word index
+  // Slots of each component, from the bank of the row's first word shifted
+  // by the one-hot word index. The component is selected last, because its
+  // register fans out the least there.
+  logic [2:0]  comp_select;
+  logic [17:0] comp_slots [3];
+
+  assign comp_select = {request_comp_q[1], request_comp_q == 2'd1, request_comp_q == 2'd0};
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [8:0]  row_bank;
+      logic [10:0] row_mask;
+      row_bank = '0;
+      for (int r = 0; r < 9; r++) begin
+        row_bank[(ROW_BASE[c] + ROW_WORDS[c] * r) % 9] = request_remainder_q[r];
+      end
+      row_mask      = {row_bank, 2'b00} | {1'b0, row_bank, 1'b0} | {2'b00, row_bank};
+      comp_slots[c] = '0;
+      for (int w = 0; w < 8; w++) begin
+        comp_slots[c] |= {18{request_word_q[w]}} & (18'(row_mask) << w);
+      end
+    end
+  end
+
   always_comb begin
     word_slots = '0;
-    for (int w = 0; w < 8; w++) begin
-      word_slots |= {18{request_word_q[w]}} & (18'(row_mask) << w);
+    for (int c = 0; c < 3; c++) begin
+      word_slots |= {18{comp_select[c]}} & comp_slots[c];
     end
   end
   assign word_starts = word_slots & ~{word_slots[16:0], 1'b0};
@@ -175,6 +180,7 @@ module gpm_refwin (
   logic [1:0] complete_q;
   logic [1:0] closing_q;
   logic [1:0] queue_count_q;
+  logic [1:0] queue_count;
 
   logic       beat_first;
   logic       beat_window;
@@ -189,7 +195,7 @@ module gpm_refwin (
   // a window whose last beat waits in the queue is held as well
   assign window_held = complete_q | closing_q | win_in_use;
 
-  assign wr_ready   = (queue_count_q != 2'd2) & ~(beat_first & window_held[beat_window]);
+  assign wr_ready   = (queue_count != 2'd2) & ~(beat_first & window_held[beat_window]);
   assign beat_take  = wr_valid & wr_ready;
   assign beat_store = beat_take & (beat_first | writing_q);
   assign beat_last  = beat_take & ~beat_first & writing_q & write_bank_q[8] & (write_addr_q == 7'd127);
@@ -239,16 +245,21 @@ module gpm_refwin (
   queue_entry_t queue_q [2];
   queue_entry_t queue_head;
   logic         queue_head_q;
+  logic         queue_head_index;
   logic         queue_pop;
+  logic         popped_q;
 
   assign queue_entry.samples = wr_data[119:0];
   assign queue_entry.bank    = beat_first ? 9'b000000001 : write_bank_q;
   assign queue_entry.addr    = beat_first ? {beat_window, 7'd0} : {write_window_q, write_addr_q};
   assign queue_entry.last    = beat_last;
 
-  // reads win the bank
-  assign queue_head = queue_q[queue_head_q];
-  assign queue_pop  = (queue_count_q != 2'd0) & ~|(queue_head.bank & read_bank);
+  // Reads win the bank. The queue registers take a pop one cycle late,
+  // so that the read decode ends at a single register.
+  assign queue_count      = queue_count_q - 2'(popped_q);
+  assign queue_head_index = queue_head_q ^ popped_q;
+  assign queue_head       = queue_q[queue_head_index];
+  assign queue_pop        = (queue_count != 2'd0) & ~|(queue_head.bank & read_bank);
 
   for (genvar i = 0; i < 2; i++) begin : g_queue
     logic         entry_clk;
@@ -256,7 +267,7 @@ module gpm_refwin (
 
     gpm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_store && (queue_head_q ^ queue_count_q[0]) == 1'(i)),
+      .enable      (beat_store && (queue_head_index ^ queue_count[0]) == 1'(i)),
       .reset       (rst),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -273,9 +284,11 @@ module gpm_refwin (
     if (rst) begin
       queue_count_q <= 2'd0;
       queue_head_q  <= 1'b0;
+      popped_q      <= 1'b0;
     end else begin
-      queue_count_q <= queue_count_q + 2'(beat_store) - 2'(queue_pop);
-      queue_head_q  <= queue_head_q ^ queue_pop;
+      queue_count_q <= queue_count + 2'(beat_store);
+      queue_head_q  <= queue_head_index;
+      popped_q      <= queue_pop;
     end
   end
 
@@ -333,7 +346,7 @@ module gpm_refwin (
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
       logic write_wanted;
-      write_wanted = (queue_count_q != 2'd0) & queue_head.bank[j];
+      write_wanted = (queue_count != 2'd0) & queue_head.bank[j];
       bank_we[j]   = write_wanted & ~read_bank[j];
       bank_ce[j]   = write_wanted | read_bank[j];
       bank_addr[j] = read_bank[j] ? {request_window_q, read_wrap[j] ? row_addr_next : row_addr} : queue_head.addr;
