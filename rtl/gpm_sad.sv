@@ -79,6 +79,8 @@ module gpm_sad #(
   phase_t            phase_q;
   logic [6:0]        step_q;
   logic signed [4:0] row_q;
+  logic              paired_q;
+  logic              final_group_q;
   logic              parity_q;
   logic              window_q;
   logic              above_q;
@@ -123,7 +125,7 @@ module gpm_sad #(
   assign above_last = (PATH == 8) ? (7'd4 << width_code_q) - 7'd1 : (7'd8 << width_code_q) - 7'd1;
   assign height     = 7'd8 << height_code_q;
   assign blocks     = 4'd1 << height_code_q;
-  assign paired     = (SETS == 2) && (row_q < range_q);
+  assign paired     = paired_q;
   assign left_last  = paired ? height : height - 7'd1;
   assign issuing    = (phase_q == PHASE_ABOVE_A) | (phase_q == PHASE_ABOVE_B) | (phase_q == PHASE_LEFT);
 
@@ -138,7 +140,7 @@ module gpm_sad #(
   end
 
   assign group_end = step_end & ((phase_q == PHASE_LEFT) | (~left_q & ((phase_q == PHASE_ABOVE_B) | ((phase_q == PHASE_ABOVE_A) & ~paired))));
-  assign unit_end  = group_end & (row_q + 5'(SETS) > range_q);
+  assign unit_end  = group_end & final_group_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,15 +189,25 @@ module gpm_sad #(
     end
   end
 
+  // The pairing and last-group flags of a candidate row group are set as
+  // its row is, which keeps the row compares out of the sequencer.
+  logic signed [4:0] next_row;
+
+  assign next_row = row_q + 5'(SETS);
+
   always_ff @(posedge clk) begin
     if (phase_q == PHASE_IDLE) begin
-      step_q   <= 7'd0;
-      row_q    <= -5'(unit.search_range);
-      parity_q <= 1'b0;
+      step_q        <= 7'd0;
+      row_q         <= -5'(unit.search_range);
+      paired_q      <= (SETS == 2) && (unit.search_range != 4'd0);
+      final_group_q <= (unit.search_range == 4'd0);
+      parity_q      <= 1'b0;
     end else if (step_end) begin
       step_q <= 7'd0;
       if (group_end) begin
-        row_q <= row_q + 5'(SETS);
+        row_q         <= next_row;
+        paired_q      <= (SETS == 2) && (next_row < range_q);
+        final_group_q <= (next_row + 5'(SETS) > range_q);
       end
       if (phase_q == PHASE_LEFT && height_code_q == 2'd0) begin
         parity_q <= ~parity_q;
@@ -711,6 +723,17 @@ module gpm_sad #(
   localparam int LEVELS = 5;
   localparam int ENTRY_BITS = COST_BITS + 1 + 5;
 
+  // compare in two halves, which shortens the carry chain of the compare
+  function automatic logic cost_less(input logic [COST_BITS:0] a, input logic [COST_BITS:0] b);
+    logic high_less;
+    logic high_equal;
+    logic low_less;
+    high_less  = a[COST_BITS:10] < b[COST_BITS:10];
+    high_equal = a[COST_BITS:10] == b[COST_BITS:10];
+    low_less   = a[9:0] < b[9:0];
+    cost_less  = high_less | (high_equal & low_less);
+  endfunction
+
   function automatic int level_size(int level);
     int size;
     size = CANDIDATES;
@@ -855,7 +878,7 @@ module gpm_sad #(
         assign upper = level_d[n-1][2*i+1];
 
         always_ff @(posedge level_clk) begin
-          entry_q[i] <= (upper[ENTRY_BITS-1:5] < lower[ENTRY_BITS-1:5]) ? upper : lower;
+          entry_q[i] <= cost_less(upper[ENTRY_BITS-1:5], lower[ENTRY_BITS-1:5]) ? upper : lower;
         end
       end else begin : g_pass
         always_ff @(posedge level_clk) begin
@@ -898,7 +921,7 @@ module gpm_sad #(
 
   assign row_cost   = level_d[LEVELS][0][ENTRY_BITS-1:5];
   assign row_index  = level_d[LEVELS][0][4:0];
-  assign row_better = ~have_best_q | (row_cost < best_cost_q);
+  assign row_better = ~have_best_q | cost_less(row_cost, best_cost_q);
 
   // (0, 0) goes first, so it keeps a tie with the raster minimum
   assign zero_wins = {1'b0, zero_cost_q} <= best_cost_q;
