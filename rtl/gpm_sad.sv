@@ -307,7 +307,7 @@ module gpm_sad #(
   // Issue registers drive both read ports. The template read leaves one
   // cycle after the window read, because its data returns two cycles after
   // the request and the window row four.
-  tag_t  tag_q  [9];
+  tag_t  tag_q  [10];
   load_t load_q [4];
 
   logic       tp_issue_valid_q;
@@ -344,7 +344,7 @@ module gpm_sad #(
   // tag pipeline, stage n lines up with data n cycles after the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 9; n++) begin
+      for (int n = 0; n < 10; n++) begin
         tag_q[n].valid <= 1'b0;
       end
       for (int n = 0; n < 4; n++) begin
@@ -352,7 +352,7 @@ module gpm_sad #(
       end
     end else begin
       tag_q[0] <= issue_tag;
-      for (int n = 1; n < 9; n++) begin
+      for (int n = 1; n < 10; n++) begin
         tag_q[n] <= tag_q[n-1];
       end
       load_q[0] <= issue_load;
@@ -531,23 +531,28 @@ module gpm_sad #(
   // Lane pair sums
   // ---------------------------------------------------------------------------
 
-  // One carry of each pair goes in as the adder's carry input, the other
-  // is passed on as a spare bit and added in a later stage.
+  // Sums from here on are split at bit 7, and the carry out of the low
+  // part goes into the high part of the next stage, so that no adder
+  // ripples more than eight bits. One carry of each pair goes in as the
+  // adder's carry input, the other is passed on as a spare bit.
   localparam int PAIRS = PATH / 2;
 
-  logic [10:0] pair_q       [CANDIDATES][PAIRS];
-  logic [10:0] pair_d       [CANDIDATES][PAIRS];
-  logic        pair_spare_q [CANDIDATES][PAIRS];
-  logic        pair_clk;
+  logic [7:0] pair_low_q   [CANDIDATES][PAIRS];
+  logic [3:0] pair_high_q  [CANDIDATES][PAIRS];
+  logic [7:0] pair_low_d   [CANDIDATES][PAIRS];
+  logic [3:0] pair_high_d  [CANDIDATES][PAIRS];
+  logic       pair_spare_q [CANDIDATES][PAIRS];
+  logic       pair_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int q = 0; q < PAIRS; q++) begin
         logic [9:0] first;
         logic [9:0] second;
-        first        = carry_q[j][2*q]   ? diff_q[j][2*q]   : ~diff_q[j][2*q];
-        second       = carry_q[j][2*q+1] ? diff_q[j][2*q+1] : ~diff_q[j][2*q+1];
-        pair_d[j][q] = 11'(first) + 11'(second) + 11'(carry_q[j][2*q]);
+        first            = carry_q[j][2*q]   ? diff_q[j][2*q]   : ~diff_q[j][2*q];
+        second           = carry_q[j][2*q+1] ? diff_q[j][2*q+1] : ~diff_q[j][2*q+1];
+        pair_low_d[j][q]  = 8'(first[6:0]) + 8'(second[6:0]) + 8'(carry_q[j][2*q]);
+        pair_high_d[j][q] = 4'(first[9:7]) + 4'(second[9:7]);
       end
     end
   end
@@ -563,7 +568,8 @@ module gpm_sad #(
   always_ff @(posedge pair_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int q = 0; q < PAIRS; q++) begin
-        pair_q[j][q]       <= pair_d[j][q];
+        pair_low_q[j][q]   <= pair_low_d[j][q];
+        pair_high_q[j][q]  <= pair_high_d[j][q];
         pair_spare_q[j][q] <= carry_q[j][2*q+1];
       end
     end
@@ -573,15 +579,18 @@ module gpm_sad #(
   // Lane sums
   // ---------------------------------------------------------------------------
 
-  logic [11:0] sum_q       [CANDIDATES][SETS];
-  logic [11:0] sum_d       [CANDIDATES][SETS];
-  logic        sum_spare_q [CANDIDATES][SETS];
-  logic        sum_clk;
+  logic [7:0] sum_low_q   [CANDIDATES][SETS];
+  logic [4:0] sum_high_q  [CANDIDATES][SETS];
+  logic [7:0] sum_low_d   [CANDIDATES][SETS];
+  logic [4:0] sum_high_d  [CANDIDATES][SETS];
+  logic       sum_spare_q [CANDIDATES][SETS];
+  logic       sum_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
-        sum_d[j][s] = 12'(pair_q[j][2*s]) + 12'(pair_q[j][2*s+1]) + 12'(pair_spare_q[j][2*s]);
+        sum_low_d[j][s]  = 8'(pair_low_q[j][2*s][6:0]) + 8'(pair_low_q[j][2*s+1][6:0]) + 8'(pair_spare_q[j][2*s]);
+        sum_high_d[j][s] = 5'(pair_high_q[j][2*s]) + 5'(pair_high_q[j][2*s+1]) + 5'(pair_low_q[j][2*s][7]) + 5'(pair_low_q[j][2*s+1][7]);
       end
     end
   end
@@ -597,8 +606,62 @@ module gpm_sad #(
   always_ff @(posedge sum_clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
-        sum_q[j][s]       <= sum_d[j][s];
+        sum_low_q[j][s]   <= sum_low_d[j][s];
+        sum_high_q[j][s]  <= sum_high_d[j][s];
         sum_spare_q[j][s] <= pair_spare_q[j][2*s+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row totals
+  // ---------------------------------------------------------------------------
+
+  // In the above sweep all lanes serve one candidate row, and the active set
+  // takes the other set's sum as well. The other set's spare goes on to the
+  // accumulator as its carry input.
+  logic [7:0] total_low_q   [CANDIDATES][SETS];
+  logic [5:0] total_high_q  [CANDIDATES][SETS];
+  logic       total_spare_q [CANDIDATES][SETS];
+  logic [7:0] total_low_d   [CANDIDATES][SETS];
+  logic [5:0] total_high_d  [CANDIDATES][SETS];
+  logic       combine_q     [CANDIDATES];
+  logic       total_clk;
+
+  // a copy of the combine flag for every candidate
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      combine_q[j] <= (SETS == 2) & ~tag_q[7].left;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        logic [7:0] other_low;
+        logic [4:0] other_high;
+        other_low          = combine_q[j] ? sum_low_q[j][SETS-1-s] : 8'd0;
+        other_high         = combine_q[j] ? sum_high_q[j][SETS-1-s] : 5'd0;
+        total_low_d[j][s]  = 8'(sum_low_q[j][s][6:0]) + 8'(other_low[6:0]) + 8'(sum_spare_q[j][s]);
+        total_high_d[j][s] = 6'(sum_high_q[j][s]) + 6'(other_high) + 6'(sum_low_q[j][s][7]) + 6'(other_low[7]);
+      end
+    end
+  end
+
+  gpm_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (tag_q[8].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        total_low_q[j][s]   <= total_low_d[j][s];
+        total_high_q[j][s]  <= total_high_d[j][s];
+        total_spare_q[j][s] <= combine_q[j] & sum_spare_q[j][SETS-1-s];
       end
     end
   end
@@ -611,21 +674,18 @@ module gpm_sad #(
   // the stage before, because a shared register fans out to 600 bits.
   logic [SETS-1:0] acc_enable;
   logic [SETS-1:0] clear;
-  logic            both_groups;
-
-  assign both_groups = (SETS == 2) & ~tag_q[7].left;
 
   always_comb begin
     acc_enable = '0;
     clear      = '0;
     if (SETS == 1) begin
-      acc_enable[0] = tag_q[7].valid;
-      clear[0]      = tag_q[7].first0;
+      acc_enable[0] = tag_q[8].valid;
+      clear[0]      = tag_q[8].first0;
     end else begin
-      acc_enable[0]        = tag_q[7].valid & (tag_q[7].left ? tag_q[7].group0 : ~tag_q[7].set);
-      acc_enable[SETS - 1] = tag_q[7].valid & (tag_q[7].left ? tag_q[7].group1 : tag_q[7].set);
-      clear[0]             = tag_q[7].first0;
-      clear[SETS - 1]      = tag_q[7].first1;
+      acc_enable[0]        = tag_q[8].valid & (tag_q[8].left ? tag_q[8].group0 : ~tag_q[8].set);
+      acc_enable[SETS - 1] = tag_q[8].valid & (tag_q[8].left ? tag_q[8].group1 : tag_q[8].set);
+      clear[0]             = tag_q[8].first0;
+      clear[SETS - 1]      = tag_q[8].first1;
     end
   end
 
@@ -658,13 +718,11 @@ module gpm_sad #(
       .gated_clk   (acc_clk)
     );
 
-    // The clear and combine flags are registered once per segment, because
-    // they gate every bit of the adders below.
+    // The clear flag is registered once per segment, because it gates every
+    // bit of the adders below.
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
       logic       clear_low_q;
       logic       clear_high_q;
-      logic       other_low_q;
-      logic       other_high_q;
       logic [6:0] low_q;
       logic [6:0] mid_q;
       logic [4:0] high_q;
@@ -676,16 +734,12 @@ module gpm_sad #(
       logic [4:0] high_base;
       logic [1:0] carry7_base;
       logic       carry14_base;
-      logic [11:0] other;
-      logic        other_spare;
-      logic [8:0]  low_sum;
-      logic [7:0]  mid_sum;
+      logic [8:0] low_sum;
+      logic [7:0] mid_sum;
 
       always_ff @(posedge clk) begin
         clear_low_q  <= clear[s];
         clear_high_q <= clear[s];
-        other_low_q  <= both_groups;
-        other_high_q <= both_groups;
       end
 
       assign low_base     = clear_low_q ? 7'd0 : low_q;
@@ -693,12 +747,9 @@ module gpm_sad #(
       assign high_base    = clear_high_q ? 5'd0 : high_q;
       assign carry7_base  = clear_high_q ? 2'd0 : carry7_q;
       assign carry14_base = ~clear_high_q & carry14_q;
-      assign other[6:0]   = other_low_q ? sum_q[j][SETS - 1 - s][6:0] : 7'd0;
-      assign other[11:7]  = other_high_q ? sum_q[j][SETS - 1 - s][11:7] : 5'd0;
-      assign other_spare  = other_low_q & sum_spare_q[j][SETS - 1 - s];
 
-      assign low_sum = 9'(low_base) + 9'(sum_q[j][s][6:0]) + 9'(other[6:0]) + 9'(sum_spare_q[j][s]) + 9'(other_spare);
-      assign mid_sum = 8'(mid_base) + 8'(sum_q[j][s][11:7]) + 8'(other[11:7]) + 8'(carry7_base);
+      assign low_sum = 9'(low_base) + 9'(total_low_q[j][s]) + 9'(total_spare_q[j][s]);
+      assign mid_sum = 8'(mid_base) + 8'(total_high_q[j][s]) + 8'(carry7_base);
 
       always_ff @(posedge acc_clk) begin
         low_q     <= low_sum[6:0];
@@ -753,14 +804,14 @@ module gpm_sad #(
     if (rst) begin
       finish_valid_q <= 1'b0;
     end else begin
-      finish_valid_q <= tag_q[8].valid & (tag_q[8].last0 | tag_q[8].last1);
+      finish_valid_q <= tag_q[9].valid & (tag_q[9].last0 | tag_q[9].last1);
     end
   end
 
   always_ff @(posedge clk) begin
-    finish_set_q   <= (SETS == 2) & tag_q[8].last1;
-    finish_dy_q    <= tag_q[8].dy + 5'(tag_q[8].last1);
-    finish_final_q <= tag_q[8].final_row;
+    finish_set_q   <= (SETS == 2) & tag_q[9].last1;
+    finish_dy_q    <= tag_q[9].dy + 5'(tag_q[9].last1);
+    finish_final_q <= tag_q[9].final_row;
   end
 
   // entry register of a finished row, with the pending carries resolved
@@ -805,7 +856,7 @@ module gpm_sad #(
 
     // a copy of the set select for every candidate
     always_ff @(posedge clk) begin
-      set_q <= (SETS == 2) & tag_q[8].last1;
+      set_q <= (SETS == 2) & tag_q[9].last1;
     end
 
     assign low     = set_q ? acc_low_q[SETS - 1][j]     : acc_low_q[0][j];
