@@ -722,6 +722,7 @@ module gpm_sad #(
     // bit of the adders below.
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
       logic       clear_low_q;
+      logic       clear_mid_q;
       logic       clear_high_q;
       logic [6:0] low_q;
       logic [6:0] mid_q;
@@ -739,13 +740,14 @@ module gpm_sad #(
 
       always_ff @(posedge clk) begin
         clear_low_q  <= clear[s];
+        clear_mid_q  <= clear[s];
         clear_high_q <= clear[s];
       end
 
       assign low_base     = clear_low_q ? 7'd0 : low_q;
-      assign mid_base     = clear_high_q ? 7'd0 : mid_q;
+      assign mid_base     = clear_mid_q ? 7'd0 : mid_q;
       assign high_base    = clear_high_q ? 5'd0 : high_q;
-      assign carry7_base  = clear_high_q ? 2'd0 : carry7_q;
+      assign carry7_base  = clear_mid_q ? 2'd0 : carry7_q;
       assign carry14_base = ~clear_high_q & carry14_q;
 
       assign low_sum = 9'(low_base) + 9'(total_low_q[j][s]) + 9'(total_spare_q[j][s]);
@@ -844,6 +846,7 @@ module gpm_sad #(
 
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_entry
     logic                 set_q;
+    logic                 set_high_q;
     logic [6:0]           low;
     logic [6:0]           mid;
     logic [4:0]           high;
@@ -854,16 +857,17 @@ module gpm_sad #(
     logic [4:0]           high_carry;
     logic [COST_BITS-1:0] cost_q;
 
-    // a copy of the set select for every candidate
+    // copies of the set select for every candidate, one for the low bits
     always_ff @(posedge clk) begin
-      set_q <= (SETS == 2) & tag_q[9].last1;
+      set_q      <= (SETS == 2) & tag_q[9].last1;
+      set_high_q <= (SETS == 2) & tag_q[9].last1;
     end
 
-    assign low     = set_q ? acc_low_q[SETS - 1][j]     : acc_low_q[0][j];
-    assign mid     = set_q ? acc_mid_q[SETS - 1][j]     : acc_mid_q[0][j];
-    assign high    = set_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
-    assign carry7  = set_q ? acc_carry7_q[SETS - 1][j]  : acc_carry7_q[0][j];
-    assign carry14 = set_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
+    assign low     = set_q ? acc_low_q[SETS - 1][j]          : acc_low_q[0][j];
+    assign mid     = set_high_q ? acc_mid_q[SETS - 1][j]     : acc_mid_q[0][j];
+    assign high    = set_high_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
+    assign carry7  = set_high_q ? acc_carry7_q[SETS - 1][j]  : acc_carry7_q[0][j];
+    assign carry14 = set_high_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
 
     // carry select on the top segment
     assign mid_resolved = 8'(mid) + 8'(carry7);
