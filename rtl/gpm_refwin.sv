@@ -43,7 +43,16 @@ module gpm_refwin (
   localparam int ROW_BASE  [3] = '{0, 768, 960};
   localparam int ROW_WORDS [3] = '{8, 4, 4};
 
+  typedef logic [3:0]  quotient_table_t [128];
   typedef logic [13:0] chroma_table_t [256];
+
+  function automatic quotient_table_t build_quotient_table();
+    quotient_table_t entries;
+    for (int row = 0; row < 128; row++) begin
+      entries[row] = 4'(row / 9);
+    end
+    return entries;
+  endfunction
 
   // chroma word address and that address plus one, by Cr, quotient, remainder
   function automatic chroma_table_t build_chroma_table();
@@ -58,18 +67,17 @@ module gpm_refwin (
     return entries;
   endfunction
 
-  localparam chroma_table_t CHROMA_TABLE = build_chroma_table();
+  localparam quotient_table_t QUOTIENT_TABLE = build_quotient_table();
+  localparam chroma_table_t   CHROMA_TABLE   = build_chroma_table();
 
-  // Row split by 9. With row = 64a + 8b + c and x = a + c, the row is
-  // 9 * (7a + b) + x - b, so r is x - b modulo 9 and q loses one when x < b.
-  // Both come from one-hot codes of b and x, which keeps the fanout of the
-  // row bits low.
+  // Row remainder by 9. With row = 64a + 8b + c and x = a + c, the row is
+  // 9 * (7a + b) + x - b, so r is x - b modulo 9. It comes from one-hot
+  // codes of b and x, which keeps the fanout of the row bits low. The
+  // quotient is a table.
   logic [7:0] row_low_hot;
   logic [7:0] row_mid_hot;
   logic [8:0] row_sum_hot;
   logic [8:0] row_remainder;
-  logic       row_borrow;
-  logic [3:0] row_quotient;
 
   assign row_low_hot = 8'(1 << rd_row[2:0]);
   assign row_mid_hot = 8'(1 << rd_row[5:3]);
@@ -77,18 +85,12 @@ module gpm_refwin (
 
   always_comb begin
     row_remainder = '0;
-    row_borrow    = 1'b0;
     for (int b = 0; b < 8; b++) begin
       for (int k = 0; k < 9; k++) begin
         row_remainder[k] |= row_mid_hot[b] & row_sum_hot[(k + b) % 9];
       end
-      for (int x = 0; x < b; x++) begin
-        row_borrow |= row_mid_hot[b] & row_sum_hot[x];
-      end
     end
   end
-
-  assign row_quotient = (rd_row[6] ? 4'd7 : 4'd0) + {1'b0, rd_row[5:3]} - 4'(row_borrow);
 
   // request register
   logic       request_valid_q;
@@ -111,7 +113,7 @@ module gpm_refwin (
   always_ff @(posedge clk) begin
     request_window_q    <= rd_window;
     request_comp_q      <= rd_comp;
-    request_quotient_q  <= row_quotient;
+    request_quotient_q  <= QUOTIENT_TABLE[rd_row];
     request_remainder_q <= row_remainder;
     request_word_q      <= 8'(1 << (rd_col[6:2] / 5'd3));
     request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
