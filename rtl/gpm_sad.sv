@@ -625,13 +625,15 @@ module gpm_sad #(
   logic       total_spare_q [CANDIDATES][SETS];
   logic [7:0] total_low_d   [CANDIDATES][SETS];
   logic [5:0] total_high_d  [CANDIDATES][SETS];
-  logic       combine_q     [CANDIDATES];
+  logic       combine_q     [CANDIDATES][SETS];
   logic       total_clk;
 
-  // a copy of the combine flag for every candidate
+  // a copy of the combine flag for every candidate and set
   always_ff @(posedge clk) begin
     for (int j = 0; j < CANDIDATES; j++) begin
-      combine_q[j] <= (SETS == 2) & ~tag_q[7].left;
+      for (int s = 0; s < SETS; s++) begin
+        combine_q[j][s] <= (SETS == 2) & ~tag_q[7].left;
+      end
     end
   end
 
@@ -640,8 +642,8 @@ module gpm_sad #(
       for (int s = 0; s < SETS; s++) begin
         logic [7:0] other_low;
         logic [4:0] other_high;
-        other_low          = combine_q[j] ? sum_low_q[j][SETS-1-s] : 8'd0;
-        other_high         = combine_q[j] ? sum_high_q[j][SETS-1-s] : 5'd0;
+        other_low          = combine_q[j][s] ? sum_low_q[j][SETS-1-s] : 8'd0;
+        other_high         = combine_q[j][s] ? sum_high_q[j][SETS-1-s] : 5'd0;
         total_low_d[j][s]  = 8'(sum_low_q[j][s][6:0]) + 8'(other_low[6:0]) + 8'(sum_spare_q[j][s]);
         total_high_d[j][s] = 6'(sum_high_q[j][s]) + 6'(other_high) + 6'(sum_low_q[j][s][7]) + 6'(other_low[7]);
       end
@@ -661,7 +663,7 @@ module gpm_sad #(
       for (int s = 0; s < SETS; s++) begin
         total_low_q[j][s]   <= total_low_d[j][s];
         total_high_q[j][s]  <= total_high_d[j][s];
-        total_spare_q[j][s] <= combine_q[j] & sum_spare_q[j][SETS-1-s];
+        total_spare_q[j][s] <= combine_q[j][s] & sum_spare_q[j][SETS-1-s];
       end
     end
   end
@@ -979,7 +981,7 @@ module gpm_sad #(
   assign row_better = ~have_best_q | cost_less(row_cost, best_cost_q);
 
   // (0, 0) goes first, so it keeps a tie with the raster minimum
-  assign zero_wins = {1'b0, zero_cost_q} <= best_cost_q;
+  assign zero_wins = ~cost_less(best_cost_q, {1'b0, zero_cost_q});
 
   always_ff @(posedge clk) begin
     if (entry_valid_q && entry_dy_q == 5'sd0) begin
