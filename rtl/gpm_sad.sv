@@ -800,7 +800,6 @@ module gpm_sad #(
 
   // row end, one cycle after the last accumulate
   logic              finish_valid_q;
-  logic              finish_set_q;
   logic signed [4:0] finish_dy_q;
   logic              finish_final_q;
 
@@ -813,7 +812,6 @@ module gpm_sad #(
   end
 
   always_ff @(posedge clk) begin
-    finish_set_q   <= (SETS == 2) & tag_q[9].last1;
     finish_dy_q    <= tag_q[9].dy + 5'(tag_q[9].last1);
     finish_final_q <= tag_q[9].final_row;
   end
