@@ -119,6 +119,15 @@ module gpm_refwin (
     request_offset_q    <= {2'(rd_col[6:2] % 5'd3), rd_col[1:0]};
   end
 
+  // copies for the address, which keep the fanout of the bank decode low
+  logic [8:0] request_address_remainder_q;
+  logic [1:0] request_address_comp_q;
+
+  always_ff @(posedge clk) begin
+    request_address_remainder_q <= row_remainder;
+    request_address_comp_q      <= rd_comp;
+  end
+
   // row address and the next one
   logic [2:0]  luma_low;
   logic [2:0]  luma_low_next;
@@ -131,16 +140,16 @@ module gpm_refwin (
     luma_low_next = '0;
     chroma_entry  = '0;
     for (int r = 0; r < 9; r++) begin
-      luma_low      |= {3{request_remainder_q[r]}} & 3'((8 * r) / 9);
-      luma_low_next |= {3{request_remainder_q[r]}} & 3'((8 * r) / 9 + 1);
-      chroma_entry  |= {14{request_remainder_q[r]}} & CHROMA_TABLE[{request_comp_q[1], request_quotient_q[2:0], 4'(r)}];
+      luma_low      |= {3{request_address_remainder_q[r]}} & 3'((8 * r) / 9);
+      luma_low_next |= {3{request_address_remainder_q[r]}} & 3'((8 * r) / 9 + 1);
+      chroma_entry  |= {14{request_address_remainder_q[r]}} & CHROMA_TABLE[{request_address_comp_q[1], request_quotient_q[2:0], 4'(r)}];
     end
   end
 
   always_comb begin
-    if (request_comp_q == 2'd0) begin
+    if (request_address_comp_q == 2'd0) begin
       row_addr      = {request_quotient_q, luma_low};
-      row_addr_next = request_remainder_q[8] ? {request_quotient_q + 4'd1, 3'd0} : {request_quotient_q, luma_low_next};
+      row_addr_next = request_address_remainder_q[8] ? {request_quotient_q + 4'd1, 3'd0} : {request_quotient_q, luma_low_next};
     end else begin
       row_addr      = chroma_entry[13:7];
       row_addr_next = chroma_entry[6:0];
