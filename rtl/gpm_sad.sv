@@ -846,6 +846,7 @@ module gpm_sad #(
 
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_entry
     logic                 set_q;
+    logic                 set_mid_q;
     logic                 set_high_q;
     logic [6:0]           low;
     logic [6:0]           mid;
@@ -857,16 +858,17 @@ module gpm_sad #(
     logic [4:0]           high_carry;
     logic [COST_BITS-1:0] cost_q;
 
-    // copies of the set select for every candidate, one for the low bits
+    // copies of the set select for every candidate, one for each segment
     always_ff @(posedge clk) begin
       set_q      <= (SETS == 2) & tag_q[9].last1;
+      set_mid_q  <= (SETS == 2) & tag_q[9].last1;
       set_high_q <= (SETS == 2) & tag_q[9].last1;
     end
 
     assign low     = set_q ? acc_low_q[SETS - 1][j]          : acc_low_q[0][j];
-    assign mid     = set_high_q ? acc_mid_q[SETS - 1][j]     : acc_mid_q[0][j];
+    assign mid     = set_mid_q ? acc_mid_q[SETS - 1][j]      : acc_mid_q[0][j];
+    assign carry7  = set_mid_q ? acc_carry7_q[SETS - 1][j]   : acc_carry7_q[0][j];
     assign high    = set_high_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
-    assign carry7  = set_high_q ? acc_carry7_q[SETS - 1][j]  : acc_carry7_q[0][j];
     assign carry14 = set_high_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
 
     // carry select on the top segment
