@@ -733,9 +733,7 @@ module gpm_sad #(
       logic       carry14_q;
 
       logic [6:0] low_base;
-      logic [6:0] mid_base;
       logic [4:0] high_base;
-      logic [1:0] carry7_base;
       logic       carry14_base;
       logic [8:0] low_sum;
       logic [7:0] mid_sum;
@@ -747,13 +745,14 @@ module gpm_sad #(
       end
 
       assign low_base     = clear_low_q ? 7'd0 : low_q;
-      assign mid_base     = clear_mid_q ? 7'd0 : mid_q;
       assign high_base    = clear_high_q ? 5'd0 : high_q;
-      assign carry7_base  = clear_mid_q ? 2'd0 : carry7_q;
       assign carry14_base = ~clear_high_q & carry14_q;
 
       assign low_sum = 9'(low_base) + 9'(total_low_q[j][s]) + 9'(total_spare_q[j][s]);
-      assign mid_sum = 8'(mid_base) + 8'(total_high_q[j][s]) + 8'(carry7_base);
+
+      // A clear selects the total after the adder, which keeps the clear
+      // flag out of the carry chain of the middle segment.
+      assign mid_sum = clear_mid_q ? 8'(total_high_q[j][s]) : 8'(mid_q) + 8'(total_high_q[j][s]) + 8'(carry7_q);
 
       always_ff @(posedge acc_clk) begin
         low_q     <= low_sum[6:0];
