@@ -105,6 +105,8 @@ module gpm_neighbor
 
   phase_t            phase_q;
   logic [3:0]        unit_beats_q [KINDS];
+  logic [6:0]        luma_fixed_q;
+  logic [4:0]        chroma_fixed_q;
   logic [3:0]        count_q [KINDS];
   logic [GROUPS-1:0] present_q;
   logic [6:0]        luma_beats_q;
@@ -134,10 +136,12 @@ module gpm_neighbor
   assign chroma_below_beats  = 4'((unit.below_left + 5'd3) >> 2);
   assign corner_beats        = {3'd0, unit.above_avail & unit.left_avail};
 
-  // The counts are decoded as the unit loads, which keeps the decode out of
-  // the sums below.
+  // The counts are decoded as the unit loads, with the sums of the groups
+  // whose counts are powers of two, which keeps the sums below short.
   always_ff @(posedge clk) begin
     if (unit_load) begin
+      luma_fixed_q    <= {1'b0, line_beats, 2'b00} + {1'b0, column_beats, 2'b00} + {3'd0, corner_beats};
+      chroma_fixed_q  <= {1'b0, chroma_line_beats} + {1'b0, chroma_column_beats} + {1'b0, corner_beats};
       unit_beats_q[0] <= line_beats;
       unit_beats_q[1] <= column_beats;
       unit_beats_q[2] <= corner_beats;
@@ -158,8 +162,8 @@ module gpm_neighbor
       for (int i = 0; i < GROUPS; i++) begin
         present_q[i] <= (unit_beats_q[group_kind(i)] != 4'd0);
       end
-      luma_beats_q   <= {1'b0, unit_beats_q[0], 2'b00} + {1'b0, unit_beats_q[1], 2'b00} + {3'd0, unit_beats_q[2]} + {3'd0, unit_beats_q[3]} + {3'd0, unit_beats_q[4]};
-      chroma_beats_q <= {1'b0, unit_beats_q[5]} + {1'b0, unit_beats_q[6]} + {1'b0, unit_beats_q[2]} + {1'b0, unit_beats_q[7]} + {1'b0, unit_beats_q[8]};
+      luma_beats_q   <= luma_fixed_q + {3'd0, unit_beats_q[3]} + {3'd0, unit_beats_q[4]};
+      chroma_beats_q <= chroma_fixed_q + {1'b0, unit_beats_q[7]} + {1'b0, unit_beats_q[8]};
     end
   end
 
