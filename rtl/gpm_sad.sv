@@ -973,7 +973,9 @@ module gpm_sad #(
   logic [4:0]           row_index;
   logic                 row_better;
   logic                 decide_q;
+  logic                 decided_q;
   logic                 zero_wins;
+  logic                 zero_wins_q;
 
   assign row_cost   = level_d[LEVELS][0][ENTRY_BITS-1:5];
   assign row_index  = level_d[LEVELS][0][4:0];
@@ -1010,14 +1012,23 @@ module gpm_sad #(
     end
   end
 
-  // the decision takes the cycle after the last row's compare
+  // The decision compares with the zero vector in the cycle after the last
+  // row's compare and sets the vector in the next one.
   always_ff @(posedge clk) begin
     if (rst) begin
-      decide_q <= 1'b0;
-      done     <= 1'b0;
+      decide_q  <= 1'b0;
+      decided_q <= 1'b0;
+      done      <= 1'b0;
     end else begin
-      decide_q <= level_valid[LEVELS] & level_final[LEVELS];
-      done     <= (phase_q == PHASE_IDLE && start && !search_active) || decide_q;
+      decide_q  <= level_valid[LEVELS] & level_final[LEVELS];
+      decided_q <= decide_q;
+      done      <= (phase_q == PHASE_IDLE && start && !search_active) || decided_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_q) begin
+      zero_wins_q <= zero_wins;
     end
   end
 
@@ -1025,8 +1036,8 @@ module gpm_sad #(
     if (phase_q == PHASE_IDLE && start && !search_active) begin
       best_dx <= 5'sd0;
       best_dy <= 5'sd0;
-    end else if (decide_q) begin
-      if (zero_wins) begin
+    end else if (decided_q) begin
+      if (zero_wins_q) begin
         best_dx <= 5'sd0;
         best_dy <= 5'sd0;
       end else begin
