@@ -852,7 +852,8 @@ module gpm_sad #(
     logic [4:0]           high;
     logic [1:0]           carry7;
     logic                 carry14;
-    logic [7:0]           mid_resolved;
+    logic [6:0]           mid_resolved;
+    logic                 mid_carry;
     logic [4:0]           high_plain;
     logic [4:0]           high_carry;
     logic [COST_BITS-1:0] cost_q;
@@ -870,13 +871,15 @@ module gpm_sad #(
     assign high    = set_high_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
     assign carry14 = set_high_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
 
-    // carry select on the top segment
-    assign mid_resolved = 8'(mid) + 8'(carry7);
+    // Carry select on the top segment. The carry out of the middle one is
+    // decoded from its ones, because the pending carry is at most 2.
+    assign mid_resolved = 7'(mid) + 7'(carry7);
+    assign mid_carry    = (&mid[6:1]) & (carry7[1] | (carry7[0] & mid[0]));
     assign high_plain   = high + 5'(carry14);
     assign high_carry   = high + 5'(carry14) + 5'd1;
 
     always_ff @(posedge entry_clk) begin
-      cost_q <= {mid_resolved[7] ? high_carry : high_plain, mid_resolved[6:0], low};
+      cost_q <= {mid_carry ? high_carry : high_plain, mid_resolved, low};
     end
 
     assign entry_cost[j] = cost_q;
