@@ -94,7 +94,6 @@ module gpm_interp_lane #(
   // Every lane keeps its own copy, loaded the cycle before its stage.
   logic [39:0] hcoef_q;
   logic [39:0] vcoef_q;
-  logic [39:0] vcoef_high_q;
 
   always_ff @(posedge clk) begin
     if (hcoef_load) begin
@@ -104,8 +103,7 @@ module gpm_interp_lane #(
 
   always_ff @(posedge clk) begin
     if (vcoef_load) begin
-      vcoef_q      <= vcoef;
-      vcoef_high_q <= vcoef;
+      vcoef_q <= vcoef;
     end
   end
 
@@ -373,23 +371,7 @@ module gpm_interp_lane #(
   logic [WIDTH-1:0] vsecond_q [VSECOND];
   logic [WIDTH-1:0] vthird_q [2];
 
-  // The vertical coefficients are held twice, one copy for the low bits of
-  // the product rows and one for the high bits, because a single register
-  // drove about forty loads across the lane.
-  rows_t vproducts_low;
-  rows_t vproducts_high;
-  rows_t vproducts;
-
-  assign vproducts_low  = product_rows(vcoef_q, vtap, 16, 1'b0, -524288);
-  assign vproducts_high = product_rows(vcoef_high_q, vtap, 16, 1'b0, -524288);
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      vproducts[r] = {vproducts_high[r][WIDTH-1:WIDTH/2], vproducts_low[r][WIDTH/2-1:0]};
-    end
-  end
-
-  assign vrows = compress(vproducts, ROWS, VFIRST);
+  assign vrows = compress(product_rows(vcoef_q, vtap, 16, 1'b0, -524288), ROWS, VFIRST);
 
   always_ff @(posedge vrow_clk[0]) begin
     for (int k = 0; k < VFIRST; k++) begin
