@@ -977,15 +977,18 @@ module gpm_sad #(
   logic                 row_better;
   logic                 decide_q;
   logic                 decided_q;
+  logic                 zero_high_less_q;
+  logic                 zero_high_equal_q;
+  logic                 zero_low_less_q;
   logic                 zero_wins;
-  logic                 zero_wins_q;
 
   assign row_cost   = level_d[LEVELS][0][ENTRY_BITS-1:5];
   assign row_index  = level_d[LEVELS][0][4:0];
   assign row_better = ~have_best_q | cost_less(row_cost, best_cost_q);
 
-  // (0, 0) goes first, so it keeps a tie with the raster minimum
-  assign zero_wins = ~cost_less(best_cost_q, {1'b0, zero_cost_q});
+  // (0, 0) goes first, so it keeps a tie with the raster minimum. The best
+  // cost is compared with it in halves in one cycle and decided in the next.
+  assign zero_wins = ~(zero_high_less_q | (zero_high_equal_q & zero_low_less_q));
 
   always_ff @(posedge clk) begin
     if (entry_valid_q && entry_dy_q == 5'sd0) begin
@@ -1015,8 +1018,7 @@ module gpm_sad #(
     end
   end
 
-  // The decision compares with the zero vector in the cycle after the last
-  // row's compare and sets the vector in the next one.
+  // the vector is set two cycles after the last row's compare
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_q  <= 1'b0;
@@ -1031,7 +1033,9 @@ module gpm_sad #(
 
   always_ff @(posedge clk) begin
     if (decide_q) begin
-      zero_wins_q <= zero_wins;
+      zero_high_less_q  <= best_cost_q[COST_BITS:10] < {1'b0, zero_cost_q[COST_BITS-1:10]};
+      zero_high_equal_q <= best_cost_q[COST_BITS:10] == {1'b0, zero_cost_q[COST_BITS-1:10]};
+      zero_low_less_q   <= best_cost_q[9:0] < zero_cost_q[9:0];
     end
   end
 
@@ -1040,7 +1044,7 @@ module gpm_sad #(
       best_dx <= 5'sd0;
       best_dy <= 5'sd0;
     end else if (decided_q) begin
-      if (zero_wins_q) begin
+      if (zero_wins) begin
         best_dx <= 5'sd0;
         best_dy <= 5'sd0;
       end else begin
