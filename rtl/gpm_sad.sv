@@ -79,6 +79,8 @@ module gpm_sad #(
   phase_t            phase_q;
   logic [6:0]        step_q;
   logic signed [4:0] row_q;
+  logic              paired_q;
+  logic              final_group_q;
   logic              parity_q;
   logic              window_q;
   logic              above_q;
@@ -123,7 +125,7 @@ module gpm_sad #(
   assign above_last = (PATH == 8) ? (7'd4 << width_code_q) - 7'd1 : (7'd8 << width_code_q) - 7'd1;
   assign height     = 7'd8 << height_code_q;
   assign blocks     = 4'd1 << height_code_q;
-  assign paired     = (SETS == 2) && (row_q < range_q);
+  assign paired     = paired_q;
   assign left_last  = paired ? height : height - 7'd1;
   assign issuing    = (phase_q == PHASE_ABOVE_A) | (phase_q == PHASE_ABOVE_B) | (phase_q == PHASE_LEFT);
 
@@ -138,7 +140,7 @@ module gpm_sad #(
   end
 
   assign group_end = step_end & ((phase_q == PHASE_LEFT) | (~left_q & ((phase_q == PHASE_ABOVE_B) | ((phase_q == PHASE_ABOVE_A) & ~paired))));
-  assign unit_end  = group_end & (row_q + 5'(SETS) > range_q);
+  assign unit_end  = group_end & final_group_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,15 +189,25 @@ module gpm_sad #(
     end
   end
 
+  // The pairing and last-group flags of a candidate row group are set as
+  // its row is, which keeps the row compares out of the sequencer.
+  logic signed [4:0] next_row;
+
+  assign next_row = row_q + 5'(SETS);
+
   always_ff @(posedge clk) begin
     if (phase_q == PHASE_IDLE) begin
-      step_q   <= 7'd0;
-      row_q    <= -5'(unit.search_range);
-      parity_q <= 1'b0;
+      step_q        <= 7'd0;
+      row_q         <= -5'(unit.search_range);
+      paired_q      <= (SETS == 2) && (unit.search_range != 4'd0);
+      final_group_q <= (unit.search_range == 4'd0);
+      parity_q      <= 1'b0;
     end else if (step_end) begin
       step_q <= 7'd0;
       if (group_end) begin
-        row_q <= row_q + 5'(SETS);
+        row_q         <= next_row;
+        paired_q      <= (SETS == 2) && (next_row < range_q);
+        final_group_q <= (next_row + 5'(SETS) > range_q);
       end
       if (phase_q == PHASE_LEFT && height_code_q == 2'd0) begin
         parity_q <= ~parity_q;
@@ -292,26 +304,38 @@ module gpm_sad #(
     issue_tag.row       = step_q[2:0];
   end
 
-  // issue registers drive both read ports
-  tag_t  tag_q  [7];
-  load_t load_q [3];
+  // Issue registers drive both read ports. The template read leaves one
+  // cycle after the window read, because its data returns two cycles after
+  // the request and the window row four.
+  tag_t  tag_q  [10];
+  load_t load_q [4];
+
+  logic       tp_issue_valid_q;
+  logic       tp_issue_part_q;
+  logic [1:0] tp_issue_line_q;
+  logic [2:0] tp_issue_beat_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_valid    <= 1'b0;
-      tp_rd_valid <= 1'b0;
+      rd_valid         <= 1'b0;
+      tp_issue_valid_q <= 1'b0;
+      tp_rd_valid      <= 1'b0;
     end else begin
-      rd_valid    <= issuing;
-      tp_rd_valid <= issue_tp_valid;
+      rd_valid         <= issuing;
+      tp_issue_valid_q <= issue_tp_valid;
+      tp_rd_valid      <= tp_issue_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_row     <= issue_row;
-    rd_col     <= issue_col;
-    tp_rd_part <= issue_tp_part;
-    tp_rd_line <= issue_tp_line;
-    tp_rd_beat <= issue_tp_beat;
+    rd_row          <= issue_row;
+    rd_col          <= issue_col;
+    tp_issue_part_q <= issue_tp_part;
+    tp_issue_line_q <= issue_tp_line;
+    tp_issue_beat_q <= issue_tp_beat;
+    tp_rd_part      <= tp_issue_part_q;
+    tp_rd_line      <= tp_issue_line_q;
+    tp_rd_beat      <= tp_issue_beat_q;
   end
 
   assign rd_window = window_q;
@@ -320,19 +344,19 @@ module gpm_sad #(
   // tag pipeline, stage n lines up with data n cycles after the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 7; n++) begin
+      for (int n = 0; n < 10; n++) begin
         tag_q[n].valid <= 1'b0;
       end
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < 4; n++) begin
         load_q[n].valid <= 1'b0;
       end
     end else begin
       tag_q[0] <= issue_tag;
-      for (int n = 1; n < 7; n++) begin
+      for (int n = 1; n < 10; n++) begin
         tag_q[n] <= tag_q[n-1];
       end
       load_q[0] <= issue_load;
-      for (int n = 1; n < 3; n++) begin
+      for (int n = 1; n < 4; n++) begin
         load_q[n] <= load_q[n-1];
       end
     end
@@ -352,7 +376,7 @@ module gpm_sad #(
 
       gpm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load_q[2].valid && load_q[2].buffer == 1'(b) && load_q[2].line == 2'(c)),
+        .enable      (load_q[3].valid && load_q[3].buffer == 1'(b) && load_q[3].line == 2'(c)),
         .reset       (rst),
         .test_enable (test_enable),
         .gated_clk   (column_clk)
@@ -376,10 +400,10 @@ module gpm_sad #(
 
   always_comb begin
     for (int l = 0; l < PATH; l++) begin
-      if (!tag_q[2].left) begin
-        template_d[l] = tp_rd_data[10 * ((PATH == 8) ? l : l + 4 * int'(tag_q[2].half)) +: 10];
+      if (!tag_q[3].left) begin
+        template_d[l] = tp_rd_data[10 * ((PATH == 8) ? l : l + 4 * int'(tag_q[3].half)) +: 10];
       end else if (l < 4) begin
-        template_d[l] = column_q[tag_q[2].buffer][3 - l][10 * tag_q[2].row +: 10];
+        template_d[l] = column_q[tag_q[3].buffer][3 - l][10 * tag_q[3].row +: 10];
       end else begin
         template_d[l] = template_q[l - 4];
       end
@@ -388,14 +412,72 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_template (
     .clk         (clk),
-    .enable      (tag_q[2].valid),
+    .enable      (tag_q[3].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (template_clk)
   );
 
   always_ff @(posedge template_clk) begin
-    template_q <= template_d;
+    for (int l = 0; l < PATH; l++) begin
+      template_q[l] <= template_d[l];
+    end
+  end
+
+  // One copy of the template for each group of candidates, loaded as the
+  // window row arrives. The copies also cut the fanout of 17 adders a bit.
+  localparam int COPIES = 4;
+
+  logic [9:0] operand_q [COPIES][PATH];
+  logic       operand_clk;
+
+  gpm_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (tag_q[4].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      for (int l = 0; l < PATH; l++) begin
+        operand_q[c][l] <= template_q[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window row
+  // ---------------------------------------------------------------------------
+
+  // The row is registered here, once for lanes 0 to 3 and once for lanes 4
+  // to 7, because the refwin row register fans out to every interpolation
+  // lane as well. The upper copy is shifted by four samples in the left sweep.
+  localparam int SPAN = 10 * (CANDIDATES + 3);
+
+  logic [SPAN-1:0] window_low_q;
+  logic [SPAN-1:0] window_high_q;
+  logic            window_clk;
+
+  gpm_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (tag_q[4].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_low_q <= rd_data[SPAN-1:0];
+  end
+
+  if (PATH == 8) begin : g_window_high
+    always_ff @(posedge window_clk) begin
+      window_high_q <= tag_q[4].left ? rd_data[SPAN-1:0] : rd_data[SPAN+39:40];
+    end
+  end else begin : g_window_none
+    assign window_high_q = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -416,12 +498,12 @@ module gpm_sad #(
       for (int l = 0; l < PATH; l++) begin
         logic [9:0]  sample;
         logic [10:0] total;
-        if (tag_q[3].left && l >= 4) begin
-          sample = rd_data[10 * (j + l - 4) +: 10];
+        if (l >= 4) begin
+          sample = window_high_q[10 * (j + l - 4) +: 10];
         end else begin
-          sample = rd_data[10 * (j + l) +: 10];
+          sample = window_low_q[10 * (j + l) +: 10];
         end
-        total         = {1'b0, template_q[l]} + {1'b0, ~sample};
+        total         = {1'b0, operand_q[j * COPIES / CANDIDATES][l]} + {1'b0, ~sample};
         carry_d[j][l] = total[10];
         diff_d[j][l]  = total[9:0];
       end
@@ -430,54 +512,64 @@ module gpm_sad #(
 
   gpm_clock_gate u_gate_diff (
     .clk         (clk),
-    .enable      (tag_q[3].valid),
+    .enable      (tag_q[5].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (diff_clk)
   );
 
   always_ff @(posedge diff_clk) begin
-    diff_q  <= diff_d;
-    carry_q <= carry_d;
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int l = 0; l < PATH; l++) begin
+        diff_q[j][l]  <= diff_d[j][l];
+        carry_q[j][l] <= carry_d[j][l];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Lane pair sums
   // ---------------------------------------------------------------------------
 
-  // One carry of each pair goes in as the adder's carry input, the other
-  // is passed on as a spare bit and added in a later stage.
+  // Sums from here on are split at bit 7, and the carry out of the low
+  // part goes into the high part of the next stage, so that no adder
+  // ripples more than eight bits. One carry of each pair goes in as the
+  // adder's carry input, the other is passed on as a spare bit.
   localparam int PAIRS = PATH / 2;
 
-  logic [10:0] pair_q       [CANDIDATES][PAIRS];
-  logic [10:0] pair_d       [CANDIDATES][PAIRS];
-  logic        pair_spare_q [CANDIDATES][PAIRS];
-  logic        pair_clk;
+  logic [7:0] pair_low_q   [CANDIDATES][PAIRS];
+  logic [3:0] pair_high_q  [CANDIDATES][PAIRS];
+  logic [7:0] pair_low_d   [CANDIDATES][PAIRS];
+  logic [3:0] pair_high_d  [CANDIDATES][PAIRS];
+  logic       pair_spare_q [CANDIDATES][PAIRS];
+  logic       pair_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int q = 0; q < PAIRS; q++) begin
         logic [9:0] first;
         logic [9:0] second;
-        first        = carry_q[j][2*q]   ? diff_q[j][2*q]   : ~diff_q[j][2*q];
-        second       = carry_q[j][2*q+1] ? diff_q[j][2*q+1] : ~diff_q[j][2*q+1];
-        pair_d[j][q] = 11'(first) + 11'(second) + 11'(carry_q[j][2*q]);
+        first            = carry_q[j][2*q]   ? diff_q[j][2*q]   : ~diff_q[j][2*q];
+        second           = carry_q[j][2*q+1] ? diff_q[j][2*q+1] : ~diff_q[j][2*q+1];
+        pair_low_d[j][q]  = 8'(first[6:0]) + 8'(second[6:0]) + 8'(carry_q[j][2*q]);
+        pair_high_d[j][q] = 4'(first[9:7]) + 4'(second[9:7]);
       end
     end
   end
 
   gpm_clock_gate u_gate_pair (
     .clk         (clk),
-    .enable      (tag_q[4].valid),
+    .enable      (tag_q[6].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_q <= pair_d;
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int q = 0; q < PAIRS; q++) begin
+        pair_low_q[j][q]   <= pair_low_d[j][q];
+        pair_high_q[j][q]  <= pair_high_d[j][q];
         pair_spare_q[j][q] <= carry_q[j][2*q+1];
       end
     end
@@ -487,32 +579,91 @@ module gpm_sad #(
   // Lane sums
   // ---------------------------------------------------------------------------
 
-  logic [11:0] sum_q       [CANDIDATES][SETS];
-  logic [11:0] sum_d       [CANDIDATES][SETS];
-  logic        sum_spare_q [CANDIDATES][SETS];
-  logic        sum_clk;
+  logic [7:0] sum_low_q   [CANDIDATES][SETS];
+  logic [4:0] sum_high_q  [CANDIDATES][SETS];
+  logic [7:0] sum_low_d   [CANDIDATES][SETS];
+  logic [4:0] sum_high_d  [CANDIDATES][SETS];
+  logic       sum_spare_q [CANDIDATES][SETS];
+  logic       sum_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
-        sum_d[j][s] = 12'(pair_q[j][2*s]) + 12'(pair_q[j][2*s+1]) + 12'(pair_spare_q[j][2*s]);
+        sum_low_d[j][s]  = 8'(pair_low_q[j][2*s][6:0]) + 8'(pair_low_q[j][2*s+1][6:0]) + 8'(pair_spare_q[j][2*s]);
+        sum_high_d[j][s] = 5'(pair_high_q[j][2*s]) + 5'(pair_high_q[j][2*s+1]) + 5'(pair_low_q[j][2*s][7]) + 5'(pair_low_q[j][2*s+1][7]);
       end
     end
   end
 
   gpm_clock_gate u_gate_sum (
     .clk         (clk),
-    .enable      (tag_q[5].valid),
+    .enable      (tag_q[7].valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_q <= sum_d;
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int s = 0; s < SETS; s++) begin
+        sum_low_q[j][s]   <= sum_low_d[j][s];
+        sum_high_q[j][s]  <= sum_high_d[j][s];
         sum_spare_q[j][s] <= pair_spare_q[j][2*s+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row totals
+  // ---------------------------------------------------------------------------
+
+  // In the above sweep all lanes serve one candidate row, and the active set
+  // takes the other set's sum as well. The other set's spare goes on to the
+  // accumulator as its carry input.
+  logic [7:0] total_low_q   [CANDIDATES][SETS];
+  logic [5:0] total_high_q  [CANDIDATES][SETS];
+  logic       total_spare_q [CANDIDATES][SETS];
+  logic [7:0] total_low_d   [CANDIDATES][SETS];
+  logic [5:0] total_high_d  [CANDIDATES][SETS];
+  logic       combine_q     [CANDIDATES][SETS];
+  logic       total_clk;
+
+  // a copy of the combine flag for every candidate and set
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        combine_q[j][s] <= (SETS == 2) & ~tag_q[7].left;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        logic [7:0] other_low;
+        logic [4:0] other_high;
+        other_low          = combine_q[j][s] ? sum_low_q[j][SETS-1-s] : 8'd0;
+        other_high         = combine_q[j][s] ? sum_high_q[j][SETS-1-s] : 5'd0;
+        total_low_d[j][s]  = 8'(sum_low_q[j][s][6:0]) + 8'(other_low[6:0]) + 8'(sum_spare_q[j][s]);
+        total_high_d[j][s] = 6'(sum_high_q[j][s]) + 6'(other_high) + 6'(sum_low_q[j][s][7]) + 6'(other_low[7]);
+      end
+    end
+  end
+
+  gpm_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (tag_q[8].valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      for (int s = 0; s < SETS; s++) begin
+        total_low_q[j][s]   <= total_low_d[j][s];
+        total_high_q[j][s]  <= total_high_d[j][s];
+        total_spare_q[j][s] <= combine_q[j][s] & sum_spare_q[j][SETS-1-s];
       end
     end
   end
@@ -525,21 +676,18 @@ module gpm_sad #(
   // the stage before, because a shared register fans out to 600 bits.
   logic [SETS-1:0] acc_enable;
   logic [SETS-1:0] clear;
-  logic            both_groups;
-
-  assign both_groups = (SETS == 2) & ~tag_q[5].left;
 
   always_comb begin
     acc_enable = '0;
     clear      = '0;
     if (SETS == 1) begin
-      acc_enable[0] = tag_q[5].valid;
-      clear[0]      = tag_q[5].first0;
+      acc_enable[0] = tag_q[8].valid;
+      clear[0]      = tag_q[8].first0;
     end else begin
-      acc_enable[0]        = tag_q[5].valid & (tag_q[5].left ? tag_q[5].group0 : ~tag_q[5].set);
-      acc_enable[SETS - 1] = tag_q[5].valid & (tag_q[5].left ? tag_q[5].group1 : tag_q[5].set);
-      clear[0]             = tag_q[5].first0;
-      clear[SETS - 1]      = tag_q[5].first1;
+      acc_enable[0]        = tag_q[8].valid & (tag_q[8].left ? tag_q[8].group0 : ~tag_q[8].set);
+      acc_enable[SETS - 1] = tag_q[8].valid & (tag_q[8].left ? tag_q[8].group1 : tag_q[8].set);
+      clear[0]             = tag_q[8].first0;
+      clear[SETS - 1]      = tag_q[8].first1;
     end
   end
 
@@ -572,9 +720,12 @@ module gpm_sad #(
       .gated_clk   (acc_clk)
     );
 
+    // The clear flag is registered once per segment, because it gates every
+    // bit of the adders below.
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-      logic       clear_q;
-      logic       other_q;
+      logic       clear_low_q;
+      logic       clear_mid_q;
+      logic       clear_high_q;
       logic [6:0] low_q;
       logic [6:0] mid_q;
       logic [4:0] high_q;
@@ -582,30 +733,26 @@ module gpm_sad #(
       logic       carry14_q;
 
       logic [6:0] low_base;
-      logic [6:0] mid_base;
       logic [4:0] high_base;
-      logic [1:0] carry7_base;
       logic       carry14_base;
-      logic [11:0] other;
-      logic        other_spare;
-      logic [8:0]  low_sum;
-      logic [7:0]  mid_sum;
+      logic [8:0] low_sum;
+      logic [7:0] mid_sum;
 
       always_ff @(posedge clk) begin
-        clear_q <= clear[s];
-        other_q <= both_groups;
+        clear_low_q  <= clear[s];
+        clear_mid_q  <= clear[s];
+        clear_high_q <= clear[s];
       end
 
-      assign low_base     = clear_q ? 7'd0 : low_q;
-      assign mid_base     = clear_q ? 7'd0 : mid_q;
-      assign high_base    = clear_q ? 5'd0 : high_q;
-      assign carry7_base  = clear_q ? 2'd0 : carry7_q;
-      assign carry14_base = ~clear_q & carry14_q;
-      assign other        = other_q ? sum_q[j][SETS - 1 - s] : 12'd0;
-      assign other_spare  = other_q & sum_spare_q[j][SETS - 1 - s];
+      assign low_base     = clear_low_q ? 7'd0 : low_q;
+      assign high_base    = clear_high_q ? 5'd0 : high_q;
+      assign carry14_base = ~clear_high_q & carry14_q;
 
-      assign low_sum = 9'(low_base) + 9'(sum_q[j][s][6:0]) + 9'(other[6:0]) + 9'(sum_spare_q[j][s]) + 9'(other_spare);
-      assign mid_sum = 8'(mid_base) + 8'(sum_q[j][s][11:7]) + 8'(other[11:7]) + 8'(carry7_base);
+      assign low_sum = 9'(low_base) + 9'(total_low_q[j][s]) + 9'(total_spare_q[j][s]);
+
+      // A clear selects the total after the adder, which keeps the clear
+      // flag out of the carry chain of the middle segment.
+      assign mid_sum = clear_mid_q ? 8'(total_high_q[j][s]) : 8'(mid_q) + 8'(total_high_q[j][s]) + 8'(carry7_q);
 
       always_ff @(posedge acc_clk) begin
         low_q     <= low_sum[6:0];
@@ -630,6 +777,17 @@ module gpm_sad #(
   localparam int LEVELS = 5;
   localparam int ENTRY_BITS = COST_BITS + 1 + 5;
 
+  // compare in two halves, which shortens the carry chain of the compare
+  function automatic logic cost_less(input logic [COST_BITS:0] a, input logic [COST_BITS:0] b);
+    logic high_less;
+    logic high_equal;
+    logic low_less;
+    high_less  = a[COST_BITS:10] < b[COST_BITS:10];
+    high_equal = a[COST_BITS:10] == b[COST_BITS:10];
+    low_less   = a[9:0] < b[9:0];
+    cost_less  = high_less | (high_equal & low_less);
+  endfunction
+
   function automatic int level_size(int level);
     int size;
     size = CANDIDATES;
@@ -641,7 +799,6 @@ module gpm_sad #(
 
   // row end, one cycle after the last accumulate
   logic              finish_valid_q;
-  logic              finish_set_q;
   logic signed [4:0] finish_dy_q;
   logic              finish_final_q;
 
@@ -649,14 +806,13 @@ module gpm_sad #(
     if (rst) begin
       finish_valid_q <= 1'b0;
     end else begin
-      finish_valid_q <= tag_q[6].valid & (tag_q[6].last0 | tag_q[6].last1);
+      finish_valid_q <= tag_q[9].valid & (tag_q[9].last0 | tag_q[9].last1);
     end
   end
 
   always_ff @(posedge clk) begin
-    finish_set_q   <= (SETS == 2) & tag_q[6].last1;
-    finish_dy_q    <= tag_q[6].dy + 5'(tag_q[6].last1);
-    finish_final_q <= tag_q[6].final_row;
+    finish_dy_q    <= tag_q[9].dy + 5'(tag_q[9].last1);
+    finish_final_q <= tag_q[9].final_row;
   end
 
   // entry register of a finished row, with the pending carries resolved
@@ -689,34 +845,41 @@ module gpm_sad #(
 
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_entry
     logic                 set_q;
+    logic                 set_mid_q;
+    logic                 set_high_q;
     logic [6:0]           low;
     logic [6:0]           mid;
     logic [4:0]           high;
     logic [1:0]           carry7;
     logic                 carry14;
-    logic [7:0]           mid_resolved;
+    logic [6:0]           mid_resolved;
+    logic                 mid_carry;
     logic [4:0]           high_plain;
     logic [4:0]           high_carry;
     logic [COST_BITS-1:0] cost_q;
 
-    // a copy of the set select for every candidate
+    // copies of the set select for every candidate, one for each segment
     always_ff @(posedge clk) begin
-      set_q <= (SETS == 2) & tag_q[6].last1;
+      set_q      <= (SETS == 2) & tag_q[9].last1;
+      set_mid_q  <= (SETS == 2) & tag_q[9].last1;
+      set_high_q <= (SETS == 2) & tag_q[9].last1;
     end
 
-    assign low     = set_q ? acc_low_q[SETS - 1][j]     : acc_low_q[0][j];
-    assign mid     = set_q ? acc_mid_q[SETS - 1][j]     : acc_mid_q[0][j];
-    assign high    = set_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
-    assign carry7  = set_q ? acc_carry7_q[SETS - 1][j]  : acc_carry7_q[0][j];
-    assign carry14 = set_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
+    assign low     = set_q ? acc_low_q[SETS - 1][j]          : acc_low_q[0][j];
+    assign mid     = set_mid_q ? acc_mid_q[SETS - 1][j]      : acc_mid_q[0][j];
+    assign carry7  = set_mid_q ? acc_carry7_q[SETS - 1][j]   : acc_carry7_q[0][j];
+    assign high    = set_high_q ? acc_high_q[SETS - 1][j]    : acc_high_q[0][j];
+    assign carry14 = set_high_q ? acc_carry14_q[SETS - 1][j] : acc_carry14_q[0][j];
 
-    // carry select on the top segment
-    assign mid_resolved = 8'(mid) + 8'(carry7);
+    // Carry select on the top segment. The carry out of the middle one is
+    // decoded from its ones, because the pending carry is at most 2.
+    assign mid_resolved = 7'(mid) + 7'(carry7);
+    assign mid_carry    = (&mid[6:1]) & (carry7[1] | (carry7[0] & mid[0]));
     assign high_plain   = high + 5'(carry14);
     assign high_carry   = high + 5'(carry14) + 5'd1;
 
     always_ff @(posedge entry_clk) begin
-      cost_q <= {mid_resolved[7] ? high_carry : high_plain, mid_resolved[6:0], low};
+      cost_q <= {mid_carry ? high_carry : high_plain, mid_resolved, low};
     end
 
     assign entry_cost[j] = cost_q;
@@ -774,7 +937,7 @@ module gpm_sad #(
         assign upper = level_d[n-1][2*i+1];
 
         always_ff @(posedge level_clk) begin
-          entry_q[i] <= (upper[ENTRY_BITS-1:5] < lower[ENTRY_BITS-1:5]) ? upper : lower;
+          entry_q[i] <= cost_less(upper[ENTRY_BITS-1:5], lower[ENTRY_BITS-1:5]) ? upper : lower;
         end
       end else begin : g_pass
         always_ff @(posedge level_clk) begin
@@ -813,14 +976,19 @@ module gpm_sad #(
   logic [4:0]           row_index;
   logic                 row_better;
   logic                 decide_q;
+  logic                 decided_q;
+  logic                 zero_high_less_q;
+  logic                 zero_high_equal_q;
+  logic                 zero_low_less_q;
   logic                 zero_wins;
 
   assign row_cost   = level_d[LEVELS][0][ENTRY_BITS-1:5];
   assign row_index  = level_d[LEVELS][0][4:0];
-  assign row_better = ~have_best_q | (row_cost < best_cost_q);
+  assign row_better = ~have_best_q | cost_less(row_cost, best_cost_q);
 
-  // (0, 0) goes first, so it keeps a tie with the raster minimum
-  assign zero_wins = {1'b0, zero_cost_q} <= best_cost_q;
+  // (0, 0) goes first, so it keeps a tie with the raster minimum. The best
+  // cost is compared with it in halves in one cycle and decided in the next.
+  assign zero_wins = ~(zero_high_less_q | (zero_high_equal_q & zero_low_less_q));
 
   always_ff @(posedge clk) begin
     if (entry_valid_q && entry_dy_q == 5'sd0) begin
@@ -844,20 +1012,30 @@ module gpm_sad #(
   // read data lines up with the tag pipeline
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!tag_q[2].valid || tag_q[2].left || tp_rd_data_valid);
-      assert (!load_q[2].valid || tp_rd_data_valid);
-      assert (!tag_q[3].valid || rd_data_valid);
+      assert (!tag_q[3].valid || tag_q[3].left || tp_rd_data_valid);
+      assert (!load_q[3].valid || tp_rd_data_valid);
+      assert (!tag_q[4].valid || rd_data_valid);
     end
   end
 
-  // the decision takes the cycle after the last row's compare
+  // the vector is set two cycles after the last row's compare
   always_ff @(posedge clk) begin
     if (rst) begin
-      decide_q <= 1'b0;
-      done     <= 1'b0;
+      decide_q  <= 1'b0;
+      decided_q <= 1'b0;
+      done      <= 1'b0;
     end else begin
-      decide_q <= level_valid[LEVELS] & level_final[LEVELS];
-      done     <= (phase_q == PHASE_IDLE && start && !search_active) || decide_q;
+      decide_q  <= level_valid[LEVELS] & level_final[LEVELS];
+      decided_q <= decide_q;
+      done      <= (phase_q == PHASE_IDLE && start && !search_active) || decided_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_q) begin
+      zero_high_less_q  <= best_cost_q[COST_BITS:10] < {1'b0, zero_cost_q[COST_BITS-1:10]};
+      zero_high_equal_q <= best_cost_q[COST_BITS:10] == {1'b0, zero_cost_q[COST_BITS-1:10]};
+      zero_low_less_q   <= best_cost_q[9:0] < zero_cost_q[9:0];
     end
   end
 
@@ -865,7 +1043,7 @@ module gpm_sad #(
     if (phase_q == PHASE_IDLE && start && !search_active) begin
       best_dx <= 5'sd0;
       best_dy <= 5'sd0;
-    end else if (decide_q) begin
+    end else if (decided_q) begin
       if (zero_wins) begin
         best_dx <= 5'sd0;
         best_dy <= 5'sd0;
