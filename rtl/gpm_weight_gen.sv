@@ -80,6 +80,21 @@ module gpm_weight_gen
     return a ^ b ^ {carry[14:0], 1'b0};
   endfunction
 
+  function automatic logic [8:0] add8(logic [7:0] a, logic [7:0] b, logic carry_in);
+    logic [7:0] carry;
+    logic [7:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    carry[0]  = carry[0] | (propagate[0] & carry_in);
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int i = 7; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return {carry[7], a ^ b ^ {carry[6:0], carry_in}};
+  endfunction
+
   // three terms reduced to two, then added
   function automatic logic [15:0] add16_three(logic [15:0] a, logic [15:0] b, logic [15:0] c);
     logic [15:0] sum;
@@ -97,12 +112,14 @@ module gpm_weight_gen
   logic setup_clk;
   logic term_clk;
   logic base_clk;
+  logic low_clk;
   logic bank_clk [2];
   logic read_clk;
   logic setup_busy_q;
   logic gen_q;
   logic term_valid_q;
   logic base_valid_q;
+  logic low_valid_q;
   logic read_fetch_q;
   logic slot_q;
 
@@ -138,9 +155,17 @@ module gpm_weight_gen
     .gated_clk   (base_clk)
   );
 
+  gpm_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (base_valid_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
   gpm_clock_gate u_gate_bank0 (
     .clk         (clk),
-    .enable      (base_valid_q & ~slot_q),
+    .enable      (low_valid_q & ~slot_q),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (bank_clk[0])
@@ -148,7 +173,7 @@ module gpm_weight_gen
 
   gpm_clock_gate u_gate_bank1 (
     .clk         (clk),
-    .enable      (base_valid_q & slot_q),
+    .enable      (low_valid_q & slot_q),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (bank_clk[1])
@@ -166,15 +191,13 @@ module gpm_weight_gen
   // Unit registers
   // ---------------------------------------------------------------------------
 
-  logic [4:0] angle_q;
-  logic [1:0] distance_q;
+  logic [5:0] partition_q;
   logic [1:0] width_code_q;
   logic [1:0] height_code_q;
   logic [2:0] blend_code_q;
 
   always_ff @(posedge unit_clk) begin
-    angle_q       <= ANGLE[unit.partition];
-    distance_q    <= DISTANCE[unit.partition];
+    partition_q   <= unit.partition;
     width_code_q  <= unit.width_code;
     height_code_q <= unit.height_code;
     blend_code_q  <= unit.blend_code;
@@ -189,25 +212,42 @@ module gpm_weight_gen
   // Setup sequence
   // ---------------------------------------------------------------------------
 
-  // three setup stages after the unit registers, then the word counter runs
-  logic [2:0] setup_q;
+  // Five setup stages follow the unit registers, then the word counter runs.
+  // Every setup register loads in each of the five cycles, so each stage
+  // has settled when the next one takes it.
+  logic [4:0] setup_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      setup_q      <= 3'b000;
+      setup_q      <= 5'b00000;
       setup_busy_q <= 1'b0;
     end else begin
-      setup_q      <= {setup_q[1:0], start};
-      setup_busy_q <= start | setup_q[0] | setup_q[1];
+      setup_q      <= {setup_q[3:0], start};
+      setup_busy_q <= start | (|setup_q[3:0]);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 1: slopes and offsets
+  // Setup stage 1: partition table
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] angle_q;
+  logic [1:0] distance_q;
+  logic       round_extra_q;
+
+  always_ff @(posedge setup_clk) begin
+    angle_q       <= ANGLE[partition_q];
+    distance_q    <= DISTANCE[partition_q];
+    round_extra_q <= (blend_code_q != 3'd0);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 2: slopes and offsets
   // ---------------------------------------------------------------------------
 
   // The slope along an axis is +-2^k or zero after the flip. The offsets are
   // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code).
+  logic [4:0]        angle_across;
   logic signed [4:0] dis_x;
   logic signed [4:0] dis_y;
   logic              flip;
@@ -218,8 +258,9 @@ module gpm_weight_gen
   logic [2:0]        fx;
   logic [2:0]        fy;
 
-  assign dis_x   = DISPLACEMENT[angle_q];
-  assign dis_y   = DISPLACEMENT[angle_q + 5'd8];
+  assign angle_across = angle_q + 5'd8;
+  assign dis_x        = DISPLACEMENT[angle_q];
+  assign dis_y   = DISPLACEMENT[angle_across];
   assign flip    = ~((angle_q >= 5'd13) & (angle_q <= 5'd27));
   assign shift_h = ~((angle_q[3:0] == 4'd8) | ((angle_q[3:0] != 4'd0) & (height_code_q >= width_code_q)));
 
@@ -260,7 +301,7 @@ module gpm_weight_gen
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 2: axis terms at the first sample
+  // Setup stage 3: axis terms at the first sample
   // ---------------------------------------------------------------------------
 
   // A falling axis is walked from its far end: the counters and lane indices
@@ -289,6 +330,22 @@ module gpm_weight_gen
     end
   end
 
+  logic signed [8:0] term_xa_q;
+  logic signed [8:0] term_xb_q;
+  logic signed [8:0] term_ya_q;
+  logic signed [8:0] term_yb_q;
+
+  always_ff @(posedge setup_clk) begin
+    term_xa_q <= term_xa;
+    term_xb_q <= term_xb;
+    term_ya_q <= term_ya;
+    term_yb_q <= term_yb;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 4: axis terms scaled
+  // ---------------------------------------------------------------------------
+
   // Values are 16 times the weight index before rounding, in 16-bit two's
   // complement. Only the final lane sums must fit, so wrap-around is intended.
   logic [15:0] shift_xa_q;
@@ -310,21 +367,21 @@ module gpm_weight_gen
   end
 
   always_ff @(posedge setup_clk) begin
-    shift_xa_q <= zero_x_q ? 16'd0 : 16'(term_xa) << gain_x_q;
-    shift_xb_q <= zero_x_q ? 16'd0 : 16'(term_xb) << gain_x_q;
-    shift_ya_q <= zero_y_q ? 16'd0 : 16'(term_ya) << gain_y_q;
-    shift_yb_q <= zero_y_q ? 16'd0 : 16'(term_yb) << gain_y_q;
+    shift_xa_q <= zero_x_q ? 16'd0 : 16'(term_xa_q) << gain_x_q;
+    shift_xb_q <= zero_x_q ? 16'd0 : 16'(term_xb_q) << gain_x_q;
+    shift_ya_q <= zero_y_q ? 16'd0 : 16'(term_ya_q) << gain_y_q;
+    shift_yb_q <= zero_y_q ? 16'd0 : 16'(term_yb_q) << gain_y_q;
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 3: group constants
+  // Setup stage 5: group constants
   // ---------------------------------------------------------------------------
 
   logic [15:0] round_term;
   logic [15:0] constant_a_q;
   logic [15:0] constant_b_q;
 
-  assign round_term = (blend_code_q == 3'd0) ? 16'd64 : 16'd72;
+  assign round_term = round_extra_q ? 16'd72 : 16'd64;
 
   always_ff @(posedge setup_clk) begin
     constant_a_q <= add16_three(shift_xa_q, shift_ya_q, round_term);
@@ -352,7 +409,7 @@ module gpm_weight_gen
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_q <= 1'b0;
-    end else if (setup_q[2]) begin
+    end else if (setup_q[4]) begin
       gen_q <= 1'b1;
     end else if (last_word) begin
       gen_q <= 1'b0;
@@ -363,7 +420,7 @@ module gpm_weight_gen
     if (rst) begin
       row_q    <= 6'd0;
       column_q <= 2'd0;
-    end else if (setup_q[2]) begin
+    end else if (setup_q[4]) begin
       row_q    <= 6'd0;
       column_q <= 2'd0;
     end else if (gen_q) begin
@@ -412,14 +469,18 @@ module gpm_weight_gen
   // Word bases
   // ---------------------------------------------------------------------------
 
+  // The column term and the lane offsets share no bit, so the column term
+  // joins the offsets in the lane sums instead of the word bases.
   logic [15:0] base_a_q;
   logic [15:0] base_b_q;
+  logic [15:0] base_column_q;
   logic [7:0]  base_address_q;
   logic        base_last_q;
 
   always_ff @(posedge base_clk) begin
-    base_a_q       <= add16_three(constant_a_q, column_term_q, row_term_q);
-    base_b_q       <= add16_three(constant_b_q, column_term_q, row_term_q);
+    base_a_q       <= add16(constant_a_q, row_term_q);
+    base_b_q       <= add16(constant_b_q, row_term_q);
+    base_column_q  <= column_term_q;
     base_address_q <= term_address_q;
   end
 
@@ -441,27 +502,68 @@ module gpm_weight_gen
   function automatic logic [3:0] weight_clip(logic [11:0] index);
     if (index[11]) begin
       return 4'd0;
-    end else if (index[10:0] > 11'd8) begin
+    end else if ((index[10:4] != 7'd0) || (index[3:0] > 4'd8)) begin
       return 4'd8;
     end else begin
       return index[3:0];
     end
   endfunction
 
+  // The lane sums are split at bit 8. The low bytes are added first and keep
+  // bits 7:4 and their carry, and the high bytes follow a cycle later.
+  logic [7:0] low_high_a_q;
+  logic [7:0] low_high_b_q;
+  logic [7:0] low_column_q;
+  logic [7:0] low_address_q;
+  logic       low_last_q;
+
+  always_ff @(posedge low_clk) begin
+    low_high_a_q  <= base_a_q[15:8];
+    low_high_b_q  <= base_b_q[15:8];
+    low_column_q  <= base_column_q[15:8];
+    low_address_q <= base_address_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid_q <= 1'b0;
+      low_last_q  <= 1'b0;
+    end else begin
+      low_valid_q <= base_valid_q;
+      low_last_q  <= base_last_q;
+    end
+  end
+
   // weights 0-7 from base a, 8-15 from base b
   logic [63:0] weights;
 
   for (genvar j = 0; j < 8; j++) begin : g_weight
+    logic [7:0]  lane_term;
     // verilator lint_off UNUSEDSIGNAL
-    logic [15:0] sum_a;
-    logic [15:0] sum_b;
+    logic [8:0]  low_a;
+    logic [8:0]  low_b;
+    logic [8:0]  high_a;
+    logic [8:0]  high_b;
     // verilator lint_on UNUSEDSIGNAL
+    logic [4:0]  low_a_q;
+    logic [4:0]  low_b_q;
+    logic [7:0]  high_term;
 
-    assign sum_a = add16(base_a_q, 16'(offset_q[j]));
-    assign sum_b = add16(base_b_q, 16'(offset_q[j]));
+    assign lane_term = base_column_q[7:0] | offset_q[j][7:0];
+    assign low_a     = add8(base_a_q[7:0], lane_term, 1'b0);
+    assign low_b     = add8(base_b_q[7:0], lane_term, 1'b0);
 
-    assign weights[4*j +: 4]      = weight_clip(sum_a[15:4]);
-    assign weights[4*j + 32 +: 4] = weight_clip(sum_b[15:4]);
+    always_ff @(posedge low_clk) begin
+      low_a_q <= low_a[8:4];
+      low_b_q <= low_b[8:4];
+    end
+
+    assign high_term = low_column_q | {5'd0, offset_q[j][10:8]};
+    assign high_a    = add8(low_high_a_q, high_term, low_a_q[4]);
+    assign high_b    = add8(low_high_b_q, high_term, low_b_q[4]);
+
+    assign weights[4*j +: 4]      = weight_clip({high_a[7:0], low_a_q[3:0]});
+    assign weights[4*j + 32 +: 4] = weight_clip({high_b[7:0], low_b_q[3:0]});
   end
 
   logic word_valid_q;
@@ -474,8 +576,8 @@ module gpm_weight_gen
       word_last_q  <= 1'b0;
       done_q       <= 1'b0;
     end else begin
-      word_valid_q <= base_valid_q;
-      word_last_q  <= base_last_q;
+      word_valid_q <= low_valid_q;
+      word_last_q  <= low_last_q;
       done_q       <= word_valid_q & word_last_q;
     end
   end
@@ -497,7 +599,7 @@ module gpm_weight_gen
     logic [7:0]  address_q;
     logic [63:0] data_q;
 
-    assign write = base_valid_q & (slot_q == 1'(k));
+    assign write = low_valid_q & (slot_q == 1'(k));
     assign read  = rd_valid & (rd_slot == 1'(k));
 
     always_ff @(posedge clk) begin
@@ -512,7 +614,7 @@ module gpm_weight_gen
 
     always_ff @(posedge clk) begin
       if (write || read) begin
-        address_q <= write ? base_address_q : rd_addr;
+        address_q <= write ? low_address_q : rd_addr;
       end
     end
 
@@ -580,9 +682,9 @@ module gpm_weight_gen
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(base_valid_q && rd_valid && rd_slot == slot_q))
+      assert (!(low_valid_q && rd_valid && rd_slot == slot_q))
         else $error("mask read met a mask write on one macro");
-      assert (!(start && (setup_busy_q || gen_q || term_valid_q || base_valid_q || word_valid_q)))
+      assert (!(start && (setup_busy_q || gen_q || term_valid_q || base_valid_q || low_valid_q || word_valid_q)))
         else $error("weight generation started while a mask is in progress");
     end
   end
