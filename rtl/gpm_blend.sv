@@ -24,7 +24,9 @@ module gpm_blend
   output logic         ib_rd_valid,
   output logic         ib_rd_slot,
   output logic [9:0]   ib_rd_word,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         ib_rd_ready,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         ib_rd_data_valid,
   input  logic [127:0] ib_rd_data,
 
@@ -52,16 +54,17 @@ module gpm_blend
 
   // One read of each buffer serves one pass. The inter read returns two
   // cycles later, where the pass joins the intra stream. A pass that cannot
-  // enter the lanes then (no intra beat, or the output stalled) is dropped,
-  // and the sequencer issues it again, because only the intra stream is
-  // consumed. The mask read returns a cycle later, into the second lane
-  // stage.
+  // enter the lanes then (no inter data, no intra beat, or the output
+  // stalled) is dropped, and the sequencer issues it again, because only the
+  // intra stream is consumed. The mask read returns a cycle later, into the
+  // second lane stage.
   typedef struct packed {
     logic [1:0] comp;
     logic [2:0] strip;
     logic [5:0] row;
     logic [9:0] word;
     logic [9:0] next_word;
+    logic [7:0] mask;
     logic       pass;
   } op_t;
 
@@ -95,7 +98,6 @@ module gpm_blend
   // ---------------------------------------------------------------------------
 
   logic       narrow_q;
-  logic       intra_part_q;
   logic       slot_q;
   logic [5:0] luma_row_last_q;
   logic [5:0] chroma_row_last_q;
@@ -104,7 +106,6 @@ module gpm_blend
 
   always_ff @(posedge unit_clk) begin
     narrow_q            <= (unit.width_code == 2'd0);
-    intra_part_q        <= unit.intra_part;
     slot_q              <= slot;
     luma_row_last_q     <= (6'd8 << unit.height_code) - 6'd1;
     chroma_row_last_q   <= (unit.width_code == 2'd0) ? (6'd2 << unit.height_code) - 6'd1 : (6'd4 << unit.height_code) - 6'd1;
@@ -121,34 +122,49 @@ module gpm_blend
   logic       busy_q;
   op_t        flight_q [2];
   logic [1:0] flight_last_q;
+  logic [9:0] words_q;
 
-  logic       take;
   logic       arrival;
+  logic       present;
   logic       commit;
   logic       drop;
+  logic       refused;
   logic       stall;
   logic       row_end;
   logic       strip_end;
   logic       beat_end;
   logic       op_last;
   op_t        op_succ;
-  op_t        op_hold;
-  op_t        op_take;
-  logic       pending_hold;
-  logic       pending_take;
-  logic       ready_hold;
-  logic       ready_take;
+  op_t        op_next;
+  logic       pending_next;
+  logic       ready_next;
 
-  assign take    = issue_q & ib_rd_ready;
+  // A read that the inter buffer refused, because a write took its bank,
+  // arrives without read data and is dropped like any other pass. The
+  // buffer's ready is left unused: it is decoded from the read word, and
+  // through the issue logic it formed a loop that no register cut.
   assign arrival = flight_valid_q[1];
-  assign commit  = arrival & intra_valid & ~stall;
+  assign present = arrival & ib_rd_data_valid;
+  assign commit  = present & intra_valid & ~stall;
   assign drop    = arrival & ~commit;
+  assign refused = arrival & ~ib_rd_data_valid;
 
   // end of row, strip and beat for the op in the issue register
   assign row_end   = op_q.row == ((op_q.comp == 2'd0) ? luma_row_last_q : chroma_row_last_q);
   assign strip_end = op_q.strip == ((op_q.comp == 2'd0) ? luma_strip_last_q : chroma_strip_last_q);
   assign beat_end  = (PASSES == 1) | op_q.pass;
   assign op_last   = (op_q.comp == 2'd2) & strip_end & row_end & beat_end;
+
+  // Mask word {y, x[5:4]} holds luma row y, x = 16c..16c+15. Units 8 wide
+  // keep rows y and y + 2 in one word, at address {y[5:2], y[0], 00}.
+  function automatic logic [7:0] mask_address(logic chroma, logic narrow, logic [2:0] strip, logic [5:0] row);
+    case ({chroma, narrow})
+      2'b00:   return {row, strip[2:1]};
+      2'b01:   return {1'b0, row[5:2], row[0], 2'b00};
+      2'b10:   return {row[4:0], 1'b0, strip[1:0]};
+      default: return {1'b0, row[3:0], 3'b000};
+    endcase
+  endfunction
 
   always_comb begin
     op_succ = op_q;
@@ -170,53 +186,68 @@ module gpm_blend
         end
       end
     end
+    op_succ.mask = mask_address(op_succ.comp != 2'd0, narrow_q, op_succ.strip, op_succ.row);
   end
 
-  // Take and drop arrive late in the cycle, so every candidate is formed and
-  // compared ahead of the final mux, and take only steers that mux. Each op
-  // carries its word + 1 for that.
+  // word below the written count, by the borrow of their difference
+  function automatic logic written(logic [9:0] word, logic [9:0] count);
+    logic [9:0] carry;
+    logic [9:0] propagate;
+    carry     = ~word & count;
+    propagate = ~word ^ count;
+    for (int span = 1; span < 10; span = span * 2) begin
+      for (int i = 9; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return carry[9];
+  endfunction
+
+  // The written count is taken a cycle late, which only holds a read back,
+  // because the words of the unit's slot stay written until its blend is
+  // done. The start looks at the port itself, since the count of the
+  // previous unit is still in the register then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      words_q <= 10'd0;
+    end else begin
+      words_q <= words_written;
+    end
+  end
+
   always_comb begin
     if (start) begin
-      op_hold           = '0;
-      op_hold.next_word = 10'd1;
-      pending_hold      = 1'b1;
-      ready_hold        = (words_written != 10'd0);
+      op_next           = '0;
+      op_next.next_word = 10'd1;
+      pending_next      = 1'b1;
+      ready_next        = (words_written != 10'd0);
     end else if (drop) begin
-      op_hold      = flight_q[1];
-      pending_hold = 1'b1;
-      ready_hold   = (flight_q[1].word < words_written);
+      op_next      = flight_q[1];
+      pending_next = 1'b1;
+      ready_next   = written(flight_q[1].word, words_q) & ~refused;
+    end else if (issue_q) begin
+      op_next      = op_succ;
+      pending_next = ~op_last;
+      ready_next   = beat_end ? written(op_q.next_word, words_q) : written(op_q.word, words_q);
     end else begin
-      op_hold      = op_q;
-      pending_hold = pending_q;
-      ready_hold   = (op_q.word < words_written);
+      op_next      = op_q;
+      pending_next = pending_q;
+      ready_next   = written(op_q.word, words_q);
     end
   end
 
-  always_comb begin
-    if (start || drop) begin
-      op_take      = op_hold;
-      pending_take = pending_hold;
-      ready_take   = ready_hold;
-    end else begin
-      op_take      = op_succ;
-      pending_take = ~op_last;
-      ready_take   = beat_end ? (op_q.next_word < words_written) : (op_q.word < words_written);
-    end
-  end
-
+  // After a refused read the sequencer waits a cycle before the retry, so
+  // that a write stream of one word a cycle has moved to another bank.
   always_ff @(posedge clk) begin
     if (rst) begin
       op_q      <= '0;
       pending_q <= 1'b0;
       issue_q   <= 1'b0;
-    end else if (take) begin
-      op_q      <= op_take;
-      pending_q <= pending_take;
-      issue_q   <= pending_take & ready_take;
     end else begin
-      op_q      <= op_hold;
-      pending_q <= pending_hold;
-      issue_q   <= pending_hold & ready_hold;
+      op_q      <= op_next;
+      pending_q <= pending_next;
+      issue_q   <= pending_next & ready_next;
     end
   end
 
@@ -225,21 +256,7 @@ module gpm_blend
   assign ib_rd_word  = op_q.word;
   assign mk_rd_valid = issue_q;
   assign mk_rd_slot  = slot_q;
-
-  // ---------------------------------------------------------------------------
-  // Mask address
-  // ---------------------------------------------------------------------------
-
-  // Mask word {y, x[5:4]} holds luma row y, x = 16c..16c+15. Units 8 wide
-  // keep rows y and y + 2 in one word, at address {y[5:2], y[0], 00}.
-  always_comb begin
-    case ({op_q.comp != 2'd0, narrow_q})
-      2'b00:   mk_rd_addr = {op_q.row, op_q.strip[2:1]};
-      2'b01:   mk_rd_addr = {1'b0, op_q.row[5:2], op_q.row[0], 2'b00};
-      2'b10:   mk_rd_addr = {op_q.row[4:0], 1'b0, op_q.strip[1:0]};
-      default: mk_rd_addr = {1'b0, op_q.row[3:0], 3'b000};
-    endcase
-  end
+  assign mk_rd_addr  = op_q.mask;
 
   // ---------------------------------------------------------------------------
   // Reads in flight
@@ -250,7 +267,7 @@ module gpm_blend
       flight_valid_q[0] <= 1'b0;
       flight_valid_q[1] <= 1'b0;
     end else begin
-      flight_valid_q[0] <= take & ~drop;
+      flight_valid_q[0] <= issue_q & ~drop;
       flight_valid_q[1] <= flight_valid_q[0] & ~drop;
     end
   end
@@ -295,8 +312,41 @@ module gpm_blend
 
   logic [15:0] lane_inter  [WIDTH];
   logic [9:0]  lane_intra  [WIDTH];
-  logic [3:0]  lane_weight [WIDTH];
+  logic [4:0]  lane_terms  [WIDTH];
   logic [9:0]  lane_result [WIDTH];
+
+  // Every mask entry is recoded ahead of the lane selects, so that only
+  // the select and the wire to the lanes follow the mask read register.
+  // The inter factor 0 to 8 is split into {0, 4, 8} plus {0, +-1, +-2},
+  // so its product takes two partial terms in the lane.
+  function automatic logic [4:0] factor_terms(logic [3:0] factor);
+    logic four;
+    logic eight;
+    logic one;
+    logic two;
+    logic negative;
+    four     = (factor == 4'd3) | (factor == 4'd4) | (factor == 4'd5);
+    eight    = (factor == 4'd6) | (factor == 4'd7) | (factor == 4'd8);
+    one      = factor[0];
+    two      = (factor == 4'd2) | (factor == 4'd6);
+    negative = (factor == 4'd3) | (factor == 4'd6) | (factor == 4'd7);
+    return {four, eight, one, two, negative};
+  endfunction
+
+  logic [15:0][4:0] entry_terms;
+
+  // Each entry keeps its own copy of the intra part, to keep its load low.
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic       part_q;
+    logic [3:0] weight;
+
+    always_ff @(posedge unit_clk) begin
+      part_q <= unit.intra_part;
+    end
+
+    assign weight             = mk_rd_data[4*entry +: 4];
+    assign entry_terms[entry] = part_q ? factor_terms(weight) : factor_terms(4'd8 - weight);
+  end
 
   // Each lane keeps its own copy of the sample select, set a cycle ahead,
   // and of the mask select, set at the commit.
@@ -342,40 +392,40 @@ module gpm_blend
 
     assign lane_inter[lane]  = ib_rd_data[16*sample +: 16];
     assign lane_intra[lane]  = intra_data[10*sample +: 10];
-    assign lane_weight[lane] = mk_rd_data[4*index +: 4];
+    assign lane_terms[lane]  = entry_terms[index];
   end
 
   // ---------------------------------------------------------------------------
   // Lane pipeline control
   // ---------------------------------------------------------------------------
 
-  logic [2:0] stage_valid_q;
-  logic [2:0] stage_pass_q;
-  logic [2:0] stage_last_q;
+  logic [3:0] stage_valid_q;
+  logic [3:0] stage_pass_q;
+  logic [3:0] stage_last_q;
   logic       done_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid_q <= 3'b000;
-      stage_pass_q  <= 3'b000;
-      stage_last_q  <= 3'b000;
+      stage_valid_q <= 4'b0000;
+      stage_pass_q  <= 4'b0000;
+      stage_last_q  <= 4'b0000;
     end else if (!stall) begin
-      stage_valid_q <= {stage_valid_q[1:0], commit};
-      stage_pass_q  <= {stage_pass_q[1:0], pass};
-      stage_last_q  <= {stage_last_q[1:0], flight_last_q[1]};
+      stage_valid_q <= {stage_valid_q[2:0], commit};
+      stage_pass_q  <= {stage_pass_q[2:0], pass};
+      stage_last_q  <= {stage_last_q[2:0], flight_last_q[1]};
     end
   end
 
-  assign out_valid   = stage_valid_q[2] & ((PASSES == 1) | stage_pass_q[2]);
+  assign out_valid   = stage_valid_q[3] & ((PASSES == 1) | stage_pass_q[3]);
   assign stall       = out_valid & ~out_ready;
-  assign intra_ready = arrival & ~stall & ((PASSES == 1) | pass);
+  assign intra_ready = present & ~stall & ((PASSES == 1) | pass);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
-      done_q <= out_valid & out_ready & stage_last_q[2];
+      done_q <= out_valid & out_ready & stage_last_q[3];
       if (start) begin
         busy_q <= 1'b1;
       end else if (done_q) begin
@@ -390,11 +440,13 @@ module gpm_blend
   // Lanes
   // ---------------------------------------------------------------------------
 
+  logic diff_enable;
   logic part_enable;
   logic res_enable;
 
-  assign part_enable = stage_valid_q[0] & ~stall;
-  assign res_enable  = stage_valid_q[1] & ~stall;
+  assign diff_enable = stage_valid_q[0] & ~stall;
+  assign part_enable = stage_valid_q[1] & ~stall;
+  assign res_enable  = stage_valid_q[2] & ~stall;
 
   for (genvar lane = 0; lane < WIDTH; lane++) begin : g_lane
     gpm_blend_lane u_lane (
@@ -402,13 +454,13 @@ module gpm_blend
       .rst         (rst),
       .test_enable (test_enable),
       .in_enable   (commit),
+      .diff_enable (diff_enable),
       .part_enable (part_enable),
       .res_enable  (res_enable),
       .fresh       (fresh_q),
-      .intra_part  (intra_part_q),
       .inter       (lane_inter[lane]),
       .intra       (lane_intra[lane]),
-      .weight      (lane_weight[lane]),
+      .terms       (lane_terms[lane]),
       .result      (lane_result[lane])
     );
   end
@@ -428,7 +480,7 @@ module gpm_blend
 
     gpm_clock_gate u_gate_hold (
       .clk         (clk),
-      .enable      (stage_valid_q[2] & ~stage_pass_q[2]),
+      .enable      (stage_valid_q[3] & ~stage_pass_q[3]),
       .reset       (rst),
       .test_enable (test_enable),
       .gated_clk   (hold_clk)
@@ -450,8 +502,6 @@ module gpm_blend
     if (!rst) begin
       assert (!(start && busy_q))
         else $error("blend started while a unit is in progress");
-      assert (!arrival || ib_rd_data_valid)
-        else $error("inter buffer read data out of step with the blend sequencer");
       assert (!fresh_q || mk_rd_data_valid)
         else $error("mask read data out of step with the blend sequencer");
     end

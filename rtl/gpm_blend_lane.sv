@@ -7,13 +7,13 @@ module gpm_blend_lane (
   input  logic        rst,
   input  logic        test_enable,
   input  logic        in_enable,
+  input  logic        diff_enable,
   input  logic        part_enable,
   input  logic        res_enable,
   input  logic        fresh,
-  input  logic        intra_part,
   input  logic [15:0] inter,
   input  logic [9:0]  intra,
-  input  logic [3:0]  weight,
+  input  logic [4:0]  terms,
   output logic [9:0]  result
 );
 
@@ -23,6 +23,7 @@ module gpm_blend_lane (
 
   logic in_clk;
   logic hold_clk;
+  logic diff_clk;
   logic part_clk;
   logic res_clk;
 
@@ -42,6 +43,14 @@ module gpm_blend_lane (
     .gated_clk   (hold_clk)
   );
 
+  gpm_clock_gate u_gate_diff (
+    .clk         (clk),
+    .enable      (diff_enable),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (diff_clk)
+  );
+
   gpm_clock_gate u_gate_part (
     .clk         (clk),
     .enable      (part_enable),
@@ -59,6 +68,42 @@ module gpm_blend_lane (
   );
 
   // ---------------------------------------------------------------------------
+  // Adders
+  // ---------------------------------------------------------------------------
+
+  // Parallel-prefix sum. A plain sum here becomes a ripple chain, which is
+  // too slow for the clock.
+  function automatic logic [12:0] add13(logic [12:0] a, logic [12:0] b, logic carry_in);
+    logic [12:0] carry;
+    logic [12:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    carry[0]  = carry[0] | (propagate[0] & carry_in);
+    for (int span = 1; span < 13; span = span * 2) begin
+      for (int i = 12; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return a ^ b ^ {carry[11:0], carry_in};
+  endfunction
+
+  function automatic logic [10:0] add10(logic [9:0] a, logic [9:0] b, logic carry_in);
+    logic [9:0] carry;
+    logic [9:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    carry[0]  = carry[0] | (propagate[0] & carry_in);
+    for (int span = 1; span < 10; span = span * 2) begin
+      for (int i = 9; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return {carry[9], a ^ b ^ {carry[8:0], carry_in}};
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Input stage
   // ---------------------------------------------------------------------------
 
@@ -68,37 +113,16 @@ module gpm_blend_lane (
     in_q <= {intra, inter};
   end
 
-  // The weight arrives the cycle after the samples and is used at once. It
-  // is kept here in case the output stalls in that cycle.
-  logic [3:0] hold_q;
-  logic [3:0] weight_now;
+  // The factor terms arrive the cycle after the samples and are used at
+  // once. They are kept here in case the output stalls in that cycle.
+  logic [4:0] hold_q;
+  logic [4:0] terms_now;
 
   always_ff @(posedge hold_clk) begin
-    hold_q <= weight;
+    hold_q <= terms;
   end
 
-  assign weight_now = fresh ? weight : hold_q;
-
-  // ---------------------------------------------------------------------------
-  // Adder
-  // ---------------------------------------------------------------------------
-
-  // Parallel-prefix sum. A plain sum here becomes a ripple chain, which is
-  // too slow for the clock.
-  function automatic logic [19:0] add20(logic [19:0] a, logic [19:0] b, logic carry_in);
-    logic [19:0] carry;
-    logic [19:0] propagate;
-    carry     = a & b;
-    propagate = a ^ b;
-    carry[0]  = carry[0] | (propagate[0] & carry_in);
-    for (int span = 1; span < 20; span = span * 2) begin
-      for (int i = 19; i >= span; i--) begin
-        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
-        propagate[i] = propagate[i] & propagate[i - span];
-      end
-    end
-    return a ^ b ^ {carry[18:0], carry_in};
-  endfunction
+  assign terms_now = fresh ? terms : hold_q;
 
   // ---------------------------------------------------------------------------
   // Sample terms
@@ -106,78 +130,121 @@ module gpm_blend_lane (
 
   // With Pe = stored + 8192, Pi = centred + 512 and a = 8 - w_intra the
   // blend sum is a * (stored - 16 * centred) + 128 * centred + 64 + 65536,
-  // and the last term becomes the +512 of the result. Only the first term
-  // waits on the weight.
-  logic signed [19:0] stored;
-  logic signed [19:0] centred;
-  logic signed [19:0] difference;
-  logic        [19:0] base;
+  // and the last term becomes the +512 of the result. The difference takes
+  // 17 bits, and its low four bits are those of the stored sample.
+  logic [12:0] stored_high;
+  logic [12:0] centred_wide;
+  logic [12:0] difference_high;
 
-  assign stored     = 20'($signed(in_q[15:0]));
-  assign centred    = 20'($signed({~in_q[25], in_q[24:16]}));
-  assign difference = add20(stored, ~(centred <<< 4), 1'b1);
-  assign base       = {centred[12:0], 7'd64};
+  assign stored_high     = 13'($signed(in_q[15:4]));
+  assign centred_wide    = 13'($signed({~in_q[25], in_q[24:16]}));
+  assign difference_high = add13(stored_high, ~centred_wide, 1'b1);
 
-  // ---------------------------------------------------------------------------
-  // Weight recoding
-  // ---------------------------------------------------------------------------
+  // The factor terms are stored twice, one copy for each half of the
+  // partial products, to halve their load.
+  logic [36:0] diff_q;
 
-  // The inter factor 0 to 8 is split into {0, 4, 8} plus {0, +-1, +-2}, so
-  // its product takes two partial terms.
-  logic [3:0] inter_factor;
-  logic       four;
-  logic       eight;
-  logic       one;
-  logic       two;
-  logic       negative;
-
-  assign inter_factor = intra_part ? weight_now : 4'd8 - weight_now;
-  assign four         = (inter_factor == 4'd3) | (inter_factor == 4'd4) | (inter_factor == 4'd5);
-  assign eight        = (inter_factor == 4'd6) | (inter_factor == 4'd7) | (inter_factor == 4'd8);
-  assign one          = inter_factor[0];
-  assign two          = (inter_factor == 4'd2) | (inter_factor == 4'd6);
-  assign negative     = (inter_factor == 4'd3) | (inter_factor == 4'd6) | (inter_factor == 4'd7);
+  always_ff @(posedge diff_clk) begin
+    diff_q <= {terms_now, terms_now, ~in_q[25], in_q[24:16], difference_high, in_q[3:0]};
+  end
 
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
 
+  logic [1:0]  four_q;
+  logic [1:0]  eight_q;
+  logic [1:0]  one_q;
+  logic [1:0]  two_q;
+  logic [1:0]  negative_q;
+  logic [19:0] difference;
+  logic [19:0] base;
+
+  assign {four_q[1], eight_q[1], one_q[1], two_q[1], negative_q[1]} = diff_q[36:32];
+  assign {four_q[0], eight_q[0], one_q[0], two_q[0], negative_q[0]} = diff_q[31:27];
+  assign difference = 20'($signed(diff_q[16:0]));
+  assign base       = {13'($signed(diff_q[26:17])), 7'd64};
+
   // A negative fine term is inverted, and its +1 rides in the free low bit
-  // of the carry vector.
+  // of the carry vector. The low seven bits of the sum are added here, and
+  // only their carry goes on.
   logic [19:0] coarse;
   logic [19:0] fine;
   logic [19:0] sum;
   logic [19:0] carry;
-  logic [39:0] part_q;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [10:0] low;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [26:0] part_q;
 
-  assign coarse = eight ? 20'(difference <<< 3) : four ? 20'(difference <<< 2) : 20'd0;
-  assign fine   = (one ? 20'(difference) : two ? 20'(difference <<< 1) : 20'd0) ^ {20{negative}};
-  assign sum    = coarse ^ fine ^ base;
-  assign carry  = {(coarse[18:0] & fine[18:0]) | (coarse[18:0] & base[18:0]) | (fine[18:0] & base[18:0]), negative};
+  logic [19:0] coarse_shift;
+  logic [19:0] fine_shift;
+
+  assign coarse_shift = eight_q[0] ? 20'(difference <<< 3) : four_q[0] ? 20'(difference <<< 2) : 20'd0;
+  assign fine_shift   = (one_q[0] ? difference : two_q[0] ? 20'(difference <<< 1) : 20'd0) ^ {20{negative_q[0]}};
+
+  always_comb begin
+    coarse = coarse_shift;
+    fine   = fine_shift;
+    if (eight_q[1]) begin
+      coarse[19:10] = difference[16:7];
+    end else if (four_q[1]) begin
+      coarse[19:10] = difference[17:8];
+    end else begin
+      coarse[19:10] = 10'd0;
+    end
+    if (one_q[1]) begin
+      fine[19:10] = difference[19:10] ^ {10{negative_q[1]}};
+    end else if (two_q[1]) begin
+      fine[19:10] = difference[18:9] ^ {10{negative_q[1]}};
+    end else begin
+      fine[19:10] = {10{negative_q[1]}};
+    end
+  end
+
+  assign sum   = coarse ^ fine ^ base;
+  assign carry = {(coarse[18:0] & fine[18:0]) | (coarse[18:0] & base[18:0]) | (fine[18:0] & base[18:0]), negative_q[0]};
+
+  assign low = add10({3'd0, sum[6:0]}, {3'd0, carry[6:0]}, 1'b0);
 
   always_ff @(posedge part_clk) begin
-    part_q <= {carry, sum};
+    part_q <= {carry[19:7], sum[19:7], low[7]};
   end
 
   // ---------------------------------------------------------------------------
   // Sum, shift and clip
   // ---------------------------------------------------------------------------
 
+  // Bits 19:7 of the sum, of which 16:7 are the result before the clip.
+  // The top four bits are formed for both carries into them, so the range
+  // check waits only on that carry and not on the whole sum.
+  logic [12:0] sum_high;
+  logic [12:0] carry_high;
   // verilator lint_off UNUSEDSIGNAL
-  logic [19:0] total;
+  logic [10:0] shifted;
+  logic [10:0] middle;
   // verilator lint_on UNUSEDSIGNAL
-  logic [12:0] shifted;
+  logic [3:0]  top_plain;
+  logic [3:0]  top_carry;
+  logic        in_range;
+  logic        below;
   logic [9:0]  clipped;
   logic [9:0]  res_q;
 
-  assign total   = add20(part_q[19:0], part_q[39:20], 1'b0);
-  assign shifted = total[19:7];
+  assign sum_high   = part_q[13:1];
+  assign carry_high = part_q[26:14];
+  assign shifted    = add10(sum_high[9:0], carry_high[9:0], part_q[0]);
+  assign middle     = add10({1'b0, sum_high[8:0]}, {1'b0, carry_high[8:0]}, part_q[0]);
+  assign top_plain  = sum_high[12:9] + carry_high[12:9];
+  assign top_carry  = sum_high[12:9] + carry_high[12:9] + 4'd1;
+  assign in_range   = middle[9] ? (top_carry == 4'b0000 || top_carry == 4'b1111) : (top_plain == 4'b0000 || top_plain == 4'b1111);
+  assign below      = middle[9] ? top_carry[3] : top_plain[3];
 
   // clip to -512..511, then the inverted sign bit adds the 512
   always_comb begin
-    if (shifted[12:9] == 4'b0000 || shifted[12:9] == 4'b1111) begin
+    if (in_range) begin
       clipped = shifted[9:0];
-    end else if (shifted[12]) begin
+    end else if (below) begin
       clipped = 10'h200;
     end else begin
       clipped = 10'h1ff;
