@@ -204,10 +204,6 @@ module gpm_weight_gen
     slot_q        <= slot;
   end
 
-  logic narrow;
-
-  assign narrow = (width_code_q == 2'd0);
-
   // ---------------------------------------------------------------------------
   // Setup sequence
   // ---------------------------------------------------------------------------
@@ -231,40 +227,52 @@ module gpm_weight_gen
   // Setup stage 1: partition table
   // ---------------------------------------------------------------------------
 
-  logic [4:0] angle_q;
-  logic [1:0] distance_q;
-  logic       round_extra_q;
+  // The slope along an axis is +-2^k or zero after the flip. The offsets are
+  // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code). The unit fields
+  // are copied here, so that the later stages find them close by.
+  logic [4:0]        angle;
+  logic [4:0]        angle_across;
+  logic [1:0]        distance;
+  logic              shift_h;
+  logic [2:0]        shifted_offset;
+
+  assign angle          = ANGLE[partition_q];
+  assign angle_across   = angle + 5'd8;
+  assign distance       = DISTANCE[partition_q];
+  assign shift_h        = ~((angle[3:0] == 4'd8) | ((angle[3:0] != 4'd0) & (height_code_q >= width_code_q)));
+  assign shifted_offset = angle[4] ? 3'd4 + {1'b0, distance} : 3'd4 - {1'b0, distance};
+
+  logic signed [4:0] dis_x_q;
+  logic signed [4:0] dis_y_q;
+  logic              flip_q;
+  logic [2:0]        fx_q;
+  logic [2:0]        fy_q;
+  logic [1:0]        setup_width_q;
+  logic [1:0]        setup_height_q;
+  logic [2:0]        setup_blend_q;
+  logic              round_extra_q;
+  logic              narrow_q;
+  logic [5:0]        last_row_q;
+  logic [1:0]        last_column_q;
 
   always_ff @(posedge setup_clk) begin
-    angle_q       <= ANGLE[partition_q];
-    distance_q    <= DISTANCE[partition_q];
-    round_extra_q <= (blend_code_q != 3'd0);
+    dis_x_q        <= DISPLACEMENT[angle];
+    dis_y_q        <= DISPLACEMENT[angle_across];
+    flip_q         <= ~((angle >= 5'd13) & (angle <= 5'd27));
+    fx_q           <= shift_h ? shifted_offset : 3'd4;
+    fy_q           <= shift_h ? 3'd4 : shifted_offset;
+    setup_width_q  <= width_code_q;
+    setup_height_q <= height_code_q;
+    setup_blend_q  <= blend_code_q;
+    round_extra_q  <= (blend_code_q != 3'd0);
+    narrow_q       <= (width_code_q == 2'd0);
+    last_row_q     <= (6'd8 << height_code_q) - ((width_code_q == 2'd0) ? 6'd3 : 6'd1);
+    last_column_q  <= (width_code_q == 2'd0) ? 2'd0 : (2'd1 << (width_code_q - 2'd1)) - 2'd1;
   end
 
   // ---------------------------------------------------------------------------
   // Setup stage 2: slopes and offsets
   // ---------------------------------------------------------------------------
-
-  // The slope along an axis is +-2^k or zero after the flip. The offsets are
-  // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code).
-  logic [4:0]        angle_across;
-  logic signed [4:0] dis_x;
-  logic signed [4:0] dis_y;
-  logic              flip;
-  logic              shift_h;
-  logic [2:0]        shifted_offset;
-  logic [2:0]        log_x;
-  logic [2:0]        log_y;
-  logic [2:0]        fx;
-  logic [2:0]        fy;
-
-  assign angle_across = angle_q + 5'd8;
-  assign dis_x        = DISPLACEMENT[angle_q];
-  assign dis_y   = DISPLACEMENT[angle_across];
-  assign flip    = ~((angle_q >= 5'd13) & (angle_q <= 5'd27));
-  assign shift_h = ~((angle_q[3:0] == 4'd8) | ((angle_q[3:0] != 4'd0) & (height_code_q >= width_code_q)));
-
-  assign shifted_offset = angle_q[4] ? 3'd4 + {1'b0, distance_q} : 3'd4 - {1'b0, distance_q};
 
   function automatic logic [2:0] magnitude_log(logic signed [4:0] value);
     case (value)
@@ -275,10 +283,11 @@ module gpm_weight_gen
     endcase
   endfunction
 
-  assign log_x = magnitude_log(dis_x);
-  assign log_y = magnitude_log(dis_y);
-  assign fx    = shift_h ? shifted_offset : 3'd4;
-  assign fy    = shift_h ? 3'd4 : shifted_offset;
+  logic [2:0] log_x;
+  logic [2:0] log_y;
+
+  assign log_x = magnitude_log(dis_x_q);
+  assign log_y = magnitude_log(dis_y_q);
 
   logic       zero_x_q;
   logic       neg_x_q;
@@ -290,14 +299,14 @@ module gpm_weight_gen
   logic [6:0] twice_oy_q;
 
   always_ff @(posedge setup_clk) begin
-    zero_x_q   <= (dis_x == 5'sd0);
-    neg_x_q    <= flip ? dis_x[4] : (dis_x > 5'sd0);
-    gain_x_q   <= log_x + 3'd4 - blend_code_q;
-    zero_y_q   <= (dis_y == 5'sd0);
-    neg_y_q    <= flip ? dis_y[4] : (dis_y > 5'sd0);
-    gain_y_q   <= log_y + 3'd4 - blend_code_q;
-    twice_ox_q <= 7'(fx) << (3'(width_code_q) + 3'd1);
-    twice_oy_q <= 7'(fy) << (3'(height_code_q) + 3'd1);
+    zero_x_q   <= (dis_x_q == 5'sd0);
+    neg_x_q    <= flip_q ? dis_x_q[4] : (dis_x_q > 5'sd0);
+    gain_x_q   <= log_x + 3'd4 - setup_blend_q;
+    zero_y_q   <= (dis_y_q == 5'sd0);
+    neg_y_q    <= flip_q ? dis_y_q[4] : (dis_y_q > 5'sd0);
+    gain_y_q   <= log_y + 3'd4 - setup_blend_q;
+    twice_ox_q <= 7'(fx_q) << (3'(setup_width_q) + 3'd1);
+    twice_oy_q <= 7'(fy_q) << (3'(setup_height_q) + 3'd1);
   end
 
   // ---------------------------------------------------------------------------
@@ -321,7 +330,7 @@ module gpm_weight_gen
   assign term_ya  = neg_y_q ? twice_oy - 9'sd127 : 9'sd1 - twice_oy;
 
   always_comb begin
-    if (narrow) begin
+    if (narrow_q) begin
       term_xb = term_xa;
       term_yb = neg_y_q ? twice_oy - 9'sd131 : 9'sd5 - twice_oy;
     end else begin
@@ -396,15 +405,11 @@ module gpm_weight_gen
   // rows 0, 1, 4, 5, 8 and so on.
   logic [5:0] row_q;
   logic [1:0] column_q;
-  logic [5:0] last_row;
-  logic [1:0] last_column;
   logic       last_word;
   logic [7:0] word_address;
 
-  assign last_row     = (6'd8 << height_code_q) - (narrow ? 6'd3 : 6'd1);
-  assign last_column  = narrow ? 2'd0 : (2'd1 << (width_code_q - 2'd1)) - 2'd1;
-  assign last_word    = (row_q == last_row) & (column_q == last_column);
-  assign word_address = narrow ? {1'b0, row_q[5:2], row_q[0], 2'b00} : {row_q, column_q};
+  assign last_word    = (row_q == last_row_q) & (column_q == last_column_q);
+  assign word_address = narrow_q ? {1'b0, row_q[5:2], row_q[0], 2'b00} : {row_q, column_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -424,9 +429,9 @@ module gpm_weight_gen
       row_q    <= 6'd0;
       column_q <= 2'd0;
     end else if (gen_q) begin
-      if (narrow) begin
+      if (narrow_q) begin
         row_q <= row_q[0] ? row_q + 6'd3 : row_q + 6'd1;
-      end else if (column_q == last_column) begin
+      end else if (column_q == last_column_q) begin
         row_q    <= row_q + 6'd1;
         column_q <= 2'd0;
       end else begin
@@ -510,17 +515,19 @@ module gpm_weight_gen
   endfunction
 
   // The lane sums are split at bit 8. The low bytes are added first and keep
-  // bits 7:4 and their carry, and the high bytes follow a cycle later.
-  logic [7:0] low_high_a_q;
-  logic [7:0] low_high_b_q;
-  logic [7:0] low_column_q;
-  logic [7:0] low_address_q;
-  logic       low_last_q;
+  // bits 7:4 and their carry, and the high bytes follow a cycle later. The
+  // high bytes of the bases are held twice, once for lanes 0-3 and once for
+  // lanes 4-7, to halve their load.
+  logic [1:0][7:0] low_high_a_q;
+  logic [1:0][7:0] low_high_b_q;
+  logic [1:0][7:0] low_column_q;
+  logic [7:0]      low_address_q;
+  logic            low_last_q;
 
   always_ff @(posedge low_clk) begin
-    low_high_a_q  <= base_a_q[15:8];
-    low_high_b_q  <= base_b_q[15:8];
-    low_column_q  <= base_column_q[15:8];
+    low_high_a_q  <= {2{base_a_q[15:8]}};
+    low_high_b_q  <= {2{base_b_q[15:8]}};
+    low_column_q  <= {2{base_column_q[15:8]}};
     low_address_q <= base_address_q;
   end
 
@@ -558,9 +565,9 @@ module gpm_weight_gen
       low_b_q <= low_b[8:4];
     end
 
-    assign high_term = low_column_q | {5'd0, offset_q[j][10:8]};
-    assign high_a    = add8(low_high_a_q, high_term, low_a_q[4]);
-    assign high_b    = add8(low_high_b_q, high_term, low_b_q[4]);
+    assign high_term = low_column_q[j / 4] | {5'd0, offset_q[j][10:8]};
+    assign high_a    = add8(low_high_a_q[j / 4], high_term, low_a_q[4]);
+    assign high_b    = add8(low_high_b_q[j / 4], high_term, low_b_q[4]);
 
     assign weights[4*j +: 4]      = weight_clip({high_a[7:0], low_a_q[3:0]});
     assign weights[4*j + 32 +: 4] = weight_clip({high_b[7:0], low_b_q[3:0]});
