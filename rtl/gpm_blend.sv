@@ -52,12 +52,13 @@ module gpm_blend
   localparam int PASSES = (LANES == 8) ? 1 : 2;
   localparam int WIDTH  = 8 / PASSES;
 
-  // One read of each buffer serves one pass. The inter read returns two
-  // cycles later, where the pass joins the intra stream. A pass that cannot
-  // enter the lanes then (no inter data, no intra beat, or the output
-  // stalled) is dropped, and the sequencer issues it again, because only the
-  // intra stream is consumed. The mask read returns a cycle later, into the
-  // second lane stage.
+  // One read of each buffer serves one pass. The inter read leaves from a
+  // request register of its own a cycle after the issue, so both reads
+  // return three cycles after it, where the pass joins the intra stream. A
+  // pass that cannot enter the lanes then (no inter data, no intra beat, or
+  // the output stalled) waits in the first lane stage, and the passes
+  // behind it are dropped and issued again, because only the intra stream
+  // is consumed.
   typedef struct packed {
     logic [1:0] comp;
     logic [2:0] strip;
@@ -75,7 +76,7 @@ module gpm_blend
   logic unit_clk;
   logic flight_clk;
   logic issue_q;
-  logic flight_valid_q [2];
+  logic flight_valid_q [3];
 
   gpm_clock_gate u_gate_unit (
     .clk         (clk),
@@ -87,7 +88,7 @@ module gpm_blend
 
   gpm_clock_gate u_gate_flight (
     .clk         (clk),
-    .enable      (issue_q | flight_valid_q[0]),
+    .enable      (issue_q | flight_valid_q[0] | flight_valid_q[1]),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (flight_clk)
@@ -120,15 +121,21 @@ module gpm_blend
   op_t        op_q;
   logic       pending_q;
   logic       busy_q;
-  op_t        flight_q [2];
-  logic [1:0] flight_last_q;
+  op_t        flight_q [3];
+  logic [2:0] flight_last_q;
   logic [9:0] words_q;
 
   logic       arrival;
   logic       present;
   logic       commit;
+  logic       direct;
+  logic       park;
+  logic       resume;
+  logic       parked_q;
+  logic       parked_pass_q;
+  logic       parked_last_q;
+  logic       stage_free;
   logic       drop;
-  logic       refused;
   logic       stall;
   logic       row_end;
   logic       strip_end;
@@ -143,11 +150,16 @@ module gpm_blend
   // arrives without read data and is dropped like any other pass. The
   // buffer's ready is left unused: it is decoded from the read word, and
   // through the issue logic it formed a loop that no register cut.
-  assign arrival = flight_valid_q[1];
+  assign arrival = flight_valid_q[2];
   assign present = arrival & ib_rd_data_valid;
-  assign commit  = present & intra_valid & ~stall;
-  assign drop    = arrival & ~commit;
-  assign refused = arrival & ~ib_rd_data_valid;
+  // A pass whose inter data is present waits in the first lane stage for
+  // its intra beat, so it enters the lanes in the cycle the beat arrives.
+  // Passes that arrive meanwhile are dropped.
+  assign direct  = present & ~parked_q & intra_valid & ~stall;
+  assign park    = present & ~parked_q & ~(intra_valid & ~stall) & stage_free;
+  assign resume = parked_q & intra_valid & ~stall;
+  assign commit  = direct | resume;
+  assign drop    = arrival & ~direct & ~park;
 
   // end of row, strip and beat for the op in the issue register
   assign row_end   = op_q.row == ((op_q.comp == 2'd0) ? luma_row_last_q : chroma_row_last_q);
@@ -223,9 +235,9 @@ module gpm_blend
       pending_next      = 1'b1;
       ready_next        = (words_written != 10'd0);
     end else if (drop) begin
-      op_next      = flight_q[1];
+      op_next      = flight_q[2];
       pending_next = 1'b1;
-      ready_next   = written(flight_q[1].word, words_q) & ~refused;
+      ready_next   = written(flight_q[2].word, words_q);
     end else if (issue_q) begin
       op_next      = op_succ;
       pending_next = ~op_last;
@@ -237,8 +249,8 @@ module gpm_blend
     end
   end
 
-  // After a refused read the sequencer waits a cycle before the retry, so
-  // that a write stream of one word a cycle has moved to another bank.
+  // A dropped pass is read again four cycles after its first read, so a
+  // write stream of one word a cycle has moved to another bank by then.
   always_ff @(posedge clk) begin
     if (rst) begin
       op_q      <= '0;
@@ -251,9 +263,44 @@ module gpm_blend
     end
   end
 
-  assign ib_rd_valid = issue_q;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_q <= 1'b0;
+    end else if (park) begin
+      parked_q <= 1'b1;
+    end else if (resume) begin
+      parked_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      parked_pass_q <= flight_q[2].pass;
+      parked_last_q <= flight_last_q[2];
+    end
+  end
+
+  // inter buffer request register
+  logic       ib_valid_q;
+  logic [9:0] ib_word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ib_valid_q <= 1'b0;
+    end else begin
+      ib_valid_q <= issue_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_q) begin
+      ib_word_q <= op_q.word;
+    end
+  end
+
+  assign ib_rd_valid = ib_valid_q;
   assign ib_rd_slot  = slot_q;
-  assign ib_rd_word  = op_q.word;
+  assign ib_rd_word  = ib_word_q;
   assign mk_rd_valid = issue_q;
   assign mk_rd_slot  = slot_q;
   assign mk_rd_addr  = op_q.mask;
@@ -266,16 +313,19 @@ module gpm_blend
     if (rst) begin
       flight_valid_q[0] <= 1'b0;
       flight_valid_q[1] <= 1'b0;
+      flight_valid_q[2] <= 1'b0;
     end else begin
       flight_valid_q[0] <= issue_q & ~drop;
       flight_valid_q[1] <= flight_valid_q[0] & ~drop;
+      flight_valid_q[2] <= flight_valid_q[1] & ~drop;
     end
   end
 
   always_ff @(posedge flight_clk) begin
     flight_q[0]   <= op_q;
     flight_q[1]   <= flight_q[0];
-    flight_last_q <= {flight_last_q[0], op_last};
+    flight_q[2]   <= flight_q[1];
+    flight_last_q <= {flight_last_q[1:0], op_last};
   end
 
   // ---------------------------------------------------------------------------
@@ -285,30 +335,15 @@ module gpm_blend
   logic chroma;
   logic half;
   logic pass;
+  logic commit_pass;
+  logic commit_last;
 
-  assign chroma = (flight_q[0].comp != 2'd0);
-  assign half   = narrow_q ? flight_q[0].row[1] : flight_q[0].strip[0];
-  assign pass   = (PASSES == 2) & flight_q[1].pass;
+  assign chroma = (flight_q[1].comp != 2'd0);
+  assign half   = narrow_q ? flight_q[1].row[1] : flight_q[1].strip[0];
+  assign pass   = (PASSES == 2) & flight_q[2].pass;
 
-  // mask data follows the commit by a cycle
-  logic select_clk;
-  logic fresh_q;
-
-  gpm_clock_gate u_gate_select (
-    .clk         (clk),
-    .enable      (commit),
-    .reset       (rst),
-    .test_enable (test_enable),
-    .gated_clk   (select_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fresh_q <= 1'b0;
-    end else begin
-      fresh_q <= commit;
-    end
-  end
+  assign commit_pass = parked_q ? (PASSES == 2) & parked_pass_q : pass;
+  assign commit_last = parked_q ? parked_last_q : flight_last_q[2];
 
   logic [15:0] lane_inter  [WIDTH];
   logic [9:0]  lane_intra  [WIDTH];
@@ -348,15 +383,13 @@ module gpm_blend
     assign entry_terms[entry] = part_q ? factor_terms(weight) : factor_terms(4'd8 - weight);
   end
 
-  // Each lane keeps its own copy of the sample select, set a cycle ahead,
-  // and of the mask select, set at the commit.
+  // Each lane keeps its own copy of the sample and mask selects, set a
+  // cycle ahead.
   for (genvar lane = 0; lane < WIDTH; lane++) begin : g_select
     logic       chroma_q;
     logic       half_q;
-    logic       mask_chroma_q;
-    logic       mask_half_q;
     logic [2:0] sample;
-    logic [2:0] mask_sample;
+    logic [2:0] intra_sample;
     logic [3:0] index;
 
     always_ff @(posedge flight_clk) begin
@@ -364,35 +397,25 @@ module gpm_blend
       half_q   <= half;
     end
 
-    always_ff @(posedge select_clk) begin
-      mask_chroma_q <= chroma_q;
-      mask_half_q   <= half_q;
-    end
-
     if (PASSES == 2) begin : g_pass
       logic pass_q;
-      logic mask_pass_q;
 
       always_ff @(posedge flight_clk) begin
-        pass_q <= flight_q[0].pass;
+        pass_q <= flight_q[1].pass;
       end
 
-      always_ff @(posedge select_clk) begin
-        mask_pass_q <= pass_q;
-      end
-
-      assign sample      = pass_q ? 3'(lane + 4) : 3'(lane);
-      assign mask_sample = mask_pass_q ? 3'(lane + 4) : 3'(lane);
+      assign sample       = pass_q ? 3'(lane + 4) : 3'(lane);
+      assign intra_sample = commit_pass ? 3'(lane + 4) : 3'(lane);
     end else begin : g_whole
-      assign sample      = 3'(lane);
-      assign mask_sample = 3'(lane);
+      assign sample       = 3'(lane);
+      assign intra_sample = 3'(lane);
     end
 
-    assign index = mask_chroma_q ? {mask_sample, 1'b0} : {mask_half_q, mask_sample};
+    assign index = chroma_q ? {sample, 1'b0} : {half_q, sample};
 
-    assign lane_inter[lane]  = ib_rd_data[16*sample +: 16];
-    assign lane_intra[lane]  = intra_data[10*sample +: 10];
-    assign lane_terms[lane]  = entry_terms[index];
+    assign lane_inter[lane] = ib_rd_data[16*sample +: 16];
+    assign lane_intra[lane] = intra_data[10*intra_sample +: 10];
+    assign lane_terms[lane] = entry_terms[index];
   end
 
   // ---------------------------------------------------------------------------
@@ -411,14 +434,15 @@ module gpm_blend
       stage_last_q  <= 4'b0000;
     end else if (!stall) begin
       stage_valid_q <= {stage_valid_q[2:0], commit};
-      stage_pass_q  <= {stage_pass_q[2:0], pass};
-      stage_last_q  <= {stage_last_q[2:0], flight_last_q[1]};
+      stage_pass_q  <= {stage_pass_q[2:0], commit_pass};
+      stage_last_q  <= {stage_last_q[2:0], commit_last};
     end
   end
 
   assign out_valid   = stage_valid_q[3] & ((PASSES == 1) | stage_pass_q[3]);
   assign stall       = out_valid & ~out_ready;
-  assign intra_ready = present & ~stall & ((PASSES == 1) | pass);
+  assign stage_free  = ~stage_valid_q[0] | ~stall;
+  assign intra_ready = (parked_q | present) & ~stall & ((PASSES == 1) | commit_pass);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -453,11 +477,11 @@ module gpm_blend
       .clk         (clk),
       .rst         (rst),
       .test_enable (test_enable),
-      .in_enable   (commit),
+      .in_enable   (direct | park),
+      .intra_enable (commit),
       .diff_enable (diff_enable),
       .part_enable (part_enable),
       .res_enable  (res_enable),
-      .fresh       (fresh_q),
       .inter       (lane_inter[lane]),
       .intra       (lane_intra[lane]),
       .terms       (lane_terms[lane]),
@@ -502,7 +526,7 @@ module gpm_blend
     if (!rst) begin
       assert (!(start && busy_q))
         else $error("blend started while a unit is in progress");
-      assert (!fresh_q || mk_rd_data_valid)
+      assert (!arrival || mk_rd_data_valid)
         else $error("mask read data out of step with the blend sequencer");
     end
   end

@@ -7,10 +7,10 @@ module gpm_blend_lane (
   input  logic        rst,
   input  logic        test_enable,
   input  logic        in_enable,
+  input  logic        intra_enable,
   input  logic        diff_enable,
   input  logic        part_enable,
   input  logic        res_enable,
-  input  logic        fresh,
   input  logic [15:0] inter,
   input  logic [9:0]  intra,
   input  logic [4:0]  terms,
@@ -22,7 +22,7 @@ module gpm_blend_lane (
   // ---------------------------------------------------------------------------
 
   logic in_clk;
-  logic hold_clk;
+  logic intra_clk;
   logic diff_clk;
   logic part_clk;
   logic res_clk;
@@ -35,12 +35,12 @@ module gpm_blend_lane (
     .gated_clk   (in_clk)
   );
 
-  gpm_clock_gate u_gate_hold (
+  gpm_clock_gate u_gate_intra (
     .clk         (clk),
-    .enable      (fresh),
+    .enable      (intra_enable),
     .reset       (rst),
     .test_enable (test_enable),
-    .gated_clk   (hold_clk)
+    .gated_clk   (intra_clk)
   );
 
   gpm_clock_gate u_gate_diff (
@@ -107,22 +107,18 @@ module gpm_blend_lane (
   // Input stage
   // ---------------------------------------------------------------------------
 
-  logic [25:0] in_q;
+  // The factor terms and the inter sample can arrive ahead of the intra
+  // sample, which then has a register of its own.
+  logic [20:0] in_q;
+  logic [9:0]  intra_q;
 
   always_ff @(posedge in_clk) begin
-    in_q <= {intra, inter};
+    in_q <= {terms, inter};
   end
 
-  // The factor terms arrive the cycle after the samples and are used at
-  // once. They are kept here in case the output stalls in that cycle.
-  logic [4:0] hold_q;
-  logic [4:0] terms_now;
-
-  always_ff @(posedge hold_clk) begin
-    hold_q <= terms;
+  always_ff @(posedge intra_clk) begin
+    intra_q <= intra;
   end
-
-  assign terms_now = fresh ? terms : hold_q;
 
   // ---------------------------------------------------------------------------
   // Sample terms
@@ -137,7 +133,7 @@ module gpm_blend_lane (
   logic [12:0] difference_high;
 
   assign stored_high     = 13'($signed(in_q[15:4]));
-  assign centred_wide    = 13'($signed({~in_q[25], in_q[24:16]}));
+  assign centred_wide    = 13'($signed({~intra_q[9], intra_q[8:0]}));
   assign difference_high = add13(stored_high, ~centred_wide, 1'b1);
 
   // The factor terms are stored twice, one copy for each half of the
@@ -145,7 +141,7 @@ module gpm_blend_lane (
   logic [36:0] diff_q;
 
   always_ff @(posedge diff_clk) begin
-    diff_q <= {terms_now, terms_now, ~in_q[25], in_q[24:16], difference_high, in_q[3:0]};
+    diff_q <= {in_q[20:16], in_q[20:16], ~intra_q[9], intra_q[8:0], difference_high, in_q[3:0]};
   end
 
   // ---------------------------------------------------------------------------
