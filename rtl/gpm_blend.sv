@@ -66,6 +66,8 @@ module gpm_blend
     logic [9:0] word;
     logic [9:0] next_word;
     logic [7:0] mask;
+    logic       row_end;
+    logic       strip_end;
     logic       pass;
   } op_t;
 
@@ -100,18 +102,20 @@ module gpm_blend
 
   logic       narrow_q;
   logic       slot_q;
-  logic [5:0] luma_row_last_q;
-  logic [5:0] chroma_row_last_q;
-  logic [2:0] luma_strip_last_q;
-  logic [2:0] chroma_strip_last_q;
+  logic [5:0] luma_row_before_q;
+  logic [5:0] chroma_row_before_q;
+  logic [2:0] luma_strip_before_q;
+  logic [2:0] chroma_strip_before_q;
+  logic       chroma_single_q;
 
   always_ff @(posedge unit_clk) begin
     narrow_q            <= (unit.width_code == 2'd0);
     slot_q              <= slot;
-    luma_row_last_q     <= (6'd8 << unit.height_code) - 6'd1;
-    chroma_row_last_q   <= (unit.width_code == 2'd0) ? (6'd2 << unit.height_code) - 6'd1 : (6'd4 << unit.height_code) - 6'd1;
-    luma_strip_last_q   <= (3'd1 << unit.width_code) - 3'd1;
-    chroma_strip_last_q <= (unit.width_code == 2'd0) ? 3'd0 : (3'd1 << (unit.width_code - 2'd1)) - 3'd1;
+    luma_row_before_q     <= (6'd8 << unit.height_code) - 6'd2;
+    chroma_row_before_q   <= (unit.width_code == 2'd0) ? (6'd2 << unit.height_code) - 6'd2 : (6'd4 << unit.height_code) - 6'd2;
+    luma_strip_before_q   <= (3'd1 << unit.width_code) - 3'd2;
+    chroma_strip_before_q <= (3'd1 << (unit.width_code - 2'd1)) - 3'd2;
+    chroma_single_q       <= (unit.width_code <= 2'd1);
   end
 
   // ---------------------------------------------------------------------------
@@ -162,8 +166,12 @@ module gpm_blend
   assign drop    = arrival & ~direct & ~park;
 
   // end of row, strip and beat for the op in the issue register
-  assign row_end   = op_q.row == ((op_q.comp == 2'd0) ? luma_row_last_q : chroma_row_last_q);
-  assign strip_end = op_q.strip == ((op_q.comp == 2'd0) ? luma_strip_last_q : chroma_strip_last_q);
+  // Every op carries whether it ends its row and its strip. The flags of
+  // the next op come from the row and strip before the last, and a row or
+  // strip that starts at 0 never ends there, since every component has at
+  // least two rows.
+  assign row_end   = op_q.row_end;
+  assign strip_end = op_q.strip_end;
   assign beat_end  = (PASSES == 1) | op_q.pass;
   assign op_last   = (op_q.comp == 2'd2) & strip_end & row_end & beat_end;
 
@@ -187,14 +195,18 @@ module gpm_blend
       op_succ.word      = op_q.next_word;
       op_succ.next_word = op_q.next_word + 10'd1;
       if (!row_end) begin
-        op_succ.row = op_q.row + 6'd1;
+        op_succ.row     = op_q.row + 6'd1;
+        op_succ.row_end = op_q.row == ((op_q.comp == 2'd0) ? luma_row_before_q : chroma_row_before_q);
       end else begin
-        op_succ.row = 6'd0;
+        op_succ.row     = 6'd0;
+        op_succ.row_end = 1'b0;
         if (!strip_end) begin
-          op_succ.strip = op_q.strip + 3'd1;
+          op_succ.strip     = op_q.strip + 3'd1;
+          op_succ.strip_end = op_q.strip == ((op_q.comp == 2'd0) ? luma_strip_before_q : chroma_strip_before_q);
         end else begin
-          op_succ.strip = 3'd0;
-          op_succ.comp  = op_q.comp + 2'd1;
+          op_succ.strip     = 3'd0;
+          op_succ.strip_end = chroma_single_q;
+          op_succ.comp      = op_q.comp + 2'd1;
         end
       end
     end
@@ -232,6 +244,7 @@ module gpm_blend
     if (start) begin
       op_next           = '0;
       op_next.next_word = 10'd1;
+      op_next.strip_end = (unit.width_code == 2'd0);
       pending_next      = 1'b1;
       ready_next        = (words_written != 10'd0);
     end else if (drop) begin

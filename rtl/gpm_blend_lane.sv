@@ -163,7 +163,8 @@ module gpm_blend_lane (
 
   // A negative fine term is inverted, and its +1 rides in the free low bit
   // of the carry vector. The low seven bits of the sum are added here, and
-  // only their carry goes on.
+  // only their carry goes on. Bits 19:16 of the sum decide the clip, and
+  // are formed here for both carries into bit 16, as range and sign flags.
   logic [19:0] coarse;
   logic [19:0] fine;
   logic [19:0] sum;
@@ -171,7 +172,10 @@ module gpm_blend_lane (
   // verilator lint_off UNUSEDSIGNAL
   logic [10:0] low;
   // verilator lint_on UNUSEDSIGNAL
-  logic [26:0] part_q;
+  logic [3:0]  top_plain;
+  logic [3:0]  top_carry;
+  logic [3:0]  top_flags;
+  logic [24:0] part_q;
 
   logic [19:0] coarse_shift;
   logic [19:0] fine_shift;
@@ -201,40 +205,39 @@ module gpm_blend_lane (
   assign sum   = coarse ^ fine ^ base;
   assign carry = {(coarse[18:0] & fine[18:0]) | (coarse[18:0] & base[18:0]) | (fine[18:0] & base[18:0]), negative_q[0]};
 
-  assign low = add10({3'd0, sum[6:0]}, {3'd0, carry[6:0]}, 1'b0);
+  assign low       = add10({3'd0, sum[6:0]}, {3'd0, carry[6:0]}, 1'b0);
+  assign top_plain = sum[19:16] + carry[19:16];
+  assign top_carry = sum[19:16] + carry[19:16] + 4'd1;
+  assign top_flags = {top_carry == 4'b0000 || top_carry == 4'b1111, top_carry[3],
+                      top_plain == 4'b0000 || top_plain == 4'b1111, top_plain[3]};
 
   always_ff @(posedge part_clk) begin
-    part_q <= {carry[19:7], sum[19:7], low[7]};
+    part_q <= {top_flags, carry[16:7], sum[16:7], low[7]};
   end
 
   // ---------------------------------------------------------------------------
   // Sum, shift and clip
   // ---------------------------------------------------------------------------
 
-  // Bits 19:7 of the sum, of which 16:7 are the result before the clip.
-  // The top four bits are formed for both carries into them, so the range
-  // check waits only on that carry and not on the whole sum.
-  logic [12:0] sum_high;
-  logic [12:0] carry_high;
+  // Bits 16:7 of the sum are the result before the clip, and the carry
+  // into bit 16 picks the range and sign flags.
+  logic [9:0]  sum_high;
+  logic [9:0]  carry_high;
   // verilator lint_off UNUSEDSIGNAL
   logic [10:0] shifted;
   logic [10:0] middle;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0]  top_plain;
-  logic [3:0]  top_carry;
   logic        in_range;
   logic        below;
   logic [9:0]  clipped;
   logic [9:0]  res_q;
 
-  assign sum_high   = part_q[13:1];
-  assign carry_high = part_q[26:14];
-  assign shifted    = add10(sum_high[9:0], carry_high[9:0], part_q[0]);
+  assign sum_high   = part_q[10:1];
+  assign carry_high = part_q[20:11];
+  assign shifted    = add10(sum_high, carry_high, part_q[0]);
   assign middle     = add10({1'b0, sum_high[8:0]}, {1'b0, carry_high[8:0]}, part_q[0]);
-  assign top_plain  = sum_high[12:9] + carry_high[12:9];
-  assign top_carry  = sum_high[12:9] + carry_high[12:9] + 4'd1;
-  assign in_range   = middle[9] ? (top_carry == 4'b0000 || top_carry == 4'b1111) : (top_plain == 4'b0000 || top_plain == 4'b1111);
-  assign below      = middle[9] ? top_carry[3] : top_plain[3];
+  assign in_range   = middle[9] ? part_q[24] : part_q[22];
+  assign below      = middle[9] ? part_q[23] : part_q[21];
 
   // clip to -512..511, then the inverted sign bit adds the 512
   always_comb begin
