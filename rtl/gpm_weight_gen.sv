@@ -95,15 +95,6 @@ module gpm_weight_gen
     return {carry[7], a ^ b ^ {carry[6:0], carry_in}};
   endfunction
 
-  // three terms reduced to two, then added
-  function automatic logic [15:0] add16_three(logic [15:0] a, logic [15:0] b, logic [15:0] c);
-    logic [15:0] sum;
-    logic [15:0] carry;
-    sum   = a ^ b ^ c;
-    carry = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
-    return add16(sum, carry);
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Clock gates
   // ---------------------------------------------------------------------------
@@ -208,18 +199,18 @@ module gpm_weight_gen
   // Setup sequence
   // ---------------------------------------------------------------------------
 
-  // Five setup stages follow the unit registers, then the word counter runs.
-  // Every setup register loads in each of the five cycles, so each stage
-  // has settled when the next one takes it.
-  logic [4:0] setup_q;
+  // Seven setup stages follow the unit registers, then the word counter
+  // runs. Every setup register loads in each of the seven cycles, so each
+  // stage has settled when the next one takes it.
+  logic [6:0] setup_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      setup_q      <= 5'b00000;
+      setup_q      <= 7'd0;
       setup_busy_q <= 1'b0;
     end else begin
-      setup_q      <= {setup_q[3:0], start};
-      setup_busy_q <= start | (|setup_q[3:0]);
+      setup_q      <= {setup_q[5:0], start};
+      setup_busy_q <= start | (|setup_q[5:0]);
     end
   end
 
@@ -227,40 +218,21 @@ module gpm_weight_gen
   // Setup stage 1: partition table
   // ---------------------------------------------------------------------------
 
-  // The slope along an axis is +-2^k or zero after the flip. The offsets are
-  // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code). The unit fields
-  // are copied here, so that the later stages find them close by.
-  logic [4:0]        angle;
-  logic [4:0]        angle_across;
-  logic [1:0]        distance;
-  logic              shift_h;
-  logic [2:0]        shifted_offset;
-
-  assign angle          = ANGLE[partition_q];
-  assign angle_across   = angle + 5'd8;
-  assign distance       = DISTANCE[partition_q];
-  assign shift_h        = ~((angle[3:0] == 4'd8) | ((angle[3:0] != 4'd0) & (height_code_q >= width_code_q)));
-  assign shifted_offset = angle[4] ? 3'd4 + {1'b0, distance} : 3'd4 - {1'b0, distance};
-
-  logic signed [4:0] dis_x_q;
-  logic signed [4:0] dis_y_q;
-  logic              flip_q;
-  logic [2:0]        fx_q;
-  logic [2:0]        fy_q;
-  logic [1:0]        setup_width_q;
-  logic [1:0]        setup_height_q;
-  logic [2:0]        setup_blend_q;
-  logic              round_extra_q;
-  logic              narrow_q;
-  logic [5:0]        last_row_q;
-  logic [1:0]        last_column_q;
+  // The unit fields are copied here, so that the later stages find them
+  // close by.
+  logic [4:0] angle_q;
+  logic [1:0] distance_q;
+  logic [1:0] setup_width_q;
+  logic [1:0] setup_height_q;
+  logic [2:0] setup_blend_q;
+  logic       round_extra_q;
+  logic       narrow_q;
+  logic [5:0] last_row_q;
+  logic [1:0] last_column_q;
 
   always_ff @(posedge setup_clk) begin
-    dis_x_q        <= DISPLACEMENT[angle];
-    dis_y_q        <= DISPLACEMENT[angle_across];
-    flip_q         <= ~((angle >= 5'd13) & (angle <= 5'd27));
-    fx_q           <= shift_h ? shifted_offset : 3'd4;
-    fy_q           <= shift_h ? 3'd4 : shifted_offset;
+    angle_q        <= ANGLE[partition_q];
+    distance_q     <= DISTANCE[partition_q];
     setup_width_q  <= width_code_q;
     setup_height_q <= height_code_q;
     setup_blend_q  <= blend_code_q;
@@ -271,7 +243,35 @@ module gpm_weight_gen
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 2: slopes and offsets
+  // Setup stage 2: displacements and offset factors
+  // ---------------------------------------------------------------------------
+
+  // The slope along an axis is +-2^k or zero after the flip. The offsets are
+  // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code).
+  logic [4:0]        angle_across;
+  logic              shift_h;
+  logic [2:0]        shifted_offset;
+
+  assign angle_across   = angle_q + 5'd8;
+  assign shift_h        = ~((angle_q[3:0] == 4'd8) | ((angle_q[3:0] != 4'd0) & (setup_height_q >= setup_width_q)));
+  assign shifted_offset = angle_q[4] ? 3'd4 + {1'b0, distance_q} : 3'd4 - {1'b0, distance_q};
+
+  logic signed [4:0] dis_x_q;
+  logic signed [4:0] dis_y_q;
+  logic              flip_q;
+  logic [2:0]        fx_q;
+  logic [2:0]        fy_q;
+
+  always_ff @(posedge setup_clk) begin
+    dis_x_q <= DISPLACEMENT[angle_q];
+    dis_y_q <= DISPLACEMENT[angle_across];
+    flip_q  <= ~((angle_q >= 5'd13) & (angle_q <= 5'd27));
+    fx_q    <= shift_h ? shifted_offset : 3'd4;
+    fy_q    <= shift_h ? 3'd4 : shifted_offset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 3: slopes
   // ---------------------------------------------------------------------------
 
   function automatic logic [2:0] magnitude_log(logic signed [4:0] value);
@@ -310,7 +310,7 @@ module gpm_weight_gen
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 3: axis terms at the first sample
+  // Setup stage 4: axis terms at the first sample
   // ---------------------------------------------------------------------------
 
   // A falling axis is walked from its far end: the counters and lane indices
@@ -352,7 +352,7 @@ module gpm_weight_gen
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 4: axis terms scaled
+  // Setup stage 5: axis terms scaled
   // ---------------------------------------------------------------------------
 
   // Values are 16 times the weight index before rounding, in 16-bit two's
@@ -383,18 +383,25 @@ module gpm_weight_gen
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 5: group constants
+  // Setup stages 6 and 7: group constants
   // ---------------------------------------------------------------------------
 
+  logic [15:0] axes_a_q;
+  logic [15:0] axes_b_q;
   logic [15:0] round_term;
   logic [15:0] constant_a_q;
   logic [15:0] constant_b_q;
 
+  always_ff @(posedge setup_clk) begin
+    axes_a_q <= add16(shift_xa_q, shift_ya_q);
+    axes_b_q <= add16(shift_xb_q, shift_yb_q);
+  end
+
   assign round_term = round_extra_q ? 16'd72 : 16'd64;
 
   always_ff @(posedge setup_clk) begin
-    constant_a_q <= add16_three(shift_xa_q, shift_ya_q, round_term);
-    constant_b_q <= add16_three(shift_xb_q, shift_yb_q, round_term);
+    constant_a_q <= add16(axes_a_q, round_term);
+    constant_b_q <= add16(axes_b_q, round_term);
   end
 
   // ---------------------------------------------------------------------------
@@ -414,7 +421,7 @@ module gpm_weight_gen
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_q <= 1'b0;
-    end else if (setup_q[4]) begin
+    end else if (setup_q[6]) begin
       gen_q <= 1'b1;
     end else if (last_word) begin
       gen_q <= 1'b0;
@@ -425,7 +432,7 @@ module gpm_weight_gen
     if (rst) begin
       row_q    <= 6'd0;
       column_q <= 2'd0;
-    end else if (setup_q[4]) begin
+    end else if (setup_q[6]) begin
       row_q    <= 6'd0;
       column_q <= 2'd0;
     end else if (gen_q) begin
@@ -476,16 +483,16 @@ module gpm_weight_gen
 
   // The column term and the lane offsets share no bit, so the column term
   // joins the offsets in the lane sums instead of the word bases.
-  logic [15:0] base_a_q;
-  logic [15:0] base_b_q;
-  logic [15:0] base_column_q;
-  logic [7:0]  base_address_q;
-  logic        base_last_q;
+  logic [15:0]      base_a_q;
+  logic [15:0]      base_b_q;
+  logic [1:0][15:0] base_column_q;
+  logic [7:0]       base_address_q;
+  logic             base_last_q;
 
   always_ff @(posedge base_clk) begin
     base_a_q       <= add16(constant_a_q, row_term_q);
     base_b_q       <= add16(constant_b_q, row_term_q);
-    base_column_q  <= column_term_q;
+    base_column_q  <= {2{column_term_q}};
     base_address_q <= term_address_q;
   end
 
@@ -527,7 +534,7 @@ module gpm_weight_gen
   always_ff @(posedge low_clk) begin
     low_high_a_q  <= {2{base_a_q[15:8]}};
     low_high_b_q  <= {2{base_b_q[15:8]}};
-    low_column_q  <= {2{base_column_q[15:8]}};
+    low_column_q  <= {base_column_q[1][15:8], base_column_q[0][15:8]};
     low_address_q <= base_address_q;
   end
 
@@ -556,7 +563,7 @@ module gpm_weight_gen
     logic [4:0]  low_b_q;
     logic [7:0]  high_term;
 
-    assign lane_term = base_column_q[7:0] | offset_q[j][7:0];
+    assign lane_term = base_column_q[j / 4][7:0] | offset_q[j][7:0];
     assign low_a     = add8(base_a_q[7:0], lane_term, 1'b0);
     assign low_b     = add8(base_b_q[7:0], lane_term, 1'b0);
 
