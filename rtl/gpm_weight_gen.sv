@@ -489,9 +489,23 @@ module gpm_weight_gen
   logic [7:0]       base_address_q;
   logic             base_last_q;
 
+  // Each base is added as two bytes, the high byte for both carries of the
+  // low byte.
+  function automatic logic [15:0] add16_split(logic [15:0] a, logic [15:0] b);
+    logic [8:0] low;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [8:0] high_plain;
+    logic [8:0] high_carry;
+    // verilator lint_on UNUSEDSIGNAL
+    low        = add8(a[7:0], b[7:0], 1'b0);
+    high_plain = add8(a[15:8], b[15:8], 1'b0);
+    high_carry = add8(a[15:8], b[15:8], 1'b1);
+    return {low[8] ? high_carry[7:0] : high_plain[7:0], low[7:0]};
+  endfunction
+
   always_ff @(posedge base_clk) begin
-    base_a_q       <= add16(constant_a_q, row_term_q);
-    base_b_q       <= add16(constant_b_q, row_term_q);
+    base_a_q       <= add16_split(constant_a_q, row_term_q);
+    base_b_q       <= add16_split(constant_b_q, row_term_q);
     base_column_q  <= {2{column_term_q}};
     base_address_q <= term_address_q;
   end
@@ -510,31 +524,14 @@ module gpm_weight_gen
   // Weight lanes
   // ---------------------------------------------------------------------------
 
-  // clip of a weight index, whose four fraction bits are already dropped
-  function automatic logic [3:0] weight_clip(logic [11:0] index);
-    if (index[11]) begin
-      return 4'd0;
-    end else if ((index[10:4] != 7'd0) || (index[3:0] > 4'd8)) begin
-      return 4'd8;
-    end else begin
-      return index[3:0];
-    end
-  endfunction
-
-  // The lane sums are split at bit 8. The low bytes are added first and keep
-  // bits 7:4 and their carry, and the high bytes follow a cycle later. The
-  // high bytes of the bases are held twice, once for lanes 0-3 and once for
-  // lanes 4-7, to halve their load.
-  logic [1:0][7:0] low_high_a_q;
-  logic [1:0][7:0] low_high_b_q;
-  logic [1:0][7:0] low_column_q;
-  logic [7:0]      low_address_q;
-  logic            low_last_q;
+  // The lane sums are split at bit 8. Both bytes are added in one stage,
+  // which keeps bits 7:4 of the low byte, its carry, and for the high byte
+  // its sign and whether bits 14:8 are all zeros or all ones. The carry
+  // then picks the sign and range of the high byte in the next stage.
+  logic [7:0] low_address_q;
+  logic       low_last_q;
 
   always_ff @(posedge low_clk) begin
-    low_high_a_q  <= {2{base_a_q[15:8]}};
-    low_high_b_q  <= {2{base_b_q[15:8]}};
-    low_column_q  <= {base_column_q[1][15:8], base_column_q[0][15:8]};
     low_address_q <= base_address_q;
   end
 
@@ -551,33 +548,36 @@ module gpm_weight_gen
   // weights 0-7 from base a, 8-15 from base b
   logic [63:0] weights;
 
-  for (genvar j = 0; j < 8; j++) begin : g_weight
-    logic [7:0]  lane_term;
+  for (genvar j = 0; j < 16; j++) begin : g_weight
+    logic [15:0] base;
+    logic [15:0] lane_term;
     // verilator lint_off UNUSEDSIGNAL
-    logic [8:0]  low_a;
-    logic [8:0]  low_b;
-    logic [8:0]  high_a;
-    logic [8:0]  high_b;
+    logic [8:0]  low;
+    logic [8:0]  high;
     // verilator lint_on UNUSEDSIGNAL
-    logic [4:0]  low_a_q;
-    logic [4:0]  low_b_q;
-    logic [7:0]  high_term;
+    logic [7:0]  low_q;
+    logic        carry;
+    logic [3:0]  fraction;
+    logic        negative;
+    logic        over;
 
-    assign lane_term = base_column_q[j / 4][7:0] | offset_q[j][7:0];
-    assign low_a     = add8(base_a_q[7:0], lane_term, 1'b0);
-    assign low_b     = add8(base_b_q[7:0], lane_term, 1'b0);
+    assign base      = (j < 8) ? base_a_q : base_b_q;
+    assign lane_term = base_column_q[(j % 8) / 4] | 16'(offset_q[j % 8]);
+    assign low       = add8(base[7:0], lane_term[7:0], 1'b0);
+    assign high      = add8(base[15:8], lane_term[15:8], 1'b0);
 
     always_ff @(posedge low_clk) begin
-      low_a_q <= low_a[8:4];
-      low_b_q <= low_b[8:4];
+      low_q <= {low[8], low[7:4], high[7], high[6:0] == 7'd0, high[6:0] == 7'h7f};
     end
 
-    assign high_term = low_column_q[j / 4] | {5'd0, offset_q[j][10:8]};
-    assign high_a    = add8(low_high_a_q[j / 4], high_term, low_a_q[4]);
-    assign high_b    = add8(low_high_b_q[j / 4], high_term, low_b_q[4]);
+    // A carry into the high byte flips its sign only when bits 14:8 are all
+    // ones, and clears them then.
+    assign carry    = low_q[7];
+    assign fraction = low_q[6:3];
+    assign negative = carry ? low_q[2] ^ low_q[0] : low_q[2];
+    assign over     = (carry ? ~low_q[0] : ~low_q[1]) | (fraction > 4'd8);
 
-    assign weights[4*j +: 4]      = weight_clip({high_a[7:0], low_a_q[3:0]});
-    assign weights[4*j + 32 +: 4] = weight_clip({high_b[7:0], low_b_q[3:0]});
+    assign weights[4*j +: 4] = negative ? 4'd0 : over ? 4'd8 : fraction;
   end
 
   logic word_valid_q;
