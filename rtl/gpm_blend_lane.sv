@@ -71,36 +71,17 @@ module gpm_blend_lane (
   // Adders
   // ---------------------------------------------------------------------------
 
-  // Parallel-prefix sum. A plain sum here becomes a ripple chain, which is
-  // too slow for the clock.
+  // Sum of two 13-bit values and a carry, cut at bit 6 with the upper part
+  // formed for both carries, so that synthesis cannot make one ripple chain
+  // of it.
   function automatic logic [12:0] add13(logic [12:0] a, logic [12:0] b, logic carry_in);
-    logic [12:0] carry;
-    logic [12:0] propagate;
-    carry     = a & b;
-    propagate = a ^ b;
-    carry[0]  = carry[0] | (propagate[0] & carry_in);
-    for (int span = 1; span < 13; span = span * 2) begin
-      for (int i = 12; i >= span; i--) begin
-        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
-        propagate[i] = propagate[i] & propagate[i - span];
-      end
-    end
-    return a ^ b ^ {carry[11:0], carry_in};
-  endfunction
-
-  function automatic logic [10:0] add10(logic [9:0] a, logic [9:0] b, logic carry_in);
-    logic [9:0] carry;
-    logic [9:0] propagate;
-    carry     = a & b;
-    propagate = a ^ b;
-    carry[0]  = carry[0] | (propagate[0] & carry_in);
-    for (int span = 1; span < 10; span = span * 2) begin
-      for (int i = 9; i >= span; i--) begin
-        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
-        propagate[i] = propagate[i] & propagate[i - span];
-      end
-    end
-    return {carry[9], a ^ b ^ {carry[8:0], carry_in}};
+    logic [6:0] low;
+    logic [6:0] high_plain;
+    logic [6:0] high_carry;
+    low        = {1'b0, a[5:0]} + {1'b0, b[5:0]} + 7'(carry_in);
+    high_plain = a[12:6] + b[12:6];
+    high_carry = a[12:6] + b[12:6] + 7'd1;
+    return {low[6] ? high_carry : high_plain, low[5:0]};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -163,19 +144,19 @@ module gpm_blend_lane (
 
   // A negative fine term is inverted, and its +1 rides in the free low bit
   // of the carry vector. The low seven bits of the sum are added here, and
-  // only their carry goes on. Bits 19:16 of the sum decide the clip, and
-  // are formed here for both carries into bit 16, as range and sign flags.
+  // only their carry goes on. Synthesis turns a long carry into a ripple
+  // chain, so each carry below is cut into short blocks joined by selects.
   logic [19:0] coarse;
   logic [19:0] fine;
   logic [19:0] sum;
   logic [19:0] carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [10:0] low;
+  logic [3:0]  low_first;
+  logic [4:0]  low_plain;
+  logic [4:0]  low_carry;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0]  top_plain;
-  logic [3:0]  top_carry;
-  logic [3:0]  top_flags;
-  logic [24:0] part_q;
+  logic        low_out;
+  logic [26:0] part_q;
 
   logic [19:0] coarse_shift;
   logic [19:0] fine_shift;
@@ -205,39 +186,47 @@ module gpm_blend_lane (
   assign sum   = coarse ^ fine ^ base;
   assign carry = {(coarse[18:0] & fine[18:0]) | (coarse[18:0] & base[18:0]) | (fine[18:0] & base[18:0]), negative_q[0]};
 
-  assign low       = add10({3'd0, sum[6:0]}, {3'd0, carry[6:0]}, 1'b0);
-  assign top_plain = sum[19:16] + carry[19:16];
-  assign top_carry = sum[19:16] + carry[19:16] + 4'd1;
-  assign top_flags = {top_carry == 4'b0000 || top_carry == 4'b1111, top_carry[3],
-                      top_plain == 4'b0000 || top_plain == 4'b1111, top_plain[3]};
+  assign low_first = {1'b0, sum[2:0]} + {1'b0, carry[2:0]};
+  assign low_plain = {1'b0, sum[6:3]} + {1'b0, carry[6:3]};
+  assign low_carry = {1'b0, sum[6:3]} + {1'b0, carry[6:3]} + 5'd1;
+  assign low_out   = low_first[3] ? low_carry[4] : low_plain[4];
 
   always_ff @(posedge part_clk) begin
-    part_q <= {top_flags, carry[16:7], sum[16:7], low[7]};
+    part_q <= {carry[19:7], sum[19:7], low_out};
   end
 
   // ---------------------------------------------------------------------------
   // Sum, shift and clip
   // ---------------------------------------------------------------------------
 
-  // Bits 16:7 of the sum are the result before the clip, and the carry
-  // into bit 16 picks the range and sign flags.
-  logic [9:0]  sum_high;
-  logic [9:0]  carry_high;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [10:0] shifted;
-  logic [10:0] middle;
-  // verilator lint_on UNUSEDSIGNAL
+  // Bits 19:7 of the sum, of which 16:7 are the result before the clip.
+  // Bits 15:11 and 19:16 are formed for both carries into them, so the
+  // range check waits only on the carry into bit 16.
+  logic [12:0] sum_high;
+  logic [12:0] carry_high;
+  logic [4:0]  first;
+  logic [5:0]  second_plain;
+  logic [5:0]  second_carry;
+  logic [5:0]  second;
+  logic [3:0]  top_plain;
+  logic [3:0]  top_carry;
+  logic [9:0]  shifted;
   logic        in_range;
   logic        below;
   logic [9:0]  clipped;
   logic [9:0]  res_q;
 
-  assign sum_high   = part_q[10:1];
-  assign carry_high = part_q[20:11];
-  assign shifted    = add10(sum_high, carry_high, part_q[0]);
-  assign middle     = add10({1'b0, sum_high[8:0]}, {1'b0, carry_high[8:0]}, part_q[0]);
-  assign in_range   = middle[9] ? part_q[24] : part_q[22];
-  assign below      = middle[9] ? part_q[23] : part_q[21];
+  assign sum_high     = part_q[13:1];
+  assign carry_high   = part_q[26:14];
+  assign first        = {1'b0, sum_high[3:0]} + {1'b0, carry_high[3:0]} + 5'(part_q[0]);
+  assign second_plain = {1'b0, sum_high[8:4]} + {1'b0, carry_high[8:4]};
+  assign second_carry = {1'b0, sum_high[8:4]} + {1'b0, carry_high[8:4]} + 6'd1;
+  assign second       = first[4] ? second_carry : second_plain;
+  assign shifted      = {sum_high[9] ^ carry_high[9] ^ second[5], second[4:0], first[3:0]};
+  assign top_plain    = sum_high[12:9] + carry_high[12:9];
+  assign top_carry    = sum_high[12:9] + carry_high[12:9] + 4'd1;
+  assign in_range     = second[5] ? (top_carry == 4'b0000 || top_carry == 4'b1111) : (top_plain == 4'b0000 || top_plain == 4'b1111);
+  assign below        = second[5] ? top_carry[3] : top_plain[3];
 
   // clip to -512..511, then the inverted sign bit adds the 512
   always_comb begin
