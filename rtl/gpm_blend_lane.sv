@@ -71,17 +71,34 @@ module gpm_blend_lane (
   // Adders
   // ---------------------------------------------------------------------------
 
-  // Sum of two 13-bit values and a carry, cut at bit 6 with the upper part
-  // formed for both carries, so that synthesis cannot make one ripple chain
-  // of it.
+  // Parallel-prefix sums
   function automatic logic [12:0] add13(logic [12:0] a, logic [12:0] b, logic carry_in);
-    logic [6:0] low;
-    logic [6:0] high_plain;
-    logic [6:0] high_carry;
-    low        = {1'b0, a[5:0]} + {1'b0, b[5:0]} + 7'(carry_in);
-    high_plain = a[12:6] + b[12:6];
-    high_carry = a[12:6] + b[12:6] + 7'd1;
-    return {low[6] ? high_carry : high_plain, low[5:0]};
+    logic [12:0] carry;
+    logic [12:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    carry[0]  = carry[0] | (propagate[0] & carry_in);
+    for (int span = 1; span < 13; span = span * 2) begin
+      for (int i = 12; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return a ^ b ^ {carry[11:0], carry_in};
+  endfunction
+
+  function automatic logic carry7(logic [6:0] a, logic [6:0] b);
+    logic [6:0] carry;
+    logic [6:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    for (int span = 1; span < 7; span = span * 2) begin
+      for (int i = 6; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return carry[6];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -144,17 +161,11 @@ module gpm_blend_lane (
 
   // A negative fine term is inverted, and its +1 rides in the free low bit
   // of the carry vector. The low seven bits of the sum are added here, and
-  // only their carry goes on. Synthesis turns a long carry into a ripple
-  // chain, so each carry below is cut into short blocks joined by selects.
+  // only their carry goes on.
   logic [19:0] coarse;
   logic [19:0] fine;
   logic [19:0] sum;
   logic [19:0] carry;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [3:0]  low_first;
-  logic [4:0]  low_plain;
-  logic [4:0]  low_carry;
-  // verilator lint_on UNUSEDSIGNAL
   logic        low_out;
   logic [26:0] part_q;
 
@@ -186,10 +197,7 @@ module gpm_blend_lane (
   assign sum   = coarse ^ fine ^ base;
   assign carry = {(coarse[18:0] & fine[18:0]) | (coarse[18:0] & base[18:0]) | (fine[18:0] & base[18:0]), negative_q[0]};
 
-  assign low_first = {1'b0, sum[2:0]} + {1'b0, carry[2:0]};
-  assign low_plain = {1'b0, sum[6:3]} + {1'b0, carry[6:3]};
-  assign low_carry = {1'b0, sum[6:3]} + {1'b0, carry[6:3]} + 5'd1;
-  assign low_out   = low_first[3] ? low_carry[4] : low_plain[4];
+  assign low_out = carry7(sum[6:0], carry[6:0]);
 
   always_ff @(posedge part_clk) begin
     part_q <= {carry[19:7], sum[19:7], low_out};
@@ -201,7 +209,8 @@ module gpm_blend_lane (
 
   // Bits 19:7 of the sum, of which 16:7 are the result before the clip.
   // Bits 15:11 and 19:16 are formed for both carries into them, so the
-  // range check waits only on the carry into bit 16.
+  // range check waits only on the carry into bit 16. Synthesis turns a long
+  // carry into a ripple chain, which these short blocks keep apart.
   logic [12:0] sum_high;
   logic [12:0] carry_high;
   logic [4:0]  first;
