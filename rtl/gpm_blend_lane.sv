@@ -125,21 +125,29 @@ module gpm_blend_lane (
   // With Pe = stored + 8192, Pi = centred + 512 and a = 8 - w_intra the
   // blend sum is a * (stored - 16 * centred) + 128 * centred + 64 + 65536,
   // and the last term becomes the +512 of the result. The difference takes
-  // 17 bits, and its low four bits are those of the stored sample.
+  // 17 bits, and its low four bits are those of the stored sample. Its top
+  // four bits are kept for both carries out of the nine below them, and the
+  // next stage picks one, off the path of its own low carry.
   logic [12:0] stored_high;
   logic [12:0] centred_wide;
-  logic [12:0] difference_high;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [12:0] low_part;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]  difference_plain;
+  logic [3:0]  difference_carry;
 
-  assign stored_high     = 13'($signed(in_q[15:4]));
-  assign centred_wide    = 13'($signed({~intra_q[9], intra_q[8:0]}));
-  assign difference_high = add13(stored_high, ~centred_wide, 1'b1);
+  assign stored_high      = 13'($signed(in_q[15:4]));
+  assign centred_wide     = 13'($signed({~intra_q[9], intra_q[8:0]}));
+  assign low_part         = add13({4'd0, stored_high[8:0]}, {4'd0, ~centred_wide[8:0]}, 1'b1);
+  assign difference_plain = stored_high[12:9] + ~centred_wide[12:9];
+  assign difference_carry = stored_high[12:9] + ~centred_wide[12:9] + 4'd1;
 
   // The factor terms are stored twice, one copy for each half of the
   // partial products, to halve their load.
-  logic [36:0] diff_q;
+  logic [41:0] diff_q;
 
   always_ff @(posedge diff_clk) begin
-    diff_q <= {in_q[20:16], in_q[20:16], ~intra_q[9], intra_q[8:0], difference_high, in_q[3:0]};
+    diff_q <= {in_q[20:16], in_q[20:16], ~intra_q[9], intra_q[8:0], difference_carry, difference_plain, low_part[9:0], in_q[3:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -154,10 +162,10 @@ module gpm_blend_lane (
   logic [19:0] difference;
   logic [19:0] base;
 
-  assign {four_q[1], eight_q[1], one_q[1], two_q[1], negative_q[1]} = diff_q[36:32];
-  assign {four_q[0], eight_q[0], one_q[0], two_q[0], negative_q[0]} = diff_q[31:27];
-  assign difference = 20'($signed(diff_q[16:0]));
-  assign base       = {13'($signed(diff_q[26:17])), 7'd64};
+  assign {four_q[1], eight_q[1], one_q[1], two_q[1], negative_q[1]} = diff_q[41:37];
+  assign {four_q[0], eight_q[0], one_q[0], two_q[0], negative_q[0]} = diff_q[36:32];
+  assign difference = 20'($signed({diff_q[13] ? diff_q[21:18] : diff_q[17:14], diff_q[12:0]}));
+  assign base       = {13'($signed(diff_q[31:22])), 7'd64};
 
   // A negative fine term is inverted, and its +1 rides in the free low bit
   // of the carry vector. The low seven bits of the sum are added here, and
