@@ -230,23 +230,27 @@ module gpm_blend
 
   // The written count is taken a cycle late, which only holds a read back,
   // because the words of the unit's slot stay written until its blend is
-  // done. The start looks at the port itself, since the count of the
-  // previous unit is still in the register then.
+  // done. The sequencer starts a cycle after the start, from the unit
+  // registers, and by then the count register holds the new unit's count.
+  logic start_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       words_q <= 10'd0;
+      start_q <= 1'b0;
     end else begin
       words_q <= words_written;
+      start_q <= start;
     end
   end
 
   always_comb begin
-    if (start) begin
+    if (start_q) begin
       op_next           = '0;
       op_next.next_word = 10'd1;
-      op_next.strip_end = (unit.width_code == 2'd0);
+      op_next.strip_end = narrow_q;
       pending_next      = 1'b1;
-      ready_next        = (words_written != 10'd0);
+      ready_next        = (words_q != 10'd0);
     end else if (drop) begin
       op_next      = flight_q[2];
       pending_next = 1'b1;
