@@ -231,7 +231,7 @@ module gpm_blend_lane (
   logic        in_range;
   logic        below;
   logic [9:0]  clipped;
-  logic [9:0]  res_q;
+  logic [11:0] res_q;
 
   assign sum_high     = part_q[13:1];
   assign carry_high   = part_q[26:14];
@@ -245,21 +245,23 @@ module gpm_blend_lane (
   assign in_range     = second[5] ? (top_carry == 4'b0000 || top_carry == 4'b1111) : (top_plain == 4'b0000 || top_plain == 4'b1111);
   assign below        = second[5] ? top_carry[3] : top_plain[3];
 
+  // The clip select follows the result register, because the wire from the
+  // lanes to the output buffer leaves time for it and this stage does not.
+  always_ff @(posedge res_clk) begin
+    res_q <= {in_range, below, shifted};
+  end
+
   // clip to -512..511, then the inverted sign bit adds the 512
   always_comb begin
-    if (in_range) begin
-      clipped = shifted[9:0];
-    end else if (below) begin
+    if (res_q[11]) begin
+      clipped = res_q[9:0];
+    end else if (res_q[10]) begin
       clipped = 10'h200;
     end else begin
       clipped = 10'h1ff;
     end
   end
 
-  always_ff @(posedge res_clk) begin
-    res_q <= {~clipped[9], clipped[8:0]};
-  end
-
-  assign result = res_q;
+  assign result = {~clipped[9], clipped[8:0]};
 
 endmodule
