@@ -80,13 +80,19 @@ module gpm_weight_gen
     return a ^ b ^ {carry[14:0], 1'b0};
   endfunction
 
-  // three terms reduced to two, then added
-  function automatic logic [15:0] add16_three(logic [15:0] a, logic [15:0] b, logic [15:0] c);
-    logic [15:0] sum;
-    logic [15:0] carry;
-    sum   = a ^ b ^ c;
-    carry = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
-    return add16(sum, carry);
+  function automatic logic [8:0] add8(logic [7:0] a, logic [7:0] b, logic carry_in);
+    logic [7:0] carry;
+    logic [7:0] propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    carry[0]  = carry[0] | (propagate[0] & carry_in);
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int i = 7; i >= span; i--) begin
+        carry[i]     = carry[i] | (propagate[i] & carry[i - span]);
+        propagate[i] = propagate[i] & propagate[i - span];
+      end
+    end
+    return {carry[7], a ^ b ^ {carry[6:0], carry_in}};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -97,12 +103,14 @@ module gpm_weight_gen
   logic setup_clk;
   logic term_clk;
   logic base_clk;
+  logic low_clk;
   logic bank_clk [2];
   logic read_clk;
   logic setup_busy_q;
   logic gen_q;
   logic term_valid_q;
   logic base_valid_q;
+  logic low_valid_q;
   logic read_fetch_q;
   logic slot_q;
 
@@ -138,9 +146,17 @@ module gpm_weight_gen
     .gated_clk   (base_clk)
   );
 
+  gpm_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (base_valid_q),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
   gpm_clock_gate u_gate_bank0 (
     .clk         (clk),
-    .enable      (base_valid_q & ~slot_q),
+    .enable      (low_valid_q & ~slot_q),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (bank_clk[0])
@@ -148,7 +164,7 @@ module gpm_weight_gen
 
   gpm_clock_gate u_gate_bank1 (
     .clk         (clk),
-    .enable      (base_valid_q & slot_q),
+    .enable      (low_valid_q & slot_q),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (bank_clk[1])
@@ -166,64 +182,97 @@ module gpm_weight_gen
   // Unit registers
   // ---------------------------------------------------------------------------
 
-  logic [4:0] angle_q;
-  logic [1:0] distance_q;
+  logic [5:0] partition_q;
   logic [1:0] width_code_q;
   logic [1:0] height_code_q;
   logic [2:0] blend_code_q;
 
   always_ff @(posedge unit_clk) begin
-    angle_q       <= ANGLE[unit.partition];
-    distance_q    <= DISTANCE[unit.partition];
+    partition_q   <= unit.partition;
     width_code_q  <= unit.width_code;
     height_code_q <= unit.height_code;
     blend_code_q  <= unit.blend_code;
     slot_q        <= slot;
   end
 
-  logic narrow;
-
-  assign narrow = (width_code_q == 2'd0);
-
   // ---------------------------------------------------------------------------
   // Setup sequence
   // ---------------------------------------------------------------------------
 
-  // three setup stages after the unit registers, then the word counter runs
-  logic [2:0] setup_q;
+  // Seven setup stages follow the unit registers, then the word counter
+  // runs. Every setup register loads in each of the seven cycles, so each
+  // stage has settled when the next one takes it.
+  logic [6:0] setup_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      setup_q      <= 3'b000;
+      setup_q      <= 7'd0;
       setup_busy_q <= 1'b0;
     end else begin
-      setup_q      <= {setup_q[1:0], start};
-      setup_busy_q <= start | setup_q[0] | setup_q[1];
+      setup_q      <= {setup_q[5:0], start};
+      setup_busy_q <= start | (|setup_q[5:0]);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 1: slopes and offsets
+  // Setup stage 1: partition table
+  // ---------------------------------------------------------------------------
+
+  // The unit fields are copied here, so that the later stages find them
+  // close by.
+  logic [4:0] angle_q;
+  logic [1:0] distance_q;
+  logic [1:0] setup_width_q;
+  logic [1:0] setup_height_q;
+  logic [2:0] setup_blend_q;
+  logic       round_extra_q;
+  logic       narrow_q;
+  logic [5:0] last_row_q;
+  logic [1:0] last_column_q;
+
+  always_ff @(posedge setup_clk) begin
+    angle_q        <= ANGLE[partition_q];
+    distance_q     <= DISTANCE[partition_q];
+    setup_width_q  <= width_code_q;
+    setup_height_q <= height_code_q;
+    setup_blend_q  <= blend_code_q;
+    round_extra_q  <= (blend_code_q != 3'd0);
+    narrow_q       <= (width_code_q == 2'd0);
+    last_row_q     <= (6'd8 << height_code_q) - ((width_code_q == 2'd0) ? 6'd3 : 6'd1);
+    last_column_q  <= (width_code_q == 2'd0) ? 2'd0 : (2'd1 << (width_code_q - 2'd1)) - 2'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 2: displacements and offset factors
   // ---------------------------------------------------------------------------
 
   // The slope along an axis is +-2^k or zero after the flip. The offsets are
   // kept as 2|ox| and 2|oy|, with ox = -(fx << width_code).
-  logic signed [4:0] dis_x;
-  logic signed [4:0] dis_y;
-  logic              flip;
+  logic [4:0]        angle_across;
   logic              shift_h;
   logic [2:0]        shifted_offset;
-  logic [2:0]        log_x;
-  logic [2:0]        log_y;
-  logic [2:0]        fx;
-  logic [2:0]        fy;
 
-  assign dis_x   = DISPLACEMENT[angle_q];
-  assign dis_y   = DISPLACEMENT[angle_q + 5'd8];
-  assign flip    = ~((angle_q >= 5'd13) & (angle_q <= 5'd27));
-  assign shift_h = ~((angle_q[3:0] == 4'd8) | ((angle_q[3:0] != 4'd0) & (height_code_q >= width_code_q)));
-
+  assign angle_across   = angle_q + 5'd8;
+  assign shift_h        = ~((angle_q[3:0] == 4'd8) | ((angle_q[3:0] != 4'd0) & (setup_height_q >= setup_width_q)));
   assign shifted_offset = angle_q[4] ? 3'd4 + {1'b0, distance_q} : 3'd4 - {1'b0, distance_q};
+
+  logic signed [4:0] dis_x_q;
+  logic signed [4:0] dis_y_q;
+  logic              flip_q;
+  logic [2:0]        fx_q;
+  logic [2:0]        fy_q;
+
+  always_ff @(posedge setup_clk) begin
+    dis_x_q <= DISPLACEMENT[angle_q];
+    dis_y_q <= DISPLACEMENT[angle_across];
+    flip_q  <= ~((angle_q >= 5'd13) & (angle_q <= 5'd27));
+    fx_q    <= shift_h ? shifted_offset : 3'd4;
+    fy_q    <= shift_h ? 3'd4 : shifted_offset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 3: slopes
+  // ---------------------------------------------------------------------------
 
   function automatic logic [2:0] magnitude_log(logic signed [4:0] value);
     case (value)
@@ -234,10 +283,11 @@ module gpm_weight_gen
     endcase
   endfunction
 
-  assign log_x = magnitude_log(dis_x);
-  assign log_y = magnitude_log(dis_y);
-  assign fx    = shift_h ? shifted_offset : 3'd4;
-  assign fy    = shift_h ? 3'd4 : shifted_offset;
+  logic [2:0] log_x;
+  logic [2:0] log_y;
+
+  assign log_x = magnitude_log(dis_x_q);
+  assign log_y = magnitude_log(dis_y_q);
 
   logic       zero_x_q;
   logic       neg_x_q;
@@ -249,18 +299,18 @@ module gpm_weight_gen
   logic [6:0] twice_oy_q;
 
   always_ff @(posedge setup_clk) begin
-    zero_x_q   <= (dis_x == 5'sd0);
-    neg_x_q    <= flip ? dis_x[4] : (dis_x > 5'sd0);
-    gain_x_q   <= log_x + 3'd4 - blend_code_q;
-    zero_y_q   <= (dis_y == 5'sd0);
-    neg_y_q    <= flip ? dis_y[4] : (dis_y > 5'sd0);
-    gain_y_q   <= log_y + 3'd4 - blend_code_q;
-    twice_ox_q <= 7'(fx) << (3'(width_code_q) + 3'd1);
-    twice_oy_q <= 7'(fy) << (3'(height_code_q) + 3'd1);
+    zero_x_q   <= (dis_x_q == 5'sd0);
+    neg_x_q    <= flip_q ? dis_x_q[4] : (dis_x_q > 5'sd0);
+    gain_x_q   <= log_x + 3'd4 - setup_blend_q;
+    zero_y_q   <= (dis_y_q == 5'sd0);
+    neg_y_q    <= flip_q ? dis_y_q[4] : (dis_y_q > 5'sd0);
+    gain_y_q   <= log_y + 3'd4 - setup_blend_q;
+    twice_ox_q <= 7'(fx_q) << (3'(setup_width_q) + 3'd1);
+    twice_oy_q <= 7'(fy_q) << (3'(setup_height_q) + 3'd1);
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 2: axis terms at the first sample
+  // Setup stage 4: axis terms at the first sample
   // ---------------------------------------------------------------------------
 
   // A falling axis is walked from its far end: the counters and lane indices
@@ -280,7 +330,7 @@ module gpm_weight_gen
   assign term_ya  = neg_y_q ? twice_oy - 9'sd127 : 9'sd1 - twice_oy;
 
   always_comb begin
-    if (narrow) begin
+    if (narrow_q) begin
       term_xb = term_xa;
       term_yb = neg_y_q ? twice_oy - 9'sd131 : 9'sd5 - twice_oy;
     end else begin
@@ -288,6 +338,22 @@ module gpm_weight_gen
       term_yb = term_ya;
     end
   end
+
+  logic signed [8:0] term_xa_q;
+  logic signed [8:0] term_xb_q;
+  logic signed [8:0] term_ya_q;
+  logic signed [8:0] term_yb_q;
+
+  always_ff @(posedge setup_clk) begin
+    term_xa_q <= term_xa;
+    term_xb_q <= term_xb;
+    term_ya_q <= term_ya;
+    term_yb_q <= term_yb;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Setup stage 5: axis terms scaled
+  // ---------------------------------------------------------------------------
 
   // Values are 16 times the weight index before rounding, in 16-bit two's
   // complement. Only the final lane sums must fit, so wrap-around is intended.
@@ -310,25 +376,32 @@ module gpm_weight_gen
   end
 
   always_ff @(posedge setup_clk) begin
-    shift_xa_q <= zero_x_q ? 16'd0 : 16'(term_xa) << gain_x_q;
-    shift_xb_q <= zero_x_q ? 16'd0 : 16'(term_xb) << gain_x_q;
-    shift_ya_q <= zero_y_q ? 16'd0 : 16'(term_ya) << gain_y_q;
-    shift_yb_q <= zero_y_q ? 16'd0 : 16'(term_yb) << gain_y_q;
+    shift_xa_q <= zero_x_q ? 16'd0 : 16'(term_xa_q) << gain_x_q;
+    shift_xb_q <= zero_x_q ? 16'd0 : 16'(term_xb_q) << gain_x_q;
+    shift_ya_q <= zero_y_q ? 16'd0 : 16'(term_ya_q) << gain_y_q;
+    shift_yb_q <= zero_y_q ? 16'd0 : 16'(term_yb_q) << gain_y_q;
   end
 
   // ---------------------------------------------------------------------------
-  // Setup stage 3: group constants
+  // Setup stages 6 and 7: group constants
   // ---------------------------------------------------------------------------
 
+  logic [15:0] axes_a_q;
+  logic [15:0] axes_b_q;
   logic [15:0] round_term;
   logic [15:0] constant_a_q;
   logic [15:0] constant_b_q;
 
-  assign round_term = (blend_code_q == 3'd0) ? 16'd64 : 16'd72;
+  always_ff @(posedge setup_clk) begin
+    axes_a_q <= add16(shift_xa_q, shift_ya_q);
+    axes_b_q <= add16(shift_xb_q, shift_yb_q);
+  end
+
+  assign round_term = round_extra_q ? 16'd72 : 16'd64;
 
   always_ff @(posedge setup_clk) begin
-    constant_a_q <= add16_three(shift_xa_q, shift_ya_q, round_term);
-    constant_b_q <= add16_three(shift_xb_q, shift_yb_q, round_term);
+    constant_a_q <= add16(axes_a_q, round_term);
+    constant_b_q <= add16(axes_b_q, round_term);
   end
 
   // ---------------------------------------------------------------------------
@@ -339,20 +412,16 @@ module gpm_weight_gen
   // rows 0, 1, 4, 5, 8 and so on.
   logic [5:0] row_q;
   logic [1:0] column_q;
-  logic [5:0] last_row;
-  logic [1:0] last_column;
   logic       last_word;
   logic [7:0] word_address;
 
-  assign last_row     = (6'd8 << height_code_q) - (narrow ? 6'd3 : 6'd1);
-  assign last_column  = narrow ? 2'd0 : (2'd1 << (width_code_q - 2'd1)) - 2'd1;
-  assign last_word    = (row_q == last_row) & (column_q == last_column);
-  assign word_address = narrow ? {1'b0, row_q[5:2], row_q[0], 2'b00} : {row_q, column_q};
+  assign last_word    = (row_q == last_row_q) & (column_q == last_column_q);
+  assign word_address = narrow_q ? {1'b0, row_q[5:2], row_q[0], 2'b00} : {row_q, column_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_q <= 1'b0;
-    end else if (setup_q[2]) begin
+    end else if (setup_q[6]) begin
       gen_q <= 1'b1;
     end else if (last_word) begin
       gen_q <= 1'b0;
@@ -363,13 +432,13 @@ module gpm_weight_gen
     if (rst) begin
       row_q    <= 6'd0;
       column_q <= 2'd0;
-    end else if (setup_q[2]) begin
+    end else if (setup_q[6]) begin
       row_q    <= 6'd0;
       column_q <= 2'd0;
     end else if (gen_q) begin
-      if (narrow) begin
+      if (narrow_q) begin
         row_q <= row_q[0] ? row_q + 6'd3 : row_q + 6'd1;
-      end else if (column_q == last_column) begin
+      end else if (column_q == last_column_q) begin
         row_q    <= row_q + 6'd1;
         column_q <= 2'd0;
       end else begin
@@ -412,14 +481,32 @@ module gpm_weight_gen
   // Word bases
   // ---------------------------------------------------------------------------
 
-  logic [15:0] base_a_q;
-  logic [15:0] base_b_q;
-  logic [7:0]  base_address_q;
-  logic        base_last_q;
+  // The column term and the lane offsets share no bit, so the column term
+  // joins the offsets in the lane sums instead of the word bases.
+  logic [15:0]      base_a_q;
+  logic [15:0]      base_b_q;
+  logic [1:0][15:0] base_column_q;
+  logic [7:0]       base_address_q;
+  logic             base_last_q;
+
+  // Each base is added as two bytes, the high byte for both carries of the
+  // low byte.
+  function automatic logic [15:0] add16_split(logic [15:0] a, logic [15:0] b);
+    logic [8:0] low;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [8:0] high_plain;
+    logic [8:0] high_carry;
+    // verilator lint_on UNUSEDSIGNAL
+    low        = add8(a[7:0], b[7:0], 1'b0);
+    high_plain = add8(a[15:8], b[15:8], 1'b0);
+    high_carry = add8(a[15:8], b[15:8], 1'b1);
+    return {low[8] ? high_carry[7:0] : high_plain[7:0], low[7:0]};
+  endfunction
 
   always_ff @(posedge base_clk) begin
-    base_a_q       <= add16_three(constant_a_q, column_term_q, row_term_q);
-    base_b_q       <= add16_three(constant_b_q, column_term_q, row_term_q);
+    base_a_q       <= add16_split(constant_a_q, row_term_q);
+    base_b_q       <= add16_split(constant_b_q, row_term_q);
+    base_column_q  <= {2{column_term_q}};
     base_address_q <= term_address_q;
   end
 
@@ -437,31 +524,60 @@ module gpm_weight_gen
   // Weight lanes
   // ---------------------------------------------------------------------------
 
-  // clip of a weight index, whose four fraction bits are already dropped
-  function automatic logic [3:0] weight_clip(logic [11:0] index);
-    if (index[11]) begin
-      return 4'd0;
-    end else if (index[10:0] > 11'd8) begin
-      return 4'd8;
+  // The lane sums are split at bit 8. Both bytes are added in one stage,
+  // which keeps bits 7:4 of the low byte, its carry, and for the high byte
+  // its sign and whether bits 14:8 are all zeros or all ones. The carry
+  // then picks the sign and range of the high byte in the next stage.
+  logic [7:0] low_address_q;
+  logic       low_last_q;
+
+  always_ff @(posedge low_clk) begin
+    low_address_q <= base_address_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid_q <= 1'b0;
+      low_last_q  <= 1'b0;
     end else begin
-      return index[3:0];
+      low_valid_q <= base_valid_q;
+      low_last_q  <= base_last_q;
     end
-  endfunction
+  end
 
   // weights 0-7 from base a, 8-15 from base b
   logic [63:0] weights;
 
-  for (genvar j = 0; j < 8; j++) begin : g_weight
+  for (genvar j = 0; j < 16; j++) begin : g_weight
+    logic [15:0] base;
+    logic [15:0] lane_term;
     // verilator lint_off UNUSEDSIGNAL
-    logic [15:0] sum_a;
-    logic [15:0] sum_b;
+    logic [8:0]  low;
+    logic [8:0]  high;
     // verilator lint_on UNUSEDSIGNAL
+    logic [7:0]  low_q;
+    logic        carry;
+    logic [3:0]  fraction;
+    logic        negative;
+    logic        over;
 
-    assign sum_a = add16(base_a_q, 16'(offset_q[j]));
-    assign sum_b = add16(base_b_q, 16'(offset_q[j]));
+    assign base      = (j < 8) ? base_a_q : base_b_q;
+    assign lane_term = base_column_q[(j % 8) / 4] | 16'(offset_q[j % 8]);
+    assign low       = add8(base[7:0], lane_term[7:0], 1'b0);
+    assign high      = add8(base[15:8], lane_term[15:8], 1'b0);
 
-    assign weights[4*j +: 4]      = weight_clip(sum_a[15:4]);
-    assign weights[4*j + 32 +: 4] = weight_clip(sum_b[15:4]);
+    always_ff @(posedge low_clk) begin
+      low_q <= {low[8], low[7:4], high[7], high[6:0] == 7'd0, high[6:0] == 7'h7f};
+    end
+
+    // A carry into the high byte flips its sign only when bits 14:8 are all
+    // ones, and clears them then.
+    assign carry    = low_q[7];
+    assign fraction = low_q[6:3];
+    assign negative = carry ? low_q[2] ^ low_q[0] : low_q[2];
+    assign over     = (carry ? ~low_q[0] : ~low_q[1]) | (fraction > 4'd8);
+
+    assign weights[4*j +: 4] = negative ? 4'd0 : over ? 4'd8 : fraction;
   end
 
   logic word_valid_q;
@@ -474,8 +590,8 @@ module gpm_weight_gen
       word_last_q  <= 1'b0;
       done_q       <= 1'b0;
     end else begin
-      word_valid_q <= base_valid_q;
-      word_last_q  <= base_last_q;
+      word_valid_q <= low_valid_q;
+      word_last_q  <= low_last_q;
       done_q       <= word_valid_q & word_last_q;
     end
   end
@@ -497,7 +613,7 @@ module gpm_weight_gen
     logic [7:0]  address_q;
     logic [63:0] data_q;
 
-    assign write = base_valid_q & (slot_q == 1'(k));
+    assign write = low_valid_q & (slot_q == 1'(k));
     assign read  = rd_valid & (rd_slot == 1'(k));
 
     always_ff @(posedge clk) begin
@@ -512,7 +628,7 @@ module gpm_weight_gen
 
     always_ff @(posedge clk) begin
       if (write || read) begin
-        address_q <= write ? base_address_q : rd_addr;
+        address_q <= write ? low_address_q : rd_addr;
       end
     end
 
@@ -580,9 +696,9 @@ module gpm_weight_gen
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(base_valid_q && rd_valid && rd_slot == slot_q))
+      assert (!(low_valid_q && rd_valid && rd_slot == slot_q))
         else $error("mask read met a mask write on one macro");
-      assert (!(start && (setup_busy_q || gen_q || term_valid_q || base_valid_q || word_valid_q)))
+      assert (!(start && (setup_busy_q || gen_q || term_valid_q || base_valid_q || low_valid_q || word_valid_q)))
         else $error("weight generation started while a mask is in progress");
     end
   end
