@@ -957,6 +957,7 @@ module gpm_intra #(
 
   logic [7:0]  main_ready_q;
   logic [6:0]  side_ready_q;
+  logic signed [9:0] side_ready_negative_q;
   logic        corner_ok_q;
   logic        main_fill_ok_q;
   logic        side_fill_ok_q;
@@ -975,6 +976,7 @@ module gpm_intra #(
     if (rst || param_load) begin
       main_ready_q      <= 8'd0;
       side_ready_q      <= 7'd0;
+      side_ready_negative_q <= 10'sd0;
       corner_ok_q       <= 1'b0;
       main_fill_ok_q    <= 1'b0;
       side_fill_ok_q    <= 1'b0;
@@ -989,7 +991,8 @@ module gpm_intra #(
         main_ready_q <= place_main_limit_q;
       end
       if (place_side_q) begin
-        side_ready_q <= place_side_limit_q;
+        side_ready_q          <= place_side_limit_q;
+        side_ready_negative_q <= -$signed({3'b000, place_side_limit_q});
       end
       if (place_corner_q || place_corner_fill_q) begin
         corner_ok_q <= 1'b1;
@@ -1040,8 +1043,6 @@ module gpm_intra #(
   logic        dc_ok;
   logic [17:0] dc_total;
   logic [3:0]  dc_shift;
-  logic [17:0] dc_rounded;
-  logic [9:0]  dc_value;
 
   assign dc_row_need    = (width_c_q <= 7'd8) ? 4'd1 : 4'(width_c_q >> 3);
   assign dc_column_need = (height_c_q <= 7'd8) ? 4'd1 : 4'(height_c_q >> 3);
@@ -1064,8 +1065,6 @@ module gpm_intra #(
       dc_total = column_part;
       dc_shift = 4'(log_height_c_q);
     end
-    dc_rounded = (dc_total + (18'd1 << (dc_shift - 4'd1))) >> dc_shift;
-    dc_value   = dc_rounded[9:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -1230,45 +1229,55 @@ module gpm_intra #(
   // Position stage
   // ---------------------------------------------------------------------------
 
-  logic [7:0] position_first [0:LANES-1];
-  logic [7:0] position_last  [0:LANES-1];
-  logic [4:0] position_phase [0:LANES-1];
+  // Taps are indexed from the corner of the reference window, so the window
+  // offset of the unit drops out of every order and readiness compare.
+  logic signed [9:0] index_first [0:LANES-1];
+  logic signed [9:0] index_last  [0:LANES-1];
+  logic [4:0]        index_phase [0:LANES-1];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic signed [11:0] whole;
-      logic [4:0]         fraction;
-      logic [5:0]         along;
-      whole    = 12'(step_q[k] >>> 5);
+      logic signed [9:0] whole;
+      logic [4:0]        fraction;
+      logic [5:0]        along;
+      whole    = 10'(step_q[k] >>> 5);
       fraction = step_q[k][4:0];
       along    = vertical_q ? step_x_q[k] : step_y_q[k];
       if (dc_q) begin
-        position_first[k] = 8'd0;
-        position_last[k]  = 8'd0;
-        position_phase[k] = 5'd0;
+        index_first[k] = 10'sd0;
+        index_last[k]  = 10'sd0;
+        index_phase[k] = 5'd0;
       end else if (planar_q) begin
-        position_first[k] = 8'd65 + 8'(step_x_q[k]);
-        position_last[k]  = 8'd65 + 8'(step_x_q[k]);
-        position_phase[k] = 5'd0;
+        index_first[k] = 10'(step_x_q[k]) + 10'sd1;
+        index_last[k]  = 10'(step_x_q[k]) + 10'sd1;
+        index_phase[k] = 5'd0;
       end else begin
-        position_first[k] = 8'(12'(offset_q) + 12'(along) + whole + 12'(fraction == 5'd0));
-        position_last[k]  = position_first[k] + ((fraction == 5'd0) ? 8'd0 : 8'd3);
-        position_phase[k] = fraction;
+        index_first[k] = 10'(along) + whole + 10'(fraction == 5'd0);
+        index_last[k]  = 10'(along) + whole + ((fraction == 5'd0) ? 10'sd1 : 10'sd3);
+        index_phase[k] = fraction;
       end
     end
   end
 
-  logic             order_valid_q;
-  logic [1:0]       order_comp_q;
-  logic             order_first_q;
-  logic [7:0]       order_first_position_q [0:LANES-1];
-  logic [7:0]       order_last_position_q  [0:LANES-1];
-  logic [4:0]       order_phase_q          [0:LANES-1];
-  logic [5:0]       order_x_q              [0:LANES-1];
-  logic [5:0]       order_y_q              [0:LANES-1];
-  logic             order_lower_q          [0:LANES-1][0:LANES-1];
-  logic             order_span_q           [0:LANES-1][0:LANES-1];
-  logic             order_done;
+  // Lane i goes before lane j when its first tap is lower, and the lower
+  // index wins a tie. Only pairs i < j are kept.
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  function automatic int pair_of(input int i, input int j);
+    return i * LANES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  logic              order_valid_q;
+  logic [1:0]        order_comp_q;
+  logic              order_first_q;
+  logic signed [9:0] order_first_index_q [0:LANES-1];
+  logic signed [9:0] order_last_index_q  [0:LANES-1];
+  logic [4:0]        order_phase_q       [0:LANES-1];
+  logic [5:0]        order_x_q           [0:LANES-1];
+  logic [5:0]        order_y_q           [0:LANES-1];
+  logic [PAIRS-1:0]  order_before_q;
+  logic              order_span_q        [0:LANES-1][0:LANES-1];
+  logic              order_done;
 
   assign step_take = step_valid_q & (~order_valid_q | order_done);
 
@@ -1282,21 +1291,23 @@ module gpm_intra #(
     end
   end
 
-  // Lane i is taken before lane j when its first position is lower, and a
-  // lane fits the segment of lane i when its last tap is within 23 of it.
+  // A lane fits the segment of lane i when its last tap is within 23 of the
+  // first tap of lane i.
   always_ff @(posedge clk) begin
     if (step_take) begin
       order_comp_q  <= step_comp_q;
       order_first_q <= step_first_q;
       for (int k = 0; k < LANES; k++) begin
-        order_first_position_q[k] <= position_first[k];
-        order_last_position_q[k]  <= position_last[k];
-        order_phase_q[k]          <= position_phase[k];
-        order_x_q[k]              <= step_x_q[k];
-        order_y_q[k]              <= step_y_q[k];
+        order_first_index_q[k] <= index_first[k];
+        order_last_index_q[k]  <= index_last[k];
+        order_phase_q[k]       <= index_phase[k];
+        order_x_q[k]           <= step_x_q[k];
+        order_y_q[k]           <= step_y_q[k];
         for (int i = 0; i < LANES; i++) begin
-          order_lower_q[i][k] <= (i < k) ? position_first[i] <= position_first[k] : position_first[i] < position_first[k];
-          order_span_q[k][i]  <= ($signed({1'b0, position_last[k]}) - $signed({1'b0, position_first[i]}) <= 9'sd23) & (~planar_q | (step_y_q[k] == step_y_q[i]));
+          if (k < i) begin
+            order_before_q[pair_of(k, i)] <= index_first[k] <= index_first[i];
+          end
+          order_span_q[k][i] <= (11'(index_last[k]) - 11'(index_first[i]) <= 11'sd23) & (~planar_q | (step_y_q[k] == step_y_q[i]));
         end
       end
     end
@@ -1306,35 +1317,41 @@ module gpm_intra #(
   // Segment issue
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0] pending_q;
-  logic             started_q;
-  logic [LANES-1:0] lowest;
-  logic [LANES-1:0] serve;
-  logic [7:0]       base;
-  logic [5:0]       base_row;
-  logic [LANES-1:0] lane_ready;
-  logic             all_ready;
-  logic             credit_ok;
-  logic             issue;
-  logic             blocked;
-  logic             issue_here;
-  logic [3:0]       outstanding_q;
-  logic             d_valid_q;
+  logic [LANES-1:0]  pending_q;
+  logic              started_q;
+  logic [LANES-1:0]  lowest;
+  logic [LANES-1:0]  serve;
+  logic signed [9:0] base_index;
+  logic [5:0]        base_row;
+  logic [LANES-1:0]  lane_ready;
+  logic              all_ready;
+  logic              credit_ok;
+  logic              issue;
+  logic              blocked;
+  logic              issue_here;
+  logic [3:0]        outstanding_q;
+  logic              d_valid_q;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lowest[i] = pending_q[i];
       for (int j = 0; j < LANES; j++) begin
-        if ((j != i) && pending_q[j] && !order_lower_q[i][j]) begin
-          lowest[i] = 1'b0;
+        if (j < i) begin
+          if (pending_q[j] && order_before_q[pair_of(j, i)]) begin
+            lowest[i] = 1'b0;
+          end
+        end else if (j > i) begin
+          if (pending_q[j] && !order_before_q[pair_of(i, j)]) begin
+            lowest[i] = 1'b0;
+          end
         end
       end
     end
-    base     = 8'd0;
-    base_row = 6'd0;
+    base_index = 10'sd0;
+    base_row   = 6'd0;
     for (int i = 0; i < LANES; i++) begin
-      base     = base | ({8{lowest[i]}} & order_first_position_q[i]);
-      base_row = base_row | ({6{lowest[i]}} & order_y_q[i]);
+      base_index = base_index | ({10{lowest[i]}} & order_first_index_q[i]);
+      base_row   = base_row | ({6{lowest[i]}} & order_y_q[i]);
     end
     for (int k = 0; k < LANES; k++) begin
       serve[k] = 1'b0;
@@ -1346,34 +1363,41 @@ module gpm_intra #(
   end
 
   // A lane is ready when each window position from its first to its last
-  // tap holds its sample, read from the run pointers of the component.
+  // tap holds its sample, read from the run pointers of the component. The
+  // main run waits only while it is short of its count.
+  logic              main_short;
+  logic signed [9:0] main_count_index;
+  logic signed [9:0] main_ready_index;
+
+  assign main_short       = main_count_q > main_ready_q;
+  assign main_count_index = $signed({2'b00, main_count_q});
+  assign main_ready_index = $signed({2'b00, main_ready_q});
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic signed [9:0] first_index;
       logic signed [9:0] last_index;
-      logic signed [9:0] real_end;
       logic              ok;
-      first_index = $signed({2'b00, order_first_position_q[k]}) - $signed({2'b00, offset_q});
-      last_index  = $signed({2'b00, order_last_position_q[k]}) - $signed({2'b00, offset_q});
-      real_end    = (last_index < $signed({2'b00, main_count_q})) ? last_index : $signed({2'b00, main_count_q});
+      first_index = order_first_index_q[k];
+      last_index  = order_last_index_q[k];
       ok          = 1'b1;
-      if ((first_index < 10'sd0) && !side_fill_ok_q && ((-first_index) > $signed({3'b000, side_ready_q}))) begin
+      if (!side_fill_ok_q && (first_index < side_ready_negative_q)) begin
         ok = 1'b0;
       end
       if ((first_index <= 10'sd0) && (last_index >= 10'sd0) && !corner_ok_q) begin
         ok = 1'b0;
       end
-      if ((last_index >= 10'sd1) && (real_end >= first_index) && (real_end >= 10'sd1) && (real_end > $signed({2'b00, main_ready_q}))) begin
+      if (main_short && (last_index > main_ready_index) && (first_index <= main_count_index)) begin
         ok = 1'b0;
       end
-      if ((last_index > $signed({2'b00, main_count_q})) && !main_fill_ok_q) begin
+      if ((last_index > main_count_index) && !main_fill_ok_q) begin
         ok = 1'b0;
       end
       if (planar_q) begin
         if (!far_right_ok_q || !far_below_ok_q) begin
           ok = 1'b0;
         end
-        if (!side_fill_ok_q && (7'(order_y_q[k]) + 7'd1 > side_ready_q)) begin
+        if (!side_fill_ok_q && (7'(order_y_q[k]) >= side_ready_q)) begin
           ok = 1'b0;
         end
       end
@@ -1422,15 +1446,22 @@ module gpm_intra #(
   // Select stage
   // ---------------------------------------------------------------------------
 
+  // The select registers load in every cycle because they are read only in
+  // the cycle after an issue, and the issue would otherwise enable hundreds
+  // of them at the end of the longest control path.
   logic [LANES-1:0] d_serve_q;
   logic [7:0]       d_base_q;
+  logic [4:0]       d_base_index_q;
   logic [5:0]       d_row_q;
   logic             d_last_q;
-  logic [7:0]       d_first_q [0:LANES-1];
+  logic [4:0]       d_first_q [0:LANES-1];
   logic [4:0]       d_phase_q [0:LANES-1];
   logic [5:0]       d_x_q     [0:LANES-1];
   logic [5:0]       d_y_q     [0:LANES-1];
-  logic [9:0]       d_dc_q;
+  logic [17:0]      d_dc_total_q;
+  logic [3:0]       d_dc_shift_q;
+  logic [17:0]      d_dc_rounded;
+  logic [9:0]       d_dc_value;
 
   always_ff @(posedge clk) begin
     if (rst || unit_load) begin
@@ -1441,21 +1472,23 @@ module gpm_intra #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      d_serve_q <= serve;
-      d_base_q  <= base;
-      d_row_q   <= base_row;
-      d_last_q  <= (pending_q & ~serve) == '0;
-      d_dc_q    <= dc_value;
-      for (int k = 0; k < LANES; k++) begin
-        d_first_q[k] <= order_first_position_q[k];
-        d_phase_q[k] <= order_phase_q[k];
-        d_x_q[k]     <= order_x_q[k];
-        d_y_q[k]     <= order_y_q[k];
-      end
+    d_serve_q      <= serve;
+    d_base_q       <= 8'(offset_q) + 8'(base_index);
+    d_base_index_q <= 5'(base_index);
+    d_row_q        <= base_row;
+    d_last_q       <= (pending_q & ~serve) == '0;
+    d_dc_total_q   <= dc_total;
+    d_dc_shift_q   <= dc_shift;
+    for (int k = 0; k < LANES; k++) begin
+      d_first_q[k] <= 5'(order_first_index_q[k]);
+      d_phase_q[k] <= order_phase_q[k];
+      d_x_q[k]     <= order_x_q[k];
+      d_y_q[k]     <= order_y_q[k];
     end
   end
 
+  assign d_dc_rounded  = (d_dc_total_q + (18'd1 << (d_dc_shift_q - 4'd1))) >> d_dc_shift_q;
+  assign d_dc_value    = d_dc_rounded[9:0];
   assign select_valid  = d_valid_q;
   assign select_base   = d_base_q;
   assign left_position = 6'd63 - d_row_q;
@@ -1467,15 +1500,15 @@ module gpm_intra #(
   logic             e_valid_q;
   logic [LANES-1:0] e_serve_q;
   logic             e_last_q;
-  logic [4:0]       e_offset_q [0:LANES-1];
-  logic [4:0]       e_phase_q  [0:LANES-1];
-  logic [5:0]       e_x_q      [0:LANES-1];
-  logic [5:0]       e_y_q      [0:LANES-1];
+  logic [2:0]       e_coarse_q        [0:LANES-1];
+  logic [7:0]       e_fine_q          [0:LANES-1];
+  logic [4:0]       e_phase_q         [0:LANES-1];
+  logic [6:0]       e_column_weight_q [0:LANES-1];
+  logic [6:0]       e_row_weight_q    [0:LANES-1];
   logic [9:0]       e_dc_q;
   logic [9:0]       e_far_right_q;
   logic [9:0]       e_far_below_q;
-  logic [2:0]       e_log_width_q;
-  logic [2:0]       e_log_height_q;
+  logic [4:0]       d_offset          [0:LANES-1];
 
   always_ff @(posedge clk) begin
     if (rst || unit_load) begin
@@ -1487,19 +1520,29 @@ module gpm_intra #(
     end
   end
 
+  // tap offsets as one-hot groups of eight and single steps
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      d_offset[k] = d_first_q[k] - d_base_index_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (d_valid_q) begin
-      e_last_q       <= d_last_q;
-      e_dc_q         <= d_dc_q;
-      e_far_right_q  <= far_right_q;
-      e_far_below_q  <= far_below_q;
-      e_log_width_q  <= log_width_c_q;
-      e_log_height_q <= log_height_c_q;
+      e_last_q      <= d_last_q;
+      e_dc_q        <= d_dc_value;
+      e_far_right_q <= far_right_q;
+      e_far_below_q <= far_below_q;
       for (int k = 0; k < LANES; k++) begin
-        e_offset_q[k] <= 5'(d_first_q[k] - d_base_q);
-        e_phase_q[k]  <= d_phase_q[k];
-        e_x_q[k]      <= d_x_q[k];
-        e_y_q[k]      <= d_y_q[k];
+        for (int m = 0; m < 8; m++) begin
+          e_fine_q[k][m] <= d_offset[k][2:0] == 3'(m);
+        end
+        for (int m = 0; m < 3; m++) begin
+          e_coarse_q[k][m] <= d_offset[k][4:3] == 2'(m);
+        end
+        e_phase_q[k]         <= d_phase_q[k];
+        e_column_weight_q[k] <= 7'((7'(d_x_q[k]) + 7'd1) << (3'd6 - log_width_c_q));
+        e_row_weight_q[k]    <= 7'((7'(d_y_q[k]) + 7'd1) << (3'd6 - log_height_c_q));
       end
     end
   end
@@ -1554,26 +1597,25 @@ module gpm_intra #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     gpm_intra_lane u_lane (
-      .clk         (clk),
-      .rst         (rst),
-      .test_enable (test_enable),
-      .tap_enable  (e_serve_q[lane]),
-      .prod_enable (f_complete_q),
-      .pred_enable (g_complete_q),
-      .segment     (segment),
-      .offset      (e_offset_q[lane]),
-      .phase       (e_phase_q[lane]),
-      .planar      (planar_q),
-      .dc          (dc_q),
-      .x           (e_x_q[lane]),
-      .y           (e_y_q[lane]),
-      .log_width   (e_log_width_q),
-      .log_height  (e_log_height_q),
-      .left        (left_sample),
-      .far_right   (e_far_right_q),
-      .far_below   (e_far_below_q),
-      .dc_value    (e_dc_q),
-      .pred        (lane_pred[lane])
+      .clk           (clk),
+      .rst           (rst),
+      .test_enable   (test_enable),
+      .tap_enable    (e_serve_q[lane]),
+      .prod_enable   (f_complete_q),
+      .pred_enable   (g_complete_q),
+      .segment       (segment),
+      .coarse        (e_coarse_q[lane]),
+      .fine          (e_fine_q[lane]),
+      .phase         (e_phase_q[lane]),
+      .planar        (planar_q),
+      .dc            (dc_q),
+      .column_weight (e_column_weight_q[lane]),
+      .row_weight    (e_row_weight_q[lane]),
+      .left          (left_sample),
+      .far_right     (e_far_right_q),
+      .far_below     (e_far_below_q),
+      .dc_value      (e_dc_q),
+      .pred          (lane_pred[lane])
     );
   end
 

@@ -10,14 +10,13 @@ module gpm_intra_lane (
   input  logic         prod_enable,
   input  logic         pred_enable,
   input  logic [239:0] segment,
-  input  logic [4:0]   offset,
+  input  logic [2:0]   coarse,
+  input  logic [7:0]   fine,
   input  logic [4:0]   phase,
   input  logic         planar,
   input  logic         dc,
-  input  logic [5:0]   x,
-  input  logic [5:0]   y,
-  input  logic [2:0]   log_width,
-  input  logic [2:0]   log_height,
+  input  logic [6:0]   column_weight,
+  input  logic [6:0]   row_weight,
   input  logic [9:0]   left,
   input  logic [9:0]   far_right,
   input  logic [9:0]   far_below,
@@ -104,130 +103,211 @@ module gpm_intra_lane (
   // Tap select
   // ---------------------------------------------------------------------------
 
-  // four taps from the offset, past the segment end reading zero
-  logic [9:0] level [0:5][0:31];
+  // Four taps from the offset, past the segment end reading zero. The offset
+  // comes decoded as one-hot groups of eight and single steps, so each tap is
+  // two AND-OR levels from the segment.
+  logic [9:0] near  [0:10];
+  logic [9:0] level [0:3];
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      level[5][i] = (i < 24) ? segment[10*i +: 10] : 10'd0;
+    for (int i = 0; i <= 10; i++) begin
+      near[i] = 10'd0;
+      for (int k = 0; k < 3; k++) begin
+        if (i + 8 * k < 24) begin
+          near[i] = near[i] | ({10{coarse[k]}} & segment[10*(i+8*k) +: 10]);
+        end
+      end
     end
-    for (int l = 4; l >= 0; l--) begin
-      for (int i = 0; i < 32; i++) begin
-        if (offset[l]) begin
-          level[l][i] = (i + (1 << l) < 32) ? level[l+1][i + (1 << l)] : 10'd0;
-        end else begin
-          level[l][i] = level[l+1][i];
+    for (int j = 0; j < 4; j++) begin
+      level[j] = 10'd0;
+      for (int m = 0; m < 8; m++) begin
+        if (j + m <= 10) begin
+          level[j] = level[j] | ({10{fine[m]}} & near[j+m]);
         end
       end
     end
   end
 
-  // Planar is taken as h * T + (y + 1) * (B - T) and w * L + (x + 1) * (R - L),
-  // so the two outer taps keep small coefficients.
-  logic signed [10:0] taps  [0:3];
-  logic signed [7:0]  coefs [0:3];
-  logic [31:0]        row;
+  // ---------------------------------------------------------------------------
+  // Weights
+  // ---------------------------------------------------------------------------
 
-  assign row = filter_row(phase);
+  // Every mode becomes a sum of four unsigned taps times weights of 0 to 64
+  // plus a constant. The negative outer coefficients of fC act on inverted
+  // taps, and the constant takes back 1023 times their magnitude. Planar
+  // weighs T, B, R and L with 64 - cy, cy, cx and 64 - cx at a shift of 7,
+  // with cy = (y + 1) << (6 - log2 h) and cx = (x + 1) << (6 - log2 w).
+  logic [31:0]        row;
+  logic [6:0]         outer_first;
+  logic [6:0]         outer_last;
+  logic [9:0]         taps      [0:3];
+  logic [6:0]         weights   [0:3];
+  logic signed [14:0] constant;
+
+  assign row         = filter_row(phase);
+  assign outer_first = 7'(-row[7:0]);
+  assign outer_last  = 7'(-row[31:24]);
 
   always_comb begin
     if (dc) begin
-      taps[0]  = 11'sd0;
-      taps[1]  = $signed({1'b0, dc_value});
-      taps[2]  = 11'sd0;
-      taps[3]  = 11'sd0;
-      coefs[0] = 8'sd0;
-      coefs[1] = 8'sd64;
-      coefs[2] = 8'sd0;
-      coefs[3] = 8'sd0;
+      taps[0]    = level[0];
+      taps[1]    = dc_value;
+      taps[2]    = level[2];
+      taps[3]    = level[3];
+      weights[0] = 7'd0;
+      weights[1] = 7'd64;
+      weights[2] = 7'd0;
+      weights[3] = 7'd0;
+      constant   = 15'sd32;
     end else if (planar) begin
-      taps[0]  = $signed({1'b0, level[0][0]});
-      taps[1]  = $signed({1'b0, far_below}) - $signed({1'b0, level[0][0]});
-      taps[2]  = $signed({1'b0, far_right}) - $signed({1'b0, left});
-      taps[3]  = $signed({1'b0, left});
-      coefs[0] = 8'sd1;
-      coefs[1] = $signed({1'b0, 7'(y) + 7'd1});
-      coefs[2] = $signed({1'b0, 7'(x) + 7'd1});
-      coefs[3] = 8'sd1;
+      taps[0]    = level[0];
+      taps[1]    = far_below;
+      taps[2]    = far_right;
+      taps[3]    = left;
+      weights[0] = 7'd64 - row_weight;
+      weights[1] = row_weight;
+      weights[2] = column_weight;
+      weights[3] = 7'd64 - column_weight;
+      constant   = 15'sd64;
     end else begin
-      taps[0]  = $signed({1'b0, level[0][0]});
-      taps[1]  = $signed({1'b0, (phase == 5'd0) ? level[0][0] : level[0][1]});
-      taps[2]  = $signed({1'b0, level[0][2]});
-      taps[3]  = $signed({1'b0, level[0][3]});
-      for (int j = 0; j < 4; j++) begin
-        coefs[j] = row[8*j +: 8];
-      end
+      taps[0]    = ~level[0];
+      taps[1]    = (phase == 5'd0) ? level[0] : level[1];
+      taps[2]    = level[2];
+      taps[3]    = ~level[3];
+      weights[0] = outer_first;
+      weights[1] = row[14:8];
+      weights[2] = row[22:16];
+      weights[3] = outer_last;
+      constant   = 15'sd32 - 15'd1023 * (15'(outer_first) + 15'(outer_last));
     end
   end
 
-  logic signed [10:0] tap_q  [0:3];
-  logic signed [3:0]  outer_coef_q [0:1];
-  logic [6:0]         inner_coef_q [0:1];
+  logic [9:0]         tap_q      [0:3];
+  logic [6:0]         weight_q   [0:3];
+  logic signed [14:0] constant_q;
   logic               planar_tap_q;
-  logic [2:0]         log_width_tap_q;
-  logic [2:0]         log_height_tap_q;
 
   always_ff @(posedge tap_clk) begin
     for (int j = 0; j < 4; j++) begin
-      tap_q[j] <= taps[j];
+      tap_q[j]    <= taps[j];
+      weight_q[j] <= weights[j];
     end
-    outer_coef_q[0] <= coefs[0][3:0];
-    outer_coef_q[1] <= coefs[3][3:0];
-    inner_coef_q[0] <= coefs[1][6:0];
-    inner_coef_q[1] <= coefs[2][6:0];
-    planar_tap_q     <= planar;
-    log_width_tap_q  <= log_width;
-    log_height_tap_q <= log_height;
+    constant_q   <= constant;
+    planar_tap_q <= planar & ~dc;
   end
 
   // ---------------------------------------------------------------------------
-  // Products
+  // Products in carry-save form
   // ---------------------------------------------------------------------------
 
-  logic signed [14:0] outer_q [0:1];
-  logic signed [18:0] inner_q [0:1];
+  // Sums stay within 19 bits signed: a weight sum of 128 on 10-bit taps.
+  localparam int WIDTH = 19;
+  localparam int ROWS  = 25;
+
+  typedef logic [WIDTH-1:0] rows_t [0:ROWS-1];
+
+  // Weights are at most 64, so bit 6 is set alone and shares a row with bit 5.
+  function automatic rows_t partial_rows(input logic [9:0] values [0:3], input logic [6:0] factors [0:3], input logic signed [14:0] offset);
+    rows_t rows;
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 5; b++) begin
+        rows[6*j+b] = factors[j][b] ? WIDTH'(values[j]) << b : '0;
+      end
+      if (factors[j][6]) begin
+        rows[6*j+5] = WIDTH'(values[j]) << 6;
+      end else if (factors[j][5]) begin
+        rows[6*j+5] = WIDTH'(values[j]) << 5;
+      end else begin
+        rows[6*j+5] = '0;
+      end
+    end
+    rows[24] = WIDTH'(offset);
+    return rows;
+  endfunction
+
+  // three rows to two at each level, until two are left
+  function automatic rows_t reduce_rows(input rows_t rows);
+    rows_t            next;
+    logic [WIDTH-1:0] a;
+    logic [WIDTH-1:0] b;
+    logic [WIDTH-1:0] c;
+    int               count;
+    count = ROWS;
+    for (int round = 0; round < 8; round++) begin
+      if (count > 2) begin
+        next = '{default: '0};
+        for (int g = 0; g < ROWS / 3; g++) begin
+          if (g < count / 3) begin
+            a           = rows[3*g];
+            b           = rows[3*g+1];
+            c           = rows[3*g+2];
+            next[2*g]   = a ^ b ^ c;
+            next[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (k < count % 3) begin
+            next[2*(count/3)+k] = rows[3*(count/3)+k];
+          end
+        end
+        rows  = next;
+        count = 2 * (count / 3) + count % 3;
+      end
+    end
+    return rows;
+  endfunction
+
+  rows_t              product_rows;
+  rows_t              reduced_rows;
+  logic [WIDTH-1:0]   prod_q [0:1];
   logic               planar_prod_q;
-  logic [2:0]         log_width_prod_q;
-  logic [2:0]         log_height_prod_q;
+
+  assign product_rows = partial_rows(tap_q, weight_q, constant_q);
+  assign reduced_rows = reduce_rows(product_rows);
 
   always_ff @(posedge prod_clk) begin
-    outer_q[0]        <= tap_q[0] * outer_coef_q[0];
-    outer_q[1]        <= tap_q[3] * outer_coef_q[1];
-    inner_q[0]        <= tap_q[1] * $signed({1'b0, inner_coef_q[0]});
-    inner_q[1]        <= tap_q[2] * $signed({1'b0, inner_coef_q[1]});
-    planar_prod_q     <= planar_tap_q;
-    log_width_prod_q  <= log_width_tap_q;
-    log_height_prod_q <= log_height_tap_q;
+    prod_q[0]     <= reduced_rows[0];
+    prod_q[1]     <= reduced_rows[1];
+    planar_prod_q <= planar_tap_q;
   end
 
   // ---------------------------------------------------------------------------
   // Sum, round and clip
   // ---------------------------------------------------------------------------
 
-  logic signed [20:0] angular_sum;
-  logic signed [14:0] angular_round;
-  logic [17:0]        planar_vertical;
-  logic [17:0]        planar_horizontal;
-  logic [24:0]        planar_sum;
-  logic [24:0]        planar_round;
-  logic [9:0]         result;
+  // Sklansky prefix carries over the two rows
+  function automatic logic [WIDTH-1:0] add_rows(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
+    logic [WIDTH-1:0] carry_generate;
+    logic [WIDTH-1:0] carry_propagate;
+    int               source;
+    carry_generate  = a & b;
+    carry_propagate = a ^ b;
+    for (int step = 0; (1 << step) < WIDTH; step++) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if (((i >> step) & 1) == 1) begin
+          source             = ((i >> (step + 1)) << (step + 1)) + (1 << step) - 1;
+          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[source]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[source];
+        end
+      end
+    end
+    return (a ^ b) ^ {carry_generate[WIDTH-2:0], 1'b0};
+  endfunction
 
-  assign angular_sum       = 21'(outer_q[0]) + 21'(inner_q[0]) + 21'(inner_q[1]) + 21'(outer_q[1]);
-  assign angular_round     = 15'((angular_sum + 21'sd32) >>> 6);
-  assign planar_vertical   = 18'((21'(outer_q[0]) <<< log_height_prod_q) + 21'(inner_q[0]));
-  assign planar_horizontal = 18'((21'(outer_q[1]) <<< log_width_prod_q) + 21'(inner_q[1]));
-  assign planar_sum        = (25'(planar_vertical) << log_width_prod_q) + (25'(planar_horizontal) << log_height_prod_q) + (25'd1 << (4'(log_width_prod_q) + 4'(log_height_prod_q)));
-  assign planar_round      = planar_sum >> (4'(log_width_prod_q) + 4'(log_height_prod_q) + 4'd1);
+  logic signed [WIDTH-1:0] total;
+  logic signed [12:0]      scaled;
+  logic [9:0]              result;
+
+  assign total  = $signed(add_rows(prod_q[0], prod_q[1]));
+  assign scaled = planar_prod_q ? 13'(total >>> 7) : 13'(total >>> 6);
 
   always_comb begin
-    if (planar_prod_q) begin
-      result = planar_round[9:0];
-    end else if (angular_round < 15'sd0) begin
+    if (scaled < 13'sd0) begin
       result = 10'd0;
-    end else if (angular_round > 15'sd1023) begin
+    end else if (scaled > 13'sd1023) begin
       result = 10'd1023;
     end else begin
-      result = angular_round[9:0];
+      result = scaled[9:0];
     end
   end
 
