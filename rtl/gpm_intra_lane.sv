@@ -201,8 +201,11 @@ module gpm_intra_lane (
   // ---------------------------------------------------------------------------
 
   // Sums stay within 19 bits signed: a weight sum of 128 on 10-bit taps.
+  // Four carry-save levels take the 25 rows to 6 in this stage, and three
+  // more take them to 2 ahead of the final add.
   localparam int WIDTH = 19;
   localparam int ROWS  = 25;
+  localparam int KEPT  = 6;
 
   typedef logic [WIDTH-1:0] rows_t [0:ROWS-1];
 
@@ -225,16 +228,14 @@ module gpm_intra_lane (
     return rows;
   endfunction
 
-  // three rows to two at each level, until two are left
-  function automatic rows_t reduce_rows(input rows_t rows);
+  // three rows to two at each level, until at most target rows are left
+  function automatic rows_t reduce_rows(input rows_t rows, input int count, input int target);
     rows_t            next;
     logic [WIDTH-1:0] a;
     logic [WIDTH-1:0] b;
     logic [WIDTH-1:0] c;
-    int               count;
-    count = ROWS;
     for (int round = 0; round < 8; round++) begin
-      if (count > 2) begin
+      if (count > target) begin
         next = '{default: '0};
         for (int g = 0; g < ROWS / 3; g++) begin
           if (g < count / 3) begin
@@ -259,15 +260,16 @@ module gpm_intra_lane (
 
   rows_t              product_rows;
   rows_t              reduced_rows;
-  logic [WIDTH-1:0]   prod_q [0:1];
+  logic [WIDTH-1:0]   prod_q [0:KEPT-1];
   logic               planar_prod_q;
 
   assign product_rows = partial_rows(tap_q, weight_q, constant_q);
-  assign reduced_rows = reduce_rows(product_rows);
+  assign reduced_rows = reduce_rows(product_rows, ROWS, KEPT);
 
   always_ff @(posedge prod_clk) begin
-    prod_q[0]     <= reduced_rows[0];
-    prod_q[1]     <= reduced_rows[1];
+    for (int r = 0; r < KEPT; r++) begin
+      prod_q[r] <= reduced_rows[r];
+    end
     planar_prod_q <= planar_tap_q;
   end
 
@@ -294,11 +296,21 @@ module gpm_intra_lane (
     return (a ^ b) ^ {carry_generate[WIDTH-2:0], 1'b0};
   endfunction
 
+  rows_t                   kept_rows;
+  rows_t                   final_rows;
   logic signed [WIDTH-1:0] total;
   logic signed [12:0]      scaled;
   logic [9:0]              result;
 
-  assign total  = $signed(add_rows(prod_q[0], prod_q[1]));
+  always_comb begin
+    kept_rows = '{default: '0};
+    for (int r = 0; r < KEPT; r++) begin
+      kept_rows[r] = prod_q[r];
+    end
+  end
+
+  assign final_rows = reduce_rows(kept_rows, KEPT, 2);
+  assign total      = $signed(add_rows(final_rows[0], final_rows[1]));
   assign scaled = planar_prod_q ? 13'(total >>> 7) : 13'(total >>> 6);
 
   always_comb begin
