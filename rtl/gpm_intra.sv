@@ -159,6 +159,26 @@ module gpm_intra #(
     return inverse;
   endfunction
 
+  // Sklansky prefix add with a carry in
+  function automatic logic [11:0] add12(input logic [11:0] a, input logic [11:0] b, input logic carry_in);
+    logic [11:0] carry_generate;
+    logic [11:0] carry_propagate;
+    int          source;
+    carry_generate     = a & b;
+    carry_propagate    = a ^ b;
+    carry_generate[0]  = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int step = 0; (1 << step) < 12; step++) begin
+      for (int i = 0; i < 12; i++) begin
+        if (((i >> step) & 1) == 1) begin
+          source             = ((i >> (step + 1)) << (step + 1)) + (1 << step) - 1;
+          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[source]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[source];
+        end
+      end
+    end
+    return (a ^ b) ^ {carry_generate[10:0], carry_in};
+  endfunction
+
   gpm_pkg::unit_t unit_q;
   logic           busy_q;
   logic           start_q;
@@ -381,7 +401,6 @@ module gpm_intra #(
   logic [9:0] main_fill_source_q;
   logic [9:0] side_fill_source_q;
   logic [9:0] corner_source_q;
-  logic [6:0] limit_q;
   logic [7:0] main_fill_low_q;
   logic       above_q;
   logic       left_q;
@@ -396,7 +415,6 @@ module gpm_intra #(
       side_length_q      <= next_side_length;
       main_count_q       <= next_main_count;
       side_count_q       <= next_side_count;
-      limit_q            <= project_q ? next_limit : 7'd0;
       main_fill_low_q    <= offset_q + next_main_count + 8'd1;
       above_q            <= unit_q.above_avail;
       left_q             <= unit_q.left_avail;
@@ -654,73 +672,100 @@ module gpm_intra #(
   assign side_last     = side_last_q;
 
   // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
-  // into its integer part and a 9-bit remainder
-  logic [6:0] cursor_q;
-  logic [9:0] cursor_whole_q;
-  logic [8:0] cursor_part_q;
+  // into its integer part and a 9-bit remainder, with offset - j and the
+  // room left under the projection limit kept beside it
+  logic [6:0]        cursor_q;
+  logic [9:0]        cursor_whole_q;
+  logic [8:0]        cursor_part_q;
+  logic signed [8:0] cursor_high_q;
+  logic signed [7:0] cursor_spare_q;
 
-  logic signed [10:0] cursor_room;
-  logic [10:0]        step_sum     [0:8];
-  logic [9:0]         step_index   [0:8];
-  logic [8:0]         step_part    [0:8];
-  logic [7:0]         project_hit;
-  logic [8:0]         take_select;
-  logic [9:0]         take_whole;
-  logic [8:0]         take_part;
-  logic [6:0]         take_cursor;
-  logic [6:0]         take_last;
-  logic [7:0]         take_low;
-  logic [2:0]         project_lane [0:7];
-  logic               project_beat;
-
-  logic [9:0] cursor_start;
+  logic [8:0]        step_part   [0:8];
+  logic [9:0]        step_index  [0:8];
+  logic              step_carry  [0:8];
+  logic [2:0]        step_lane   [0:8];
+  logic [7:0]        project_hit;
+  logic [8:0]        take_select;
+  logic [9:0]        take_whole;
+  logic [8:0]        take_part;
+  logic [6:0]        take_cursor;
+  logic [6:0]        take_last;
+  logic [7:0]        take_low;
+  logic [8:0]        take_high;
+  logic [7:0]        take_spare;
+  logic [2:0]        project_lane [0:7];
+  logic              project_beat;
+  logic [9:0]        cursor_start;
 
   assign cursor_start = 10'(inverse_q[8:0]) + 10'd256;
   assign project_beat = beat_side & project_q;
-  assign cursor_room  = $signed({1'b0, side_last}) - $signed({1'b0, cursor_whole_q});
 
+  // Each candidate step is formed with and without the remainder carry, and
+  // the carry only selects, so no add waits on another.
   always_comb begin
-    step_sum[0]   = {2'b00, cursor_part_q};
-    step_index[0] = cursor_whole_q;
+    logic [11:0] part_sum;
+    logic [11:0] index_plain;
+    logic [11:0] index_carry;
+    logic [2:0]  lane_plain;
     step_part[0]  = cursor_part_q;
+    step_index[0] = cursor_whole_q;
+    step_carry[0] = 1'b0;
+    step_lane[0]  = cursor_whole_q[2:0] - side_first[2:0];
     for (int t = 1; t <= 8; t++) begin
-      step_sum[t]   = 11'(cursor_part_q) + 11'(step_low_q[t]);
-      step_index[t] = cursor_whole_q + 10'(step_high_q[t]) + 10'(step_sum[t][9]);
-      step_part[t]  = step_sum[t][8:0];
+      part_sum      = add12(12'(cursor_part_q), 12'(step_low_q[t]), 1'b0);
+      index_plain   = add12(12'(cursor_whole_q), 12'(step_high_q[t]), 1'b0);
+      index_carry   = add12(12'(cursor_whole_q), 12'(step_high_q[t]), 1'b1);
+      lane_plain    = cursor_whole_q[2:0] + step_high_q[t][2:0] - side_first[2:0];
+      step_carry[t] = part_sum[9];
+      step_part[t]  = part_sum[8:0];
+      step_index[t] = step_carry[t] ? index_carry[9:0] : index_plain[9:0];
+      step_lane[t]  = step_carry[t] ? lane_plain + 3'd1 : lane_plain;
     end
   end
 
   // The hits are a prefix because s(j) grows with j, so the take count is
-  // decoded to one hot and every value that depends on it is a select.
+  // decoded to one hot and every value that depends on it is a select. A hit
+  // needs s(j) <= side_last, taken as the sign of whole + high - side_last - 1
+  // from one carry-save row pair.
   always_comb begin
+    logic [11:0] whole_row;
+    logic [11:0] high_row;
+    logic [11:0] last_row;
+    logic [11:0] sum_row;
+    logic [11:0] carry_row;
+    logic [11:0] within_plain;
+    logic [11:0] within_carry;
     for (int t = 0; t < 8; t++) begin
-      logic fits;
-      if (t == 0) begin
-        fits = cursor_room >= 11'sd0;
-      end else if (step_sum[t][9]) begin
-        fits = $signed({2'b00, step_high_q[t]}) < cursor_room;
-      end else begin
-        fits = $signed({2'b00, step_high_q[t]}) <= cursor_room;
-      end
-      project_hit[t]  = fits & ((cursor_q + 7'(t)) <= limit_q);
-      project_lane[t] = step_index[t][2:0] - side_first[2:0];
+      whole_row       = 12'(cursor_whole_q);
+      high_row        = (t == 0) ? 12'd0 : 12'(step_high_q[t]);
+      last_row        = ~12'(side_last);
+      sum_row         = whole_row ^ high_row ^ last_row;
+      carry_row       = ((whole_row & high_row) | (whole_row & last_row) | (high_row & last_row)) << 1;
+      within_plain    = add12(sum_row, carry_row, 1'b0);
+      within_carry    = add12(sum_row, carry_row, 1'b1);
+      project_hit[t]  = (step_carry[t] ? within_carry[11] : within_plain[11]) & (cursor_spare_q >= 8'(t));
+      project_lane[t] = step_lane[t];
     end
     take_select[0] = ~project_hit[0];
     for (int t = 1; t < 8; t++) begin
       take_select[t] = project_hit[t-1] & ~project_hit[t];
     end
     take_select[8] = project_hit[7];
-    take_whole   = 10'd0;
-    take_part    = 9'd0;
-    take_cursor  = 7'd0;
-    take_last    = 7'd0;
-    take_low     = 8'd0;
+    take_whole  = 10'd0;
+    take_part   = 9'd0;
+    take_cursor = 7'd0;
+    take_last   = 7'd0;
+    take_low    = 8'd0;
+    take_high   = 9'd0;
+    take_spare  = 8'd0;
     for (int t = 0; t <= 8; t++) begin
-      take_whole   = take_whole | ({10{take_select[t]}} & step_index[t]);
-      take_part    = take_part | ({9{take_select[t]}} & step_part[t]);
-      take_cursor  = take_cursor | ({7{take_select[t]}} & (cursor_q + 7'(t)));
-      take_last    = take_last | ({7{take_select[t]}} & (cursor_q + 7'(t) - 7'd1));
-      take_low     = take_low | ({8{take_select[t]}} & (offset_q - 8'(cursor_q) - 8'(t) + 8'd1));
+      take_whole  = take_whole | ({10{take_select[t]}} & step_index[t]);
+      take_part   = take_part | ({9{take_select[t]}} & step_part[t]);
+      take_cursor = take_cursor | ({7{take_select[t]}} & (cursor_q + 7'(t)));
+      take_last   = take_last | ({7{take_select[t]}} & (cursor_q + 7'(t) - 7'd1));
+      take_low    = take_low | ({8{take_select[t]}} & 8'(cursor_high_q - 9'(t) + 9'sd1));
+      take_high   = take_high | ({9{take_select[t]}} & 9'(cursor_high_q - 9'(t)));
+      take_spare  = take_spare | ({8{take_select[t]}} & 8'(cursor_spare_q - 8'(t)));
     end
   end
 
@@ -729,10 +774,14 @@ module gpm_intra #(
       cursor_q       <= 7'd1;
       cursor_whole_q <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
       cursor_part_q  <= cursor_start[8:0];
+      cursor_high_q  <= $signed({1'b0, offset_q}) - 9'sd1;
+      cursor_spare_q <= (project_q ? 8'(next_limit) : 8'd0) - 8'd1;
     end else if (project_beat) begin
       cursor_q       <= take_cursor;
       cursor_whole_q <= take_whole;
       cursor_part_q  <= take_part;
+      cursor_high_q  <= take_high;
+      cursor_spare_q <= take_spare;
     end
   end
 
@@ -874,11 +923,9 @@ module gpm_intra #(
   logic [9:0]  place_far_right_value_q;
   logic [9:0]  place_far_below_value_q;
 
-  logic [6:0]  side_fill_from;
-  logic [7:0]  project_high;
+  logic [8:0]  side_fill_high;
 
-  assign side_fill_from = project_beat ? take_cursor : cursor_q;
-  assign project_high   = offset_q - 8'(cursor_q);
+  assign side_fill_high = project_beat ? take_high : cursor_high_q;
 
   always_ff @(posedge clk) begin
     if (rst || param_load) begin
@@ -915,8 +962,8 @@ module gpm_intra #(
     place_main_fill_value_q   <= main_fill_value;
     place_side_fill_value_q   <= side_fill_value;
     place_corner_fill_value_q <= corner_fill_value;
-    place_side_fill_high_q    <= offset_q - 8'(side_fill_from);
-    place_side_fill_region_q  <= project_q & (8'(side_fill_from) <= offset_q);
+    place_side_fill_high_q    <= side_fill_high[7:0];
+    place_side_fill_region_q  <= project_q & ~side_fill_high[8];
     place_dc_sum_q            <= dc_beat_sum;
     place_far_right_value_q   <= far_right_value;
     place_far_below_value_q   <= far_below_value;
@@ -925,8 +972,8 @@ module gpm_intra #(
     end
     if (project_beat) begin
       place_low_q    <= take_low;
-      place_high_q   <= project_high;
-      place_rotate_q <= project_high[2:0];
+      place_high_q   <= cursor_high_q[7:0];
+      place_rotate_q <= cursor_high_q[2:0];
     end else begin
       place_low_q    <= main_position;
       place_high_q   <= main_corner_q ? offset_q : offset_q + main_limit_q;
