@@ -459,41 +459,64 @@ module gpm_intra #(
   assign chroma_beats[6]     = 3'd0;
   assign chroma_beats[7]     = 3'd0;
 
-  logic [79:0] slot_data     [0:33];
-  logic [33:0] slot_filled_q;
+  localparam int SLOTS = 34;
+
+  logic [79:0]      slot_data     [0:SLOTS-1];
+  logic [SLOTS-1:0] slot_filled_q;
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] replay_select;
 
   logic        replay_valid_q;
   logic [2:0]  replay_group_q;
   logic [3:0]  replay_beat_q;
-  logic [5:0]  replay_index_q;
   logic        port_luma;
   logic        port_served;
   logic        port_direct;
+  logic        replay_filled;
   logic        replay_take;
   logic        replay_advance;
-  logic [5:0]  replay_index;
+  logic [79:0] replay_data;
   logic [5:0]  port_index;
   logic        port_store;
 
   assign port_luma      = ref_valid & (ref_comp == 2'd0) & (served_q == 2'd0) & busy_q;
   assign port_served    = ref_valid & (ref_comp == served_q) & (served_q != 2'd0) & busy_q;
   assign port_direct    = port_served & replay_valid_q & (ref_group == replay_group_q) & (ref_beat == replay_beat_q);
-  assign replay_index   = replay_index_q;
   assign port_index     = 6'(slot_of(ref_group, ref_beat)) + ((ref_comp == 2'd2) ? 6'd17 : 6'd0);
-  assign replay_take    = replay_valid_q & ~port_direct & slot_filled_q[replay_index];
-  assign replay_advance = port_direct | replay_take;
   assign port_store     = ref_valid & (ref_comp != 2'd0) & ~port_direct & busy_q;
 
-  for (genvar s = 0; s < 34; s++) begin : g_slot
+  // The replay slot is decoded one-hot from the replay group, beat and the
+  // served component, so a code that names no slot reads as empty and zero.
+  always_comb begin
+    int slot;
+    replay_select = '0;
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 1; c <= 2; c++) begin
+          slot                = int'(slot_of(3'(g), 4'(b))) + ((c == 2) ? 17 : 0);
+          replay_select[slot] = replay_select[slot] | ((replay_group_q == 3'(g)) & (replay_beat_q[1:0] == 2'(b)) & (served_q == 2'(c)));
+        end
+      end
+    end
+    replay_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      replay_data = replay_data | ({80{replay_select[s]}} & slot_data[s]);
+    end
+  end
+
+  assign replay_filled  = |(replay_select & slot_filled_q);
+  assign replay_take    = replay_valid_q & ~port_direct & replay_filled;
+  assign replay_advance = port_direct | replay_take;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        slot_clk;
-    logic        slot_write;
     logic [79:0] beat_q;
 
-    assign slot_write = port_store & (port_index == 6'(s));
+    assign slot_write[s] = port_store & (port_index == 6'(s));
 
     gpm_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      (slot_write),
+      .enable      (slot_write[s]),
       .reset       (rst),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
@@ -509,8 +532,8 @@ module gpm_intra #(
   always_ff @(posedge clk) begin
     if (rst || unit_load) begin
       slot_filled_q <= '0;
-    end else if (port_store) begin
-      slot_filled_q[port_index] <= 1'b1;
+    end else begin
+      slot_filled_q <= slot_filled_q | slot_write;
     end
   end
 
@@ -521,12 +544,10 @@ module gpm_intra #(
   logic [2:0] replay_from_group;
   logic [3:0] replay_from_beat;
   logic       replay_restart;
-  logic [1:0] replay_next_comp;
 
   assign replay_restart    = switch_now & (switch_comp != 2'd0);
   assign replay_from_group = replay_restart ? GROUP_ROW : replay_group_q;
   assign replay_from_beat  = replay_restart ? 4'd0 : replay_beat_q + 4'd1;
-  assign replay_next_comp  = replay_restart ? switch_comp : served_q;
 
   always_comb begin
     logic found;
@@ -555,7 +576,6 @@ module gpm_intra #(
       replay_valid_q <= replay_next_valid;
       replay_group_q <= replay_next_group;
       replay_beat_q  <= replay_next_beat;
-      replay_index_q <= 6'(slot_of(replay_next_group, replay_next_beat)) + ((replay_next_comp == 2'd2) ? 6'd17 : 6'd0);
     end
   end
 
@@ -572,42 +592,73 @@ module gpm_intra #(
 
   assign assembly_load = port_luma | replay_advance;
 
-  // run bounds of the incoming beat, a stage ahead of the window writes
-  logic [2:0] load_group;
-  logic [3:0] load_beat;
-  logic [7:0] load_start;
+  // Run bounds of the incoming beat, a stage ahead of the window writes. A
+  // run ends eight samples past its start or at the end of its group,
+  // whichever comes first. The bounds of the port beat and of the replay
+  // beat are formed side by side, and the replay choice only selects.
+  typedef struct packed {
+    logic [7:0] main_first;
+    logic [7:0] main_limit;
+    logic       corner;
+    logic [7:0] main_position;
+    logic [7:0] side_first;
+    logic [9:0] side_last;
+  } bounds_t;
+
+  function automatic logic [7:0] run_end(input logic [7:0] first, input logic [7:0] limit);
+    return ((first + 8'd8) < limit) ? first + 8'd8 : limit;
+  endfunction
+
+  function automatic bounds_t run_bounds(input logic [2:0] group, input logic [3:0] beat,
+                                         input logic [7:0] main_length, input logic [7:0] main_count,
+                                         input logic [7:0] side_length, input logic [7:0] side_count,
+                                         input logic vertical, input logic [7:0] offset);
+    bounds_t    bounds;
+    logic       main_ext;
+    logic       side_ext;
+    logic [7:0] start;
+    logic [7:0] main_first_ext;
+    logic [7:0] side_base_ext;
+    start          = {1'b0, beat, 3'b000};
+    main_ext       = group == (vertical ? GROUP_RIGHT : GROUP_BELOW);
+    side_ext       = group == (vertical ? GROUP_BELOW : GROUP_RIGHT);
+    main_first_ext = main_length + start;
+    side_base_ext  = side_length + start;
+    bounds.corner  = group == GROUP_CORNER;
+    if (main_ext) begin
+      bounds.main_first    = main_first_ext;
+      bounds.main_limit    = run_end(main_first_ext, main_count);
+      bounds.main_position = offset + 8'd1 + main_first_ext;
+    end else begin
+      bounds.main_first    = start;
+      bounds.main_limit    = bounds.corner ? start + 8'd1 : run_end(start, main_length);
+      bounds.main_position = bounds.corner ? offset : offset + 8'd1 + start;
+    end
+    if (side_ext) begin
+      bounds.side_first = side_base_ext + 8'd1;
+      bounds.side_last  = 10'(run_end(side_base_ext, side_count));
+    end else begin
+      bounds.side_first = start + 8'd1;
+      bounds.side_last  = 10'(run_end(start, side_length));
+    end
+    return bounds;
+  endfunction
+
   logic [7:0] load_main_length;
   logic [7:0] load_main_count;
   logic [7:0] load_side_length;
   logic [7:0] load_side_count;
-  logic       load_main_ext;
-  logic       load_side_ext;
-  logic       load_corner;
-  logic [7:0] load_main_first;
-  logic [7:0] load_main_end;
-  logic [7:0] load_main_limit;
-  logic [7:0] load_side_base;
-  logic [7:0] load_side_end;
-  logic [7:0] load_side_reach;
+  bounds_t    port_bounds;
+  bounds_t    replay_bounds;
+  bounds_t    load_bounds;
 
-  // A run ends eight samples past its start or at the end of its group,
-  // whichever comes first.
-  assign load_group       = replay_take ? replay_group_q : ref_group;
-  assign load_beat        = replay_take ? replay_beat_q : ref_beat;
-  assign load_start       = {1'b0, load_beat, 3'b000};
   assign load_main_length = param_load ? next_main_length : main_length_q;
   assign load_main_count  = param_load ? next_main_count : main_count_q;
   assign load_side_length = param_load ? next_side_length : side_length_q;
   assign load_side_count  = param_load ? next_side_count : side_count_q;
-  assign load_main_ext    = load_group == (vertical_q ? GROUP_RIGHT : GROUP_BELOW);
-  assign load_side_ext    = load_group == (vertical_q ? GROUP_BELOW : GROUP_RIGHT);
-  assign load_corner      = load_group == GROUP_CORNER;
-  assign load_main_first  = (load_main_ext ? load_main_length : 8'd0) + load_start;
-  assign load_main_end    = load_main_ext ? load_main_count : load_main_length;
-  assign load_main_limit  = ((load_main_first + 8'd8) < load_main_end) ? load_main_first + 8'd8 : load_main_end;
-  assign load_side_base   = (load_side_ext ? load_side_length : 8'd0) + load_start;
-  assign load_side_end    = load_side_ext ? load_side_count : load_side_length;
-  assign load_side_reach  = ((load_side_base + 8'd8) < load_side_end) ? load_side_base + 8'd8 : load_side_end;
+  assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
+  assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
+  assign load_bounds      = replay_take ? replay_bounds : port_bounds;
 
   logic [7:0] main_first_q;
   logic [7:0] main_limit_q;
@@ -618,12 +669,12 @@ module gpm_intra #(
 
   always_ff @(posedge clk) begin
     if (assembly_load) begin
-      main_first_q    <= load_main_first;
-      main_limit_q    <= load_corner ? load_main_first + 8'd1 : load_main_limit;
-      main_corner_q   <= load_corner;
-      main_position_q <= load_corner ? offset_q : offset_q + 8'd1 + load_main_first;
-      side_first_q    <= load_side_base + 8'd1;
-      side_last_q     <= 10'(load_side_reach);
+      main_first_q    <= load_bounds.main_first;
+      main_limit_q    <= load_bounds.main_limit;
+      main_corner_q   <= load_bounds.corner;
+      main_position_q <= load_bounds.main_position;
+      side_first_q    <= load_bounds.side_first;
+      side_last_q     <= load_bounds.side_last;
     end
   end
 
@@ -640,7 +691,7 @@ module gpm_intra #(
       assembly_comp_q  <= served_q;
       assembly_group_q <= replay_take ? replay_group_q : ref_group;
       assembly_beat_q  <= replay_take ? replay_beat_q : ref_beat;
-      assembly_data_q  <= replay_take ? slot_data[replay_index] : ref_data;
+      assembly_data_q  <= replay_take ? replay_data : ref_data;
     end
   end
 
