@@ -216,13 +216,7 @@ module gpm_intra_lane (
       for (int b = 0; b < 5; b++) begin
         rows[6*j+b] = factors[j][b] ? WIDTH'(values[j]) << b : '0;
       end
-      if (factors[j][6]) begin
-        rows[6*j+5] = WIDTH'(values[j]) << 6;
-      end else if (factors[j][5]) begin
-        rows[6*j+5] = WIDTH'(values[j]) << 5;
-      end else begin
-        rows[6*j+5] = '0;
-      end
+      rows[6*j+5] = ({WIDTH{factors[j][6]}} & (WIDTH'(values[j]) << 6)) | ({WIDTH{factors[j][5]}} & (WIDTH'(values[j]) << 5));
     end
     rows[24] = WIDTH'(offset);
     return rows;
@@ -300,7 +294,6 @@ module gpm_intra_lane (
   rows_t                   final_rows;
   logic signed [WIDTH-1:0] total;
   logic signed [12:0]      scaled;
-  logic [9:0]              result;
 
   always_comb begin
     kept_rows = '{default: '0};
@@ -311,24 +304,23 @@ module gpm_intra_lane (
 
   assign final_rows = reduce_rows(kept_rows, KEPT, 2);
   assign total      = $signed(add_rows(final_rows[0], final_rows[1]));
-  assign scaled = planar_prod_q ? 13'(total >>> 7) : 13'(total >>> 6);
+  assign scaled     = planar_prod_q ? 13'(total >>> 7) : 13'(total >>> 6);
 
-  always_comb begin
-    if (scaled < 13'sd0) begin
-      result = 10'd0;
-    end else if (scaled > 13'sd1023) begin
-      result = 10'd1023;
-    end else begin
-      result = scaled[9:0];
-    end
-  end
-
-  logic [9:0] pred_q;
+  // The clip follows the register, because the add fills the stage.
+  logic signed [12:0] pred_q;
 
   always_ff @(posedge pred_clk) begin
-    pred_q <= result;
+    pred_q <= scaled;
   end
 
-  assign pred = pred_q;
+  always_comb begin
+    if (pred_q < 13'sd0) begin
+      pred = 10'd0;
+    end else if (pred_q > 13'sd1023) begin
+      pred = 10'd1023;
+    end else begin
+      pred = pred_q[9:0];
+    end
+  end
 
 endmodule
