@@ -1054,6 +1054,7 @@ module gpm_intra #(
   // ---------------------------------------------------------------------------
 
   logic [7:0]  main_ready_q;
+  logic        main_short_q;
   logic [6:0]  side_ready_q;
   logic signed [9:0] side_ready_negative_q;
   logic        corner_ok_q;
@@ -1118,6 +1119,17 @@ module gpm_intra #(
     end
   end
 
+  // main run still short of its count, kept beside the ready pointer
+  always_ff @(posedge clk) begin
+    if (param_load) begin
+      main_short_q <= next_main_count != 8'd0;
+    end else if (rst) begin
+      main_short_q <= main_count_q != 8'd0;
+    end else if (place_main_q) begin
+      main_short_q <= main_count_q > place_main_limit_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (place_far_right_q) begin
       far_right_q <= place_far_right_value_q;
@@ -1171,7 +1183,8 @@ module gpm_intra #(
 
   logic         select_valid;
   logic [7:0]   select_base;
-  logic [5:0]   left_position;
+  logic [7:0]   left_coarse;
+  logic [7:0]   left_fine;
   logic [239:0] segment;
   logic [9:0]   left_sample;
 
@@ -1194,7 +1207,8 @@ module gpm_intra #(
     .corner_value    (place_corner_fill_value_q),
     .select_valid    (select_valid),
     .select_base     (select_base),
-    .left_position   (left_position),
+    .left_coarse     (left_coarse),
+    .left_fine       (left_fine),
     .segment         (segment),
     .left            (left_sample)
   );
@@ -1328,34 +1342,72 @@ module gpm_intra #(
   // ---------------------------------------------------------------------------
 
   // Taps are indexed from the corner of the reference window, so the window
-  // offset of the unit drops out of every order and readiness compare.
+  // offset of the unit drops out of every order and readiness compare. The
+  // first index of a lane is along + whole + first_extra and its last index
+  // along + whole + last_extra.
+  logic [5:0]        index_along [0:LANES-1];
+  logic signed [9:0] index_whole [0:LANES-1];
+  logic              first_extra [0:LANES-1];
+  logic [1:0]        last_extra  [0:LANES-1];
   logic signed [9:0] index_first [0:LANES-1];
   logic signed [9:0] index_last  [0:LANES-1];
   logic [4:0]        index_phase [0:LANES-1];
 
   always_comb begin
+    logic [11:0] first_sum;
+    logic [11:0] last_sum;
+    logic [11:0] along_row;
+    logic [11:0] whole_row;
+    logic [11:0] extra_row;
     for (int k = 0; k < LANES; k++) begin
-      logic signed [9:0] whole;
-      logic [4:0]        fraction;
-      logic [5:0]        along;
-      whole    = 10'(step_q[k] >>> 5);
-      fraction = step_q[k][4:0];
-      along    = vertical_q ? step_x_q[k] : step_y_q[k];
       if (dc_q) begin
-        index_first[k] = 10'sd0;
-        index_last[k]  = 10'sd0;
+        index_along[k] = 6'd0;
+        index_whole[k] = 10'sd0;
+        first_extra[k] = 1'b0;
+        last_extra[k]  = 2'd0;
         index_phase[k] = 5'd0;
       end else if (planar_q) begin
-        index_first[k] = 10'(step_x_q[k]) + 10'sd1;
-        index_last[k]  = 10'(step_x_q[k]) + 10'sd1;
+        index_along[k] = step_x_q[k];
+        index_whole[k] = 10'sd0;
+        first_extra[k] = 1'b1;
+        last_extra[k]  = 2'd1;
         index_phase[k] = 5'd0;
       end else begin
-        index_first[k] = 10'(along) + whole + 10'(fraction == 5'd0);
-        index_last[k]  = 10'(along) + whole + ((fraction == 5'd0) ? 10'sd1 : 10'sd3);
-        index_phase[k] = fraction;
+        index_along[k] = vertical_q ? step_x_q[k] : step_y_q[k];
+        index_whole[k] = 10'(step_q[k] >>> 5);
+        first_extra[k] = step_q[k][4:0] == 5'd0;
+        last_extra[k]  = (step_q[k][4:0] == 5'd0) ? 2'd1 : 2'd3;
+        index_phase[k] = step_q[k][4:0];
       end
+      along_row      = 12'(index_along[k]);
+      whole_row      = 12'(index_whole[k]);
+      extra_row      = 12'(last_extra[k]);
+      first_sum      = add12(along_row, whole_row, first_extra[k]);
+      last_sum       = add12(along_row ^ whole_row ^ extra_row, ((along_row & whole_row) | (along_row & extra_row) | (whole_row & extra_row)) << 1, 1'b0);
+      index_first[k] = 10'(first_sum);
+      index_last[k]  = 10'(last_sum);
     end
   end
+
+  // sign of a five-row sum, through three carry-save levels and one add
+  function automatic logic sum_negative(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c,
+                                        input logic [11:0] d, input logic [11:0] e);
+    logic [11:0] sum_first;
+    logic [11:0] carry_first;
+    logic [11:0] sum_second;
+    logic [11:0] carry_second;
+    logic [11:0] sum_third;
+    logic [11:0] carry_third;
+    logic [11:0] total;
+    sum_first    = a ^ b ^ c;
+    carry_first  = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_second   = sum_first ^ d ^ e;
+    carry_second = ((sum_first & d) | (sum_first & e) | (d & e)) << 1;
+    sum_third    = carry_first ^ sum_second ^ carry_second;
+    carry_third  = ((carry_first & sum_second) | (carry_first & carry_second) | (sum_second & carry_second)) << 1;
+    total        = add12(sum_third, carry_third, 1'b0);
+    return total[11];
+  endfunction
 
   // Lane i goes before lane j when its first tap is lower, and the lower
   // index wins a tie. Only pairs i < j are kept.
@@ -1403,9 +1455,11 @@ module gpm_intra #(
         order_y_q[k]           <= step_y_q[k];
         for (int i = 0; i < LANES; i++) begin
           if (k < i) begin
-            order_before_q[pair_of(k, i)] <= index_first[k] <= index_first[i];
+            order_before_q[pair_of(k, i)] <= sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
+                                                          12'(first_extra[k]) - 12'(first_extra[i]) + 12'd1);
           end
-          order_span_q[k][i] <= (11'(index_last[k]) - 11'(index_first[i]) <= 11'sd23) & (~planar_q | (step_y_q[k] == step_y_q[i]));
+          order_span_q[k][i] <= sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
+                                             12'(last_extra[k]) - 12'(first_extra[i]) - 12'd22) & (~planar_q | (step_y_q[k] == step_y_q[i]));
         end
       end
     end
@@ -1463,11 +1517,9 @@ module gpm_intra #(
   // A lane is ready when each window position from its first to its last
   // tap holds its sample, read from the run pointers of the component. The
   // main run waits only while it is short of its count.
-  logic              main_short;
   logic signed [9:0] main_count_index;
   logic signed [9:0] main_ready_index;
 
-  assign main_short       = main_count_q > main_ready_q;
   assign main_count_index = $signed({2'b00, main_count_q});
   assign main_ready_index = $signed({2'b00, main_ready_q});
 
@@ -1485,7 +1537,7 @@ module gpm_intra #(
       if ((first_index <= 10'sd0) && (last_index >= 10'sd0) && !corner_ok_q) begin
         ok = 1'b0;
       end
-      if (main_short && (last_index > main_ready_index) && (first_index <= main_count_index)) begin
+      if (main_short_q && (last_index > main_ready_index) && (first_index <= main_count_index)) begin
         ok = 1'b0;
       end
       if ((last_index > main_count_index) && !main_fill_ok_q) begin
@@ -1550,7 +1602,8 @@ module gpm_intra #(
   logic [LANES-1:0] d_serve_q;
   logic [7:0]       d_base_q;
   logic [4:0]       d_base_index_q;
-  logic [5:0]       d_row_q;
+  logic [7:0]       d_left_coarse_q;
+  logic [7:0]       d_left_fine_q;
   logic             d_last_q;
   logic [4:0]       d_first_q [0:LANES-1];
   logic [4:0]       d_phase_q [0:LANES-1];
@@ -1571,9 +1624,12 @@ module gpm_intra #(
 
   always_ff @(posedge clk) begin
     d_serve_q      <= serve;
-    d_base_q       <= 8'(offset_q) + 8'(base_index);
+    d_base_q       <= 8'(add12(12'(offset_q), 12'(base_index), 1'b0));
     d_base_index_q <= 5'(base_index);
-    d_row_q        <= base_row;
+    for (int m = 0; m < 8; m++) begin
+      d_left_coarse_q[m] <= ~base_row[5:3] == 3'(m);
+      d_left_fine_q[m]   <= ~base_row[2:0] == 3'(m);
+    end
     d_last_q       <= (pending_q & ~serve) == '0;
     d_dc_total_q   <= dc_total;
     d_dc_shift_q   <= dc_shift;
@@ -1589,7 +1645,8 @@ module gpm_intra #(
   assign d_dc_value    = d_dc_rounded[9:0];
   assign select_valid  = d_valid_q;
   assign select_base   = d_base_q;
-  assign left_position = 6'd63 - d_row_q;
+  assign left_coarse   = d_left_coarse_q;
+  assign left_fine     = d_left_fine_q;
 
   // ---------------------------------------------------------------------------
   // Segment stage, broadcast to the lanes

@@ -21,7 +21,8 @@ module gpm_intra_shifter (
   input  logic [9:0]   corner_value,
   input  logic         select_valid,
   input  logic [7:0]   select_base,
-  input  logic [5:0]   left_position,
+  input  logic [7:0]   left_coarse,
+  input  logic [7:0]   left_fine,
   output logic [239:0] segment,
   output logic [9:0]   left
 );
@@ -112,6 +113,22 @@ module gpm_intra_shifter (
     .gated_clk   (segment_clk)
   );
 
+  // left column sample p(-1, y) at window position 63 - y, selected by
+  // one-hot groups of eight and single steps
+  logic [9:0] left_near [0:7];
+  logic [9:0] left_sample;
+
+  always_comb begin
+    left_sample = 10'd0;
+    for (int c = 0; c < 8; c++) begin
+      left_near[c] = 10'd0;
+      for (int f = 0; f < 8; f++) begin
+        left_near[c] = left_near[c] | ({10{left_fine[f]}} & window[8*c+f]);
+      end
+      left_sample = left_sample | ({10{left_coarse[c]}} & left_near[c]);
+    end
+  end
+
   logic [239:0] segment_q;
   logic [9:0]   left_q;
 
@@ -119,7 +136,7 @@ module gpm_intra_shifter (
     for (int i = 0; i < SEGMENT; i++) begin
       segment_q[10*i +: 10] <= level[0][i];
     end
-    left_q <= window[8'(left_position)];
+    left_q <= left_sample;
   end
 
   assign segment = segment_q;
