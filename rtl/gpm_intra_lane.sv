@@ -201,11 +201,11 @@ module gpm_intra_lane (
   // ---------------------------------------------------------------------------
 
   // Sums stay within 19 bits signed: a weight sum of 128 on 10-bit taps.
-  // Four carry-save levels take the 25 rows to 6 in this stage, and three
-  // more take them to 2 ahead of the final add.
+  // Three carry-save levels take the 25 rows to 8 in this stage and four
+  // more take them to 2 in the next.
   localparam int WIDTH = 19;
   localparam int ROWS  = 25;
-  localparam int KEPT  = 6;
+  localparam int KEPT  = 8;
 
   typedef logic [WIDTH-1:0] rows_t [0:ROWS-1];
 
@@ -272,12 +272,13 @@ module gpm_intra_lane (
   // ---------------------------------------------------------------------------
 
   // Sklansky prefix carries over the two rows
-  function automatic logic [WIDTH-1:0] add_rows(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
+  function automatic logic [WIDTH-1:0] add_rows(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic carry_in);
     logic [WIDTH-1:0] carry_generate;
     logic [WIDTH-1:0] carry_propagate;
     int               source;
-    carry_generate  = a & b;
-    carry_propagate = a ^ b;
+    carry_generate    = a & b;
+    carry_propagate   = a ^ b;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
     for (int step = 0; (1 << step) < WIDTH; step++) begin
       for (int i = 0; i < WIDTH; i++) begin
         if (((i >> step) & 1) == 1) begin
@@ -287,13 +288,17 @@ module gpm_intra_lane (
         end
       end
     end
-    return (a ^ b) ^ {carry_generate[WIDTH-2:0], 1'b0};
+    return (a ^ b) ^ {carry_generate[WIDTH-2:0], carry_in};
   endfunction
 
-  rows_t                   kept_rows;
-  rows_t                   final_rows;
-  logic signed [WIDTH-1:0] total;
-  logic signed [12:0]      scaled;
+  // The last stage keeps the two rows from bit 6 up and the carry into bit
+  // 6. Their add and the clip follow the register on the way to the output
+  // queue, which has the whole cycle.
+  localparam int HIGH = WIDTH - 6;
+
+  rows_t            kept_rows;
+  rows_t            final_rows;
+  logic [WIDTH-1:0] low_sum;
 
   always_comb begin
     kept_rows = '{default: '0};
@@ -303,23 +308,32 @@ module gpm_intra_lane (
   end
 
   assign final_rows = reduce_rows(kept_rows, KEPT, 2);
-  assign total      = $signed(add_rows(final_rows[0], final_rows[1]));
-  assign scaled     = planar_prod_q ? 13'(total >>> 7) : 13'(total >>> 6);
+  assign low_sum    = add_rows(WIDTH'(final_rows[0][5:0]), WIDTH'(final_rows[1][5:0]), 1'b0);
 
-  // The clip follows the register, because the add fills the stage.
-  logic signed [12:0] pred_q;
+  logic [HIGH-1:0] pred_q [0:1];
+  logic            pred_carry_q;
+  logic            planar_pred_q;
 
   always_ff @(posedge pred_clk) begin
-    pred_q <= scaled;
+    pred_q[0]     <= final_rows[0][WIDTH-1:6];
+    pred_q[1]     <= final_rows[1][WIDTH-1:6];
+    pred_carry_q  <= low_sum[6];
+    planar_pred_q <= planar_prod_q;
   end
 
+  logic [WIDTH-1:0]   high_sum;
+  logic signed [12:0] scaled;
+
+  assign high_sum = add_rows(WIDTH'(pred_q[0]), WIDTH'(pred_q[1]), pred_carry_q);
+  assign scaled   = planar_pred_q ? $signed({high_sum[HIGH-1], high_sum[HIGH-1:1]}) : $signed(high_sum[HIGH-1:0]);
+
   always_comb begin
-    if (pred_q < 13'sd0) begin
+    if (scaled < 13'sd0) begin
       pred = 10'd0;
-    end else if (pred_q > 13'sd1023) begin
+    end else if (scaled > 13'sd1023) begin
       pred = 10'd1023;
     end else begin
-      pred = pred_q[9:0];
+      pred = scaled[9:0];
     end
   end
 
