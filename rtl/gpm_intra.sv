@@ -589,8 +589,13 @@ module gpm_intra #(
   logic [3:0]  assembly_beat_q;
   logic [79:0] assembly_data_q;
   logic        assembly_load;
+  logic        port_first;
 
+  // The assembly registers load in every cycle and assembly_valid_q marks a
+  // beat, so the slot fill check only enables the valid flag. A port beat is
+  // taken whenever one is served, else the replay beat.
   assign assembly_load = port_luma | replay_advance;
+  assign port_first    = port_luma | port_direct;
 
   // Run bounds of the incoming beat, a stage ahead of the window writes. A
   // run ends eight samples past its start or at the end of its group,
@@ -658,7 +663,7 @@ module gpm_intra #(
   assign load_side_count  = param_load ? next_side_count : side_count_q;
   assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
-  assign load_bounds      = replay_take ? replay_bounds : port_bounds;
+  assign load_bounds      = port_first ? port_bounds : replay_bounds;
 
   logic [7:0] main_first_q;
   logic [7:0] main_limit_q;
@@ -668,14 +673,12 @@ module gpm_intra #(
   logic [9:0] side_last_q;
 
   always_ff @(posedge clk) begin
-    if (assembly_load) begin
-      main_first_q    <= load_bounds.main_first;
-      main_limit_q    <= load_bounds.main_limit;
-      main_corner_q   <= load_bounds.corner;
-      main_position_q <= load_bounds.main_position;
-      side_first_q    <= load_bounds.side_first;
-      side_last_q     <= load_bounds.side_last;
-    end
+    main_first_q    <= load_bounds.main_first;
+    main_limit_q    <= load_bounds.main_limit;
+    main_corner_q   <= load_bounds.corner;
+    main_position_q <= load_bounds.main_position;
+    side_first_q    <= load_bounds.side_first;
+    side_last_q     <= load_bounds.side_last;
   end
 
   always_ff @(posedge clk) begin
@@ -687,12 +690,10 @@ module gpm_intra #(
   end
 
   always_ff @(posedge clk) begin
-    if (assembly_load) begin
-      assembly_comp_q  <= served_q;
-      assembly_group_q <= replay_take ? replay_group_q : ref_group;
-      assembly_beat_q  <= replay_take ? replay_beat_q : ref_beat;
-      assembly_data_q  <= replay_take ? replay_data : ref_data;
-    end
+    assembly_comp_q  <= served_q;
+    assembly_group_q <= port_first ? ref_group : replay_group_q;
+    assembly_beat_q  <= port_first ? ref_beat : replay_beat_q;
+    assembly_data_q  <= port_first ? ref_data : replay_data;
   end
 
   // ===========================================================================
