@@ -179,6 +179,26 @@ module gpm_intra #(
     return (a ^ b) ^ {carry_generate[10:0], carry_in};
   endfunction
 
+  // the same at 18 bits
+  function automatic logic [17:0] add18(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] carry_generate;
+    logic [17:0] carry_propagate;
+    int          source;
+    carry_generate     = a & b;
+    carry_propagate    = a ^ b;
+    carry_generate[0]  = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int step = 0; (1 << step) < 18; step++) begin
+      for (int i = 0; i < 18; i++) begin
+        if (((i >> step) & 1) == 1) begin
+          source             = ((i >> (step + 1)) << (step + 1)) + (1 << step) - 1;
+          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[source]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[source];
+        end
+      end
+    end
+    return (a ^ b) ^ {carry_generate[16:0], carry_in};
+  endfunction
+
   gpm_pkg::unit_t unit_q;
   logic           busy_q;
   logic           start_q;
@@ -1276,16 +1296,30 @@ module gpm_intra #(
     end
   end
 
-  // lane coordinates and the angle product
-  logic [5:0]         lane_x      [0:LANES-1];
-  logic [5:0]         lane_y      [0:LANES-1];
-  logic               lane_live   [0:LANES-1];
-  logic signed [16:0] lane_step   [0:LANES-1];
+  // Lane coordinates and the angle product. The product (across) * angle is
+  // kept as a running base for the row or strip, (row + 1), (2 row + 1) or
+  // (8 strip + 1) times the angle, plus a multiple of the angle that depends
+  // only on the sample within the beat.
+  logic [5:0]         lane_x         [0:LANES-1];
+  logic [5:0]         lane_y         [0:LANES-1];
+  logic               lane_live      [0:LANES-1];
+  logic signed [16:0] lane_step      [0:LANES-1];
+  logic signed [16:0] angle_multiple_q [0:8];
+  logic signed [16:0] base_step_q;
+  logic signed [16:0] base_next;
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      for (int t = 0; t <= 8; t++) begin
+        angle_multiple_q[t] <= 17'(angle_q) * 17'(t);
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      int sample;
-      logic [6:0] across;
+      int         sample;
+      logic [2:0] extra;
       sample       = int'(sequence_pass_q) * LANES + k;
       lane_live[k] = sample < 8;
       if (sequence_narrow) begin
@@ -1295,8 +1329,35 @@ module gpm_intra #(
         lane_x[k] = 6'({sequence_strip_q, 3'b000} + 6'(sample));
         lane_y[k] = sequence_row_q;
       end
-      across       = vertical_q ? 7'(lane_y[k]) + 7'd1 : 7'(lane_x[k]) + 7'd1;
-      lane_step[k] = $signed({10'd0, across}) * 17'(angle_q);
+      if (sequence_narrow) begin
+        extra = vertical_q ? 3'(sample / 4) : 3'(sample % 4);
+      end else begin
+        extra = vertical_q ? 3'd0 : 3'(sample);
+      end
+      lane_step[k] = $signed(17'(add18(18'(base_step_q), 18'(angle_multiple_q[{1'b0, extra}]), 1'b0)));
+    end
+  end
+
+  always_comb begin
+    base_next = base_step_q;
+    if (sequence_end_pass) begin
+      if (!sequence_end_row) begin
+        if (vertical_q) begin
+          base_next = $signed(17'(add18(18'(base_step_q), 18'(sequence_narrow ? angle_multiple_q[2] : angle_multiple_q[1]), 1'b0)));
+        end
+      end else if (!sequence_end_strip && !vertical_q) begin
+        base_next = $signed(17'(add18(18'(base_step_q), 18'(angle_multiple_q[8]), 1'b0)));
+      end else begin
+        base_next = 17'(angle_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      base_step_q <= 17'(angle_q);
+    end else if (sequence_take) begin
+      base_step_q <= base_next;
     end
   end
 
