@@ -259,6 +259,8 @@ module gpm_intra #(
   logic [8:0]        step_high_q [1:8];
   logic [8:0]        step_low_q  [1:8];
   logic [9:0]        unit_beats_q;
+  logic [7:0]        row_count_q    [0:1];
+  logic [7:0]        column_count_q [0:1];
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -272,6 +274,10 @@ module gpm_intra #(
       log_height_q <= unit_log_height;
       unit_beats_q <= 10'((15'd3 << (4'(unit_log_width) + 4'(unit_log_height))) >> 4);
       inverse_q    <= inverse;
+      for (int c = 0; c < 2; c++) begin
+        row_count_q[c]    <= unit.above_avail ? (8'd1 << (unit_log_width - 3'(c))) + (8'(unit.above_right) << (2 - c)) : 8'd0;
+        column_count_q[c] <= unit.left_avail ? (8'd1 << (unit_log_height - 3'(c))) + (8'(unit.below_left) << (2 - c)) : 8'd0;
+      end
     end
   end
 
@@ -301,10 +307,12 @@ module gpm_intra #(
   logic       switch_now;
   logic [1:0] switch_comp;
   logic       param_load;
-  logic [1:0] param_comp;
+  logic       param_chroma;
 
-  assign param_load = start_q | switch_now;
-  assign param_comp = start_q ? 2'd0 : switch_comp;
+  // The parameters load for luma at the start and for chroma at a component
+  // switch, which only ever goes to Cb or Cr.
+  assign param_load   = start_q | switch_now;
+  assign param_chroma = ~start_q;
 
   // block of one component and its reference runs
   logic [2:0] next_log_width;
@@ -318,12 +326,12 @@ module gpm_intra #(
   logic [7:0] next_main_count;
   logic [7:0] next_side_count;
 
-  assign next_log_width    = log_width_q - 3'(param_comp != 2'd0);
-  assign next_log_height   = log_height_q - 3'(param_comp != 2'd0);
+  assign next_log_width    = log_width_q - 3'(param_chroma);
+  assign next_log_height   = log_height_q - 3'(param_chroma);
   assign next_width        = 7'd1 << next_log_width;
   assign next_height       = 7'd1 << next_log_height;
-  assign next_row_count    = unit_q.above_avail ? 8'(next_width) + ((param_comp == 2'd0) ? 8'(unit_q.above_right) << 2 : 8'(unit_q.above_right) << 1) : 8'd0;
-  assign next_column_count = unit_q.left_avail ? 8'(next_height) + ((param_comp == 2'd0) ? 8'(unit_q.below_left) << 2 : 8'(unit_q.below_left) << 1) : 8'd0;
+  assign next_row_count    = param_chroma ? row_count_q[1] : row_count_q[0];
+  assign next_column_count = param_chroma ? column_count_q[1] : column_count_q[0];
   assign next_main_length  = vertical_q ? 8'(next_width) : 8'(next_height);
   assign next_side_length  = vertical_q ? 8'(next_height) : 8'(next_width);
   assign next_main_count   = vertical_q ? next_row_count : next_column_count;
@@ -950,18 +958,45 @@ module gpm_intra #(
   end
 
   // DC sums over the row above and the left column
-  logic [12:0] dc_beat_sum;
   logic [3:0]  dc_lanes;
 
   assign dc_lanes = (assembly_group_q == GROUP_ROW) ? ((width_c_q == 7'd4) ? 4'd4 : 4'd8) : ((height_c_q == 7'd4) ? 4'd4 : 4'd8);
 
+  // The beat sum stays in carry-save form as two rows until the
+  // accumulators add it.
+  logic [12:0] dc_rows [0:1];
+
   always_comb begin
-    dc_beat_sum = 13'd0;
+    logic [12:0] rows [0:7];
+    int          count;
     for (int k = 0; k < 8; k++) begin
-      if (4'(k) < dc_lanes) begin
-        dc_beat_sum = dc_beat_sum + 13'(assembly_data_q[10*k +: 10]);
+      rows[k] = (4'(k) < dc_lanes) ? 13'(assembly_data_q[10*k +: 10]) : 13'd0;
+    end
+    count = 8;
+    for (int round = 0; round < 4; round++) begin
+      if (count > 2) begin
+        for (int g = 0; g < 8 / 3; g++) begin
+          if (g < count / 3) begin
+            logic [12:0] a;
+            logic [12:0] b;
+            logic [12:0] c;
+            a           = rows[3*g];
+            b           = rows[3*g+1];
+            c           = rows[3*g+2];
+            rows[2*g]   = a ^ b ^ c;
+            rows[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (k < count % 3) begin
+            rows[2*(count/3)+k] = rows[3*(count/3)+k];
+          end
+        end
+        count = 2 * (count / 3) + count % 3;
       end
     end
+    dc_rows[0] = rows[0];
+    dc_rows[1] = rows[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -989,7 +1024,7 @@ module gpm_intra #(
   logic        place_side_fill_region_q;
   logic        place_dc_row_q;
   logic        place_dc_column_q;
-  logic [12:0] place_dc_sum_q;
+  logic [12:0] place_dc_rows_q [0:1];
   logic        place_far_right_q;
   logic        place_far_below_q;
   logic [9:0]  place_far_right_value_q;
@@ -1036,7 +1071,8 @@ module gpm_intra #(
     place_corner_fill_value_q <= corner_fill_value;
     place_side_fill_high_q    <= side_fill_high[7:0];
     place_side_fill_region_q  <= project_q & ~side_fill_high[8];
-    place_dc_sum_q            <= dc_beat_sum;
+    place_dc_rows_q[0]        <= dc_rows[0];
+    place_dc_rows_q[1]        <= dc_rows[1];
     place_far_right_value_q   <= far_right_value;
     place_far_below_value_q   <= far_below_value;
     for (int t = 0; t < 8; t++) begin
@@ -1089,6 +1125,12 @@ module gpm_intra #(
   logic [9:0]  side_fill_q;
   logic [16:0] dc_row_sum_q;
   logic [16:0] dc_column_sum_q;
+  logic [17:0] dc_carry_row;
+  logic [17:0] dc_carry_column;
+
+  // carry rows of the accumulator and the two beat rows
+  assign dc_carry_row    = ((18'(dc_row_sum_q) & 18'(place_dc_rows_q[0])) | (18'(dc_row_sum_q) & 18'(place_dc_rows_q[1])) | (18'(place_dc_rows_q[0]) & 18'(place_dc_rows_q[1]))) << 1;
+  assign dc_carry_column = ((18'(dc_column_sum_q) & 18'(place_dc_rows_q[0])) | (18'(dc_column_sum_q) & 18'(place_dc_rows_q[1])) | (18'(place_dc_rows_q[0]) & 18'(place_dc_rows_q[1]))) << 1;
   logic [3:0]  dc_row_beats_q;
   logic [3:0]  dc_column_beats_q;
 
@@ -1130,11 +1172,11 @@ module gpm_intra #(
         far_below_ok_q <= 1'b1;
       end
       if (place_dc_row_q) begin
-        dc_row_sum_q   <= dc_row_sum_q + 17'(place_dc_sum_q);
+        dc_row_sum_q   <= 17'(add18(18'(dc_row_sum_q) ^ 18'(place_dc_rows_q[0]) ^ 18'(place_dc_rows_q[1]), dc_carry_row, 1'b0));
         dc_row_beats_q <= dc_row_beats_q + 4'd1;
       end
       if (place_dc_column_q) begin
-        dc_column_sum_q   <= dc_column_sum_q + 17'(place_dc_sum_q);
+        dc_column_sum_q   <= 17'(add18(18'(dc_column_sum_q) ^ 18'(place_dc_rows_q[0]) ^ 18'(place_dc_rows_q[1]), dc_carry_column, 1'b0));
         dc_column_beats_q <= dc_column_beats_q + 4'd1;
       end
     end
