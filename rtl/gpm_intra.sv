@@ -34,131 +34,6 @@ module gpm_intra #(
   // Unit decode
   // ===========================================================================
 
-  function automatic logic signed [9:0] angle_of(input logic signed [7:0] mode);
-    logic signed [9:0] angle;
-    case (mode)
-      -8'sd14: angle = 10'sd512;
-      -8'sd13: angle = 10'sd341;
-      -8'sd12: angle = 10'sd256;
-      -8'sd11: angle = 10'sd171;
-      -8'sd10: angle = 10'sd128;
-      -8'sd9:  angle = 10'sd102;
-      -8'sd8:  angle = 10'sd86;
-      -8'sd7:  angle = 10'sd73;
-      -8'sd6:  angle = 10'sd64;
-      -8'sd5:  angle = 10'sd57;
-      -8'sd4:  angle = 10'sd51;
-      -8'sd3:  angle = 10'sd45;
-      -8'sd2:  angle = 10'sd39;
-      -8'sd1:  angle = 10'sd35;
-      8'sd2:   angle = 10'sd32;
-      8'sd3:   angle = 10'sd29;
-      8'sd4:   angle = 10'sd26;
-      8'sd5:   angle = 10'sd23;
-      8'sd6:   angle = 10'sd20;
-      8'sd7:   angle = 10'sd18;
-      8'sd8:   angle = 10'sd16;
-      8'sd9:   angle = 10'sd14;
-      8'sd10:  angle = 10'sd12;
-      8'sd11:  angle = 10'sd10;
-      8'sd12:  angle = 10'sd8;
-      8'sd13:  angle = 10'sd6;
-      8'sd14:  angle = 10'sd4;
-      8'sd15:  angle = 10'sd3;
-      8'sd16:  angle = 10'sd2;
-      8'sd17:  angle = 10'sd1;
-      8'sd18:  angle = 10'sd0;
-      8'sd19:  angle = -10'sd1;
-      8'sd20:  angle = -10'sd2;
-      8'sd21:  angle = -10'sd3;
-      8'sd22:  angle = -10'sd4;
-      8'sd23:  angle = -10'sd6;
-      8'sd24:  angle = -10'sd8;
-      8'sd25:  angle = -10'sd10;
-      8'sd26:  angle = -10'sd12;
-      8'sd27:  angle = -10'sd14;
-      8'sd28:  angle = -10'sd16;
-      8'sd29:  angle = -10'sd18;
-      8'sd30:  angle = -10'sd20;
-      8'sd31:  angle = -10'sd23;
-      8'sd32:  angle = -10'sd26;
-      8'sd33:  angle = -10'sd29;
-      8'sd34:  angle = -10'sd32;
-      8'sd35:  angle = -10'sd29;
-      8'sd36:  angle = -10'sd26;
-      8'sd37:  angle = -10'sd23;
-      8'sd38:  angle = -10'sd20;
-      8'sd39:  angle = -10'sd18;
-      8'sd40:  angle = -10'sd16;
-      8'sd41:  angle = -10'sd14;
-      8'sd42:  angle = -10'sd12;
-      8'sd43:  angle = -10'sd10;
-      8'sd44:  angle = -10'sd8;
-      8'sd45:  angle = -10'sd6;
-      8'sd46:  angle = -10'sd4;
-      8'sd47:  angle = -10'sd3;
-      8'sd48:  angle = -10'sd2;
-      8'sd49:  angle = -10'sd1;
-      8'sd50:  angle = 10'sd0;
-      8'sd51:  angle = 10'sd1;
-      8'sd52:  angle = 10'sd2;
-      8'sd53:  angle = 10'sd3;
-      8'sd54:  angle = 10'sd4;
-      8'sd55:  angle = 10'sd6;
-      8'sd56:  angle = 10'sd8;
-      8'sd57:  angle = 10'sd10;
-      8'sd58:  angle = 10'sd12;
-      8'sd59:  angle = 10'sd14;
-      8'sd60:  angle = 10'sd16;
-      8'sd61:  angle = 10'sd18;
-      8'sd62:  angle = 10'sd20;
-      8'sd63:  angle = 10'sd23;
-      8'sd64:  angle = 10'sd26;
-      8'sd65:  angle = 10'sd29;
-      8'sd66:  angle = 10'sd32;
-      8'sd67:  angle = 10'sd35;
-      8'sd68:  angle = 10'sd39;
-      8'sd69:  angle = 10'sd45;
-      8'sd70:  angle = 10'sd51;
-      8'sd71:  angle = 10'sd57;
-      8'sd72:  angle = 10'sd64;
-      8'sd73:  angle = 10'sd73;
-      8'sd74:  angle = 10'sd86;
-      8'sd75:  angle = 10'sd102;
-      8'sd76:  angle = 10'sd128;
-      8'sd77:  angle = 10'sd171;
-      8'sd78:  angle = 10'sd256;
-      8'sd79:  angle = 10'sd341;
-      8'sd80:  angle = 10'sd512;
-      default: angle = 10'sd0;
-    endcase
-    return angle;
-  endfunction
-
-  // round(16384 / |angle|) for the negative angles
-  function automatic logic [14:0] inverse_of(input logic [5:0] magnitude);
-    logic [14:0] inverse;
-    case (magnitude)
-      6'd1:    inverse = 15'd16384;
-      6'd2:    inverse = 15'd8192;
-      6'd3:    inverse = 15'd5461;
-      6'd4:    inverse = 15'd4096;
-      6'd6:    inverse = 15'd2731;
-      6'd8:    inverse = 15'd2048;
-      6'd10:   inverse = 15'd1638;
-      6'd12:   inverse = 15'd1365;
-      6'd14:   inverse = 15'd1170;
-      6'd16:   inverse = 15'd1024;
-      6'd18:   inverse = 15'd910;
-      6'd20:   inverse = 15'd819;
-      6'd23:   inverse = 15'd712;
-      6'd26:   inverse = 15'd630;
-      6'd29:   inverse = 15'd565;
-      default: inverse = 15'd512;
-    endcase
-    return inverse;
-  endfunction
-
   // Sklansky prefix add with a carry in
   function automatic logic [11:0] add12(input logic [11:0] a, input logic [11:0] b, input logic carry_in);
     logic [11:0] carry_generate;
@@ -209,12 +84,149 @@ module gpm_intra #(
     end
   end
 
-  // wide-angle mapping and angle
+  // Mode decode: wide-angle mapping, angle of the mapped mode, and round(16384 /
+  // |angle|) for the negative angles, as one table over the mode with the
+  // aspect ratio of the unit. Each entry is {vertical, negative, angle,
+  // inverse}. The inverse of a non-negative angle is never used.
+  function automatic logic [26:0] decode_mode(input logic [6:0] mode, input logic [3:1] wide_up, input logic [3:1] wide_down);
+    logic [26:0] decode;
+    case (mode)
+      7'd0:    decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd1:    decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd2:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd35, 15'd565} : {1'b0, 1'b0, 10'sd32, 15'd512};
+      7'd3:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd39, 15'd512} : {1'b0, 1'b0, 10'sd29, 15'd512};
+      7'd4:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd45, 15'd512} : {1'b0, 1'b0, 10'sd26, 15'd512};
+      7'd5:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd51, 15'd512} : {1'b0, 1'b0, 10'sd23, 15'd512};
+      7'd6:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd57, 15'd512} : {1'b0, 1'b0, 10'sd20, 15'd512};
+      7'd7:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd64, 15'd512} : {1'b0, 1'b0, 10'sd18, 15'd512};
+      7'd8:    decode = wide_up[2] ? {1'b1, 1'b0, 10'sd73, 15'd512} : {1'b0, 1'b0, 10'sd16, 15'd512};
+      7'd9:    decode = wide_up[2] ? {1'b1, 1'b0, 10'sd86, 15'd512} : {1'b0, 1'b0, 10'sd14, 15'd512};
+      7'd10:   decode = wide_up[2] ? {1'b1, 1'b0, 10'sd102, 15'd630} : {1'b0, 1'b0, 10'sd12, 15'd512};
+      7'd11:   decode = wide_up[2] ? {1'b1, 1'b0, 10'sd128, 15'd512} : {1'b0, 1'b0, 10'sd10, 15'd512};
+      7'd12:   decode = wide_up[3] ? {1'b1, 1'b0, 10'sd171, 15'd512} : {1'b0, 1'b0, 10'sd8, 15'd512};
+      7'd13:   decode = wide_up[3] ? {1'b1, 1'b0, 10'sd256, 15'd512} : {1'b0, 1'b0, 10'sd6, 15'd512};
+      7'd14:   decode = {1'b0, 1'b0, 10'sd4, 15'd512};
+      7'd15:   decode = {1'b0, 1'b0, 10'sd3, 15'd512};
+      7'd16:   decode = {1'b0, 1'b0, 10'sd2, 15'd512};
+      7'd17:   decode = {1'b0, 1'b0, 10'sd1, 15'd512};
+      7'd18:   decode = {1'b0, 1'b0, 10'sd0, 15'd512};
+      7'd19:   decode = {1'b0, 1'b1, -10'sd1, 15'd16384};
+      7'd20:   decode = {1'b0, 1'b1, -10'sd2, 15'd8192};
+      7'd21:   decode = {1'b0, 1'b1, -10'sd3, 15'd5461};
+      7'd22:   decode = {1'b0, 1'b1, -10'sd4, 15'd4096};
+      7'd23:   decode = {1'b0, 1'b1, -10'sd6, 15'd2731};
+      7'd24:   decode = {1'b0, 1'b1, -10'sd8, 15'd2048};
+      7'd25:   decode = {1'b0, 1'b1, -10'sd10, 15'd1638};
+      7'd26:   decode = {1'b0, 1'b1, -10'sd12, 15'd1365};
+      7'd27:   decode = {1'b0, 1'b1, -10'sd14, 15'd1170};
+      7'd28:   decode = {1'b0, 1'b1, -10'sd16, 15'd1024};
+      7'd29:   decode = {1'b0, 1'b1, -10'sd18, 15'd910};
+      7'd30:   decode = {1'b0, 1'b1, -10'sd20, 15'd819};
+      7'd31:   decode = {1'b0, 1'b1, -10'sd23, 15'd712};
+      7'd32:   decode = {1'b0, 1'b1, -10'sd26, 15'd630};
+      7'd33:   decode = {1'b0, 1'b1, -10'sd29, 15'd565};
+      7'd34:   decode = {1'b1, 1'b1, -10'sd32, 15'd512};
+      7'd35:   decode = {1'b1, 1'b1, -10'sd29, 15'd565};
+      7'd36:   decode = {1'b1, 1'b1, -10'sd26, 15'd630};
+      7'd37:   decode = {1'b1, 1'b1, -10'sd23, 15'd712};
+      7'd38:   decode = {1'b1, 1'b1, -10'sd20, 15'd819};
+      7'd39:   decode = {1'b1, 1'b1, -10'sd18, 15'd910};
+      7'd40:   decode = {1'b1, 1'b1, -10'sd16, 15'd1024};
+      7'd41:   decode = {1'b1, 1'b1, -10'sd14, 15'd1170};
+      7'd42:   decode = {1'b1, 1'b1, -10'sd12, 15'd1365};
+      7'd43:   decode = {1'b1, 1'b1, -10'sd10, 15'd1638};
+      7'd44:   decode = {1'b1, 1'b1, -10'sd8, 15'd2048};
+      7'd45:   decode = {1'b1, 1'b1, -10'sd6, 15'd2731};
+      7'd46:   decode = {1'b1, 1'b1, -10'sd4, 15'd4096};
+      7'd47:   decode = {1'b1, 1'b1, -10'sd3, 15'd5461};
+      7'd48:   decode = {1'b1, 1'b1, -10'sd2, 15'd8192};
+      7'd49:   decode = {1'b1, 1'b1, -10'sd1, 15'd16384};
+      7'd50:   decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd51:   decode = {1'b1, 1'b0, 10'sd1, 15'd512};
+      7'd52:   decode = {1'b1, 1'b0, 10'sd2, 15'd512};
+      7'd53:   decode = {1'b1, 1'b0, 10'sd3, 15'd512};
+      7'd54:   decode = {1'b1, 1'b0, 10'sd4, 15'd512};
+      7'd55:   decode = wide_down[3] ? {1'b0, 1'b0, 10'sd256, 15'd512} : {1'b1, 1'b0, 10'sd6, 15'd512};
+      7'd56:   decode = wide_down[3] ? {1'b0, 1'b0, 10'sd171, 15'd512} : {1'b1, 1'b0, 10'sd8, 15'd512};
+      7'd57:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd128, 15'd512} : {1'b1, 1'b0, 10'sd10, 15'd512};
+      7'd58:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd102, 15'd630} : {1'b1, 1'b0, 10'sd12, 15'd512};
+      7'd59:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd86, 15'd512} : {1'b1, 1'b0, 10'sd14, 15'd512};
+      7'd60:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd73, 15'd512} : {1'b1, 1'b0, 10'sd16, 15'd512};
+      7'd61:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd64, 15'd512} : {1'b1, 1'b0, 10'sd18, 15'd512};
+      7'd62:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd57, 15'd512} : {1'b1, 1'b0, 10'sd20, 15'd512};
+      7'd63:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd51, 15'd512} : {1'b1, 1'b0, 10'sd23, 15'd512};
+      7'd64:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd45, 15'd512} : {1'b1, 1'b0, 10'sd26, 15'd512};
+      7'd65:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd39, 15'd512} : {1'b1, 1'b0, 10'sd29, 15'd512};
+      7'd66:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd35, 15'd565} : {1'b1, 1'b0, 10'sd32, 15'd512};
+      7'd67:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd0, 15'd512} : {1'b1, 1'b0, 10'sd35, 15'd565};
+      7'd68:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd0, 15'd512} : {1'b1, 1'b0, 10'sd39, 15'd512};
+      7'd69:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd32, 15'd512} : {1'b1, 1'b0, 10'sd45, 15'd512};
+      7'd70:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd29, 15'd512} : {1'b1, 1'b0, 10'sd51, 15'd512};
+      7'd71:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd26, 15'd512} : {1'b1, 1'b0, 10'sd57, 15'd512};
+      7'd72:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd23, 15'd512} : {1'b1, 1'b0, 10'sd64, 15'd512};
+      7'd73:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd20, 15'd512} : {1'b1, 1'b0, 10'sd73, 15'd512};
+      7'd74:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd18, 15'd512} : {1'b1, 1'b0, 10'sd86, 15'd512};
+      7'd75:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd16, 15'd512} : {1'b1, 1'b0, 10'sd102, 15'd630};
+      7'd76:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd14, 15'd512} : {1'b1, 1'b0, 10'sd128, 15'd512};
+      7'd77:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd12, 15'd512} : {1'b1, 1'b0, 10'sd171, 15'd512};
+      7'd78:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd10, 15'd512} : {1'b1, 1'b0, 10'sd256, 15'd512};
+      7'd79:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd8, 15'd512} : {1'b1, 1'b0, 10'sd341, 15'd512};
+      7'd80:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd6, 15'd512} : {1'b1, 1'b0, 10'sd512, 15'd512};
+      7'd81:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd4, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd82:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd3, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd83:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd2, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd84:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd1, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd85:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd0, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd86:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd1, 15'd16384} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd87:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd2, 15'd8192} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd88:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd3, 15'd5461} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd89:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd4, 15'd4096} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd90:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd6, 15'd2731} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd91:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd8, 15'd2048} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd92:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd10, 15'd1638} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd93:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd12, 15'd1365} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd94:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd14, 15'd1170} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd95:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd16, 15'd1024} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd96:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd18, 15'd910} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd97:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd20, 15'd819} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd98:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd23, 15'd712} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd99:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd26, 15'd630} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd100:  decode = wide_down[1] ? {1'b0, 1'b1, -10'sd29, 15'd565} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd101:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd32, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd102:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd29, 15'd565} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd103:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd26, 15'd630} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd104:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd23, 15'd712} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd105:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd20, 15'd819} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd106:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd18, 15'd910} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd107:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd16, 15'd1024} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd108:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd14, 15'd1170} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd109:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd12, 15'd1365} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd110:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd10, 15'd1638} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd111:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd8, 15'd2048} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd112:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd6, 15'd2731} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd113:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd4, 15'd4096} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd114:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd3, 15'd5461} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd115:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd2, 15'd8192} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd116:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd1, 15'd16384} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd117:  decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd118:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd1, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd119:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd2, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd120:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd3, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd121:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd4, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd122:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd6, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd123:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd8, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd124:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd10, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd125:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd12, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd126:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd14, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      default: decode = wide_down[1] ? {1'b1, 1'b0, 10'sd16, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+    endcase
+    return decode;
+  endfunction
+
   logic [2:0]        unit_log_width;
   logic [2:0]        unit_log_height;
-  logic [1:0]        ratio;
-  logic signed [7:0] mode_plain;
-  logic signed [7:0] mode_mapped;
+  logic [3:1]        wide_up;
+  logic [3:1]        wide_down;
   logic signed [9:0] angle;
   logic              mode_planar;
   logic              mode_dc;
@@ -224,27 +236,38 @@ module gpm_intra #(
 
   assign unit_log_width  = 3'd3 + 3'(unit.width_code);
   assign unit_log_height = 3'd3 + 3'(unit.height_code);
-  assign ratio           = (unit.width_code > unit.height_code) ? unit.width_code - unit.height_code : unit.height_code - unit.width_code;
-  assign mode_plain      = 8'(unit.intra_mode);
   assign mode_planar     = unit.intra_mode == 7'd0;
   assign mode_dc         = unit.intra_mode == 7'd1;
 
+  // the width exceeds the height by a factor of at least 2^r, or the reverse
   always_comb begin
-    mode_mapped = mode_plain;
-    if (!mode_planar && !mode_dc) begin
-      if ((unit.width_code > unit.height_code) && (mode_plain < ((ratio > 2'd1) ? 8'sd8 + 8'(2 * ratio) : 8'sd8))) begin
-        mode_mapped = mode_plain + 8'sd65;
-      end
-      if ((unit.height_code > unit.width_code) && (mode_plain > ((ratio > 2'd1) ? 8'sd60 - 8'(2 * ratio) : 8'sd60))) begin
-        mode_mapped = mode_plain - 8'sd67;
-      end
+    for (int r = 1; r <= 3; r++) begin
+      wide_up[r]   = {1'b0, unit.width_code} >= {1'b0, unit.height_code} + 3'(r);
+      wide_down[r] = {1'b0, unit.height_code} >= {1'b0, unit.width_code} + 3'(r);
     end
   end
 
-  assign angle         = angle_of(mode_mapped);
-  assign mode_vertical = mode_planar | mode_dc | (mode_mapped >= 8'sd34);
-  assign mode_negative = ~mode_planar & ~mode_dc & (angle < 10'sd0);
-  assign inverse       = mode_planar ? 15'd512 : inverse_of(6'(-angle));
+  assign {mode_vertical, mode_negative, angle, inverse} = decode_mode(unit.intra_mode, wide_up, wide_down);
+
+  // Mode flags are copied per lane for the position stage and the lanes,
+  // because one copy would fan out to every lane.
+  logic              position_dc_q       [0:LANES-1];
+  logic              position_planar_q   [0:LANES-1];
+  logic              position_vertical_q [0:LANES-1];
+  logic              lane_dc_q           [0:LANES-1];
+  logic              lane_planar_q       [0:LANES-1];
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      for (int k = 0; k < LANES; k++) begin
+        position_dc_q[k]       <= mode_dc;
+        position_planar_q[k]   <= mode_planar;
+        position_vertical_q[k] <= mode_vertical;
+        lane_dc_q[k]           <= mode_dc;
+        lane_planar_q[k]       <= mode_planar;
+      end
+    end
+  end
 
   // decoded unit
   logic              planar_q;
@@ -1287,8 +1310,8 @@ module gpm_intra #(
   logic [0:0] sequence_pass_q;
   logic       sequence_take;
 
-  logic [2:0] sequence_log_width;
-  logic [2:0] sequence_log_height;
+  logic [2:0] sequence_log_width  [0:1];
+  logic [2:0] sequence_log_height [0:1];
   logic       sequence_narrow;
   logic [2:0] sequence_last_strip;
   logic [5:0] sequence_last_row;
@@ -1296,11 +1319,31 @@ module gpm_intra #(
   logic       sequence_end_row;
   logic       sequence_end_strip;
 
-  assign sequence_log_width  = log_width_q - 3'(sequence_comp_q != 2'd0);
-  assign sequence_log_height = log_height_q - 3'(sequence_comp_q != 2'd0);
-  assign sequence_narrow     = sequence_log_width == 3'd2;
-  assign sequence_last_strip = sequence_narrow ? 3'd0 : 3'((7'd1 << (sequence_log_width - 3'd3)) - 7'd1);
-  assign sequence_last_row   = sequence_narrow ? 6'((7'd1 << (sequence_log_height - 3'd1)) - 7'd1) : 6'((7'd1 << sequence_log_height) - 7'd1);
+  // strip and row limits of luma and chroma, registered with the unit
+  logic       narrow_q     [0:1];
+  logic [2:0] last_strip_q [0:1];
+  logic [5:0] last_row_q   [0:1];
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      for (int c = 0; c < 2; c++) begin
+        narrow_q[c]     <= sequence_log_width[c] == 3'd2;
+        last_strip_q[c] <= (sequence_log_width[c] == 3'd2) ? 3'd0 : 3'((7'd1 << (sequence_log_width[c] - 3'd3)) - 7'd1);
+        last_row_q[c]   <= (sequence_log_width[c] == 3'd2) ? 6'((7'd1 << (sequence_log_height[c] - 3'd1)) - 7'd1) : 6'((7'd1 << sequence_log_height[c]) - 7'd1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      sequence_log_width[c]  = unit_log_width - 3'(c);
+      sequence_log_height[c] = unit_log_height - 3'(c);
+    end
+  end
+
+  assign sequence_narrow     = (sequence_comp_q == 2'd0) ? narrow_q[0] : narrow_q[1];
+  assign sequence_last_strip = (sequence_comp_q == 2'd0) ? last_strip_q[0] : last_strip_q[1];
+  assign sequence_last_row   = (sequence_comp_q == 2'd0) ? last_row_q[0] : last_row_q[1];
   assign sequence_end_pass   = int'(sequence_pass_q) == PASSES - 1;
   assign sequence_end_row    = sequence_end_pass & (sequence_row_q == sequence_last_row);
   assign sequence_end_strip  = sequence_end_row & (sequence_strip_q == sequence_last_strip);
@@ -1464,20 +1507,20 @@ module gpm_intra #(
     logic [11:0] whole_row;
     logic [11:0] extra_row;
     for (int k = 0; k < LANES; k++) begin
-      if (dc_q) begin
+      if (position_dc_q[k]) begin
         index_along[k] = 6'd0;
         index_whole[k] = 10'sd0;
         first_extra[k] = 1'b0;
         last_extra[k]  = 2'd0;
         index_phase[k] = 5'd0;
-      end else if (planar_q) begin
+      end else if (position_planar_q[k]) begin
         index_along[k] = step_x_q[k];
         index_whole[k] = 10'sd0;
         first_extra[k] = 1'b1;
         last_extra[k]  = 2'd1;
         index_phase[k] = 5'd0;
       end else begin
-        index_along[k] = vertical_q ? step_x_q[k] : step_y_q[k];
+        index_along[k] = position_vertical_q[k] ? step_x_q[k] : step_y_q[k];
         index_whole[k] = 10'(step_q[k] >>> 5);
         first_extra[k] = step_q[k][4:0] == 5'd0;
         last_extra[k]  = (step_q[k][4:0] == 5'd0) ? 2'd1 : 2'd3;
@@ -1563,7 +1606,7 @@ module gpm_intra #(
                                                           12'(first_extra[k]) - 12'(first_extra[i]) + 12'd1);
           end
           order_span_q[k][i] <= sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
-                                             12'(last_extra[k]) - 12'(first_extra[i]) - 12'd22) & (~planar_q | (step_y_q[k] == step_y_q[i]));
+                                             12'(last_extra[k]) - 12'(first_extra[i]) - 12'd22) & (~position_planar_q[k] | (step_y_q[k] == step_y_q[i]));
         end
       end
     end
@@ -1866,8 +1909,8 @@ module gpm_intra #(
       .coarse        (e_coarse_q[lane]),
       .fine          (e_fine_q[lane]),
       .phase         (e_phase_q[lane]),
-      .planar        (planar_q),
-      .dc            (dc_q),
+      .planar        (lane_planar_q[lane]),
+      .dc            (lane_dc_q[lane]),
       .column_weight (e_column_weight_q[lane]),
       .row_weight    (e_row_weight_q[lane]),
       .left          (left_sample),
