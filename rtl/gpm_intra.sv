@@ -282,8 +282,12 @@ module gpm_intra #(
   logic [8:0]        step_high_q [1:8];
   logic [8:0]        step_low_q  [1:8];
   logic [9:0]        unit_beats_q;
-  logic [7:0]        row_count_q    [0:1];
-  logic [7:0]        column_count_q [0:1];
+  logic [7:0]        row_count_q        [0:1];
+  logic [7:0]        column_count_q     [0:1];
+  logic [2:0]        log_width_class_q  [0:1];
+  logic [2:0]        log_height_class_q [0:1];
+  logic [6:0]        width_class_q      [0:1];
+  logic [6:0]        height_class_q     [0:1];
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -298,8 +302,12 @@ module gpm_intra #(
       unit_beats_q <= 10'((15'd3 << (4'(unit_log_width) + 4'(unit_log_height))) >> 4);
       inverse_q    <= inverse;
       for (int c = 0; c < 2; c++) begin
-        row_count_q[c]    <= unit.above_avail ? (8'd1 << (unit_log_width - 3'(c))) + (8'(unit.above_right) << (2 - c)) : 8'd0;
-        column_count_q[c] <= unit.left_avail ? (8'd1 << (unit_log_height - 3'(c))) + (8'(unit.below_left) << (2 - c)) : 8'd0;
+        row_count_q[c]        <= unit.above_avail ? (8'd1 << (unit_log_width - 3'(c))) + (8'(unit.above_right) << (2 - c)) : 8'd0;
+        column_count_q[c]     <= unit.left_avail ? (8'd1 << (unit_log_height - 3'(c))) + (8'(unit.below_left) << (2 - c)) : 8'd0;
+        log_width_class_q[c]  <= unit_log_width - 3'(c);
+        log_height_class_q[c] <= unit_log_height - 3'(c);
+        width_class_q[c]      <= 7'd1 << (unit_log_width - 3'(c));
+        height_class_q[c]     <= 7'd1 << (unit_log_height - 3'(c));
       end
     end
   end
@@ -349,10 +357,10 @@ module gpm_intra #(
   logic [7:0] next_main_count;
   logic [7:0] next_side_count;
 
-  assign next_log_width    = log_width_q - 3'(param_chroma);
-  assign next_log_height   = log_height_q - 3'(param_chroma);
-  assign next_width        = 7'd1 << next_log_width;
-  assign next_height       = 7'd1 << next_log_height;
+  assign next_log_width    = param_chroma ? log_width_class_q[1] : log_width_class_q[0];
+  assign next_log_height   = param_chroma ? log_height_class_q[1] : log_height_class_q[0];
+  assign next_width        = param_chroma ? width_class_q[1] : width_class_q[0];
+  assign next_height       = param_chroma ? height_class_q[1] : height_class_q[0];
   assign next_row_count    = param_chroma ? row_count_q[1] : row_count_q[0];
   assign next_column_count = param_chroma ? column_count_q[1] : column_count_q[0];
   assign next_main_length  = vertical_q ? 8'(next_width) : 8'(next_height);
@@ -708,10 +716,12 @@ module gpm_intra #(
   bounds_t    replay_bounds;
   bounds_t    load_bounds;
 
-  assign load_main_length = param_load ? next_main_length : main_length_q;
-  assign load_main_count  = param_load ? next_main_count : main_count_q;
-  assign load_side_length = param_load ? next_side_length : side_length_q;
-  assign load_side_count  = param_load ? next_side_count : side_count_q;
+  // A beat assembled at a component switch is dropped, so only the start
+  // needs the new parameters ahead of their registers.
+  assign load_main_length = start_q ? next_main_length : main_length_q;
+  assign load_main_count  = start_q ? next_main_count : main_count_q;
+  assign load_side_length = start_q ? next_side_length : side_length_q;
+  assign load_side_count  = start_q ? next_side_count : side_count_q;
   assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign load_bounds      = port_first ? port_bounds : replay_bounds;
@@ -721,7 +731,7 @@ module gpm_intra #(
   logic       main_corner_q;
   logic [7:0] main_position_q;
   logic [7:0] side_first_q;
-  logic [9:0] side_last_q;
+  logic [9:0] side_last_q [0:7];
 
   always_ff @(posedge clk) begin
     main_first_q    <= load_bounds.main_first;
@@ -729,7 +739,9 @@ module gpm_intra #(
     main_corner_q   <= load_bounds.corner;
     main_position_q <= load_bounds.main_position;
     side_first_q    <= load_bounds.side_first;
-    side_last_q     <= load_bounds.side_last;
+    for (int t = 0; t < 8; t++) begin
+      side_last_q[t] <= load_bounds.side_last;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -772,14 +784,16 @@ module gpm_intra #(
   assign main_first    = main_first_q;
   assign main_position = main_position_q;
   assign side_first    = side_first_q;
-  assign side_last     = side_last_q;
+  assign side_last     = side_last_q[0];
 
   // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
   // into its integer part and a 9-bit remainder, with offset - j and the
-  // room left under the projection limit kept beside it
+  // room left under the projection limit kept beside it. Each candidate step
+  // t reads its own copy of s(j) and of the beat's last side index, to keep
+  // the loop free of buffer trees.
   logic [6:0]        cursor_q;
-  logic [9:0]        cursor_whole_q;
-  logic [8:0]        cursor_part_q;
+  logic [9:0]        cursor_whole_q [0:8];
+  logic [8:0]        cursor_part_q  [0:8];
   logic signed [8:0] cursor_high_q;
   logic signed [7:0] cursor_spare_q;
 
@@ -810,15 +824,15 @@ module gpm_intra #(
     logic [11:0] index_plain;
     logic [11:0] index_carry;
     logic [2:0]  lane_plain;
-    step_part[0]  = cursor_part_q;
-    step_index[0] = cursor_whole_q;
+    step_part[0]  = cursor_part_q[0];
+    step_index[0] = cursor_whole_q[0];
     step_carry[0] = 1'b0;
-    step_lane[0]  = cursor_whole_q[2:0] - side_first[2:0];
+    step_lane[0]  = cursor_whole_q[0][2:0] - side_first[2:0];
     for (int t = 1; t <= 8; t++) begin
-      part_sum      = add12(12'(cursor_part_q), 12'(step_low_q[t]), 1'b0);
-      index_plain   = add12(12'(cursor_whole_q), 12'(step_high_q[t]), 1'b0);
-      index_carry   = add12(12'(cursor_whole_q), 12'(step_high_q[t]), 1'b1);
-      lane_plain    = cursor_whole_q[2:0] + step_high_q[t][2:0] - side_first[2:0];
+      part_sum      = add12(12'(cursor_part_q[t]), 12'(step_low_q[t]), 1'b0);
+      index_plain   = add12(12'(cursor_whole_q[t]), 12'(step_high_q[t]), 1'b0);
+      index_carry   = add12(12'(cursor_whole_q[t]), 12'(step_high_q[t]), 1'b1);
+      lane_plain    = cursor_whole_q[t][2:0] + step_high_q[t][2:0] - side_first[2:0];
       step_carry[t] = part_sum[9];
       step_part[t]  = part_sum[8:0];
       step_index[t] = step_carry[t] ? index_carry[9:0] : index_plain[9:0];
@@ -839,9 +853,9 @@ module gpm_intra #(
     logic [11:0] within_plain;
     logic [11:0] within_carry;
     for (int t = 0; t < 8; t++) begin
-      whole_row       = 12'(cursor_whole_q);
+      whole_row       = 12'(cursor_whole_q[t]);
       high_row        = (t == 0) ? 12'd0 : 12'(step_high_q[t]);
-      last_row        = ~12'(side_last);
+      last_row        = ~12'(side_last_q[t]);
       sum_row         = whole_row ^ high_row ^ last_row;
       carry_row       = ((whole_row & high_row) | (whole_row & last_row) | (high_row & last_row)) << 1;
       within_plain    = add12(sum_row, carry_row, 1'b0);
@@ -875,14 +889,18 @@ module gpm_intra #(
   always_ff @(posedge clk) begin
     if (param_load) begin
       cursor_q       <= 7'd1;
-      cursor_whole_q <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
-      cursor_part_q  <= cursor_start[8:0];
+      for (int t = 0; t <= 8; t++) begin
+        cursor_whole_q[t] <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
+        cursor_part_q[t]  <= cursor_start[8:0];
+      end
       cursor_high_q  <= $signed({1'b0, offset_q}) - 9'sd1;
       cursor_spare_q <= (project_q ? 8'(next_limit) : 8'd0) - 8'd1;
     end else if (project_beat) begin
       cursor_q       <= take_cursor;
-      cursor_whole_q <= take_whole;
-      cursor_part_q  <= take_part;
+      for (int t = 0; t <= 8; t++) begin
+        cursor_whole_q[t] <= take_whole;
+        cursor_part_q[t]  <= take_part;
+      end
       cursor_high_q  <= take_high;
       cursor_spare_q <= take_spare;
     end
@@ -1498,6 +1516,7 @@ module gpm_intra #(
   logic [1:0]        last_extra  [0:LANES-1];
   logic signed [9:0] index_first [0:LANES-1];
   logic signed [9:0] index_last  [0:LANES-1];
+  logic [7:0]        index_position [0:LANES-1];
   logic [4:0]        index_phase [0:LANES-1];
 
   always_comb begin
@@ -1506,6 +1525,8 @@ module gpm_intra #(
     logic [11:0] along_row;
     logic [11:0] whole_row;
     logic [11:0] extra_row;
+    logic [11:0] offset_row;
+    logic [11:0] position_sum;
     for (int k = 0; k < LANES; k++) begin
       if (position_dc_q[k]) begin
         index_along[k] = 6'd0;
@@ -1533,6 +1554,9 @@ module gpm_intra #(
       last_sum       = add12(along_row ^ whole_row ^ extra_row, ((along_row & whole_row) | (along_row & extra_row) | (whole_row & extra_row)) << 1, 1'b0);
       index_first[k] = 10'(first_sum);
       index_last[k]  = 10'(last_sum);
+      offset_row        = 12'(offset_q);
+      position_sum      = add12(along_row ^ whole_row ^ offset_row, ((along_row & whole_row) | (along_row & offset_row) | (whole_row & offset_row)) << 1, first_extra[k]);
+      index_position[k] = position_sum[7:0];
     end
   end
 
@@ -1569,6 +1593,7 @@ module gpm_intra #(
   logic              order_first_q;
   logic signed [9:0] order_first_index_q [0:LANES-1];
   logic signed [9:0] order_last_index_q  [0:LANES-1];
+  logic [7:0]        order_position_q    [0:LANES-1];
   logic [4:0]        order_phase_q       [0:LANES-1];
   logic [5:0]        order_x_q           [0:LANES-1];
   logic [5:0]        order_y_q           [0:LANES-1];
@@ -1597,6 +1622,7 @@ module gpm_intra #(
       for (int k = 0; k < LANES; k++) begin
         order_first_index_q[k] <= index_first[k];
         order_last_index_q[k]  <= index_last[k];
+        order_position_q[k]    <= index_position[k];
         order_phase_q[k]       <= index_phase[k];
         order_x_q[k]           <= step_x_q[k];
         order_y_q[k]           <= step_y_q[k];
@@ -1621,6 +1647,7 @@ module gpm_intra #(
   logic [LANES-1:0]  lowest;
   logic [LANES-1:0]  serve;
   logic signed [9:0] base_index;
+  logic [7:0]        base_position;
   logic [5:0]        base_row;
   logic [LANES-1:0]  lane_ready;
   logic              all_ready;
@@ -1646,11 +1673,13 @@ module gpm_intra #(
         end
       end
     end
-    base_index = 10'sd0;
-    base_row   = 6'd0;
+    base_index    = 10'sd0;
+    base_position = 8'd0;
+    base_row      = 6'd0;
     for (int i = 0; i < LANES; i++) begin
-      base_index = base_index | ({10{lowest[i]}} & order_first_index_q[i]);
-      base_row   = base_row | ({6{lowest[i]}} & order_y_q[i]);
+      base_index    = base_index | ({10{lowest[i]}} & order_first_index_q[i]);
+      base_position = base_position | ({8{lowest[i]}} & order_position_q[i]);
+      base_row      = base_row | ({6{lowest[i]}} & order_y_q[i]);
     end
     for (int k = 0; k < LANES; k++) begin
       serve[k] = 1'b0;
@@ -1771,7 +1800,7 @@ module gpm_intra #(
 
   always_ff @(posedge clk) begin
     d_serve_q      <= serve;
-    d_base_q       <= 8'(add12(12'(offset_q), 12'(base_index), 1'b0));
+    d_base_q       <= base_position;
     d_base_index_q <= 5'(base_index);
     for (int m = 0; m < 8; m++) begin
       d_left_coarse_q[m] <= ~base_row[5:3] == 3'(m);
