@@ -253,7 +253,6 @@ module gpm_intra #(
   // because one copy would fan out to every lane.
   logic              position_dc_q       [0:LANES-1];
   logic              position_planar_q   [0:LANES-1];
-  logic              position_vertical_q [0:LANES-1];
   logic              lane_dc_q           [0:LANES-1];
   logic              lane_planar_q       [0:LANES-1];
 
@@ -262,7 +261,6 @@ module gpm_intra #(
       for (int k = 0; k < LANES; k++) begin
         position_dc_q[k]       <= mode_dc;
         position_planar_q[k]   <= mode_planar;
-        position_vertical_q[k] <= mode_vertical;
         lane_dc_q[k]           <= mode_dc;
         lane_planar_q[k]       <= mode_planar;
       end
@@ -1419,10 +1417,33 @@ module gpm_intra #(
     end
   end
 
+  // The sample multiple of each lane and pass is registered for the
+  // component: for luma at the start, and for chroma when the sequencer
+  // leaves luma.
+  logic signed [16:0] lane_extra_q [0:PASSES-1][0:LANES-1];
+
+  function automatic logic [2:0] extra_of(input int sample, input logic narrow, input logic vertical);
+    if (narrow) begin
+      return vertical ? 3'(sample / 4) : 3'(sample % 4);
+    end
+    return vertical ? 3'd0 : 3'(sample);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PASSES; p++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (start_q) begin
+          lane_extra_q[p][k] <= 17'(angle_q) * 17'(extra_of(p * LANES + k, narrow_q[0], vertical_q));
+        end else if (sequence_take && sequence_end_strip) begin
+          lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[1], vertical_q)}];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      int         sample;
-      logic [2:0] extra;
+      int sample;
       sample       = int'(sequence_pass_q) * LANES + k;
       lane_live[k] = sample < 8;
       if (sequence_narrow) begin
@@ -1432,12 +1453,7 @@ module gpm_intra #(
         lane_x[k] = 6'({sequence_strip_q, 3'b000} + 6'(sample));
         lane_y[k] = sequence_row_q;
       end
-      if (sequence_narrow) begin
-        extra = vertical_q ? 3'(sample / 4) : 3'(sample % 4);
-      end else begin
-        extra = vertical_q ? 3'd0 : 3'(sample);
-      end
-      lane_step[k] = $signed(17'(add18(18'(base_step_q), 18'(angle_multiple_q[{1'b0, extra}]), 1'b0)));
+      lane_step[k] = $signed(17'(add18(18'(base_step_q), 18'(lane_extra_q[(PASSES == 1) ? 0 : int'(sequence_pass_q)][k]), 1'b0)));
     end
   end
 
@@ -1475,6 +1491,7 @@ module gpm_intra #(
   logic signed [16:0] step_q      [0:LANES-1];
   logic [5:0]         step_x_q    [0:LANES-1];
   logic [5:0]         step_y_q    [0:LANES-1];
+  logic [5:0]         step_along_q [0:LANES-1];
   logic               step_take;
 
   assign sequence_take = sequence_active_q & (~step_valid_q | step_take);
@@ -1498,6 +1515,7 @@ module gpm_intra #(
         step_q[k]      <= lane_step[k];
         step_x_q[k]    <= lane_x[k];
         step_y_q[k]    <= lane_y[k];
+        step_along_q[k] <= dc_q ? 6'd0 : ((planar_q | vertical_q) ? lane_x[k] : lane_y[k]);
       end
     end
   end
@@ -1528,24 +1546,16 @@ module gpm_intra #(
     logic [11:0] offset_row;
     logic [11:0] position_sum;
     for (int k = 0; k < LANES; k++) begin
+      // planar and DC have a zero angle, so their step is zero
+      index_along[k] = step_along_q[k];
+      index_whole[k] = 10'(step_q[k] >>> 5);
+      index_phase[k] = step_q[k][4:0];
       if (position_dc_q[k]) begin
-        index_along[k] = 6'd0;
-        index_whole[k] = 10'sd0;
         first_extra[k] = 1'b0;
         last_extra[k]  = 2'd0;
-        index_phase[k] = 5'd0;
-      end else if (position_planar_q[k]) begin
-        index_along[k] = step_x_q[k];
-        index_whole[k] = 10'sd0;
-        first_extra[k] = 1'b1;
-        last_extra[k]  = 2'd1;
-        index_phase[k] = 5'd0;
       end else begin
-        index_along[k] = position_vertical_q[k] ? step_x_q[k] : step_y_q[k];
-        index_whole[k] = 10'(step_q[k] >>> 5);
         first_extra[k] = step_q[k][4:0] == 5'd0;
         last_extra[k]  = (step_q[k][4:0] == 5'd0) ? 2'd1 : 2'd3;
-        index_phase[k] = step_q[k][4:0];
       end
       along_row      = 12'(index_along[k]);
       whole_row      = 12'(index_whole[k]);
