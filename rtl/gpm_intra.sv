@@ -76,6 +76,8 @@ module gpm_intra #(
 
   gpm_pkg::unit_t unit_q;
   logic           busy_q;
+  logic [9:0]     taken_q;
+  logic           pop;
   logic           start_q;
 
   always_ff @(posedge clk) begin
@@ -171,7 +173,7 @@ module gpm_intra #(
       7'd77:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd12, 15'd512} : {1'b1, 1'b0, 10'sd171, 15'd512};
       7'd78:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd10, 15'd512} : {1'b1, 1'b0, 10'sd256, 15'd512};
       7'd79:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd8, 15'd512} : {1'b1, 1'b0, 10'sd341, 15'd512};
-      7'd80:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd6, 15'd512} : {1'b1, 1'b0, 10'sd512, 15'd512};
+      7'd80:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd6, 15'd512} : {1'b1, 1'b1, -10'sd512, 15'd512};
       7'd81:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd4, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
       7'd82:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd3, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
       7'd83:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd2, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
@@ -750,11 +752,55 @@ module gpm_intra #(
     end
   end
 
+  // Each quarter of the assembled beat takes its port choice from its own
+  // copy of the served component and replay pointer, so no buffer tree sits
+  // between the choice and the 80 data registers.
+  logic [1:0] served_copy_q       [0:3];
+  logic       busy_copy_q         [0:3];
+  logic       replay_valid_copy_q [0:3];
+  logic [2:0] replay_group_copy_q [0:3];
+  logic [3:0] replay_beat_copy_q  [0:3];
+  logic [3:0] port_first_copy;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst || unit_load) begin
+        served_copy_q[c] <= 2'd0;
+      end else if (switch_now) begin
+        served_copy_q[c] <= switch_comp;
+      end
+      if (rst) begin
+        busy_copy_q[c] <= 1'b0;
+      end else if (unit_load) begin
+        busy_copy_q[c] <= 1'b1;
+      end else if (pop && (taken_q + 10'd1 == unit_beats_q)) begin
+        busy_copy_q[c] <= 1'b0;
+      end
+      if (rst || unit_load) begin
+        replay_valid_copy_q[c] <= 1'b0;
+      end else if (replay_restart || replay_advance) begin
+        replay_valid_copy_q[c] <= replay_next_valid;
+        replay_group_copy_q[c] <= replay_next_group;
+        replay_beat_copy_q[c]  <= replay_next_beat;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      port_first_copy[c] = ref_valid & busy_copy_q[c] & (((ref_comp == 2'd0) & (served_copy_q[c] == 2'd0)) |
+                           ((ref_comp == served_copy_q[c]) & (served_copy_q[c] != 2'd0) & replay_valid_copy_q[c] &
+                            (ref_group == replay_group_copy_q[c]) & (ref_beat == replay_beat_copy_q[c])));
+    end
+  end
+
   always_ff @(posedge clk) begin
     assembly_comp_q  <= served_q;
     assembly_group_q <= port_first ? ref_group : replay_group_q;
     assembly_beat_q  <= port_first ? ref_beat : replay_beat_q;
-    assembly_data_q  <= port_first ? ref_data : replay_data;
+    for (int c = 0; c < 4; c++) begin
+      assembly_data_q[20*c +: 20] <= port_first_copy[c] ? ref_data[20*c +: 20] : replay_data[20*c +: 20];
+    end
   end
 
   // ===========================================================================
@@ -1625,6 +1671,20 @@ module gpm_intra #(
 
   // A lane fits the segment of lane i when its last tap is within 23 of the
   // first tap of lane i.
+  logic before_next [0:LANES-1][0:LANES-1];
+  logic span_next   [0:LANES-1][0:LANES-1];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_order
+    for (genvar i = 0; i < LANES; i++) begin : g_pair
+      if (k < i) begin : g_before
+        assign before_next[k][i] = sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
+                                                12'(first_extra[k]) - 12'(first_extra[i]) + 12'd1);
+      end
+      assign span_next[k][i] = sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
+                                            12'(last_extra[k]) - 12'(first_extra[i]) - 12'd22) & (~position_planar_q[k] | (step_y_q[k] == step_y_q[i]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step_take) begin
       order_comp_q  <= step_comp_q;
@@ -1638,11 +1698,9 @@ module gpm_intra #(
         order_y_q[k]           <= step_y_q[k];
         for (int i = 0; i < LANES; i++) begin
           if (k < i) begin
-            order_before_q[pair_of(k, i)] <= sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
-                                                          12'(first_extra[k]) - 12'(first_extra[i]) + 12'd1);
+            order_before_q[pair_of(k, i)] <= before_next[k][i];
           end
-          order_span_q[k][i] <= sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
-                                             12'(last_extra[k]) - 12'(first_extra[i]) - 12'd22) & (~position_planar_q[k] | (step_y_q[k] == step_y_q[i]));
+          order_span_q[k][i] <= span_next[k][i];
         end
       end
     end
@@ -2000,7 +2058,6 @@ module gpm_intra #(
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [3:0]  queue_count_q;
-  logic        pop;
   logic        beat_begin;
 
   assign pop        = pred_valid & pred_ready;
@@ -2034,7 +2091,6 @@ module gpm_intra #(
   assign pred_data  = queue_q[read_pointer_q];
 
   // unit ends when its last beat has been taken
-  logic [9:0] taken_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
