@@ -1443,10 +1443,12 @@ module gpm_intra #(
     end
   end
 
-  // Lane coordinates and the angle product. The product (across) * angle is
-  // kept as a running base for the row or strip, (row + 1), (2 row + 1) or
-  // (8 strip + 1) times the angle, plus a multiple of the angle that depends
-  // only on the sample within the beat.
+  // Lane coordinates and the lane step, (across) * angle + 32 * along, whose
+  // integer part is then the tap index along the main reference from the
+  // window corner. The step is kept as a running base for the row or strip
+  // plus a part that depends only on the sample within the beat. For angles
+  // the base is (row + 1), (2 row + 1) or (8 strip + 1) times the angle, and
+  // for the index along it is 8 strip, row or 2 row.
   logic [5:0]         lane_x         [0:LANES-1];
   logic [5:0]         lane_y         [0:LANES-1];
   logic               lane_live      [0:LANES-1];
@@ -1454,6 +1456,8 @@ module gpm_intra #(
   logic signed [16:0] angle_multiple_q [0:8];
   logic signed [16:0] base_step_q;
   logic signed [16:0] base_next;
+  logic signed [16:0] strip_step_q;
+  logic signed [16:0] strip_next;
 
   always_ff @(posedge clk) begin
     if (start_q) begin
@@ -1475,13 +1479,24 @@ module gpm_intra #(
     return vertical ? 3'd0 : 3'(sample);
   endfunction
 
+  // sample part of the index along, times 32
+  function automatic logic [16:0] along_of(input int sample, input logic narrow, input logic vertical, input logic dc);
+    if (dc) begin
+      return 17'd0;
+    end
+    if (narrow) begin
+      return vertical ? 17'(sample % 4) << 5 : 17'(sample / 4) << 5;
+    end
+    return vertical ? 17'(sample) << 5 : 17'd0;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PASSES; p++) begin
       for (int k = 0; k < LANES; k++) begin
         if (start_q) begin
-          lane_extra_q[p][k] <= 17'(angle_q) * 17'(extra_of(p * LANES + k, narrow_q[0], vertical_q));
+          lane_extra_q[p][k] <= 17'(angle_q) * 17'(extra_of(p * LANES + k, narrow_q[0], vertical_q)) + along_of(p * LANES + k, narrow_q[0], vertical_q, dc_q);
         end else if (sequence_take && sequence_end_strip) begin
-          lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[1], vertical_q)}];
+          lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[1], vertical_q)}] + along_of(p * LANES + k, narrow_q[1], vertical_q, dc_q);
         end
       end
     end
@@ -1503,26 +1518,41 @@ module gpm_intra #(
     end
   end
 
+  // A new row adds the angle (or twice the angle) for vertical modes and 32
+  // (or 64) for horizontal ones. A new strip starts vertical modes at
+  // angle + 256 strip and horizontal ones at the next strip's angle base,
+  // which strip_step_q keeps. DC has a zero angle and a zero index along.
   always_comb begin
-    base_next = base_step_q;
+    base_next  = base_step_q;
+    strip_next = strip_step_q;
     if (sequence_end_pass) begin
       if (!sequence_end_row) begin
         if (vertical_q) begin
           base_next = $signed(17'(add18(18'(base_step_q), 18'(sequence_narrow ? angle_multiple_q[2] : angle_multiple_q[1]), 1'b0)));
+        end else begin
+          base_next = $signed(17'(add18(18'(base_step_q), sequence_narrow ? 18'd64 : 18'd32, 1'b0)));
         end
-      end else if (!sequence_end_strip && !vertical_q) begin
-        base_next = $signed(17'(add18(18'(base_step_q), 18'(angle_multiple_q[8]), 1'b0)));
+      end else if (!sequence_end_strip) begin
+        if (vertical_q) begin
+          base_next = dc_q ? 17'sd0 : $signed(17'(add18(18'(angle_q), {7'd0, 3'(sequence_strip_q + 3'd1), 8'd0}, 1'b0)));
+        end else begin
+          base_next  = $signed(17'(add18(18'(strip_step_q), 18'(angle_multiple_q[8]), 1'b0)));
+          strip_next = base_next;
+        end
       end else begin
-        base_next = 17'(angle_q);
+        base_next  = 17'(angle_q);
+        strip_next = 17'(angle_q);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_q) begin
-      base_step_q <= 17'(angle_q);
+      base_step_q  <= 17'(angle_q);
+      strip_step_q <= 17'(angle_q);
     end else if (sequence_take) begin
-      base_step_q <= base_next;
+      base_step_q  <= base_next;
+      strip_step_q <= strip_next;
     end
   end
 
@@ -1537,7 +1567,6 @@ module gpm_intra #(
   logic signed [16:0] step_q      [0:LANES-1];
   logic [5:0]         step_x_q    [0:LANES-1];
   logic [5:0]         step_y_q    [0:LANES-1];
-  logic [5:0]         step_along_q [0:LANES-1];
   logic               step_take;
 
   assign sequence_take = sequence_active_q & (~step_valid_q | step_take);
@@ -1561,7 +1590,6 @@ module gpm_intra #(
         step_q[k]      <= lane_step[k];
         step_x_q[k]    <= lane_x[k];
         step_y_q[k]    <= lane_y[k];
-        step_along_q[k] <= dc_q ? 6'd0 : ((planar_q | vertical_q) ? lane_x[k] : lane_y[k]);
       end
     end
   end
@@ -1572,9 +1600,8 @@ module gpm_intra #(
 
   // Taps are indexed from the corner of the reference window, so the window
   // offset of the unit drops out of every order and readiness compare. The
-  // first index of a lane is along + whole + first_extra and its last index
-  // along + whole + last_extra.
-  logic [5:0]        index_along [0:LANES-1];
+  // integer part of the step is the index along plus the whole projection,
+  // the first index adds first_extra and the last index last_extra.
   logic signed [9:0] index_whole [0:LANES-1];
   logic              first_extra [0:LANES-1];
   logic [1:0]        last_extra  [0:LANES-1];
@@ -1586,14 +1613,8 @@ module gpm_intra #(
   always_comb begin
     logic [11:0] first_sum;
     logic [11:0] last_sum;
-    logic [11:0] along_row;
-    logic [11:0] whole_row;
-    logic [11:0] extra_row;
-    logic [11:0] offset_row;
     logic [11:0] position_sum;
     for (int k = 0; k < LANES; k++) begin
-      // planar and DC have a zero angle, so their step is zero
-      index_along[k] = step_along_q[k];
       index_whole[k] = 10'(step_q[k] >>> 5);
       index_phase[k] = step_q[k][4:0];
       if (position_dc_q[k]) begin
@@ -1603,38 +1624,22 @@ module gpm_intra #(
         first_extra[k] = step_q[k][4:0] == 5'd0;
         last_extra[k]  = (step_q[k][4:0] == 5'd0) ? 2'd1 : 2'd3;
       end
-      along_row      = 12'(index_along[k]);
-      whole_row      = 12'(index_whole[k]);
-      extra_row      = 12'(last_extra[k]);
-      first_sum      = add12(along_row, whole_row, first_extra[k]);
-      last_sum       = add12(along_row ^ whole_row ^ extra_row, ((along_row & whole_row) | (along_row & extra_row) | (whole_row & extra_row)) << 1, 1'b0);
-      index_first[k] = 10'(first_sum);
-      index_last[k]  = 10'(last_sum);
-      offset_row        = 12'(offset_q);
-      position_sum      = add12(along_row ^ whole_row ^ offset_row, ((along_row & whole_row) | (along_row & offset_row) | (whole_row & offset_row)) << 1, first_extra[k]);
+      first_sum         = add12(12'(index_whole[k]), 12'd0, first_extra[k]);
+      last_sum          = add12(12'(index_whole[k]), 12'(last_extra[k]), 1'b0);
+      position_sum      = add12(12'(index_whole[k]), 12'(offset_q), first_extra[k]);
+      index_first[k]    = 10'(first_sum);
+      index_last[k]     = 10'(last_sum);
       index_position[k] = position_sum[7:0];
     end
   end
 
-  // sign of a five-row sum, through three carry-save levels and one add
-  function automatic logic sum_negative(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c,
-                                        input logic [11:0] d, input logic [11:0] e);
-    logic [11:0] sum_first;
-    logic [11:0] carry_first;
-    logic [11:0] sum_second;
-    logic [11:0] carry_second;
-    logic [11:0] sum_third;
-    logic [11:0] carry_third;
+  // sign of a three-row sum, through one carry-save level and one add
+  function automatic logic sum_negative(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
     logic [11:0] total;
-    sum_first    = a ^ b ^ c;
-    carry_first  = ((a & b) | (a & c) | (b & c)) << 1;
-    sum_second   = sum_first ^ d ^ e;
-    carry_second = ((sum_first & d) | (sum_first & e) | (d & e)) << 1;
-    sum_third    = carry_first ^ sum_second ^ carry_second;
-    carry_third  = ((carry_first & sum_second) | (carry_first & carry_second) | (sum_second & carry_second)) << 1;
-    total        = add12(sum_third, carry_third, 1'b0);
+    total = add12(a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1, 1'b0);
     return total[11];
   endfunction
+
 
   // Lane i goes before lane j when its first tap is lower, and the lower
   // index wins a tie. Only pairs i < j are kept.
@@ -1677,11 +1682,10 @@ module gpm_intra #(
   for (genvar k = 0; k < LANES; k++) begin : g_order
     for (genvar i = 0; i < LANES; i++) begin : g_pair
       if (k < i) begin : g_before
-        assign before_next[k][i] = sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
-                                                12'(first_extra[k]) - 12'(first_extra[i]) + 12'd1);
+        assign before_next[k][i] = sum_negative(12'(index_whole[k]), ~12'(index_whole[i]), 12'(first_extra[k]) - 12'(first_extra[i]));
       end
-      assign span_next[k][i] = sum_negative(12'(index_along[k]), 12'(index_whole[k]), ~12'(index_along[i]), ~12'(index_whole[i]),
-                                            12'(last_extra[k]) - 12'(first_extra[i]) - 12'd22) & (~position_planar_q[k] | (step_y_q[k] == step_y_q[i]));
+      assign span_next[k][i] = sum_negative(12'(index_whole[k]), ~12'(index_whole[i]), 12'(last_extra[k]) - 12'(first_extra[i]) - 12'd23) &
+                               (~position_planar_q[k] | (step_y_q[k] == step_y_q[i]));
     end
   end
 
