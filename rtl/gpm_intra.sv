@@ -79,6 +79,8 @@ module gpm_intra #(
   logic [9:0]     taken_q;
   logic           pop;
   logic           start_q;
+  logic           start_param_q;
+  logic           start_load_q;
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -322,11 +324,16 @@ module gpm_intra #(
     end
   end
 
+  // start pulse, with copies for the parameter and run bound selects
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_q <= 1'b0;
+      start_q       <= 1'b0;
+      start_param_q <= 1'b0;
+      start_load_q  <= 1'b0;
     end else begin
-      start_q <= unit_load;
+      start_q       <= unit_load;
+      start_param_q <= unit_load;
+      start_load_q  <= unit_load;
     end
   end
 
@@ -343,7 +350,7 @@ module gpm_intra #(
   // The parameters load for luma at the start and for chroma at a component
   // switch, which only ever goes to Cb or Cr.
   assign param_load   = start_q | switch_now;
-  assign param_chroma = ~start_q;
+  assign param_chroma = ~start_param_q;
 
   // block of one component and its reference runs
   logic [2:0] next_log_width;
@@ -718,10 +725,10 @@ module gpm_intra #(
 
   // A beat assembled at a component switch is dropped, so only the start
   // needs the new parameters ahead of their registers.
-  assign load_main_length = start_q ? next_main_length : main_length_q;
-  assign load_main_count  = start_q ? next_main_count : main_count_q;
-  assign load_side_length = start_q ? next_side_length : side_length_q;
-  assign load_side_count  = start_q ? next_side_count : side_count_q;
+  assign load_main_length = start_load_q ? next_main_length : main_length_q;
+  assign load_main_count  = start_load_q ? next_main_count : main_count_q;
+  assign load_side_length = start_load_q ? next_side_length : side_length_q;
+  assign load_side_count  = start_load_q ? next_side_count : side_count_q;
   assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign load_bounds      = port_first ? port_bounds : replay_bounds;
