@@ -1320,14 +1320,12 @@ module gpm_intra #(
     logic [17:0] column_part;
     row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << log_width_c_q;
     column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << log_height_c_q;
+    dc_total = add18(dc_use_row ? row_part : 18'd0, dc_use_column ? column_part : 18'd0, 1'b0);
     if (dc_use_row && dc_use_column) begin
-      dc_total = row_part + column_part;
       dc_shift = 4'(log_width_c_q) + 4'd1;
     end else if (dc_use_row) begin
-      dc_total = row_part;
       dc_shift = 4'(log_width_c_q);
     end else begin
-      dc_total = column_part;
       dc_shift = 4'(log_height_c_q);
     end
   end
@@ -1896,7 +1894,7 @@ module gpm_intra #(
     end
   end
 
-  assign d_dc_rounded  = (d_dc_total_q + (18'd1 << (d_dc_shift_q - 4'd1))) >> d_dc_shift_q;
+  assign d_dc_rounded  = add18(d_dc_total_q, 18'd1 << (d_dc_shift_q - 4'd1), 1'b0) >> d_dc_shift_q;
   assign d_dc_value    = d_dc_rounded[9:0];
   assign select_valid  = d_valid_q;
   assign select_base   = d_base_q;
