@@ -541,7 +541,6 @@ module gpm_intra #(
   logic        replay_filled;
   logic        replay_take;
   logic        replay_advance;
-  logic [79:0] replay_data;
   logic [5:0]  port_index;
   logic        port_store;
 
@@ -563,10 +562,6 @@ module gpm_intra #(
           replay_select[slot] = replay_select[slot] | ((replay_group_q == 3'(g)) & (replay_beat_q[1:0] == 2'(b)) & (served_q == 2'(c)));
         end
       end
-    end
-    replay_data = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      replay_data = replay_data | ({80{replay_select[s]}} & slot_data[s]);
     end
   end
 
@@ -655,13 +650,12 @@ module gpm_intra #(
   logic [3:0]  assembly_beat_q;
   logic [79:0] assembly_data_q;
   logic        assembly_load;
-  logic        port_first;
+  logic [4:0]  port_first_copy;
 
   // The assembly registers load in every cycle and assembly_valid_q marks a
   // beat, so the slot fill check only enables the valid flag. A port beat is
   // taken whenever one is served, else the replay beat.
   assign assembly_load = port_luma | replay_advance;
-  assign port_first    = port_luma | port_direct;
 
   // Run bounds of the incoming beat, a stage ahead of the window writes. A
   // run ends eight samples past its start or at the end of its group,
@@ -731,7 +725,7 @@ module gpm_intra #(
   assign load_side_count  = start_load_q ? next_side_count : side_count_q;
   assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
-  assign load_bounds      = port_first ? port_bounds : replay_bounds;
+  assign load_bounds      = port_first_copy[4] ? port_bounds : replay_bounds;
 
   logic [7:0] main_first_q;
   logic [7:0] main_limit_q;
@@ -759,18 +753,19 @@ module gpm_intra #(
     end
   end
 
-  // Each quarter of the assembled beat takes its port choice from its own
-  // copy of the served component and replay pointer, so no buffer tree sits
-  // between the choice and the 80 data registers.
-  logic [1:0] served_copy_q       [0:3];
-  logic       busy_copy_q         [0:3];
-  logic       replay_valid_copy_q [0:3];
-  logic [2:0] replay_group_copy_q [0:3];
-  logic [3:0] replay_beat_copy_q  [0:3];
-  logic [3:0] port_first_copy;
+  // Each quarter of the assembled beat takes its port choice and its replay
+  // slot from its own copy of the served component and replay pointer, and
+  // the run bounds take theirs from a fifth copy, so no buffer tree sits
+  // between these registers and the selects.
+  logic [1:0] served_copy_q       [0:4];
+  logic       busy_copy_q         [0:4];
+  logic       replay_valid_copy_q [0:4];
+  logic [2:0] replay_group_copy_q [0:4];
+  logic [3:0] replay_beat_copy_q  [0:4];
+  logic [79:0] replay_quarters;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 5; c++) begin
       if (rst || unit_load) begin
         served_copy_q[c] <= 2'd0;
       end else if (switch_now) begin
@@ -794,19 +789,33 @@ module gpm_intra #(
   end
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
+    int slot;
+    for (int c = 0; c < 5; c++) begin
       port_first_copy[c] = ref_valid & busy_copy_q[c] & (((ref_comp == 2'd0) & (served_copy_q[c] == 2'd0)) |
                            ((ref_comp == served_copy_q[c]) & (served_copy_q[c] != 2'd0) & replay_valid_copy_q[c] &
                             (ref_group == replay_group_copy_q[c]) & (ref_beat == replay_beat_copy_q[c])));
+    end
+    replay_quarters = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int m = 1; m <= 2; m++) begin
+            slot = int'(slot_of(3'(g), 4'(b))) + ((m == 2) ? 17 : 0);
+            if ((replay_group_copy_q[c] == 3'(g)) && (replay_beat_copy_q[c][1:0] == 2'(b)) && (served_copy_q[c] == 2'(m))) begin
+              replay_quarters[20*c +: 20] = replay_quarters[20*c +: 20] | slot_data[slot][20*c +: 20];
+            end
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     assembly_comp_q  <= served_q;
-    assembly_group_q <= port_first ? ref_group : replay_group_q;
-    assembly_beat_q  <= port_first ? ref_beat : replay_beat_q;
+    assembly_group_q <= port_first_copy[4] ? ref_group : replay_group_q;
+    assembly_beat_q  <= port_first_copy[4] ? ref_beat : replay_beat_q;
     for (int c = 0; c < 4; c++) begin
-      assembly_data_q[20*c +: 20] <= port_first_copy[c] ? ref_data[20*c +: 20] : replay_data[20*c +: 20];
+      assembly_data_q[20*c +: 20] <= port_first_copy[c] ? ref_data[20*c +: 20] : replay_quarters[20*c +: 20];
     end
   end
 
