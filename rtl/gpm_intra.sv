@@ -81,6 +81,7 @@ module gpm_intra #(
   logic           start_q;
   logic           start_param_q;
   logic           start_load_q;
+  logic           start_sequence_q;
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -324,16 +325,20 @@ module gpm_intra #(
     end
   end
 
-  // start pulse, with copies for the parameter and run bound selects
+  // Start pulse, with copies for the parameter and run bound selects. The
+  // sequencer starts a cycle later, from multiples of the angle registered
+  // at the start.
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_q       <= 1'b0;
-      start_param_q <= 1'b0;
-      start_load_q  <= 1'b0;
+      start_q          <= 1'b0;
+      start_param_q    <= 1'b0;
+      start_load_q     <= 1'b0;
+      start_sequence_q <= 1'b0;
     end else begin
-      start_q       <= unit_load;
-      start_param_q <= unit_load;
-      start_load_q  <= unit_load;
+      start_q          <= unit_load;
+      start_param_q    <= unit_load;
+      start_load_q     <= unit_load;
+      start_sequence_q <= start_q;
     end
   end
 
@@ -460,6 +465,7 @@ module gpm_intra #(
   logic [2:0] log_height_c_q;
   logic [6:0] width_c_q;
   logic [6:0] height_c_q;
+  logic [7:0] far_below_index_q;
   logic [7:0] main_length_q;
   logic [7:0] side_length_q;
   logic [7:0] main_count_q;
@@ -477,6 +483,7 @@ module gpm_intra #(
       log_height_c_q     <= next_log_height;
       width_c_q          <= next_width;
       height_c_q         <= next_height;
+      far_below_index_q  <= 8'(next_height) + 8'd1;
       main_length_q      <= next_main_length;
       side_length_q      <= next_side_length;
       main_count_q       <= next_main_count;
@@ -1031,7 +1038,7 @@ module gpm_intra #(
   logic [7:0] far_below_index;
 
   assign far_right_index = 8'(width_c_q);
-  assign far_below_index = 8'(height_c_q) + 8'd1;
+  assign far_below_index = far_below_index_q;
 
   logic [2:0] far_right_lane;
   logic [2:0] far_below_lane;
@@ -1431,7 +1438,7 @@ module gpm_intra #(
       sequence_strip_q  <= 3'd0;
       sequence_row_q    <= 6'd0;
       sequence_pass_q   <= 1'd0;
-    end else if (start_q) begin
+    end else if (start_sequence_q) begin
       sequence_active_q <= 1'b1;
     end else if (sequence_take) begin
       if (!sequence_end_pass) begin
@@ -1507,8 +1514,8 @@ module gpm_intra #(
   always_ff @(posedge clk) begin
     for (int p = 0; p < PASSES; p++) begin
       for (int k = 0; k < LANES; k++) begin
-        if (start_q) begin
-          lane_extra_q[p][k] <= 17'(angle_q) * 17'(extra_of(p * LANES + k, narrow_q[0], vertical_q)) + along_of(p * LANES + k, narrow_q[0], vertical_q, dc_q);
+        if (start_sequence_q) begin
+          lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[0], vertical_q)}] + along_of(p * LANES + k, narrow_q[0], vertical_q, dc_q);
         end else if (sequence_take && sequence_end_strip) begin
           lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[1], vertical_q)}] + along_of(p * LANES + k, narrow_q[1], vertical_q, dc_q);
         end
@@ -1561,7 +1568,7 @@ module gpm_intra #(
   end
 
   always_ff @(posedge clk) begin
-    if (start_q) begin
+    if (start_sequence_q) begin
       base_step_q  <= 17'(angle_q);
       strip_step_q <= 17'(angle_q);
     end else if (sequence_take) begin
