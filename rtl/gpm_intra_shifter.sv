@@ -85,21 +85,19 @@ module gpm_intra_shifter (
   // ---------------------------------------------------------------------------
 
   // Positions past the window end read its last sample, which is the
-  // reference clamp for positive angles. The small shifts come first, so
-  // the wide late levels only carry the few positions that reach the 24
-  // segment samples.
+  // reference clamp for positive angles.
   logic [9:0] level [0:8][0:SPAN-1];
 
   always_comb begin
     for (int i = 0; i < SPAN; i++) begin
-      level[0][i] = window[(i < SIZE) ? i : SIZE - 1];
+      level[8][i] = window[(i < SIZE) ? i : SIZE - 1];
     end
-    for (int l = 0; l < 8; l++) begin
+    for (int l = 7; l >= 0; l--) begin
       for (int i = 0; i < SPAN; i++) begin
         if (select_base[l] && (i + (1 << l) < SPAN)) begin
-          level[l+1][i] = level[l][i + (1 << l)];
+          level[l][i] = level[l+1][i + (1 << l)];
         end else begin
-          level[l+1][i] = level[l][i];
+          level[l][i] = level[l+1][i];
         end
       end
     end
@@ -136,7 +134,7 @@ module gpm_intra_shifter (
 
   always_ff @(posedge segment_clk) begin
     for (int i = 0; i < SEGMENT; i++) begin
-      segment_q[10*i +: 10] <= level[8][i];
+      segment_q[10*i +: 10] <= level[0][i];
     end
     left_q <= left_sample;
   end
