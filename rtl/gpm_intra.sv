@@ -1585,6 +1585,7 @@ module gpm_intra #(
   logic [1:0]         step_comp_q;
   logic               step_first_q;
   logic               step_live_q [0:LANES-1];
+  logic               step_integer_q [0:LANES-1];   // the step has no fraction
   logic signed [16:0] step_q      [0:LANES-1];
   logic [5:0]         step_x_q    [0:LANES-1];
   logic [5:0]         step_y_q    [0:LANES-1];
@@ -1607,10 +1608,11 @@ module gpm_intra #(
       step_comp_q  <= sequence_comp_q;
       step_first_q <= sequence_pass_q == 1'd0;
       for (int k = 0; k < LANES; k++) begin
-        step_live_q[k] <= lane_live[k];
-        step_q[k]      <= lane_step[k];
-        step_x_q[k]    <= lane_x[k];
-        step_y_q[k]    <= lane_y[k];
+        step_live_q[k]    <= lane_live[k];
+        step_integer_q[k] <= lane_step[k][4:0] == 5'd0;
+        step_q[k]         <= lane_step[k];
+        step_x_q[k]       <= lane_x[k];
+        step_y_q[k]       <= lane_y[k];
       end
     end
   end
@@ -1642,8 +1644,8 @@ module gpm_intra #(
         first_extra[k] = 1'b0;
         last_extra[k]  = 2'd0;
       end else begin
-        first_extra[k] = step_q[k][4:0] == 5'd0;
-        last_extra[k]  = (step_q[k][4:0] == 5'd0) ? 2'd1 : 2'd3;
+        first_extra[k] = step_integer_q[k];
+        last_extra[k]  = step_integer_q[k] ? 2'd1 : 2'd3;
       end
       first_sum         = add12(12'(index_whole[k]), 12'd0, first_extra[k]);
       last_sum          = add12(12'(index_whole[k]), 12'(last_extra[k]), 1'b0);
