@@ -34,134 +34,54 @@ module gpm_intra #(
   // Unit decode
   // ===========================================================================
 
-  function automatic logic signed [9:0] angle_of(input logic signed [7:0] mode);
-    logic signed [9:0] angle;
-    case (mode)
-      -8'sd14: angle = 10'sd512;
-      -8'sd13: angle = 10'sd341;
-      -8'sd12: angle = 10'sd256;
-      -8'sd11: angle = 10'sd171;
-      -8'sd10: angle = 10'sd128;
-      -8'sd9:  angle = 10'sd102;
-      -8'sd8:  angle = 10'sd86;
-      -8'sd7:  angle = 10'sd73;
-      -8'sd6:  angle = 10'sd64;
-      -8'sd5:  angle = 10'sd57;
-      -8'sd4:  angle = 10'sd51;
-      -8'sd3:  angle = 10'sd45;
-      -8'sd2:  angle = 10'sd39;
-      -8'sd1:  angle = 10'sd35;
-      8'sd2:   angle = 10'sd32;
-      8'sd3:   angle = 10'sd29;
-      8'sd4:   angle = 10'sd26;
-      8'sd5:   angle = 10'sd23;
-      8'sd6:   angle = 10'sd20;
-      8'sd7:   angle = 10'sd18;
-      8'sd8:   angle = 10'sd16;
-      8'sd9:   angle = 10'sd14;
-      8'sd10:  angle = 10'sd12;
-      8'sd11:  angle = 10'sd10;
-      8'sd12:  angle = 10'sd8;
-      8'sd13:  angle = 10'sd6;
-      8'sd14:  angle = 10'sd4;
-      8'sd15:  angle = 10'sd3;
-      8'sd16:  angle = 10'sd2;
-      8'sd17:  angle = 10'sd1;
-      8'sd18:  angle = 10'sd0;
-      8'sd19:  angle = -10'sd1;
-      8'sd20:  angle = -10'sd2;
-      8'sd21:  angle = -10'sd3;
-      8'sd22:  angle = -10'sd4;
-      8'sd23:  angle = -10'sd6;
-      8'sd24:  angle = -10'sd8;
-      8'sd25:  angle = -10'sd10;
-      8'sd26:  angle = -10'sd12;
-      8'sd27:  angle = -10'sd14;
-      8'sd28:  angle = -10'sd16;
-      8'sd29:  angle = -10'sd18;
-      8'sd30:  angle = -10'sd20;
-      8'sd31:  angle = -10'sd23;
-      8'sd32:  angle = -10'sd26;
-      8'sd33:  angle = -10'sd29;
-      8'sd34:  angle = -10'sd32;
-      8'sd35:  angle = -10'sd29;
-      8'sd36:  angle = -10'sd26;
-      8'sd37:  angle = -10'sd23;
-      8'sd38:  angle = -10'sd20;
-      8'sd39:  angle = -10'sd18;
-      8'sd40:  angle = -10'sd16;
-      8'sd41:  angle = -10'sd14;
-      8'sd42:  angle = -10'sd12;
-      8'sd43:  angle = -10'sd10;
-      8'sd44:  angle = -10'sd8;
-      8'sd45:  angle = -10'sd6;
-      8'sd46:  angle = -10'sd4;
-      8'sd47:  angle = -10'sd3;
-      8'sd48:  angle = -10'sd2;
-      8'sd49:  angle = -10'sd1;
-      8'sd50:  angle = 10'sd0;
-      8'sd51:  angle = 10'sd1;
-      8'sd52:  angle = 10'sd2;
-      8'sd53:  angle = 10'sd3;
-      8'sd54:  angle = 10'sd4;
-      8'sd55:  angle = 10'sd6;
-      8'sd56:  angle = 10'sd8;
-      8'sd57:  angle = 10'sd10;
-      8'sd58:  angle = 10'sd12;
-      8'sd59:  angle = 10'sd14;
-      8'sd60:  angle = 10'sd16;
-      8'sd61:  angle = 10'sd18;
-      8'sd62:  angle = 10'sd20;
-      8'sd63:  angle = 10'sd23;
-      8'sd64:  angle = 10'sd26;
-      8'sd65:  angle = 10'sd29;
-      8'sd66:  angle = 10'sd32;
-      8'sd67:  angle = 10'sd35;
-      8'sd68:  angle = 10'sd39;
-      8'sd69:  angle = 10'sd45;
-      8'sd70:  angle = 10'sd51;
-      8'sd71:  angle = 10'sd57;
-      8'sd72:  angle = 10'sd64;
-      8'sd73:  angle = 10'sd73;
-      8'sd74:  angle = 10'sd86;
-      8'sd75:  angle = 10'sd102;
-      8'sd76:  angle = 10'sd128;
-      8'sd77:  angle = 10'sd171;
-      8'sd78:  angle = 10'sd256;
-      8'sd79:  angle = 10'sd341;
-      8'sd80:  angle = 10'sd512;
-      default: angle = 10'sd0;
-    endcase
-    return angle;
+  // Sklansky prefix add with a carry in
+  function automatic logic [11:0] add12(input logic [11:0] a, input logic [11:0] b, input logic carry_in);
+    logic [11:0] carry_generate;
+    logic [11:0] carry_propagate;
+    int          source;
+    carry_generate     = a & b;
+    carry_propagate    = a ^ b;
+    carry_generate[0]  = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int step = 0; (1 << step) < 12; step++) begin
+      for (int i = 0; i < 12; i++) begin
+        if (((i >> step) & 1) == 1) begin
+          source             = ((i >> (step + 1)) << (step + 1)) + (1 << step) - 1;
+          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[source]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[source];
+        end
+      end
+    end
+    return (a ^ b) ^ {carry_generate[10:0], carry_in};
   endfunction
 
-  // round(16384 / |angle|) for the negative angles
-  function automatic logic [14:0] inverse_of(input logic [5:0] magnitude);
-    logic [14:0] inverse;
-    case (magnitude)
-      6'd1:    inverse = 15'd16384;
-      6'd2:    inverse = 15'd8192;
-      6'd3:    inverse = 15'd5461;
-      6'd4:    inverse = 15'd4096;
-      6'd6:    inverse = 15'd2731;
-      6'd8:    inverse = 15'd2048;
-      6'd10:   inverse = 15'd1638;
-      6'd12:   inverse = 15'd1365;
-      6'd14:   inverse = 15'd1170;
-      6'd16:   inverse = 15'd1024;
-      6'd18:   inverse = 15'd910;
-      6'd20:   inverse = 15'd819;
-      6'd23:   inverse = 15'd712;
-      6'd26:   inverse = 15'd630;
-      6'd29:   inverse = 15'd565;
-      default: inverse = 15'd512;
-    endcase
-    return inverse;
+  // the same at 18 bits
+  function automatic logic [17:0] add18(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] carry_generate;
+    logic [17:0] carry_propagate;
+    int          source;
+    carry_generate     = a & b;
+    carry_propagate    = a ^ b;
+    carry_generate[0]  = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int step = 0; (1 << step) < 18; step++) begin
+      for (int i = 0; i < 18; i++) begin
+        if (((i >> step) & 1) == 1) begin
+          source             = ((i >> (step + 1)) << (step + 1)) + (1 << step) - 1;
+          carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[source]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[source];
+        end
+      end
+    end
+    return (a ^ b) ^ {carry_generate[16:0], carry_in};
   endfunction
 
   gpm_pkg::unit_t unit_q;
   logic           busy_q;
+  logic [9:0]     taken_q;
+  logic           pop;
   logic           start_q;
+  logic           start_param_q;
+  logic           start_load_q;
+  logic           start_sequence_q;
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -169,12 +89,149 @@ module gpm_intra #(
     end
   end
 
-  // wide-angle mapping and angle
+  // Mode decode: wide-angle mapping, angle of the mapped mode, and round(16384 /
+  // |angle|) for the negative angles, as one table over the mode with the
+  // aspect ratio of the unit. Each entry is {vertical, negative, angle,
+  // inverse}. The inverse of a non-negative angle is never used.
+  function automatic logic [26:0] decode_mode(input logic [6:0] mode, input logic [3:1] wide_up, input logic [3:1] wide_down);
+    logic [26:0] decode;
+    case (mode)
+      7'd0:    decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd1:    decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd2:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd35, 15'd565} : {1'b0, 1'b0, 10'sd32, 15'd512};
+      7'd3:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd39, 15'd512} : {1'b0, 1'b0, 10'sd29, 15'd512};
+      7'd4:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd45, 15'd512} : {1'b0, 1'b0, 10'sd26, 15'd512};
+      7'd5:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd51, 15'd512} : {1'b0, 1'b0, 10'sd23, 15'd512};
+      7'd6:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd57, 15'd512} : {1'b0, 1'b0, 10'sd20, 15'd512};
+      7'd7:    decode = wide_up[1] ? {1'b1, 1'b0, 10'sd64, 15'd512} : {1'b0, 1'b0, 10'sd18, 15'd512};
+      7'd8:    decode = wide_up[2] ? {1'b1, 1'b0, 10'sd73, 15'd512} : {1'b0, 1'b0, 10'sd16, 15'd512};
+      7'd9:    decode = wide_up[2] ? {1'b1, 1'b0, 10'sd86, 15'd512} : {1'b0, 1'b0, 10'sd14, 15'd512};
+      7'd10:   decode = wide_up[2] ? {1'b1, 1'b0, 10'sd102, 15'd630} : {1'b0, 1'b0, 10'sd12, 15'd512};
+      7'd11:   decode = wide_up[2] ? {1'b1, 1'b0, 10'sd128, 15'd512} : {1'b0, 1'b0, 10'sd10, 15'd512};
+      7'd12:   decode = wide_up[3] ? {1'b1, 1'b0, 10'sd171, 15'd512} : {1'b0, 1'b0, 10'sd8, 15'd512};
+      7'd13:   decode = wide_up[3] ? {1'b1, 1'b0, 10'sd256, 15'd512} : {1'b0, 1'b0, 10'sd6, 15'd512};
+      7'd14:   decode = {1'b0, 1'b0, 10'sd4, 15'd512};
+      7'd15:   decode = {1'b0, 1'b0, 10'sd3, 15'd512};
+      7'd16:   decode = {1'b0, 1'b0, 10'sd2, 15'd512};
+      7'd17:   decode = {1'b0, 1'b0, 10'sd1, 15'd512};
+      7'd18:   decode = {1'b0, 1'b0, 10'sd0, 15'd512};
+      7'd19:   decode = {1'b0, 1'b1, -10'sd1, 15'd16384};
+      7'd20:   decode = {1'b0, 1'b1, -10'sd2, 15'd8192};
+      7'd21:   decode = {1'b0, 1'b1, -10'sd3, 15'd5461};
+      7'd22:   decode = {1'b0, 1'b1, -10'sd4, 15'd4096};
+      7'd23:   decode = {1'b0, 1'b1, -10'sd6, 15'd2731};
+      7'd24:   decode = {1'b0, 1'b1, -10'sd8, 15'd2048};
+      7'd25:   decode = {1'b0, 1'b1, -10'sd10, 15'd1638};
+      7'd26:   decode = {1'b0, 1'b1, -10'sd12, 15'd1365};
+      7'd27:   decode = {1'b0, 1'b1, -10'sd14, 15'd1170};
+      7'd28:   decode = {1'b0, 1'b1, -10'sd16, 15'd1024};
+      7'd29:   decode = {1'b0, 1'b1, -10'sd18, 15'd910};
+      7'd30:   decode = {1'b0, 1'b1, -10'sd20, 15'd819};
+      7'd31:   decode = {1'b0, 1'b1, -10'sd23, 15'd712};
+      7'd32:   decode = {1'b0, 1'b1, -10'sd26, 15'd630};
+      7'd33:   decode = {1'b0, 1'b1, -10'sd29, 15'd565};
+      7'd34:   decode = {1'b1, 1'b1, -10'sd32, 15'd512};
+      7'd35:   decode = {1'b1, 1'b1, -10'sd29, 15'd565};
+      7'd36:   decode = {1'b1, 1'b1, -10'sd26, 15'd630};
+      7'd37:   decode = {1'b1, 1'b1, -10'sd23, 15'd712};
+      7'd38:   decode = {1'b1, 1'b1, -10'sd20, 15'd819};
+      7'd39:   decode = {1'b1, 1'b1, -10'sd18, 15'd910};
+      7'd40:   decode = {1'b1, 1'b1, -10'sd16, 15'd1024};
+      7'd41:   decode = {1'b1, 1'b1, -10'sd14, 15'd1170};
+      7'd42:   decode = {1'b1, 1'b1, -10'sd12, 15'd1365};
+      7'd43:   decode = {1'b1, 1'b1, -10'sd10, 15'd1638};
+      7'd44:   decode = {1'b1, 1'b1, -10'sd8, 15'd2048};
+      7'd45:   decode = {1'b1, 1'b1, -10'sd6, 15'd2731};
+      7'd46:   decode = {1'b1, 1'b1, -10'sd4, 15'd4096};
+      7'd47:   decode = {1'b1, 1'b1, -10'sd3, 15'd5461};
+      7'd48:   decode = {1'b1, 1'b1, -10'sd2, 15'd8192};
+      7'd49:   decode = {1'b1, 1'b1, -10'sd1, 15'd16384};
+      7'd50:   decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd51:   decode = {1'b1, 1'b0, 10'sd1, 15'd512};
+      7'd52:   decode = {1'b1, 1'b0, 10'sd2, 15'd512};
+      7'd53:   decode = {1'b1, 1'b0, 10'sd3, 15'd512};
+      7'd54:   decode = {1'b1, 1'b0, 10'sd4, 15'd512};
+      7'd55:   decode = wide_down[3] ? {1'b0, 1'b0, 10'sd256, 15'd512} : {1'b1, 1'b0, 10'sd6, 15'd512};
+      7'd56:   decode = wide_down[3] ? {1'b0, 1'b0, 10'sd171, 15'd512} : {1'b1, 1'b0, 10'sd8, 15'd512};
+      7'd57:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd128, 15'd512} : {1'b1, 1'b0, 10'sd10, 15'd512};
+      7'd58:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd102, 15'd630} : {1'b1, 1'b0, 10'sd12, 15'd512};
+      7'd59:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd86, 15'd512} : {1'b1, 1'b0, 10'sd14, 15'd512};
+      7'd60:   decode = wide_down[2] ? {1'b0, 1'b0, 10'sd73, 15'd512} : {1'b1, 1'b0, 10'sd16, 15'd512};
+      7'd61:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd64, 15'd512} : {1'b1, 1'b0, 10'sd18, 15'd512};
+      7'd62:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd57, 15'd512} : {1'b1, 1'b0, 10'sd20, 15'd512};
+      7'd63:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd51, 15'd512} : {1'b1, 1'b0, 10'sd23, 15'd512};
+      7'd64:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd45, 15'd512} : {1'b1, 1'b0, 10'sd26, 15'd512};
+      7'd65:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd39, 15'd512} : {1'b1, 1'b0, 10'sd29, 15'd512};
+      7'd66:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd35, 15'd565} : {1'b1, 1'b0, 10'sd32, 15'd512};
+      7'd67:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd0, 15'd512} : {1'b1, 1'b0, 10'sd35, 15'd565};
+      7'd68:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd0, 15'd512} : {1'b1, 1'b0, 10'sd39, 15'd512};
+      7'd69:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd32, 15'd512} : {1'b1, 1'b0, 10'sd45, 15'd512};
+      7'd70:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd29, 15'd512} : {1'b1, 1'b0, 10'sd51, 15'd512};
+      7'd71:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd26, 15'd512} : {1'b1, 1'b0, 10'sd57, 15'd512};
+      7'd72:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd23, 15'd512} : {1'b1, 1'b0, 10'sd64, 15'd512};
+      7'd73:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd20, 15'd512} : {1'b1, 1'b0, 10'sd73, 15'd512};
+      7'd74:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd18, 15'd512} : {1'b1, 1'b0, 10'sd86, 15'd512};
+      7'd75:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd16, 15'd512} : {1'b1, 1'b0, 10'sd102, 15'd630};
+      7'd76:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd14, 15'd512} : {1'b1, 1'b0, 10'sd128, 15'd512};
+      7'd77:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd12, 15'd512} : {1'b1, 1'b0, 10'sd171, 15'd512};
+      7'd78:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd10, 15'd512} : {1'b1, 1'b0, 10'sd256, 15'd512};
+      7'd79:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd8, 15'd512} : {1'b1, 1'b0, 10'sd341, 15'd512};
+      7'd80:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd6, 15'd512} : {1'b1, 1'b1, -10'sd512, 15'd512};
+      7'd81:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd4, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd82:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd3, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd83:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd2, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd84:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd1, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd85:   decode = wide_down[1] ? {1'b0, 1'b0, 10'sd0, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd86:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd1, 15'd16384} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd87:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd2, 15'd8192} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd88:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd3, 15'd5461} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd89:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd4, 15'd4096} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd90:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd6, 15'd2731} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd91:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd8, 15'd2048} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd92:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd10, 15'd1638} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd93:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd12, 15'd1365} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd94:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd14, 15'd1170} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd95:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd16, 15'd1024} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd96:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd18, 15'd910} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd97:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd20, 15'd819} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd98:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd23, 15'd712} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd99:   decode = wide_down[1] ? {1'b0, 1'b1, -10'sd26, 15'd630} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd100:  decode = wide_down[1] ? {1'b0, 1'b1, -10'sd29, 15'd565} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd101:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd32, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd102:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd29, 15'd565} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd103:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd26, 15'd630} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd104:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd23, 15'd712} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd105:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd20, 15'd819} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd106:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd18, 15'd910} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd107:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd16, 15'd1024} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd108:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd14, 15'd1170} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd109:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd12, 15'd1365} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd110:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd10, 15'd1638} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd111:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd8, 15'd2048} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd112:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd6, 15'd2731} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd113:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd4, 15'd4096} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd114:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd3, 15'd5461} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd115:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd2, 15'd8192} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd116:  decode = wide_down[1] ? {1'b1, 1'b1, -10'sd1, 15'd16384} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd117:  decode = {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd118:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd1, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd119:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd2, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd120:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd3, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd121:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd4, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd122:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd6, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd123:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd8, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd124:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd10, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd125:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd12, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      7'd126:  decode = wide_down[1] ? {1'b1, 1'b0, 10'sd14, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+      default: decode = wide_down[1] ? {1'b1, 1'b0, 10'sd16, 15'd512} : {1'b1, 1'b0, 10'sd0, 15'd512};
+    endcase
+    return decode;
+  endfunction
+
   logic [2:0]        unit_log_width;
   logic [2:0]        unit_log_height;
-  logic [1:0]        ratio;
-  logic signed [7:0] mode_plain;
-  logic signed [7:0] mode_mapped;
+  logic [3:1]        wide_up;
+  logic [3:1]        wide_down;
   logic signed [9:0] angle;
   logic              mode_planar;
   logic              mode_dc;
@@ -184,27 +241,36 @@ module gpm_intra #(
 
   assign unit_log_width  = 3'd3 + 3'(unit.width_code);
   assign unit_log_height = 3'd3 + 3'(unit.height_code);
-  assign ratio           = (unit.width_code > unit.height_code) ? unit.width_code - unit.height_code : unit.height_code - unit.width_code;
-  assign mode_plain      = 8'(unit.intra_mode);
   assign mode_planar     = unit.intra_mode == 7'd0;
   assign mode_dc         = unit.intra_mode == 7'd1;
 
+  // the width exceeds the height by a factor of at least 2^r, or the reverse
   always_comb begin
-    mode_mapped = mode_plain;
-    if (!mode_planar && !mode_dc) begin
-      if ((unit.width_code > unit.height_code) && (mode_plain < ((ratio > 2'd1) ? 8'sd8 + 8'(2 * ratio) : 8'sd8))) begin
-        mode_mapped = mode_plain + 8'sd65;
-      end
-      if ((unit.height_code > unit.width_code) && (mode_plain > ((ratio > 2'd1) ? 8'sd60 - 8'(2 * ratio) : 8'sd60))) begin
-        mode_mapped = mode_plain - 8'sd67;
-      end
+    for (int r = 1; r <= 3; r++) begin
+      wide_up[r]   = {1'b0, unit.width_code} >= {1'b0, unit.height_code} + 3'(r);
+      wide_down[r] = {1'b0, unit.height_code} >= {1'b0, unit.width_code} + 3'(r);
     end
   end
 
-  assign angle         = angle_of(mode_mapped);
-  assign mode_vertical = mode_planar | mode_dc | (mode_mapped >= 8'sd34);
-  assign mode_negative = ~mode_planar & ~mode_dc & (angle < 10'sd0);
-  assign inverse       = mode_planar ? 15'd512 : inverse_of(6'(-angle));
+  assign {mode_vertical, mode_negative, angle, inverse} = decode_mode(unit.intra_mode, wide_up, wide_down);
+
+  // Mode flags are copied per lane for the position stage and the lanes,
+  // because one copy would fan out to every lane.
+  logic              position_dc_q       [0:LANES-1];
+  logic              position_planar_q   [0:LANES-1];
+  logic              lane_dc_q           [0:LANES-1];
+  logic              lane_planar_q       [0:LANES-1];
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      for (int k = 0; k < LANES; k++) begin
+        position_dc_q[k]       <= mode_dc;
+        position_planar_q[k]   <= mode_planar;
+        lane_dc_q[k]           <= mode_dc;
+        lane_planar_q[k]       <= mode_planar;
+      end
+    end
+  end
 
   // decoded unit
   logic              planar_q;
@@ -219,6 +285,12 @@ module gpm_intra #(
   logic [8:0]        step_high_q [1:8];
   logic [8:0]        step_low_q  [1:8];
   logic [9:0]        unit_beats_q;
+  logic [7:0]        row_count_q        [0:1];
+  logic [7:0]        column_count_q     [0:1];
+  logic [2:0]        log_width_class_q  [0:1];
+  logic [2:0]        log_height_class_q [0:1];
+  logic [6:0]        width_class_q      [0:1];
+  logic [6:0]        height_class_q     [0:1];
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -232,6 +304,14 @@ module gpm_intra #(
       log_height_q <= unit_log_height;
       unit_beats_q <= 10'((15'd3 << (4'(unit_log_width) + 4'(unit_log_height))) >> 4);
       inverse_q    <= inverse;
+      for (int c = 0; c < 2; c++) begin
+        row_count_q[c]        <= unit.above_avail ? (8'd1 << (unit_log_width - 3'(c))) + (8'(unit.above_right) << (2 - c)) : 8'd0;
+        column_count_q[c]     <= unit.left_avail ? (8'd1 << (unit_log_height - 3'(c))) + (8'(unit.below_left) << (2 - c)) : 8'd0;
+        log_width_class_q[c]  <= unit_log_width - 3'(c);
+        log_height_class_q[c] <= unit_log_height - 3'(c);
+        width_class_q[c]      <= 7'd1 << (unit_log_width - 3'(c));
+        height_class_q[c]     <= 7'd1 << (unit_log_height - 3'(c));
+      end
     end
   end
 
@@ -245,11 +325,20 @@ module gpm_intra #(
     end
   end
 
+  // Start pulse, with copies for the parameter and run bound selects. The
+  // sequencer starts a cycle later, from multiples of the angle registered
+  // at the start.
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_q <= 1'b0;
+      start_q          <= 1'b0;
+      start_param_q    <= 1'b0;
+      start_load_q     <= 1'b0;
+      start_sequence_q <= 1'b0;
     end else begin
-      start_q <= unit_load;
+      start_q          <= unit_load;
+      start_param_q    <= unit_load;
+      start_load_q     <= unit_load;
+      start_sequence_q <= start_q;
     end
   end
 
@@ -261,10 +350,12 @@ module gpm_intra #(
   logic       switch_now;
   logic [1:0] switch_comp;
   logic       param_load;
-  logic [1:0] param_comp;
+  logic       param_chroma;
 
-  assign param_load = start_q | switch_now;
-  assign param_comp = start_q ? 2'd0 : switch_comp;
+  // The parameters load for luma at the start and for chroma at a component
+  // switch, which only ever goes to Cb or Cr.
+  assign param_load   = start_q | switch_now;
+  assign param_chroma = ~start_param_q;
 
   // block of one component and its reference runs
   logic [2:0] next_log_width;
@@ -278,12 +369,12 @@ module gpm_intra #(
   logic [7:0] next_main_count;
   logic [7:0] next_side_count;
 
-  assign next_log_width    = log_width_q - 3'(param_comp != 2'd0);
-  assign next_log_height   = log_height_q - 3'(param_comp != 2'd0);
-  assign next_width        = 7'd1 << next_log_width;
-  assign next_height       = 7'd1 << next_log_height;
-  assign next_row_count    = unit_q.above_avail ? 8'(next_width) + ((param_comp == 2'd0) ? 8'(unit_q.above_right) << 2 : 8'(unit_q.above_right) << 1) : 8'd0;
-  assign next_column_count = unit_q.left_avail ? 8'(next_height) + ((param_comp == 2'd0) ? 8'(unit_q.below_left) << 2 : 8'(unit_q.below_left) << 1) : 8'd0;
+  assign next_log_width    = param_chroma ? log_width_class_q[1] : log_width_class_q[0];
+  assign next_log_height   = param_chroma ? log_height_class_q[1] : log_height_class_q[0];
+  assign next_width        = param_chroma ? width_class_q[1] : width_class_q[0];
+  assign next_height       = param_chroma ? height_class_q[1] : height_class_q[0];
+  assign next_row_count    = param_chroma ? row_count_q[1] : row_count_q[0];
+  assign next_column_count = param_chroma ? column_count_q[1] : column_count_q[0];
   assign next_main_length  = vertical_q ? 8'(next_width) : 8'(next_height);
   assign next_side_length  = vertical_q ? 8'(next_height) : 8'(next_width);
   assign next_main_count   = vertical_q ? next_row_count : next_column_count;
@@ -374,6 +465,7 @@ module gpm_intra #(
   logic [2:0] log_height_c_q;
   logic [6:0] width_c_q;
   logic [6:0] height_c_q;
+  logic [7:0] far_below_index_q;
   logic [7:0] main_length_q;
   logic [7:0] side_length_q;
   logic [7:0] main_count_q;
@@ -381,7 +473,6 @@ module gpm_intra #(
   logic [9:0] main_fill_source_q;
   logic [9:0] side_fill_source_q;
   logic [9:0] corner_source_q;
-  logic [6:0] limit_q;
   logic [7:0] main_fill_low_q;
   logic       above_q;
   logic       left_q;
@@ -392,11 +483,11 @@ module gpm_intra #(
       log_height_c_q     <= next_log_height;
       width_c_q          <= next_width;
       height_c_q         <= next_height;
+      far_below_index_q  <= 8'(next_height) + 8'd1;
       main_length_q      <= next_main_length;
       side_length_q      <= next_side_length;
       main_count_q       <= next_main_count;
       side_count_q       <= next_side_count;
-      limit_q            <= project_q ? next_limit : 7'd0;
       main_fill_low_q    <= offset_q + next_main_count + 8'd1;
       above_q            <= unit_q.above_avail;
       left_q             <= unit_q.left_avail;
@@ -441,41 +532,59 @@ module gpm_intra #(
   assign chroma_beats[6]     = 3'd0;
   assign chroma_beats[7]     = 3'd0;
 
-  logic [79:0] slot_data     [0:33];
-  logic [33:0] slot_filled_q;
+  localparam int SLOTS = 34;
+
+  logic [79:0]      slot_data     [0:SLOTS-1];
+  logic [SLOTS-1:0] slot_filled_q;
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] replay_select;
 
   logic        replay_valid_q;
   logic [2:0]  replay_group_q;
   logic [3:0]  replay_beat_q;
-  logic [5:0]  replay_index_q;
   logic        port_luma;
   logic        port_served;
   logic        port_direct;
+  logic        replay_filled;
   logic        replay_take;
   logic        replay_advance;
-  logic [5:0]  replay_index;
   logic [5:0]  port_index;
   logic        port_store;
 
   assign port_luma      = ref_valid & (ref_comp == 2'd0) & (served_q == 2'd0) & busy_q;
   assign port_served    = ref_valid & (ref_comp == served_q) & (served_q != 2'd0) & busy_q;
   assign port_direct    = port_served & replay_valid_q & (ref_group == replay_group_q) & (ref_beat == replay_beat_q);
-  assign replay_index   = replay_index_q;
   assign port_index     = 6'(slot_of(ref_group, ref_beat)) + ((ref_comp == 2'd2) ? 6'd17 : 6'd0);
-  assign replay_take    = replay_valid_q & ~port_direct & slot_filled_q[replay_index];
-  assign replay_advance = port_direct | replay_take;
   assign port_store     = ref_valid & (ref_comp != 2'd0) & ~port_direct & busy_q;
 
-  for (genvar s = 0; s < 34; s++) begin : g_slot
+  // The replay slot is decoded one-hot from the replay group, beat and the
+  // served component, so a code that names no slot reads as empty and zero.
+  always_comb begin
+    int slot;
+    replay_select = '0;
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 1; c <= 2; c++) begin
+          slot                = int'(slot_of(3'(g), 4'(b))) + ((c == 2) ? 17 : 0);
+          replay_select[slot] = replay_select[slot] | ((replay_group_q == 3'(g)) & (replay_beat_q[1:0] == 2'(b)) & (served_q == 2'(c)));
+        end
+      end
+    end
+  end
+
+  assign replay_filled  = |(replay_select & slot_filled_q);
+  assign replay_take    = replay_valid_q & ~port_direct & replay_filled;
+  assign replay_advance = port_direct | replay_take;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        slot_clk;
-    logic        slot_write;
     logic [79:0] beat_q;
 
-    assign slot_write = port_store & (port_index == 6'(s));
+    assign slot_write[s] = port_store & (port_index == 6'(s));
 
     gpm_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      (slot_write),
+      .enable      (slot_write[s]),
       .reset       (rst),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
@@ -491,8 +600,8 @@ module gpm_intra #(
   always_ff @(posedge clk) begin
     if (rst || unit_load) begin
       slot_filled_q <= '0;
-    end else if (port_store) begin
-      slot_filled_q[port_index] <= 1'b1;
+    end else begin
+      slot_filled_q <= slot_filled_q | slot_write;
     end
   end
 
@@ -503,12 +612,10 @@ module gpm_intra #(
   logic [2:0] replay_from_group;
   logic [3:0] replay_from_beat;
   logic       replay_restart;
-  logic [1:0] replay_next_comp;
 
   assign replay_restart    = switch_now & (switch_comp != 2'd0);
   assign replay_from_group = replay_restart ? GROUP_ROW : replay_group_q;
   assign replay_from_beat  = replay_restart ? 4'd0 : replay_beat_q + 4'd1;
-  assign replay_next_comp  = replay_restart ? switch_comp : served_q;
 
   always_comb begin
     logic found;
@@ -537,7 +644,6 @@ module gpm_intra #(
       replay_valid_q <= replay_next_valid;
       replay_group_q <= replay_next_group;
       replay_beat_q  <= replay_next_beat;
-      replay_index_q <= 6'(slot_of(replay_next_group, replay_next_beat)) + ((replay_next_comp == 2'd2) ? 6'd17 : 6'd0);
     end
   end
 
@@ -551,61 +657,98 @@ module gpm_intra #(
   logic [3:0]  assembly_beat_q;
   logic [79:0] assembly_data_q;
   logic        assembly_load;
+  logic [4:0]  port_first_copy;
 
+  // The assembly registers load in every cycle and assembly_valid_q marks a
+  // beat, so the slot fill check only enables the valid flag. A port beat is
+  // taken whenever one is served, else the replay beat.
   assign assembly_load = port_luma | replay_advance;
 
-  // run bounds of the incoming beat, a stage ahead of the window writes
-  logic [2:0] load_group;
-  logic [3:0] load_beat;
-  logic [7:0] load_start;
+  // Run bounds of the incoming beat, a stage ahead of the window writes. A
+  // run ends eight samples past its start or at the end of its group,
+  // whichever comes first. The bounds of the port beat and of the replay
+  // beat are formed side by side, and the replay choice only selects.
+  typedef struct packed {
+    logic [7:0] main_first;
+    logic [7:0] main_limit;
+    logic       corner;
+    logic [7:0] main_position;
+    logic [7:0] side_first;
+    logic [9:0] side_last;
+  } bounds_t;
+
+  function automatic logic [7:0] run_end(input logic [7:0] first, input logic [7:0] limit);
+    return ((first + 8'd8) < limit) ? first + 8'd8 : limit;
+  endfunction
+
+  function automatic bounds_t run_bounds(input logic [2:0] group, input logic [3:0] beat,
+                                         input logic [7:0] main_length, input logic [7:0] main_count,
+                                         input logic [7:0] side_length, input logic [7:0] side_count,
+                                         input logic vertical, input logic [7:0] offset);
+    bounds_t    bounds;
+    logic       main_ext;
+    logic       side_ext;
+    logic [7:0] start;
+    logic [7:0] main_first_ext;
+    logic [7:0] side_base_ext;
+    start          = {1'b0, beat, 3'b000};
+    main_ext       = group == (vertical ? GROUP_RIGHT : GROUP_BELOW);
+    side_ext       = group == (vertical ? GROUP_BELOW : GROUP_RIGHT);
+    main_first_ext = main_length + start;
+    side_base_ext  = side_length + start;
+    bounds.corner  = group == GROUP_CORNER;
+    if (main_ext) begin
+      bounds.main_first    = main_first_ext;
+      bounds.main_limit    = run_end(main_first_ext, main_count);
+      bounds.main_position = offset + 8'd1 + main_first_ext;
+    end else begin
+      bounds.main_first    = start;
+      bounds.main_limit    = bounds.corner ? start + 8'd1 : run_end(start, main_length);
+      bounds.main_position = bounds.corner ? offset : offset + 8'd1 + start;
+    end
+    if (side_ext) begin
+      bounds.side_first = side_base_ext + 8'd1;
+      bounds.side_last  = 10'(run_end(side_base_ext, side_count));
+    end else begin
+      bounds.side_first = start + 8'd1;
+      bounds.side_last  = 10'(run_end(start, side_length));
+    end
+    return bounds;
+  endfunction
+
   logic [7:0] load_main_length;
   logic [7:0] load_main_count;
   logic [7:0] load_side_length;
   logic [7:0] load_side_count;
-  logic       load_main_ext;
-  logic       load_side_ext;
-  logic       load_corner;
-  logic [7:0] load_main_first;
-  logic [7:0] load_main_end;
-  logic [7:0] load_main_limit;
-  logic [7:0] load_side_base;
-  logic [7:0] load_side_end;
-  logic [7:0] load_side_reach;
+  bounds_t    port_bounds;
+  bounds_t    replay_bounds;
+  bounds_t    load_bounds;
 
-  // A run ends eight samples past its start or at the end of its group,
-  // whichever comes first.
-  assign load_group       = replay_take ? replay_group_q : ref_group;
-  assign load_beat        = replay_take ? replay_beat_q : ref_beat;
-  assign load_start       = {1'b0, load_beat, 3'b000};
-  assign load_main_length = param_load ? next_main_length : main_length_q;
-  assign load_main_count  = param_load ? next_main_count : main_count_q;
-  assign load_side_length = param_load ? next_side_length : side_length_q;
-  assign load_side_count  = param_load ? next_side_count : side_count_q;
-  assign load_main_ext    = load_group == (vertical_q ? GROUP_RIGHT : GROUP_BELOW);
-  assign load_side_ext    = load_group == (vertical_q ? GROUP_BELOW : GROUP_RIGHT);
-  assign load_corner      = load_group == GROUP_CORNER;
-  assign load_main_first  = (load_main_ext ? load_main_length : 8'd0) + load_start;
-  assign load_main_end    = load_main_ext ? load_main_count : load_main_length;
-  assign load_main_limit  = ((load_main_first + 8'd8) < load_main_end) ? load_main_first + 8'd8 : load_main_end;
-  assign load_side_base   = (load_side_ext ? load_side_length : 8'd0) + load_start;
-  assign load_side_end    = load_side_ext ? load_side_count : load_side_length;
-  assign load_side_reach  = ((load_side_base + 8'd8) < load_side_end) ? load_side_base + 8'd8 : load_side_end;
+  // A beat assembled at a component switch is dropped, so only the start
+  // needs the new parameters ahead of their registers.
+  assign load_main_length = start_load_q ? next_main_length : main_length_q;
+  assign load_main_count  = start_load_q ? next_main_count : main_count_q;
+  assign load_side_length = start_load_q ? next_side_length : side_length_q;
+  assign load_side_count  = start_load_q ? next_side_count : side_count_q;
+  assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
+  assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
+  assign load_bounds      = port_first_copy[4] ? port_bounds : replay_bounds;
 
   logic [7:0] main_first_q;
   logic [7:0] main_limit_q;
   logic       main_corner_q;
   logic [7:0] main_position_q;
   logic [7:0] side_first_q;
-  logic [9:0] side_last_q;
+  logic [9:0] side_last_q [0:7];
 
   always_ff @(posedge clk) begin
-    if (assembly_load) begin
-      main_first_q    <= load_main_first;
-      main_limit_q    <= load_corner ? load_main_first + 8'd1 : load_main_limit;
-      main_corner_q   <= load_corner;
-      main_position_q <= load_corner ? offset_q : offset_q + 8'd1 + load_main_first;
-      side_first_q    <= load_side_base + 8'd1;
-      side_last_q     <= 10'(load_side_reach);
+    main_first_q    <= load_bounds.main_first;
+    main_limit_q    <= load_bounds.main_limit;
+    main_corner_q   <= load_bounds.corner;
+    main_position_q <= load_bounds.main_position;
+    side_first_q    <= load_bounds.side_first;
+    for (int t = 0; t < 8; t++) begin
+      side_last_q[t] <= load_bounds.side_last;
     end
   end
 
@@ -617,12 +760,69 @@ module gpm_intra #(
     end
   end
 
+  // Each quarter of the assembled beat takes its port choice and its replay
+  // slot from its own copy of the served component and replay pointer, and
+  // the run bounds take theirs from a fifth copy, so no buffer tree sits
+  // between these registers and the selects.
+  logic [1:0] served_copy_q       [0:4];
+  logic       busy_copy_q         [0:4];
+  logic       replay_valid_copy_q [0:4];
+  logic [2:0] replay_group_copy_q [0:4];
+  logic [3:0] replay_beat_copy_q  [0:4];
+  logic [79:0] replay_quarters;
+
   always_ff @(posedge clk) begin
-    if (assembly_load) begin
-      assembly_comp_q  <= served_q;
-      assembly_group_q <= replay_take ? replay_group_q : ref_group;
-      assembly_beat_q  <= replay_take ? replay_beat_q : ref_beat;
-      assembly_data_q  <= replay_take ? slot_data[replay_index] : ref_data;
+    for (int c = 0; c < 5; c++) begin
+      if (rst || unit_load) begin
+        served_copy_q[c] <= 2'd0;
+      end else if (switch_now) begin
+        served_copy_q[c] <= switch_comp;
+      end
+      if (rst) begin
+        busy_copy_q[c] <= 1'b0;
+      end else if (unit_load) begin
+        busy_copy_q[c] <= 1'b1;
+      end else if (pop && (taken_q + 10'd1 == unit_beats_q)) begin
+        busy_copy_q[c] <= 1'b0;
+      end
+      if (rst || unit_load) begin
+        replay_valid_copy_q[c] <= 1'b0;
+      end else if (replay_restart || replay_advance) begin
+        replay_valid_copy_q[c] <= replay_next_valid;
+        replay_group_copy_q[c] <= replay_next_group;
+        replay_beat_copy_q[c]  <= replay_next_beat;
+      end
+    end
+  end
+
+  always_comb begin
+    int slot;
+    for (int c = 0; c < 5; c++) begin
+      port_first_copy[c] = ref_valid & busy_copy_q[c] & (((ref_comp == 2'd0) & (served_copy_q[c] == 2'd0)) |
+                           ((ref_comp == served_copy_q[c]) & (served_copy_q[c] != 2'd0) & replay_valid_copy_q[c] &
+                            (ref_group == replay_group_copy_q[c]) & (ref_beat == replay_beat_copy_q[c])));
+    end
+    replay_quarters = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int m = 1; m <= 2; m++) begin
+            slot = int'(slot_of(3'(g), 4'(b))) + ((m == 2) ? 17 : 0);
+            if ((replay_group_copy_q[c] == 3'(g)) && (replay_beat_copy_q[c][1:0] == 2'(b)) && (served_copy_q[c] == 2'(m))) begin
+              replay_quarters[20*c +: 20] = replay_quarters[20*c +: 20] | slot_data[slot][20*c +: 20];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assembly_comp_q  <= served_q;
+    assembly_group_q <= port_first_copy[4] ? ref_group : replay_group_q;
+    assembly_beat_q  <= port_first_copy[4] ? ref_beat : replay_beat_q;
+    for (int c = 0; c < 4; c++) begin
+      assembly_data_q[20*c +: 20] <= port_first_copy[c] ? ref_data[20*c +: 20] : replay_quarters[20*c +: 20];
     end
   end
 
@@ -651,88 +851,125 @@ module gpm_intra #(
   assign main_first    = main_first_q;
   assign main_position = main_position_q;
   assign side_first    = side_first_q;
-  assign side_last     = side_last_q;
+  assign side_last     = side_last_q[0];
 
   // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
-  // into its integer part and a 9-bit remainder
-  logic [6:0] cursor_q;
-  logic [9:0] cursor_whole_q;
-  logic [8:0] cursor_part_q;
+  // into its integer part and a 9-bit remainder, with offset - j and the
+  // room left under the projection limit kept beside it. Each candidate step
+  // t reads its own copy of s(j) and of the beat's last side index, to keep
+  // the loop free of buffer trees.
+  logic [6:0]        cursor_q;
+  logic [9:0]        cursor_whole_q [0:8];
+  logic [8:0]        cursor_part_q  [0:8];
+  logic signed [8:0] cursor_high_q;
+  logic signed [7:0] cursor_spare_q;
 
-  logic signed [10:0] cursor_room;
-  logic [10:0]        step_sum     [0:8];
-  logic [9:0]         step_index   [0:8];
-  logic [8:0]         step_part    [0:8];
-  logic [7:0]         project_hit;
-  logic [8:0]         take_select;
-  logic [9:0]         take_whole;
-  logic [8:0]         take_part;
-  logic [6:0]         take_cursor;
-  logic [6:0]         take_last;
-  logic [7:0]         take_low;
-  logic [2:0]         project_lane [0:7];
-  logic               project_beat;
-
-  logic [9:0] cursor_start;
+  logic [8:0]        step_part   [0:8];
+  logic [9:0]        step_index  [0:8];
+  logic              step_carry  [0:8];
+  logic [2:0]        step_lane   [0:8];
+  logic [7:0]        project_hit;
+  logic [8:0]        take_select;
+  logic [9:0]        take_whole;
+  logic [8:0]        take_part;
+  logic [6:0]        take_cursor;
+  logic [6:0]        take_last;
+  logic [7:0]        take_low;
+  logic [8:0]        take_high;
+  logic [7:0]        take_spare;
+  logic [2:0]        project_lane [0:7];
+  logic              project_beat;
+  logic [9:0]        cursor_start;
 
   assign cursor_start = 10'(inverse_q[8:0]) + 10'd256;
   assign project_beat = beat_side & project_q;
-  assign cursor_room  = $signed({1'b0, side_last}) - $signed({1'b0, cursor_whole_q});
 
+  // Each candidate step is formed with and without the remainder carry, and
+  // the carry only selects, so no add waits on another.
   always_comb begin
-    step_sum[0]   = {2'b00, cursor_part_q};
-    step_index[0] = cursor_whole_q;
-    step_part[0]  = cursor_part_q;
+    logic [11:0] part_sum;
+    logic [11:0] index_plain;
+    logic [11:0] index_carry;
+    logic [2:0]  lane_plain;
+    step_part[0]  = cursor_part_q[0];
+    step_index[0] = cursor_whole_q[0];
+    step_carry[0] = 1'b0;
+    step_lane[0]  = cursor_whole_q[0][2:0] - side_first[2:0];
     for (int t = 1; t <= 8; t++) begin
-      step_sum[t]   = 11'(cursor_part_q) + 11'(step_low_q[t]);
-      step_index[t] = cursor_whole_q + 10'(step_high_q[t]) + 10'(step_sum[t][9]);
-      step_part[t]  = step_sum[t][8:0];
+      part_sum      = add12(12'(cursor_part_q[t]), 12'(step_low_q[t]), 1'b0);
+      index_plain   = add12(12'(cursor_whole_q[t]), 12'(step_high_q[t]), 1'b0);
+      index_carry   = add12(12'(cursor_whole_q[t]), 12'(step_high_q[t]), 1'b1);
+      lane_plain    = cursor_whole_q[t][2:0] + step_high_q[t][2:0] - side_first[2:0];
+      step_carry[t] = part_sum[9];
+      step_part[t]  = part_sum[8:0];
+      step_index[t] = step_carry[t] ? index_carry[9:0] : index_plain[9:0];
+      step_lane[t]  = step_carry[t] ? lane_plain + 3'd1 : lane_plain;
     end
   end
 
   // The hits are a prefix because s(j) grows with j, so the take count is
-  // decoded to one hot and every value that depends on it is a select.
+  // decoded to one hot and every value that depends on it is a select. A hit
+  // needs s(j) <= side_last, taken as the sign of whole + high - side_last - 1
+  // from one carry-save row pair.
   always_comb begin
+    logic [11:0] whole_row;
+    logic [11:0] high_row;
+    logic [11:0] last_row;
+    logic [11:0] sum_row;
+    logic [11:0] carry_row;
+    logic [11:0] within_plain;
+    logic [11:0] within_carry;
     for (int t = 0; t < 8; t++) begin
-      logic fits;
-      if (t == 0) begin
-        fits = cursor_room >= 11'sd0;
-      end else if (step_sum[t][9]) begin
-        fits = $signed({2'b00, step_high_q[t]}) < cursor_room;
-      end else begin
-        fits = $signed({2'b00, step_high_q[t]}) <= cursor_room;
-      end
-      project_hit[t]  = fits & ((cursor_q + 7'(t)) <= limit_q);
-      project_lane[t] = step_index[t][2:0] - side_first[2:0];
+      whole_row       = 12'(cursor_whole_q[t]);
+      high_row        = (t == 0) ? 12'd0 : 12'(step_high_q[t]);
+      last_row        = ~12'(side_last_q[t]);
+      sum_row         = whole_row ^ high_row ^ last_row;
+      carry_row       = ((whole_row & high_row) | (whole_row & last_row) | (high_row & last_row)) << 1;
+      within_plain    = add12(sum_row, carry_row, 1'b0);
+      within_carry    = add12(sum_row, carry_row, 1'b1);
+      project_hit[t]  = (step_carry[t] ? within_carry[11] : within_plain[11]) & (cursor_spare_q >= 8'(t));
+      project_lane[t] = step_lane[t];
     end
     take_select[0] = ~project_hit[0];
     for (int t = 1; t < 8; t++) begin
       take_select[t] = project_hit[t-1] & ~project_hit[t];
     end
     take_select[8] = project_hit[7];
-    take_whole   = 10'd0;
-    take_part    = 9'd0;
-    take_cursor  = 7'd0;
-    take_last    = 7'd0;
-    take_low     = 8'd0;
+    take_whole  = 10'd0;
+    take_part   = 9'd0;
+    take_cursor = 7'd0;
+    take_last   = 7'd0;
+    take_low    = 8'd0;
+    take_high   = 9'd0;
+    take_spare  = 8'd0;
     for (int t = 0; t <= 8; t++) begin
-      take_whole   = take_whole | ({10{take_select[t]}} & step_index[t]);
-      take_part    = take_part | ({9{take_select[t]}} & step_part[t]);
-      take_cursor  = take_cursor | ({7{take_select[t]}} & (cursor_q + 7'(t)));
-      take_last    = take_last | ({7{take_select[t]}} & (cursor_q + 7'(t) - 7'd1));
-      take_low     = take_low | ({8{take_select[t]}} & (offset_q - 8'(cursor_q) - 8'(t) + 8'd1));
+      take_whole  = take_whole | ({10{take_select[t]}} & step_index[t]);
+      take_part   = take_part | ({9{take_select[t]}} & step_part[t]);
+      take_cursor = take_cursor | ({7{take_select[t]}} & (cursor_q + 7'(t)));
+      take_last   = take_last | ({7{take_select[t]}} & (cursor_q + 7'(t) - 7'd1));
+      take_low    = take_low | ({8{take_select[t]}} & 8'(cursor_high_q - 9'(t) + 9'sd1));
+      take_high   = take_high | ({9{take_select[t]}} & 9'(cursor_high_q - 9'(t)));
+      take_spare  = take_spare | ({8{take_select[t]}} & 8'(cursor_spare_q - 8'(t)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (param_load) begin
       cursor_q       <= 7'd1;
-      cursor_whole_q <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
-      cursor_part_q  <= cursor_start[8:0];
+      for (int t = 0; t <= 8; t++) begin
+        cursor_whole_q[t] <= 10'(inverse_q[14:9]) + 10'(cursor_start[9]);
+        cursor_part_q[t]  <= cursor_start[8:0];
+      end
+      cursor_high_q  <= $signed({1'b0, offset_q}) - 9'sd1;
+      cursor_spare_q <= (project_q ? 8'(next_limit) : 8'd0) - 8'd1;
     end else if (project_beat) begin
       cursor_q       <= take_cursor;
-      cursor_whole_q <= take_whole;
-      cursor_part_q  <= take_part;
+      for (int t = 0; t <= 8; t++) begin
+        cursor_whole_q[t] <= take_whole;
+        cursor_part_q[t]  <= take_part;
+      end
+      cursor_high_q  <= take_high;
+      cursor_spare_q <= take_spare;
     end
   end
 
@@ -801,7 +1038,7 @@ module gpm_intra #(
   logic [7:0] far_below_index;
 
   assign far_right_index = 8'(width_c_q);
-  assign far_below_index = 8'(height_c_q) + 8'd1;
+  assign far_below_index = far_below_index_q;
 
   logic [2:0] far_right_lane;
   logic [2:0] far_below_lane;
@@ -829,18 +1066,45 @@ module gpm_intra #(
   end
 
   // DC sums over the row above and the left column
-  logic [12:0] dc_beat_sum;
   logic [3:0]  dc_lanes;
 
   assign dc_lanes = (assembly_group_q == GROUP_ROW) ? ((width_c_q == 7'd4) ? 4'd4 : 4'd8) : ((height_c_q == 7'd4) ? 4'd4 : 4'd8);
 
+  // The beat sum stays in carry-save form as two rows until the
+  // accumulators add it.
+  logic [12:0] dc_rows [0:1];
+
   always_comb begin
-    dc_beat_sum = 13'd0;
+    logic [12:0] rows [0:7];
+    int          count;
     for (int k = 0; k < 8; k++) begin
-      if (4'(k) < dc_lanes) begin
-        dc_beat_sum = dc_beat_sum + 13'(assembly_data_q[10*k +: 10]);
+      rows[k] = (4'(k) < dc_lanes) ? 13'(assembly_data_q[10*k +: 10]) : 13'd0;
+    end
+    count = 8;
+    for (int round = 0; round < 4; round++) begin
+      if (count > 2) begin
+        for (int g = 0; g < 8 / 3; g++) begin
+          if (g < count / 3) begin
+            logic [12:0] a;
+            logic [12:0] b;
+            logic [12:0] c;
+            a           = rows[3*g];
+            b           = rows[3*g+1];
+            c           = rows[3*g+2];
+            rows[2*g]   = a ^ b ^ c;
+            rows[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (k < count % 3) begin
+            rows[2*(count/3)+k] = rows[3*(count/3)+k];
+          end
+        end
+        count = 2 * (count / 3) + count % 3;
       end
     end
+    dc_rows[0] = rows[0];
+    dc_rows[1] = rows[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -868,17 +1132,15 @@ module gpm_intra #(
   logic        place_side_fill_region_q;
   logic        place_dc_row_q;
   logic        place_dc_column_q;
-  logic [12:0] place_dc_sum_q;
+  logic [12:0] place_dc_rows_q [0:1];
   logic        place_far_right_q;
   logic        place_far_below_q;
   logic [9:0]  place_far_right_value_q;
   logic [9:0]  place_far_below_value_q;
 
-  logic [6:0]  side_fill_from;
-  logic [7:0]  project_high;
+  logic [8:0]  side_fill_high;
 
-  assign side_fill_from = project_beat ? take_cursor : cursor_q;
-  assign project_high   = offset_q - 8'(cursor_q);
+  assign side_fill_high = project_beat ? take_high : cursor_high_q;
 
   always_ff @(posedge clk) begin
     if (rst || param_load) begin
@@ -915,9 +1177,10 @@ module gpm_intra #(
     place_main_fill_value_q   <= main_fill_value;
     place_side_fill_value_q   <= side_fill_value;
     place_corner_fill_value_q <= corner_fill_value;
-    place_side_fill_high_q    <= offset_q - 8'(side_fill_from);
-    place_side_fill_region_q  <= project_q & (8'(side_fill_from) <= offset_q);
-    place_dc_sum_q            <= dc_beat_sum;
+    place_side_fill_high_q    <= side_fill_high[7:0];
+    place_side_fill_region_q  <= project_q & ~side_fill_high[8];
+    place_dc_rows_q[0]        <= dc_rows[0];
+    place_dc_rows_q[1]        <= dc_rows[1];
     place_far_right_value_q   <= far_right_value;
     place_far_below_value_q   <= far_below_value;
     for (int t = 0; t < 8; t++) begin
@@ -925,8 +1188,8 @@ module gpm_intra #(
     end
     if (project_beat) begin
       place_low_q    <= take_low;
-      place_high_q   <= project_high;
-      place_rotate_q <= project_high[2:0];
+      place_high_q   <= cursor_high_q[7:0];
+      place_rotate_q <= cursor_high_q[2:0];
     end else begin
       place_low_q    <= main_position;
       place_high_q   <= main_corner_q ? offset_q : offset_q + main_limit_q;
@@ -956,7 +1219,9 @@ module gpm_intra #(
   // ---------------------------------------------------------------------------
 
   logic [7:0]  main_ready_q;
+  logic        main_short_q;
   logic [6:0]  side_ready_q;
+  logic signed [9:0] side_ready_negative_q;
   logic        corner_ok_q;
   logic        main_fill_ok_q;
   logic        side_fill_ok_q;
@@ -968,6 +1233,12 @@ module gpm_intra #(
   logic [9:0]  side_fill_q;
   logic [16:0] dc_row_sum_q;
   logic [16:0] dc_column_sum_q;
+  logic [17:0] dc_carry_row;
+  logic [17:0] dc_carry_column;
+
+  // carry rows of the accumulator and the two beat rows
+  assign dc_carry_row    = ((18'(dc_row_sum_q) & 18'(place_dc_rows_q[0])) | (18'(dc_row_sum_q) & 18'(place_dc_rows_q[1])) | (18'(place_dc_rows_q[0]) & 18'(place_dc_rows_q[1]))) << 1;
+  assign dc_carry_column = ((18'(dc_column_sum_q) & 18'(place_dc_rows_q[0])) | (18'(dc_column_sum_q) & 18'(place_dc_rows_q[1])) | (18'(place_dc_rows_q[0]) & 18'(place_dc_rows_q[1]))) << 1;
   logic [3:0]  dc_row_beats_q;
   logic [3:0]  dc_column_beats_q;
 
@@ -975,6 +1246,7 @@ module gpm_intra #(
     if (rst || param_load) begin
       main_ready_q      <= 8'd0;
       side_ready_q      <= 7'd0;
+      side_ready_negative_q <= 10'sd0;
       corner_ok_q       <= 1'b0;
       main_fill_ok_q    <= 1'b0;
       side_fill_ok_q    <= 1'b0;
@@ -989,7 +1261,8 @@ module gpm_intra #(
         main_ready_q <= place_main_limit_q;
       end
       if (place_side_q) begin
-        side_ready_q <= place_side_limit_q;
+        side_ready_q          <= place_side_limit_q;
+        side_ready_negative_q <= -$signed({3'b000, place_side_limit_q});
       end
       if (place_corner_q || place_corner_fill_q) begin
         corner_ok_q <= 1'b1;
@@ -1007,13 +1280,24 @@ module gpm_intra #(
         far_below_ok_q <= 1'b1;
       end
       if (place_dc_row_q) begin
-        dc_row_sum_q   <= dc_row_sum_q + 17'(place_dc_sum_q);
+        dc_row_sum_q   <= 17'(add18(18'(dc_row_sum_q) ^ 18'(place_dc_rows_q[0]) ^ 18'(place_dc_rows_q[1]), dc_carry_row, 1'b0));
         dc_row_beats_q <= dc_row_beats_q + 4'd1;
       end
       if (place_dc_column_q) begin
-        dc_column_sum_q   <= dc_column_sum_q + 17'(place_dc_sum_q);
+        dc_column_sum_q   <= 17'(add18(18'(dc_column_sum_q) ^ 18'(place_dc_rows_q[0]) ^ 18'(place_dc_rows_q[1]), dc_carry_column, 1'b0));
         dc_column_beats_q <= dc_column_beats_q + 4'd1;
       end
+    end
+  end
+
+  // main run still short of its count, kept beside the ready pointer
+  always_ff @(posedge clk) begin
+    if (param_load) begin
+      main_short_q <= next_main_count != 8'd0;
+    end else if (rst) begin
+      main_short_q <= main_count_q != 8'd0;
+    end else if (place_main_q) begin
+      main_short_q <= main_count_q > place_main_limit_q;
     end
   end
 
@@ -1040,8 +1324,6 @@ module gpm_intra #(
   logic        dc_ok;
   logic [17:0] dc_total;
   logic [3:0]  dc_shift;
-  logic [17:0] dc_rounded;
-  logic [9:0]  dc_value;
 
   assign dc_row_need    = (width_c_q <= 7'd8) ? 4'd1 : 4'(width_c_q >> 3);
   assign dc_column_need = (height_c_q <= 7'd8) ? 4'd1 : 4'(height_c_q >> 3);
@@ -1054,18 +1336,14 @@ module gpm_intra #(
     logic [17:0] column_part;
     row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << log_width_c_q;
     column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << log_height_c_q;
+    dc_total = add18(dc_use_row ? row_part : 18'd0, dc_use_column ? column_part : 18'd0, 1'b0);
     if (dc_use_row && dc_use_column) begin
-      dc_total = row_part + column_part;
       dc_shift = 4'(log_width_c_q) + 4'd1;
     end else if (dc_use_row) begin
-      dc_total = row_part;
       dc_shift = 4'(log_width_c_q);
     end else begin
-      dc_total = column_part;
       dc_shift = 4'(log_height_c_q);
     end
-    dc_rounded = (dc_total + (18'd1 << (dc_shift - 4'd1))) >> dc_shift;
-    dc_value   = dc_rounded[9:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -1074,7 +1352,8 @@ module gpm_intra #(
 
   logic         select_valid;
   logic [7:0]   select_base;
-  logic [5:0]   left_position;
+  logic [7:0]   left_coarse;
+  logic [7:0]   left_fine;
   logic [239:0] segment;
   logic [9:0]   left_sample;
 
@@ -1097,7 +1376,8 @@ module gpm_intra #(
     .corner_value    (place_corner_fill_value_q),
     .select_valid    (select_valid),
     .select_base     (select_base),
-    .left_position   (left_position),
+    .left_coarse     (left_coarse),
+    .left_fine       (left_fine),
     .segment         (segment),
     .left            (left_sample)
   );
@@ -1113,8 +1393,8 @@ module gpm_intra #(
   logic [0:0] sequence_pass_q;
   logic       sequence_take;
 
-  logic [2:0] sequence_log_width;
-  logic [2:0] sequence_log_height;
+  logic [2:0] sequence_log_width  [0:1];
+  logic [2:0] sequence_log_height [0:1];
   logic       sequence_narrow;
   logic [2:0] sequence_last_strip;
   logic [5:0] sequence_last_row;
@@ -1122,11 +1402,31 @@ module gpm_intra #(
   logic       sequence_end_row;
   logic       sequence_end_strip;
 
-  assign sequence_log_width  = log_width_q - 3'(sequence_comp_q != 2'd0);
-  assign sequence_log_height = log_height_q - 3'(sequence_comp_q != 2'd0);
-  assign sequence_narrow     = sequence_log_width == 3'd2;
-  assign sequence_last_strip = sequence_narrow ? 3'd0 : 3'((7'd1 << (sequence_log_width - 3'd3)) - 7'd1);
-  assign sequence_last_row   = sequence_narrow ? 6'((7'd1 << (sequence_log_height - 3'd1)) - 7'd1) : 6'((7'd1 << sequence_log_height) - 7'd1);
+  // strip and row limits of luma and chroma, registered with the unit
+  logic       narrow_q     [0:1];
+  logic [2:0] last_strip_q [0:1];
+  logic [5:0] last_row_q   [0:1];
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      for (int c = 0; c < 2; c++) begin
+        narrow_q[c]     <= sequence_log_width[c] == 3'd2;
+        last_strip_q[c] <= (sequence_log_width[c] == 3'd2) ? 3'd0 : 3'((7'd1 << (sequence_log_width[c] - 3'd3)) - 7'd1);
+        last_row_q[c]   <= (sequence_log_width[c] == 3'd2) ? 6'((7'd1 << (sequence_log_height[c] - 3'd1)) - 7'd1) : 6'((7'd1 << sequence_log_height[c]) - 7'd1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      sequence_log_width[c]  = unit_log_width - 3'(c);
+      sequence_log_height[c] = unit_log_height - 3'(c);
+    end
+  end
+
+  assign sequence_narrow     = (sequence_comp_q == 2'd0) ? narrow_q[0] : narrow_q[1];
+  assign sequence_last_strip = (sequence_comp_q == 2'd0) ? last_strip_q[0] : last_strip_q[1];
+  assign sequence_last_row   = (sequence_comp_q == 2'd0) ? last_row_q[0] : last_row_q[1];
   assign sequence_end_pass   = int'(sequence_pass_q) == PASSES - 1;
   assign sequence_end_row    = sequence_end_pass & (sequence_row_q == sequence_last_row);
   assign sequence_end_strip  = sequence_end_row & (sequence_strip_q == sequence_last_strip);
@@ -1138,7 +1438,7 @@ module gpm_intra #(
       sequence_strip_q  <= 3'd0;
       sequence_row_q    <= 6'd0;
       sequence_pass_q   <= 1'd0;
-    end else if (start_q) begin
+    end else if (start_sequence_q) begin
       sequence_active_q <= 1'b1;
     end else if (sequence_take) begin
       if (!sequence_end_pass) begin
@@ -1164,16 +1464,68 @@ module gpm_intra #(
     end
   end
 
-  // lane coordinates and the angle product
-  logic [5:0]         lane_x      [0:LANES-1];
-  logic [5:0]         lane_y      [0:LANES-1];
-  logic               lane_live   [0:LANES-1];
-  logic signed [16:0] lane_step   [0:LANES-1];
+  // Lane coordinates and the lane step, (across) * angle + 32 * along, whose
+  // integer part is then the tap index along the main reference from the
+  // window corner. The step is kept as a running base for the row or strip
+  // plus a part that depends only on the sample within the beat. For angles
+  // the base is (row + 1), (2 row + 1) or (8 strip + 1) times the angle, and
+  // for the index along it is 8 strip, row or 2 row.
+  logic [5:0]         lane_x         [0:LANES-1];
+  logic [5:0]         lane_y         [0:LANES-1];
+  logic               lane_live      [0:LANES-1];
+  logic signed [16:0] lane_step      [0:LANES-1];
+  logic signed [16:0] angle_multiple_q [0:8];
+  logic signed [16:0] base_step_q;
+  logic signed [16:0] base_next;
+  logic signed [16:0] strip_step_q;
+  logic signed [16:0] strip_next;
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      for (int t = 0; t <= 8; t++) begin
+        angle_multiple_q[t] <= 17'(angle_q) * 17'(t);
+      end
+    end
+  end
+
+  // The sample multiple of each lane and pass is registered for the
+  // component: for luma at the start, and for chroma when the sequencer
+  // leaves luma.
+  logic signed [16:0] lane_extra_q [0:PASSES-1][0:LANES-1];
+
+  function automatic logic [2:0] extra_of(input int sample, input logic narrow, input logic vertical);
+    if (narrow) begin
+      return vertical ? 3'(sample / 4) : 3'(sample % 4);
+    end
+    return vertical ? 3'd0 : 3'(sample);
+  endfunction
+
+  // sample part of the index along, times 32
+  function automatic logic [16:0] along_of(input int sample, input logic narrow, input logic vertical, input logic dc);
+    if (dc) begin
+      return 17'd0;
+    end
+    if (narrow) begin
+      return vertical ? 17'(sample % 4) << 5 : 17'(sample / 4) << 5;
+    end
+    return vertical ? 17'(sample) << 5 : 17'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PASSES; p++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (start_sequence_q) begin
+          lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[0], vertical_q)}] + along_of(p * LANES + k, narrow_q[0], vertical_q, dc_q);
+        end else if (sequence_take && sequence_end_strip) begin
+          lane_extra_q[p][k] <= angle_multiple_q[{1'b0, extra_of(p * LANES + k, narrow_q[1], vertical_q)}] + along_of(p * LANES + k, narrow_q[1], vertical_q, dc_q);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       int sample;
-      logic [6:0] across;
       sample       = int'(sequence_pass_q) * LANES + k;
       lane_live[k] = sample < 8;
       if (sequence_narrow) begin
@@ -1183,8 +1535,45 @@ module gpm_intra #(
         lane_x[k] = 6'({sequence_strip_q, 3'b000} + 6'(sample));
         lane_y[k] = sequence_row_q;
       end
-      across       = vertical_q ? 7'(lane_y[k]) + 7'd1 : 7'(lane_x[k]) + 7'd1;
-      lane_step[k] = $signed({10'd0, across}) * 17'(angle_q);
+      lane_step[k] = $signed(17'(add18(18'(base_step_q), 18'(lane_extra_q[(PASSES == 1) ? 0 : int'(sequence_pass_q)][k]), 1'b0)));
+    end
+  end
+
+  // A new row adds the angle (or twice the angle) for vertical modes and 32
+  // (or 64) for horizontal ones. A new strip starts vertical modes at
+  // angle + 256 strip and horizontal ones at the next strip's angle base,
+  // which strip_step_q keeps. DC has a zero angle and a zero index along.
+  always_comb begin
+    base_next  = base_step_q;
+    strip_next = strip_step_q;
+    if (sequence_end_pass) begin
+      if (!sequence_end_row) begin
+        if (vertical_q) begin
+          base_next = $signed(17'(add18(18'(base_step_q), 18'(sequence_narrow ? angle_multiple_q[2] : angle_multiple_q[1]), 1'b0)));
+        end else begin
+          base_next = $signed(17'(add18(18'(base_step_q), sequence_narrow ? 18'd64 : 18'd32, 1'b0)));
+        end
+      end else if (!sequence_end_strip) begin
+        if (vertical_q) begin
+          base_next = dc_q ? 17'sd0 : $signed(17'(add18(18'(angle_q), {7'd0, 3'(sequence_strip_q + 3'd1), 8'd0}, 1'b0)));
+        end else begin
+          base_next  = $signed(17'(add18(18'(strip_step_q), 18'(angle_multiple_q[8]), 1'b0)));
+          strip_next = base_next;
+        end
+      end else begin
+        base_next  = 17'(angle_q);
+        strip_next = 17'(angle_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_sequence_q) begin
+      base_step_q  <= 17'(angle_q);
+      strip_step_q <= 17'(angle_q);
+    end else if (sequence_take) begin
+      base_step_q  <= base_next;
+      strip_step_q <= strip_next;
     end
   end
 
@@ -1196,6 +1585,7 @@ module gpm_intra #(
   logic [1:0]         step_comp_q;
   logic               step_first_q;
   logic               step_live_q [0:LANES-1];
+  logic               step_integer_q [0:LANES-1];   // the step has no fraction
   logic signed [16:0] step_q      [0:LANES-1];
   logic [5:0]         step_x_q    [0:LANES-1];
   logic [5:0]         step_y_q    [0:LANES-1];
@@ -1218,10 +1608,11 @@ module gpm_intra #(
       step_comp_q  <= sequence_comp_q;
       step_first_q <= sequence_pass_q == 1'd0;
       for (int k = 0; k < LANES; k++) begin
-        step_live_q[k] <= lane_live[k];
-        step_q[k]      <= lane_step[k];
-        step_x_q[k]    <= lane_x[k];
-        step_y_q[k]    <= lane_y[k];
+        step_live_q[k]    <= lane_live[k];
+        step_integer_q[k] <= lane_step[k][4:0] == 5'd0;
+        step_q[k]         <= lane_step[k];
+        step_x_q[k]       <= lane_x[k];
+        step_y_q[k]       <= lane_y[k];
       end
     end
   end
@@ -1230,45 +1621,69 @@ module gpm_intra #(
   // Position stage
   // ---------------------------------------------------------------------------
 
-  logic [7:0] position_first [0:LANES-1];
-  logic [7:0] position_last  [0:LANES-1];
-  logic [4:0] position_phase [0:LANES-1];
+  // Taps are indexed from the corner of the reference window, so the window
+  // offset of the unit drops out of every order and readiness compare. The
+  // integer part of the step is the index along plus the whole projection,
+  // the first index adds first_extra and the last index last_extra.
+  logic signed [9:0] index_whole [0:LANES-1];
+  logic              first_extra [0:LANES-1];
+  logic [1:0]        last_extra  [0:LANES-1];
+  logic signed [9:0] index_first [0:LANES-1];
+  logic signed [9:0] index_last  [0:LANES-1];
+  logic [7:0]        index_position [0:LANES-1];
+  logic [4:0]        index_phase [0:LANES-1];
 
   always_comb begin
+    logic [11:0] first_sum;
+    logic [11:0] last_sum;
+    logic [11:0] position_sum;
     for (int k = 0; k < LANES; k++) begin
-      logic signed [11:0] whole;
-      logic [4:0]         fraction;
-      logic [5:0]         along;
-      whole    = 12'(step_q[k] >>> 5);
-      fraction = step_q[k][4:0];
-      along    = vertical_q ? step_x_q[k] : step_y_q[k];
-      if (dc_q) begin
-        position_first[k] = 8'd0;
-        position_last[k]  = 8'd0;
-        position_phase[k] = 5'd0;
-      end else if (planar_q) begin
-        position_first[k] = 8'd65 + 8'(step_x_q[k]);
-        position_last[k]  = 8'd65 + 8'(step_x_q[k]);
-        position_phase[k] = 5'd0;
+      index_whole[k] = 10'(step_q[k] >>> 5);
+      index_phase[k] = step_q[k][4:0];
+      if (position_dc_q[k]) begin
+        first_extra[k] = 1'b0;
+        last_extra[k]  = 2'd0;
       end else begin
-        position_first[k] = 8'(12'(offset_q) + 12'(along) + whole + 12'(fraction == 5'd0));
-        position_last[k]  = position_first[k] + ((fraction == 5'd0) ? 8'd0 : 8'd3);
-        position_phase[k] = fraction;
+        first_extra[k] = step_integer_q[k];
+        last_extra[k]  = step_integer_q[k] ? 2'd1 : 2'd3;
       end
+      first_sum         = add12(12'(index_whole[k]), 12'd0, first_extra[k]);
+      last_sum          = add12(12'(index_whole[k]), 12'(last_extra[k]), 1'b0);
+      position_sum      = add12(12'(index_whole[k]), 12'(offset_q), first_extra[k]);
+      index_first[k]    = 10'(first_sum);
+      index_last[k]     = 10'(last_sum);
+      index_position[k] = position_sum[7:0];
     end
   end
 
-  logic             order_valid_q;
-  logic [1:0]       order_comp_q;
-  logic             order_first_q;
-  logic [7:0]       order_first_position_q [0:LANES-1];
-  logic [7:0]       order_last_position_q  [0:LANES-1];
-  logic [4:0]       order_phase_q          [0:LANES-1];
-  logic [5:0]       order_x_q              [0:LANES-1];
-  logic [5:0]       order_y_q              [0:LANES-1];
-  logic             order_lower_q          [0:LANES-1][0:LANES-1];
-  logic             order_span_q           [0:LANES-1][0:LANES-1];
-  logic             order_done;
+  // sign of a three-row sum, through one carry-save level and one add
+  function automatic logic sum_negative(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+    logic [11:0] total;
+    total = add12(a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1, 1'b0);
+    return total[11];
+  endfunction
+
+
+  // Lane i goes before lane j when its first tap is lower, and the lower
+  // index wins a tie. Only pairs i < j are kept.
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  function automatic int pair_of(input int i, input int j);
+    return i * LANES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  logic              order_valid_q;
+  logic [1:0]        order_comp_q;
+  logic              order_first_q;
+  logic signed [9:0] order_first_index_q [0:LANES-1];
+  logic signed [9:0] order_last_index_q  [0:LANES-1];
+  logic [7:0]        order_position_q    [0:LANES-1];
+  logic [4:0]        order_phase_q       [0:LANES-1];
+  logic [5:0]        order_x_q           [0:LANES-1];
+  logic [5:0]        order_y_q           [0:LANES-1];
+  logic [PAIRS-1:0]  order_before_q;
+  logic              order_span_q        [0:LANES-1][0:LANES-1];
+  logic              order_done;
 
   assign step_take = step_valid_q & (~order_valid_q | order_done);
 
@@ -1282,21 +1697,37 @@ module gpm_intra #(
     end
   end
 
-  // Lane i is taken before lane j when its first position is lower, and a
-  // lane fits the segment of lane i when its last tap is within 23 of it.
+  // A lane fits the segment of lane i when its last tap is within 23 of the
+  // first tap of lane i.
+  logic before_next [0:LANES-1][0:LANES-1];
+  logic span_next   [0:LANES-1][0:LANES-1];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_order
+    for (genvar i = 0; i < LANES; i++) begin : g_pair
+      if (k < i) begin : g_before
+        assign before_next[k][i] = sum_negative(12'(index_whole[k]), ~12'(index_whole[i]), 12'(first_extra[k]) - 12'(first_extra[i]));
+      end
+      assign span_next[k][i] = sum_negative(12'(index_whole[k]), ~12'(index_whole[i]), 12'(last_extra[k]) - 12'(first_extra[i]) - 12'd23) &
+                               (~position_planar_q[k] | (step_y_q[k] == step_y_q[i]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step_take) begin
       order_comp_q  <= step_comp_q;
       order_first_q <= step_first_q;
       for (int k = 0; k < LANES; k++) begin
-        order_first_position_q[k] <= position_first[k];
-        order_last_position_q[k]  <= position_last[k];
-        order_phase_q[k]          <= position_phase[k];
-        order_x_q[k]              <= step_x_q[k];
-        order_y_q[k]              <= step_y_q[k];
+        order_first_index_q[k] <= index_first[k];
+        order_last_index_q[k]  <= index_last[k];
+        order_position_q[k]    <= index_position[k];
+        order_phase_q[k]       <= index_phase[k];
+        order_x_q[k]           <= step_x_q[k];
+        order_y_q[k]           <= step_y_q[k];
         for (int i = 0; i < LANES; i++) begin
-          order_lower_q[i][k] <= (i < k) ? position_first[i] <= position_first[k] : position_first[i] < position_first[k];
-          order_span_q[k][i]  <= ($signed({1'b0, position_last[k]}) - $signed({1'b0, position_first[i]}) <= 9'sd23) & (~planar_q | (step_y_q[k] == step_y_q[i]));
+          if (k < i) begin
+            order_before_q[pair_of(k, i)] <= before_next[k][i];
+          end
+          order_span_q[k][i] <= span_next[k][i];
         end
       end
     end
@@ -1306,35 +1737,44 @@ module gpm_intra #(
   // Segment issue
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0] pending_q;
-  logic             started_q;
-  logic [LANES-1:0] lowest;
-  logic [LANES-1:0] serve;
-  logic [7:0]       base;
-  logic [5:0]       base_row;
-  logic [LANES-1:0] lane_ready;
-  logic             all_ready;
-  logic             credit_ok;
-  logic             issue;
-  logic             blocked;
-  logic             issue_here;
-  logic [3:0]       outstanding_q;
-  logic             d_valid_q;
+  logic [LANES-1:0]  pending_q;
+  logic              started_q;
+  logic [LANES-1:0]  lowest;
+  logic [LANES-1:0]  serve;
+  logic signed [9:0] base_index;
+  logic [7:0]        base_position;
+  logic [5:0]        base_row;
+  logic [LANES-1:0]  lane_ready;
+  logic              all_ready;
+  logic              credit_ok;
+  logic              issue;
+  logic              blocked;
+  logic              issue_here;
+  logic [3:0]        outstanding_q;
+  logic              d_valid_q;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lowest[i] = pending_q[i];
       for (int j = 0; j < LANES; j++) begin
-        if ((j != i) && pending_q[j] && !order_lower_q[i][j]) begin
-          lowest[i] = 1'b0;
+        if (j < i) begin
+          if (pending_q[j] && order_before_q[pair_of(j, i)]) begin
+            lowest[i] = 1'b0;
+          end
+        end else if (j > i) begin
+          if (pending_q[j] && !order_before_q[pair_of(i, j)]) begin
+            lowest[i] = 1'b0;
+          end
         end
       end
     end
-    base     = 8'd0;
-    base_row = 6'd0;
+    base_index    = 10'sd0;
+    base_position = 8'd0;
+    base_row      = 6'd0;
     for (int i = 0; i < LANES; i++) begin
-      base     = base | ({8{lowest[i]}} & order_first_position_q[i]);
-      base_row = base_row | ({6{lowest[i]}} & order_y_q[i]);
+      base_index    = base_index | ({10{lowest[i]}} & order_first_index_q[i]);
+      base_position = base_position | ({8{lowest[i]}} & order_position_q[i]);
+      base_row      = base_row | ({6{lowest[i]}} & order_y_q[i]);
     end
     for (int k = 0; k < LANES; k++) begin
       serve[k] = 1'b0;
@@ -1346,34 +1786,39 @@ module gpm_intra #(
   end
 
   // A lane is ready when each window position from its first to its last
-  // tap holds its sample, read from the run pointers of the component.
+  // tap holds its sample, read from the run pointers of the component. The
+  // main run waits only while it is short of its count.
+  logic signed [9:0] main_count_index;
+  logic signed [9:0] main_ready_index;
+
+  assign main_count_index = $signed({2'b00, main_count_q});
+  assign main_ready_index = $signed({2'b00, main_ready_q});
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic signed [9:0] first_index;
       logic signed [9:0] last_index;
-      logic signed [9:0] real_end;
       logic              ok;
-      first_index = $signed({2'b00, order_first_position_q[k]}) - $signed({2'b00, offset_q});
-      last_index  = $signed({2'b00, order_last_position_q[k]}) - $signed({2'b00, offset_q});
-      real_end    = (last_index < $signed({2'b00, main_count_q})) ? last_index : $signed({2'b00, main_count_q});
+      first_index = order_first_index_q[k];
+      last_index  = order_last_index_q[k];
       ok          = 1'b1;
-      if ((first_index < 10'sd0) && !side_fill_ok_q && ((-first_index) > $signed({3'b000, side_ready_q}))) begin
+      if (!side_fill_ok_q && (first_index < side_ready_negative_q)) begin
         ok = 1'b0;
       end
       if ((first_index <= 10'sd0) && (last_index >= 10'sd0) && !corner_ok_q) begin
         ok = 1'b0;
       end
-      if ((last_index >= 10'sd1) && (real_end >= first_index) && (real_end >= 10'sd1) && (real_end > $signed({2'b00, main_ready_q}))) begin
+      if (main_short_q && (last_index > main_ready_index) && (first_index <= main_count_index)) begin
         ok = 1'b0;
       end
-      if ((last_index > $signed({2'b00, main_count_q})) && !main_fill_ok_q) begin
+      if ((last_index > main_count_index) && !main_fill_ok_q) begin
         ok = 1'b0;
       end
       if (planar_q) begin
         if (!far_right_ok_q || !far_below_ok_q) begin
           ok = 1'b0;
         end
-        if (!side_fill_ok_q && (7'(order_y_q[k]) + 7'd1 > side_ready_q)) begin
+        if (!side_fill_ok_q && (7'(order_y_q[k]) >= side_ready_q)) begin
           ok = 1'b0;
         end
       end
@@ -1422,15 +1867,23 @@ module gpm_intra #(
   // Select stage
   // ---------------------------------------------------------------------------
 
+  // The select registers load in every cycle because they are read only in
+  // the cycle after an issue, and the issue would otherwise enable hundreds
+  // of them at the end of the longest control path.
   logic [LANES-1:0] d_serve_q;
   logic [7:0]       d_base_q;
-  logic [5:0]       d_row_q;
+  logic [4:0]       d_base_index_q;
+  logic [7:0]       d_left_coarse_q;
+  logic [7:0]       d_left_fine_q;
   logic             d_last_q;
-  logic [7:0]       d_first_q [0:LANES-1];
+  logic [4:0]       d_first_q [0:LANES-1];
   logic [4:0]       d_phase_q [0:LANES-1];
   logic [5:0]       d_x_q     [0:LANES-1];
   logic [5:0]       d_y_q     [0:LANES-1];
-  logic [9:0]       d_dc_q;
+  logic [17:0]      d_dc_total_q;
+  logic [3:0]       d_dc_shift_q;
+  logic [17:0]      d_dc_rounded;
+  logic [9:0]       d_dc_value;
 
   always_ff @(posedge clk) begin
     if (rst || unit_load) begin
@@ -1441,24 +1894,30 @@ module gpm_intra #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      d_serve_q <= serve;
-      d_base_q  <= base;
-      d_row_q   <= base_row;
-      d_last_q  <= (pending_q & ~serve) == '0;
-      d_dc_q    <= dc_value;
-      for (int k = 0; k < LANES; k++) begin
-        d_first_q[k] <= order_first_position_q[k];
-        d_phase_q[k] <= order_phase_q[k];
-        d_x_q[k]     <= order_x_q[k];
-        d_y_q[k]     <= order_y_q[k];
-      end
+    d_serve_q      <= serve;
+    d_base_q       <= base_position;
+    d_base_index_q <= 5'(base_index);
+    for (int m = 0; m < 8; m++) begin
+      d_left_coarse_q[m] <= ~base_row[5:3] == 3'(m);
+      d_left_fine_q[m]   <= ~base_row[2:0] == 3'(m);
+    end
+    d_last_q       <= (pending_q & ~serve) == '0;
+    d_dc_total_q   <= dc_total;
+    d_dc_shift_q   <= dc_shift;
+    for (int k = 0; k < LANES; k++) begin
+      d_first_q[k] <= 5'(order_first_index_q[k]);
+      d_phase_q[k] <= order_phase_q[k];
+      d_x_q[k]     <= order_x_q[k];
+      d_y_q[k]     <= order_y_q[k];
     end
   end
 
+  assign d_dc_rounded  = add18(d_dc_total_q, 18'd1 << (d_dc_shift_q - 4'd1), 1'b0) >> d_dc_shift_q;
+  assign d_dc_value    = d_dc_rounded[9:0];
   assign select_valid  = d_valid_q;
   assign select_base   = d_base_q;
-  assign left_position = 6'd63 - d_row_q;
+  assign left_coarse   = d_left_coarse_q;
+  assign left_fine     = d_left_fine_q;
 
   // ---------------------------------------------------------------------------
   // Segment stage, broadcast to the lanes
@@ -1467,15 +1926,15 @@ module gpm_intra #(
   logic             e_valid_q;
   logic [LANES-1:0] e_serve_q;
   logic             e_last_q;
-  logic [4:0]       e_offset_q [0:LANES-1];
-  logic [4:0]       e_phase_q  [0:LANES-1];
-  logic [5:0]       e_x_q      [0:LANES-1];
-  logic [5:0]       e_y_q      [0:LANES-1];
+  logic [2:0]       e_coarse_q        [0:LANES-1];
+  logic [7:0]       e_fine_q          [0:LANES-1];
+  logic [4:0]       e_phase_q         [0:LANES-1];
+  logic [6:0]       e_column_weight_q [0:LANES-1];
+  logic [6:0]       e_row_weight_q    [0:LANES-1];
   logic [9:0]       e_dc_q;
   logic [9:0]       e_far_right_q;
   logic [9:0]       e_far_below_q;
-  logic [2:0]       e_log_width_q;
-  logic [2:0]       e_log_height_q;
+  logic [4:0]       d_offset          [0:LANES-1];
 
   always_ff @(posedge clk) begin
     if (rst || unit_load) begin
@@ -1487,19 +1946,29 @@ module gpm_intra #(
     end
   end
 
+  // tap offsets as one-hot groups of eight and single steps
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      d_offset[k] = d_first_q[k] - d_base_index_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (d_valid_q) begin
-      e_last_q       <= d_last_q;
-      e_dc_q         <= d_dc_q;
-      e_far_right_q  <= far_right_q;
-      e_far_below_q  <= far_below_q;
-      e_log_width_q  <= log_width_c_q;
-      e_log_height_q <= log_height_c_q;
+      e_last_q      <= d_last_q;
+      e_dc_q        <= d_dc_value;
+      e_far_right_q <= far_right_q;
+      e_far_below_q <= far_below_q;
       for (int k = 0; k < LANES; k++) begin
-        e_offset_q[k] <= 5'(d_first_q[k] - d_base_q);
-        e_phase_q[k]  <= d_phase_q[k];
-        e_x_q[k]      <= d_x_q[k];
-        e_y_q[k]      <= d_y_q[k];
+        for (int m = 0; m < 8; m++) begin
+          e_fine_q[k][m] <= d_offset[k][2:0] == 3'(m);
+        end
+        for (int m = 0; m < 3; m++) begin
+          e_coarse_q[k][m] <= d_offset[k][4:3] == 2'(m);
+        end
+        e_phase_q[k]         <= d_phase_q[k];
+        e_column_weight_q[k] <= 7'((7'(d_x_q[k]) + 7'd1) << (3'd6 - log_width_c_q));
+        e_row_weight_q[k]    <= 7'((7'(d_y_q[k]) + 7'd1) << (3'd6 - log_height_c_q));
       end
     end
   end
@@ -1554,26 +2023,25 @@ module gpm_intra #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     gpm_intra_lane u_lane (
-      .clk         (clk),
-      .rst         (rst),
-      .test_enable (test_enable),
-      .tap_enable  (e_serve_q[lane]),
-      .prod_enable (f_complete_q),
-      .pred_enable (g_complete_q),
-      .segment     (segment),
-      .offset      (e_offset_q[lane]),
-      .phase       (e_phase_q[lane]),
-      .planar      (planar_q),
-      .dc          (dc_q),
-      .x           (e_x_q[lane]),
-      .y           (e_y_q[lane]),
-      .log_width   (e_log_width_q),
-      .log_height  (e_log_height_q),
-      .left        (left_sample),
-      .far_right   (e_far_right_q),
-      .far_below   (e_far_below_q),
-      .dc_value    (e_dc_q),
-      .pred        (lane_pred[lane])
+      .clk           (clk),
+      .rst           (rst),
+      .test_enable   (test_enable),
+      .tap_enable    (e_serve_q[lane]),
+      .prod_enable   (f_complete_q),
+      .pred_enable   (g_complete_q),
+      .segment       (segment),
+      .coarse        (e_coarse_q[lane]),
+      .fine          (e_fine_q[lane]),
+      .phase         (e_phase_q[lane]),
+      .planar        (lane_planar_q[lane]),
+      .dc            (lane_dc_q[lane]),
+      .column_weight (e_column_weight_q[lane]),
+      .row_weight    (e_row_weight_q[lane]),
+      .left          (left_sample),
+      .far_right     (e_far_right_q),
+      .far_below     (e_far_below_q),
+      .dc_value      (e_dc_q),
+      .pred          (lane_pred[lane])
     );
   end
 
@@ -1617,7 +2085,6 @@ module gpm_intra #(
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [3:0]  queue_count_q;
-  logic        pop;
   logic        beat_begin;
 
   assign pop        = pred_valid & pred_ready;
@@ -1651,7 +2118,6 @@ module gpm_intra #(
   assign pred_data  = queue_q[read_pointer_q];
 
   // unit ends when its last beat has been taken
-  logic [9:0] taken_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
