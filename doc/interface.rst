@@ -357,8 +357,8 @@ in the following table.
    interpolation read on one bank         (its skid buffer fills and ``refw_ready`` falls)
    first beat for a held window           waits until the unit reading it ends interpolation
    two windows written ahead              both are held, each for one unit
-   inter-buffer write and blend read      the write goes first, and the blend waits a cycle
-   on one bank
+   inter-buffer write and blend read      the write goes first, and the blend issues the
+   on one bank                            refused read again four cycles later
    neighbor-line write and search read    the search read goes first, and the return beat
                                           waits (``recon_ready`` falls when its buffer fills)
    weight-mask write and blend read       never meet: the blend of a unit starts only after

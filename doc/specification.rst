@@ -131,10 +131,10 @@ gives the planned budget.
    Return start assumed          16     the workload's residual adder delay
    Luma template return          81     641 samples at eight a beat
    Template search               1,150  17 candidate rows of 64 cycles, plus fill
-   Vector decision               6      final compare, start of interpolation
+   Vector decision               7      final compare, start of interpolation
    Interpolation                 900    luma 8 strips of 71 rows, chroma 8 of 35 rows
    Blend and output tail         45     last strip and output pipeline
-   Total                         2,201  8% under the target
+   Total                         2,202  8% under the target
    ============================= ====== ==============================================
 
 At 4 lanes the search and the interpolation take twice as long, about 4,250
@@ -176,10 +176,15 @@ Clock-gate enables come straight from registers with at most 250 ps of logic,
 because the gate's setup is about 63 ps and its clock arrives ahead of its
 registers' clocks.
 
-The window read has three stages. The SRAM access of 218 ps (240 ps with the
-10% derate of a typical-only view) ends in a bank output register beside the
-macro's pins. Bank select and alignment take the next stage, and the aligned
-row is registered again before it fans out to the lanes. The intra reference
+The window read has four stages, and its data is valid four cycles after the
+request. The request stage splits the row into its quotient and remainder by
+9 and registers them. The next stage decodes the banks from the one-hot
+remainder and drives the macros' address and enable pins. The SRAM access of
+218 ps (240 ps with the 10% derate of a typical-only view) is followed by the
+bank select into three word registers at the macros' outputs, and alignment
+takes the fourth stage. The search engine and each half of the interpolation
+lanes then register a copy of the aligned row of their own before it fans
+out. The intra reference
 path is split the same way. A coarse select takes a 24-sample segment of the
 129-sample window and registers it, and each lane selects its four taps from
 the segment in the next stage.
