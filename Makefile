@@ -10,6 +10,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
 BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 
 .PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script
 
@@ -42,13 +43,14 @@ route-check: $(FINAL_DEF)
 handoff: views
 
 # Every result is rebuilt from the committed files before the sign-off run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed after.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views check-floorplan check-layout check-clocks route-check xcheck scan equiv
 	$(MAKE) signoff-run
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)
