@@ -49,13 +49,15 @@ module gpm_blender
   // Reset tree
   // ---------------------------------------------------------------------------
 
+  // early per user: desc skid, refw skid, recon skid, output
   // leaf per unit: intake, control, refwin, sad, neighbor, interp,
   // interbuf, intra, weight, blend
-  logic       rst_early;
+  logic [3:0] rst_early;
   logic [9:0] rst_leaf;
 
   gpm_reset_tree #(
-    .LEAVES (10)
+    .EARLIES (4),
+    .LEAVES  (10)
   ) u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -85,7 +87,7 @@ module gpm_blender
     .WIDTH (46)
   ) u_desc_skid (
     .clk          (clk),
-    .rst          (rst_early),
+    .rst          (rst_early[0]),
     .in_valid     (desc_valid),
     .in_ready     (desc_ready),
     .in_data      (desc_data[45:0]),
@@ -103,7 +105,7 @@ module gpm_blender
     .WIDTH (122)
   ) u_refw_skid (
     .clk          (clk),
-    .rst          (rst_early),
+    .rst          (rst_early[1]),
     .in_valid     (refw_valid),
     .in_ready     (refw_ready),
     .in_data      (refw_data[121:0]),
@@ -121,7 +123,7 @@ module gpm_blender
     .WIDTH (80)
   ) u_recon_skid (
     .clk          (clk),
-    .rst          (rst_early),
+    .rst          (rst_early[2]),
     .in_valid     (recon_valid),
     .in_ready     (recon_ready),
     .in_data      (recon_data),
@@ -501,7 +503,7 @@ module gpm_blender
 
   gpm_output u_output (
     .clk        (clk),
-    .rst        (rst_early),
+    .rst        (rst_early[3]),
     .in_valid   (out_valid),
     .in_ready   (out_ready),
     .in_data    (out_data),

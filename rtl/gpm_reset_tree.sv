@@ -3,33 +3,39 @@
 // ============================================================================
 
 module gpm_reset_tree #(
-  parameter int LEAVES = 1
+  parameter int EARLIES = 1,
+  parameter int LEAVES  = 1
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  output logic              rst_early,
-  output logic [LEAVES-1:0] rst_leaf
+  input  logic               clk,
+  input  logic               rst_n,
+  output logic [EARLIES-1:0] rst_early,
+  output logic [LEAVES-1:0]  rst_leaf
 );
 
-  logic              port_q;
-  logic              early_q;
-  logic [LEAVES-1:0] leaf_q;
+  logic               port_q;
+  logic [EARLIES:0]   early_q;
+  logic [LEAVES-1:0]  leaf_q;
 
-  // port register, then two tree stages
+  // Each early and leaf user takes its reset from a register of its own,
+  // so that no reset net starts at one register for the whole die. The
+  // last early copy feeds the leaves.
   always_ff @(posedge clk) begin
-    port_q  <= rst_n;
-    early_q <= ~port_q;
+    port_q <= rst_n;
   end
 
-  // One leaf register per unit, so that each unit's reset net starts at
-  // its own register rather than at one register for the whole die.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LEAVES; k++) begin
-      leaf_q[k] <= early_q;
+    for (int k = 0; k <= EARLIES; k++) begin
+      early_q[k] <= ~port_q;
     end
   end
 
-  assign rst_early = early_q;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LEAVES; k++) begin
+      leaf_q[k] <= early_q[EARLIES];
+    end
+  end
+
+  assign rst_early = early_q[EARLIES-1:0];
   assign rst_leaf  = leaf_q;
 
 endmodule
