@@ -335,7 +335,7 @@ module gpm_interp #(
   endfunction
 
   // The horizontal set follows the row into the first lane stage, the
-  // vertical set into the sixth. Each lane registers its own copy.
+  // vertical set into the sixth. Each lane has its own copy of both.
   logic [39:0]      hcoef;
   logic [39:0]      vcoef;
   logic [LANES-1:0] hchroma_q;
@@ -378,6 +378,17 @@ module gpm_interp #(
   logic [15:0] lane_pred [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // The vertical copy stays out of the lane, where the lane registers are
+    // placed in pipeline order, so that it is placed beside the first
+    // vertical stage and not with the horizontal inputs.
+    logic [39:0] vcoef_q;
+
+    always_ff @(posedge clk) begin
+      if (tag_q[LANE+4].valid) begin
+        vcoef_q <= vcoef;
+      end
+    end
+
     gpm_interp_lane #(
       .LANES (LANES)
     ) u_lane (
@@ -385,7 +396,6 @@ module gpm_interp #(
       .rst          (rst),
       .test_enable  (test_enable),
       .hcoef_load   (tag_q[LANE-1].valid),
-      .vcoef_load   (tag_q[LANE+4].valid),
       .hrow_enable  ({tag_q[LANE+3].valid, tag_q[LANE+2].valid, tag_q[LANE+1].valid, tag_q[LANE].valid}),
       .hist_enable  (tag_q[LANE+4].valid),
       .vrow_enable  ({tag_q[LANE+8].valid, tag_q[LANE+7].valid, tag_q[LANE+6].valid, tag_q[LANE+5].valid}),
@@ -393,7 +403,7 @@ module gpm_interp #(
       .chroma       (hchroma_q[lane]),
       .samples      (samples_q[lane / 4][10*(lane % 4) +: 80]),
       .hcoef        (hcoef),
-      .vcoef        (vcoef),
+      .vcoef        (vcoef_q),
       .pred         (lane_pred[lane])
     );
   end

@@ -9,7 +9,6 @@ module gpm_interp_lane #(
   input  logic        rst,
   input  logic        test_enable,
   input  logic        hcoef_load,
-  input  logic        vcoef_load,
   input  logic [3:0]  hrow_enable,
   input  logic        hist_enable,
   input  logic [3:0]  vrow_enable,
@@ -91,19 +90,13 @@ module gpm_interp_lane #(
   // Coefficients
   // ---------------------------------------------------------------------------
 
-  // Every lane keeps its own copy, loaded the cycle before its stage.
+  // The horizontal set is loaded the cycle before its stage. The vertical
+  // set arrives registered.
   logic [39:0] hcoef_q;
-  logic [39:0] vcoef_q;
 
   always_ff @(posedge clk) begin
     if (hcoef_load) begin
       hcoef_q <= hcoef;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vcoef_load) begin
-      vcoef_q <= vcoef;
     end
   end
 
@@ -371,7 +364,7 @@ module gpm_interp_lane #(
   logic [WIDTH-1:0] vsecond_q [VSECOND];
   logic [WIDTH-1:0] vthird_q [2];
 
-  assign vrows = compress(product_rows(vcoef_q, vtap, 16, 1'b0, -524288), ROWS, VFIRST);
+  assign vrows = compress(product_rows(vcoef, vtap, 16, 1'b0, -524288), ROWS, VFIRST);
 
   always_ff @(posedge vrow_clk[0]) begin
     for (int k = 0; k < VFIRST; k++) begin
