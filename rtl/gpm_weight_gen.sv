@@ -555,6 +555,9 @@ module gpm_weight_gen
     logic [8:0]  low;
     logic [8:0]  high;
     // verilator lint_on UNUSEDSIGNAL
+    logic [6:0]  high_bits;
+    logic        high_zero;
+    logic        high_ones;
     logic [7:0]  low_q;
     logic        carry;
     logic [3:0]  fraction;
@@ -566,8 +569,15 @@ module gpm_weight_gen
     assign low       = add8(base[7:0], lane_term[7:0], 1'b0);
     assign high      = add8(base[15:8], lane_term[15:8], 1'b0);
 
+    // The range of bits 14:8 is tested without their carries. A sum bit is
+    // zero when its half sum equals the carry in, which for an all-zero sum
+    // is the OR of the bits below and for an all-ones sum their AND.
+    assign high_bits = base[14:8] ^ lane_term[14:8];
+    assign high_zero = (high_bits == {base[13:8] | lane_term[13:8], 1'b0});
+    assign high_ones = ((high_bits ^ {base[13:8] & lane_term[13:8], 1'b0}) == 7'h7f);
+
     always_ff @(posedge low_clk) begin
-      low_q <= {low[8], low[7:4], high[7], high[6:0] == 7'd0, high[6:0] == 7'h7f};
+      low_q <= {low[8], low[7:4], high[7], high_zero, high_ones};
     end
 
     // A carry into the high byte flips its sign only when bits 14:8 are all
