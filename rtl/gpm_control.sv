@@ -264,10 +264,10 @@ module gpm_control
     end
   end
 
+  // The neighbor and intra units take the unit only with the load pulse, so
+  // it follows the pointer without an enable.
   always_ff @(posedge clk) begin
-    if (load_go) begin
-      load_unit <= context_unit_q[load_pointer_q];
-    end
+    load_unit <= context_unit_q[load_pointer_q];
   end
 
   // ---------------------------------------------------------------------------
