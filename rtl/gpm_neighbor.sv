@@ -316,11 +316,13 @@ module gpm_neighbor
   logic few_at_most;
   logic few_next;
 
-  assign few_at_most = few_left_q[0] | (few_left_q[1] & (beat_occupancy != 2'd0)) | (few_left_q[2] & beat_occupancy[1]);
+  assign few_at_most = (few_left_q[1] & (beat_occupancy != 2'd0)) | (few_left_q[2] & beat_occupancy[1]);
   assign few_next    = beat_occupancy[1] ? few_left_q[3] : (beat_occupancy[0] ? few_left_q[2] : few_left_q[1]);
 
-  assign port_hold         = ~port_open & ((phase_q != PHASE_RUN) | few_at_most);
-  assign port_hold_on_take = (phase_q == PHASE_RUN) & few_next;
+  // Outside the run phase only few_left_q[0] is set, so the terms of the
+  // skid buffer occupancy, which arrives late, need no phase test.
+  assign port_hold         = (~port_open & ((phase_q != PHASE_RUN) | few_left_q[0])) | few_at_most;
+  assign port_hold_on_take = few_next;
 
   // ---------------------------------------------------------------------------
   // Intra reference forwarding
