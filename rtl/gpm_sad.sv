@@ -537,8 +537,8 @@ module gpm_sad #(
   // adder's carry input, the other is passed on as a spare bit.
   localparam int PAIRS = PATH / 2;
 
-  logic [7:0] pair_low_q   [CANDIDATES][PAIRS];
-  logic [3:0] pair_high_q  [CANDIDATES][PAIRS];
+  logic [PAIRS-1:0][7:0] pair_low_q   [CANDIDATES];
+  logic [PAIRS-1:0][3:0] pair_high_q  [CANDIDATES];
   logic [7:0] pair_low_d   [CANDIDATES][PAIRS];
   logic [3:0] pair_high_d  [CANDIDATES][PAIRS];
   logic       pair_spare_q [CANDIDATES][PAIRS];
@@ -579,8 +579,8 @@ module gpm_sad #(
   // Lane sums
   // ---------------------------------------------------------------------------
 
-  logic [7:0] sum_low_q   [CANDIDATES][SETS];
-  logic [4:0] sum_high_q  [CANDIDATES][SETS];
+  logic [SETS-1:0][7:0] sum_low_q   [CANDIDATES];
+  logic [SETS-1:0][4:0] sum_high_q  [CANDIDATES];
   logic [7:0] sum_low_d   [CANDIDATES][SETS];
   logic [4:0] sum_high_d  [CANDIDATES][SETS];
   logic       sum_spare_q [CANDIDATES][SETS];
@@ -620,8 +620,8 @@ module gpm_sad #(
   // In the above sweep all lanes serve one candidate row, and the active set
   // takes the other set's sum as well. The other set's spare goes on to the
   // accumulator as its carry input.
-  logic [7:0] total_low_q   [CANDIDATES][SETS];
-  logic [5:0] total_high_q  [CANDIDATES][SETS];
+  logic [SETS-1:0][7:0] total_low_q   [CANDIDATES];
+  logic [SETS-1:0][5:0] total_high_q  [CANDIDATES];
   logic       total_spare_q [CANDIDATES][SETS];
   logic [7:0] total_low_d   [CANDIDATES][SETS];
   logic [5:0] total_high_d  [CANDIDATES][SETS];
