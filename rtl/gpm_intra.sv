@@ -315,12 +315,36 @@ module gpm_intra #(
     end
   end
 
-  // projection steps t * inverse, a cycle after the load
+  // Projection steps t * inverse, a cycle after the load. The odd multiples
+  // are single adds whose upper half takes the lower half's carry into a
+  // prefix adder, so no carry ripples through all 18 bits.
+  logic [17:0] inverse_wide;
+  logic [9:0]  triple_low;
+  logic [9:0]  five_low;
+  logic [9:0]  seven_low;
+  logic [17:0] step_product [1:8];
+
+  assign inverse_wide = 18'(inverse_q);
+  assign triple_low   = {1'b0, inverse_wide[7:0], 1'b0} + {1'b0, inverse_wide[8:0]};
+  assign five_low     = {1'b0, inverse_wide[6:0], 2'b00} + {1'b0, inverse_wide[8:0]};
+  assign seven_low    = {1'b0, inverse_wide[5:0], 3'b000} - {1'b0, inverse_wide[8:0]};
+
+  always_comb begin
+    step_product[1] = inverse_wide;
+    step_product[2] = inverse_wide << 1;
+    step_product[3] = {9'(add12(12'(inverse_wide[16:8]), 12'(inverse_wide[17:9]), triple_low[9])), triple_low[8:0]};
+    step_product[4] = inverse_wide << 2;
+    step_product[5] = {9'(add12(12'(inverse_wide[15:7]), 12'(inverse_wide[17:9]), five_low[9])), five_low[8:0]};
+    step_product[6] = step_product[3] << 1;
+    step_product[7] = {9'(add12(12'(inverse_wide[14:6]), 12'(~inverse_wide[17:9]), ~seven_low[9])), seven_low[8:0]};
+    step_product[8] = inverse_wide << 3;
+  end
+
   always_ff @(posedge clk) begin
     if (start_q) begin
       for (int t = 1; t <= 8; t++) begin
-        step_high_q[t] <= 9'((18'(t) * 18'(inverse_q)) >> 9);
-        step_low_q[t]  <= 9'(18'(t) * 18'(inverse_q));
+        step_high_q[t] <= step_product[t][17:9];
+        step_low_q[t]  <= step_product[t][8:0];
       end
     end
   end
@@ -415,8 +439,8 @@ module gpm_intra #(
   logic       next_corner_real;
   logic       next_corner_const;
   logic [9:0] next_corner_source;
-  logic [6:0] next_limit;
-  logic signed [16:0] next_reach;
+  logic [7:0] luma_spare;
+  logic [7:0] chroma_spare_q;
 
   always_comb begin
     next_main_fill_const  = 1'b0;
@@ -449,16 +473,28 @@ module gpm_intra #(
   end
 
   assign next_corner_real = unit_q.above_avail & unit_q.left_avail;
-  assign next_reach       = -((17'(angle_q) <<< (vertical_q ? next_log_height : next_log_width)) >>> 5);
 
-  always_comb begin
-    if (planar_q) begin
-      next_limit = 7'(next_height);
-    end else if (next_reach > 17'sd63) begin
-      next_limit = 7'd63;
+  // Room under the projection limit, less one. The chroma figure is kept in
+  // a register so the start select only picks between two ready values.
+  function automatic logic [7:0] projection_spare(input logic signed [9:0] angle, input logic [2:0] log_size,
+                                                  input logic [6:0] height, input logic planar, input logic project);
+    logic signed [16:0] reach;
+    logic [6:0]         limit;
+    reach = -((17'(angle) <<< log_size) >>> 5);
+    if (planar) begin
+      limit = height;
+    end else if (reach > 17'sd63) begin
+      limit = 7'd63;
     end else begin
-      next_limit = 7'(next_reach);
+      limit = 7'(reach);
     end
+    return (project ? 8'(limit) : 8'd0) - 8'd1;
+  endfunction
+
+  assign luma_spare = projection_spare(angle_q, vertical_q ? log_height_class_q[0] : log_width_class_q[0], height_class_q[0], planar_q, project_q);
+
+  always_ff @(posedge clk) begin
+    chroma_spare_q <= projection_spare(angle_q, vertical_q ? log_height_class_q[1] : log_width_class_q[1], height_class_q[1], planar_q, project_q);
   end
 
   logic [2:0] log_width_c_q;
@@ -961,7 +997,7 @@ module gpm_intra #(
         cursor_part_q[t]  <= cursor_start[8:0];
       end
       cursor_high_q  <= $signed({1'b0, offset_q}) - 9'sd1;
-      cursor_spare_q <= (project_q ? 8'(next_limit) : 8'd0) - 8'd1;
+      cursor_spare_q <= start_param_q ? luma_spare : chroma_spare_q;
     end else if (project_beat) begin
       cursor_q       <= take_cursor;
       for (int t = 0; t <= 8; t++) begin
