@@ -252,17 +252,85 @@ module gpm_intra_lane (
     return rows;
   endfunction
 
-  rows_t              product_rows;
-  rows_t              reduced_rows;
-  logic [WIDTH-1:0]   prod_q [0:KEPT-1];
-  logic               planar_prod_q;
+  // Bits of the kept rows that can be set, from the same reduction run on
+  // masks. The register holds only those bits, packed row after row, because
+  // the others are constant zero.
+  function automatic logic [KEPT*WIDTH-1:0] kept_masks();
+    rows_t                 masks;
+    rows_t                 next;
+    logic [KEPT*WIDTH-1:0] flat;
+    logic [WIDTH-1:0]      a;
+    logic [WIDTH-1:0]      b;
+    logic [WIDTH-1:0]      c;
+    int                    count;
+    masks = '{default: '0};
+    for (int j = 0; j < 4; j++) begin
+      for (int shift = 0; shift < 5; shift++) begin
+        masks[6*j+shift] = WIDTH'(10'h3ff) << shift;
+      end
+      masks[6*j+5] = WIDTH'(11'h7ff) << 5;
+    end
+    masks[24] = '1;
+    count     = ROWS;
+    for (int round = 0; round < 8; round++) begin
+      if (count > KEPT) begin
+        next = '{default: '0};
+        for (int g = 0; g < ROWS / 3; g++) begin
+          if (g < count / 3) begin
+            a           = masks[3*g];
+            b           = masks[3*g+1];
+            c           = masks[3*g+2];
+            next[2*g]   = a | b | c;
+            next[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (k < count % 3) begin
+            next[2*(count/3)+k] = masks[3*(count/3)+k];
+          end
+        end
+        masks = next;
+        count = 2 * (count / 3) + count % 3;
+      end
+    end
+    for (int r = 0; r < KEPT; r++) begin
+      flat[WIDTH*r +: WIDTH] = masks[r];
+    end
+    return flat;
+  endfunction
+
+  function automatic int kept_bits();
+    logic [KEPT*WIDTH-1:0] flat;
+    int                    total;
+    flat  = kept_masks();
+    total = 0;
+    for (int i = 0; i < KEPT * WIDTH; i++) begin
+      total += int'(flat[i]);
+    end
+    return total;
+  endfunction
+
+  localparam logic [KEPT*WIDTH-1:0] KEPT_MASK = kept_masks();
+  localparam int    PROD_BITS = kept_bits();
+
+  rows_t                product_rows;
+  rows_t                reduced_rows;
+  logic [PROD_BITS-1:0] prod_q;
+  logic                 planar_prod_q;
 
   assign product_rows = partial_rows(tap_q, weight_q, constant_q);
   assign reduced_rows = reduce_rows(product_rows, ROWS, KEPT);
 
   always_ff @(posedge prod_clk) begin
+    int n;
+    n = 0;
     for (int r = 0; r < KEPT; r++) begin
-      prod_q[r] <= reduced_rows[r];
+      for (int i = 0; i < WIDTH; i++) begin
+        if (KEPT_MASK[WIDTH*r+i]) begin
+          prod_q[n] <= reduced_rows[r][i];
+          n++;
+        end
+      end
     end
     planar_prod_q <= planar_tap_q;
   end
@@ -301,9 +369,16 @@ module gpm_intra_lane (
   logic [WIDTH-1:0] low_sum;
 
   always_comb begin
+    int n;
+    n         = 0;
     kept_rows = '{default: '0};
     for (int r = 0; r < KEPT; r++) begin
-      kept_rows[r] = prod_q[r];
+      for (int i = 0; i < WIDTH; i++) begin
+        if (KEPT_MASK[WIDTH*r+i]) begin
+          kept_rows[r][i] = prod_q[n];
+          n++;
+        end
+      end
     end
   end
 
