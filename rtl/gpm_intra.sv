@@ -282,6 +282,7 @@ module gpm_intra #(
   logic [2:0]        log_width_q;
   logic [2:0]        log_height_q;
   logic [14:0]       inverse_q;
+  logic [2:0]        reach_log_q;
   logic [8:0]        step_high_q [1:8];
   logic [8:0]        step_low_q  [1:8];
   logic [9:0]        unit_beats_q;
@@ -297,6 +298,7 @@ module gpm_intra #(
       planar_q     <= mode_planar;
       dc_q         <= mode_dc;
       vertical_q   <= mode_vertical;
+      reach_log_q  <= mode_vertical ? unit_log_height : unit_log_width;
       project_q    <= mode_planar | mode_negative;
       angle_q      <= (mode_planar | mode_dc) ? 10'sd0 : angle;
       offset_q     <= mode_planar ? 8'd64 : (mode_negative ? 8'd63 : 8'd0);
@@ -491,7 +493,7 @@ module gpm_intra #(
     return (project ? 8'(limit) : 8'd0) - 8'd1;
   endfunction
 
-  assign luma_spare = projection_spare(angle_q, vertical_q ? log_height_class_q[0] : log_width_class_q[0], height_class_q[0], planar_q, project_q);
+  assign luma_spare = projection_spare(angle_q, reach_log_q, height_class_q[0], planar_q, project_q);
 
   always_ff @(posedge clk) begin
     chroma_spare_q <= projection_spare(angle_q, vertical_q ? log_height_class_q[1] : log_width_class_q[1], height_class_q[1], planar_q, project_q);
@@ -499,6 +501,8 @@ module gpm_intra #(
 
   logic [2:0] log_width_c_q;
   logic [2:0] log_height_c_q;
+  logic [2:0] dc_log_width_q;
+  logic [2:0] dc_log_height_q;
   logic [6:0] width_c_q;
   logic [6:0] height_c_q;
   logic [7:0] far_below_index_q;
@@ -517,6 +521,8 @@ module gpm_intra #(
     if (param_load) begin
       log_width_c_q      <= next_log_width;
       log_height_c_q     <= next_log_height;
+      dc_log_width_q     <= next_log_width;
+      dc_log_height_q    <= next_log_height;
       width_c_q          <= next_width;
       height_c_q         <= next_height;
       far_below_index_q  <= 8'(next_height) + 8'd1;
@@ -761,21 +767,34 @@ module gpm_intra #(
   bounds_t    load_bounds;
 
   // A beat assembled at a component switch is dropped, so only the start
-  // needs the new parameters ahead of their registers.
-  assign load_main_length = start_load_q ? next_main_length : main_length_q;
-  assign load_main_count  = start_load_q ? next_main_count : main_count_q;
-  assign load_side_length = start_load_q ? next_side_length : side_length_q;
-  assign load_side_count  = start_load_q ? next_side_count : side_count_q;
+  // needs the new parameters ahead of their registers. The start is always
+  // luma, so its values come straight from the luma class registers.
+  logic [7:0] start_main_length;
+  logic [7:0] start_main_count;
+  logic [7:0] start_side_length;
+  logic [7:0] start_side_count;
+
+  assign start_main_length = vertical_q ? 8'(width_class_q[0]) : 8'(height_class_q[0]);
+  assign start_side_length = vertical_q ? 8'(height_class_q[0]) : 8'(width_class_q[0]);
+  assign start_main_count  = vertical_q ? row_count_q[0] : column_count_q[0];
+  assign start_side_count  = vertical_q ? column_count_q[0] : row_count_q[0];
+  assign load_main_length  = start_load_q ? start_main_length : main_length_q;
+  assign load_main_count   = start_load_q ? start_main_count : main_count_q;
+  assign load_side_length  = start_load_q ? start_side_length : side_length_q;
+  assign load_side_count   = start_load_q ? start_side_count : side_count_q;
   assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
-  assign load_bounds      = port_first_copy[4] ? port_bounds : replay_bounds;
+
+  // The select is written as an and-or so synthesis cannot share one bound
+  // calculation between the two sources and put the select in front of it.
+  assign load_bounds      = (port_bounds & {43{port_first_copy[4]}}) | (replay_bounds & {43{~port_first_copy[4]}});
 
   logic [7:0] main_first_q;
   logic [7:0] main_limit_q;
   logic       main_corner_q;
   logic [7:0] main_position_q;
   logic [7:0] side_first_q;
-  logic [9:0] side_last_q [0:7];
+  logic [7:0] side_last_q [0:7];
 
   always_ff @(posedge clk) begin
     main_first_q    <= load_bounds.main_first;
@@ -784,7 +803,7 @@ module gpm_intra #(
     main_position_q <= load_bounds.main_position;
     side_first_q    <= load_bounds.side_first;
     for (int t = 0; t < 8; t++) begin
-      side_last_q[t] <= load_bounds.side_last;
+      side_last_q[t] <= load_bounds.side_last[7:0];
     end
   end
 
@@ -887,7 +906,7 @@ module gpm_intra #(
   assign main_first    = main_first_q;
   assign main_position = main_position_q;
   assign side_first    = side_first_q;
-  assign side_last     = side_last_q[0];
+  assign side_last     = 10'(side_last_q[0]);
 
   // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
   // into its integer part and a 9-bit remainder, with offset - j and the
@@ -1370,15 +1389,15 @@ module gpm_intra #(
   always_comb begin
     logic [17:0] row_part;
     logic [17:0] column_part;
-    row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << log_width_c_q;
-    column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << log_height_c_q;
+    row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << dc_log_width_q;
+    column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << dc_log_height_q;
     dc_total = add18(dc_use_row ? row_part : 18'd0, dc_use_column ? column_part : 18'd0, 1'b0);
     if (dc_use_row && dc_use_column) begin
-      dc_shift = 4'(log_width_c_q) + 4'd1;
+      dc_shift = 4'(dc_log_width_q) + 4'd1;
     end else if (dc_use_row) begin
-      dc_shift = 4'(log_width_c_q);
+      dc_shift = 4'(dc_log_width_q);
     end else begin
-      dc_shift = 4'(log_height_c_q);
+      dc_shift = 4'(dc_log_height_q);
     end
   end
 
