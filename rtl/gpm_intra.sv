@@ -2141,9 +2141,15 @@ module gpm_intra #(
   logic [2:0]  read_pointer_q;
   logic [3:0]  queue_count_q;
   logic        beat_begin;
+  logic [3:0]  outstanding_more;
+  logic [3:0]  outstanding_same;
 
-  assign pop        = pred_valid & pred_ready;
-  assign beat_begin = issue & ~started_q & order_first_q;
+  // Both counts are formed ahead of the late beat start, which only selects
+  // them through an and-or that synthesis cannot fold into one adder.
+  assign pop              = pred_valid & pred_ready;
+  assign beat_begin       = issue & ~started_q & order_first_q;
+  assign outstanding_more = pop ? outstanding_q : outstanding_q + 4'd1;
+  assign outstanding_same = pop ? outstanding_q - 4'd1 : outstanding_q;
 
   always_ff @(posedge clk) begin
     if (beat_write) begin
@@ -2165,7 +2171,7 @@ module gpm_intra #(
         read_pointer_q <= read_pointer_q + 3'd1;
       end
       queue_count_q <= queue_count_q + 4'(beat_write) - 4'(pop);
-      outstanding_q <= outstanding_q + 4'(beat_begin) - 4'(pop);
+      outstanding_q <= (outstanding_more & {4{beat_begin}}) | (outstanding_same & {4{~beat_begin}});
     end
   end
 
