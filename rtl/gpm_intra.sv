@@ -476,21 +476,25 @@ module gpm_intra #(
 
   assign next_corner_real = unit_q.above_avail & unit_q.left_avail;
 
-  // Room under the projection limit, less one. The chroma figure is kept in
-  // a register so the start select only picks between two ready values.
+  // Room under the projection limit, less one. The reach less one is the
+  // complement of the shifted angle, so no adder sits on the path. The chroma
+  // figure is kept in a register so the start select only picks between two
+  // ready values.
   function automatic logic [7:0] projection_spare(input logic signed [9:0] angle, input logic [2:0] log_size,
                                                   input logic [6:0] height, input logic planar, input logic project);
-    logic signed [16:0] reach;
-    logic [6:0]         limit;
-    reach = -((17'(angle) <<< log_size) >>> 5);
-    if (planar) begin
-      limit = height;
-    end else if (reach > 17'sd63) begin
-      limit = 7'd63;
+    logic signed [16:0] reach_less;
+    logic [7:0]         spare;
+    reach_less = ~((17'(angle) <<< log_size) >>> 5);
+    if (!project) begin
+      spare = 8'hff;
+    end else if (planar) begin
+      spare = 8'(height) - 8'd1;
+    end else if (reach_less > 17'sd62) begin
+      spare = 8'd62;
     end else begin
-      limit = 7'(reach);
+      spare = 8'(reach_less);
     end
-    return (project ? 8'(limit) : 8'd0) - 8'd1;
+    return spare;
   endfunction
 
   assign luma_spare = projection_spare(angle_q, reach_log_q, height_class_q[0], planar_q, project_q);
