@@ -282,6 +282,7 @@ module gpm_intra #(
   logic [2:0]        log_width_q;
   logic [2:0]        log_height_q;
   logic [14:0]       inverse_q;
+  logic [2:0]        reach_log_q;
   logic [8:0]        step_high_q [1:8];
   logic [8:0]        step_low_q  [1:8];
   logic [9:0]        unit_beats_q;
@@ -297,6 +298,7 @@ module gpm_intra #(
       planar_q     <= mode_planar;
       dc_q         <= mode_dc;
       vertical_q   <= mode_vertical;
+      reach_log_q  <= mode_vertical ? unit_log_height : unit_log_width;
       project_q    <= mode_planar | mode_negative;
       angle_q      <= (mode_planar | mode_dc) ? 10'sd0 : angle;
       offset_q     <= mode_planar ? 8'd64 : (mode_negative ? 8'd63 : 8'd0);
@@ -315,12 +317,36 @@ module gpm_intra #(
     end
   end
 
-  // projection steps t * inverse, a cycle after the load
+  // Projection steps t * inverse, a cycle after the load. The odd multiples
+  // are single adds whose upper half takes the lower half's carry into a
+  // prefix adder, so no carry ripples through all 18 bits.
+  logic [17:0] inverse_wide;
+  logic [9:0]  triple_low;
+  logic [9:0]  five_low;
+  logic [9:0]  seven_low;
+  logic [17:0] step_product [1:8];
+
+  assign inverse_wide = 18'(inverse_q);
+  assign triple_low   = {1'b0, inverse_wide[7:0], 1'b0} + {1'b0, inverse_wide[8:0]};
+  assign five_low     = {1'b0, inverse_wide[6:0], 2'b00} + {1'b0, inverse_wide[8:0]};
+  assign seven_low    = {1'b0, inverse_wide[5:0], 3'b000} - {1'b0, inverse_wide[8:0]};
+
+  always_comb begin
+    step_product[1] = inverse_wide;
+    step_product[2] = inverse_wide << 1;
+    step_product[3] = {9'(add12(12'(inverse_wide[16:8]), 12'(inverse_wide[17:9]), triple_low[9])), triple_low[8:0]};
+    step_product[4] = inverse_wide << 2;
+    step_product[5] = {9'(add12(12'(inverse_wide[15:7]), 12'(inverse_wide[17:9]), five_low[9])), five_low[8:0]};
+    step_product[6] = step_product[3] << 1;
+    step_product[7] = {9'(add12(12'(inverse_wide[14:6]), 12'(~inverse_wide[17:9]), ~seven_low[9])), seven_low[8:0]};
+    step_product[8] = inverse_wide << 3;
+  end
+
   always_ff @(posedge clk) begin
     if (start_q) begin
       for (int t = 1; t <= 8; t++) begin
-        step_high_q[t] <= 9'((18'(t) * 18'(inverse_q)) >> 9);
-        step_low_q[t]  <= 9'(18'(t) * 18'(inverse_q));
+        step_high_q[t] <= step_product[t][17:9];
+        step_low_q[t]  <= step_product[t][8:0];
       end
     end
   end
@@ -415,8 +441,8 @@ module gpm_intra #(
   logic       next_corner_real;
   logic       next_corner_const;
   logic [9:0] next_corner_source;
-  logic [6:0] next_limit;
-  logic signed [16:0] next_reach;
+  logic [7:0] luma_spare;
+  logic [7:0] chroma_spare_q;
 
   always_comb begin
     next_main_fill_const  = 1'b0;
@@ -449,20 +475,38 @@ module gpm_intra #(
   end
 
   assign next_corner_real = unit_q.above_avail & unit_q.left_avail;
-  assign next_reach       = -((17'(angle_q) <<< (vertical_q ? next_log_height : next_log_width)) >>> 5);
 
-  always_comb begin
-    if (planar_q) begin
-      next_limit = 7'(next_height);
-    end else if (next_reach > 17'sd63) begin
-      next_limit = 7'd63;
+  // Room under the projection limit, less one. The reach less one is the
+  // complement of the shifted angle, so no adder sits on the path. The chroma
+  // figure is kept in a register so the start select only picks between two
+  // ready values.
+  function automatic logic [7:0] projection_spare(input logic signed [9:0] angle, input logic [2:0] log_size,
+                                                  input logic [6:0] height, input logic planar, input logic project);
+    logic signed [16:0] reach_less;
+    logic [7:0]         spare;
+    reach_less = ~((17'(angle) <<< log_size) >>> 5);
+    if (!project) begin
+      spare = 8'hff;
+    end else if (planar) begin
+      spare = 8'(height) - 8'd1;
+    end else if (reach_less > 17'sd62) begin
+      spare = 8'd62;
     end else begin
-      next_limit = 7'(next_reach);
+      spare = 8'(reach_less);
     end
+    return spare;
+  endfunction
+
+  assign luma_spare = projection_spare(angle_q, reach_log_q, height_class_q[0], planar_q, project_q);
+
+  always_ff @(posedge clk) begin
+    chroma_spare_q <= projection_spare(angle_q, vertical_q ? log_height_class_q[1] : log_width_class_q[1], height_class_q[1], planar_q, project_q);
   end
 
   logic [2:0] log_width_c_q;
   logic [2:0] log_height_c_q;
+  logic [2:0] dc_log_width_q;
+  logic [2:0] dc_log_height_q;
   logic [6:0] width_c_q;
   logic [6:0] height_c_q;
   logic [7:0] far_below_index_q;
@@ -481,6 +525,8 @@ module gpm_intra #(
     if (param_load) begin
       log_width_c_q      <= next_log_width;
       log_height_c_q     <= next_log_height;
+      dc_log_width_q     <= next_log_width;
+      dc_log_height_q    <= next_log_height;
       width_c_q          <= next_width;
       height_c_q         <= next_height;
       far_below_index_q  <= 8'(next_height) + 8'd1;
@@ -725,21 +771,34 @@ module gpm_intra #(
   bounds_t    load_bounds;
 
   // A beat assembled at a component switch is dropped, so only the start
-  // needs the new parameters ahead of their registers.
-  assign load_main_length = start_load_q ? next_main_length : main_length_q;
-  assign load_main_count  = start_load_q ? next_main_count : main_count_q;
-  assign load_side_length = start_load_q ? next_side_length : side_length_q;
-  assign load_side_count  = start_load_q ? next_side_count : side_count_q;
+  // needs the new parameters ahead of their registers. The start is always
+  // luma, so its values come straight from the luma class registers.
+  logic [7:0] start_main_length;
+  logic [7:0] start_main_count;
+  logic [7:0] start_side_length;
+  logic [7:0] start_side_count;
+
+  assign start_main_length = vertical_q ? 8'(width_class_q[0]) : 8'(height_class_q[0]);
+  assign start_side_length = vertical_q ? 8'(height_class_q[0]) : 8'(width_class_q[0]);
+  assign start_main_count  = vertical_q ? row_count_q[0] : column_count_q[0];
+  assign start_side_count  = vertical_q ? column_count_q[0] : row_count_q[0];
+  assign load_main_length  = start_load_q ? start_main_length : main_length_q;
+  assign load_main_count   = start_load_q ? start_main_count : main_count_q;
+  assign load_side_length  = start_load_q ? start_side_length : side_length_q;
+  assign load_side_count   = start_load_q ? start_side_count : side_count_q;
   assign port_bounds      = run_bounds(ref_group, ref_beat, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
   assign replay_bounds    = run_bounds(replay_group_q, replay_beat_q, load_main_length, load_main_count, load_side_length, load_side_count, vertical_q, offset_q);
-  assign load_bounds      = port_first_copy[4] ? port_bounds : replay_bounds;
+
+  // The select is written as an and-or so synthesis cannot share one bound
+  // calculation between the two sources and put the select in front of it.
+  assign load_bounds      = (port_bounds & {43{port_first_copy[4]}}) | (replay_bounds & {43{~port_first_copy[4]}});
 
   logic [7:0] main_first_q;
   logic [7:0] main_limit_q;
   logic       main_corner_q;
   logic [7:0] main_position_q;
   logic [7:0] side_first_q;
-  logic [9:0] side_last_q [0:7];
+  logic [7:0] side_last_q [0:7];
 
   always_ff @(posedge clk) begin
     main_first_q    <= load_bounds.main_first;
@@ -748,7 +807,7 @@ module gpm_intra #(
     main_position_q <= load_bounds.main_position;
     side_first_q    <= load_bounds.side_first;
     for (int t = 0; t < 8; t++) begin
-      side_last_q[t] <= load_bounds.side_last;
+      side_last_q[t] <= load_bounds.side_last[7:0];
     end
   end
 
@@ -851,7 +910,7 @@ module gpm_intra #(
   assign main_first    = main_first_q;
   assign main_position = main_position_q;
   assign side_first    = side_first_q;
-  assign side_last     = side_last_q[0];
+  assign side_last     = 10'(side_last_q[0]);
 
   // projection cursor: next index j, and s(j) = (j * inverse + 256) >> 9 split
   // into its integer part and a 9-bit remainder, with offset - j and the
@@ -961,7 +1020,7 @@ module gpm_intra #(
         cursor_part_q[t]  <= cursor_start[8:0];
       end
       cursor_high_q  <= $signed({1'b0, offset_q}) - 9'sd1;
-      cursor_spare_q <= (project_q ? 8'(next_limit) : 8'd0) - 8'd1;
+      cursor_spare_q <= start_param_q ? luma_spare : chroma_spare_q;
     end else if (project_beat) begin
       cursor_q       <= take_cursor;
       for (int t = 0; t <= 8; t++) begin
@@ -1334,15 +1393,15 @@ module gpm_intra #(
   always_comb begin
     logic [17:0] row_part;
     logic [17:0] column_part;
-    row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << log_width_c_q;
-    column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << log_height_c_q;
+    row_part    = above_q ? 18'(dc_row_sum_q) : 18'(main_fill_q) << dc_log_width_q;
+    column_part = left_q ? 18'(dc_column_sum_q) : 18'(side_fill_q) << dc_log_height_q;
     dc_total = add18(dc_use_row ? row_part : 18'd0, dc_use_column ? column_part : 18'd0, 1'b0);
     if (dc_use_row && dc_use_column) begin
-      dc_shift = 4'(log_width_c_q) + 4'd1;
+      dc_shift = 4'(dc_log_width_q) + 4'd1;
     end else if (dc_use_row) begin
-      dc_shift = 4'(log_width_c_q);
+      dc_shift = 4'(dc_log_width_q);
     end else begin
-      dc_shift = 4'(log_height_c_q);
+      dc_shift = 4'(dc_log_height_q);
     end
   end
 
@@ -2086,9 +2145,15 @@ module gpm_intra #(
   logic [2:0]  read_pointer_q;
   logic [3:0]  queue_count_q;
   logic        beat_begin;
+  logic [3:0]  outstanding_more;
+  logic [3:0]  outstanding_same;
 
-  assign pop        = pred_valid & pred_ready;
-  assign beat_begin = issue & ~started_q & order_first_q;
+  // Both counts are formed ahead of the late beat start, which only selects
+  // them through an and-or that synthesis cannot fold into one adder.
+  assign pop              = pred_valid & pred_ready;
+  assign beat_begin       = issue & ~started_q & order_first_q;
+  assign outstanding_more = pop ? outstanding_q : outstanding_q + 4'd1;
+  assign outstanding_same = pop ? outstanding_q - 4'd1 : outstanding_q;
 
   always_ff @(posedge clk) begin
     if (beat_write) begin
@@ -2110,7 +2175,7 @@ module gpm_intra #(
         read_pointer_q <= read_pointer_q + 3'd1;
       end
       queue_count_q <= queue_count_q + 4'(beat_write) - 4'(pop);
-      outstanding_q <= outstanding_q + 4'(beat_begin) - 4'(pop);
+      outstanding_q <= (outstanding_more & {4{beat_begin}}) | (outstanding_same & {4{~beat_begin}});
     end
   end
 
