@@ -1550,7 +1550,10 @@ module gpm_intra #(
   // The sample multiple of each lane and pass is registered for the
   // component: for luma at the start, and for chroma when the sequencer
   // leaves luma.
-  logic signed [16:0] lane_extra_q [0:PASSES-1][0:LANES-1];
+  // Packed inside, so that each register keeps one name from the RTL to the
+  // netlist; the named signed type keeps every element signed.
+  typedef logic signed [16:0] extra_t;
+  extra_t [LANES-1:0] lane_extra_q [0:PASSES-1];
 
   function automatic logic [2:0] extra_of(input int sample, input logic narrow, input logic vertical);
     if (narrow) begin
