@@ -99,6 +99,13 @@ def main():
     core_height = rows * row_height
     die_height = core_height + 2.0 * margin
     sites = round((aspect * die_height - 2.0 * margin) / site_width)
+
+    # outline fixed at RTL freeze
+    if "floorplan_frozen_rows" in flow:
+        rows = int(flow["floorplan_frozen_rows"])
+        sites = int(flow["floorplan_frozen_sites"])
+        core_height = rows * row_height
+        die_height = core_height + 2.0 * margin
     core_width = sites * site_width
     die_width = core_width + 2.0 * margin
 

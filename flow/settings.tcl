@@ -19,6 +19,10 @@ set floorplan_utilization   0.63
 set floorplan_aspect        1.6
 set floorplan_core_margin   1.08
 
+# Outline fixed at RTL freeze, from the frozen RTL's synthesis at 63%
+set floorplan_frozen_rows    755
+set floorplan_frozen_sites   6064
+
 # ---------------------------------------------------------------- macros
 set macro_edge_channel   10.0
 set macro_pin_channel    12.0

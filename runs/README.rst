@@ -28,6 +28,7 @@ area (cells and macros).
    R04   2ecdf4b  ECO after routing -281     -5.10e5    +1.7   90       0     42,461
    R06   2ecdf4b  full sign-off     -277     n/a        -0.4   n/a      0     n/a
    R08   b6801b8  full sign-off     -173     n/a        +3.1   n/a      0     46,165
+   R09   ba495e9  placement         -141     -5.24e3    +10    n/a      n/a   n/a
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -47,3 +48,4 @@ The records below give the cause and the fix of each run.
 - ``r06_full_signoff.rst``: the first full sign-off run.
 - ``r07_timing_pass.rst``: the RTL timing pass by unit.
 - ``r08_second_signoff.rst``: the full sign-off run of commit b6801b8.
+- ``r09_timing_round_and_freeze.rst``: the second RTL timing round and the RTL freeze.
