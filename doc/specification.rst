@@ -271,6 +271,8 @@ finding.
 ``LANES`` is 8. Strips and buffer words stay eight samples wide for every lane
 count, so 5 to 7 lanes need two passes per strip row as 4 lanes do and would
 miss the 2,400-cycle target by about 40%. The 80,000-cell figure is an
-estimate, not a limit, and 8 lanes are kept while the synthesized block stays
-within the sign-off capacity of about 110,000 cells on one level. The first
-synthesis count is recorded in the run record.
+estimate, not a limit. The first synthesis gave 100,045 cells, and the timing
+work took the frozen RTL to 113,530, a little above the sign-off's stated
+capacity of about 110,000 cells on one level. Fewer lanes would miss the
+latency target, so 8 lanes are kept, and the full sign-off runs at four jobs.
+The counts are recorded in the run records.

@@ -15,4 +15,9 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.2 $::env(FLOW_PICTURE)
+# um per pixel; the README's small picture takes 0.5
+set resolution 0.2
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+    set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(FLOW_PICTURE)
