@@ -53,3 +53,18 @@ reason = "reserved descriptor bits 63:46 and window-beat bits 127:122 are ignore
 [[retimed]]
 registers = ["u_sad.*", "u_intra.*"]
 reason    = "the register comparison pairs the search and intra registers by name but finds 2,985 next states different, while the equivalence proof of the same netlist, with registers free, passes; the cause is not found, so these two units rest on the random runs"
+
+[[coverage.exclude]]
+module = "gpm_intra"
+text   = ["7'd67:", "7'd68:", "7'd69:", "7'd70:", "7'd71:", "7'd72:",
+          "7'd73:", "7'd74:", "7'd75:", "7'd76:", "7'd77:", "7'd78:",
+          "7'd79:", "7'd80:", "7'd81:", "7'd82:", "7'd83:", "7'd84:",
+          "7'd85:", "7'd86:", "7'd87:", "7'd88:", "7'd89:", "7'd90:",
+          "7'd91:", "7'd92:", "7'd93:", "7'd94:", "7'd95:", "7'd96:",
+          "7'd97:", "7'd98:", "7'd99:", "7'd100:", "7'd101:", "7'd102:",
+          "7'd103:", "7'd104:", "7'd105:", "7'd106:", "7'd107:", "7'd108:",
+          "7'd109:", "7'd110:", "7'd111:", "7'd112:", "7'd113:", "7'd114:",
+          "7'd115:", "7'd116:", "7'd117:", "7'd118:", "7'd119:", "7'd120:",
+          "7'd121:", "7'd122:", "7'd123:", "7'd124:", "7'd125:", "7'd126:",
+          "default: decode"]
+reason = "mode codes 67 to 127 never reach the intra mode decoder, because the intake maps them to planar (0) as the interface specifies"
