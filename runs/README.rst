@@ -29,11 +29,16 @@ area (cells and macros).
    R06   2ecdf4b  full sign-off     -277     n/a        -0.4   n/a      0     n/a
    R08   b6801b8  full sign-off     -173     n/a        +3.1   n/a      0     46,165
    R09   ba495e9  placement         -141     -5.24e3    +10    n/a      n/a   n/a
+   R10   ac6c570  full sign-off     -58      -6.73e3    +11.6  n/a      0     47,340
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
+
+The file ``signoff.csv`` holds the main figures of R10 as the sign-off
+command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
+and later runs are compared with it. It is not edited by hand.
 
 2 Records
 =========
@@ -49,3 +54,4 @@ The records below give the cause and the fix of each run.
 - ``r07_timing_pass.rst``: the RTL timing pass by unit.
 - ``r08_second_signoff.rst``: the full sign-off run of commit b6801b8.
 - ``r09_timing_round_and_freeze.rst``: the second RTL timing round and the RTL freeze.
+- ``r10_freeze_signoff.rst``: the full sign-off run of the frozen layout.
