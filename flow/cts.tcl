@@ -133,14 +133,16 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which exists
 # only now.
 set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_mode func
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- timing repair
-# Both corners are loaded: setup binds at SS, hold at FF.
+# Both corners are loaded: setup binds at SS, hold at FF. Setup is repaired in
+# the functional mode and hold in the flow's own, as in placement.
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+read_mode $::env(FLOW_MODE)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
 puts "cts: [row_orientation [$block getInsts]] cells back to row orientation"

@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
+read_mode func
 repair_timing -setup -setup_margin $place_setup_margin
+read_mode $::env(FLOW_MODE)
 repair_timing -hold -hold_margin $place_hold_margin
 
 # ---------------------------------------------------------------- hold by mode
@@ -36,8 +38,7 @@ repair_timing -hold -hold_margin $place_hold_margin
 set hold_buffer  BUFx2_ASAP7_75t_R
 set hold_added   0
 foreach mode {func shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc $::env(FLOW_SDC)
+    read_mode $mode
     repair_timing -hold -hold_margin $place_hold_margin
 
     set hold_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
@@ -55,8 +56,7 @@ foreach mode {func shift} {
     puts "eco: $mode, [llength $hold_paths] hold slacks under the floor after the repair"
 }
 puts "eco: $hold_added hold buffers in front of data pins"
-set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
-read_sdc $::env(FLOW_SDC)
+read_mode $::env(FLOW_MODE)
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that their wires stay as routed.

@@ -31,7 +31,9 @@ global_route \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+read_mode func
 repair_timing -setup -setup_margin $place_setup_margin
+read_mode $::env(FLOW_MODE)
 repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
 puts "grt: [row_orientation [[ord::get_db_block] getInsts]] cells back to row orientation"

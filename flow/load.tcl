@@ -39,6 +39,15 @@ proc microns {value} {
     return [ord::microns_to_dbu $value]
 }
 
+# Reads one mode's constraints, on the tree's clocks once it is built.
+proc read_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
 }

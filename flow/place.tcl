@@ -10,6 +10,10 @@ lassign $route_clock_layers clock_low clock_high
 set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
 
 # ---------------------------------------------------------------- global placement
+# Placement and setup repair time the functional mode. With scan_en free, its
+# path to every scan flip-flop misses 680 ps by about 100 ps, though it only
+# switches in shift at 5 ns, and the repair then gave up on the real paths.
+read_mode func
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
 
@@ -23,9 +27,12 @@ repair_design
 detailed_placement
 
 # ---------------------------------------------------------------- timing repair
-# Both corners are loaded: setup binds at SS, hold at FF.
+# Both corners are loaded: setup binds at SS, hold at FF. Hold is repaired
+# under the flow's own mode, which takes in the scan paths.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
+read_mode $::env(FLOW_MODE)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
 check_placement
@@ -36,8 +43,7 @@ write_def $build/3_place.def
 # ---------------------------------------------------------------- reports
 # The flow's own mode leaves scan_en free, so functional timing is read
 # again with the functional constraints.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(FLOW_SDC)
+read_mode func
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 > $build/reports/3_place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $build/reports/3_place_hold.txt

@@ -8,8 +8,7 @@
 proc report_stage {stage} {
     global build
     foreach mode {func shift} {
-        set ::env(SIGNOFF_MODE) $mode
-        read_sdc $::env(FLOW_SDC)
+        read_mode $mode
         report_checks -path_delay max -group_path_count 5 > $build/reports/${stage}_${mode}_setup.txt
         report_checks -path_delay min -group_path_count 5 > $build/reports/${stage}_${mode}_hold.txt
         foreach corner {slow fast} {
