@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 read_mode func
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 read_mode $::env(FLOW_MODE)
-repair_timing -hold -hold_margin $place_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # ---------------------------------------------------------------- hold by mode
 # The flow's own constraints leave scan_en free, which moves the arrival at
@@ -39,7 +39,7 @@ set hold_buffer  BUFx2_ASAP7_75t_R
 set hold_added   0
 foreach mode {func shift} {
     read_mode $mode
-    repair_timing -hold -hold_margin $place_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 
     set hold_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
         -endpoint_path_count 1 -slack_max $eco_hold_floor]
@@ -56,6 +56,11 @@ foreach mode {func shift} {
     puts "eco: $mode, [llength $hold_paths] hold slacks under the floor after the repair"
 }
 puts "eco: $hold_added hold buffers in front of data pins"
+
+# The hold buffers can lengthen a path that setup repair left short of its
+# margin, so setup is repaired once more.
+read_mode func
+repair_timing -setup -setup_margin $eco_setup_margin
 read_mode $::env(FLOW_MODE)
 
 # Cells that the repair left alone are locked while the new and resized ones

@@ -71,7 +71,12 @@ set place_setup_margin   0
 set place_hold_margin    10
 
 # ---------------------------------------------------------------- ECO
-# Hold slack under the floor (ps) at FF after the repair gets a buffer if
-# setup has the room.
+# The routed repair aims hold at 3 ps and leaves the floor below to the
+# buffers in front of data pins, since a 10 ps aim padded 4,700 cells into a
+# routed block and took 18 ps of setup. Setup keeps 10 ps for the sign-off
+# extraction. Hold slack under the floor (ps) at FF after the repair gets a
+# buffer if setup has the room.
+set eco_setup_margin     10
+set eco_hold_margin      3
 set eco_hold_floor       10
 set eco_hold_setup_room  40
