@@ -30,6 +30,8 @@ area (cells and macros).
    R08   b6801b8  full sign-off     -173     n/a        +3.1   n/a      0     46,165
    R09   ba495e9  placement         -141     -5.24e3    +10    n/a      n/a   n/a
    R10   ac6c570  full sign-off     -58      -6.73e3    +11.6  n/a      0     47,340
+   R11   509cf7e  placement         +27.2    0          +10.5  n/a      n/a   45,272
+   R11   509cf7e  slack sign-off    +9.4     0          +9.2   179      0     47,109
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -55,3 +57,4 @@ The records below give the cause and the fix of each run.
 - ``r08_second_signoff.rst``: the full sign-off run of commit b6801b8.
 - ``r09_timing_round_and_freeze.rst``: the second RTL timing round and the RTL freeze.
 - ``r10_freeze_signoff.rst``: the full sign-off run of the frozen layout.
+- ``r11_setup_repair_mode.rst``: setup repair under the functional constraints.
