@@ -274,6 +274,55 @@ foreach lane $lanes {
         [expr {$band_bottom / $dbu}] [expr {$band_top / $dbu}] [llength $slots] [expr {$pitch / $dbu}]]
 }
 
+# ---------------------------------------------------------------- port registers
+# The skid registers of each data bit stand in the edge channel beside its
+# pin, on the nearest free sites of the nearest rows, and are held there like
+# the lane bits.
+set port_units {desc_ u_desc_skid refw_ u_refw_skid recon_ u_recon_skid pred_ u_output.u_skid}
+set port_registers {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(u_\w+_skid|u_output\.u_skid)\.(?:main|skid)_data_q\[(\d+)\]} $name -> unit bit]} {
+        dict lappend port_registers "$unit $bit" $inst
+    }
+}
+set port_placed 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(desc_|refw_|recon_|pred_)data\[(\d+)\]$} [$bterm getName] -> prefix bit]} {
+        continue
+    }
+    set key "[dict get $port_units $prefix] $bit"
+    if {![dict exists $port_registers $key]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set nearest [lsort -integer -index 1 [lmap y $row_ys { list $y [expr {abs($y - $pin_y)}] }]]
+    foreach inst [dict get $port_registers $key] {
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+        set spot {}
+        foreach entry [lrange $nearest 0 39] {
+            set row [lindex $entry 0]
+            set spot [free_site $row $x $width]
+            if {$spot ne ""} {
+                break
+            }
+        }
+        if {$spot eq ""} {
+            lappend missed [$inst getName]
+            continue
+        }
+        lassign $spot start orient
+        $inst setOrient $orient
+        $inst setLocation $start $row
+        $inst setPlacementStatus FIRM
+        dict lappend taken $row [list $start [expr {$start + $width}]]
+        lappend sites [format "%s\t%.3f\t%.3f\t%s" [$inst getName] [expr {$start / $dbu}] [expr {$row / $dbu}] $orient]
+        incr port_placed
+    }
+}
+puts "slices: $port_placed port registers beside their pins"
+
 if {[llength $missed]} {
     error "slices: [llength $missed] registers found no site, such as [lrange $missed 0 4]"
 }

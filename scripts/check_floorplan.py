@@ -22,6 +22,12 @@ SIDES = [
     ("clk", "south", {"M5", "M7"}),
     ("rst_n", "south", {"M5", "M7"}),
 ]
+# Data ports and the units whose skid registers take them. Every register of
+# a bit must stand within PORT_REACH um (x plus y) of its pin.
+PORT_UNITS = {"desc_": "u_desc_skid", "refw_": "u_refw_skid", "recon_": "u_recon_skid", "pred_": "u_output.u_skid"}
+PORT_REACH = 20.0
+# Reserved bits from these up are not read, so they have no register.
+PORT_RESERVED = {"desc_": 46, "refw_": 122}
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
 CHAINS = 16
 
@@ -297,6 +303,36 @@ def main():
     check.result("pins", not faults, f"{len(pins)} signal ports on their interface edges, buses in bit order"
                  if not faults else "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
 
+    # ------------------------------------------------------------ port registers
+    boxes = {c[0].replace("\\", ""): c[4] for c in components}
+    registers = {}
+    for name, box in boxes.items():
+        found_register = re.match(r"^(u_\w+_skid|u_output\.u_skid)\.(main|skid)_data_q\[(\d+)\]", name)
+        if found_register and box:
+            registers.setdefault((found_register.group(1), found_register.group(3)), []).append((name, box))
+    far = []
+    worst = (0.0, "")
+    counted = 0
+    for name, (layer, x, y) in sorted(pins.items()):
+        bit = re.match(r"^(desc_|refw_|recon_|pred_)data\[(\d+)\]$", name)
+        if not bit:
+            continue
+        own = registers.get((PORT_UNITS[bit.group(1)], bit.group(2)), [])
+        if not own and int(bit.group(2)) >= PORT_RESERVED.get(bit.group(1), 1 << 30):
+            continue
+        if not own:
+            far.append(f"{name} has no skid register")
+            continue
+        for register, box in own:
+            distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
+            counted += 1
+            worst = max(worst, (distance, f"{register} from {name}"))
+            if distance > PORT_REACH:
+                far.append(f"{register} {distance:.1f} um from {name}")
+    check.result("port_regs", counted > 0 and not far,
+                 f"{counted} port registers, farthest {worst[0]:.1f} um ({worst[1]}), limit {PORT_REACH:g} um"
+                 + (f"; {len(far)} too far, such as {far[0]}" if far else ""))
+
     # ------------------------------------------------------------ routing layers
     signal = settings.words(flow["route_signal_layers"])
     supply = settings.words(flow["route_supply_layers"])
@@ -425,7 +461,7 @@ def main():
                 if cell is None or cell[4] is None or abs(cell[4][0] - float(x)) > 1.0 or abs(cell[4][1] - float(y)) > 1.0:
                     far.append(name)
         check.result("slices", count > 0 and not far,
-                     f"{count - len(far)} of {count} lane registers within 1 um of their sites"
+                     f"{count - len(far)} of {count} lane and port registers within 1 um of their sites"
                      + (f", such as {far[0]} off" if far else ""))
 
     if check.failed:
