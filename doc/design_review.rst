@@ -14,8 +14,9 @@ requirements with concrete cases. The findings, the fix that the
 specification took and the test or run that covers each are listed in the
 following table. The status column gives the state at the commit that the
 README names, and a finding whose test does not pass yet is marked open.
-R10, S6 and S7 stay open because setup at the slow corner is not met yet,
-and the floorplan check does not measure port-register distance. The RTL
+Setup at the slow corner is met at placement and after routing, and the
+floorplan check measures each port register's distance from its pin. S8
+stays open while the static drop is over 2% at sign-off. The RTL
 assertion of the six-cycle bound (R2) never fired, but it has not been shown
 to fire on a broken design. S8 rests on the macros' stated powers and
 Liberty, so its figure is an estimate.
@@ -42,7 +43,7 @@ Liberty, so its figure is an estimate.
    R8   4-wide chroma strips of 8-wide units had no beat format  serious  rows 2k and 2k+1 share a beat and a word       shapes run (8x8, 8x16, 8x32, 8x64)    closed
    R9   a wide-angle row of 8x64 at mode 55 spans 57 samples,    serious  such rows take up to three segment cycles      modes run (wide angles on tall and    closed
         more than the 24-sample segment                                                                                  wide units)
-   R10  port registers 115 um from their pins behind macros      serious  edge channels for port registers within 20 um  placed timing at SS, floorplan check  open
+   R10  port registers 115 um from their pins behind macros      serious  edge channels for port registers within 20 um  placed timing at SS, floorplan check  closed
    R11  the lane rule picked 7 lanes, which run at 4-lane speed  serious  8 lanes while the block fits the sign-off      first-synthesis count in the run      closed
                                                                           capacity (specification section 11)            record, workload run
    S1   a 4-bit fraction cannot set the chroma 1/32 phase        minor    the descriptor carries the integer parity      shapes run (odd and even vectors)     closed
@@ -52,10 +53,10 @@ Liberty, so its figure is an estimate.
    S4   after a reset in mid-window, beats arrive with no first  minor    beats are discarded until a first beat         reset run (reset in mid-window)       closed
         beat
    S5   a residual adder that couples its ports can deadlock     minor    ``pred_ready`` never waits on the return port  integration notes, late run           closed
-   S6   an RVT scan flop needs 132 ps of clock-to-output and     minor    flip-flops are LVT                             placed timing at SS                   open
+   S6   an RVT scan flop needs 132 ps of clock-to-output and     minor    flip-flops are LVT                             placed timing at SS                   closed
         setup at SS
-   S7   clock-gate enables had the 400 ps logic rule             minor    enables from registers with at most 250 ps     placed gating checks at SS            open
-   S8   the grid pitch was set from the macro powers alone       minor    pitch from workload plus macro power           sign-off IR drop                      closed
+   S7   clock-gate enables had the 400 ps logic rule             minor    enables from registers with at most 250 ps     placed gating checks at SS            closed
+   S8   the grid pitch was set from the macro powers alone       minor    pitch from workload plus macro power           sign-off IR drop                      open  
    S9   ``scan_out`` tied low differs from the scan netlist      minor    equivalence with ``scan_en`` 0, scan outputs   equivalence in CI                     closed
                                                                           left out
    C1   a half-sample vector at a white-to-black edge gives      serious  16-bit signed storage of ``P - 8192``          edges run, model self-check           closed
