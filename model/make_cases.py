@@ -219,6 +219,32 @@ def full_runs(desc):
     return replace(desc, above_right=desc.width // 4, below_left=desc.height // 4)
 
 
+def projection_heavy(desc, depth):
+    # partition and intra side that weigh most on the samples whose taps
+    # reach the projected references at least depth samples out
+    effective = desc.effective()
+    w = effective.width
+    h = effective.height
+    mode = gm.wide_angle_mode(effective.intra_mode, w, h)
+    angle = gm.INTRA_ANGLE[mode]
+    deep = []
+    for y in range(h):
+        for x in range(w):
+            along, across = (x, y) if mode >= 34 else (y, x)
+            if along + (((across + 1) * angle) >> 5) <= -depth:
+                deep.append((x, y))
+    best = None
+    for partition in range(64):
+        for part in (0, 1):
+            candidate = replace(desc, partition=partition, intra_part=part)
+            shown = candidate.effective()
+            weights = gm.intra_weights(shown, gm.luma_weights(shown), 0)
+            score = sum(weights[y][x] for x, y in deep)
+            if best is None or score > best[0]:
+                best = (score, candidate)
+    return best[1]
+
+
 def placed(rng, desc, region=REGION_TEXTURE, motion=None, vector_span=16, rows=(12, 236), parity=None):
     # random position and vector with the window inside a region, parity bits from the vector
     w = desc.width
@@ -593,6 +619,14 @@ def case_modes():
     ]
     for j, (w, h, mode, above, left) in enumerate(one_sided):
         units.append(fill_unit(w, h, mode, w // 8, h // 8, 4100 + j, j % 2, above, left))
+
+    # Angle -29 on 64-wide units, so the projection cursor runs past step 40,
+    # which no smaller unit reaches. Mode 33 stays as it is on a 64x16 unit.
+    deep = [(64, 64, 35), (64, 16, 33)]
+    for j, (w, h, mode) in enumerate(deep):
+        desc = Descriptor(w, h, blend_code=2, intra_mode=mode, frac_x=(5 * j + 9) % 16, frac_y=(7 * j + 2) % 16,
+                          window=(j + 1) % 2)
+        units.append(placed(rng, projection_heavy(full_runs(desc), 40)))
     return units
 
 
