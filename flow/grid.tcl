@@ -12,12 +12,19 @@ set block [ord::get_db_block]
 # 60 mW of logic over the 29,000 um2 between the macros and 4 mW per 256x128
 # macro (4.5 uA/um2 over its 16.72 x 84 um). Estimated drop at the settings:
 #   M1/M2 rails in parallel, 28 ohm/um, 1.8 uA/um, 5.4 um apart      0.2 mV
-#   M5 straps 0.12 um, 3.9 ohm/um, 24 uA/um over a macro, 14.4 apart 2.4 mV
-#   M8 straps 1.6 um, 0.25 ohm/um, 65 uA/um, 16 um between M9 straps 0.5 mV
-#   vias M2 to M5 and M5 to M8 at each crossing                      0.9 mV
-# That is 4 mV, a third of the budget, which leaves room for the level above.
+#   M5 straps 0.12 um, 3.9 ohm/um, 24 uA/um over a macro, 7.2 apart  0.6 mV
+#   M8 straps 1.6 um, 0.25 ohm/um, 32 uA/um, 16 um between M9 straps 0.3 mV
+#   vias M2 to M5 and M5 to M8 at each crossing                      0.7 mV
+# That is 2 mV, a sixth of the budget, which leaves room for the level above.
 # At 5.4 um every macro has three M5 straps of each net over its M4 pins; at
 # 10.8 um some have one, which alone would drop 7.6 mV.
+
+# The pin channel between two columns of window banks draws about 5 uA/um2,
+# and its rows reach only one M5 strap of each net, which then carries 40
+# uA/um. The M8 straps stand 7.2 um apart for it: at 14.4 um that M5 strap
+# dropped 5.5 mV between two M8 crossings, and the channel read 13.1 mV.
+# About half of what remains lies in the rails from that strap to the
+# channel's west edge, which a finer M8 pitch does not reach.
 
 # ---------------------------------------------------------------- supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -41,13 +48,14 @@ add_pdn_stripe -grid core -layer $mesh_high -width $grid_mesh_width \
     -spacing $grid_mesh_spacing -pitch $mesh_high_pitch -offset 2.0
 
 # Vias above M5 are spread to the kit's cut spacing, which the generator's
-# default arrays break. The stack from M5 to M8 is held to six rows, because
+# default arrays break. The stack from M5 to M8 is held to eight rows, because
 # a stack across the whole M8 strap leaves M6 pads taller than the 0.64 um
-# that M6 allows and V7 cuts with no M7 enclosure at the array's ends.
+# that M6 allows and V7 cuts with no M7 enclosure at the array's ends. Eight
+# rows give 0.60 um pads and a quarter less resistance than six.
 add_pdn_connect -grid core -layers [list $rail_low $rail_high]
 add_pdn_connect -grid core -layers [list $rail_high $grid_strap_layer]
 add_pdn_connect -grid core -layers [list $grid_strap_layer $mesh_low] -cut_pitch {0.078 0.078} \
-    -max_rows 6
+    -max_rows 8
 add_pdn_connect -grid core -layers [list $mesh_low $mesh_high] -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------- macros

@@ -53,7 +53,8 @@ set grid_strap_pitch     5.4
 set grid_mesh_layers     {M8 M9}
 set grid_mesh_width      1.6
 set grid_mesh_spacing    1.0
-set grid_mesh_pitch      {14.4 16.0}
+# M8 at 7.2 um, finer than M9, to feed the window banks' pin channel
+set grid_mesh_pitch      {7.2 16.0}
 
 # ---------------------------------------------------------------- slices
 set slice_band_height    19.0
