@@ -15,8 +15,8 @@ specification took and the test or run that covers each are listed in the
 following table. The status column gives the state at the commit that the
 README names, and a finding whose test does not pass yet is marked open.
 Setup at the slow corner is met at placement and after routing, and the
-floorplan check measures each port register's distance from its pin. S8
-stays open while the static drop is over 2% at sign-off. The RTL
+floorplan check measures each port register's distance from its pin. The
+static drop passes at sign-off with M8 straps at 7.2 um (S8). The RTL
 assertion of the six-cycle bound (R2) never fired, but it has not been shown
 to fire on a broken design. S8 rests on the macros' stated powers and
 Liberty, so its figure is an estimate.
@@ -56,7 +56,7 @@ Liberty, so its figure is an estimate.
    S6   an RVT scan flop needs 132 ps of clock-to-output and     minor    flip-flops are LVT                             placed timing at SS                   closed
         setup at SS
    S7   clock-gate enables had the 400 ps logic rule             minor    enables from registers with at most 250 ps     placed gating checks at SS            closed
-   S8   the grid pitch was set from the macro powers alone       minor    pitch from workload plus macro power           sign-off IR drop                      open  
+   S8   the grid pitch was set from the macro powers alone       minor    pitch from workload plus macro power           sign-off IR drop                      closed
    S9   ``scan_out`` tied low differs from the scan netlist      minor    equivalence with ``scan_en`` 0, scan outputs   equivalence in CI                     closed
                                                                           left out
    C1   a half-sample vector at a white-to-black edge gives      serious  16-bit signed storage of ``P - 8192``          edges run, model self-check           closed

@@ -32,13 +32,14 @@ area (cells and macros).
    R10   ac6c570  full sign-off     -58      -6.73e3    +11.6  n/a      0     47,340
    R11   509cf7e  placement         +27.2    0          +10.5  n/a      n/a   45,272
    R11   509cf7e  slack sign-off    +9.4     0          +9.2   179      0     47,109
+   R12   c758dc2  full sign-off     +14.7    0          +9.4   299      0     47,380
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
 
-The file ``signoff.csv`` holds the main figures of R10 as the sign-off
+The file ``signoff.csv`` holds the main figures of R12 as the sign-off
 command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
 and later runs are compared with it. It is not edited by hand.
 
@@ -58,3 +59,4 @@ The records below give the cause and the fix of each run.
 - ``r09_timing_round_and_freeze.rst``: the second RTL timing round and the RTL freeze.
 - ``r10_freeze_signoff.rst``: the full sign-off run of the frozen layout.
 - ``r11_setup_repair_mode.rst``: setup repair under the functional constraints.
+- ``r12_signoff.rst``: the full sign-off run that passes, with the new grid and port registers.
