@@ -98,3 +98,9 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 1.59
 max    = 1.61
+
+# Outline fixed at RTL freeze: 329.616 x 206.010 um, 63% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 67900
+max    = 67910
