@@ -44,8 +44,9 @@ handoff: views
 
 # Every result is rebuilt from the committed files before the sign-off run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed after.
+# The build folder is emptied, not removed, so that a link stays a link.
 signoff:
-	rm -rf $(BUILD)
+	$(MAKE) clean
 	$(MAKE) views check-floorplan check-layout check-clocks route-check xcheck scan equiv
 	$(MAKE) signoff-run
 
@@ -53,7 +54,8 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 clean:
-	rm -rf $(BUILD)
+	mkdir -p $(BUILD)
+	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 
 # ---------------------------------------------------------------- analysis
 # Runs a Tcl script with the layout stages' environment (SCRIPT=path).
