@@ -12,7 +12,8 @@ BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 
-.PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script
+.PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script \
+        doc-tables
 
 # ---------------------------------------------------------------- landing checks
 # The test command of every landing: model, cases, bench, the flow through
@@ -59,3 +60,15 @@ clean:
 # Runs a Tcl script with the layout stages' environment (SCRIPT=path).
 run-script:
 	$(PNR_RUN) $(SCRIPT)
+
+# ---------------------------------------------------------------- document tables
+# Rewrites the generated tables of the specification and the integration
+# notes from the build as it stands. It builds nothing, so run it after the
+# flow, the views and the scan check.
+doc-tables:
+	$(PYTHON) scripts/unit_size.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(KIT_LEFS)) \
+	    --document doc/specification.rst
+	$(PYTHON) scripts/slice_table.py --slices $(BUILD)/slices.tsv --document doc/specification.rst
+	$(PYTHON) scripts/boundary_table.py --def $(FINAL_DEF) --document doc/integration.rst
+	$(PYTHON) scripts/scan_table.py --chains $(BUILD)/scan_chains.tsv --traced $(BUILD)/scan/chains.txt \
+	    --document doc/integration.rst
