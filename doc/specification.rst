@@ -198,46 +198,282 @@ registers are clocked within 30 ps of it.
 8 Floorplan
 ===========
 
+8.1 Outline
+-----------
+
 The outline is a 1.6:1 rectangle whose core holds cells and macros at 63%
-utilization. The plan's figures give the following sizes.
+utilization. The floorplan script computes it from the synthesized cell area
+and the kit's macro sizes and writes the numbers into the build. The outline
+was fixed at RTL freeze at 755 rows and 6,064 sites (run record R09, Second
+Timing Round, RTL Freeze). The plan's estimate and the frozen outline are
+compared in the following table, with the frozen figures from the flow's
+floorplan of the R12 build.
 
-.. table:: Outline derivation (plan estimate)
+.. table:: Outline derivation
 
-   ============================ ============ ==========================================
-   Quantity                     Value        Basis
-   ============================ ============ ==========================================
-   Macro area                   23,876 um2   15 x 16.72 x 84 plus 4 x 16.72 x 42
-   Cell area                    11,000 um2   plan estimate, replaced by synthesis
-   Core area                    55,360 um2   (cells + macros) / 0.63
-   Core width x height          298 x 186 um width = 1.6 x height
-   Height left by two macros    18 um        186 - 2 x 84
-   ============================ ============ ==========================================
+   ========================= ============ ===================== ==========================================
+   Quantity                  Plan         Frozen                Basis
+   ========================= ============ ===================== ==========================================
+   Macro area                23,876 um2   23,876 um2            15 x 16.72 x 84 plus 4 x 16.72 x 42
+   Cell area                 11,000 um2   18,211 um2            plan estimate, then the synthesized cells
+   Core area                 55,360 um2   66,752 um2            (cells + macros) / 0.63, whole rows, sites
+   Core width x height       298 x 186 um 327.456 x 203.850 um  width = 1.6 x height
+   Die width x height        n/a          329.616 x 206.010 um  core plus a margin of 1.08 um
+   Starting utilization      63%          63.05%                (cells + macros) / core
+   Height left by two macros 18 um        35.85 um              core height - 2 x 84
+   ========================= ============ ===================== ==========================================
 
-The floorplan script computes the outline from the synthesized cell area and
-writes the numbers into the build. The inter-prediction buffer's six macros
-form a west block of three columns of two. The window's nine macros, the
-neighbor lines and the weight masks form an east block of five and a half
-columns. Macros are R0 or MY only, because their M4 pins must leave sideways,
-and stand back to back or facing a shared pin channel. Each block keeps a
-channel of about 10 um along its die edge for the port registers.
+8.2 Macros and Keep-out
+-----------------------
 
-The logic region between the blocks is about 100 um wide and holds the
-keep-out (25 by 25 um, centered at 40% of the width and 55% of the height)
-near its center. The lanes are horizontal bands stacked north to south, each
-about 19 um high, and the bands nearest the keep-out part around it. A band's
-interpolation input and its intra and blend stages lie at the east end beside
-the window block and the output, and its vertical filter and buffer writes
-lie at the west end. The aligner, the SAD engine and the intra reference
-store form a vertical spine beside the window block. The intake and control
-lie at the north-west of the logic region.
+The inter-prediction buffer's six macros form a west block of three columns
+of two. The window's nine macros, the neighbor lines and the weight masks
+form an east block of five and a half columns. Macros are R0 or MY only,
+because their M4 pins must leave sideways, and stand back to back four sites
+apart or facing a shared pin channel of 12 um. Each block keeps a channel of
+10 um along its die edge for the port registers, and every macro has a halo
+of 2 um. Macro origins lie on steps of 2.16 um, which puts every M4 pin on a
+track, and the columns are centered on the core's height.
 
-Lane datapath registers are placed by script in bit-ordered columns, each a
-pipeline register with bit 0 at the band's south edge, and are fixed before
-global placement. After routing each must be within 1 um of its site. Pins
-follow the interface edges. West and east pins use M6 to cross the macro
-blocks, north pins use M5 or M7, and clock, reset and scan pins enter the
-logic region from the south. Signals use M1 to M7. The keep-out has no cells,
-rails or wires on M1 to M5.
+The logic region between the blocks is 120 um wide (x 73.47 to 193.43 um)
+and holds the keep-out for the SoC's process and thermal monitor. The
+keep-out is a 25 by 25 um square centered at 40% of the width and 55% of the
+height, widened to whole sites and rows (x 119.340 to 144.396 um, y 100.710
+to 125.820 um). It has a placement blockage and obstructions on M1 to M5, so
+it holds no cells, rails or wires on those layers. Apart from the macros,
+the lane slices and the port registers, every cell is placed by the
+timing-driven placer.
+
+8.3 Lane Slices
+---------------
+
+The lane registers of the interpolation, intra and blend units are placed by
+script in bit-ordered columns and held in place (FIRM) before global
+placement. Each lane is a horizontal band of 70 rows (18.9 um, the whole
+rows within the 19 um setting). The eight bands are stacked from north to
+south, lane 0 at the north, and centered on the core's middle row. A column
+holds one pipeline register of one lane, one bit a row with bit 0 in the
+band's lowest row, and a register wider than 70 bits takes further columns.
+Columns run from east to west: the blend stages from the last to the first,
+then the intra stages the same way, then the interpolation stages from the
+horizontal filter's input to the buffer writes. The pitch is the band's free
+width divided by its column count. The bands that meet the keep-out (lanes
+2 to 4) leave it free with a margin of 4 um (the macro halo plus 2 um), so
+their columns stand on both sides of it at a closer pitch.
+
+The skid registers of every data bit of the four data ports are placed by
+the same script on the free sites nearest their pin, and held in the same
+way. Their distance from the pin is held to the 20 um of section 7.
+
+The columns as the last run placed them are listed in the following tables.
+The tables are generated by ``scripts/slice_table.py`` from ``slices.tsv``,
+the list of sites that the slices stage writes into the build, with ``make
+doc-tables``. They come from the build of commit c758dc2 (R12). The x and y
+figures are the lower-left corners of the register cells as ``slices.tsv``
+records them. A column's y range counts from its band's lowest row, and
+lanes whose columns of a stage stand alike share a line.
+
+.. generated slice columns, begin
+
+.. table:: Lane bands
+
+   ==== =============== ================ ======= =========
+   Lane Lowest row (um) Highest row (um) Columns Registers
+   ==== =============== ================ ======= =========
+   0             159.57           178.20      38     1,359
+   1             140.67           159.30      38     1,359
+   2             121.77           140.40      38     1,359
+   3             102.87           121.50      38     1,359
+   4              83.97           102.60      38     1,359
+   5              65.07            83.70      38     1,359
+   6              46.17            64.80      38     1,359
+   7              27.27            45.90      38     1,359
+   ==== =============== ================ ======= =========
+
+.. table:: Slice columns
+
+   ======== ============= ============ ==== ======= ================ =======================
+   Unit     Stage         Lanes        Bits Columns x (um)           y above lowest row (um)
+   ======== ============= ============ ==== ======= ================ =======================
+   u_blend  res_q         0, 1, 5 to 7   12       1 187.27           0.00 to 2.97
+   u_blend  part_q        0, 1, 5 to 7   27       1 184.36           0.00 to 7.02
+   u_blend  diff_q        0, 1, 5 to 7   42       1 181.39           0.00 to 11.07
+   u_blend  in_q          0, 1, 5 to 7   21       1 178.42           0.00 to 5.40
+   u_blend  intra_q       0, 1, 5 to 7   10       1 175.50           0.00 to 2.43
+   u_intra  planar_pred_q 0, 1, 5 to 7    1       1 172.53           0.00 to 0.00
+   u_intra  pred_carry_q  0, 1, 5 to 7    1       1 169.61           0.00 to 0.00
+   u_intra  pred_q        0, 1, 5 to 7   26       1 166.64           0.00 to 6.75
+   u_intra  planar_prod_q 0, 1, 5 to 7    1       1 163.73           0.00 to 0.00
+   u_intra  prod_q        0, 1, 5 to 7  121       2 157.84 to 160.76 0.00 to 18.63
+   u_intra  constant_q    0, 1, 5 to 7   15       1 154.87           0.00 to 3.78
+   u_intra  planar_tap_q  0, 1, 5 to 7    1       1 151.90           0.00 to 0.00
+   u_intra  tap_q         0, 1, 5 to 7   40       1 148.99           0.00 to 10.53
+   u_intra  weight_q      0, 1, 5 to 7   28       1 146.02           0.00 to 7.29
+   u_interp hcoef_q       0, 1, 5 to 7   38       1 143.10           0.00 to 9.99
+   u_interp hfirst_q      0, 1, 5 to 7  252       4 131.33 to 140.13 0.00 to 18.63
+   u_interp hsecond_q     0, 1, 5 to 7  126       2 125.39 to 128.36 0.00 to 18.63
+   u_interp hthird_q      0, 1, 5 to 7   36       1 122.47           0.00 to 9.45
+   u_interp hhigh_q       0, 1, 5 to 7   18       1 119.50           0.00 to 4.59
+   u_interp hlow_q        0, 1, 5 to 7    8       1 116.59           0.00 to 1.89
+   u_interp hist_q        0, 1, 5 to 7  128       2 110.70 to 113.62 0.00 to 18.63
+   u_interp vfirst_q      0, 1, 5 to 7  220       4 98.87 to 107.73  0.00 to 18.63
+   u_interp vsecond_q     0, 1, 5 to 7   88       2 92.99 to 95.96   0.00 to 18.63
+   u_interp vthird_q      0, 1, 5 to 7   44       1 90.07            0.00 to 11.61
+   u_interp vcarry_q      0, 1, 5 to 7   22       1 87.10            0.00 to 5.67
+   u_interp vhalf_q       0, 1, 5 to 7   11       1 84.19            0.00 to 2.70
+   u_interp vlow_q        0, 1, 5 to 7    6       1 81.22            0.00 to 1.35
+   u_interp pred_q        0, 1, 5 to 7   16       1 78.25            0.00 to 4.05
+   u_blend  res_q         2 to 4         12       1 187.70           0.00 to 2.97
+   u_blend  part_q        2 to 4         27       1 185.65           0.00 to 7.02
+   u_blend  diff_q        2 to 4         42       1 183.55           0.00 to 11.07
+   u_blend  in_q          2 to 4         21       1 181.49           0.00 to 5.40
+   u_blend  intra_q       2 to 4         10       1 179.39           0.00 to 2.43
+   u_intra  planar_pred_q 2 to 4          1       1 177.34           0.00 to 0.00
+   u_intra  pred_carry_q  2 to 4          1       1 175.28           0.00 to 0.00
+   u_intra  pred_q        2, 3           26       1 173.02 to 173.18 0.00 to 6.75
+   u_intra  planar_prod_q 2 to 4          1       1 171.13           0.00 to 0.00
+   u_intra  prod_q        2 to 4        121       2 166.97 to 169.02 0.00 to 18.63
+   u_intra  constant_q    2, 3           15       1 164.86           0.00 to 3.78
+   u_intra  planar_tap_q  2 to 4          1       1 162.81           0.00 to 0.00
+   u_intra  tap_q         2 to 4         40       1 160.70           0.00 to 10.53
+   u_intra  weight_q      2 to 4         28       1 158.65           0.00 to 7.29
+   u_interp hcoef_q       2 to 4         38       1 156.55           0.00 to 9.99
+   u_interp hfirst_q      2 to 4        252       4 148.28 to 154.49 0.00 to 18.63
+   u_interp hsecond_q     2 to 4        126       2 111.08 to 113.13 0.00 to 18.63
+   u_interp hthird_q      2 to 4         36       1 108.97           0.00 to 9.45
+   u_interp hhigh_q       2 to 4         18       1 106.92           0.00 to 4.59
+   u_interp hlow_q        2 to 4          8       1 104.11 to 104.81 0.00 to 1.89
+   u_interp hist_q        2 to 4        128       2 100.66 to 102.76 0.00 to 18.63
+   u_interp vfirst_q      2 to 4        220       4 92.39 to 98.60   0.00 to 18.63
+   u_interp vsecond_q     2 to 4         88       2 88.24 to 90.29   0.00 to 18.63
+   u_interp vthird_q      2 to 4         44       1 86.13            0.00 to 11.61
+   u_interp vcarry_q      2 to 4         22       1 84.08            0.00 to 5.67
+   u_interp vhalf_q       2 to 4         11       1 81.97            0.00 to 2.70
+   u_interp vlow_q        2 to 4          6       1 79.92            0.00 to 1.35
+   u_interp pred_q        2 to 4         16       1 77.81            0.00 to 4.05
+   u_intra  pred_q        4              26       1 173.18           0.00 to 6.75
+   u_intra  constant_q    4              15       1 164.86 to 165.51 0.00 to 3.78
+   ======== ============= ============ ==== ======= ================ =======================
+
+.. table:: Port registers
+
+   ========== ========= ================ ================
+   Port       Registers x (um)           y (um)
+   ========== ========= ================ ================
+   desc_data         92 1.19 to 2.54     128.52 to 151.74
+   refw_data        244 168.10 to 217.73 202.23 to 204.66
+   recon_data       160 325.73 to 327.08 116.37 to 156.60
+   pred_data        160 325.73 to 327.08 50.22 to 90.72
+   ========== ========= ================ ================
+
+.. generated slice columns, end
+
+8.4 Pins and Layers
+-------------------
+
+Pins follow the interface edges. West and east pins use M6 to cross the
+macro blocks, north pins use M5 and M7, and clock, reset and scan pins enter
+the logic region from the south. Signals use M1 to M7, and the supply mesh
+uses M8 and M9. The pin positions are given in the integration notes
+(Arvika-GPM Prediction Blender: Integration, section 3).
+
+8.5 Floorplan Scripts
+---------------------
+
+The floorplan is made by the scripts in the following table. Each runs as a
+stage of the flow and reads the database of the stage before it.
+
+.. table:: Floorplan scripts
+
+   ========================== ================ ========================== ===================================
+   Script                     Make target      Reads                      Writes into the build
+   ========================== ================ ========================== ===================================
+   flow/floorplan.py          floorplan        synthesized netlist, LEFs  floorplan.tcl, floorplan.json
+   flow/floorplan.tcl         floorplan        netlist, floorplan.tcl     2_1_floorplan.odb, scan flip-flops
+   flow/macros.tcl            macros           2_1_floorplan.odb          2_2_macros.odb
+   flow/keepout.tcl           (macros)         sourced by macros.tcl      keep-out blockage and obstructions
+   flow/pins.tcl              pins             2_2_macros.odb             2_3_pins.odb
+   flow/slices.tcl            slices           2_5_grid.odb               3_1_slices.odb, slices.tsv
+   scripts/check_floorplan.py check-floorplan  3_place.def, slices.tsv    check report
+   scripts/check_layout.py    check-layout     6_final.def, slices.tsv    check report
+   ========================== ================ ========================== ===================================
+
+The scripts list no instance by name. They find their objects by query, so
+they follow a change of widths or of ``LANES`` as long as the RTL keeps its
+instance names.
+
+- ``floorplan.py`` counts the instances of the flat synthesized netlist by
+  master and takes each master's size from the kit's LEF, with the macros
+  told apart by their LEF class (BLOCK). It stops on a netlist of more than
+  one module or a master without a size.
+- ``macros.tcl`` takes every block instance and reads its owner and bank
+  from its name (``u_refwin.u_bank3.u_macro``, whatever generate scopes lie
+  between). It stops unless it finds 9, 6, 2 and 2 macros of ``u_refwin``,
+  ``u_interbuf``, ``u_neighbor`` and ``u_weight``. Column positions count
+  from the core edges with the channel widths of the settings.
+- ``keepout.tcl`` computes the keep-out from the die size and the settings.
+- ``pins.tcl`` takes the signal ports by interface prefix, handshake first
+  and then the data bits in order, and finds the logic region from the inner
+  edges of the two macro blocks. It stops if a signal port has no place.
+- ``slices.tcl`` takes as lane registers the scan flip-flops named
+  ``UNIT.….g_lane[K].u_lane.STAGE_q[…]`` of the units that the settings list
+  (``u_interp``, ``u_intra``, ``u_blend``). It orders each unit's stages
+  from the netlist of the first lane, where a stage follows every stage whose
+  outputs reach its inputs through logic alone. The bands' free width comes
+  from the macro blocks' inner edges and the keep-out blockage. Port
+  registers are the skid buffers' data registers
+  (``u_desc_skid.main_data_q[5]`` and the like), matched to the pin of the
+  same bit. It stops if it finds no lane register, or if a register finds no
+  free site within 40 sites of its column or 40 rows of its pin.
+
+The make targets redo a stage, and the stages before it, only when one of
+their input files has changed. A single stage script runs alone on an
+existing build with ``make run-script SCRIPT=flow/slices.tcl`` (and
+``BUILD=`` for another build folder). It reads the previous stage's database
+from the build folder and writes its own there, and ``slices.tcl`` also
+rewrites ``slices.tsv``. The slices stage run this way on a copy of the
+R12 build's ``2_5_grid.odb`` wrote a ``slices.tsv`` identical to the
+flow's.
+
+8.6 Floorplan Checks
+--------------------
+
+``scripts/check_floorplan.py`` holds the placed layout to the floorplan and
+scan targets (``make check-floorplan``, on ``3_place.def``), and
+``scripts/check_layout.py`` runs the same checks on the routed layout and
+adds the SLVT share (``make check-layout``, on ``6_final.def``). Both read
+the DEF, the layout settings, ``floorplan.json`` and ``slices.tsv`` of the
+build. Their checks are listed in the following table.
+
+.. table:: Floorplan checks
+
+   ============ ======================================================================
+   Check        Rule
+   ============ ======================================================================
+   utilization  starting utilization within 0.5% of 63%
+   outline      die as the floorplan computed it, aspect 1.59 to 1.61
+   macros       19 macros, each R0 or MY
+   keepout      no cell overlaps the keep-out
+   blockages    placement and M1 to M5 blockages cover the keep-out
+   keepout_m1m5 no wire or via on M1 to M5 over the keep-out
+   pins         every signal port on its interface edge and layer, buses in bit order
+   port_regs    every skid data register within 20 um (x plus y) of its pin
+   layers       signal layers within M1 to M7, supply mesh drawn on M8 and M9
+   scan_cells   every flip-flop a scan flip-flop
+   chains       16 chains from scan_in to scan_out, every flip-flop once, near-equal
+   slices       every register of slices.tsv within 1 um of its site
+   slvt         at most 28% of the logic cells SLVT (routed layout only)
+   ============ ======================================================================
+
+The slice check after routing reads ``slices.tsv`` line by line (instance,
+x, y) and looks up the DEF component of the same name, with the escapes
+taken out. It fails when the component is missing or unplaced, or when its
+placed corner differs from the recorded site by more than 1 um in x or in y.
+The registers stay FIRM from the slices stage on, so placement, the clock
+tree, timing repair and the ECO leave them in place. On the final DEF of the
+R12 build all 11,528 registers of ``slices.tsv`` (10,872 lane and 656 port
+registers) are within 1 um of their sites, and the farthest port register
+stands 5.9 um from its pin.
 
 9 Power Grid
 ============
