@@ -470,10 +470,10 @@ x, y) and looks up the DEF component of the same name, with the escapes
 taken out. It fails when the component is missing or unplaced, or when its
 placed corner differs from the recorded site by more than 1 um in x or in y.
 The registers stay FIRM from the slices stage on, so placement, the clock
-tree, timing repair and the ECO leave them in place. On the final DEF of the
+tree, timing repair and the ECO do not move them. On the final DEF of the
 R12 build all 11,528 registers of ``slices.tsv`` (10,872 lane and 656 port
-registers) are within 1 um of their sites, and the farthest port register
-stands 5.9 um from its pin.
+registers) pass the check, each standing exactly on its site, and the
+farthest port register stands 5.9 um from its pin.
 
 9 Power Grid
 ============
