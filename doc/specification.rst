@@ -241,8 +241,8 @@ keep-out is a 25 by 25 um square centered at 40% of the width and 55% of the
 height, widened to whole sites and rows (x 119.340 to 144.396 um, y 100.710
 to 125.820 um). It has a placement blockage and obstructions on M1 to M5, so
 it holds no cells, rails or wires on those layers. Apart from the macros,
-the lane slices and the port registers, every cell is placed by the
-timing-driven placer.
+the taps, the lane slices and the port registers, every cell is placed by
+the timing-driven placer.
 
 8.3 Lane Slices
 ---------------
@@ -531,7 +531,8 @@ Synthesis names every other logic cell anew, so the script counts such a
 cell with the one unit whose registers, clock gates or macros its outputs
 reach, or else with the one unit whose registers drive its inputs. The port
 ties are the buffers that hold ``scan_out`` low until layout stitches the
-chains. The logic of several units is the two tie cells and the few gates
+chains. Each input skid buffer is counted with the unit that it feeds, and
+the output buffer with the neighbor lines and output. The logic of several units is the two tie cells and the few gates
 whose inputs and outputs both belong to more than one unit.
 
 .. generated unit size, begin
