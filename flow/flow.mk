@@ -174,24 +174,28 @@ $(FINAL_GDS): $(FINAL_DEF) $(call src,flow/gds.py)
 # ---------------------------------------------------------------- hand-off views
 VIEWS           = $(BUILD)/views
 VIEW_FILES      = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef _ss.lib _ff.lib .sdc .gds)
+VIEW_LIMITS     = signoff/$(DESIGN).limits.toml
+CLOCK_ARRIVAL   = $(BUILD)/clock_arrival.tsv
+MODEL_SDC       = $(BUILD)/$(DESIGN)_model.sdc
 
 views: $(VIEW_FILES)
 
-VIEW_LAYOUT     = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef)
+VIEW_LAYOUT     = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef) $(CLOCK_ARRIVAL)
 
 $(VIEW_LAYOUT) &: $(FINAL_DEF) $(STAGE_INPUTS) $(call src,flow/views.tcl)
 	$(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_views.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_model.sdc: $(call src,$(FLOW_SDC))
-	mkdir -p $(VIEWS)
-	grep -v "^ *set_driving_cell" $(FLOW_SDC) > $@
+$(VIEWS)/$(DESIGN).sdc: $(CLOCK_ARRIVAL) $(call src,flow/handoff_sdc.py $(VIEW_LIMITS) design.json)
+	$(PYTHON) flow/handoff_sdc.py --design design.json --limits $(VIEW_LIMITS) \
+	    --netlist $(VIEWS)/$(DESIGN).v --arrival $(CLOCK_ARRIVAL) --out $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_model.sdc $(call src,flow/timing_model.tcl)
-	VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
+# The timing models take the hand-off constraints without set_driving_cell, so
+# that no arc of a model holds the delay of a driver outside the block.
+$(MODEL_SDC): $(VIEWS)/$(DESIGN).sdc
+	grep -v "^ *set_driving_cell" $< > $@
 
-$(VIEWS)/$(DESIGN).sdc: $(call src,$(FLOW_SDC))
-	mkdir -p $(VIEWS)
-	cp $(FLOW_SDC) $@
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDC) $(call src,flow/timing_model.tcl)
+	VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(PNR_RUN) flow/timing_model.tcl > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS)

@@ -4,8 +4,9 @@
 
 # Each corner is written in a session of its own, with only that corner's
 # libraries read, because a session with both gave the fast view the slow
-# clock-to-output. The constraints are the functional ones without
-# set_driving_cell, which the model would otherwise count into every arc.
+# clock-to-output. The constraints are the hand-off ones of mode func at this
+# corner, without set_driving_cell, which the model would otherwise count
+# into every arc.
 source $::env(FLOW_SETTINGS)
 set build $::env(FLOW_BUILD)
 set views $build/views
@@ -18,10 +19,9 @@ foreach lib $libraries {
 }
 read_db $build/6_final.odb
 
-set clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $views/${design_top}_model.sdc
-set_propagated_clock [all_clocks]
+set gpm_blender_mode func
+set gpm_blender_corner $corner
+read_sdc $::env(MODEL_SDC)
 read_spef $views/${design_top}_$corner.spef
 
 write_timing_model \

@@ -96,3 +96,37 @@ extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef $views/${design_top}_ss.spef
 write_spef $views/${design_top}_ff.spef
 
+# ---------------------------------------------------------------- clock arrival
+# The hand-off constraints count port delays from the clock edge at the clk
+# port, so they take the registers' mean arrival, early and late, from here.
+read_spef -corner slow $views/${design_top}_ss.spef
+read_spef -corner fast $views/${design_top}_ff.spef
+read_mode func
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [[$inst getMaster] getName] 1
+    }
+}
+set file [open $build/clock_arrival.tsv w]
+puts $file "corner\tregisters\tearly_ps\tlate_ps"
+foreach {corner name} {slow ss fast ff} {
+    set count 0
+    set early_sum 0.0
+    set late_sum 0.0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+            error "views: no rising clock arrival at [get_full_name $pin]"
+        }
+        incr count
+        set early_sum [expr {$early_sum + $early}]
+        set late_sum [expr {$late_sum + $late}]
+    }
+    puts $file [format "%s\t%d\t%.1f\t%.1f" $name $count [expr {$early_sum / $count}] [expr {$late_sum / $count}]]
+}
+close $file
