@@ -40,7 +40,7 @@ route-check: $(FINAL_DEF)
 	$(PYTHON) scripts/check_route.py --log $(FLOW_LOGS)/5_3_eco.log --pending signoff/pending --design $(DESIGN)
 
 # ---------------------------------------------------------------- hand-off and sign-off
-handoff: views
+handoff: views check-views
 
 # Every result is rebuilt from the committed files before the sign-off run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed after.

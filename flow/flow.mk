@@ -62,7 +62,7 @@ STAGE_INPUTS    = $(call src,flow/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 export FLOW_BUILD=$(BUILD)
 export FLOW_NETLIST=$(SYNTH_NETLIST)
 export FLOW_SDC FLOW_MODE FLOW_SCRIPTS FLOW_SETTINGS
-export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS KIT_TRACKS KIT_RC KIT_RCX
+export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_TECH_LEF KIT_LEFS KIT_TRACKS KIT_RC KIT_RCX
 export SYNTH_TOP=$(DESIGN)
 export SYNTH_FILES=$(RTL_FILES)
 export SYNTH_SDC=$(FLOW_SDC)
@@ -71,7 +71,7 @@ export SYNTH_LEFS=$(KIT_LEFS)
 export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
 .PHONY: synth floorplan macros pins taps grid slices place cts grt route eco finish views early \
-        check-floorplan check-layout check-clocks picture picture-final
+        check-floorplan check-layout check-clocks check-views picture picture-final
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -200,6 +200,30 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDC) $(call src,flow
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_GDS) $@
+
+# ---------------------------------------------------------------- hand-off checks
+# The abstract against the keep-out and pin edges, the names across netlist,
+# parasitics and GDS, and the timing models against the netlist timed with
+# its parasitics, each view read alone. VIEW_SIGNOFF may name a sign-off
+# output folder, whose slack is then printed beside the netlist's.
+VIEW_CHECKS     = $(BUILD)/view_checks
+VIEW_SIGNOFF   ?=
+
+check-views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --settings $(FLOW_SETTINGS) \
+	    --netlist $(VIEWS)/$(DESIGN).v
+	$(PYTHON) scripts/check_names.py --top $(DESIGN) --netlist $(VIEWS)/$(DESIGN).v \
+	    --spef $(VIEWS)/$(DESIGN)_ss.spef --spef $(VIEWS)/$(DESIGN)_ff.spef --gds $(VIEWS)/$(DESIGN).gds
+	mkdir -p $(VIEW_CHECKS)
+	for kind in netlist model; do \
+	    for corner in ss ff; do \
+	        VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECKS)/views_$${kind}_$$corner.tsv \
+	            $(PNR_RUN) scripts/views_timing.tcl > $(FLOW_LOGS)/views_$${kind}_$$corner.log 2>&1 \
+	            || { tail -20 $(FLOW_LOGS)/views_$${kind}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	$(PYTHON) scripts/check_views.py --figures $(VIEW_CHECKS) --views $(VIEWS) --top $(DESIGN) \
+	    $(if $(VIEW_SIGNOFF),--signoff $(VIEW_SIGNOFF))
 
 # ---------------------------------------------------------------- own layout checks
 check-layout: $(FINAL_DEF)
