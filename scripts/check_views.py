@@ -93,6 +93,11 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             netlist = figures[("netlist", corner)]
+            needed = ("setup_slack", "hold_slack", "constraint_warnings", "unannotated_loads")
+            absent = [name for name in needed if (mode, name, "-") not in netlist]
+            if absent:
+                result(f"netlist_{mode}_{corner}", False, f"no figure {absent[0]}")
+                continue
             setup = float(netlist[(mode, "setup_slack", "-")])
             hold = float(netlist[(mode, "hold_slack", "-")])
             line = f"{mode:6s} {corner:6s} {setup:8.1f} {hold:8.1f}"
