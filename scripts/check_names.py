@@ -55,7 +55,6 @@ def read_spef(path):
     instances = set()
     ports = set()
     digest = hashlib.sha256()
-    divider = "/"
     delimiter = ":"
 
     def resolve(reference):
@@ -65,9 +64,7 @@ def read_spef(path):
         for binary in raw:
             digest.update(binary)
             line = binary.decode()
-            if line.startswith("*DIVIDER"):
-                divider = line.split()[1]
-            elif line.startswith("*DELIMITER"):
+            if line.startswith("*DELIMITER"):
                 delimiter = line.split()[1]
             elif line.startswith("*") and line[1:2].isdigit() and not nets:
                 key, value = line.split(None, 1)
@@ -80,7 +77,6 @@ def read_spef(path):
                 instances.add(resolve(instance))
             elif line.startswith("*P "):
                 ports.add(resolve(line.split()[1]))
-    del divider
     return nets, instances, ports, digest.hexdigest()
 
 
