@@ -2,11 +2,8 @@
 # views_timing.tcl : the hand-off views timed alone, one corner
 # ============================================================================
 
-# Times either the hand-off netlist with its parasitics or the timing model
-# in a wrapper (VIEW_KIND netlist or model) at one corner (VIEW_CORNER),
-# under the hand-off constraints of both modes, and writes the figures to
-# VIEW_REPORT. Nothing of the layout database or the flow's constraints is
-# read.
+# Only the views and the kit's cells are read, as an integrator gets them:
+# no layout database and none of the flow's constraints.
 source $::env(FLOW_SETTINGS)
 set views $::env(FLOW_BUILD)/views
 set corner $::env(VIEW_CORNER)
