@@ -62,7 +62,7 @@ STAGE_INPUTS    = $(call src,flow/load.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 export FLOW_BUILD=$(BUILD)
 export FLOW_NETLIST=$(SYNTH_NETLIST)
 export FLOW_SDC FLOW_MODE FLOW_SCRIPTS FLOW_SETTINGS
-export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS KIT_TRACKS KIT_RC KIT_RCX
+export KIT_SLOW_LIBS KIT_FAST_LIBS KIT_TECH_LEF KIT_LEFS KIT_TRACKS KIT_RC KIT_RCX
 export SYNTH_TOP=$(DESIGN)
 export SYNTH_FILES=$(RTL_FILES)
 export SYNTH_SDC=$(FLOW_SDC)
@@ -71,7 +71,7 @@ export SYNTH_LEFS=$(KIT_LEFS)
 export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
 .PHONY: synth floorplan macros pins taps grid slices place cts grt route eco finish views early \
-        check-floorplan check-layout check-clocks picture picture-final
+        check-floorplan check-layout check-clocks check-views picture picture-final
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -174,28 +174,56 @@ $(FINAL_GDS): $(FINAL_DEF) $(call src,flow/gds.py)
 # ---------------------------------------------------------------- hand-off views
 VIEWS           = $(BUILD)/views
 VIEW_FILES      = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef _ss.lib _ff.lib .sdc .gds)
+VIEW_LIMITS     = signoff/$(DESIGN).limits.toml
+CLOCK_ARRIVAL   = $(BUILD)/clock_arrival.tsv
+MODEL_SDC       = $(BUILD)/$(DESIGN)_model.sdc
 
 views: $(VIEW_FILES)
 
-VIEW_LAYOUT     = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef)
+VIEW_LAYOUT     = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.spef _ff.spef) $(CLOCK_ARRIVAL)
 
 $(VIEW_LAYOUT) &: $(FINAL_DEF) $(STAGE_INPUTS) $(call src,flow/views.tcl)
 	$(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_views.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_model.sdc: $(call src,$(FLOW_SDC))
-	mkdir -p $(VIEWS)
-	grep -v "^ *set_driving_cell" $(FLOW_SDC) > $@
+$(VIEWS)/$(DESIGN).sdc: $(CLOCK_ARRIVAL) $(call src,flow/handoff_sdc.py $(VIEW_LIMITS) design.json)
+	$(PYTHON) flow/handoff_sdc.py --design design.json --limits $(VIEW_LIMITS) \
+	    --netlist $(VIEWS)/$(DESIGN).v --arrival $(CLOCK_ARRIVAL) --out $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_model.sdc $(call src,flow/timing_model.tcl)
-	VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
+# The timing models take the hand-off constraints without set_driving_cell, so
+# that no arc of a model holds the delay of a driver outside the block.
+$(MODEL_SDC): $(VIEWS)/$(DESIGN).sdc
+	grep -v "^ *set_driving_cell" $< > $@
 
-$(VIEWS)/$(DESIGN).sdc: $(call src,$(FLOW_SDC))
-	mkdir -p $(VIEWS)
-	cp $(FLOW_SDC) $@
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDC) $(call src,flow/timing_model.tcl)
+	VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(PNR_RUN) flow/timing_model.tcl > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_GDS) $@
+
+# ---------------------------------------------------------------- hand-off checks
+# The abstract against the keep-out and pin edges, the names across netlist,
+# parasitics and GDS, and the timing models against the netlist timed with
+# its parasitics, each view read alone. VIEW_SIGNOFF may name a sign-off
+# output folder, whose slack is then printed beside the netlist's.
+VIEW_CHECKS     = $(BUILD)/view_checks
+VIEW_SIGNOFF   ?=
+
+check-views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --settings $(FLOW_SETTINGS) \
+	    --netlist $(VIEWS)/$(DESIGN).v
+	$(PYTHON) scripts/check_names.py --top $(DESIGN) --netlist $(VIEWS)/$(DESIGN).v \
+	    --spef $(VIEWS)/$(DESIGN)_ss.spef --spef $(VIEWS)/$(DESIGN)_ff.spef --gds $(VIEWS)/$(DESIGN).gds
+	mkdir -p $(VIEW_CHECKS)
+	for kind in netlist model; do \
+	    for corner in ss ff; do \
+	        VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECKS)/views_$${kind}_$$corner.tsv \
+	            $(PNR_RUN) scripts/views_timing.tcl > $(FLOW_LOGS)/views_$${kind}_$$corner.log 2>&1 \
+	            || { tail -20 $(FLOW_LOGS)/views_$${kind}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	$(PYTHON) scripts/check_views.py --figures $(VIEW_CHECKS) --views $(VIEWS) --top $(DESIGN) \
+	    $(if $(VIEW_SIGNOFF),--signoff $(VIEW_SIGNOFF))
 
 # ---------------------------------------------------------------- own layout checks
 check-layout: $(FINAL_DEF)
