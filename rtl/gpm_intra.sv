@@ -1744,7 +1744,7 @@ module gpm_intra #(
   logic [5:0]        order_x_q           [0:LANES-1];
   logic [5:0]        order_y_q           [0:LANES-1];
   logic [PAIRS-1:0]  order_before_q;
-  logic              order_span_q        [0:LANES-1][0:LANES-1];
+  logic [LANES-1:0]  order_span_q        [0:LANES-1];
   logic              order_done;
 
   assign step_take = step_valid_q & (~order_valid_q | order_done);

@@ -487,11 +487,11 @@ module gpm_sad #(
   // The difference is kept as t + ~r and its carry. The pair stage inverts
   // it when t <= r and adds the carry back, which keeps the invert out of
   // this stage and saves an incrementer in every lane.
-  logic [9:0] diff_q  [CANDIDATES][PATH];
-  logic [9:0] diff_d  [CANDIDATES][PATH];
-  logic       carry_q [CANDIDATES][PATH];
-  logic       carry_d [CANDIDATES][PATH];
-  logic       diff_clk;
+  logic [9:0]      diff_q  [CANDIDATES][PATH];
+  logic [9:0]      diff_d  [CANDIDATES][PATH];
+  logic [PATH-1:0] carry_q [CANDIDATES];
+  logic            carry_d [CANDIDATES][PATH];
+  logic            diff_clk;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
@@ -541,7 +541,7 @@ module gpm_sad #(
   logic [PAIRS-1:0][3:0] pair_high_q  [CANDIDATES];
   logic [7:0] pair_low_d   [CANDIDATES][PAIRS];
   logic [3:0] pair_high_d  [CANDIDATES][PAIRS];
-  logic       pair_spare_q [CANDIDATES][PAIRS];
+  logic [PAIRS-1:0] pair_spare_q [CANDIDATES];
   logic       pair_clk;
 
   always_comb begin
@@ -583,7 +583,7 @@ module gpm_sad #(
   logic [SETS-1:0][4:0] sum_high_q  [CANDIDATES];
   logic [7:0] sum_low_d   [CANDIDATES][SETS];
   logic [4:0] sum_high_d  [CANDIDATES][SETS];
-  logic       sum_spare_q [CANDIDATES][SETS];
+  logic [SETS-1:0] sum_spare_q [CANDIDATES];
   logic       sum_clk;
 
   always_comb begin
@@ -622,10 +622,10 @@ module gpm_sad #(
   // accumulator as its carry input.
   logic [SETS-1:0][7:0] total_low_q   [CANDIDATES];
   logic [SETS-1:0][5:0] total_high_q  [CANDIDATES];
-  logic       total_spare_q [CANDIDATES][SETS];
+  logic [SETS-1:0] total_spare_q [CANDIDATES];
   logic [7:0] total_low_d   [CANDIDATES][SETS];
   logic [5:0] total_high_d  [CANDIDATES][SETS];
-  logic       combine_q     [CANDIDATES][SETS];
+  logic [SETS-1:0] combine_q     [CANDIDATES];
   logic       total_clk;
 
   // a copy of the combine flag for every candidate and set

@@ -50,10 +50,6 @@ names  = ["desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "d
           "refw_data[127]"]
 reason = "reserved descriptor bits 63:46 and window-beat bits 127:122 are ignored, as the interface specifies"
 
-[[retimed]]
-registers = ["u_sad.*", "u_intra.*"]
-reason    = "the register comparison pairs the search and intra registers by name but finds 2,985 next states different, while the equivalence proof of the same netlist, with registers free, passes; the cause is not found, so these two units rest on the random runs"
-
 [[coverage.exclude]]
 module = "gpm_intra"
 text   = ["7'd67:", "7'd68:", "7'd69:", "7'd70:", "7'd71:", "7'd72:",
