@@ -64,19 +64,11 @@ module gpm_blender_tb;
   );
 
   // ---------------------------------------------------------------- clock
+  // The main loop toggles the clock itself, so that each cycle resumes one
+  // process instead of a clock process and a loop waiting on its edge.
   real period_ns;
+  real half_ns;
   int  cycle;
-
-  initial begin
-    clk       = 1'b0;
-    period_ns = 0.68;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial cycle = 0;
-
-  always @(posedge clk) cycle <= cycle + 1;
 
   // ---------------------------------------------------------------- case tables
   logic [63:0]  desc_mem  [DESC_MAX];
@@ -1023,6 +1015,11 @@ module gpm_blender_tb;
 
   // ---------------------------------------------------------------- main
   initial begin
+    clk         = 1'b0;
+    cycle       = 0;
+    period_ns   = 0.68;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns     = period_ns / 2.0;
     rst_n       = 1'b0;
     desc_valid  = 1'b0;
     desc_data   = '0;
@@ -1112,7 +1109,9 @@ module gpm_blender_tb;
         finish_run();
         break;
       end
-      @(negedge clk);
+      #(half_ns) clk = 1'b1;
+      cycle++;
+      #(half_ns) clk = 1'b0;
       commit();
       if (!abort) manage();
       if (!abort && !finished) begin
