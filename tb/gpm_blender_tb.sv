@@ -121,6 +121,7 @@ module gpm_blender_tb;
   // first-beat delay without and with the search
   int delay_plain  [UNIT_MAX];
   int delay_search [UNIT_MAX];
+  int plain_end;
 
   // late-return plan
   int late_beat     [UNIT_MAX];
@@ -755,7 +756,7 @@ module gpm_blender_tb;
       return;
     end
 
-    if (!draining && pred_pos >= pred_count) begin
+    if (!draining && (pred_pos >= pred_count || (seg_search_off && pred_pos >= plain_end))) begin
       if (search_mode) record_delays();
       if (search_mode && segment == 1) begin
         begin_reset(1'b1, 1'b0, "between search passes");
@@ -1095,6 +1096,12 @@ module gpm_blender_tb;
 
     if (!abort) load_case();
     if (!abort && late_mode) plan_late();
+
+    // The pass without the search ends after the last unit that searches,
+    // because no later unit's delay is compared.
+    plain_end = 0;
+    for (int u = 0; u < unit_count; u++)
+      if (unit_search[u]) plain_end = unit_pred_start[u] + unit_pred_beats[u];
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 200000 + 8000 * unit_count * (search_mode ? 2 : 1);
 
     // initial reset from any start state: edge 1 is E0
