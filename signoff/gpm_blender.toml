@@ -39,6 +39,13 @@ synth = "build/gpm_blender/synth.v"
 def   = "build/gpm_blender/6_final.def"
 gds   = "build/gpm_blender/6_final.gds"
 
+# ---------------------------------------------------------------- faults
+# One register stage more between the return port register and the intra
+# assembly must fail the bench through the latency assertions.
+[[fault]]
+patch = "tests/faults/return_stage.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "unread_input"
