@@ -16,10 +16,17 @@ following table. The status column gives the state at the commit that the
 README names, and a finding whose test does not pass yet is marked open.
 Setup at the slow corner is met at placement and after routing, and the
 floorplan check measures each port register's distance from its pin. The
-static drop passes at sign-off with M8 straps at 7.2 um (S8). The RTL
-assertion of the six-cycle bound (R2) never fired, but it has not been shown
-to fire on a broken design. S8 rests on the macros' stated powers and
-Liberty, so its figure is an estimate.
+static drop passes at sign-off with M8 straps at 7.2 um (S8). The six-cycle
+bound of R2 is checked by two RTL assertions. The neighbor lines must pass a
+reference beat to the intra side in the cycle it leaves the return port
+register, and a blocked intra segment must issue at most two cycles after
+its last reference entered the assembly. The fault test of the sign-off
+configuration adds one register stage between the return port register and
+the assembly, and every bench run fails on it. Before the first assertion
+was added, that stage passed every run, because the second assertion counts
+from the assembly and the late run's bound of 16 cycles still held (16 for
+the chroma beat). S8 rests on the macros' stated powers and Liberty, so its
+figure is an estimate.
 
 .. table:: Review findings
 
@@ -29,7 +36,8 @@ Liberty, so its figure is an estimate.
    R1   two template rows a cycle read words 8r and 8r+9 of one  serious  one window row a cycle serves two template     workload run (``cu64_cycles``),       closed
         bank, and a 64x64 unit grew to about 2,926 cycles                 rows of two candidate rows                     search run (search bound)
    R2   a late chroma or planar far-side sample went through     serious  every intra reference has a register path into late run (luma, chroma, planar beats    closed
-        an SRAM and missed the six-cycle bound                            the reference store, planar uses row registers withheld), RTL assertion
+        an SRAM and missed the six-cycle bound                            the reference store, planar uses row registers withheld), RTL assertions, fault
+                                                                                                                         test of one more stage
    R3   readies could not fall while ``rst_n`` was low, so beats serious  readies and ``pred_valid`` clear one tree      reset run on every port at the        closed
         taken in the first cycles of reset were lost silently             stage before the leaf                          minimum length
    R4   a gated register missed the synchronous reset and kept   serious  the clock-gate wrapper ORs reset into the      four-state simulation after reset,    closed

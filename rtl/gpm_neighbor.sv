@@ -391,4 +391,18 @@ module gpm_neighbor
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Latency check
+  // ---------------------------------------------------------------------------
+
+  // The intra latency check counts from the assembly, so a reference beat
+  // must reach the intra side in the cycle it leaves the return port
+  // register, the first of the six stages.
+  always_ff @(posedge clk) begin
+    if (!rst && ref_valid) begin
+      assert (beat_valid && beat_ready && ref_data == beat_data)
+        else $error("intra reference left the neighbor lines after its beat left the return port register");
+    end
+  end
+
 endmodule
