@@ -548,4 +548,19 @@ module gpm_blend
     end
   end
 
+  // The last flight stage is cleared by the second reset cycle alone, which
+  // the interface's minimum reset of four edges gives through the reset tree.
+  logic [1:0] reset_history_q;
+
+  always_ff @(posedge clk) begin
+    reset_history_q <= {reset_history_q[0], rst};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history_q[0] && !rst) begin
+      assert (reset_history_q[1])
+        else $error("blend reset held for a single cycle");
+    end
+  end
+
 endmodule

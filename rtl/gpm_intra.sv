@@ -2231,4 +2231,33 @@ module gpm_intra #(
     end
   end
 
+  // ===========================================================================
+  // Reachability checks
+  // ===========================================================================
+
+  // The direct path compares a chroma beat against the replay pointer, which
+  // is set only once a chroma component is served.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(replay_valid_q && served_q == 2'd0))
+        else $error("replay pointer set while luma is served");
+    end
+  end
+
+  // Only inverse angle 565 takes eight steps, and its takes start at cursor
+  // positions 15 and 44, so the eighth step's remainder add never carries
+  // from bits 0 to 3 through bits 4 to 7.
+  logic       step8_low_carry;
+  logic       step8_mid_propagate;
+
+  assign step8_low_carry     = (5'(cursor_part_q[8][3:0]) + 5'(step_low_q[8][3:0])) > 5'd15;
+  assign step8_mid_propagate = (cursor_part_q[8][7:4] ^ step_low_q[8][7:4]) == 4'hf;
+
+  always_ff @(posedge clk) begin
+    if (!rst && project_beat && take_select[8]) begin
+      assert (!(step8_low_carry && step8_mid_propagate))
+        else $error("eight-step projection take from cursor %0d with remainder %0d", cursor_q, cursor_part_q[8]);
+    end
+  end
+
 endmodule

@@ -1054,4 +1054,38 @@ module gpm_sad #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Reachability checks
+  // ---------------------------------------------------------------------------
+
+  // The search reads range_q eight cycles or more after its start, and the
+  // control holds the unit's range until the search ends.
+  always_ff @(posedge clk) begin
+    if (!rst && phase_q != PHASE_IDLE) begin
+      assert (range_q == 5'(unit.search_range))
+        else $error("search range changed during a search");
+    end
+  end
+
+  // The left template of a unit 8 high is one block, which every load
+  // writes into one buffer or the other, so the buffers agree word for word
+  // and the sweep parity cannot change a cost.
+  logic [3:0] buffer_loaded_q [2];
+
+  always_ff @(posedge clk) begin
+    if (rst || (phase_q == PHASE_IDLE && start)) begin
+      buffer_loaded_q[0] <= 4'd0;
+      buffer_loaded_q[1] <= 4'd0;
+    end else if (load_q[3].valid) begin
+      buffer_loaded_q[load_q[3].buffer][load_q[3].line] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && load_q[3].valid && height_code_q == 2'd0 && buffer_loaded_q[~load_q[3].buffer][load_q[3].line]) begin
+      assert (tp_rd_data == column_q[~load_q[3].buffer][load_q[3].line])
+        else $error("left template buffers of a unit 8 high differ on line %0d", load_q[3].line);
+    end
+  end
+
 endmodule
