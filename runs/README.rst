@@ -60,3 +60,4 @@ The records below give the cause and the fix of each run.
 - ``r10_freeze_signoff.rst``: the full sign-off run of the frozen layout.
 - ``r11_setup_repair_mode.rst``: setup repair under the functional constraints.
 - ``r12_signoff.rst``: the full sign-off run that passes, with the new grid and port registers.
+- ``r13_bench.rst``: bench time, the fault test of R2 and assertions for the surviving mutants.
