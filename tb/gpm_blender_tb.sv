@@ -64,19 +64,11 @@ module gpm_blender_tb;
   );
 
   // ---------------------------------------------------------------- clock
+  // The main loop toggles the clock itself, so that each cycle resumes one
+  // process instead of a clock process and a loop waiting on its edge.
   real period_ns;
+  real half_ns;
   int  cycle;
-
-  initial begin
-    clk       = 1'b0;
-    period_ns = 0.68;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial cycle = 0;
-
-  always @(posedge clk) cycle <= cycle + 1;
 
   // ---------------------------------------------------------------- case tables
   logic [63:0]  desc_mem  [DESC_MAX];
@@ -129,6 +121,7 @@ module gpm_blender_tb;
   // first-beat delay without and with the search
   int delay_plain  [UNIT_MAX];
   int delay_search [UNIT_MAX];
+  int plain_end;
 
   // late-return plan
   int late_beat     [UNIT_MAX];
@@ -763,7 +756,7 @@ module gpm_blender_tb;
       return;
     end
 
-    if (!draining && pred_pos >= pred_count) begin
+    if (!draining && (pred_pos >= pred_count || (seg_search_off && pred_pos >= plain_end))) begin
       if (search_mode) record_delays();
       if (search_mode && segment == 1) begin
         begin_reset(1'b1, 1'b0, "between search passes");
@@ -1023,6 +1016,11 @@ module gpm_blender_tb;
 
   // ---------------------------------------------------------------- main
   initial begin
+    clk         = 1'b0;
+    cycle       = 0;
+    period_ns   = 0.68;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns     = period_ns / 2.0;
     rst_n       = 1'b0;
     desc_valid  = 1'b0;
     desc_data   = '0;
@@ -1098,6 +1096,12 @@ module gpm_blender_tb;
 
     if (!abort) load_case();
     if (!abort && late_mode) plan_late();
+
+    // The pass without the search ends after the last unit that searches,
+    // because no later unit's delay is compared.
+    plain_end = 0;
+    for (int u = 0; u < unit_count; u++)
+      if (unit_search[u]) plain_end = unit_pred_start[u] + unit_pred_beats[u];
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 200000 + 8000 * unit_count * (search_mode ? 2 : 1);
 
     // initial reset from any start state: edge 1 is E0
@@ -1112,7 +1116,9 @@ module gpm_blender_tb;
         finish_run();
         break;
       end
-      @(negedge clk);
+      #(half_ns) clk = 1'b1;
+      cycle++;
+      #(half_ns) clk = 1'b0;
       commit();
       if (!abort) manage();
       if (!abort && !finished) begin
