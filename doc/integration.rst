@@ -21,7 +21,9 @@ The figures of these notes come from the layout of commit c758dc2 and its
 full sign-off run R12, which gave SIGNOFF PASS (Arvika-GPM Prediction
 Blender: Runs, record R12). The main figures are listed in the following
 table. Figures marked as estimates rest on the SRAMs' typical-only models
-(section 9).
+(section 9). The hand-off views were written from the same layout, rebuilt
+by the flow, and checked in run R15 (Arvika-GPM Prediction Blender: Runs,
+record R15), which gives the figures of the views in sections 2, 4 and 6.
 
 .. table:: Block figures (R12)
 
@@ -46,9 +48,9 @@ table. Figures marked as estimates rest on the SRAMs' typical-only models
 =======
 
 ``make handoff`` builds the hand-off views into ``build/gpm_blender/views``
-from the final layout. They are listed in the following table with the
-corner and mode that each serves. SS is 0.63 V and 100 C, and FF is 0.77 V
-and 0 C, the kit's slow and fast corners.
+from the final layout and checks them. They are listed in the following
+table with the corner and mode that each serves. SS is 0.63 V and 100 C,
+and FF is 0.77 V and 0 C, the kit's slow and fast corners.
 
 .. table:: Hand-off views
 
@@ -58,19 +60,103 @@ and 0 C, the kit's slow and fast corners.
    gpm_blender.gds          none           layout with the kit's standard cells, the
                                            SRAM macros as empty cells (section 9)
    gpm_blender.lef          none           abstract with size, pins and obstructions
-   gpm_blender_ss.lib       SS, func       timing model for setup
-   gpm_blender_ff.lib       FF, func       timing model for hold
+                                           (section 4)
+   gpm_blender_ss.lib       SS, func       timing model
+   gpm_blender_ff.lib       FF, func       timing model
    gpm_blender.v            both           final netlist without taps and fillers
-   gpm_blender_ss.spef      SS, both       parasitics of the final layout
+   gpm_blender_ss.spef      SS, both       parasitics of the final layout from the
+                                           layout tool's extraction
    gpm_blender_ff.spef      FF, both       the same extraction as the SS file
    gpm_blender.sdc          both, both     constraints of modes func and shift
    ======================== ============== =============================================
 
-The timing models cover mode ``func`` only. Scan shift is timed at the SoC on
-the netlist with its parasitics under the hand-off constraints of mode
-``shift``. ASAP7 has one set of extraction rules, so both SPEF files hold the
-same extraction, and the corners differ in their cell libraries alone. The
-hand-off constraints are numbers throughout and read no other file.
+2.1 Constraints
+---------------
+
+The hand-off SDC stands alone. It sources no other file and names nothing
+outside the views. Before it is read, the global Tcl variable
+``gpm_blender_corner`` must be set to ``ss`` or ``ff``, and
+``gpm_blender_mode`` to ``func`` or ``shift``. The mode is ``func`` when its
+variable is unset, and a missing corner or any other value stops the file
+with an error. The SDC holds the clock, the uncertainty, the case analysis
+of ``scan_en``, the drive, the load and the derates of section 6. Every port
+delay is a number counted from the rising edge at the block's ``clk`` port,
+derived from the port's budget as section 6 gives.
+
+2.2 Timing Models
+-----------------
+
+The timing models cover mode ``func`` only. ``scan_en`` is held low by case
+analysis in that mode, so it has no arcs in the models. Scan shift is timed
+at the SoC on the netlist with its parasitics under the hand-off SDC of mode
+``shift``, or against the shift budgets of section 6. Each model holds the
+multi-bit ports as buses and ``clk`` as its clock pin, with an area of
+46,614.3 um2 (cells and macros, without taps and fillers, R15). Its arcs
+count from the clock edge at ``clk`` and include the clock insertion delay
+of section 6.
+
+The clock-to-output arcs of the models hold delays without derates, while
+their setup and hold checks include the derates. The decode core must
+therefore derate the block's instance as it derates its own cells. With the
+instance's derates set to 1, the late clock-to-output of ``desc_ready`` in
+the SS model read 455.1 ps against 477.3 ps, 22 ps early, and the early one
+read 21 ps late (R15). The input checks did not move.
+
+With the instance derated, each model was within 0.7 ps of the netlist timed
+with its parasitics under the hand-off SDC, at both corners, in the setup,
+hold and clock-to-output of one bit of each interface (R15).
+
+2.3 Timing against Sign-off
+---------------------------
+
+The netlist view was timed with its own SPEF under the hand-off SDC in a
+session of the layout tool's timer, with the Liberty of one corner loaded.
+Its worst slack is compared with that of sign-off R12 in the following
+table (R15).
+
+.. table:: Worst slack of the views against sign-off, ps
+
+   ====== ====== ===== ============ ==========
+   Mode   Corner Check Sign-off R12 Views R15
+   ====== ====== ===== ============ ==========
+   func   SS     setup +14.7        +10.2
+   func   SS     hold  +27.1        +27.8
+   func   FF     setup +161.0       +161.6
+   func   FF     hold  +9.4         +10.0
+   shift  SS     setup +2,575.5     +2,572.4
+   shift  SS     hold  +27.1        +27.8
+   shift  FF     setup +2,766.5     +2,765.1
+   shift  FF     hold  +9.4         +10.0
+   ====== ====== ===== ============ ==========
+
+With the sign-off constraints and sign-off's extraction, the session read
+sign-off's slack within 0.8 ps. On the same parasitics, the hand-off SDC
+read the slack of the sign-off constraints within 0.9 ps. The rest of the
+difference is the extraction. The SPEF view comes from the layout tool's
+extractor, whose total capacitance is a median 14% above that of the open
+extractor that sign-off runs on the same layout and rules. On the views,
+setup reads up to 4.5 ps worse than sign-off at SS (3.1 ps in shift) and
+within 1.4 ps at FF. Hold reads 0.6 to 0.7 ps better than at sign-off, so
+the views are optimistic in hold by that much.
+
+Timed in OpenSTA in mode ``shift``, the registers behind a clock gate whose
+test enable is held high are left untimed, because the kit's clock-gate
+cells carry a condition on their enables in their clock arcs. Sign-off times
+shift with a copy of the kit's sequential Liberty without that condition,
+and a shift analysis in OpenSTA needs the same copy (R15).
+
+2.4 Names and Extraction
+------------------------
+
+The netlist, both SPEF files and the GDS name the same instances and nets.
+In R15 all 141,697 instances of the netlist (19 of them SRAMs) were found in
+the GDS by name and cell, the SPEF files named no instance or net outside
+the netlist, and every net with two or more connections had parasitics and
+shapes. The GDS carries the name of each instance and wire as a property,
+and it alone holds the taps and fillers (519,594 instances). ASAP7 has one
+set of extraction rules, so the SS and FF files are the same extraction,
+identical byte for byte, and the corners differ in their cell libraries
+alone.
 
 3 Pins
 ======
@@ -121,18 +207,13 @@ alternates between two layers, the pitch varies with their tracks.
 
 The block leaves a keep-out for the SoC's process and thermal monitor, a
 25 by 25 um square centered at 40% of the width and 55% of the height. The
-block widens it to whole sites and rows. It has a placement blockage and
-obstructions on M1 to M5, so it holds no cell of the block and no wire, via
-or rail on M1 to M5. The SoC may place the monitor there and wire it on M1
-to M5 inside the box.
+layout widens it to whole sites and rows and holds a placement blockage and
+routing blockages on M1 to M5 over the box, so it contains no cell of the
+block and no wire, via or rail on M1 to M5.
 
 The box and what the block has on each layer over it are given in the
 following table, generated by the same script from the final DEF. M6 to M9
-carry the block's signal wires and supply straps over the box, so the
-monitor must use no layer above M5 there. The block also obstructs M1 to M5
-everywhere around the box, so the monitor's connections have no free layer
-to leave it by. How they reach the SoC is not provided by the block and has
-not been checked.
+carry the block's signal wires and supply straps over the box.
 
 .. generated keep-out, begin
 
@@ -154,6 +235,22 @@ not been checked.
    ===== ======= =========================
 
 .. generated keep-out, end
+
+The abstract leaves M1 to M5 open over the box and nowhere else. Each of
+these layers has four obstructions, the rectangles around the box that
+together cover the rest of the die, so the opening is exactly the box
+above, 629.2 um2, which contains the specified square (R15). M6 to M9 are
+obstructed over the whole die, the box included. The SoC can place the
+monitor in the box and wire it on M1 to M5 inside the box, and it must use
+no layer above M5 there.
+
+The abstract gives the monitor no way out of the box, because every layer
+is obstructed around it and above it. How the monitor's signals and supply
+reach the SoC is not provided by the block and has not been checked. The
+hand-off check of the abstract confirms only that on each of M1 to M5 no
+obstruction or pin overlaps the specified square and the opening lies
+within 0.5 um of it. No monitor layout has been placed in the box or
+checked against the block's shapes at its edge.
 
 5 Supply
 ========
@@ -195,13 +292,11 @@ Cells and nets take a derate of 5%, and the SRAM macros 10% (section 9).
 Every port is registered, with no logic between the pin and its port
 register except the skid buffers' selects. The clock reaches the port
 registers after the insertion delay of section 1, and each within the port
-register skew of their mean arrival. Port budgets count from that mean
-arrival. An input may arrive at its pin up to its budget after the mean
-arrival and must hold until the arrival itself. An output is valid at its
-pin early enough that the decode core has its budget before the next
-arrival. The decode core therefore times the ports against its own clock at
-the block's ``clk`` pin plus the insertion delay, which the timing models
-hold in their arcs. The budgets are given in the following table.
+register skew of their mean arrival. Port budgets count from the mean clock
+arrival at the block's registers. An input may arrive at its pin up to its
+budget after the mean arrival and must hold until the arrival itself. An
+output is valid at its pin early enough that the decode core has its budget
+before the next arrival. The budgets are given in the following table.
 
 .. table:: Port budgets outside the block, ps
 
@@ -217,9 +312,49 @@ hold in their arcs. The budgets are given in the following table.
 
 The minimum delay of every port is 0 ps, so an input must hold until the
 mean arrival, and an output holds until it at least. The constraints drive
-every input with a BUFx2_ASAP7_75t_R and load every output with 4 fF. The
-hand-off constraints state each budget as a number with the reference that
-it counts from.
+every input with a BUFx2_ASAP7_75t_R and load every output with 4 fF.
+
+The hand-off SDC counts every port delay from the rising edge at the
+``clk`` port instead. It moves each budget by the mean clock arrival at the
+29,951 registers, early and late, which the views step measures on the
+final layout. An input's -max delay is its budget plus the late arrival,
+and its -min delay is the early arrival. An output's -max delay is its
+budget less the early arrival, and its -min delay is the negative of the
+late arrival. The arrivals are given in the following table.
+
+.. table:: Mean clock arrival at the registers (R15), ps
+
+   ====== ======= =======
+   Corner Early   Late
+   ====== ======= =======
+   SS     289.1   339.3
+   FF     178.5   207.9
+   ====== ======= =======
+
+With these figures, an input of the descriptor port has a delay of
+579.3 ps -max and 289.1 ps -min at SS. The output delays lose the
+common-path credit that the sign-off constraints give between an output's
+register and the register that they count from, so output slack on the
+views reads lower than at sign-off (12.9 ps on the ``pred_data[0]`` path at
+SS, R15).
+
+The decode core times the ports against its own clock at the block's
+``clk`` pin, with the timing models or with the netlist and its parasitics
+under the hand-off SDC. The models hold the insertion delay from the
+``clk`` pin to the registers in their arcs, and give it for a rising edge
+as their minimum and maximum clock tree paths. These are given in the
+following table for two transitions at the pin.
+
+.. table:: Clock insertion delay in the timing models (R15), ps
+
+   ====== ================ ======== ========
+   Corner Clock transition Earliest Latest
+   ====== ================ ======== ========
+   SS     0                273.6    327.2
+   SS     20               279.5    333.0
+   FF     0                171.6    203.1
+   FF     20               175.9    207.4
+   ====== ================ ======== ========
 
 7 Reset
 =======
@@ -330,8 +465,11 @@ rest on it and are estimates.
 
 No port's arc in the timing models passes through a macro, because every port
 is registered. The GDS holds the 19 macros as instances of two empty cells
-named after them (``fakeram_256x128`` and ``fakeram_256x64``), which the SoC's
-layout must fill with the macros' own layout. The layout checks of sign-off
-took the macros as their LEF pins. The kit's behavioral model of the macros
-ORs each write into the old word, so every simulation of the block binds the
-project's own models (``tests/models``), which write plainly.
+named after them, ``fakeram_256x128`` (15 instances) and ``fakeram_256x64``
+(4 instances), with no shapes and no outline, because the kit has no layout
+for them (R15). The SoC's GDS merge must supply their layout or treat them as
+black boxes, and their pins and obstructions are given only in the kit's LEF.
+The layout checks of sign-off took the macros as their LEF pins. The kit's
+behavioral model of the macros ORs each write into the old word, so every
+simulation of the block binds the project's own models (``tests/models``),
+which write plainly.
