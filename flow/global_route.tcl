@@ -27,6 +27,36 @@ global_route \
     -congestion_report_file $build/reports/5_1_congestion.rpt \
     -verbose
 
+# ---------------------------------------------------------------- overflow map
+# Every gcell edge over its capacity after the first route, by layer, for the
+# congestion picture. The stored usage counts blockages and the adjustments.
+set block [ord::get_db_block]
+set gcells [$block getGCellGrid]
+set edges_x [concat [$gcells getGridX] [[$block getDieArea] xMax]]
+set edges_y [concat [$gcells getGridY] [[$block getDieArea] yMax]]
+set lowest [[[ord::get_db_tech] findLayer $signal_low] getRoutingLevel]
+set highest [[[ord::get_db_tech] findLayer $signal_high] getRoutingLevel]
+set map [open $build/reports/5_1_overflow.tsv w]
+puts $map "layer\tleft_um\tbottom_um\tright_um\ttop_um\tcapacity\tusage"
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+        continue
+    }
+    for {set x 0} {$x < [llength $edges_x] - 1} {incr x} {
+        for {set y 0} {$y < [llength $edges_y] - 1} {incr y} {
+            set capacity [$gcells getCapacity $layer $x $y]
+            set usage [$gcells getUsage $layer $x $y]
+            if {$usage > $capacity} {
+                puts $map [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%d\t%d" [$layer getName] \
+                    [expr {[lindex $edges_x $x] / 1000.0}] [expr {[lindex $edges_y $y] / 1000.0}] \
+                    [expr {[lindex $edges_x $x+1] / 1000.0}] [expr {[lindex $edges_y $y+1] / 1000.0}] \
+                    [expr {int($capacity)}] [expr {int($usage)}]]
+            }
+        }
+    }
+}
+close $map
+
 # ---------------------------------------------------------------- repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
