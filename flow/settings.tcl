@@ -59,6 +59,11 @@ set grid_mesh_pitch      {7.2 16.0}
 # ---------------------------------------------------------------- slices
 set slice_band_height    19.0
 set slice_units          {u_interp u_intra u_blend}
+# The keep-out's band splits where the interpolation columns begin, since no
+# register of a lane's intra unit feeds its interpolation unit. The keep-out's
+# own blockage holds cells off it, so its margin is narrower than a macro's.
+set slice_keepout_split  u_interp
+set slice_keepout_margin 1.0
 
 # ---------------------------------------------------------------- routing
 set route_signal_layers  {M2 M7}

@@ -178,8 +178,9 @@ proc free_site {y x width} {
 }
 
 # ---------------------------------------------------------------- bands
-# Lanes are bands stacked from the north, centred on the core. A band that
-# meets the keep-out leaves its width free, with a margin.
+# Lanes are bands stacked from the north, centred on the core. The band that
+# meets the keep-out is made tall enough to hold it whole with its margin, so
+# that no other band is cut by it, and it leaves the keep-out's width free.
 set core [$block getCoreArea]
 set logic_left [$core xMin]
 set logic_right [$core xMax]
@@ -207,49 +208,75 @@ set keepout [lindex [lmap blockage [$block getBlockages] {
     $blockage getBBox
 }] 0]
 
+# rows of each band, from the north
+set heights [lrepeat $band_count $band_rows]
+set keepout_band -1
+if {$keepout ne ""} {
+    set keepout_margin [microns $slice_keepout_margin]
+    set keepout_low [expr {int(floor(([$keepout yMin] - $keepout_margin - [$core yMin]) / double($row_height)))}]
+    set keepout_high [expr {int(ceil(([$keepout yMax] + $keepout_margin - [$core yMin]) / double($row_height)))}]
+    set keepout_band [expr {($top_row - ($keepout_low + $keepout_high) / 2) / $band_rows}]
+    set keepout_band [expr {min(max($keepout_band, 0), $band_count - 1)}]
+    set tall [expr {max($band_rows, $keepout_high - $keepout_low)}]
+    lset heights $keepout_band $tall
+    set top_row [expr {$keepout_low - ($tall - ($keepout_high - $keepout_low)) / 2 + $tall + $keepout_band * $band_rows}]
+}
+set bottom_row [expr {$top_row - [tcl::mathop::+ {*}$heights]}]
+if {$bottom_row < 0 || $top_row > [llength $row_ys]} {
+    error "slices: the bands, rows $bottom_row to $top_row, do not fit the core"
+}
+
 set sites {}
 set placed 0
 set missed {}
 foreach lane $lanes {
     set band_index [lsearch $lanes $lane]
-    set band_bottom [expr {[$core yMin] + ($top_row - ($band_index + 1) * $band_rows) * $row_height}]
-    set band_top [expr {$band_bottom + $band_rows * $row_height}]
+    set rows_here [lindex $heights $band_index]
+    set band_top [expr {[$core yMin] + ($top_row - [tcl::mathop::+ 0 {*}[lrange $heights 0 $band_index-1]]) * $row_height}]
+    set band_bottom [expr {$band_top - $rows_here * $row_height}]
 
     # free stretches of the band, east to west
-    if {$keepout ne "" && $band_bottom < [$keepout yMax] + $margin && $band_top > [$keepout yMin] - $margin} {
-        set spans [list [list [expr {[$keepout xMax] + $margin}] $logic_right] \
-                        [list $logic_left [expr {[$keepout xMin] - $margin}]]]
+    if {$band_index == $keepout_band} {
+        set spans [list [list [expr {[$keepout xMax] + $keepout_margin}] $logic_right] \
+                        [list $logic_left [expr {[$keepout xMin] - $keepout_margin}]]]
     } else {
         set spans [list [list $logic_left $logic_right]]
     }
 
-    # sub-columns of each stage register
+    # sub-columns of each stage register; the west span starts at the split
     set slots {}
+    set split -1
     set own [lane_registers $lane]
     foreach key $columns {
         if {![dict exists $own $key]} {
             continue
         }
+        if {$split < 0 && [lindex $key 0] eq $slice_keepout_split} {
+            set split [llength $slots]
+        }
         set bits [lsort -index 0 [dict get $own $key]]
-        for {set start 0} {$start < [llength $bits]} {incr start $band_rows} {
-            lappend slots [lrange $bits $start [expr {$start + $band_rows - 1}]]
+        for {set start 0} {$start < [llength $bits]} {incr start $rows_here} {
+            lappend slots [lrange $bits $start [expr {$start + $rows_here - 1}]]
         }
     }
-    set width [tcl::mathop::+ {*}[lmap span $spans { expr {[lindex $span 1] - [lindex $span 0]} }]]
-    set pitch [expr {$width / double([llength $slots])}]
+    if {[llength $spans] == 1} {
+        set split [llength $slots]
+        set counts [list $split]
+    } elseif {$split <= 0} {
+        error "slices: lane $lane has no $slice_keepout_split column to split at, or no column east of it"
+    } else {
+        set counts [list $split [expr {[llength $slots] - $split}]]
+    }
+    set pitches [lmap span $spans count $counts {
+        expr {([lindex $span 1] - [lindex $span 0]) / double(max($count, 1))}
+    }]
 
     set index 0
     foreach slot $slots {
-        # place the slot's column, counting east to west across the spans
-        set offset [expr {($index + 0.5) * $pitch}]
-        foreach span $spans {
-            set length [expr {[lindex $span 1] - [lindex $span 0]}]
-            if {$offset <= $length} {
-                set x [expr {int([lindex $span 1] - $offset)}]
-                break
-            }
-            set offset [expr {$offset - $length}]
-        }
+        # the slot's column, counted east to west within its span
+        set part [expr {$index < $split ? 0 : 1}]
+        set offset [expr {($index - $part * $split + 0.5) * [lindex $pitches $part]}]
+        set x [expr {int([lindex $spans $part 1] - $offset)}]
         set row $band_bottom
         foreach bit $slot {
             set inst [lindex $bit 1]
@@ -270,8 +297,9 @@ foreach lane $lanes {
         }
         incr index
     }
-    puts [format "slices: lane %d band %.2f to %.2f um, %d columns at %.2f um" $lane \
-        [expr {$band_bottom / $dbu}] [expr {$band_top / $dbu}] [llength $slots] [expr {$pitch / $dbu}]]
+    puts [format "slices: lane %d band %.2f to %.2f um, %d columns at %s um" $lane \
+        [expr {$band_bottom / $dbu}] [expr {$band_top / $dbu}] [llength $slots] \
+        [join [lmap pitch $pitches { format %.2f [expr {$pitch / $dbu}] }] " and "]]
 }
 
 # ---------------------------------------------------------------- port registers
