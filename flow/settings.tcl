@@ -25,7 +25,10 @@ set floorplan_frozen_sites   6064
 
 # ---------------------------------------------------------------- macros
 set macro_edge_channel   10.0
-set macro_pin_channel    12.0
+# A pin channel holds the M4 pins of both columns that face it and the
+# window's word registers, and its routes climb to M6 at its edges to cross
+# the macro columns. At 12 um those edges kept most of the overflow left.
+set macro_pin_channel    13.0
 set macro_halo           2.0
 set macro_orientations   {R0 MY}
 
