@@ -71,7 +71,7 @@ export SYNTH_LEFS=$(KIT_LEFS)
 export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
 .PHONY: synth floorplan macros pins taps grid slices place cts grt route eco finish views early \
-        check-floorplan check-layout check-clocks picture picture-final
+        check-floorplan check-layout check-clocks picture picture-final picture-floorplan picture-congestion
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -225,6 +225,24 @@ picture-final: $(BUILD)/6_final.png
 
 $(BUILD)/6_final.png: $(FINAL_DEF) $(call src,flow/picture.tcl)
 	FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
+
+# ---------------------------------------------------------------- pictures for the documents
+# The README's floorplan: lane slices by lane, port registers, macros and the
+# keep-out, without supply straps or routing.
+FLOORPLAN_PICTURE ?= runs/layout.png
+
+picture-floorplan: $(FINAL_DEF)
+	$(PYTHON) scripts/layout_picture.py floorplan --def $(FINAL_DEF) --slices $(BUILD)/slices.tsv \
+	    --settings $(FLOW_SETTINGS) $(addprefix --lef ,$(KIT_LEFS)) --out $(FLOORPLAN_PICTURE)
+
+# Gcell edges over capacity after the first global route, one panel for each
+# LABEL=overflow table,placed DEF in CONGESTION_MAPS.
+CONGESTION_PICTURE ?= $(BUILD)/congestion.png
+CONGESTION_MAPS    ?= $(DESIGN)=$(BUILD)/reports/5_1_overflow.tsv,$(PLACED_DEF)
+
+picture-congestion: $(BUILD)/5_1_grt.odb
+	$(PYTHON) scripts/layout_picture.py congestion $(addprefix --map ,$(CONGESTION_MAPS)) \
+	    --settings $(FLOW_SETTINGS) $(addprefix --lef ,$(KIT_LEFS)) --out $(CONGESTION_PICTURE)
 
 # ---------------------------------------------------------------- stamp rule
 $(STAMPS)/%.sha: FORCE
