@@ -25,7 +25,10 @@ set floorplan_frozen_sites   6064
 
 # ---------------------------------------------------------------- macros
 set macro_edge_channel   10.0
-set macro_pin_channel    12.0
+# A pin channel holds the M4 pins of both columns that face it and the
+# window's word registers, and its routes climb to M6 at its edges to cross
+# the macro columns. At 12 um those edges kept most of the overflow left.
+set macro_pin_channel    13.0
 set macro_halo           2.0
 set macro_orientations   {R0 MY}
 
@@ -59,6 +62,11 @@ set grid_mesh_pitch      {7.2 16.0}
 # ---------------------------------------------------------------- slices
 set slice_band_height    19.0
 set slice_units          {u_interp u_intra u_blend}
+# The keep-out's band splits where the interpolation columns begin, since no
+# register of a lane's intra unit feeds its interpolation unit. The keep-out's
+# own blockage holds cells off it, so its margin is narrower than a macro's.
+set slice_keepout_split  u_interp
+set slice_keepout_margin 1.0
 
 # ---------------------------------------------------------------- routing
 set route_signal_layers  {M2 M7}
