@@ -48,7 +48,7 @@ handoff: views check-views
 # The build folder is emptied, not removed, so that a link stays a link.
 signoff:
 	$(MAKE) clean
-	$(MAKE) views check-floorplan check-layout check-clocks route-check xcheck scan equiv
+	$(MAKE) views check-views check-floorplan check-layout check-clocks route-check xcheck scan equiv
 	$(MAKE) signoff-run
 
 signoff-run:
