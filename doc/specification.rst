@@ -225,7 +225,9 @@ channel of about 10 um along its die edge for the port registers.
 The logic region between the blocks is about 100 um wide and holds the
 keep-out (25 by 25 um, centered at 40% of the width and 55% of the height)
 near its center. The lanes are horizontal bands stacked north to south, each
-about 19 um high, and the bands nearest the keep-out part around it. A band's
+about 19 um high. The band that meets the keep-out is made tall enough to
+hold it whole and parts around it, where its interpolation columns begin, so
+that no other band is cut by it. A band's
 interpolation input and its intra and blend stages lie at the east end beside
 the window block and the output, and its vertical filter and buffer writes
 lie at the west end. The aligner, the SAD engine and the intra reference
