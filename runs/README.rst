@@ -33,6 +33,7 @@ area (cells and macros).
    R11   509cf7e  placement         +27.2    0          +10.5  n/a      n/a   45,272
    R11   509cf7e  slack sign-off    +9.4     0          +9.2   179      0     47,109
    R12   c758dc2  full sign-off     +14.7    0          +9.4   299      0     47,380
+   R14   93c3d13  ECO after routing +10.0    0          +10.2  8        0     47,347
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -60,3 +61,4 @@ The records below give the cause and the fix of each run.
 - ``r10_freeze_signoff.rst``: the full sign-off run of the frozen layout.
 - ``r11_setup_repair_mode.rst``: setup repair under the functional constraints.
 - ``r12_signoff.rst``: the full sign-off run that passes, with the new grid and port registers.
+- ``r14_overflow.rst``: overflow of the first global route, the grid's walls and the keep-out's band.
