@@ -230,7 +230,7 @@ The inter-prediction buffer's six macros form a west block of three columns
 of two. The window's nine macros, the neighbor lines and the weight masks
 form an east block of five and a half columns. Macros are R0 or MY only,
 because their M4 pins must leave sideways, and stand back to back four sites
-apart or facing a shared pin channel of 12 um. Each block keeps a channel of
+apart or facing a shared pin channel of 13 um. Each block keeps a channel of
 10 um along its die edge for the port registers, and every macro has a halo
 of 2 um. Macro origins lie on steps of 2.16 um, which puts every M4 pin on a
 track, and the columns are centered on the core's height.
@@ -257,9 +257,10 @@ band's lowest row, and a register wider than 70 bits takes further columns.
 Columns run from east to west: the blend stages from the last to the first,
 then the intra stages the same way, then the interpolation stages from the
 horizontal filter's input to the buffer writes. The pitch is the band's free
-width divided by its column count. The bands that meet the keep-out (lanes
-2 to 4) leave it free with a margin of 4 um (the macro halo plus 2 um), so
-their columns stand on both sides of it at a closer pitch.
+width divided by its column count. The band that meets the keep-out (lane 3)
+is made tall enough to hold it whole with a margin of 1 um, and splits
+between its intra and interpolation columns, so that no other band is cut
+by it and each side keeps a pitch of its own.
 
 The skid registers of every data bit of the four data ports are placed by
 the same script on the free sites nearest their pin, and held in the same
