@@ -181,23 +181,23 @@ alternates between two layers, the pitch varies with their tracks.
    =========== ===== ====== ==== ================== ==============
    Port        Edge  Layer  Pins Position (um)      Pitch (um)
    =========== ===== ====== ==== ================== ==============
-   clk         south M7        1 133.456
-   rst_n       south M5        1 132.684
+   clk         south M7        1 132.944
+   rst_n       south M5        1 132.204
    desc_valid  west  M6        1 127.568
    desc_ready  west  M6        1 128.080
    desc_data   west  M6       64 128.592 to 160.848 0.512
-   refw_valid  north M5        1 168.684
-   refw_ready  north M7        1 169.040
-   refw_data   north M5, M7  128 169.452 to 218.192 0.356 to 0.412
+   refw_valid  north M5        1 166.668
+   refw_ready  north M7        1 167.056
+   refw_data   north M5, M7  128 167.436 to 216.208 0.380 to 0.388
    recon_valid east  M6        1 115.216
    recon_ready east  M6        1 115.728
    recon_data  east  M6       80 116.240 to 156.688 0.512
    pred_valid  east  M6        1 49.296
    pred_ready  east  M6        1 49.808
    pred_data   east  M6       80 50.320 to 90.768   0.512
-   scan_en     south M5        1 134.220
-   scan_in     south M5, M7   16 120.396 to 131.920 0.764 to 0.772
-   scan_out    south M5, M7   16 134.992 to 146.508 0.764 to 0.772
+   scan_en     south M5        1 133.740
+   scan_in     south M5, M7   16 119.916 to 131.408 0.740 to 0.796
+   scan_out    south M5, M7   16 134.480 to 146.028 0.740 to 0.796
    =========== ===== ====== ==== ================== ==============
 
 .. generated pins, end
@@ -228,8 +228,8 @@ carry the block's signal wires and supply straps over the box.
    M3    yes                             0
    M4    yes                             0
    M5    yes                             0
-   M6    no                            374
-   M7    no                            322
+   M6    no                            276
+   M7    no                            281
    M8    no                              2
    M9    no                              2
    ===== ======= =========================

@@ -281,80 +281,77 @@ lanes whose columns of a stage stand alike share a line.
    ==== =============== ================ ======= =========
    Lane Lowest row (um) Highest row (um) Columns Registers
    ==== =============== ================ ======= =========
-   0             159.57           178.20      38     1,359
-   1             140.67           159.30      38     1,359
-   2             121.77           140.40      38     1,359
-   3             102.87           121.50      38     1,359
-   4              83.97           102.60      38     1,359
-   5              65.07            83.70      38     1,359
-   6              46.17            64.80      38     1,359
-   7              27.27            45.90      38     1,359
+   0             164.70           183.33      38     1,359
+   1             145.80           164.43      38     1,359
+   2             126.90           145.53      38     1,359
+   3              99.63           126.63      35     1,359
+   4              80.73            99.36      38     1,359
+   5              61.83            80.46      38     1,359
+   6              42.93            61.56      38     1,359
+   7              24.03            42.66      38     1,359
    ==== =============== ================ ======= =========
 
 .. table:: Slice columns
 
-   ======== ============= ============ ==== ======= ================ =======================
-   Unit     Stage         Lanes        Bits Columns x (um)           y above lowest row (um)
-   ======== ============= ============ ==== ======= ================ =======================
-   u_blend  res_q         0, 1, 5 to 7   12       1 187.27           0.00 to 2.97
-   u_blend  part_q        0, 1, 5 to 7   27       1 184.36           0.00 to 7.02
-   u_blend  diff_q        0, 1, 5 to 7   42       1 181.39           0.00 to 11.07
-   u_blend  in_q          0, 1, 5 to 7   21       1 178.42           0.00 to 5.40
-   u_blend  intra_q       0, 1, 5 to 7   10       1 175.50           0.00 to 2.43
-   u_intra  planar_pred_q 0, 1, 5 to 7    1       1 172.53           0.00 to 0.00
-   u_intra  pred_carry_q  0, 1, 5 to 7    1       1 169.61           0.00 to 0.00
-   u_intra  pred_q        0, 1, 5 to 7   26       1 166.64           0.00 to 6.75
-   u_intra  planar_prod_q 0, 1, 5 to 7    1       1 163.73           0.00 to 0.00
-   u_intra  prod_q        0, 1, 5 to 7  121       2 157.84 to 160.76 0.00 to 18.63
-   u_intra  constant_q    0, 1, 5 to 7   15       1 154.87           0.00 to 3.78
-   u_intra  planar_tap_q  0, 1, 5 to 7    1       1 151.90           0.00 to 0.00
-   u_intra  tap_q         0, 1, 5 to 7   40       1 148.99           0.00 to 10.53
-   u_intra  weight_q      0, 1, 5 to 7   28       1 146.02           0.00 to 7.29
-   u_interp hcoef_q       0, 1, 5 to 7   38       1 143.10           0.00 to 9.99
-   u_interp hfirst_q      0, 1, 5 to 7  252       4 131.33 to 140.13 0.00 to 18.63
-   u_interp hsecond_q     0, 1, 5 to 7  126       2 125.39 to 128.36 0.00 to 18.63
-   u_interp hthird_q      0, 1, 5 to 7   36       1 122.47           0.00 to 9.45
-   u_interp hhigh_q       0, 1, 5 to 7   18       1 119.50           0.00 to 4.59
-   u_interp hlow_q        0, 1, 5 to 7    8       1 116.59           0.00 to 1.89
-   u_interp hist_q        0, 1, 5 to 7  128       2 110.70 to 113.62 0.00 to 18.63
-   u_interp vfirst_q      0, 1, 5 to 7  220       4 98.87 to 107.73  0.00 to 18.63
-   u_interp vsecond_q     0, 1, 5 to 7   88       2 92.99 to 95.96   0.00 to 18.63
-   u_interp vthird_q      0, 1, 5 to 7   44       1 90.07            0.00 to 11.61
-   u_interp vcarry_q      0, 1, 5 to 7   22       1 87.10            0.00 to 5.67
-   u_interp vhalf_q       0, 1, 5 to 7   11       1 84.19            0.00 to 2.70
-   u_interp vlow_q        0, 1, 5 to 7    6       1 81.22            0.00 to 1.35
-   u_interp pred_q        0, 1, 5 to 7   16       1 78.25            0.00 to 4.05
-   u_blend  res_q         2 to 4         12       1 187.70           0.00 to 2.97
-   u_blend  part_q        2 to 4         27       1 185.65           0.00 to 7.02
-   u_blend  diff_q        2 to 4         42       1 183.55           0.00 to 11.07
-   u_blend  in_q          2 to 4         21       1 181.49           0.00 to 5.40
-   u_blend  intra_q       2 to 4         10       1 179.39           0.00 to 2.43
-   u_intra  planar_pred_q 2 to 4          1       1 177.34           0.00 to 0.00
-   u_intra  pred_carry_q  2 to 4          1       1 175.28           0.00 to 0.00
-   u_intra  pred_q        2, 3           26       1 173.02 to 173.18 0.00 to 6.75
-   u_intra  planar_prod_q 2 to 4          1       1 171.13           0.00 to 0.00
-   u_intra  prod_q        2 to 4        121       2 166.97 to 169.02 0.00 to 18.63
-   u_intra  constant_q    2, 3           15       1 164.86           0.00 to 3.78
-   u_intra  planar_tap_q  2 to 4          1       1 162.81           0.00 to 0.00
-   u_intra  tap_q         2 to 4         40       1 160.70           0.00 to 10.53
-   u_intra  weight_q      2 to 4         28       1 158.65           0.00 to 7.29
-   u_interp hcoef_q       2 to 4         38       1 156.55           0.00 to 9.99
-   u_interp hfirst_q      2 to 4        252       4 148.28 to 154.49 0.00 to 18.63
-   u_interp hsecond_q     2 to 4        126       2 111.08 to 113.13 0.00 to 18.63
-   u_interp hthird_q      2 to 4         36       1 108.97           0.00 to 9.45
-   u_interp hhigh_q       2 to 4         18       1 106.92           0.00 to 4.59
-   u_interp hlow_q        2 to 4          8       1 104.11 to 104.81 0.00 to 1.89
-   u_interp hist_q        2 to 4        128       2 100.66 to 102.76 0.00 to 18.63
-   u_interp vfirst_q      2 to 4        220       4 92.39 to 98.60   0.00 to 18.63
-   u_interp vsecond_q     2 to 4         88       2 88.24 to 90.29   0.00 to 18.63
-   u_interp vthird_q      2 to 4         44       1 86.13            0.00 to 11.61
-   u_interp vcarry_q      2 to 4         22       1 84.08            0.00 to 5.67
-   u_interp vhalf_q       2 to 4         11       1 81.97            0.00 to 2.70
-   u_interp vlow_q        2 to 4          6       1 79.92            0.00 to 1.35
-   u_interp pred_q        2 to 4         16       1 77.81            0.00 to 4.05
-   u_intra  pred_q        4              26       1 173.18           0.00 to 6.75
-   u_intra  constant_q    4              15       1 164.86 to 165.51 0.00 to 3.78
-   ======== ============= ============ ==== ======= ================ =======================
+   ======== ============= ============== ==== ======= ================ =======================
+   Unit     Stage         Lanes          Bits Columns x (um)           y above lowest row (um)
+   ======== ============= ============== ==== ======= ================ =======================
+   u_blend  res_q         0 to 7           12       1 185.33           0.00 to 2.97
+   u_blend  part_q        0 to 2, 4 to 7   27       1 182.47           0.00 to 7.02
+   u_blend  diff_q        0 to 2, 4 to 7   42       1 179.60           0.00 to 11.07
+   u_blend  in_q          0 to 2, 4 to 7   21       1 176.74           0.00 to 5.40
+   u_blend  intra_q       0 to 2, 4 to 7   10       1 173.88           0.00 to 2.43
+   u_intra  planar_pred_q 0 to 2, 4 to 7    1       1 170.96           0.00 to 0.00
+   u_intra  pred_carry_q  0 to 2, 4 to 7    1       1 168.10           0.00 to 0.00
+   u_intra  pred_q        0 to 2, 4 to 7   26       1 165.08 to 165.24 0.00 to 6.75
+   u_intra  planar_prod_q 0 to 2, 4 to 7    1       1 162.38           0.00 to 0.00
+   u_intra  prod_q        0 to 2, 4 to 7  121       2 156.65 to 159.52 0.00 to 18.63
+   u_intra  constant_q    0 to 2, 4 to 7   15       1 153.79           0.00 to 3.78
+   u_intra  planar_tap_q  0 to 2, 4 to 7    1       1 150.93           0.00 to 0.00
+   u_intra  tap_q         0 to 2, 4 to 7   40       1 148.07           0.00 to 10.53
+   u_intra  weight_q      0 to 2, 4 to 7   28       1 145.21           0.00 to 7.29
+   u_interp hcoef_q       0 to 2, 4 to 7   38       1 142.34           0.00 to 9.99
+   u_interp hfirst_q      0 to 2, 4 to 7  252       4 130.84 to 139.48 0.00 to 18.63
+   u_interp hsecond_q     0 to 2, 4 to 7  126       2 125.12 to 127.98 0.00 to 18.63
+   u_interp hthird_q      0 to 2, 4 to 7   36       1 122.26           0.00 to 9.45
+   u_interp hhigh_q       0 to 2, 4 to 7   18       1 119.39           0.00 to 4.59
+   u_interp hlow_q        0 to 2, 4 to 7    8       1 116.53           0.00 to 1.89
+   u_interp hist_q        0 to 2, 4 to 7  128       2 110.81 to 113.67 0.00 to 18.63
+   u_interp vfirst_q      0 to 2, 4 to 7  220       4 99.31 to 107.95  0.00 to 18.63
+   u_interp vsecond_q     0 to 2, 4 to 7   88       2 93.58 to 96.44   0.00 to 18.63
+   u_interp vthird_q      0 to 2, 4 to 7   44       1 90.72            0.00 to 11.61
+   u_interp vcarry_q      0 to 2, 4 to 7   22       1 87.86            0.00 to 5.67
+   u_interp vhalf_q       0 to 2, 4 to 7   11       1 85.00            0.00 to 2.70
+   u_interp vlow_q        0 to 2, 4 to 7    6       1 82.13            0.00 to 1.35
+   u_interp pred_q        0 to 2, 4 to 7   16       1 79.27            0.00 to 4.05
+   u_blend  part_q        3                27       1 182.57           0.00 to 7.02
+   u_blend  diff_q        3                42       1 179.77           0.00 to 11.07
+   u_blend  in_q          3                21       1 176.96           0.00 to 5.40
+   u_blend  intra_q       3                10       1 174.15 to 174.47 0.00 to 2.43
+   u_intra  planar_pred_q 3                 1       1 171.34           0.00 to 0.00
+   u_intra  pred_carry_q  3                 1       1 168.53           0.00 to 0.00
+   u_intra  pred_q        3                26       1 165.08 to 166.37 0.00 to 6.75
+   u_intra  planar_prod_q 3                 1       1 162.92           0.00 to 0.00
+   u_intra  prod_q        3               121       2 157.36 to 160.11 0.00 to 27.00
+   u_intra  constant_q    3                15       1 154.55           0.00 to 3.78
+   u_intra  planar_tap_q  3                 1       1 151.74           0.00 to 0.00
+   u_intra  tap_q         3                40       1 148.93           0.00 to 10.53
+   u_intra  weight_q      3                28       1 146.12           0.00 to 7.29
+   u_interp hcoef_q       3                38       1 116.69           0.00 to 9.99
+   u_interp hfirst_q      3               252       3 110.70 to 114.70 0.00 to 27.00
+   u_interp hsecond_q     3               126       2 106.70 to 108.70 0.00 to 27.00
+   u_interp hthird_q      3                36       1 104.71           0.00 to 9.45
+   u_interp hhigh_q       3                18       1 102.71           0.00 to 4.59
+   u_interp hlow_q        3                 8       1 100.71           0.00 to 1.89
+   u_interp hist_q        3               128       2 96.77 to 98.77   0.00 to 27.00
+   u_interp vfirst_q      3               220       3 90.77 to 94.77   0.00 to 27.00
+   u_interp vsecond_q     3                88       1 88.78            0.00 to 23.49
+   u_interp vthird_q      3                44       1 86.78            0.00 to 11.61
+   u_interp vcarry_q      3                22       1 84.78            0.00 to 5.67
+   u_interp vhalf_q       3                11       1 82.78            0.00 to 2.70
+   u_interp vlow_q        3                 6       1 80.84            0.00 to 1.35
+   u_interp pred_q        3                16       1 78.84            0.00 to 4.05
+   ======== ============= ============== ==== ======= ================ =======================
 
 .. table:: Port registers
 
@@ -362,9 +359,9 @@ lanes whose columns of a stage stand alike share a line.
    Port       Registers x (um)           y (um)
    ========== ========= ================ ================
    desc_data         92 1.19 to 2.54     128.52 to 151.74
-   refw_data        244 168.10 to 217.73 202.23 to 204.66
+   refw_data        244 166.10 to 216.00 202.23 to 204.66
    recon_data       160 325.73 to 327.08 116.37 to 156.60
-   pred_data        160 325.73 to 327.08 50.22 to 90.72
+   pred_data        160 325.67 to 327.08 50.22 to 90.72
    ========== ========= ================ ================
 
 .. generated slice columns, end
@@ -543,20 +540,20 @@ whose inputs and outputs both belong to more than one unit.
    ======================= ================================== ======= ======= =========
    Unit                    Instances                          Planned   Cells Registers
    ======================= ================================== ======= ======= =========
-   Descriptor intake       u_intake, u_desc_skid                1,500     692       201
-   Unit control            u_control                            3,000     703       226
-   Reference windows       u_refwin, u_refw_skid                7,000   5,694     1,253
-   Template SAD engine     u_sad                               12,000  22,608     6,933
-   Interpolation lanes     u_interp                            28,000  27,705     8,893
-   Inter-prediction buffer u_interbuf                          macros   1,322       276
-   Intra lanes             u_intra                             18,000  45,077     9,601
-   Weight generation       u_weight                             2,500   3,333       821
-   Blend lanes             u_blend                              3,200   4,099     1,154
-   Neighbor lines, output  u_neighbor, u_recon_skid, u_output   2,800   2,231       577
+   Descriptor intake       u_intake, u_desc_skid                1,500     698       201
+   Unit control            u_control                            3,000     713       226
+   Reference windows       u_refwin, u_refw_skid                7,000   5,660     1,253
+   Template SAD engine     u_sad                               12,000  21,594     6,933
+   Interpolation lanes     u_interp                            28,000  27,703     8,893
+   Inter-prediction buffer u_interbuf                          macros   1,341       276
+   Intra lanes             u_intra                             18,000  45,030     9,601
+   Weight generation       u_weight                             2,500   3,367       821
+   Blend lanes             u_blend                              3,200   4,139     1,154
+   Neighbor lines, output  u_neighbor, u_recon_skid, u_output   2,800   2,332       577
    Reset tree              u_reset                               none      17        16
    Port ties                                                               16         0
-   Logic of several units                                                  14         0
-   Total                                                       78,000 113,511    29,951
+   Logic of several units                                                  13         0
+   Total                                                       78,000 112,623    29,951
    ======================= ================================== ======= ======= =========
 
 .. generated unit size, end
