@@ -79,3 +79,31 @@ figure is an estimate.
    C5   choosing lanes by cell count selects 5 to 7, which take  serious  as R11                                         as R11                                closed
         two passes per strip row
    ==== ======================================================== ======== ============================================== ===================================== ======
+
+2 Closure Findings
+==================
+
+After the first full sign-off pass (R12) the configuration, the project's
+own checks and the layout were read again for closure. The findings, their
+fix and the run that records each are listed in the following table, with
+the state at the commit that the README names.
+
+.. table:: Closure findings
+
+   ==== ======================================================== ============================================== ===================================== ======
+   ID   Finding                                                  Fix                                            Covered by                            Status
+   ==== ======================================================== ============================================== ===================================== ======
+   K1   the search and intra units were listed as retimed,       one-bit two-dimensional register arrays        R16, register comparison of the full  closed
+        although synthesis moves no register                     packed, table removed                          block with no point undecided
+   K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
+                                                                 neighbor-line assertion that catches it        run
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17 (27 tracks over on the final  open
+                                                                 the pin channels, a tall band for the keep-out layout, not 0)
+   K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, bench figure of each sign-off    open
+                                                                 first pass shortened                           run
+   K5   five surviving mutants rested on reasoning alone         one RTL assertion for each survivor's claim,   R13, every bench run                  closed
+                                                                 checked in every run
+   K6   the README picture did not show the floorplan            floorplan drawn from the final layout, straps  R14, ``make picture-floorplan``       closed
+                                                                 and routing hidden, lanes coloured
+   K7   the sign-off build removed a linked build folder         the folder is emptied instead                  ``make clean`` on a linked folder     closed
+   ==== ======================================================== ============================================== ===================================== ======
