@@ -91,20 +91,22 @@ analysis in that mode, so it has no arcs in the models. Scan shift is timed
 at the SoC on the netlist with its parasitics under the hand-off SDC of mode
 ``shift``, or against the shift budgets of section 6. Each model holds the
 multi-bit ports as buses and ``clk`` as its clock pin, with an area of
-46,614.3 um2 (cells and macros, without taps and fillers, R15). Its arcs
-count from the clock edge at ``clk`` and include the clock insertion delay
-of section 6.
+46,575.9 um2 (cells and macros, without taps and fillers, in the views of
+commit 8f7387e). Its arcs count from the clock edge at ``clk`` and include
+the clock insertion delay of section 6.
 
 The clock-to-output arcs of the models hold delays without derates, while
 their setup and hold checks include the derates. The decode core must
 therefore derate the block's instance as it derates its own cells. With the
 instance's derates set to 1, the late clock-to-output of ``desc_ready`` in
 the SS model read 455.1 ps against 477.3 ps, 22 ps early, and the early one
-read 21 ps late (R15). The input checks did not move.
+read 21 ps late (R15, on the layout of commit c758dc2). The input checks did
+not move.
 
-With the instance derated, each model was within 0.7 ps of the netlist timed
+With the instance derated, each model was within 0.6 ps of the netlist timed
 with its parasitics under the hand-off SDC, at both corners, in the setup,
-hold and clock-to-output of one bit of each interface (R15).
+hold and clock-to-output of one bit of each interface. This is the views
+check (``make check-views``) of the build of commit 8f7387e.
 
 2.3 Timing against Sign-off
 ---------------------------
@@ -149,11 +151,12 @@ and a shift analysis in OpenSTA needs the same copy (R15).
 ------------------------
 
 The netlist, both SPEF files and the GDS name the same instances and nets.
-In R15 all 141,697 instances of the netlist (19 of them SRAMs) were found in
-the GDS by name and cell, the SPEF files named no instance or net outside
-the netlist, and every net with two or more connections had parasitics and
-shapes. The GDS carries the name of each instance and wire as a property,
-and it alone holds the taps and fillers (519,594 instances). ASAP7 has one
+In the views check of the build of commit 8f7387e all 139,289 instances of
+the netlist (19 of them SRAMs) were found in the GDS by name and cell, the
+SPEF files named no instance or net outside the netlist, and every one of
+the 149,982 nets with two or more connections had parasitics and shapes.
+The GDS carries the name of each instance and wire as a property, and it
+alone holds the taps and fillers (520,121 instances). ASAP7 has one
 set of extraction rules, so the SS and FF files are the same extraction,
 identical byte for byte, and the corners differ in their cell libraries
 alone.
@@ -239,10 +242,10 @@ carry the block's signal wires and supply straps over the box.
 The abstract leaves M1 to M5 open over the box and nowhere else. Each of
 these layers has four obstructions, the rectangles around the box that
 together cover the rest of the die, so the opening is exactly the box
-above, 629.2 um2, which contains the specified square (R15). M6 to M9 are
-obstructed over the whole die, the box included. The SoC can place the
-monitor in the box and wire it on M1 to M5 inside the box, and it must use
-no layer above M5 there.
+above, 629.2 um2, which contains the specified square (abstract check of
+the build of commit 8f7387e). M6 to M9 are obstructed over the whole die,
+the box included. The SoC can place the monitor in the box and wire it on M1
+to M5 inside the box, and it must use no layer above M5 there.
 
 The abstract gives the monitor no way out of the box, because every layer
 is obstructed around it and above it. How the monitor's signals and supply
@@ -322,21 +325,22 @@ and its -min delay is the early arrival. An output's -max delay is its
 budget less the early arrival, and its -min delay is the negative of the
 late arrival. The arrivals are given in the following table.
 
-.. table:: Mean clock arrival at the registers (R15), ps
+.. table:: Mean clock arrival at the registers (commit 8f7387e), ps
 
    ====== ======= =======
    Corner Early   Late
    ====== ======= =======
-   SS     289.1   339.3
-   FF     178.5   207.9
+   SS     297.1   350.0
+   FF     189.4   221.2
    ====== ======= =======
 
 With these figures, an input of the descriptor port has a delay of
-579.3 ps -max and 289.1 ps -min at SS. The output delays lose the
+590.0 ps -max and 297.1 ps -min at SS. The output delays lose the
 common-path credit that the sign-off constraints give between an output's
 register and the register that they count from, so output slack on the
-views reads lower than at sign-off (12.9 ps on the ``pred_data[0]`` path at
-SS, R15).
+views reads lower than at sign-off. In R15, on the layout of commit c758dc2,
+that was 12.9 ps on the ``pred_data[0]`` path at SS, and it has not been
+measured again on the final layout.
 
 The decode core times the ports against its own clock at the block's
 ``clk`` pin, with the timing models or with the netlist and its parasitics
@@ -345,15 +349,15 @@ under the hand-off SDC. The models hold the insertion delay from the
 as their minimum and maximum clock tree paths. These are given in the
 following table for two transitions at the pin.
 
-.. table:: Clock insertion delay in the timing models (R15), ps
+.. table:: Clock insertion delay in the timing models (commit 8f7387e), ps
 
    ====== ================ ======== ========
    Corner Clock transition Earliest Latest
    ====== ================ ======== ========
-   SS     0                273.6    327.2
-   SS     20               279.5    333.0
-   FF     0                171.6    203.1
-   FF     20               175.9    207.4
+   SS     0                288.5    336.1
+   SS     20               294.4    342.0
+   FF     0                186.2    215.5
+   FF     20               190.7    219.9
    ====== ================ ======== ========
 
 7 Reset
@@ -436,10 +440,13 @@ and checks each length and inversion (``make scan``). A capture cycle with
 ``scan_en`` low is a functional cycle and is timed by mode ``func``.
 
 Each mode holds ``scan_en`` constant, so no path from ``scan_en`` is signed
-off. In the flow's own mode, which leaves ``scan_en`` free, a path from the
-pin to a scan flip-flop took 363 ps at SS after placement (run record R11).
-``scan_en`` must therefore change only while ``clk`` is stopped, or at least
-one shift period before the next rising edge.
+off. In the flow's own mode, which leaves ``scan_en`` free, the latest path
+from the pin to the scan enable of a flip-flop took 1,555 ps at SS and 753 ps
+at FF on the final layout of commit 8f7387e, timed with the flow's
+extraction. It runs through a chain of 18 buffers and inverters, where after
+placement in run record R11 it had taken 363 ps at SS. ``scan_en`` must
+therefore change only while ``clk`` is stopped, or at least one shift period
+before the next rising edge.
 
 Shifting leaves every register, the handshake and valid registers among
 them, in an arbitrary state. After the last shift the block must be reset,
@@ -467,9 +474,9 @@ No port's arc in the timing models passes through a macro, because every port
 is registered. The GDS holds the 19 macros as instances of two empty cells
 named after them, ``fakeram_256x128`` (15 instances) and ``fakeram_256x64``
 (4 instances), with no shapes and no outline, because the kit has no layout
-for them (R15). The SoC's GDS merge must supply their layout or treat them as
-black boxes, and their pins and obstructions are given only in the kit's LEF.
-The layout checks of sign-off took the macros as their LEF pins. The kit's
-behavioral model of the macros ORs each write into the old word, so every
-simulation of the block binds the project's own models (``tests/models``),
-which write plainly.
+for them (views check of the build of commit 8f7387e). The SoC's GDS merge
+must supply their layout or treat them as black boxes, and their pins and
+obstructions are given only in the kit's LEF. The layout checks of sign-off
+took the macros as their LEF pins. The kit's behavioral model of the macros
+ORs each write into the old word, so every simulation of the block binds the
+project's own models (``tests/models``), which write plainly.
