@@ -338,9 +338,10 @@ With these figures, an input of the descriptor port has a delay of
 590.0 ps -max and 297.1 ps -min at SS. The output delays lose the
 common-path credit that the sign-off constraints give between an output's
 register and the register that they count from, so output slack on the
-views reads lower than at sign-off. In R15, on the layout of commit c758dc2,
-that was 12.9 ps on the ``pred_data[0]`` path at SS, and it has not been
-measured again on the final layout.
+views reads lower than at sign-off. On the ``pred_data[0]`` path at SS the
+views of commit 8f7387e read 188.0 ps under the hand-off SDC and 197.3 ps
+under the sign-off constraints, on the same netlist and SPEF in the layout
+tool's timer, and 9.4 ps of the difference is that credit.
 
 The decode core times the ports against its own clock at the block's
 ``clk`` pin, with the timing models or with the netlist and its parasitics
