@@ -17,31 +17,33 @@ in the interface document (Arvika-GPM Prediction Blender: Interface), and the
 floorplan in the specification (Arvika-GPM Prediction Blender:
 Specification, section 8).
 
-The figures of these notes come from the layout of commit c758dc2 and its
-full sign-off run R12, which gave SIGNOFF PASS (Arvika-GPM Prediction
-Blender: Runs, record R12). The main figures are listed in the following
-table. Figures marked as estimates rest on the SRAMs' typical-only models
-(section 9). The hand-off views were written from the same layout, rebuilt
-by the flow, and checked in run R15 (Arvika-GPM Prediction Blender: Runs,
-record R15), which gives the figures of the views in sections 2, 4 and 6.
+The figures of these notes come from the layout of commit 8f7387e and its
+full sign-off run R17, which gave SIGNOFF PASS (Arvika-GPM Prediction
+Blender: Runs). The main figures are listed in the following table. Figures
+marked as estimates rest on the SRAMs' typical-only models (section 9). The
+hand-off views were written from the same layout by the flow of that build
+and checked by its views check (``make check-views``), which gives the
+figures of the views in sections 2, 4 and 6. Figures labelled R15 come from
+the first check of the views, on the layout of commit c758dc2 (Arvika-GPM
+Prediction Blender: Runs, record R15).
 
-.. table:: Block figures (R12)
+.. table:: Block figures (R17)
 
    ================================== ======================== ==========================
    Figure                             Value                    Condition
    ================================== ======================== ==========================
    die                                329.616 x 206.010 um     67,904 um2
-   standard cells after synthesis     113,511                  29,951 flip-flops
-   setup slack, func                  +14.7 ps                 SS, after routing
-   hold slack, func                   +9.4 ps                  FF, after routing
-   setup and hold slack, shift        +2,576 ps, +9.4 ps       SS, FF
-   clock insertion delay              318 ps, 240 ps, 196 ps   SS, TT, FF, mean at the
+   standard cells after synthesis     112,623                  29,951 flip-flops
+   setup slack, func                  +22.3 ps                 SS, after routing
+   hold slack, func                   +9.7 ps                  FF, after routing
+   setup and hold slack, shift        +2,622 ps, +9.7 ps       SS, FF
+   clock insertion delay              327 ps, 251 ps, 208 ps   SS, TT, FF, mean at the
                                                                port registers
-   port register skew                 12.9 ps (limit 34 ps)    SS
-   clock slew                         24.5 ps (limit 60 ps)    TT
-   power                              196.5 mW, estimate       SS, workload run, 146.2 mW
+   port register skew                 8.2 ps (limit 34 ps)     SS
+   clock slew                         23.8 ps (limit 60 ps)    TT
+   power                              197.7 mW, estimate       SS, workload run, 146.2 mW
                                                                of it macros
-   static IR drop, VDD and VSS        1.63%, 1.48%, estimate   SS, limit 2% each
+   static IR drop, VDD and VSS        1.68%, 1.50%, estimate   SS, limit 2% each
    ================================== ======================== ==========================
 
 2 Views
@@ -100,8 +102,7 @@ their setup and hold checks include the derates. The decode core must
 therefore derate the block's instance as it derates its own cells. With the
 instance's derates set to 1, the late clock-to-output of ``desc_ready`` in
 the SS model read 455.1 ps against 477.3 ps, 22 ps early, and the early one
-read 21 ps late (R15, on the layout of commit c758dc2). The input checks did
-not move.
+read 21 ps late (R15). The input checks did not move.
 
 With the instance derated, each model was within 0.6 ps of the netlist timed
 with its parasitics under the hand-off SDC, at both corners, in the setup,
@@ -113,33 +114,38 @@ check (``make check-views``) of the build of commit 8f7387e.
 
 The netlist view was timed with its own SPEF under the hand-off SDC in a
 session of the layout tool's timer, with the Liberty of one corner loaded.
-Its worst slack is compared with that of sign-off R12 in the following
-table (R15).
+Its worst slack is compared with that of sign-off R17 in the following
+table. Both columns are of the layout of commit 8f7387e, and the views
+column comes from the views check of that build.
 
 .. table:: Worst slack of the views against sign-off, ps
 
    ====== ====== ===== ============ ==========
-   Mode   Corner Check Sign-off R12 Views R15
+   Mode   Corner Check Sign-off R17 Views
    ====== ====== ===== ============ ==========
-   func   SS     setup +14.7        +10.2
-   func   SS     hold  +27.1        +27.8
-   func   FF     setup +161.0       +161.6
-   func   FF     hold  +9.4         +10.0
-   shift  SS     setup +2,575.5     +2,572.4
-   shift  SS     hold  +27.1        +27.8
-   shift  FF     setup +2,766.5     +2,765.1
-   shift  FF     hold  +9.4         +10.0
+   func   SS     setup +22.3        +17.2
+   func   SS     hold  +27.6        +27.6
+   func   FF     setup +167.2       +166.1
+   func   FF     hold  +9.7         +10.0
+   shift  SS     setup +2,621.5     +2,618.8
+   shift  SS     hold  +27.6        +27.6
+   shift  FF     setup +2,790.5     +2,787.1
+   shift  FF     hold  +9.7         +10.0
    ====== ====== ===== ============ ==========
 
-With the sign-off constraints and sign-off's extraction, the session read
-sign-off's slack within 0.8 ps. On the same parasitics, the hand-off SDC
-read the slack of the sign-off constraints within 0.9 ps. The rest of the
+The same session was run on the netlist view with the sign-off constraints
+in place of the hand-off SDC, and with the SPEF of R17's extraction in place
+of the view's. With the sign-off constraints and sign-off's extraction, it
+read sign-off's slack within 0.4 ps in mode ``func`` and 1.9 ps in
+``shift``. On the same parasitics, the hand-off SDC read the slack of the
+sign-off constraints within 3.1 ps, and never lower. The rest of the
 difference is the extraction. The SPEF view comes from the layout tool's
-extractor, whose total capacitance is a median 14% above that of the open
-extractor that sign-off runs on the same layout and rules. On the views,
-setup reads up to 4.5 ps worse than sign-off at SS (3.1 ps in shift) and
-within 1.4 ps at FF. Hold reads 0.6 to 0.7 ps better than at sign-off, so
-the views are optimistic in hold by that much.
+extractor, whose total capacitance was a median 14% above that of the open
+extractor that sign-off runs on the same layout and rules (R15). On the
+views, setup reads up to 5.1 ps worse than sign-off at SS (2.7 ps in shift)
+and up to 3.4 ps worse at FF (1.1 ps in func). Hold reads the same as
+sign-off at SS and 0.3 ps better at FF, so the views are optimistic in hold
+by that much.
 
 Timed in OpenSTA in mode ``shift``, the registers behind a clock gate whose
 test enable is held high are left untimed, because the kit's clock-gate
