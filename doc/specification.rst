@@ -562,9 +562,9 @@ whose inputs and outputs both belong to more than one unit.
 
 .. generated unit size, end
 
-The totals are the 112,623 cells and 29,951 registers of that netlist. The
-synthesis report of the same build gives 112,642 cells, because it counts the
-macros too. The block is 34,623 cells above the plan's sum, and the intra
+The totals are the 112,623 cells and 29,951 registers that sign-off R17
+reads from the same netlist. The synthesis report of the build gives 112,642
+cells, because it counts the macros too. The block is 34,623 cells above the plan's sum, and the intra
 lanes and the SAD engine account for 36,624 of them. The
 causes of the large differences follow. The figures by scope and register
 group come from the same script (``--detail UNIT``).
