@@ -34,13 +34,16 @@ area (cells and macros).
    R11   509cf7e  slack sign-off    +9.4     0          +9.2   179      0     47,109
    R12   c758dc2  full sign-off     +14.7    0          +9.4   299      0     47,380
    R14   93c3d13  ECO after routing +10.0    0          +10.2  8        0     47,347
+   R16   1178a3c  ECO after routing +5.4     0          +10.1  303      0     n/a
+   R17   8f7387e  placement         +29.5    0          +10.2  n/a      n/a   n/a
+   R17   8f7387e  full sign-off     +22.3    0          +9.7   27       0     47,342
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
 
-The file ``signoff.csv`` holds the main figures of R12 as the sign-off
+The file ``signoff.csv`` holds the main figures of R17 as the sign-off
 command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
 and later runs are compared with it. It is not edited by hand.
 
@@ -63,3 +66,6 @@ The records below give the cause and the fix of each run.
 - ``r12_signoff.rst``: the full sign-off run that passes, with the new grid and port registers.
 - ``r13_bench.rst``: bench time, the fault test of R2 and assertions for the surviving mutants.
 - ``r14_overflow.rst``: overflow of the first global route, the grid's walls and the keep-out's band.
+- ``r15_handoff_views.rst``: the hand-off views and their checks against sign-off.
+- ``r16_register_comparison.rst``: the register comparison of the search and intra units.
+- ``r17_release.rst``: the full sign-off and release runs of commit 8f7387e.
