@@ -92,4 +92,17 @@ Not met or not checked
 Release run
 ===========
 
-The release run on the same build had not ended when this record was first committed, and is recorded below once it has.
+The release run on the same build followed and took 74 minutes at four
+jobs. It ran every check with the release bars, under which nothing may be
+pending, and compared the run's figures with the ``runs/signoff.csv`` just
+written:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 143 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gpm_blender: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of the sign-off run (setup +22.3 ps at SS, hold
++9.7 ps at FF, 197.7 mW). Release 1.0 is commit 8f7387e. The open aims
+listed above are not release bars, and they stay open.

@@ -36,21 +36,23 @@ assertions (R13).
 | Global-route overflow, first route | 0 | 27 tracks (299 in R12) | open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 23.8 ps, 8.2 ps | met |
-| Static IR drop, VDD and VSS | at most 2% | 1.68% (VSS 1.50%)% (estimate) | met |
+| Static IR drop, VDD and VSS | at most 2% | 1.68%, 1.50% (estimate) | met |
 | Register comparison with the RTL | every register proved | 30,252 of 30,252, none undecided | met |
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin | 33.4 (25.9 and 30.2 in other runs) s | under 40 s, margin not met |
+| Bench, twelve runs | under 40 s, with 25% margin | 33.4 s (25.9 s and 30.2 s in other runs) | under 40 s, margin not met |
 
 ## Status
 
 The block is signed off at commit 8f7387e: the full run R17 from a clean
 clone gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
 antenna, rebuilt, levels, record) and `signoff/pending` empty, and
-`runs/signoff.csv` holds its figures. The release run on the same build is
-recorded in runs/r17_release.rst, once it has ended. Two closure aims are not met and stay open
-below: zero global-route overflow and a 25% margin on the bench time.
+`runs/signoff.csv` holds its figures. The release run
+on the same build (`signoff run signoff/gpm_blender.toml --release`) gave
+SIGNOFF PASS with 30 checks passed, so release 1.0 is commit 8f7387e
+(runs/r17_release.rst). Two closure aims are not met and stay open below:
+zero global-route overflow and a 25% margin on the bench time.
 
 Closed: the specification, the model, the RTL of every unit with all twelve
 bench runs passing, the flow from synthesis to GDS with its own checks
