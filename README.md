@@ -41,7 +41,7 @@ assertions (R13).
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin | 33.4 s (25.9 s and 30.2 s in other runs) | under 40 s, margin not met |
+| Bench, twelve runs | under 40 s, with 25% margin | 33.4 s in R17, 29.3 s in the release run | under 40 s, margin not met |
 
 ## Status
 
@@ -68,7 +68,7 @@ Open and known weaknesses:
   (299 in R12), on M2, M4 and M6 at the north edge of the logic region
   (runs/r17_congestion.png). The detailed router leaves no violation, but the
   aim of zero is not met (R14).
-- The bench took 33.4 s in R17, under the 40 s allowed but short of the 25% margin (30 s). Most of the time is the design at the clock edge, and most cycles carry window beats that each unit needs, so the margin needs fewer window writes, which would change what the runs cover (R13).
+- The bench took 33.4 s in R17 and 29.3 s in the release run, under the 40 s allowed, so the 25% margin (30 s) is not held on a loaded machine. Most of the time is the design at the clock edge, and most cycles carry window beats that each unit needs, so the margin needs fewer window writes, which would change what the runs cover (R13).
 - Five mutants survive. Each survivor's claim is now an RTL assertion checked
   in every bench run, but the mutant check reads the RTL without assertions,
   so no short case catches them (R13).
