@@ -96,6 +96,33 @@ foreach left $macros {
     }
 }
 
+# A macro's pins lie along its west edge, or its east edge when it is
+# mirrored (MY). The first M5 straps over it stand about 1.5 um inside that
+# edge, and their stacks cut M6 in the gcell column that every route leaving
+# the pin channel eastward or westward crosses: the first global route of the
+# final netlist overflowed there on every placement draw tried (R18).
+set pin_edges {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        lappend pin_edges [list [$box xMax] -1 [$box yMin] [$box yMax]]
+    } else {
+        lappend pin_edges [list [$box xMin] 1 [$box yMin] [$box yMax]]
+    }
+}
+set edge_clear [microns $grid_edge_clear]
+
+proc near_pin_edge {x y} {
+    foreach edge $::pin_edges {
+        lassign $edge position side bottom top
+        set inside [expr {($x - $position) * $side}]
+        if {$inside >= 0 && $inside <= $::edge_clear && $y >= $bottom && $y <= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc in_channel {x y} {
     foreach box $::channels {
         lassign $box left bottom right top
@@ -131,13 +158,13 @@ foreach net_name {VDD VSS} {
             set x [$box xCenter]
             set y [$box yCenter]
             set rank [lsearch -index 0 -integer -bisect $straps $y]
-            if {$rank % 2 && ![in_channel $x $y]} {
+            if {($rank % 2 && ![in_channel $x $y]) || [near_pin_edge $x $y]} {
                 odb::dbSBox_destroy $box
                 incr removed
             }
         }
     }
 }
-puts "grid: [llength $channels] pin channels, $removed vias and pads of M5 to M8 stacks removed outside them"
+puts "grid: [llength $channels] pin channels, $removed vias and pads of M5 to M8 stacks removed outside them and beside pin edges"
 
 save_stage 2_5_grid

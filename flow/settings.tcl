@@ -58,6 +58,9 @@ set grid_mesh_width      1.6
 set grid_mesh_spacing    1.0
 # M8 at 7.2 um, finer than M9, to feed the window banks' pin channel
 set grid_mesh_pitch      {7.2 16.0}
+# No stack from M5 to M8 stands over a macro within this distance (um) of
+# its pin edge, where every route out of the pin channel crosses on M6.
+set grid_edge_clear      2.0
 
 # ---------------------------------------------------------------- slices
 set slice_band_height    19.0
@@ -78,6 +81,14 @@ set place_density        0.70
 set place_seed           1
 set place_setup_margin   0
 set place_hold_margin    10
+# The intra reference shifter stands in a vertical spine beside the window
+# block, as the plan has it. Its registers and the cells in the fan-in of
+# their data pins are held to a box this wide (um) west of the window block's
+# halo, between these heights (um), which span the middle six lane bands.
+set place_spine_pattern  u_intra.u_shifter.*
+set place_spine_width    24.0
+set place_spine_bottom   40.0
+set place_spine_top      170.0
 
 # ---------------------------------------------------------------- ECO
 # The routed repair aims hold at 3 ps and leaves the floor below to the
