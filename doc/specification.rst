@@ -243,7 +243,11 @@ whole sites and rows (x 119.340 to 144.396 um, y 100.710 to 125.820 um in
 the same DEF). It has a placement blockage and obstructions on M1 to M5, so
 it holds no cells, rails or wires on those layers. Apart from the macros,
 the taps, the lane slices and the port registers, every cell is placed by
-the timing-driven placer.
+the timing-driven placer. The intra reference shifter's registers and the
+cells in the fan-in of their data pins (8,680 cells in the final build) are
+held to a spine 24 um wide west of the window block's halo, from 40 to
+170 um in height, by an inclusive region that other cells may enter
+(run record R18, Overflow of the First Global Route, Second Study).
 
 8.3 Lane Slices
 ---------------
