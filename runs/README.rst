@@ -37,13 +37,15 @@ area (cells and macros).
    R16   1178a3c  ECO after routing +5.4     0          +10.1  303      0     n/a
    R17   8f7387e  placement         +29.5    0          +10.2  n/a      n/a   n/a
    R17   8f7387e  full sign-off     +22.3    0          +9.7   27       0     47,342
+   R18   3c73064  placement         +20.3    0          +10.0  n/a      n/a   n/a
+   R18   3c73064  full sign-off     +17.8    0          +9.5   10       0     47,650
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
 
-The file ``signoff.csv`` holds the main figures of R17 as the sign-off
+The file ``signoff.csv`` holds the main figures of R18 as the sign-off
 command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
 and later runs are compared with it. It is not edited by hand.
 
@@ -69,3 +71,5 @@ The records below give the cause and the fix of each run.
 - ``r15_handoff_views.rst``: the hand-off views and their checks against sign-off.
 - ``r16_register_comparison.rst``: the register comparison of the search and intra units.
 - ``r17_release.rst``: the full sign-off and release runs of commit 8f7387e.
+- ``r18_spine.rst``: overflow of the first global route, the shifter's spine and the stacks at pin edges, and the full sign-off of commit 3c73064.
+- ``r19_bench_floor.rst``: the bench's profile and the cycles that window writes set.
