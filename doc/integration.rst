@@ -17,9 +17,9 @@ in the interface document (Arvika-GPM Prediction Blender: Interface), and the
 floorplan in the specification (Arvika-GPM Prediction Blender:
 Specification, section 8).
 
-The figures of these notes come from the layout of commit 3c73064 and its
-full sign-off run R18, which gave SIGNOFF PASS (Arvika-GPM Prediction
-Blender: Runs). The main figures are listed in the following table. Figures
+The figures of these notes come from the layout of commit 3c73064, release
+1.1, and its full sign-off run R18, which gave SIGNOFF PASS, as did the
+release run on the same build (Arvika-GPM Prediction Blender: Runs). The main figures are listed in the following table. Figures
 marked as estimates rest on the SRAMs' typical-only models (section 9). The
 hand-off views were written from the same layout by the flow of that build
 and checked by its views check (``make check-views``), which gives the

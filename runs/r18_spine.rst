@@ -57,8 +57,9 @@ gate and write select, an eight-level shifter to the 240-bit segment and the
 64-term left-sample select. These are 8,680 cells before placement and
 9,327 after its repair. The placer had put
 them into the 19 um strip between the lane bands and the north edge, where
-the crossbar's wiring has the die edge on one side. The plan (architecture,
-floorplan) puts the shifter in a vertical spine beside the window block.
+the crossbar's wiring has the die edge on one side. The plan (Arvika-GPM
+Prediction Blender: Architecture Plan, section 9) puts the shifter in a
+vertical spine beside the window block.
 
 B. The segment and the intra unit's shared controls reach the intra columns
 of all eight bands, which start at x 145.2 um, 0.8 um east of the keep-out.
@@ -231,6 +232,21 @@ sample on a shared machine, and the testbench, its cases and the RTL are
 those of R17: R17 read 33.4 s and its release run 29.3 s on one build, and
 this run 22.4 s, with only light single-threaded scripts beside the
 sign-off run's own jobs (run record R19).
+
+Release Run
+===========
+
+On the same build, ``signoff run signoff/gpm_blender.toml --release -j 4
+--out build/release`` applied the release bars in 71 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS gpm_blender: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of the run above, the bench's 26.5 s aside, and its
+record check found every figure of ``runs/signoff.csv``, as the run above
+wrote it and as it is committed, within its tolerance. Commit
+3c73064 is therefore release 1.1, after release 1.0 at commit 8f7387e (R17).
 
 Not Met and Not Checked
 =======================
