@@ -50,10 +50,9 @@ antenna, rebuilt, levels, record) and `signoff/pending` empty, and
 `runs/signoff.csv` holds its figures. The release run on the same build
 (`signoff run signoff/gpm_blender.toml --release`) gave SIGNOFF PASS with 30
 checks passed, so release 1.1 is commit 3c73064 (release 1.0 was commit
-8f7387e, R17). Commit 3c73064 holds
-the intra reference shifter in a spine beside the window block and clears
-the power stacks beside the macros' pin edges, which took the first global
-route from 27 to 10 tracks over (R18). Two closure aims are not met and stay
+8f7387e, R17). Commit 3c73064 holds the intra reference shifter in a spine
+beside the window block and clears the power stacks beside the macros' pin
+edges, which took the first global route from 27 to 10 tracks over (R18). Two closure aims are not met and stay
 open below: zero global-route overflow and a bench margin that holds on a
 loaded machine.
 
