@@ -54,8 +54,8 @@ proc register_fanin {pattern} {
 # window block. Left free, its 8,700 cells (a 129-entry window, an eight-level
 # shifter and the write selects) went into the strip north of the lane bands,
 # where the first global route overflowed, and its segment reached the intra
-# columns down past the keep-out's east edge (R18). An inclusive region holds
-# them to the spine and lets other cells in.
+# columns down past the keep-out's east edge (R18). A region holds them to the
+# spine during global placement, which keeps every other cell out of it.
 set block [ord::get_db_block]
 set spine_east [[$block getDieArea] xMax]
 foreach inst [$block getInsts] {
@@ -83,6 +83,19 @@ puts [format "place: %d cells of %s in the spine, x %.2f to %.2f um" [llength $s
 read_mode func
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+
+# The spine box also holds the east columns of the intra slices and the blend
+# slices of six bands, fixed registers whose own logic, repair and hold
+# buffers and clock leaf buffers the region kept out: they stood in a strip at
+# its west edge, and the first global route overflowed on M2 across that edge
+# (R20). With the shifter placed, the region is dropped, so that repair,
+# legalization and the clock tree may use the free sites among those registers.
+foreach inst [$spine_group getInsts] {
+    $spine_group removeInst $inst
+}
+odb::dbGroup_destroy $spine_group
+odb::dbRegion_destroy $spine
+puts "place: spine region dropped after global placement"
 
 # ---------------------------------------------------------------- scan chains
 source $::env(FLOW_SCRIPTS)/stitch.tcl

@@ -83,8 +83,9 @@ set place_setup_margin   0
 set place_hold_margin    10
 # The intra reference shifter stands in a vertical spine beside the window
 # block, as the plan has it. Its registers and the cells in the fan-in of
-# their data pins are held to a box this wide (um) west of the window block's
-# halo, between these heights (um), which span the middle six lane bands.
+# their data pins are held in global placement to a box this wide (um) west
+# of the window block's halo, between these heights (um), which span the
+# middle six lane bands.
 set place_spine_pattern  u_intra.u_shifter.*
 set place_spine_width    24.0
 set place_spine_bottom   40.0
