@@ -72,7 +72,7 @@ export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
 .PHONY: synth floorplan macros pins taps grid slices place cts grt route eco finish views early \
         check-floorplan check-layout check-clocks check-views picture picture-final picture-floorplan \
-        picture-congestion
+        picture-congestion overflow-repaired
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_NETLIST)
@@ -263,6 +263,14 @@ FLOORPLAN_PICTURE ?= runs/layout.png
 picture-floorplan: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py floorplan --def $(FINAL_DEF) --slices $(BUILD)/slices.tsv \
 	    --settings $(FLOW_SETTINGS) $(addprefix --lef ,$(KIT_LEFS)) --out $(FLOORPLAN_PICTURE)
+
+# Gcell edges over capacity in the routes that the global-route stage saved,
+# after its repair, in the form of the first route's map.
+overflow-repaired: $(BUILD)/reports/5_1_overflow_repaired.tsv
+
+$(BUILD)/reports/5_1_overflow_repaired.tsv: $(BUILD)/5_1_grt.odb $(call src,flow/overflow_map.tcl)
+	$(PNR_RUN) flow/overflow_map.tcl > $(FLOW_LOGS)/5_1_overflow_map.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_overflow_map.log; exit 1)
+	grep -h "^overflow_map:" $(FLOW_LOGS)/5_1_overflow_map.log
 
 # Gcell edges over capacity after the first global route, one panel for each
 # LABEL=overflow table,placed DEF in CONGESTION_MAPS.
