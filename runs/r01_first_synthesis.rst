@@ -7,15 +7,10 @@ R01: First Synthesis and Lane Count
 ===================================
 
 The first synthesis of the whole block at 8 lanes, with every register kept,
-the slow LVT, RVT and SLVT libraries and the 680 ps constraints, gave the
-following figures.
-
-.. code-block:: text
-
-   cells 100045
-   registers 19418
-   area 38473.878
-   worst slack -651.2285
+the slow LVT, RVT and SLVT libraries and the 680 ps constraints, gave
+100,045 cells, 19,418 registers, 38,474 um2 of cell area and a worst slack
+of -651 ps (the synthesis report's lines are kept in
+``tools/log_excerpts.rst``).
 
 The count is above the plan's estimate of 80,000, mainly because the intra
 side keeps every reference sample in registers and the SAD engine keeps two

@@ -23,7 +23,7 @@ obstructions of back-to-back macros that stood 0.02 um apart.
 
 The macro script now keeps back-to-back macros four sites apart, and R04
 routed with no violation. Hold at FF came out at -0.1 ps after routing and
-+2.3 ps after the ECO stage, below the flow's 10 ps margin, which the router
-warned about (RSZ-0064). The layout groups of the sign-off command (placement,
++2.3 ps after the ECO stage, below the flow's 10 ps margin, which the
+repair warned about (tools' log excerpts, ``tools/log_excerpts.rst``). The layout groups of the sign-off command (placement,
 macros, grid, routing) passed on this layout. Timing, electrical, the decks
 and power were not run on it.

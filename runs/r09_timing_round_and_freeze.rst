@@ -41,29 +41,18 @@ from 2,114 to 2,128. Every bench run passes, and the late returns take 11,
 15 and 14 cycles against the bound of 16.
 
 The worst path before ran inside an intra lane, from a tap register through
-the filter sum to ``pred_q``:
-
-.. code-block:: text
-
-   Startpoint: u_intra.g_lane[5].u_lane.inner_q[1][5]$_DFF_P_
-   Endpoint: u_intra.g_lane[5].u_lane.pred_q[2]$_DFF_P_
-     (25 cells: full adders, majority gates, AND-OR and OR-AND gates)
-   826.67   data arrival time
-   -190.97  slack (VIOLATED)
+the filter sum to ``pred_q``: from
+``u_intra.g_lane[5].u_lane.inner_q[1][5]`` to ``pred_q[2]`` through 25 cells
+(full adders, majority gates, AND-OR and OR-AND gates), and arrived at
+826.7 ps, a slack of -191.0 ps.
 
 The worst path after runs from an intra projection step to the lane order
 compare. Four inverters that the placement repair put on the step
-register's fanout take 293 ps of it:
-
-.. code-block:: text
-
-   Startpoint: u_intra.step_q[3][9]$_DFFE_PP_
-    84.11  202.54 v rebuffer973/Y (INVx2_ASAP7_75t_L)
-    67.82  270.36 ^ rebuffer31320/Y (INVx1_ASAP7_75t_SL)
-    93.38  363.74 v rebuffer974/Y (INVx1_ASAP7_75t_R)
-   Endpoint: u_intra.order_span_q[3][1]$_DFFE_PP_
-   777.74   data arrival time
-   -141.43  slack (VIOLATED)
+register's fanout take 293 ps of it: from ``u_intra.step_q[3][9]`` through
+``rebuffer973`` (84 ps), ``rebuffer31320`` (68 ps), ``rebuffer974`` (93 ps)
+and on to ``u_intra.order_span_q[3][1]``, where it arrived at 777.7 ps, a
+slack of -141.4 ps (the timing report's lines of both paths are kept in
+``tools/log_excerpts.rst``).
 
 Placement of the same RTL repeats exactly, but a one-line RTL change moves
 the intra unit by 50 to 90 ps, so the intra figure ranged from -67 to -141 ps

@@ -7,25 +7,17 @@ R11: Setup Repair Under the Functional Constraints
 ==================================================
 
 The placement of the frozen netlist missed setup at SS by 141 ps (R09), and
-the repair's log said why it stopped early:
-
-.. code-block:: text
-
-   [INFO RSZ-0094] Found 21702 endpoints with setup violations.
-   [WARNING RSZ-0062] Unable to repair all setup violations.
+the repair's log said why it stopped early: it found 21,702 endpoints with
+setup violations and could not repair them all (the lines are kept in
+``tools/log_excerpts.rst``).
 
 Only 245 endpoints fail in mode ``func``. The other 21,000 came from the
 flow's own mode, which leaves ``scan_en`` free so that hold repair covers the
 scan paths. Under it, ``scan_en`` arrives at half the period and drives every
-scan flip-flop, so each of them missed setup by about 100 ps:
-
-.. code-block:: text
-
-   Startpoint: scan_en (input port clocked by clk)
-   Endpoint: u_intra.g_slot[28].beat_q[73]$_DFF_P_
-   340.0  340.0 v input external delay
-          703.1   data arrival time
-          603.5   data required time
+scan flip-flop, so each of them missed setup by about 100 ps: the path from
+``scan_en`` to ``u_intra.g_slot[28].beat_q[73]``, for example, arrived at
+703.1 ps after an input delay of 340.0 ps, against a required time of
+603.5 ps (the timing report's lines are kept in ``tools/log_excerpts.rst``).
 
 No sign-off mode has that path, because ``scan_en`` is held low in ``func``
 and switches only in ``shift``, at 5 ns. The repair spent its effort on

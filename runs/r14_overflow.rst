@@ -12,12 +12,9 @@ The detailed router cleared them, but a layout that leaves the global router
 short has no room for the ECOs that follow a release. The stage now writes
 every gcell edge over capacity after its first route, by layer, to
 ``reports/5_1_overflow.tsv`` (commit 8684d6f). On the layout of c758dc2 the
-router ended with the following line, and the table gives M2 135, M3 2,
-M4 70 and M6 92.
-
-.. code-block:: text
-
-   [INFO GRT-9010] 285 gcell edges exceed the adjusted capacity by 299 tracks; all have free tracks.
+router ended its first route with 285 gcell edges over the adjusted
+capacity by 299 tracks (its line is kept in ``tools/log_excerpts.rst``), and
+the table gives M2 135, M3 2, M4 70 and M6 92.
 
 Nearly all of it is on the horizontal layers, and the left half of
 ``r14_congestion.png`` shows where: a strip along the keep-out's east edge

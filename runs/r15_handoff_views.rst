@@ -78,14 +78,10 @@ ps in the layout tool, against the mean of 339.3). The rest of the gap is the
 extraction. The view's SPEF comes from the layout tool's extractor, whose
 total capacitance is a median 14% above that of the open extractor that
 sign-off runs, on the same layout and rules (154,473 nets compared). It takes
-5.3 ps of setup at SS, on the worst path of sign-off:
-
-.. code-block:: text
-
-   Startpoint: refw_valid (input port clocked by clk)
-   Endpoint: u_refw_skid.skid_data_q[17]$_DFFE_PP_
-   sign-off SPEF    14.9   slack (MET)
-   views SPEF        9.6   slack (MET)
+5.3 ps of setup at SS, on the worst path of sign-off: from ``refw_valid`` to
+``u_refw_skid.skid_data_q[17]`` the slack is 14.9 ps with sign-off's SPEF
+and 9.6 ps with the view's (the timing report's lines are kept in
+``tools/log_excerpts.rst``).
 
 With the hand-off SDC the worst setup path at SS becomes
 ``u_sad.pair_low_q[14][24]`` to ``u_sad.sum_low_q[14][14]`` (+10.2 ps), and

@@ -18,11 +18,10 @@ Method
 Each trial rebuilt the layout from the lane slices (or from the grid, for a
 grid change) to the end of the global-route stage, at eight threads, from
 the synthesized netlist of R17, which the flow reproduces exactly. The
-figure is the router's line at the end of its first route, for example:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 27 gcell edges exceed the adjusted capacity by 27 tracks; all have free tracks.
+figure is the count of gcell edges over the adjusted capacity and the
+tracks by which they exceed it, which the router prints at the end of its
+first route (27 and 27 on R17's layout; the line is kept in the tools'
+log excerpts, ``tools/log_excerpts.rst``).
 
 Every trial was judged on placement seed 1 (the flow's own) and most on
 seeds 2 and 3 as well, because one draw moves the count by tens of tracks.
