@@ -13,8 +13,9 @@ Each run that decided something is listed in the following table, with the
 commit of the sources it ran on. Slack is setup at SS and hold at FF in mode
 ``func``, in ps. Before the clock tree the clocks are ideal, and from routing
 on the parasitics are extracted by the flow. Overflow is the global router's
-count of tracks over the adjusted capacity at its end, and DRC is the
-router's violation count after detailed routing. Area is the flow's design
+count of tracks over the adjusted capacity at its end (from R17 on, at the
+end of its first route, before the repair on the global routes), and DRC is
+the router's violation count after detailed routing. Area is the flow's design
 area (cells and macros).
 
 .. table:: Runs
@@ -39,13 +40,15 @@ area (cells and macros).
    R17   8f7387e  full sign-off     +22.3    0          +9.7   27       0     47,342
    R18   3c73064  placement         +20.3    0          +10.0  n/a      n/a   n/a
    R18   3c73064  full sign-off     +17.8    0          +9.5   10       0     47,650
+   R20   d9b902f  placement         +12.6    0          +10.1  n/a      n/a   n/a
+   R20   d9b902f  full sign-off     +11.0    0          +9.6   0        0     47,414
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
 
-The file ``signoff.csv`` holds the main figures of R18 as the sign-off
+The file ``signoff.csv`` holds the main figures of R20 as the sign-off
 command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
 and later runs are compared with it. It is not edited by hand.
 
@@ -73,3 +76,4 @@ The records below give the cause and the fix of each run.
 - ``r17_release.rst``: the full sign-off and release runs of commit 8f7387e.
 - ``r18_spine.rst``: overflow of the first global route, the shifter's spine and the stacks at pin edges, and the full sign-off of commit 3c73064.
 - ``r19_bench_floor.rst``: the bench's profile and the cycles that window writes set.
+- ``r20_region_and_bench.rst``: the spine region that kept other cells out, the full sign-off and release runs of commit d9b902f, and the bench's time by unit.
