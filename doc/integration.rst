@@ -17,8 +17,8 @@ in the interface document (Arvika-GPM Prediction Blender: Interface), and the
 floorplan in the specification (Arvika-GPM Prediction Blender:
 Specification, section 8).
 
-The figures of these notes come from the layout of commit 3c73064, release
-1.1, and its full sign-off run R18, which gave SIGNOFF PASS, as did the
+The figures of these notes come from the layout of commit d9b902f, release
+1.2, and its full sign-off run R20, which gave SIGNOFF PASS, as did the
 release run on the same build (Arvika-GPM Prediction Blender: Runs). The main figures are listed in the following table. Figures
 marked as estimates rest on the SRAMs' typical-only models (section 9). The
 hand-off views were written from the same layout by the flow of that build
@@ -28,23 +28,23 @@ the first check of the views, on the layout of commit c758dc2 (Arvika-GPM
 Prediction Blender: Runs, record R15), and figures labelled R17 from the
 layout of commit 8f7387e, release 1.0 (record R17).
 
-.. table:: Block figures (R18)
+.. table:: Block figures (R20)
 
    ================================== ======================== ==========================
    Figure                             Value                    Condition
    ================================== ======================== ==========================
    die                                329.616 x 206.010 um     67,904 um2
    standard cells after synthesis     112,623                  29,951 flip-flops
-   setup slack, func                  +17.8 ps                 SS, after routing
-   hold slack, func                   +9.5 ps                  FF, after routing
-   setup and hold slack, shift        +2,587 ps, +9.5 ps       SS, FF
-   clock insertion delay              333 ps, 252 ps, 207 ps   SS, TT, FF, mean at the
+   setup slack, func                  +11.0 ps                 SS, after routing
+   hold slack, func                   +9.6 ps                  FF, after routing
+   setup and hold slack, shift        +2,585 ps, +9.6 ps       SS, FF
+   clock insertion delay              343 ps, 260 ps, 214 ps   SS, TT, FF, mean at the
                                                                port registers
-   port register skew                 14.2 ps (limit 34 ps)    SS
-   clock slew                         24.6 ps (limit 60 ps)    TT
-   power                              198.8 mW, estimate       SS, workload run, 146.2 mW
+   port register skew                 8.2 ps (limit 34 ps)     SS
+   clock slew                         23.7 ps (limit 60 ps)    TT
+   power                              197.0 mW, estimate       SS, workload run, 146.2 mW
                                                                of it macros
-   static IR drop, VDD and VSS        1.73%, 1.58%, estimate   SS, limit 2% each
+   static IR drop, VDD and VSS        1.76%, 1.50%, estimate   SS, limit 2% each
    ================================== ======================== ==========================
 
 2 Views
@@ -94,8 +94,8 @@ analysis in that mode, so it has no arcs in the models. Scan shift is timed
 at the SoC on the netlist with its parasitics under the hand-off SDC of mode
 ``shift``, or against the shift budgets of section 6. Each model holds the
 multi-bit ports as buses and ``clk`` as its clock pin, with an area of
-46,884.0 um2 (cells and macros, without taps and fillers, in the views of
-commit 3c73064). Its arcs count from the clock edge at ``clk`` and include
+46,648.7 um2 (cells and macros, without taps and fillers, in the views of
+commit d9b902f). Its arcs count from the clock edge at ``clk`` and include
 the clock insertion delay of section 6.
 
 The clock-to-output arcs of the models hold delays without derates, while
@@ -105,33 +105,33 @@ instance's derates set to 1, the late clock-to-output of ``desc_ready`` in
 the SS model read 455.1 ps against 477.3 ps, 22 ps early, and the early one
 read 21 ps late (R15). The input checks did not move.
 
-With the instance derated, each model was within 0.4 ps of the netlist timed
+With the instance derated, each model was within 0.6 ps of the netlist timed
 with its parasitics under the hand-off SDC, at both corners, in the setup,
 hold and clock-to-output of one bit of each interface. This is the views
-check (``make check-views``) of the build of commit 3c73064.
+check (``make check-views``) of the build of commit d9b902f.
 
 2.3 Timing against Sign-off
 ---------------------------
 
 The netlist view was timed with its own SPEF under the hand-off SDC in a
 session of the layout tool's timer, with the Liberty of one corner loaded.
-Its worst slack is compared with that of sign-off R18 in the following
-table. Both columns are of the layout of commit 3c73064, and the views
+Its worst slack is compared with that of sign-off R20 in the following
+table. Both columns are of the layout of commit d9b902f, and the views
 column comes from the views check of that build.
 
 .. table:: Worst slack of the views against sign-off, ps
 
    ====== ====== ===== ============ ==========
-   Mode   Corner Check Sign-off R18 Views
+   Mode   Corner Check Sign-off R20 Views
    ====== ====== ===== ============ ==========
-   func   SS     setup +17.8        +11.2
-   func   SS     hold  +28.7        +28.5
-   func   FF     setup +170.5       +163.5
-   func   FF     hold  +9.5         +10.0
-   shift  SS     setup +2,586.5     +2,584.2
-   shift  SS     hold  +28.7        +28.5
-   shift  FF     setup +2,765.9     +2,765.0
-   shift  FF     hold  +9.5         +10.0
+   func   SS     setup +11.0        +9.9
+   func   SS     hold  +28.0        +28.3
+   func   FF     setup +161.1       +155.5
+   func   FF     hold  +9.6         +10.0
+   shift  SS     setup +2,585.0     +2,574.3
+   shift  SS     hold  +28.0        +28.3
+   shift  FF     setup +2,758.9     +2,760.3
+   shift  FF     hold  +9.6         +10.0
    ====== ====== ===== ============ ==========
 
 On the views of commit 8f7387e (R17) the same session was run on the
@@ -141,13 +141,14 @@ constraints and sign-off's extraction, it read sign-off's slack within
 0.4 ps in mode ``func`` and 1.9 ps in ``shift``. On the same parasitics, the
 hand-off SDC read the slack of the sign-off constraints within 3.1 ps, and
 never lower. The rest of the difference is the extraction. This comparison
-was not repeated on commit 3c73064. The SPEF view comes from the layout
-tool's extractor, whose total capacitance was a median 14% above that of the
-open extractor that sign-off runs on the same layout and rules (R15). On the
-views of commit 3c73064, setup reads up to 6.6 ps worse than sign-off at SS
-(2.3 ps in shift) and up to 7.0 ps worse at FF (0.9 ps in shift). Hold reads
-0.2 ps worse than sign-off at SS and 0.5 ps better at FF, so the views are
-optimistic in hold at FF by that much.
+was not repeated on commits 3c73064 and d9b902f. The SPEF view comes from
+the layout tool's extractor, whose total capacitance was a median 14% above
+that of the open extractor that sign-off runs on the same layout and rules
+(R15). On the views of commit d9b902f, setup reads 1.1 ps worse than
+sign-off at SS in mode ``func`` and 10.7 ps worse in ``shift``, and 5.6 ps
+worse at FF in ``func`` and 1.4 ps better in ``shift``. Hold reads 0.3 ps
+better than sign-off at SS and 0.4 ps better at FF, so the views are
+optimistic in hold by that much.
 
 Timed in OpenSTA in mode ``shift``, the registers behind a clock gate whose
 test enable is held high are left untimed, because the kit's clock-gate
@@ -159,12 +160,12 @@ and a shift analysis in OpenSTA needs the same copy (R15).
 ------------------------
 
 The netlist, both SPEF files and the GDS name the same instances and nets.
-In the views check of the build of commit 3c73064 all 142,946 instances of
+In the views check of the build of commit d9b902f all 141,289 instances of
 the netlist (19 of them SRAMs) were found in the GDS by name and cell, the
 SPEF files named no instance or net outside the netlist, and every one of
-the 153,594 nets with two or more connections had parasitics and shapes.
+the 152,041 nets with two or more connections had parasitics and shapes.
 The GDS carries the name of each instance and wire as a property, and it
-alone holds the taps and fillers (510,398 instances). ASAP7 has one
+alone holds the taps and fillers (518,825 instances). ASAP7 has one
 set of extraction rules, so the SS and FF files are the same extraction,
 identical byte for byte, and the corners differ in their cell libraries
 alone.
@@ -239,8 +240,8 @@ carry the block's signal wires and supply straps over the box.
    M3    yes                             0
    M4    yes                             0
    M5    yes                             0
-   M6    no                            249
-   M7    no                            329
+   M6    no                            255
+   M7    no                            338
    M8    no                              2
    M9    no                              2
    ===== ======= =========================
@@ -251,7 +252,7 @@ The abstract leaves M1 to M5 open over the box and nowhere else. Each of
 these layers has four obstructions, the rectangles around the box that
 together cover the rest of the die, so the opening is exactly the box
 above, 629.2 um2, which contains the specified square (abstract check of
-the build of commit 3c73064). M6 to M9 are obstructed over the whole die,
+the build of commit d9b902f). M6 to M9 are obstructed over the whole die,
 the box included. The SoC can place the monitor in the box and wire it on M1
 to M5 inside the box, and it must use no layer above M5 there.
 
@@ -333,21 +334,21 @@ and its -min delay is the early arrival. An output's -max delay is its
 budget less the early arrival, and its -min delay is the negative of the
 late arrival. The arrivals are given in the following table.
 
-.. table:: Mean clock arrival at the registers (commit 3c73064), ps
+.. table:: Mean clock arrival at the registers (commit d9b902f), ps
 
    ====== ======= =======
    Corner Early   Late
    ====== ======= =======
-   SS     301.4   353.1
-   FF     187.7   218.0
+   SS     310.6   363.4
+   FF     193.2   224.2
    ====== ======= =======
 
 With these figures, an input of the descriptor port has a delay of
-593.1 ps -max and 301.4 ps -min at SS. The output delays lose the
+603.4 ps -max and 310.6 ps -min at SS. The output delays lose the
 common-path credit that the sign-off constraints give between an output's
 register and the register that they count from, so output slack on the
 views reads lower than at sign-off. On the ``pred_data[0]`` path at SS the
-views of commit 8f7387e (R17, not measured again on commit 3c73064) read
+views of commit 8f7387e (R17, not measured again since) read
 188.0 ps under the hand-off SDC and 197.3 ps under the sign-off
 constraints, on the same netlist and SPEF in the layout tool's timer, and
 9.4 ps of the difference is that credit.
@@ -359,15 +360,15 @@ under the hand-off SDC. The models hold the insertion delay from the
 as their minimum and maximum clock tree paths. These are given in the
 following table for two transitions at the pin.
 
-.. table:: Clock insertion delay in the timing models (commit 3c73064), ps
+.. table:: Clock insertion delay in the timing models (commit d9b902f), ps
 
    ====== ================ ======== ========
    Corner Clock transition Earliest Latest
    ====== ================ ======== ========
-   SS     0                291.1    363.8
-   SS     20               296.9    369.6
-   FF     0                181.7    231.5
-   FF     20               186.2    235.9
+   SS     0                304.5    357.7
+   SS     20               310.4    363.6
+   FF     0                191.0    221.4
+   FF     20               195.4    225.8
    ====== ================ ======== ========
 
 7 Reset
@@ -451,9 +452,9 @@ and checks each length and inversion (``make scan``). A capture cycle with
 
 Each mode holds ``scan_en`` constant, so no path from ``scan_en`` is signed
 off. In the flow's own mode, which leaves ``scan_en`` free, the latest path
-from the pin to the scan enable of a flip-flop took 2,268 ps at SS and
-1,344 ps at FF on the final layout of commit 3c73064, timed with the flow's
-extraction, and 2,282 ps and 1,357 ps to the test enable of a clock gate. On
+from the pin to the scan enable of a flip-flop took 2,222 ps at SS and
+1,351 ps at FF on the final layout of commit d9b902f, timed with the flow's
+extraction, and 2,198 ps and 1,320 ps to the test enable of a clock gate. On
 the layout of commit 8f7387e it had taken 1,555 ps at SS through a chain of
 18 buffers and inverters, and after placement in run record R11 363 ps. ``scan_en`` must
 therefore change only while ``clk`` is stopped, or at least one shift period
@@ -485,7 +486,7 @@ No port's arc in the timing models passes through a macro, because every port
 is registered. The GDS holds the 19 macros as instances of two empty cells
 named after them, ``fakeram_256x128`` (15 instances) and ``fakeram_256x64``
 (4 instances), with no shapes and no outline, because the kit has no layout
-for them (views check of the build of commit 3c73064). The SoC's GDS merge
+for them (views check of the build of commit d9b902f). The SoC's GDS merge
 must supply their layout or treat them as black boxes, and their pins and
 obstructions are given only in the kit's LEF. The layout checks of sign-off
 took the macros as their LEF pins. The kit's behavioral model of the macros
