@@ -213,6 +213,22 @@ channel above the window block, and on VSS 9.45 mV at the neighbor line's
 bank 1. The same five mutants survive, and the fault test of the return
 bound is caught by the bench. The bench figure is discussed below.
 
+Release Run
+===========
+
+On the same build, ``signoff run signoff/gpm_blender.toml --release -j 4
+--out build/release`` applied the release bars in 68 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS gpm_blender: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of the run above, the bench's aside, which read
+25.4 s, and its record check found every figure of ``runs/signoff.csv``, as
+the run above wrote it and as it is committed, within its tolerance. No
+trial ran beside it. Commit d9b902f is therefore release 1.2, after release
+1.1 at commit 3c73064 (R18) and release 1.0 at commit 8f7387e (R17).
+
 Bench Time by Unit
 ==================
 
@@ -227,7 +243,7 @@ from one day to the next, and the 25% margin is not met on this machine
 even when it is idle. In R20's sign-off run, on a new build of the
 same testbench and RTL, the twelve runs read 34.0 s, 13.7 s of it the
 search run. They ran beside the sign-off run's own jobs, and no trial ran
-while the search run ran.
+while the search run ran. The release run on the same build read 25.4 s.
 
 The search run of the same build was sampled by ``perf`` at 1 kHz (8,544
 samples), and each function of the simulator's build was given to the unit
