@@ -269,7 +269,6 @@ module gpm_interp_lane #(
     end
   end
 
-  rows_t             hrows;
   rows_t             hfirst_rows;
   rows_t             hsecond_rows;
   rows_t             hthird_rows;
@@ -277,9 +276,12 @@ module gpm_interp_lane #(
   logic [HWIDTH-1:0] hsecond_q [HSECOND];
   logic [HWIDTH-1:0] hthird_q [2];
 
-  assign hrows = compress(product_rows(hcoef_q, tap, 11, 1'b1, 0), ROWS, HFIRST);
-
-  always_ff @(posedge hrow_clk[0]) begin
+  // The products are formed inside the gated register's process, so that a
+  // simulator evaluates them only at its edges; the logic is the same as
+  // that of a separate assignment.
+  always_ff @(posedge hrow_clk[0]) begin : hproducts
+    rows_t hrows;
+    hrows = compress(product_rows(hcoef_q, tap, 11, 1'b1, 0), ROWS, HFIRST);
     for (int k = 0; k < HFIRST; k++) begin
       hfirst_q[k] <= hrows[k][HWIDTH-1:0];
     end
@@ -356,7 +358,6 @@ module gpm_interp_lane #(
 
   // The offset of 8192 is folded in before the shift, since 8192 * 64 is a
   // whole multiple of the divisor.
-  rows_t            vrows;
   rows_t            vfirst_rows;
   rows_t            vsecond_rows;
   rows_t            vthird_rows;
@@ -364,9 +365,10 @@ module gpm_interp_lane #(
   logic [WIDTH-1:0] vsecond_q [VSECOND];
   logic [WIDTH-1:0] vthird_q [2];
 
-  assign vrows = compress(product_rows(vcoef, vtap, 16, 1'b0, -524288), ROWS, VFIRST);
-
-  always_ff @(posedge vrow_clk[0]) begin
+  // formed inside the gated register's process, as the horizontal products
+  always_ff @(posedge vrow_clk[0]) begin : vproducts
+    rows_t vrows;
+    vrows = compress(product_rows(vcoef, vtap, 16, 1'b0, -524288), ROWS, VFIRST);
     for (int k = 0; k < VFIRST; k++) begin
       vfirst_q[k] <= vrows[k];
     end

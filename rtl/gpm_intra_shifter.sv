@@ -81,14 +81,34 @@ module gpm_intra_shifter (
   end
 
   // ---------------------------------------------------------------------------
-  // Coarse segment select
+  // Coarse segment select and left column sample
   // ---------------------------------------------------------------------------
 
-  // Positions past the window end read its last sample, which is the
-  // reference clamp for positive angles.
-  logic [9:0] level [0:8][0:SPAN-1];
+  logic segment_clk;
 
-  always_comb begin
+  gpm_clock_gate u_gate_segment (
+    .clk         (clk),
+    .enable      (select_valid),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (segment_clk)
+  );
+
+  logic [239:0] segment_q;
+  logic [9:0]   left_q;
+
+  // The selects are written inside the gated register's process, so that a
+  // simulator evaluates them only at the gated edges; the logic in front of
+  // the registers is the same as for a separate combinational block.
+  always_ff @(posedge segment_clk) begin : select
+    // Positions past the window end read its last sample, which is the
+    // reference clamp for positive angles.
+    logic [9:0] level [0:8][0:SPAN-1];
+    // left column sample p(-1, y) at window position 63 - y, selected by
+    // one-hot groups of eight and single steps
+    logic [9:0] left_near [0:7];
+    logic [9:0] left_sample;
+
     for (int i = 0; i < SPAN; i++) begin
       level[8][i] = window[(i < SIZE) ? i : SIZE - 1];
     end
@@ -101,24 +121,7 @@ module gpm_intra_shifter (
         end
       end
     end
-  end
 
-  logic segment_clk;
-
-  gpm_clock_gate u_gate_segment (
-    .clk         (clk),
-    .enable      (select_valid),
-    .reset       (rst),
-    .test_enable (test_enable),
-    .gated_clk   (segment_clk)
-  );
-
-  // left column sample p(-1, y) at window position 63 - y, selected by
-  // one-hot groups of eight and single steps
-  logic [9:0] left_near [0:7];
-  logic [9:0] left_sample;
-
-  always_comb begin
     left_sample = 10'd0;
     for (int c = 0; c < 8; c++) begin
       left_near[c] = 10'd0;
@@ -127,12 +130,7 @@ module gpm_intra_shifter (
       end
       left_sample = left_sample | ({10{left_coarse[c]}} & left_near[c]);
     end
-  end
 
-  logic [239:0] segment_q;
-  logic [9:0]   left_q;
-
-  always_ff @(posedge segment_clk) begin
     for (int i = 0; i < SEGMENT; i++) begin
       segment_q[10*i +: 10] <= level[0][i];
     end
