@@ -97,16 +97,18 @@ the state at the commit that the README names.
         although synthesis moves no register                     packed, table removed                          block with no point undecided
    K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
                                                                  neighbor-line assertion that catches it        run
-   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 (first route 0 on  open
-                                                                 the pin channels, a tall band for the keep-out the final layout, 5 after the repair;
-                                                                 (R14); the shifter in a spine beside the       1 and 5 on two other draws)
-                                                                 window block, no stack within 2 um of a pin
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20, R21 (first        open
+                                                                 the pin channels, a tall band for the keep-out route 0 on the final layout, 5 after
+                                                                 (R14); the shifter in a spine beside the       the repair; 1 and 5 on two other
+                                                                 window block, no stack within 2 um of a pin    draws)
                                                                  edge (R18); the spine's region dropped after
                                                                  global placement (R20)
-   K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, bench figure of each   open
-                                                                 first pass shortened (R13); profile and        sign-off run (34.0 s in R20)
+   K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, R21, bench figure of   closed
+                                                                 first pass shortened (R13); profile and        each sign-off run (17.6 s in R21)
                                                                  window floor recorded (R19); profile by unit
-                                                                 (R20)
+                                                                 (R20); the shifter's selects and the
+                                                                 interpolation products evaluated at their
+                                                                 gated edges, logic unchanged (R21)
    K5   five surviving mutants rested on reasoning alone         one RTL assertion for each survivor's claim,   R13, every bench run                  closed
                                                                  checked in every run
    K6   the README picture did not show the floorplan            floorplan drawn from the final layout, straps  R14, ``make picture-floorplan``       closed

@@ -19,7 +19,11 @@ Specification, section 8).
 
 The figures of these notes come from the layout of commit d9b902f, release
 1.2, and its full sign-off run R20, which gave SIGNOFF PASS, as did the
-release run on the same build (Arvika-GPM Prediction Blender: Runs). The main figures are listed in the following table. Figures
+release run on the same build (Arvika-GPM Prediction Blender: Runs).
+Release 1.3, commit 3c8701f, changed only the form of the RTL: its
+synthesized netlist and its layout are byte for byte those of release 1.2,
+and its full sign-off and release runs (record R21) gave the same layout
+figures, so the notes hold for both releases. The main figures are listed in the following table. Figures
 marked as estimates rest on the SRAMs' typical-only models (section 9). The
 hand-off views were written from the same layout by the flow of that build
 and checked by its views check (``make check-views``), which gives the

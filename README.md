@@ -11,13 +11,16 @@ nineteen SRAM macros and eight lanes.
 
 ## Targets
 
-The figures below come from commit d9b902f: the full sign-off run R20 from a
+The figures below come from commit 3c8701f: the full sign-off run R21 from a
 clean clone (`make signoff SIGNOFF_FLAGS=--record`,
-runs/r20_region_and_bench.rst). The placed figure and the overflow come from
-the flow's logs and maps of that build.
+runs/r21_bench_fold.rst). The placed figure and the overflow come from the
+flow's logs and maps of that build. Its netlist and layout are byte for byte
+those of commit d9b902f (R20), so every layout figure equals R20's.
 The outline is fixed at 329.616 x 206.010 um since the RTL freeze
 (runs/r09_timing_round_and_freeze.rst), and the RTL changed after the freeze
-only in commit 1178a3c (R16) and by assertions (R13).
+only in commit 1178a3c (R16), by assertions (R13) and in commit 3c8701f
+(R21), which moved two blocks into their gated registers' processes and left
+the synthesized netlist unchanged.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -34,7 +37,7 @@ only in commit 1178a3c (R16) and by assertions (R13).
 | SLVT share | at most 28% of cells | 6.4% | met |
 | Scan chains | 16, near-equal | 16 of 1,871 to 1,872 | met |
 | Global-route overflow, first route | 0 | 0 tracks (10 in R18, 27 in R17, 299 in R12) | met on the final layout |
-| Global-route overflow, after the repair on global routes | 0 | 5 tracks (17 in R18) | open |
+| Global-route overflow, after the repair on global routes | 0 | 5 tracks (17 in R18); two trials in R21 not kept | open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 23.7 ps, 8.2 ps | met |
 | Static IR drop, VDD and VSS | at most 2% | 1.76%, 1.50% (estimate) | met |
@@ -42,23 +45,29 @@ only in commit 1178a3c (R16) and by assertions (R13).
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 34.0 s in R20, 25.4 s in its release run; 22.4 s in R18, whose bench build read 31.9 s on an idle machine in R20 | under 40 s; margin not met (R19, R20) |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 17.6 s (34.0 s in R20) | met (R21) |
 
 ## Status
 
-The block is signed off at commit d9b902f: the full run R20 from a clean
+The block is signed off at commit 3c8701f: the full run R21 from a clean
 clone gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
 antenna, rebuilt, levels, record) and `signoff/pending` empty, and
 `runs/signoff.csv` holds its figures. The release run on the same build
 (`signoff run signoff/gpm_blender.toml --release`) gave SIGNOFF PASS with 30
-checks passed, so release 1.2 is commit d9b902f (release 1.1 was commit
-3c73064, R18, and release 1.0 commit 8f7387e, R17). Commit d9b902f drops the
-intra reference shifter's spine region once global placement has placed the
-shifter, because the region kept the slice registers' own logic and buffers
-out of the spine box. The first global route of the final layout then has no
-gcell edge over capacity (10 tracks in R18). Two closure aims are not fully
-met and stay open below: the global route after the repair on it is 5 tracks
-over, and the bench has no 25% margin.
+checks passed, so release 1.3 is commit 3c8701f (release 1.2 was commit
+d9b902f, R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). Commit 3c8701f
+computes the intra reference shifter's selects and the interpolation lanes'
+product rows inside their gated registers' processes, so that the simulator
+evaluates them only when those registers load. The logic is unchanged
+(the synthesized netlist is byte for byte that of commit d9b902f, and the
+equivalence proof passes), and the bench executes 19% to 27% fewer
+instructions in the runs that were counted. The sign-off command read the
+bench as 17.6 s in R21 against 34.0 s in R20, a gap that the machine's
+varying speed widens (R21). Commit d9b902f (R20) had
+dropped the shifter's spine region after global placement, so that the
+first global route of the final layout has no gcell edge over capacity. One
+closure aim stays open below: the global route after the repair on it is 5
+tracks over.
 
 Closed: the specification, the model, the RTL of every unit with all twelve
 bench runs passing, the flow from synthesis to GDS with its own checks
@@ -66,30 +75,26 @@ bench runs passing, the flow from synthesis to GDS with its own checks
 16 chains, four-state reset), the equivalence proof of the final netlist,
 the register comparison with the RTL of every unit (R16), the fault test of
 the six-cycle return bound (R13), the hand-off views and their checks
-(`make handoff`, R15), and the integration notes, whose figures come from
-R20.
+(`make handoff`, R15), the bench's 25% margin on the sign-off command's
+40 s (R21), and the integration notes, whose figures come from R20's
+layout, which R21's equals.
 
 Open and known weaknesses:
 
 - Global-route overflow after the repair on the global routes is 5 tracks
   on the final layout (17 in R18), and the first route of two other
   placement draws of the same flow is 1 and 5 tracks over (9 and 14 in
-  R18). Most of it is M7 over the keep-out at its north edge: the
-  interpolation unit's 40-bit coefficient is loaded into a column of every
-  lane that stands in line with the keep-out, and its source lies south of
-  it (R20, runs/r20_congestion.png). The column was not moved. The detailed
+  R18). Most of it is M7 over the keep-out at its north edge, on nets that
+  cross the keep-out from south to north, many of them the timing repair's
+  buffer nets (R20, R21, runs/r20_congestion.png). Moving the interpolation
+  coefficient's column out of line with the keep-out, and routing the slew
+  repair before the timing repair, did not lower it (R21). The detailed
   router leaves no violation.
-- The bench read 34.0 s in R20 and 25.4 s in its release run, against
-  22.4 s in R18 with the same testbench, cases and RTL. R18's bench build read 31.9 s on an idle machine
-  in R20, so the same work takes up to 1.4 times as long from one day to the
-  next, and the 25% margin (30 s) is not met. Most cycles carry the window
-  writes that each unit needs (R19). The intra unit's shared logic takes
-  44% of the search run's time; its largest function runs in every cycle,
-  whether or not the unit has work, because its select registers load
-  without an enable. More margin needs fewer window writes or an RTL change
-  (R13, R19, R20).
+- The bench's time is read as CPU seconds, and the same binary read 24.1 s
+  and 31.6 s within minutes on this machine (R21). The margin now comes
+  from less work, but the reading still varies by a third.
 - Setup at SS after routing is +11.0 ps (+17.8 ps in R18), on a path inside
-  the SAD engine (R20).
+  the SAD engine (R20, R21).
 - Five mutants survive. Each survivor's claim is an RTL assertion checked in
   every bench run, but the mutant check reads the RTL without assertions,
   so no short case catches them (R13).
