@@ -70,7 +70,7 @@ export SYNTH_LIBS=$(KIT_SLOW_LIBS)
 export SYNTH_LEFS=$(KIT_LEFS)
 export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
-.PHONY: synth floorplan macros pins taps grid slices place cts grt route eco finish views early \
+.PHONY: synth floorplan macros pins taps grid slices global-place spares place cts grt route eco finish views early \
         check-floorplan check-layout check-clocks check-views picture picture-final picture-floorplan \
         picture-congestion overflow-repaired
 
@@ -122,12 +122,32 @@ slices: $(BUILD)/3_1_slices.odb
 $(BUILD)/3_1_slices.odb: $(BUILD)/2_5_grid.odb $(STAGE_INPUTS) $(call src,flow/slices.tcl)
 	$(PNR_RUN) flow/slices.tcl > $(FLOW_LOGS)/3_1_slices.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_1_slices.log; exit 1)
 
+# ---------------------------------------------------------------- global placement
+global-place: $(BUILD)/3_2_global_place.odb
+
+$(BUILD)/3_2_global_place.odb: $(BUILD)/3_1_slices.odb $(STAGE_INPUTS) $(call src,flow/global_place.tcl)
+	$(PNR_RUN) flow/global_place.tcl > $(FLOW_LOGS)/3_2_global_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_global_place.log; exit 1)
+
+# ---------------------------------------------------------------- spare cells
+# The survey lists the rows and fixed cells, flow/spares.py picks the
+# groups' places, and the insertion creates them fixed and tied.
+SPARES_TABLE    = $(BUILD)/spares.tsv
+
+spares: $(BUILD)/3_3_spares.odb
+
+$(BUILD)/3_3_spares.odb: $(BUILD)/3_2_global_place.odb $(STAGE_INPUTS) $(call src,flow/spares.tcl flow/spares.py flow/settings.py)
+	SPARES_STEP=survey $(PNR_RUN) flow/spares.tcl > $(FLOW_LOGS)/3_3_spares_survey.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_3_spares_survey.log; exit 1)
+	$(PYTHON) flow/spares.py --survey $(BUILD)/spares_survey.tsv --settings $(FLOW_SETTINGS) \
+	    --tcl $(BUILD)/spares_insert.tcl --table $(SPARES_TABLE)
+	SPARES_STEP=insert $(PNR_RUN) flow/spares.tcl > $(FLOW_LOGS)/3_3_spares.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_3_spares.log; exit 1)
+	grep -h "^spares:" $(FLOW_LOGS)/3_3_spares.log
+
 # ---------------------------------------------------------------- placement
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/3_1_slices.odb $(STAGE_INPUTS) $(call src,flow/place.tcl flow/stitch.tcl)
-	$(PNR_RUN) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_place.log; exit 1)
-	grep -h "^place:" $(FLOW_LOGS)/3_2_place.log
+$(PLACED_DEF): $(BUILD)/3_3_spares.odb $(STAGE_INPUTS) $(call src,flow/place.tcl flow/stitch.tcl)
+	$(PNR_RUN) flow/place.tcl > $(FLOW_LOGS)/3_4_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_4_place.log; exit 1)
+	grep -h "^place:" $(FLOW_LOGS)/3_2_global_place.log $(FLOW_LOGS)/3_4_place.log
 
 # ---------------------------------------------------------------- clock tree
 cts: $(BUILD)/4_cts.odb
@@ -229,7 +249,8 @@ check-views: $(VIEW_FILES)
 # ---------------------------------------------------------------- own layout checks
 check-layout: $(FINAL_DEF)
 	$(PYTHON) scripts/check_layout.py --def $(FINAL_DEF) --settings $(FLOW_SETTINGS) \
-	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv $(addprefix --lef ,$(KIT_LEFS))
+	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv --spares $(SPARES_TABLE) \
+	    $(addprefix --lef ,$(KIT_LEFS))
 
 check-clocks: $(VIEWS)/$(DESIGN)_ss.spef
 	CLOCK_DATABASE=$(BUILD)/6_final.odb CLOCK_PARASITICS=$(VIEWS)/$(DESIGN)_ss.spef \
@@ -242,7 +263,7 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) \
-	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv \
+	    --floorplan $(FLOORPLAN_JSON) --slices $(BUILD)/slices.tsv --spares $(SPARES_TABLE) \
 	    $(addprefix --lef ,$(KIT_LEFS))
 
 picture: $(BUILD)/3_place.png

@@ -71,6 +71,20 @@ set slice_units          {u_interp u_intra u_blend}
 set slice_keepout_split  u_interp
 set slice_keepout_margin 1.0
 
+# ---------------------------------------------------------------- spare cells
+# A group of 12 gates, a scan flip-flop and a tie-low cell stands in one row
+# near every point of a grid at this pitch (um), and more groups are added
+# until every row site lies within the reach (um) of a group. A group may
+# stand up to the search distance (um) from its point.
+set spare_prefix         spare_
+set spare_gates          {INVx2 2 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1}
+set spare_gate_suffix    _ASAP7_75t_R
+set spare_flop           SDFHx1_ASAP7_75t_L
+set spare_tie_cell       TIELOx1_ASAP7_75t_R
+set spare_pitch          24.0
+set spare_reach          20.0
+set spare_search         15.0
+
 # ---------------------------------------------------------------- routing
 set route_signal_layers  {M2 M7}
 set route_supply_layers  {M8 M9}

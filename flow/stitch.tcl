@@ -14,7 +14,7 @@ set scan_no_tail    {u_reset.*}
 # ---------------------------------------------------------------- flip-flops
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
             [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
