@@ -71,6 +71,7 @@ doc-tables:
 	$(PYTHON) scripts/unit_size.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(KIT_LEFS)) \
 	    --document doc/specification.rst
 	$(PYTHON) scripts/slice_table.py --slices $(BUILD)/slices.tsv --document doc/specification.rst
+	$(PYTHON) scripts/spare_table.py --spares $(BUILD)/spares.tsv --document doc/specification.rst
 	$(PYTHON) scripts/boundary_table.py --def $(FINAL_DEF) --document doc/integration.rst
 	$(PYTHON) scripts/scan_table.py --chains $(BUILD)/scan_chains.tsv --traced $(BUILD)/scan/chains.txt \
 	    --document doc/integration.rst

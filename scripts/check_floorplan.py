@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -104,6 +105,95 @@ def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
 
+def check_spares(check, table_path, flow, components, nets, net_of, masters, found, units):
+    """Spares where the table puts them, fixed, tied low, outputs open, and near every row site."""
+    prefix = flow["spare_prefix"]
+    tie_cell = flow["spare_tie_cell"]
+    reach = float(flow["spare_reach"])
+    placed = {c[0]: c for c in components}
+    faults = []
+    groups = {}
+    rows = 0
+    with open(table_path) as text:
+        next(text)
+        for line in text:
+            name, master, x, y, group = line.rstrip("\n").split("\t")
+            rows += 1
+            cell = placed.get(name)
+            if cell is None:
+                faults.append(f"{name} missing")
+                continue
+            if cell[1] != master or cell[2] != "FIXED" or cell[4] is None \
+                    or abs(cell[4][0] - float(x)) > 0.001 or abs(cell[4][1] - float(y)) > 0.001:
+                faults.append(f"{name} is {cell[1]} {cell[2]} at {cell[4] and cell[4][:2]}, table {master} at {x}, {y}")
+            box = groups.setdefault(group, list(cell[4] or (0, 0, 0, 0)))
+            if cell[4]:
+                box[:] = [min(box[0], cell[4][0]), min(box[1], cell[4][1]),
+                          max(box[2], cell[4][2]), max(box[3], cell[4][3])]
+    listed = rows
+    extra = [c[0] for c in components if c[0].startswith(prefix)]
+    if len(extra) != listed:
+        faults.append(f"{len(extra)} instances named {prefix}*, {listed} in the table")
+
+    # inputs on the group's tie net, driven by its tie cell; outputs open
+    pins = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if inst.startswith(prefix):
+                pins.setdefault(inst, []).append((pin, net))
+    for inst in extra:
+        if masters[inst] == tie_cell:
+            continue
+        group = inst[:len(prefix) + 4]
+        for pin, net in pins.get(inst, []):
+            if pin in ("Y", "QN", "CON", "SN"):
+                faults.append(f"{inst} output {pin} on net {net}")
+            elif pin == "CLK":
+                if net.startswith(prefix):
+                    faults.append(f"{inst} clock tied to {net}")
+            elif net != f"{group}_low" or (f"{group}_tie", "L") not in nets.get(net, []):
+                faults.append(f"{inst} input {pin} on {net}, not on {group}_low from {group}_tie")
+        if not pins.get(inst):
+            faults.append(f"{inst} has no pin on a net")
+
+    # reach from every row's sites, sampled every micron
+    farthest = 0.0
+    boxes = list(groups.values())
+    bucket = {}
+    for box in boxes:
+        bucket.setdefault((int(box[0] // reach), int(box[1] // reach)), []).append(box)
+
+    def distance(x, y, candidates):
+        return min((math.hypot(max(b[0] - x, 0, x - b[2]), max(b[1] - y, 0, y - b[3])) for b in candidates),
+                   default=math.inf)
+
+    for words in found[""]:
+        if words[0] != "ROW":
+            continue
+        x0, y0 = float(words[3]) / units, float(words[4]) / units
+        count, step = int(words[7]), float(words[11]) / units
+        y = y0 + 0.135
+        x = x0
+        while x <= x0 + count * step:
+            near = [b for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                    for b in bucket.get((int(x // reach) + dx, int(y // reach) + dy), [])]
+            nearest = distance(x, y, near)
+            if nearest > reach:
+                nearest = distance(x, y, boxes)
+            farthest = max(farthest, nearest)
+            x += 1.0
+    if farthest > reach:
+        faults.append(f"a row site lies {farthest:.1f} um from the nearest group, reach {reach:g} um")
+    logic = sum(1 for c in components if not c[0].startswith(prefix)
+                and not c[1].startswith(("TAPCELL", "FILLER", "DECAP", "fakeram_")))
+    spares = len([i for i in extra if masters[i] != tie_cell])
+    share = spares / logic if logic else 0.0
+    check.result("spares", not faults and groups,
+                 f"{spares} spares and {len(extra) - spares} tie cells in {len(groups)} groups, "
+                 f"{100 * share:.2f}% of {logic} cells, every row site within {farthest:.1f} um of a group"
+                 if not faults else "; ".join(faults[:4]) + (f" ({len(faults)} faults)" if len(faults) > 4 else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -111,6 +201,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the flow")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--slices", help="slice sites to hold the instances to, within 1 um")
+    parser.add_argument("--spares", help="spare cell table of the spare cell stage")
     args = parser.parse_args()
 
     check = Check()
@@ -135,10 +226,17 @@ def main():
     height = die[3] - die[1]
 
     # ------------------------------------------------------------ utilization and outline
+    # The spare cells count in, since they stand from the start.
     target = float(flow["floorplan_utilization"])
-    start = plan["utilization"]
+    spare_prefix = flow["spare_prefix"]
+    spare_area = 0.0
+    for words in found.get("COMPONENTS", []):
+        if words[1].startswith(spare_prefix) and words[2] in sizes:
+            spare_area += sizes[words[2]][0] * sizes[words[2]][1]
+    start = plan["utilization"] + spare_area / plan["core_area_um2"]
     check.result("utilization", abs(start - target) <= 0.005,
-                 f"{start:.4f} of the core at the start (synthesized cells and macros), target {target}")
+                 f"{start:.4f} of the core at the start (synthesized cells and macros {plan['utilization']:.4f}, "
+                 f"spare cells {spare_area:.1f} um2), target {target}")
     same_die = all(abs(a - b) < 0.001 for a, b in zip(die, plan["die"]))
     check.result("outline", same_die, f"die {width:.3f} x {height:.3f} um, floorplan {plan['die'][2]} x {plan['die'][3]} um")
     aspect = width / height
@@ -351,7 +449,7 @@ def main():
                  + (f"; signal wires on {' '.join(high)}" if high else ""))
 
     # ------------------------------------------------------------ scan chains
-    scan_cells = [c for c in components if c[1].startswith("SDF")]
+    scan_cells = [c for c in components if c[1].startswith("SDF") and not c[0].startswith(spare_prefix)]
     plain = [c[0] for c in components if c[1].startswith("DFF")]
     check.result("scan_cells", not plain and scan_cells,
                  f"{len(scan_cells)} scan flip-flops, {len(plain)} plain ones"
@@ -463,6 +561,10 @@ def main():
         check.result("slices", count > 0 and not far,
                      f"{count - len(far)} of {count} lane and port registers within 1 um of their sites"
                      + (f", such as {far[0]} off" if far else ""))
+
+    # ------------------------------------------------------------ spare cells
+    if args.spares:
+        check_spares(check, args.spares, flow, components, nets, net_of, masters, found, units)
 
     if check.failed:
         print(f"check_floorplan: {check.failed} checks failed")

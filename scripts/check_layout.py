@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the flow")
     parser.add_argument("--slices", required=True, help="slice sites to hold the lane registers to")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", required=True, help="spare cell table of the spare cell stage")
     args = parser.parse_args()
 
     # ------------------------------------------------------------ floorplan and scan
@@ -63,7 +64,7 @@ def main():
     # lane register within 1 um of its scripted site.
     here = os.path.dirname(os.path.abspath(__file__))
     command = [sys.executable, os.path.join(here, "check_floorplan.py"), "--def", args.def_file,
-               "--settings", args.settings, "--floorplan", args.floorplan, "--slices", args.slices]
+               "--settings", args.settings, "--floorplan", args.floorplan, "--slices", args.slices, "--spares", args.spares]
     for lef in args.lef:
         command += ["--lef", lef]
     floorplan = subprocess.run(command)

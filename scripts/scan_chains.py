@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--top", default="gpm_blender")
     parser.add_argument("--plusargs", help="file for the bench's plusargs")
     parser.add_argument("--stubs", help="file for empty modules of the cells without pins")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells, which no chain holds")
     args = parser.parse_args()
 
     if bool(args.netlist) == bool(args.def_file):
@@ -184,7 +185,9 @@ def main():
         parities.append(parity)
 
     # ------------------------------------------------------------ coverage
-    scan_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master))
+    spares = [name for name, master in design.masters.items()
+              if SCAN_FLOP.match(master) and name.startswith(args.spare_prefix)]
+    scan_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master)) - len(spares)
     plain_flops = [name for name, master in design.masters.items()
                    if re.match(r"^DFF\w+_ASAP7", master)]
 
@@ -192,7 +195,7 @@ def main():
     for chain in range(CHAINS):
         print(f"{chain:5d}  {lengths[chain]:6d}  {parities[chain]:6d}")
     print(f"total  {sum(lengths):6d}  of {scan_flops} scan flip-flops, "
-          f"chains {min(lengths)} to {max(lengths)}")
+          f"chains {min(lengths)} to {max(lengths)}, {len(spares)} spare scan flip-flops outside them")
 
     if args.plusargs:
         words = [f"+chain{chain}_length={lengths[chain]} +chain{chain}_parity={parities[chain]}"
