@@ -26,11 +26,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$mode eq "func"} {
     # scan_en is held low in functional operation.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # scan_en is held high while the chains shift, which also opens every
-    # clock gate through its test enable.
-    set_case_analysis 1 [get_ports scan_en]
 }
+
+# In shift, scan_en is a timed input under the shift budget below, to the
+# scan enable of every flip-flop and the test enable of every clock gate, so
+# the edges that start and end a shift are checked, gating checks included.
 
 # ---------------------------------------------------------------- drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -40,11 +40,10 @@ CASES = """\
 if {$mode eq "func"} {
     # scan_en is held low in functional operation.
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # scan_en is held high while the chains shift, which also opens every
-    # clock gate through its test enable.
-    set_case_analysis 1 [get_ports scan_en]
 }
+
+# In shift, scan_en is a timed input under the shift budget of the port
+# delays below.
 """
 
 DERATES = """\
