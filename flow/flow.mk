@@ -145,7 +145,7 @@ $(BUILD)/3_3_spares.odb: $(BUILD)/3_2_global_place.odb $(STAGE_INPUTS) $(call sr
 # ---------------------------------------------------------------- placement
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/3_3_spares.odb $(STAGE_INPUTS) $(call src,flow/place.tcl flow/stitch.tcl)
+$(PLACED_DEF): $(BUILD)/3_3_spares.odb $(STAGE_INPUTS) $(call src,flow/place.tcl flow/stitch.tcl flow/scan_enable.tcl)
 	$(PNR_RUN) flow/place.tcl > $(FLOW_LOGS)/3_4_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_4_place.log; exit 1)
 	grep -h "^place:" $(FLOW_LOGS)/3_2_global_place.log $(FLOW_LOGS)/3_4_place.log
 

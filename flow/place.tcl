@@ -21,6 +21,7 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- ports and design rules
 buffer_ports
+source $::env(FLOW_SCRIPTS)/scan_enable.tcl
 repair_design
 detailed_placement
 

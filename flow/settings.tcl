@@ -105,6 +105,14 @@ set place_spine_width    24.0
 set place_spine_bottom   40.0
 set place_spine_top      170.0
 
+# ---------------------------------------------------------------- scan enable
+# scan_en tree, with enables per leaf buffer and buffers per branch
+set scan_enable_leaf_size      30
+set scan_enable_branch_size    6
+set scan_enable_leaf_buffer    BUFx6f_ASAP7_75t_L
+set scan_enable_branch_buffer  BUFx12f_ASAP7_75t_L
+set scan_enable_root_buffer    BUFx16f_ASAP7_75t_L
+
 # ---------------------------------------------------------------- ECO
 # The routed repair aims hold at 3 ps and leaves the floor below to the
 # buffers in front of data pins, since a 10 ps aim padded 4,700 cells into a
