@@ -13,7 +13,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 
 .PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script \
-        doc-tables
+        doc-tables base-check
 
 # ---------------------------------------------------------------- landing checks
 # The test command of every landing: model, cases, bench, the flow through
@@ -57,6 +57,23 @@ signoff-run:
 clean:
 	mkdir -p $(BUILD)
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+
+# ---------------------------------------------------------------- release base
+# Run at every release. The base build (make finish BASE_COMMIT=...) gives
+# the release's layout only while the synthesis inputs in the working tree
+# equal those of the base commit.
+BASE_CHECKED    = $(or $(BASE_COMMIT),$(BASE_RELEASE))
+
+base-check:
+	@git rev-parse --verify --quiet '$(BASE_CHECKED)^{commit}' > /dev/null \
+	    || (echo "base-check: FAIL, commit $(BASE_CHECKED) is not in this clone"; exit 1)
+	@if git diff --quiet $(BASE_CHECKED) -- $(BASE_PATHS); then \
+	    echo "base-check: PASS, $(BASE_PATHS) as in $(BASE_CHECKED)"; \
+	else \
+	    echo "base-check: FAIL, the working tree differs from $(BASE_CHECKED) in:"; \
+	    git diff --stat $(BASE_CHECKED) -- $(BASE_PATHS); \
+	    exit 1; \
+	fi
 
 # ---------------------------------------------------------------- analysis
 # Runs a Tcl script with the layout stages' environment (SCRIPT=path).

@@ -75,12 +75,63 @@ export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
         picture-congestion overflow-repaired
 
 # ---------------------------------------------------------------- synthesis
+# BASE_COMMIT=<commit> synthesizes the RTL, constraints and synthesis script
+# of that commit, taken from git into the build folder, so that a release's
+# layout can be rebuilt after rtl/ has changed. The layout stages then read
+# that commit's constraints too. The source stamp holds "synthesis" or the
+# commit's id, so that a change between them remakes synth.v.
+BASE_COMMIT    ?=
+BASE_RELEASE   ?= c66ec8f
+BASE_SOURCE     = $(BUILD)/base_source
+BASE_PATHS     := $(patsubst %/,%,$(dir $(RTL_FILES))) $(FLOW_SDC) $(SYNTH_SCRIPT)
+NETLIST_SOURCE  = $(STAMPS)/netlist_source
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call src,$(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FLOW_SDC) $(SYNTH_SCRIPT))
+ifeq ($(BASE_COMMIT),)
+$(SYNTH_NETLIST): $(call src,$(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FLOW_SDC) $(SYNTH_SCRIPT)) \
+                  $(wildcard $(NETLIST_SOURCE))
 	mkdir -p $(BUILD) $(FLOW_LOGS)
 	$(SYNTH_RUN) > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
 	grep -h "cells" $(SYNTH_REPORTS)/synth_cells.txt | head -1
+else
+BASE_FILES     := $(BASE_SOURCE)/$(RTL_FILES)
+RTL_FILES      := $(BASE_SOURCE)/files.f
+FLOW_SDC       := $(BASE_SOURCE)/$(FLOW_SDC)
+SYNTH_SCRIPT   := $(BASE_SOURCE)/$(SYNTH_SCRIPT)
+
+# The file list's paths are made to point into the extracted tree. An option
+# in the list would still point at the working tree, so it stops the build.
+$(RTL_FILES): $(NETLIST_SOURCE)
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	git archive --output=$(BASE_SOURCE)/source.tar $$(cat $(NETLIST_SOURCE)) $(BASE_PATHS)
+	tar -xf $(BASE_SOURCE)/source.tar -C $(BASE_SOURCE)
+	awk -v root=$(BASE_SOURCE) '{ sub(/(\/\/|#).*/, ""); for (i = 1; i <= NF; i++) { \
+	    if ($$i ~ /^[-+]/) { print "base: option " $$i " in the file list" > "/dev/stderr"; exit 1 } \
+	    print ($$i ~ /^\// ? $$i : root "/" $$i) } }' $(BASE_FILES) > $@.new
+	mv $@.new $@
+
+# The constraints' stamp waits for the extraction.
+$(call src,$(FLOW_SDC)): $(RTL_FILES)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(NETLIST_SOURCE)
+	mkdir -p $(BUILD) $(FLOW_LOGS)
+	$(SYNTH_RUN) > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
+	grep -h "cells" $(SYNTH_REPORTS)/synth_cells.txt | head -1
+endif
+
+# A commit that the clone lacks (a shallow clone, say) stops the build
+# rather than falling back to the working tree.
+$(NETLIST_SOURCE): FORCE
+	@mkdir -p $(@D)
+ifeq ($(BASE_COMMIT),)
+	@echo synthesis > $@.new
+else
+	@git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}' > $@.new \
+	    || (echo "base: commit $(BASE_COMMIT) is not in this clone, so the base cannot be synthesized"; exit 1)
+endif
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------- floorplan
 floorplan: $(BUILD)/2_1_floorplan.odb
