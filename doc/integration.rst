@@ -86,7 +86,8 @@ outside the views. Before it is read, the global Tcl variable
 ``gpm_blender_mode`` to ``func`` or ``shift``. The mode is ``func`` when its
 variable is unset, and a missing corner or any other value stops the file
 with an error. The SDC holds the clock, the uncertainty, the case analysis
-of ``scan_en``, the drive, the load and the derates of section 6. Every port
+of ``scan_en`` in mode ``func``, the drive, the load and the derates of
+section 6. Every port
 delay is a number counted from the rising edge at the block's ``clk`` port,
 derived from the port's budget as section 6 gives.
 
@@ -154,11 +155,13 @@ worse at FF in ``func`` and 1.4 ps better in ``shift``. Hold reads 0.3 ps
 better than sign-off at SS and 0.4 ps better at FF, so the views are
 optimistic in hold by that much.
 
-Timed in OpenSTA in mode ``shift``, the registers behind a clock gate whose
-test enable is held high are left untimed, because the kit's clock-gate
-cells carry a condition on their enables in their clock arcs. Sign-off times
-shift with a copy of the kit's sequential Liberty without that condition,
-and a shift analysis in OpenSTA needs the same copy (R15).
+Mode ``shift`` leaves ``scan_en`` free, so OpenSTA times every register in
+that mode with the kit's own Liberty. A shift analysis must not hold
+``scan_en`` high by case analysis, because the kit's clock-gate cells carry
+a condition on their enables in their clock arcs and then pass no clock
+edge. Held high in OpenSTA, on the views of the layout of branch wt-scan at
+commit 29a764b, it left 24,274 of the 29,951 scan flip-flops without a setup
+check.
 
 2.4 Names and Extraction
 ------------------------
@@ -454,15 +457,39 @@ flush and a walking one through every chain of the final netlist at 5 ns
 and checks each length and inversion (``make scan``). A capture cycle with
 ``scan_en`` low is a functional cycle and is timed by mode ``func``.
 
-Each mode holds ``scan_en`` constant, so no path from ``scan_en`` is signed
-off. In the flow's own mode, which leaves ``scan_en`` free, the latest path
-from the pin to the scan enable of a flip-flop took 2,222 ps at SS and
-1,351 ps at FF on the final layout of commit d9b902f, timed with the flow's
-extraction, and 2,198 ps and 1,320 ps to the test enable of a clock gate. On
-the layout of commit 8f7387e it had taken 1,555 ps at SS through a chain of
-18 buffers and inverters, and after placement in run record R11 363 ps. ``scan_en`` must
-therefore change only while ``clk`` is stopped, or at least one shift period
-before the next rising edge.
+In mode ``shift``, ``scan_en`` is timed as a test input under the shift
+budget of section 6, like every other port in that mode. It may change up
+to 2,000 ps after the mean clock arrival at the registers and must hold
+until that arrival.
+
+``scan_en`` reaches the scan enable of the 29,951 scan flip-flops and the
+test enable of the 346 clock gates through a balanced tree of 1,215
+buffers, which the flow builds by location after the chains are stitched.
+A buffer at the pin drives one buffer near the middle of the block, and the
+levels below it hold 5, 29, 169 and 1,010 buffers, each of the last driving
+about 30 enables near it. The following table gives the delay from the
+``scan_en`` pin to the enables and the worst slack of those paths in mode
+``shift``, for the layout of branch wt-scan at commit 29a764b. The slack is
+sign-off's. The delays were timed in the layout tool on sign-off's
+parasitics, the latest with the late derate and the earliest with the early
+one.
+
+.. table:: Scan enable timing in mode shift, ps
+
+   ============================================ ======== ========
+   Figure                                       SS       FF
+   ============================================ ======== ========
+   delay to the latest scan flip-flop              396.8    283.1
+   delay to the earliest scan flip-flop            225.9    132.1
+   delay to the latest clock gate                  409.7    290.3
+   delay to the earliest clock gate                228.7    135.7
+   setup slack at the scan flip-flops            2,464.3  2,629.4
+   hold slack at the scan flip-flops               152.0     91.1
+   setup slack at the clock gates                2,367.1  2,561.5
+   hold slack at the clock gates                   216.9    124.0
+   setup slack of the chains                     2,683.6  2,832.7
+   hold slack of the chains                         27.5      9.4
+   ============================================ ======== ========
 
 Shifting leaves every register, the handshake and valid registers among
 them, in an arbitrary state. After the last shift the block must be reset,
