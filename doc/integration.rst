@@ -247,8 +247,8 @@ carry the block's signal wires and supply straps over the box.
    M3    yes                             0
    M4    yes                             0
    M5    yes                             0
-   M6    no                            255
-   M7    no                            338
+   M6    no                            234
+   M7    no                            324
    M8    no                              2
    M9    no                              2
    ===== ======= =========================
@@ -523,3 +523,23 @@ obstructions are given only in the kit's LEF. The layout checks of sign-off
 took the macros as their LEF pins. The kit's behavioral model of the macros
 ORs each write into the old word, so every simulation of the block binds the
 project's own models (``tests/models``), which write plainly.
+
+10 Spare Cells
+==============
+
+The base layers hold 122 groups of spare cells for fixes in metal only
+(Arvika-GPM Prediction Blender: Specification, section 8.5). Every group
+stands in one row and holds two INVx2, one INVx4, one BUFx2, one BUFx4, two
+NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1 and one XOR2x1 (all RVT), one
+scan flip-flop ``SDFHx1_ASAP7_75t_L`` and one tie-low cell. Every standard-cell
+site of the core lies within 20 um of a group.
+
+Spares are named ``spare_gNNN_CELL_K`` and are fixed in place. Their inputs
+are tied low by the group's tie cell ``spare_gNNN_tie`` on net
+``spare_gNNN_low``, and their outputs are open. The spare flip-flops' clock
+pins are on the clock tree, so a fix joins only their data pins, and their
+load is in the signed-off tree. A fix that uses a spare must cut its input
+from the tie net, which stays connected to the other spares of the group.
+The spares are in the hand-off netlist, the SPEF and the GDS, and take no
+part in the timing models, since they have no timed path. The equivalence
+proof and the register comparison with the RTL pass with them in.

@@ -385,7 +385,210 @@ the logic region from the south. Signals use M1 to M7, and the supply mesh
 uses M8 and M9. The pin positions are given in the integration notes
 (Arvika-GPM Prediction Blender: Integration, section 3).
 
-8.5 Floorplan Scripts
+8.5 Spare Cells
+---------------
+
+A fix after tape-out changes metal only, so unused cells stand in the base
+layers for it. They are spread so that a fix in any unit finds them nearby,
+because the change that a later release will make is not known. The spares
+come in groups, and every group holds the same cells in one row, a 5.724 um
+run of 106 sites. The mix covers inversion and buffering in two strengths,
+the two-input NAND and NOR, the AOI21 and OAI21 complex gates, an
+exclusive-OR and one scan flip-flop of the type that the registers use
+(``SDFHx1_ASAP7_75t_L``). The gates are RVT, the threshold of most of the
+block's logic. A group adds 1.545 um2 of cells.
+
+The groups follow a grid of 14 by 9 points over the core, at a pitch of
+23.4 um in x and 22.7 um in y (a setting of 24 um divided evenly). Each
+group takes the run of free sites within 15 um of its point that covers
+the least logic of the global placement, and the nearest of those. A run is
+free where no macro, tap, keep-out, lane slice register or port register
+stands, so no spare takes a scripted site. A point with no free run within
+15 um, inside a macro, gets no group. The sites of every row are then sampled
+every micron, and wherever a sample lies more than 20 um from every group,
+a further group is placed next to it. Every standard-cell site of the core,
+the channels beside the macro blocks and the lane bands included, thus lies
+within 20 um of a group.
+
+Each group has its own tie-low cell (``TIELOx1_ASAP7_75t_R``) on net
+``spare_gNNN_low``, which holds every data, scan and enable input of the
+group low. Outputs are left open. The clock pin of the spare flip-flop is on
+``clk`` and is built into the clock tree like any register. A metal fix then
+joins only data pins, and the tree's skew and slew are signed off with the
+flip-flop's load in place. A tied clock would need a new wire from a leaf of
+the tree in the fix, and would change that leaf's timing after sign-off. The
+122 spare flip-flops add 0.4% to the clock tree's sinks.
+
+Spares are named ``spare_gNNN_CELL_K`` (``spare_g012_nand2x1_1``), the tie
+cells ``spare_gNNN_tie``, and a script finds them by the prefix ``spare_``
+of the layout settings. No RTL instance starts with that prefix. The spare
+cell stage runs between global placement and the scan stitch. It places the
+spares fixed, before repair, legalization and the clock tree, which work
+around them, and marks the gates, the tie cells and the tie nets don't-touch.
+The flip-flops stay free of don't-touch, which the tree builder refuses. The
+stitch leaves the spare flip-flops out of the chains. The spares count in the
+starting utilization, which rises from 62.97% to 63.25%.
+
+In the final build 119 of the 126 grid points have a group, 3 groups were
+added for the sampled sites, and the farthest sampled site lies 18.6 um from
+a group. The 122 groups hold 1,586 spares and 122 tie cells, which is 1.4% of
+the 112,623 synthesized cells, in 188.5 um2. The mix and the groups are given
+in the following tables, written by ``scripts/spare_table.py`` from ``spares.tsv`` of the
+build (``make doc-tables``).
+
+.. generated spare cells, begin
+
+.. table:: Spare cells by cell
+
+   =================== ========== ============
+   Cell                In a group In the block
+   =================== ========== ============
+   TIELOx1_ASAP7_75t_R          1          122
+   INVx2_ASAP7_75t_R            2          244
+   INVx4_ASAP7_75t_R            1          122
+   BUFx2_ASAP7_75t_R            1          122
+   BUFx4_ASAP7_75t_R            1          122
+   NAND2x1_ASAP7_75t_R          2          244
+   NOR2x1_ASAP7_75t_R           2          244
+   AOI21x1_ASAP7_75t_R          1          122
+   OAI21x1_ASAP7_75t_R          1          122
+   XOR2x1_ASAP7_75t_R           1          122
+   SDFHx1_ASAP7_75t_L           1          122
+   Total                       14        1,708
+   =================== ========== ============
+
+.. table:: Spare cell groups
+
+   ========== =============== ==========
+   Group      West end x (um) Row y (um)
+   ========== =============== ==========
+   spare_g000          40.662      1.350
+   spare_g001         246.456      2.970
+   spare_g002         220.374     11.880
+   spare_g003           5.076     12.150
+   spare_g004         195.750     12.150
+   spare_g005         314.010     12.420
+   spare_g006         173.664     12.690
+   spare_g007         282.312     12.960
+   spare_g008         151.038     13.500
+   spare_g009         267.246     13.770
+   spare_g010          81.108     14.310
+   spare_g011          53.190     14.850
+   spare_g012         112.212     15.660
+   spare_g013         126.900     18.090
+   spare_g014          30.888     23.220
+   spare_g015         170.424     29.700
+   spare_g016         229.392     31.050
+   spare_g017         183.546     31.590
+   spare_g018         227.232     32.940
+   spare_g019         320.652     33.210
+   spare_g020         149.472     34.830
+   spare_g021           3.132     35.100
+   spare_g022         276.912     35.100
+   spare_g023          90.666     36.720
+   spare_g024         122.256     39.150
+   spare_g025          83.862     39.960
+   spare_g026         273.942     40.770
+   spare_g027         321.732     49.680
+   spare_g028         230.256     52.650
+   spare_g029         227.232     53.460
+   spare_g030         183.546     53.730
+   spare_g031         143.640     54.540
+   spare_g032          32.940     55.620
+   spare_g033          89.910     55.620
+   spare_g034         117.828     57.240
+   spare_g035         174.474     57.510
+   spare_g036         273.942     57.510
+   spare_g037           3.132     57.780
+   spare_g038         163.674     58.050
+   spare_g039         122.256     59.130
+   spare_g040         276.912     59.130
+   spare_g041         320.652     69.930
+   spare_g042          82.782     75.060
+   spare_g043         115.020     76.680
+   spare_g044         183.546     78.300
+   spare_g045         120.096     78.840
+   spare_g046         174.420     79.380
+   spare_g047         228.852     79.380
+   spare_g048         276.912     80.190
+   spare_g049           3.132     80.460
+   spare_g050          32.940     80.460
+   spare_g051         273.942     80.460
+   spare_g052         227.232     81.810
+   spare_g053         150.606     88.560
+   spare_g054          80.190     93.690
+   spare_g055          32.184     97.200
+   spare_g056         183.546     98.550
+   spare_g057          78.246     99.090
+   spare_g058         125.280    100.170
+   spare_g059           3.132    102.870
+   spare_g060         313.956    104.490
+   spare_g061         161.460    107.460
+   spare_g062         229.284    108.270
+   spare_g063         303.696    108.270
+   spare_g064         230.256    108.540
+   spare_g065         100.440    111.510
+   spare_g066         274.266    111.510
+   spare_g067         177.660    113.130
+   spare_g068         102.384    118.530
+   spare_g069         276.912    123.120
+   spare_g070         182.250    123.930
+   spare_g071          32.940    125.550
+   spare_g072           3.132    125.820
+   spare_g073         150.120    125.820
+   spare_g074         122.742    126.090
+   spare_g075         314.712    126.900
+   spare_g076         273.942    127.710
+   spare_g077         230.256    130.140
+   spare_g078          79.758    134.460
+   spare_g079         168.318    134.730
+   spare_g080         227.232    138.510
+   spare_g081         178.524    139.320
+   spare_g082          76.734    143.640
+   spare_g083         161.730    144.450
+   spare_g084         121.284    144.990
+   spare_g085         273.942    145.530
+   spare_g086         303.696    145.800
+   spare_g087           3.132    147.690
+   spare_g088         230.256    147.960
+   spare_g089          32.940    148.230
+   spare_g090         227.232    148.500
+   spare_g091         313.200    149.040
+   spare_g092         115.236    152.820
+   spare_g093         183.006    153.360
+   spare_g094         150.228    159.300
+   spare_g095         116.748    160.110
+   spare_g096         230.256    162.540
+   spare_g097         183.546    164.430
+   spare_g098         230.256    164.700
+   spare_g099         303.696    169.020
+   spare_g100         316.872    169.020
+   spare_g101         170.964    170.100
+   spare_g102           3.132    170.910
+   spare_g103          32.940    170.910
+   spare_g104          80.082    170.910
+   spare_g105         273.942    170.910
+   spare_g106         115.020    174.420
+   spare_g107         150.390    174.690
+   spare_g108         244.296    187.650
+   spare_g109         101.574    190.890
+   spare_g110         320.166    191.160
+   spare_g111         143.154    192.780
+   spare_g112         219.186    193.320
+   spare_g113           9.936    193.590
+   spare_g114          33.318    193.590
+   spare_g115         290.628    193.590
+   spare_g116          56.646    193.860
+   spare_g117         197.046    194.130
+   spare_g118          76.356    194.400
+   spare_g119         173.664    194.670
+   spare_g120         267.246    200.610
+   spare_g121         128.736    204.660
+   ========== =============== ==========
+
+.. generated spare cells, end
+
+8.6 Floorplan Scripts
 ---------------------
 
 The floorplan is made by the scripts in the following table. Each runs as a
@@ -402,6 +605,10 @@ stage of the flow and reads the database of the stage before it.
    flow/keepout.tcl           (macros)         sourced by macros.tcl      keep-out blockage and obstructions
    flow/pins.tcl              pins             2_2_macros.odb             2_3_pins.odb
    flow/slices.tcl            slices           2_5_grid.odb               3_1_slices.odb, slices.tsv
+   flow/global_place.tcl      global-place     3_1_slices.odb             3_2_global_place.odb
+   flow/spares.tcl (survey)   spares           3_2_global_place.odb       spares_survey.tsv
+   flow/spares.py             spares           spares_survey.tsv          spares_insert.tcl, spares.tsv
+   flow/spares.tcl (insert)   spares           3_2_global_place.odb       3_3_spares.odb
    scripts/check_floorplan.py check-floorplan  3_place.def, slices.tsv    check report
    scripts/check_layout.py    check-layout     6_final.def, slices.tsv    check report
    ========================== ================ ========================== ===================================
@@ -433,6 +640,12 @@ instance names.
   (``u_desc_skid.main_data_q[5]`` and the like), matched to the pin of the
   same bit. It stops if it finds no lane register, or if a register finds no
   free site within 40 sites of its column or 40 rows of its pin.
+- ``spares.tcl`` and ``spares.py`` take the spare mix, the grid pitch, the
+  reach and the search distance from the settings. The survey lists the
+  rows, every fixed instance, the hard blockages and the masters' sizes, and
+  ``spares.py`` writes the insertion commands and ``spares.tsv`` (name, cell,
+  x, y, group). It stops if a master is missing, if a sampled site stays
+  beyond the reach, or if a survey line cannot be read.
 
 The make targets redo a stage, and the stages before it, only when one of
 their input files has changed. A single stage script runs alone on an
@@ -443,7 +656,7 @@ rewrites ``slices.tsv``. The slices stage run this way on a copy of the
 final build's ``2_5_grid.odb`` (commit 8f7387e) wrote a ``slices.tsv``
 identical to the flow's, with the same 10,872 lane and 656 port registers.
 
-8.6 Floorplan Checks
+8.7 Floorplan Checks
 --------------------
 
 ``scripts/check_floorplan.py`` holds the placed layout to the floorplan and
@@ -458,7 +671,7 @@ build. Their checks are listed in the following table.
    ============ ======================================================================
    Check        Rule
    ============ ======================================================================
-   utilization  starting utilization within 0.5% of 63%
+   utilization  starting utilization, spare cells included, within 0.5% of 63%
    outline      die as the floorplan computed it, aspect 1.59 to 1.61
    macros       19 macros, each R0 or MY
    keepout      no cell overlaps the keep-out
@@ -470,6 +683,8 @@ build. Their checks are listed in the following table.
    scan_cells   every flip-flop a scan flip-flop
    chains       16 chains from scan_in to scan_out, every flip-flop once, near-equal
    slices       every register of slices.tsv within 1 um of its site
+   spares       every spare of spares.tsv fixed on its place, inputs on its group's tie cell,
+                outputs open, every row site within 20 um of a group
    slvt         at most 28% of the logic cells SLVT (routed layout only)
    ============ ======================================================================
 
@@ -483,6 +698,83 @@ commit d9b902f all 11,528 registers of ``slices.tsv`` (10,872 lane and 656
 port registers) pass the check, each standing exactly on its site, and the
 farthest port register (``u_refw_skid.skid_data_q[98]``) stands 6.1 um from
 its pin (``refw_data[98]``), as the flow's check of that build reported.
+
+8.8 Base Layers
+---------------
+
+A change that follows a release starts from the release's placed and routed
+layout (its base layers) and changes the RTL. The release's layout must then
+be rebuilt from the committed files, although ``rtl/`` no longer holds the
+release's RTL. ``make finish BASE_COMMIT=<commit>`` does this by synthesizing
+the sources that the base commit holds instead of the working tree's. The
+sources are taken from git (``git archive``) into
+``build/gpm_blender/base_source``, and the file list is rewritten there with
+its paths pointing into that folder. ``synth.v`` then depends on the base
+commit's id, which a stamp of the netlist's source records, and not on the
+working tree. The stamp also remakes ``synth.v`` when the switch is set or
+cleared. The inputs of the base build come from the places in the following
+table.
+
+.. table:: Inputs of the base build
+
+   ======================================= ==================================
+   Input                                   Taken from
+   ======================================= ==================================
+   ``rtl/`` with ``rtl/files.f``           base commit
+   ``constraints/gpm_blender.sdc``         base commit, for synthesis and
+                                           every layout stage
+   synthesis script (``tools/``)           base commit
+   layout scripts and settings (``flow/``) working tree
+   make files, cell exclusions, kit        working tree and installation
+   tool versions                           installation
+   ======================================= ==================================
+
+Synthesis reads the constraints in mode ``func`` only, but the layout stages
+also read mode ``shift`` (the hold repair of the ECO stage) and the flow's
+own mode ``place``. The constraints therefore come from the base commit for
+every stage. A later change of the working tree's constraints, in mode
+``shift`` or for new ports, then leaves the base layout as released. The
+inputs taken from the working tree and the installation must be as released,
+and ``tools/README.rst`` gives the tool versions.
+
+The base commit must be present in the clone. In a shallow clone it is
+missing, and the build then stops before synthesis with
+``base: commit c66ec8f is not in this clone``. It never falls back to the
+working tree's sources. ``git fetch --unshallow`` mends such a clone.
+
+The base commit of a release is ``BASE_RELEASE`` in ``flow/flow.mk``.
+Release 1.4 keeps the RTL and the synthesis script of release 1.3 and
+changes the constraints in mode ``shift`` only, so its base is commit c66ec8f,
+the commit of that change. At every
+release ``make base-check`` must pass. It fails unless ``rtl/``,
+``constraints/gpm_blender.sdc`` and ``tools/synth.tcl`` in the working tree
+equal those of ``BASE_RELEASE`` (or of ``BASE_COMMIT``, where given). Where a
+release changes any of them, ``BASE_RELEASE`` is set to the last commit that
+changed them, because a commit cannot name its own id.
+
+The base of commit 5e3ecd1 was built twice from clean clones. The first build
+ran ``make finish`` and then ``make base-check``, which passed. The second
+changed ``rtl/`` first (the blend lane's rounding offset from 64 to 63,
+committed in the clone) and then ran ``make finish BASE_COMMIT=3c8701f``.
+The following table gives the leading digits of the sha256 of the results of
+both builds and of the build of sign-off run R21.
+
+.. table:: Base layout from the working tree and from the base commit
+
+   ============ ================ ================ ================
+   File         Working tree     Base commit      Run R21
+   ============ ================ ================ ================
+   synth.v      17d58af153c0     17d58af153c0     17d58af153c0
+   3_place.def  fd5d0025af6b     fd5d0025af6b     fd5d0025af6b
+   6_final.def  bb241fc7fcf8     bb241fc7fcf8     bb241fc7fcf8
+   6_final.gds  144dae6ca855     144dae6ca855     144dae6ca855
+   ============ ================ ================ ================
+
+The netlists and layouts are the same, byte for byte. In the second clone
+``make base-check BASE_COMMIT=3c8701f`` failed and named
+``rtl/gpm_blend_lane.sv``. In a clone of depth 1,
+``make synth BASE_COMMIT=3c8701f`` stopped with the message above and wrote
+no ``synth.v``.
 
 9 Power Grid
 ============
