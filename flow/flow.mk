@@ -72,7 +72,7 @@ export SYNTH_DONT_USE SYNTH_NETLIST SYNTH_REPORTS
 
 .PHONY: synth floorplan macros pins taps grid slices global-place spares place cts grt route eco finish views early \
         check-floorplan check-layout check-clocks check-views picture picture-final picture-floorplan \
-        picture-congestion overflow-repaired
+        picture-congestion overflow-repaired scan-enable-timing
 
 # ---------------------------------------------------------------- synthesis
 # BASE_COMMIT=<commit> synthesizes the RTL, constraints and synthesis script
@@ -307,6 +307,20 @@ check-clocks: $(VIEWS)/$(DESIGN)_ss.spef
 	CLOCK_DATABASE=$(BUILD)/6_final.odb CLOCK_PARASITICS=$(VIEWS)/$(DESIGN)_ss.spef \
 	    $(PNR_RUN) scripts/check_clocks.tcl > $(FLOW_LOGS)/check_clocks.log 2>&1 || (tail -20 $(FLOW_LOGS)/check_clocks.log; exit 1)
 	grep -A4 "^corner" $(FLOW_LOGS)/check_clocks.log
+
+# ---------------------------------------------------------------- scan enable timing
+# The delays from scan_en to the enables and their slacks in mode shift, on
+# a sign-off run's parasitics (SCAN_PARASITICS, its parasitics folder).
+SCAN_PARASITICS ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics
+
+scan-enable-timing: $(FINAL_DEF)
+	for corner in slow fast; do \
+	    spef=$(SCAN_PARASITICS)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    SCAN_CORNER=$$corner SCAN_SPEF=$$spef SCAN_DATABASE=$(BUILD)/6_final.odb \
+	        $(PNR_RUN) scripts/scan_enable_timing.tcl > $(FLOW_LOGS)/scan_enable_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/scan_enable_$$corner.log; exit 1; }; \
+	    grep -h "^scan_enable" $(FLOW_LOGS)/scan_enable_$$corner.log; \
+	done
 
 # ---------------------------------------------------------------- checks
 early: $(PLACED_DEF)
