@@ -17,38 +17,40 @@ in the interface document (Arvika-GPM Prediction Blender: Interface), and the
 floorplan in the specification (Arvika-GPM Prediction Blender:
 Specification, section 8).
 
-The figures of these notes come from the layout of commit d9b902f, release
-1.2, and its full sign-off run R20, which gave SIGNOFF PASS, as did the
-release run on the same build (Arvika-GPM Prediction Blender: Runs).
-Release 1.3, commit 3c8701f, changed only the form of the RTL: its
-synthesized netlist and its layout are byte for byte those of release 1.2,
-and its full sign-off and release runs (record R21) gave the same layout
-figures, so the notes hold for both releases. The main figures are listed in the following table. Figures
-marked as estimates rest on the SRAMs' typical-only models (section 9). The
-hand-off views were written from the same layout by the flow of that build
-and checked by its views check (``make check-views``), which gives the
-figures of the views in sections 2, 4 and 6. Figures labelled R15 come from
-the first check of the views, on the layout of commit c758dc2 (Arvika-GPM
-Prediction Blender: Runs, record R15), and figures labelled R17 from the
-layout of commit 8f7387e, release 1.0 (record R17).
+The figures of these notes come from the layout of commit 6a50329, release
+1.4, and its full sign-off run R22, which gave SIGNOFF PASS (Arvika-GPM
+Prediction Blender: Runs). Release 1.4 adds 122 groups of spare cells
+(section 10) and builds ``scan_en`` as a buffer tree that is timed in mode
+``shift`` (section 8). Its synthesized netlist is byte for byte that of
+releases 1.2 and 1.3, but its layout is new, so every layout figure of these
+notes was measured again unless it is labelled with an older run. The main
+figures are listed in the following table. Figures marked as estimates rest
+on the SRAMs' typical-only models (section 9). The hand-off views were
+written from the same layout by the flow of that build and checked by its
+views check (``make check-views``), which gives the figures of the views in
+sections 2, 4 and 6. Figures labelled R15 come from the first check of the
+views, on the layout of commit c758dc2 (Arvika-GPM Prediction Blender: Runs,
+record R15), and figures labelled R17 from the layout of commit 8f7387e,
+release 1.0 (record R17).
 
-.. table:: Block figures (R20)
+.. table:: Block figures (R22)
 
    ================================== ======================== ==========================
    Figure                             Value                    Condition
    ================================== ======================== ==========================
    die                                329.616 x 206.010 um     67,904 um2
    standard cells after synthesis     112,623                  29,951 flip-flops
-   setup slack, func                  +11.0 ps                 SS, after routing
+   spare cells                        1,586 and 122 tie cells  122 groups (section 10)
+   setup slack, func                  +10.6 ps                 SS, after routing
    hold slack, func                   +9.6 ps                  FF, after routing
-   setup and hold slack, shift        +2,585 ps, +9.6 ps       SS, FF
-   clock insertion delay              343 ps, 260 ps, 214 ps   SS, TT, FF, mean at the
+   setup and hold slack, shift        +2,349 ps, +9.6 ps       SS, FF
+   clock insertion delay              349 ps, 263 ps, 215 ps   SS, TT, FF, mean at the
                                                                port registers
    port register skew                 8.2 ps (limit 34 ps)     SS
-   clock slew                         23.7 ps (limit 60 ps)    TT
-   power                              197.0 mW, estimate       SS, workload run, 146.2 mW
+   clock slew                         28.4 ps (limit 60 ps)    TT
+   power                              197.4 mW, estimate       SS, workload run, 146.2 mW
                                                                of it macros
-   static IR drop, VDD and VSS        1.76%, 1.50%, estimate   SS, limit 2% each
+   static IR drop, VDD and VSS        1.60%, 1.50%, estimate   SS, limit 2% each
    ================================== ======================== ==========================
 
 2 Views
@@ -87,9 +89,14 @@ outside the views. Before it is read, the global Tcl variable
 variable is unset, and a missing corner or any other value stops the file
 with an error. The SDC holds the clock, the uncertainty, the case analysis
 of ``scan_en`` in mode ``func``, the drive, the load and the derates of
-section 6. Every port
-delay is a number counted from the rising edge at the block's ``clk`` port,
-derived from the port's budget as section 6 gives.
+section 6. Every port delay is a number counted from the rising edge at the
+block's ``clk`` port, derived from the port's budget as section 6 gives.
+
+The file sets the case analysis of ``scan_en`` when it is read for mode
+``func`` and never removes it. Mode ``shift`` must therefore be read in a
+timing session of its own. Read after mode ``func`` in the same session, it
+leaves ``scan_en`` held low and the paths from ``scan_en`` untimed (section
+2.3).
 
 2.2 Timing Models
 -----------------
@@ -99,8 +106,8 @@ analysis in that mode, so it has no arcs in the models. Scan shift is timed
 at the SoC on the netlist with its parasitics under the hand-off SDC of mode
 ``shift``, or against the shift budgets of section 6. Each model holds the
 multi-bit ports as buses and ``clk`` as its clock pin, with an area of
-46,648.7 um2 (cells and macros, without taps and fillers, in the views of
-commit d9b902f). Its arcs count from the clock edge at ``clk`` and include
+46,905.2 um2 (cells and macros, without taps and fillers, in the views of
+commit 6a50329). Its arcs count from the clock edge at ``clk`` and include
 the clock insertion delay of section 6.
 
 The clock-to-output arcs of the models hold delays without derates, while
@@ -110,34 +117,45 @@ instance's derates set to 1, the late clock-to-output of ``desc_ready`` in
 the SS model read 455.1 ps against 477.3 ps, 22 ps early, and the early one
 read 21 ps late (R15). The input checks did not move.
 
-With the instance derated, each model was within 0.6 ps of the netlist timed
+With the instance derated, each model was within 0.5 ps of the netlist timed
 with its parasitics under the hand-off SDC, at both corners, in the setup,
 hold and clock-to-output of one bit of each interface. This is the views
-check (``make check-views``) of the build of commit d9b902f.
+check (``make check-views``) of the build of commit 6a50329.
 
 2.3 Timing against Sign-off
 ---------------------------
 
 The netlist view was timed with its own SPEF under the hand-off SDC in a
 session of the layout tool's timer, with the Liberty of one corner loaded.
-Its worst slack is compared with that of sign-off R20 in the following
-table. Both columns are of the layout of commit d9b902f, and the views
-column comes from the views check of that build.
+Its worst slack is compared with that of sign-off R22 in the following
+table. Both columns are of the layout of commit 6a50329. The views column of
+mode ``func`` comes from the views check of that build. The views check
+reads mode ``shift`` after mode ``func`` in the same session, so it keeps
+``scan_en`` held low in shift (section 2.1) and read +2,583.4 ps at SS and
++2,772.0 ps at FF, the slack without the paths from ``scan_en``. The views
+column of mode ``shift`` was therefore timed again on the same views with
+mode ``shift`` read alone, in one session for each corner.
 
 .. table:: Worst slack of the views against sign-off, ps
 
    ====== ====== ===== ============ ==========
-   Mode   Corner Check Sign-off R20 Views
+   Mode   Corner Check Sign-off R22 Views
    ====== ====== ===== ============ ==========
-   func   SS     setup +11.0        +9.9
-   func   SS     hold  +28.0        +28.3
-   func   FF     setup +161.1       +155.5
-   func   FF     hold  +9.6         +10.0
-   shift  SS     setup +2,585.0     +2,574.3
-   shift  SS     hold  +28.0        +28.3
-   shift  FF     setup +2,758.9     +2,760.3
-   shift  FF     hold  +9.6         +10.0
+   func   SS     setup +10.6        +11.4
+   func   SS     hold  +26.9        +27.6
+   func   FF     setup +169.0       +163.4
+   func   FF     hold  +9.6         +10.2
+   shift  SS     setup +2,348.8     +2,370.5
+   shift  SS     hold  +26.9        +27.6
+   shift  FF     setup +2,563.8     +2,583.0
+   shift  FF     hold  +9.6         +10.2
    ====== ====== ===== ============ ==========
+
+The worst setup path of mode ``shift`` runs from ``scan_en`` to the test
+enable of a clock gate, in sign-off and in the views alike. In sign-off R21
+(release 1.3), whose constraints held ``scan_en`` constant in both modes,
+the worst setup slack of mode ``shift`` was +2,585.0 ps at SS, on a path
+from ``desc_valid``.
 
 On the views of commit 8f7387e (R17) the same session was run on the
 netlist view with the sign-off constraints in place of the hand-off SDC, and
@@ -146,14 +164,15 @@ constraints and sign-off's extraction, it read sign-off's slack within
 0.4 ps in mode ``func`` and 1.9 ps in ``shift``. On the same parasitics, the
 hand-off SDC read the slack of the sign-off constraints within 3.1 ps, and
 never lower. The rest of the difference is the extraction. This comparison
-was not repeated on commits 3c73064 and d9b902f. The SPEF view comes from
-the layout tool's extractor, whose total capacitance was a median 14% above
-that of the open extractor that sign-off runs on the same layout and rules
-(R15). On the views of commit d9b902f, setup reads 1.1 ps worse than
-sign-off at SS in mode ``func`` and 10.7 ps worse in ``shift``, and 5.6 ps
-worse at FF in ``func`` and 1.4 ps better in ``shift``. Hold reads 0.3 ps
-better than sign-off at SS and 0.4 ps better at FF, so the views are
-optimistic in hold by that much.
+was not repeated on later commits. The SPEF view comes from the layout
+tool's extractor, whose total capacitance was a median 14% above that of
+the open extractor that sign-off runs on the same layout and rules (R15).
+On the views of commit 6a50329, setup reads 0.8 ps better than sign-off at
+SS in mode ``func`` and 5.6 ps worse at FF. On the paths from ``scan_en`` in
+mode ``shift``, setup reads 21.7 ps better at SS and 19.2 ps better at FF. Hold
+reads 0.7 ps better than sign-off at SS and 0.6 ps better at FF. The views
+are therefore optimistic by these amounts wherever they read better, and
+the decode core must keep that margin when it signs off with them.
 
 Mode ``shift`` leaves ``scan_en`` free, so OpenSTA times every register in
 that mode with the kit's own Liberty. A shift analysis must not hold
@@ -167,15 +186,15 @@ check.
 ------------------------
 
 The netlist, both SPEF files and the GDS name the same instances and nets.
-In the views check of the build of commit d9b902f all 141,289 instances of
-the netlist (19 of them SRAMs) were found in the GDS by name and cell, the
-SPEF files named no instance or net outside the netlist, and every one of
-the 152,041 nets with two or more connections had parasitics and shapes.
-The GDS carries the name of each instance and wire as a property, and it
-alone holds the taps and fillers (518,825 instances). ASAP7 has one
-set of extraction rules, so the SS and FF files are the same extraction,
-identical byte for byte, and the corners differ in their cell libraries
-alone.
+In the views check of the build of commit 6a50329 all 143,057 instances of
+the netlist (19 of them SRAMs, and the spare cells of section 10) were found
+in the GDS by name and cell, the SPEF files named no instance or net outside
+the netlist, and every one of the 152,142 nets with two or more connections
+had parasitics and shapes. The GDS carries the name of each instance and
+wire as a property, and it alone holds the taps and fillers (508,864
+instances). ASAP7 has one set of extraction rules, so the SS and FF files
+are the same extraction, identical byte for byte, and the corners differ in
+their cell libraries alone.
 
 3 Pins
 ======
@@ -259,7 +278,7 @@ The abstract leaves M1 to M5 open over the box and nowhere else. Each of
 these layers has four obstructions, the rectangles around the box that
 together cover the rest of the die, so the opening is exactly the box
 above, 629.2 um2, which contains the specified square (abstract check of
-the build of commit d9b902f). M6 to M9 are obstructed over the whole die,
+the build of commit 6a50329). M6 to M9 are obstructed over the whole die,
 the box included. The SoC can place the monitor in the box and wire it on M1
 to M5 inside the box, and it must use no layer above M5 there.
 
@@ -335,23 +354,24 @@ every input with a BUFx2_ASAP7_75t_R and load every output with 4 fF.
 
 The hand-off SDC counts every port delay from the rising edge at the
 ``clk`` port instead. It moves each budget by the mean clock arrival at the
-29,951 registers, early and late, which the views step measures on the
+30,073 registers (the 29,951 scan flip-flops of the chains and the 122
+spare flip-flops), early and late, which the views step measures on the
 final layout. An input's -max delay is its budget plus the late arrival,
 and its -min delay is the early arrival. An output's -max delay is its
 budget less the early arrival, and its -min delay is the negative of the
 late arrival. The arrivals are given in the following table.
 
-.. table:: Mean clock arrival at the registers (commit d9b902f), ps
+.. table:: Mean clock arrival at the registers (commit 6a50329), ps
 
    ====== ======= =======
    Corner Early   Late
    ====== ======= =======
-   SS     310.6   363.4
-   FF     193.2   224.2
+   SS     317.3   372.1
+   FF     196.1   227.7
    ====== ======= =======
 
 With these figures, an input of the descriptor port has a delay of
-603.4 ps -max and 310.6 ps -min at SS. The output delays lose the
+612.1 ps -max and 317.3 ps -min at SS. The output delays lose the
 common-path credit that the sign-off constraints give between an output's
 register and the register that they count from, so output slack on the
 views reads lower than at sign-off. On the ``pred_data[0]`` path at SS the
@@ -367,15 +387,15 @@ under the hand-off SDC. The models hold the insertion delay from the
 as their minimum and maximum clock tree paths. These are given in the
 following table for two transitions at the pin.
 
-.. table:: Clock insertion delay in the timing models (commit d9b902f), ps
+.. table:: Clock insertion delay in the timing models (commit 6a50329), ps
 
    ====== ================ ======== ========
    Corner Clock transition Earliest Latest
    ====== ================ ======== ========
-   SS     0                304.5    357.7
-   SS     20               310.4    363.6
-   FF     0                191.0    221.4
-   FF     20               195.4    225.8
+   SS     0                310.9    360.3
+   SS     20               316.8    366.1
+   FF     0                192.1    227.6
+   FF     20               196.5    232.0
    ====== ================ ======== ========
 
 7 Reset
@@ -463,32 +483,33 @@ to 2,000 ps after the mean clock arrival at the registers and must hold
 until that arrival.
 
 ``scan_en`` reaches the scan enable of the 29,951 scan flip-flops and the
-test enable of the 346 clock gates through a balanced tree of 1,215
-buffers, which the flow builds by location after the chains are stitched.
-A buffer at the pin drives one buffer near the middle of the block, and the
-levels below it hold 5, 29, 169 and 1,010 buffers, each of the last driving
-about 30 enables near it. The following table gives the delay from the
-``scan_en`` pin to the enables and the worst slack of those paths in mode
-``shift``, for the layout of branch wt-scan at commit 29a764b. The slack is
-sign-off's. The delays were timed in the layout tool on sign-off's
-parasitics, the latest with the late derate and the earliest with the early
-one.
+test enable of the 346 clock gates through a balanced tree of 1,215 buffers,
+which the flow builds by location after the chains are stitched. A buffer at
+the pin drives one buffer near the middle of the block, and the levels below
+it hold 5, 29, 169 and 1,010 buffers, each of the last driving about 30
+enables near it. The spare flip-flops of section 10 have their scan enables
+tied low and are not on the tree. The following table gives the delay from
+the ``scan_en`` pin to the enables and the worst slack of those paths and of
+the chains in mode ``shift``, for the layout of commit 6a50329. The slack is
+that of sign-off R22. The delays were timed in the layout tool on sign-off's
+parasitics (``make scan-enable-timing``), the latest with the late derate
+and the earliest with the early one.
 
 .. table:: Scan enable timing in mode shift, ps
 
    ============================================ ======== ========
    Figure                                       SS       FF
    ============================================ ======== ========
-   delay to the latest scan flip-flop              396.8    283.1
-   delay to the earliest scan flip-flop            225.9    132.1
-   delay to the latest clock gate                  409.7    290.3
-   delay to the earliest clock gate                228.7    135.7
-   setup slack at the scan flip-flops            2,464.3  2,629.4
-   hold slack at the scan flip-flops               152.0     91.1
-   setup slack at the clock gates                2,367.1  2,561.5
-   hold slack at the clock gates                   216.9    124.0
-   setup slack of the chains                     2,683.6  2,832.7
-   hold slack of the chains                         27.5      9.4
+   delay to the latest scan flip-flop              387.7    272.7
+   delay to the earliest scan flip-flop            236.5    141.4
+   delay to the latest clock gate                  416.6    294.4
+   delay to the earliest clock gate                239.6    144.9
+   setup slack at the scan flip-flops            2,474.0  2,646.8
+   hold slack at the scan flip-flops               155.7     98.6
+   setup slack at the clock gates                2,348.8  2,563.8
+   hold slack at the clock gates                   217.2    132.1
+   setup slack of the chains                     2,696.0  2,840.1
+   hold slack of the chains                         26.9      9.6
    ============================================ ======== ========
 
 Shifting leaves every register, the handshake and valid registers among
@@ -517,7 +538,7 @@ No port's arc in the timing models passes through a macro, because every port
 is registered. The GDS holds the 19 macros as instances of two empty cells
 named after them, ``fakeram_256x128`` (15 instances) and ``fakeram_256x64``
 (4 instances), with no shapes and no outline, because the kit has no layout
-for them (views check of the build of commit d9b902f). The SoC's GDS merge
+for them (views check of the build of commit 6a50329). The SoC's GDS merge
 must supply their layout or treat them as black boxes, and their pins and
 obstructions are given only in the kit's LEF. The layout checks of sign-off
 took the macros as their LEF pins. The kit's behavioral model of the macros
