@@ -97,12 +97,13 @@ the state at the commit that the README names.
         although synthesis moves no register                     packed, table removed                          block with no point undecided
    K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
                                                                  neighbor-line assertion that catches it        run
-   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20, R21 (first        open
-                                                                 the pin channels, a tall band for the keep-out route 0 on the final layout, 5 after
-                                                                 (R14); the shifter in a spine beside the       the repair; 1 and 5 on two other
-                                                                 window block, no stack within 2 um of a pin    draws)
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20, R21, R22          open
+                                                                 the pin channels, a tall band for the keep-out (first route 1 on the final layout,
+                                                                 (R14); the shifter in a spine beside the       5 after the repair; 1 to 19 in the
+                                                                 window block, no stack within 2 um of a pin    spare placement trials)
                                                                  edge (R18); the spine's region dropped after
-                                                                 global placement (R20)
+                                                                 global placement (R20); spares placed after
+                                                                 global placement where it left room (R22)
    K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, R21, bench figure of   closed
                                                                  first pass shortened (R13); profile and        each sign-off run (17.6 s in R21)
                                                                  window floor recorded (R19); profile by unit
@@ -114,4 +115,12 @@ the state at the commit that the README names.
    K6   the README picture did not show the floorplan            floorplan drawn from the final layout, straps  R14, ``make picture-floorplan``       closed
                                                                  and routing hidden, lanes coloured
    K7   the sign-off build removed a linked build folder         the folder is emptied instead                  ``make clean`` on a linked folder     closed
+   K8   no mode timed ``scan_en``, and the placer's chain of 18  the shift mode times ``scan_en`` under its     R22, sign-off slack and electrical    closed
+        stages took 1,529 ps; timed, the reset register's        port budget; the flow builds it as a tree of   checks in mode ``shift``,
+        enable missed hold by 62 ps and the pin had no buffer    1,215 buffers from a buffer at the pin         ``make scan-enable-timing``
+   K9   the base layers held no spare cells for a fix in metal   122 groups of 13 spares and a tie cell, every  R22, spare check of                   closed
+        only                                                     row site within 20 um, fixed before repair     ``make check-floorplan`` and
+                                                                                                                ``make check-layout``
+   K10  a release's layout could not be rebuilt once ``rtl/``    the base build synthesizes the release         R22, two clean builds with the same   closed
+        changed                                                  commit's sources from git                      final DEF and GDS
    ==== ======================================================== ============================================== ===================================== ======

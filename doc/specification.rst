@@ -431,7 +431,8 @@ starting utilization, which rises from 62.97% to 63.25%.
 
 In the final build 119 of the 126 grid points have a group, 3 groups were
 added for the sampled sites, and the farthest sampled site lies 18.6 um from
-a group. The 122 groups hold 1,586 spares and 122 tie cells, which is 1.4% of
+a group. The spare check of the final layout, which also samples the ends of
+the rows, reads 19.9 um. The 122 groups hold 1,586 spares and 122 tie cells, which is 1.4% of
 the 112,623 synthesized cells, in 188.5 um2. The mix and the groups are given
 in the following tables, written by ``scripts/spare_table.py`` from ``spares.tsv`` of the
 build (``make doc-tables``).

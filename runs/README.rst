@@ -43,16 +43,17 @@ area (cells and macros).
    R20   d9b902f  placement         +12.6    0          +10.1  n/a      n/a   n/a
    R20   d9b902f  full sign-off     +11.0    0          +9.6   0        0     47,414
    R21   3c8701f  full sign-off     +11.0    0          +9.6   0        0     47,414
+   R22   6a50329  placement         +13.0    0          +10.1  n/a      n/a   n/a
+   R22   6a50329  full sign-off     +10.6    0          +9.6   1        0     47,671
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
 
-The file ``signoff.csv`` holds the main figures of R21 as the sign-off
+The file ``signoff.csv`` holds the main figures of R22 as the sign-off
 command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
-and later runs are compared with it. R21's layout is that of R20, and the file
-came out the same in both runs. It is not edited by hand.
+and later runs are compared with it. It is not edited by hand.
 
 2 Records
 =========
@@ -80,3 +81,4 @@ The records below give the cause and the fix of each run.
 - ``r19_bench_floor.rst``: the bench's profile and the cycles that window writes set.
 - ``r20_region_and_bench.rst``: the spine region that kept other cells out, the full sign-off and release runs of commit d9b902f, and the bench's time by unit.
 - ``r21_bench_fold.rst``: the shifter's selects and the interpolation products evaluated at their gated edges, two overflow trials, and the full sign-off and release runs of commit 3c8701f.
+- ``r22_spares_scan_enable.rst``: the spare cells, the scan enable timed in shift and built as a tree, the base rebuilt from a release commit, and the full sign-off and release runs of commit 6a50329.
