@@ -753,28 +753,28 @@ equal those of ``BASE_RELEASE`` (or of ``BASE_COMMIT``, where given). Where a
 release changes any of them, ``BASE_RELEASE`` is set to the last commit that
 changed them, because a commit cannot name its own id.
 
-The base of commit 5e3ecd1 was built twice from clean clones. The first build
-ran ``make finish`` and then ``make base-check``, which passed. The second
-changed ``rtl/`` first (the blend lane's rounding offset from 64 to 63,
-committed in the clone) and then ran ``make finish BASE_COMMIT=3c8701f``.
+The base of commit 6a50329 was built twice from clean clones. The first
+build ran ``make finish`` and then ``make base-check``, which passed. The
+second changed ``rtl/`` first (the blend lane's rounding offset from 64 to
+63, committed in the clone) and then ran ``make finish BASE_COMMIT=c66ec8f``.
 The following table gives the leading digits of the sha256 of the results of
-both builds and of the build of sign-off run R21.
+both builds and of the build of sign-off run R22.
 
 .. table:: Base layout from the working tree and from the base commit
 
    ============ ================ ================ ================
-   File         Working tree     Base commit      Run R21
+   File         Working tree     Base commit      Run R22
    ============ ================ ================ ================
    synth.v      17d58af153c0     17d58af153c0     17d58af153c0
-   3_place.def  fd5d0025af6b     fd5d0025af6b     fd5d0025af6b
-   6_final.def  bb241fc7fcf8     bb241fc7fcf8     bb241fc7fcf8
-   6_final.gds  144dae6ca855     144dae6ca855     144dae6ca855
+   3_place.def  6ab26c2a37a7     6ab26c2a37a7     6ab26c2a37a7
+   6_final.def  3d83cdd7b41f     3d83cdd7b41f     3d83cdd7b41f
+   6_final.gds  a76d890e947c     a76d890e947c     a76d890e947c
    ============ ================ ================ ================
 
 The netlists and layouts are the same, byte for byte. In the second clone
-``make base-check BASE_COMMIT=3c8701f`` failed and named
+``make base-check BASE_COMMIT=c66ec8f`` failed and named
 ``rtl/gpm_blend_lane.sv``. In a clone of depth 1,
-``make synth BASE_COMMIT=3c8701f`` stopped with the message above and wrote
+``make synth BASE_COMMIT=c66ec8f`` stopped with the message above and wrote
 no ``synth.v``.
 
 9 Power Grid
