@@ -7,112 +7,111 @@ side, predicts the intra side from reconstructed neighbors and blends the two
 along the partition line. It is hardened flat in ASAP7 at 680 ps with
 nineteen SRAM macros and eight lanes.
 
-![floorplan of the final layout: macros outlined, lane slices coloured by lane, keep-out hatched, port registers in black](runs/layout.png)
+![floorplan of the final layout: macros outlined, lane slices coloured by lane, spare cell groups in green, keep-out hatched, port registers in black](runs/layout.png)
 
 ## Targets
 
-The figures below come from commit 3c8701f: the full sign-off run R21 from a
+The figures below come from commit 6a50329: the full sign-off run R22 from a
 clean clone (`make signoff SIGNOFF_FLAGS=--record`,
-runs/r21_bench_fold.rst). The placed figure and the overflow come from the
-flow's logs and maps of that build. Its netlist and layout are byte for byte
-those of commit d9b902f (R20), so every layout figure equals R20's.
-The outline is fixed at 329.616 x 206.010 um since the RTL freeze
-(runs/r09_timing_round_and_freeze.rst), and the RTL changed after the freeze
+runs/r22_spares_scan_enable.rst). The placed figure, the overflow and the
+spare figures come from the flow's logs, maps and checks of that build. The
+outline is fixed at 329.616 x 206.010 um since the RTL freeze
+(runs/r09_timing_round_and_freeze.rst). The RTL changed after the freeze
 only in commit 1178a3c (R16), by assertions (R13) and in commit 3c8701f
-(R21), which moved two blocks into their gated registers' processes and left
-the synthesized netlist unchanged.
+(R21), which left the synthesized netlist unchanged, and release 1.4 has the
+netlist of release 1.3.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | 64x64 latency (`cu64_cycles`) | at most 2,400 cycles | 2,128 | met |
-| Placed setup, func, SS | at least -34 ps | +12.6 ps | met |
-| Setup slack, func, SS, after routing | at least 0 ps | +11.0 ps | met |
-| Hold slack, func, FF, after routing | at least 0 ps | +9.6 ps | met |
-| Shift mode setup at SS, hold at FF | at least 0 ps | +2,585 ps, +9.6 ps | met |
+| Placed setup, func, SS | at least -34 ps | +13.0 ps | met |
+| Setup slack, func, SS, after routing | at least 0 ps | +10.6 ps (R21 +11.0) | met |
+| Hold slack, func, FF, after routing | at least 0 ps | +9.6 ps (R21 +9.6) | met |
+| Shift mode setup at SS, hold at FF, `scan_en` timed | at least 0 ps | +2,349 ps, +9.6 ps | met |
+| `scan_en` to the scan flip-flops, SS | timed in mode `shift` | 387.7 ps latest, 236.5 ps earliest (1,529 ps through a chain in R21) | met |
+| Spare cells | 1% to 2% of cells, every site within about 20 um | 1,586 in 122 groups (1.4%), every row site within 19.9 um | met |
 | Outline | 67,900 to 67,910 um2, aspect 1.59 to 1.61 | 67,904 um2, 1.600 | met |
-| Starting utilization | 63% | 62.97% | met |
+| Starting utilization, spares counted | 63% | 63.25% | met |
 | Keep-out 25 x 25 um, no cells or M1 to M5 | empty | empty | met |
 | Lane and port registers on their sites | all | 11,528 of 11,528 | met |
 | Port registers from their pins | about 20 um | at most 6.1 um | met |
-| SLVT share | at most 28% of cells | 6.4% | met |
+| SLVT share | at most 28% of cells | 7.9% | met |
 | Scan chains | 16, near-equal | 16 of 1,871 to 1,872 | met |
-| Global-route overflow, first route | 0 | 0 tracks (10 in R18, 27 in R17, 299 in R12) | met on the final layout |
-| Global-route overflow, after the repair on global routes | 0 | 5 tracks (17 in R18); two trials in R21 not kept | open |
+| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17) | missed by one track |
+| Global-route overflow, after the repair on global routes | no worse than R21's 5 | 5 tracks | met, 0 still open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
-| Clock slew at TT, port skew at SS | 60 ps, 34 ps | 23.7 ps, 8.2 ps | met |
-| Static IR drop, VDD and VSS | at most 2% | 1.76%, 1.50% (estimate) | met |
+| Clock slew at TT, port skew at SS | 60 ps, 34 ps | 28.4 ps, 8.2 ps | met |
+| Static IR drop, VDD and VSS | at most 2% | 1.60%, 1.50% (estimate) | met |
 | Register comparison with the RTL | every register proved | 30,252 of 30,252, none undecided | met |
+| Base layout rebuilt after an RTL change | final DEF and GDS the same | the same, byte for byte (R22) | met |
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 17.6 s (34.0 s in R20) | met (R21) |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21) | met |
 
 ## Status
 
-The block is signed off at commit 3c8701f: the full run R21 from a clean
-clone gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
-antenna, rebuilt, levels, record) and `signoff/pending` empty, and
-`runs/signoff.csv` holds its figures. The release run on the same build
-(`signoff run signoff/gpm_blender.toml --release`) gave SIGNOFF PASS with 30
-checks passed, so release 1.3 is commit 3c8701f (release 1.2 was commit
-d9b902f, R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). Commit 3c8701f
-computes the intra reference shifter's selects and the interpolation lanes'
-product rows inside their gated registers' processes, so that the simulator
-evaluates them only when those registers load. The logic is unchanged
-(the synthesized netlist is byte for byte that of commit d9b902f, and the
-equivalence proof passes), and the bench executes 19% to 27% fewer
-instructions in the runs that were counted. The sign-off command read the
-bench as 17.6 s in R21 against 34.0 s in R20, a gap that the machine's
-varying speed widens (R21). Commit d9b902f (R20) had
-dropped the shifter's spine region after global placement, so that the
-first global route of the final layout has no gcell edge over capacity. One
-closure aim stays open below: the global route after the repair on it is 5
-tracks over.
+The block is signed off at commit 6a50329: the full run R22 from a clean
+clone gave SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, record)
+and `signoff/pending` empty, and `runs/signoff.csv` holds its figures. The
+release run on the same build (`signoff run signoff/gpm_blender.toml
+--release`) gave SIGNOFF PASS with 30 checks passed, so release 1.4 is
+commit 6a50329 (release 1.3 was commit 3c8701f, R21; 1.2 commit d9b902f,
+R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). The commits after it
+change only documents (the README, `runs/`, `doc/` and `tools/README.rst`).
+
+Release 1.4 changes no function. It adds 122 groups of spare cells to the
+base layers for fixes in metal only (specification, section 8.5), and the
+shift mode now times `scan_en`, which reaches every scan enable and clock
+gate test enable through a balanced buffer tree of 1,215 buffers instead of
+the placer's chain of 18 stages (integration notes, section 8). The base
+layout of a release can be rebuilt from that release's commit after `rtl/`
+has changed (`make finish BASE_COMMIT=c66ec8f` for release 1.4,
+specification, section 8.8).
 
 Closed: the specification, the model, the RTL of every unit with all twelve
 bench runs passing, the flow from synthesis to GDS with its own checks
-(floorplan, port registers, layout, routing, clocks, scan shift through all
-16 chains, four-state reset), the equivalence proof of the final netlist,
-the register comparison with the RTL of every unit (R16), the fault test of
-the six-cycle return bound (R13), the hand-off views and their checks
-(`make handoff`, R15), the bench's 25% margin on the sign-off command's
-40 s (R21), and the integration notes, whose figures come from R20's
-layout, which R21's equals.
+(floorplan, port registers, spare cells, layout, routing, clocks, scan shift
+through all 16 chains, four-state reset), the equivalence proof of the final
+netlist with the spares in, the register comparison with the RTL of every
+unit (R16, R22), the fault test of the six-cycle return bound (R13), the
+hand-off views and their checks (`make handoff`, R15), the bench's 25%
+margin (R21), the spare cells, the timed scan enable and the base rebuild
+(R22), and the integration notes, whose figures come from R22's layout.
 
 Open and known weaknesses:
 
-- Global-route overflow after the repair on the global routes is 5 tracks
-  on the final layout (17 in R18), and the first route of two other
-  placement draws of the same flow is 1 and 5 tracks over (9 and 14 in
-  R18). Most of it is M7 over the keep-out at its north edge, on nets that
-  cross the keep-out from south to north, many of them the timing repair's
-  buffer nets (R20, R21, runs/r20_congestion.png). Moving the interpolation
-  coefficient's column out of line with the keep-out, and routing the slew
-  repair before the timing repair, did not lower it (R21). The detailed
-  router leaves no violation.
+- The first global route of the final layout is 1 track over, on one M3
+  edge in the shifter's spine, against 0 in R21, and the route after the
+  repair on it is 5 tracks over, as in R21. The first route moved between 1
+  and 19 tracks over in the spare placement trials and between 2 and 6 in
+  the tree's, so the block sits at the edge of the router's adjusted
+  capacity near the keep-out and in the spine (R20 to R22,
+  runs/r20_congestion.png). The router reports free tracks on every such
+  edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
-  and 31.6 s within minutes on this machine (R21). The margin now comes
-  from less work, but the reading still varies by a third.
-- Setup at SS after routing is +11.0 ps (+17.8 ps in R18), on a path inside
-  the SAD engine (R20, R21).
+  and 31.6 s within minutes on this machine (R21).
+- Setup at SS after routing is +10.6 ps, on the path from the port
+  `refw_data[40]` to its skid register (R22).
 - Five mutants survive. Each survivor's claim is an RTL assertion checked in
   every bench run, but the mutant check reads the RTL without assertions,
   so no short case catches them (R13).
 - The register comparison was cleared by packing six one-bit register arrays.
   A small block with the same declarations compared cleanly unchanged, so the
   exact trigger in the RTL reading was not isolated (R16).
-- `scan_en` reaches the scan flip-flops in 2,222 ps at SS on the final
-  layout (2,268 ps in R18, 1,555 ps in R17). No sign-off mode times that
-  switch, so the integration notes give the rule that `scan_en` changes
-  only with `clk` stopped or a full shift period ahead (integration notes,
-  section 8).
 - The hand-off SPEF comes from the layout tool's extraction, which reads
-  setup up to 10.7 ps worse at SS and 5.6 ps worse at FF than sign-off's
-  (integration notes, section 2.3).
+  setup a few ps worse than sign-off's (integration notes, section 2.3).
+- The views check times mode `shift` in the same session as `func`, whose
+  case analysis on `scan_en` then stays, so its shift figures leave out every
+  path from `scan_en`. Read alone, the views give 2,370.5 ps of shift setup
+  at SS, about 20 ps more than sign-off on those paths (integration notes,
+  section 2).
 - Power, drop and the macro paths rest on the macros' typical-only Liberty,
-  and the DRC deck ran on a sample of windows (139 of 693 windows).
+  and the DRC deck ran on a sample of windows.
 - The synthesized cell count is above the plan's 80,000 (specification,
   section 11).
+- The base rebuild needs a clone with the base commit in its history, and
+  the working tree's layout scripts and tools as released.
 
 ## Use
 
@@ -128,6 +127,10 @@ from the committed files and runs the whole sign-off
 regenerates the documents' tables from the build, `make
 picture-floorplan` the picture above, and `make overflow-repaired` the map
 of the global routes that the global-route stage saved after its repair.
+`make scan-enable-timing` reads the delays from `scan_en` to the enables on
+a sign-off run's parasitics. `make finish BASE_COMMIT=<commit>` rebuilds a
+release's base layout from that commit's RTL, constraints and synthesis
+script, and `make base-check` is run at every release.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`, where every tool
