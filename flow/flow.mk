@@ -276,7 +276,7 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 # ---------------------------------------------------------------- hand-off checks
 # The abstract against the keep-out and pin edges, the names across netlist,
 # parasitics and GDS, and the timing models against the netlist timed with
-# its parasitics, each view read alone. VIEW_SIGNOFF may name a sign-off
+# its parasitics, each view read alone, one corner and one mode a session. VIEW_SIGNOFF may name a sign-off
 # output folder, whose slack is then printed beside the netlist's.
 VIEW_CHECKS     = $(BUILD)/view_checks
 VIEW_SIGNOFF   ?=
@@ -289,9 +289,12 @@ check-views: $(VIEW_FILES)
 	mkdir -p $(VIEW_CHECKS)
 	for kind in netlist model; do \
 	    for corner in ss ff; do \
-	        VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECKS)/views_$${kind}_$$corner.tsv \
-	            $(PNR_RUN) scripts/views_timing.tcl > $(FLOW_LOGS)/views_$${kind}_$$corner.log 2>&1 \
-	            || { tail -20 $(FLOW_LOGS)/views_$${kind}_$$corner.log; exit 1; }; \
+	        for mode in func shift; do \
+	            name=views_$${kind}_$${corner}_$$mode; \
+	            VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_REPORT=$(VIEW_CHECKS)/$$name.tsv \
+	                $(PNR_RUN) scripts/views_timing.tcl > $(FLOW_LOGS)/$$name.log 2>&1 \
+	                || { tail -20 $(FLOW_LOGS)/$$name.log; exit 1; }; \
+	        done; \
 	    done; \
 	done
 	$(PYTHON) scripts/check_views.py --figures $(VIEW_CHECKS) --views $(VIEWS) --top $(DESIGN) \

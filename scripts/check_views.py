@@ -64,7 +64,7 @@ def netlist_buses(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--figures", required=True, help="folder of the views_*_CORNER.tsv files")
+    parser.add_argument("--figures", required=True, help="folder of the views_KIND_CORNER_MODE.tsv files")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--top", required=True)
     parser.add_argument("--signoff", help="sign-off output folder, for its slack beside the netlist's")
@@ -80,11 +80,17 @@ def main():
     figures = {}
     for kind in ("netlist", "model"):
         for corner in CORNERS:
-            path = os.path.join(args.figures, f"views_{kind}_{corner}.tsv")
-            if not os.path.exists(path):
-                result("figures", False, f"no {path}")
-                continue
-            figures[(kind, corner)] = read_figures(path)
+            figures[(kind, corner)] = {}
+            for mode in MODES:
+                path = os.path.join(args.figures, f"views_{kind}_{corner}_{mode}.tsv")
+                if not os.path.exists(path):
+                    result("figures", False, f"no {path}")
+                    continue
+                read = read_figures(path)
+                strange = sorted({key[0] for key in read} - {mode})
+                if strange:
+                    result("figures", False, f"{path} holds mode {strange[0]}")
+                figures[(kind, corner)].update(read)
     if failed:
         sys.exit(1)
 
