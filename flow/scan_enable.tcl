@@ -20,7 +20,9 @@ proc centre {inst} {
 # ---------------------------------------------------------------- placer's buffers
 # The placer's timing-driven repair buffers the bare net while the cells
 # still move, into a chain of 18 buffers and inverters in R21. Those cells
-# are taken out, and every load goes back on the port's net.
+# are taken out, and every load goes back on the port's net. The repair may
+# also take the kit's clock buffers and inverters (a CKINVDCx16 with placer
+# seed 3), which count as buffers and inverters here.
 set sinks {}
 set other_loads {}
 set removed {}
@@ -34,11 +36,11 @@ while {[llength $work]} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
             lappend removed $inst
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
-                lappend work [list $output [expr {$inverted ^ [string match INV* $master]}]]
+                lappend work [list $output [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
             }
             continue
         }
