@@ -45,6 +45,7 @@ area (cells and macros).
    R21   3c8701f  full sign-off     +11.0    0          +9.6   0        0     47,414
    R22   6a50329  placement         +13.0    0          +10.1  n/a      n/a   n/a
    R22   6a50329  full sign-off     +10.6    0          +9.6   1        0     47,671
+   R23   b43e4d0  full sign-off     +10.6    0          +9.6   1        0     47,671
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -82,3 +83,4 @@ The records below give the cause and the fix of each run.
 - ``r20_region_and_bench.rst``: the spine region that kept other cells out, the full sign-off and release runs of commit d9b902f, and the bench's time by unit.
 - ``r21_bench_fold.rst``: the shifter's selects and the interpolation products evaluated at their gated edges, two overflow trials, and the full sign-off and release runs of commit 3c8701f.
 - ``r22_spares_scan_enable.rst``: the spare cells, the scan enable timed in shift and built as a tree, the base rebuilt from a release commit, and the full sign-off and release runs of commit 6a50329.
+- ``r23_views_and_route_draws.rst``: the views check timed one mode a session, clock inverters on ``scan_en`` with other placer seeds, draws of the first global route, and the full sign-off of commit b43e4d0.
