@@ -97,11 +97,11 @@ the state at the commit that the README names.
         although synthesis moves no register                     packed, table removed                          block with no point undecided
    K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
                                                                  neighbor-line assertion that catches it        run
-   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20, R21, R22          open
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20, R21, R22, R23     open
                                                                  the pin channels, a tall band for the keep-out (first route 1 on the final layout,
-                                                                 (R14); the shifter in a spine beside the       5 after the repair; 1 to 19 in the
-                                                                 window block, no stack within 2 um of a pin    spare placement trials)
-                                                                 edge (R18); the spine's region dropped after
+                                                                 (R14); the shifter in a spine beside the       5 after the repair; 0 to 7 over five
+                                                                 window block, no stack within 2 um of a pin    placer draws of the flow, no change
+                                                                 edge (R18); the spine's region dropped after   tried lower on any draw)
                                                                  global placement (R20); spares placed after
                                                                  global placement where it left room (R22)
    K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, R21, bench figure of   closed
@@ -123,4 +123,8 @@ the state at the commit that the README names.
                                                                                                                 ``make check-layout``
    K10  a release's layout could not be rebuilt once ``rtl/``    the base build synthesizes the release         R22, two clean builds with the same   closed
         changed                                                  commit's sources from git                      final DEF and GDS
+   K11  the views check timed mode ``shift`` after ``func`` in   each kind, corner and mode timed in a session  R23, ``make check-views``, which      closed
+        one session, so ``scan_en`` stayed held low in shift     of its own, one table each                     fails on a missing or mixed table
+   K12  with placer seed 3 the scan enable stage stopped on a    the kit's clock buffers and inverters taken    R23, seeds 1 to 5 built through the   closed
+        clock inverter that the placer put on ``scan_en``        off ``scan_en`` with the rest                  global route
    ==== ======================================================== ============================================== ===================================== ======

@@ -108,7 +108,12 @@ at the SoC on the netlist with its parasitics under the hand-off SDC of mode
 multi-bit ports as buses and ``clk`` as its clock pin, with an area of
 46,905.2 um2 (cells and macros, without taps and fillers, in the views of
 commit 6a50329). Its arcs count from the clock edge at ``clk`` and include
-the clock insertion delay of section 6.
+the clock insertion delay of section 6. Each model is written in a timing
+session of its own with only its corner's cell libraries loaded, since a
+session with both corners loaded gives the fast model the slow
+clock-to-output, which hides hold misses at the SoC. It is written from the
+hand-off constraints without ``set_driving_cell``, so that no arc holds the
+delay of a driver outside the block.
 
 The clock-to-output arcs of the models hold delays without derates, while
 their setup and hold checks include the derates. The decode core must
@@ -128,13 +133,13 @@ check (``make check-views``) of the build of commit 6a50329.
 The netlist view was timed with its own SPEF under the hand-off SDC in a
 session of the layout tool's timer, with the Liberty of one corner loaded.
 Its worst slack is compared with that of sign-off R22 in the following
-table. Both columns are of the layout of commit 6a50329. The views column of
-mode ``func`` comes from the views check of that build. The views check
-reads mode ``shift`` after mode ``func`` in the same session, so it keeps
+table. Both columns are of the layout of commit 6a50329. The views column
+comes from the views check, which times each corner and each mode in a
+session of its own, run on a build of commit b43e4d0 whose final DEF and
+GDS are byte for byte those of R22 (R23). Until commit 5c26679 the views
+check read mode ``shift`` after mode ``func`` in one session, so it kept
 ``scan_en`` held low in shift (section 2.1) and read +2,583.4 ps at SS and
-+2,772.0 ps at FF, the slack without the paths from ``scan_en``. The views
-column of mode ``shift`` was therefore timed again on the same views with
-mode ``shift`` read alone, in one session for each corner.
++2,772.0 ps at FF, the slack without the paths from ``scan_en``.
 
 .. table:: Worst slack of the views against sign-off, ps
 

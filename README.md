@@ -13,7 +13,9 @@ nineteen SRAM macros and eight lanes.
 
 The figures below come from commit 6a50329: the full sign-off run R22 from a
 clean clone (`make signoff SIGNOFF_FLAGS=--record`,
-runs/r22_spares_scan_enable.rst). The placed figure, the overflow and the
+runs/r22_spares_scan_enable.rst). The full sign-off of commit b43e4d0 (R23,
+runs/r23_views_and_route_draws.rst) built the same layout byte for byte and
+gave the same figures, but for the bench's time. The placed figure, the overflow and the
 spare figures come from the flow's logs, maps and checks of that build. The
 outline is fixed at 329.616 x 206.010 um since the RTL freeze
 (runs/r09_timing_round_and_freeze.rst). The RTL changed after the freeze
@@ -37,7 +39,7 @@ netlist of release 1.3.
 | Port registers from their pins | about 20 um | at most 6.1 um | met |
 | SLVT share | at most 28% of cells | 7.9% | met |
 | Scan chains | 16, near-equal | 16 of 1,871 to 1,872 | met |
-| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17) | missed by one track |
+| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 7 over five placer draws (R23) | missed by one track |
 | Global-route overflow, after the repair on global routes | no worse than R21's 5 | 5 tracks | met, 0 still open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 28.4 ps, 8.2 ps | met |
@@ -47,7 +49,7 @@ netlist of release 1.3.
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21) | met |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23) | met |
 
 ## Status
 
@@ -57,8 +59,13 @@ and `signoff/pending` empty, and `runs/signoff.csv` holds its figures. The
 release run on the same build (`signoff run signoff/gpm_blender.toml
 --release`) gave SIGNOFF PASS with 30 checks passed, so release 1.4 is
 commit 6a50329 (release 1.3 was commit 3c8701f, R21; 1.2 commit d9b902f,
-R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). The commits after it
-change only documents (the README, `runs/`, `doc/` and `tools/README.rst`).
+R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). After it, commit
+5c26679 times each mode of the views check in a session of its own and
+commit 8fdcb84 lets the scan enable stage take clock inverters off
+`scan_en`; the layout is unchanged. The full run R23 from a clean clone of
+commit b43e4d0 gave SIGNOFF PASS with 30 checks passed (the record check
+against R22's figures among them) and `signoff/pending` empty. The commits
+after b43e4d0 change only documents.
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
 base layers for fixes in metal only (specification, section 8.5), and the
@@ -77,20 +84,25 @@ netlist with the spares in, the register comparison with the RTL of every
 unit (R16, R22), the fault test of the six-cycle return bound (R13), the
 hand-off views and their checks (`make handoff`, R15), the bench's 25%
 margin (R21), the spare cells, the timed scan enable and the base rebuild
-(R22), and the integration notes, whose figures come from R22's layout.
+(R22), the views check one mode a session and the scan enable stage on
+other placer seeds (R23), and the integration notes, whose figures come
+from R22's layout.
 
 Open and known weaknesses:
 
 - The first global route of the final layout is 1 track over, on one M3
   edge in the shifter's spine, against 0 in R21, and the route after the
-  repair on it is 5 tracks over, as in R21. The first route moved between 1
-  and 19 tracks over in the spare placement trials and between 2 and 6 in
-  the tree's, so the block sits at the edge of the router's adjusted
-  capacity near the keep-out and in the spine (R20 to R22,
+  repair on it is 5 tracks over, as in R21. Over placer seeds 1 to 5 the
+  flow's first route ends 0 to 7 tracks over, and none of the ten changes
+  drawn in R23 (placement density, the placer's congestion aim, padding,
+  wider spines and others) did better than the flow on the same seed. The
+  vertical layers in the middle of the spine are near full, and a wider
+  spine moves the excess to M2 north of the keep-out (R20 to R23,
   runs/r20_congestion.png). The router reports free tracks on every such
   edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
-  and 31.6 s within minutes on this machine (R21).
+  and 31.6 s within minutes on this machine (R21); the same testbench and RTL
+  read 15.6 s in R22 and 24.9 s in R23.
 - Setup at SS after routing is +10.6 ps, on the path from the port
   `refw_data[40]` to its skid register (R22).
 - Five mutants survive. Each survivor's claim is an RTL assertion checked in
@@ -101,11 +113,6 @@ Open and known weaknesses:
   exact trigger in the RTL reading was not isolated (R16).
 - The hand-off SPEF comes from the layout tool's extraction, which reads
   setup a few ps worse than sign-off's (integration notes, section 2.3).
-- The views check times mode `shift` in the same session as `func`, whose
-  case analysis on `scan_en` then stays, so its shift figures leave out every
-  path from `scan_en`. Read alone, the views give 2,370.5 ps of shift setup
-  at SS, about 20 ps more than sign-off on those paths (integration notes,
-  section 2).
 - Power, drop and the macro paths rest on the macros' typical-only Liberty,
   and the DRC deck ran on a sample of windows.
 - The synthesized cell count is above the plan's 80,000 (specification,
