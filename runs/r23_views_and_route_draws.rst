@@ -61,7 +61,11 @@ seed 1 with a 36 um spine stopped the same way on a flip-flop. Since commit
 8fdcb84 the stage removes the kit's clock buffers and inverters with the
 rest, and a clock inverter inverts. The seed-1 chain holds no such cell
 (1,763 buffers and inverters after the spare stage, all ``BUF`` and
-``INV``), so the flow's own layout did not change. All seeds in the table below built after the fix.
+``INV``), so the flow's own layout did not change. In the table below, the flow's seeds 3 to 5 and the
+spine rows were built with the fix, and the other rows before it. Two draws
+stopped there before the fix and are not in the table: the route's
+adjustments set for placement and the congestion aim of 0.9, both with
+seed 3.
 
 First Global Route
 ==================
