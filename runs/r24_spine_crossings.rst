@@ -1,0 +1,140 @@
+.. ============================================================================
+.. r24_spine_crossings.rst : what crosses the spine's middle, and more draws
+.. of the first global route
+.. ============================================================================
+
+==================================================================
+R24: What Crosses the Spine's Middle, and More First-Route Draws
+==================================================================
+
+R23 left the first global route of the released layout 1 track over the
+adjusted capacity, against a bar of 0, with the tightest area in the middle
+of the shifter's spine. This record reads what the vertical wires there
+are, and draws nine more placements and four router settings. No setting of
+the flow was changed, so the layout is still R22's, and the figures of the
+README still come from R23.
+
+All draws here were built from commit 00a25ad's files, with the build up to
+the lane slices taken from the flow's own seed-1 build (whose placed DEF,
+final DEF and GDS are R22's byte for byte), and were judged at global route
+only. "First" is the count of tracks over the adjusted capacity at the end
+of the first route, "after" the count after the repair on the global routes,
+as in R23.
+
+What Crosses the Middle
+=======================
+
+The guides of the flow's seed-1 first route were read where they cross the
+line y = 132.5 um between x 165 and 189 um, 2 um south of the gcell that
+stays over. There, 1,031 nets cross on M3, M5 or M7 (483, 366 and 271 of them
+on each layer). Each net was followed forward through its logic to the
+registers that it reaches, and counted with the unit that holds most of
+those registers:
+
+.. table:: Nets crossing y = 132.5 um in the spine, by the registers they reach
+
+   ======================================== =====
+   Registers reached                        Nets
+   ======================================== =====
+   shifter segment registers (the funnel)   442
+   shifter window registers (writes)        255
+   blend lane slices                        152
+   shifter left sample register             47
+   intra lanes and their queue              44
+   window block macros                      25
+   clock nets                               21
+   others                                   45
+   ======================================== =====
+
+So two thirds of the crossing is the shifter's own logic: the funnel from
+the 129-sample window to the 24-sample segment, and the write data that is
+broadcast to every position. The placer put each group of eight
+consecutive window positions together, and each position beside the one 64
+further on (which the shift by 64 joins), but spread the groups over the
+spine's height in no order: positions 0, 8, 16 and 24 stand at y 115, 90,
+164 and 48 um. Each segment sample's ten registers spread over y 97 to
+162 um, with their mean at 127 to 129 um. The funnel therefore converges
+about 23 um north of the spine's middle, and that is where the tightest
+area lies in this draw (x 177.8, y 133.4 um).
+
+Counted in steps of 5 um along the spine, the guide pieces that cross a
+horizontal line between x 165 and 189 um number 1,123 to 1,289 at y 45 to
+65 um, and peak at 1,583 and 1,607 at y 130.5 and 150.5 um. At y = 132.5 um
+the guide pieces over the spine's east 20 um number 295 to 416 per 5 um of
+width, and just east of the spine, over the window block's macros at x 191
+to 225 um, 2 to 12 per 5 um, all on M5 and M7.
+
+Router Settings on the Released Placement
+=========================================
+
+Two ways of steering the route on the same placement (seed 1) were tried:
+a cut of the router's capacity in the spine's middle (x 165 to 190 um,
+y 95 to 165 um), which should send long vertical wires over the window
+block's empty M5 and M7, and a route that does not weight nets by their
+slack.
+
+.. table:: Router settings on the flow's seed-1 placement
+
+   =============================================== ===== ===== ====== =========
+   Setting                                         First After Rounds Setup SS
+   =============================================== ===== ===== ====== =========
+   none (the flow)                                 1     5     13     +14.0
+   M5 and M7 cut by 10% in the spine's middle      59    62    9      +6.9
+   M5 and M7 cut by 20% in the spine's middle      20    37    9      +15.6
+   M3, M5 and M7 cut by 15% in the spine's middle  357   342   7      +4.9
+   no slack weighting of nets                      2     5     12     -58.8
+   =============================================== ===== ===== ====== =========
+
+The cuts lowered the share of the die above what detailed routing fills
+from 2.1% to 1.2% to 1.5%, but the count rose, mostly just south of the cut
+box, at y 90 to 95 um. In every route of R23 and of this record the router
+ends its rounds soon after no edge is short of real tracks, once a round
+gains little or nothing over the last: after 13 rounds in the flow, and
+after 7 to 9 with the cuts, whose tighter capacity is met in real tracks
+sooner. The count at the end is thus where the router's rounds stop, not a
+measure that falls with the demand: none of the settings lowered it.
+Routing without slack weights cost 73 ps of setup and gave 2 tracks.
+
+More Placement Draws
+====================
+
+Two more changes to the placement were drawn with seeds 1 to 3, and the
+flow itself with seeds 6 to 10 (R23 drew seeds 1 to 5).
+
+.. table:: First global route over placer draws
+
+   ================================================= ==== ===== ===== =========
+   Change                                            Seed First After Setup SS
+   ================================================= ==== ===== ===== =========
+   spine from y 20 to 190 um in place of 40 to 170   1    3     11    +4.4
+   spine from y 20 to 190 um in place of 40 to 170   2    22    16    +1.2
+   spine from y 20 to 190 um in place of 40 to 170   3    4     4     +10.8
+   no spare group in x 165 to 190, y 120 to 150 um   1    2     7     +8.5
+   no spare group in x 165 to 190, y 120 to 150 um   2    1     4     +10.3
+   no spare group in x 165 to 190, y 120 to 150 um   3    5     4     +24.2
+   none (the flow)                                   6    2     12    +1.4
+   none                                              7    1     2     +11.0
+   none                                              8    12    33    +2.1
+   none                                              9    7     6     +11.7
+   none                                              10   7     3     +11.1
+   ================================================= ==== ===== ===== =========
+
+The taller spine spreads the shifter over all eight bands, and keeping the spare groups out of the middle frees four groups'
+sites there, about 6 um2; neither did better than the flow on the same seed (1, 0 and 7).
+Over seeds 1 to 10 the flow's first route ends 0, 1, 1, 1, 2, 3, 7, 7, 7
+and 12 tracks over: one draw in ten meets the bar, and the tightest area is
+113% to 115% of what detailed routing fills in every draw of this record.
+
+Where It Stands
+===============
+
+The first global route of the released layout stays 1 track over, against
+a bar of 0. The count is set by where the router's rounds stop on a spine
+whose middle is near full on all three vertical layers, and the crossing
+there is mostly the shifter's funnel and its write broadcast. Lowering it
+for every draw needs less of that crossing: a shifter whose positions are
+placed in a designed order, so that the funnel does not converge where the
+write broadcast and the lane slices cross, or a shifter spread over the
+window block's height in two columns. Neither was tried. No setting, seed
+or file of the flow was changed, and nothing here was routed in detail or
+signed off.

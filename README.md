@@ -39,7 +39,7 @@ netlist of release 1.3.
 | Port registers from their pins | about 20 um | at most 6.1 um | met |
 | SLVT share | at most 28% of cells | 7.9% | met |
 | Scan chains | 16, near-equal | 16 of 1,871 to 1,872 | met |
-| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 7 over five placer draws (R23) | missed by one track |
+| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 12 over ten placer draws, one at 0 (R23, R24) | missed by one track |
 | Global-route overflow, after the repair on global routes | no worse than R21's 5 | 5 tracks | met, 0 still open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 28.4 ps, 8.2 ps | met |
@@ -65,7 +65,9 @@ commit 8fdcb84 lets the scan enable stage take clock inverters off
 `scan_en`; the layout is unchanged. The full run R23 from a clean clone of
 commit b43e4d0 gave SIGNOFF PASS with 30 checks passed (the record check
 against R22's figures among them) and `signoff/pending` empty. The commits
-after b43e4d0 change only documents.
+after b43e4d0 change only documents; among them R24
+(runs/r24_spine_crossings.rst) reads what crosses the spine's middle and
+draws more placements and router settings, with the layout unchanged.
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
 base layers for fixes in metal only (specification, section 8.5), and the
@@ -92,14 +94,17 @@ Open and known weaknesses:
 
 - The first global route of the final layout is 1 track over, on one M3
   edge in the shifter's spine, against 0 in R21, and the route after the
-  repair on it is 5 tracks over, as in R21. Over placer seeds 1 to 5 the
-  flow's first route ends 0 to 7 tracks over, and none of the ten changes
-  drawn in R23 (placement density, the placer's congestion aim, padding,
-  wider spines and others) did better than the flow on the same seed. The
-  vertical layers in the middle of the spine are near full, and a wider
-  spine moves the excess to M2 north of the keep-out (R20 to R23,
-  runs/r20_congestion.png). The router reports free tracks on every such
-  edge, and the detailed router leaves no violation.
+  repair on it is 5 tracks over, as in R21. Over placer seeds 1 to 10 the
+  flow's first route ends 0 to 12 tracks over (0 once), and none of the
+  twelve placement changes of R23 and R24 (placement density, the placer's
+  congestion aim, padding, wider or taller spines, spares kept out of the
+  spine's middle and others) nor the router's capacity cut in the spine's
+  middle did better than the flow. The vertical layers in the middle of the
+  spine are near full, two thirds of the wires crossing it are the
+  shifter's funnel and write data, and a wider spine moves the excess to M2
+  north of the keep-out (R20 to R24, runs/r20_congestion.png). A shifter
+  laid out in a designed order was not tried. The router reports free
+  tracks on every such edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
   and 31.6 s within minutes on this machine (R21); the same testbench and RTL
   read 15.6 s in R22 and 24.9 s in R23.
