@@ -48,14 +48,20 @@ those registers:
 
 So two thirds of the crossing is the shifter's own logic: the funnel from
 the 129-sample window to the 24-sample segment, and the write data that is
-broadcast to every position. The placer put each group of eight
-consecutive window positions together, and each position beside the one 64
-further on (which the shift by 64 joins), but spread the groups over the
-spine's height in no order: positions 0, 8, 16 and 24 stand at y 115, 90,
-164 and 48 um. Each segment sample's ten registers spread over y 97 to
+broadcast to every position. The placer put each group of eight consecutive
+window positions together (the left sample selects by such groups, and the
+shifts by 1, 2 and 4 stay mostly inside them), and each group beside the
+group 64 positions further on, which the shift by 64 joins. Of the eight
+pairs of groups so formed, numbered by their first group, pairs 0 and 4
+stand together at y 122 to 132 um and pairs 2 and 6 at 150 to 154 um, which
+the shift by 32 joins, and pairs 1 and 5, and 3 and 7, in the same way with
+their means south of y 90 um; the shift by 16 joins pair 0 to 2, 4 to 6, 1
+to 3 and 5 to 7, whose means stand 23 to 33 um apart. This is the fold that
+a designed order of the positions would give, with the pairs of the longest
+shifts side by side. Each segment sample's ten registers spread over y 97 to
 162 um, with their mean at 127 to 129 um. The funnel therefore converges
-about 23 um north of the spine's middle, and that is where the tightest
-area lies in this draw (x 177.8, y 133.4 um).
+about 23 um north of the spine's middle, and that is where the tightest area
+lies in this draw (x 177.8, y 133.4 um).
 
 Counted in steps of 5 um along the spine, the guide pieces that cross a
 horizontal line between x 165 and 189 um number 1,123 to 1,289 at y 45 to
@@ -131,10 +137,12 @@ Where It Stands
 The first global route of the released layout stays 1 track over, against
 a bar of 0. The count is set by where the router's rounds stop on a spine
 whose middle is near full on all three vertical layers, and the crossing
-there is mostly the shifter's funnel and its write broadcast. Lowering it
-for every draw needs less of that crossing: a shifter whose positions are
-placed in a designed order, so that the funnel does not converge where the
-write broadcast and the lane slices cross, or a shifter spread over the
-window block's height in two columns. Neither was tried. No setting, seed
-or file of the flow was changed, and nothing here was routed in detail or
-signed off.
+there is mostly the shifter's funnel and its write broadcast. Since the placer
+already folds the window as a designed order would, placing the positions
+by script is not expected to lower the crossing much, and it was not tried.
+Lowering the count for every draw needs more vertical room in the middle of
+the spine than its 24 um, without the logic that a wider spine displaces
+crowding the band north of the keep-out (R23), or less crossing from a
+different shifter, which would change the RTL. No setting, seed or file of
+the flow was changed, and nothing here was routed in detail or signed
+off.
