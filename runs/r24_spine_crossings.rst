@@ -73,11 +73,11 @@ to 225 um, 2 to 12 per 5 um, all on M5 and M7.
 Router Settings on the Released Placement
 =========================================
 
-Two ways of steering the route on the same placement (seed 1) were tried:
+Three ways of steering the route on the same placement (seed 1) were tried:
 a cut of the router's capacity in the spine's middle (x 165 to 190 um,
 y 95 to 165 um), which should send long vertical wires over the window
-block's empty M5 and M7, and a route that does not weight nets by their
-slack.
+block's empty M5 and M7, a route that does not weight nets by their slack,
+and a local spreading of the cells where a trial route is full.
 
 .. table:: Router settings on the flow's seed-1 placement
 
@@ -89,17 +89,26 @@ slack.
    M5 and M7 cut by 20% in the spine's middle      20    37    9      +15.6
    M3, M5 and M7 cut by 15% in the spine's middle  357   342   7      +4.9
    no slack weighting of nets                      2     5     12     -58.8
+   cells padded where a trial route is full (a)    3     11    12     +13.2
+   cells padded where a trial route is full (b)    8     12    9      +16.1
    =============================================== ===== ===== ====== =========
 
-The cuts lowered the share of the die above what detailed routing fills
-from 2.1% to 1.2% to 1.5%, but the count rose, mostly just south of the cut
-box, at y 90 to 95 um. In every route of R23 and of this record the router
-ends its rounds soon after no edge is short of real tracks, once a round
-gains little or nothing over the last: after 13 rounds in the flow, and
-after 7 to 9 with the cuts, whose tighter capacity is met in real tracks
-sooner. The count at the end is thus where the router's rounds stop, not a
-measure that falls with the demand: none of the settings lowered it.
-Routing without slack weights cost 73 ps of setup and gave 2 tracks.
+The cuts lowered the share of the die above what detailed routing fills from
+2.1% to 1.2% to 1.5%, but the count rose, mostly just south of the cut box,
+at y 90 to 95 um. Every route of R23 and of this record ended its rounds
+with no edge short of real tracks, and those of this record did so soon
+after reaching that, once a round gained little or nothing over the last:
+after 13 rounds in the flow, and after 7 to 9 with the cuts, whose tighter
+capacity is met in real tracks sooner. The count at the end is thus where
+the router's rounds stop, not a measure that falls with the demand: none of
+the settings lowered it. Routing without slack weights cost 73 ps of setup
+and gave 2 tracks. The last two rows route once as a trial, pad by one site
+on each side every cell that stands in or next to a full gcell, legalize the
+placement and route again: (a) counts a gcell full where its usage reaches
+the capacity on M3, M5 or M7, with a ring of one gcell (14,729 cells
+padded), (b) where it reaches 95% on any signal layer, with a ring of two (86,722
+cells padded). The count is that of the second route, and neither did
+better.
 
 More Placement Draws
 ====================

@@ -99,7 +99,7 @@ Open and known weaknesses:
   twelve placement changes of R23 and R24 (placement density, the placer's
   congestion aim, padding, wider or taller spines, spares kept out of the
   spine's middle and others) nor the router's capacity cut in the spine's
-  middle did better than the flow. The vertical layers in the middle of the
+  middle or a spreading after a trial route did better than the flow. The vertical layers in the middle of the
   spine are near full, two thirds of the wires crossing it are the
   shifter's funnel and write data, and a wider spine moves the excess to M2
   north of the keep-out (R20 to R24, runs/r20_congestion.png). The placer
