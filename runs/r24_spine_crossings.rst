@@ -106,14 +106,14 @@ and gave 2 tracks. The last two rows route once as a trial, pad by one site
 on each side every cell that stands in or next to a full gcell, legalize the
 placement and route again: (a) counts a gcell full where its usage reaches
 the capacity on M3, M5 or M7, with a ring of one gcell (14,729 cells
-padded), (b) where it reaches 95% on any signal layer, with a ring of two (86,722
-cells padded). The count is that of the second route, and neither did
+padded), (b) where it reaches 95% on any signal layer, with a ring of two
+(86,722 cells padded). The count is that of the second route, and neither did
 better.
 
 More Placement Draws
 ====================
 
-Two more changes to the placement were drawn with seeds 1 to 3, and the
+Four more changes to the placement were drawn with seeds 1 to 3, and the
 flow itself with seeds 6 to 10 (R23 drew seeds 1 to 5).
 
 .. table:: First global route over placer draws
@@ -127,6 +127,12 @@ flow itself with seeds 6 to 10 (R23 drew seeds 1 to 5).
    no spare group in x 165 to 190, y 120 to 150 um   1    2     7     +8.5
    no spare group in x 165 to 190, y 120 to 150 um   2    1     4     +10.3
    no spare group in x 165 to 190, y 120 to 150 um   3    5     4     +24.2
+   segment registers held at y 70 to 83 um           1    8     11    +6.5
+   segment registers held at y 70 to 83 um           2    0     2     +17.4
+   segment registers held at y 70 to 83 um           3    1     0     +17.8
+   the same, spine 6 um wider at y 55 to 100 um      1    9     3     +9.0
+   the same, spine 6 um wider at y 55 to 100 um      2    33    29    +10.6
+   the same, spine 6 um wider at y 55 to 100 um      3    8     8     +11.9
    none (the flow)                                   6    2     12    +1.4
    none                                              7    1     2     +11.0
    none                                              8    12    33    +2.1
@@ -134,24 +140,33 @@ flow itself with seeds 6 to 10 (R23 drew seeds 1 to 5).
    none                                              10   7     3     +11.1
    ================================================= ==== ===== ===== =========
 
-The taller spine spreads the shifter over all eight bands, and keeping the spare groups out of the middle frees four groups'
-sites there, about 6 um2; neither did better than the flow on the same seed (1, 0 and 7).
-Over seeds 1 to 10 the flow's first route ends 0, 1, 1, 1, 2, 3, 7, 7, 7
-and 12 tracks over: one draw in ten meets the bar, and the tightest area is
-113% to 115% of what detailed routing fills in every draw of this record.
+The taller spine spreads the shifter over all eight bands, and keeping the
+spare groups out of the middle frees four groups' sites there, about 6 um2;
+neither did better than the flow on the same seed (1, 0 and 7). The segment
+registers, held by script in a box 13 um high at the spine's south (ten to a
+row, on every other row), took the funnel's convergence with them: the
+tightest area moved to y 73 to 79 um on seeds 1 and 2. The count did not
+fall with it (8, 0 and 1), nor the share of the die above what detailed
+routing fills (1.3% to 1.8%, against 1.3% to 2.1% over the flow's ten
+draws). Widening the spine there as well, where no keep-out crowds the
+bands, gave 8 to 33. Over seeds 1 to 10 the flow's first route ends 0, 1, 1,
+1, 2, 3, 7, 7, 7 and 12 tracks over: one draw in ten meets the bar, and the
+tightest area is 112% to 115% of what detailed routing fills in every draw
+of this record.
 
 Where It Stands
 ===============
 
-The first global route of the released layout stays 1 track over, against
-a bar of 0. The count is set by where the router's rounds stop on a spine
+The first global route of the released layout stays 1 track over, against a
+bar of 0. The count is set by where the router's rounds stop on a spine
 whose middle is near full on all three vertical layers, and the crossing
-there is mostly the shifter's funnel and its write broadcast. Since the placer
-already folds the window as a designed order would, placing the positions
-by script is not expected to lower the crossing much, and it was not tried.
-Lowering the count for every draw needs more vertical room in the middle of
-the spine than its 24 um, without the logic that a wider spine displaces
-crowding the band north of the keep-out (R23), or less crossing from a
-different shifter, which would change the RTL. No setting, seed or file of
-the flow was changed, and nothing here was routed in detail or signed
-off.
+there is mostly the shifter's funnel and its write broadcast. Moving the
+funnel's convergence to the spine's south moved the tightest area with it,
+and the count stayed a draw. Since the placer already folds the window as a
+designed order would, placing the positions by script is not expected to
+lower the crossing much, and it was not tried. Lowering the count for every
+draw needs more vertical room in the middle of the spine than its 24 um,
+without the logic that a wider spine displaces crowding the band north of
+the keep-out (R23), or less crossing from a different shifter, which would
+change the RTL. No setting, seed or file of the flow was changed, and
+nothing here was routed in detail or signed off.
