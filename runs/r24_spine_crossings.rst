@@ -10,13 +10,13 @@ R24: What Crosses the Spine's Middle, and More First-Route Draws
 R23 left the first global route of the released layout 1 track over the
 adjusted capacity, against a bar of 0, with the tightest area in the middle
 of the shifter's spine. This record reads what the vertical wires there
-are, and draws nine more placements and four router settings. No setting of
-the flow was changed, so the layout is still R22's, and the figures of the
-README still come from R23.
+are, and draws seventeen more placements and six router settings. No
+setting of the flow was changed, so the layout is still R22's.
 
-All draws here were built from commit 00a25ad's files, with the build up to
-the lane slices taken from the flow's own seed-1 build (whose placed DEF,
-final DEF and GDS are R22's byte for byte), and were judged at global route
+All draws here were built from commit 00a25ad's files, with the build taken
+from the flow's own seed-1 build (whose placed DEF, final DEF and GDS are
+R22's byte for byte) up to the lane slices for the placement draws and up
+to the clock tree for the router settings, and were judged at global route
 only. "First" is the count of tracks over the adjusted capacity at the end
 of the first route, "after" the count after the repair on the global routes,
 as in R23.
@@ -26,8 +26,8 @@ What Crosses the Middle
 
 The guides of the flow's seed-1 first route were read where they cross the
 line y = 132.5 um between x 165 and 189 um, 2 um south of the gcell that
-stays over. There, 1,031 nets cross on M3, M5 or M7 (483, 366 and 271 of them
-on each layer). Each net was followed forward through its logic to the
+stays over. There, 1,031 nets cross on M3, M5 or M7 (483, 366 and 271 nets
+on each layer, some on two). Each net was followed forward through its logic to the
 registers that it reaches, and counted with the unit that holds most of
 those registers:
 
