@@ -1,6 +1,6 @@
 .. ============================================================================
-.. r24_spine_crossings.rst : what crosses the spine's middle, and more draws
-.. of the first global route
+.. r24_spine_crossings.rst : what crosses the spine's middle, more draws of
+.. the first global route, and the sign-off and release run of 8376816
 .. ============================================================================
 
 ==================================================================
@@ -10,8 +10,9 @@ R24: What Crosses the Spine's Middle, and More First-Route Draws
 R23 left the first global route of the released layout 1 track over the
 adjusted capacity, against a bar of 0, with the tightest area in the middle
 of the shifter's spine. This record reads what the vertical wires there
-are, and draws seventeen more placements and six router settings. No
-setting of the flow was changed, so the layout is still R22's.
+are, draws seventeen more placements and six router settings, and gives the
+full sign-off and release run of commit 8376816. No setting of the flow was
+changed, so the layout is still R22's.
 
 All draws here were built from commit 00a25ad's files, with the build taken
 from the flow's own seed-1 build (whose placed DEF, final DEF and GDS are
@@ -154,6 +155,34 @@ bands, gave 8 to 33. Over seeds 1 to 10 the flow's first route ends 0, 1, 1,
 tightest area is 112% to 115% of what detailed routing fills in every draw
 of this record.
 
+Full Sign-off and Release Run of Commit 8376816
+===============================================
+
+From a fresh clone of commit 8376816 (the flow of b43e4d0, with only
+documents changed since) with an empty build folder, ``make signoff``
+(without ``--record``) took 85 minutes, and ``signoff run
+signoff/gpm_blender.toml --release`` on the same build took 43 minutes.
+The netlist, placed DEF, final DEF and GDS were those of R22 byte for byte
+(sha256 17d58af153c0, 6ab26c2a37a7, 3d83cdd7b41f and a76d890e947c). Both
+runs ended with the same verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS gpm_blender: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The check ``record`` passed 16 of 16 figures against R22's ``signoff.csv``
+in both, and ``signoff/pending`` is empty. The release run emptied the
+sign-off run's report folder, as every run does, so the detailed figures
+below are those of the release run's ``report.json``; the sign-off run's
+log gives the same summary line of figures. Setup is +10.6 ps at SS and
+hold +9.6 ps at FF in mode ``func``, +2,348.8 ps and +9.6 ps in mode
+``shift``, IR drop 1.60%, clock slew 28.4 ps, power 197.4 mW, lines and
+branches 99.5% and 98.2%, mutants 93.3% and 85% with the same five
+survivors, and ``cu64_cycles`` 2,128, all as in R22 and R23. The bench read
+28.6 s in the release run (24.9 s in R23, 15.6 s in R22), against the limit
+of 40 s and the aim of 30 s. Release 1.4 stays commit 6a50329, whose layout
+this is.
+
 Where It Stands
 ===============
 
@@ -169,4 +198,4 @@ draw needs more vertical room in the middle of the spine than its 24 um,
 without the logic that a wider spine displaces crowding the band north of
 the keep-out (R23), or less crossing from a different shifter, which would
 change the RTL. No setting, seed or file of the flow was changed, and
-nothing here was routed in detail or signed off.
+none of the draws was routed in detail or signed off.

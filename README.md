@@ -14,8 +14,9 @@ nineteen SRAM macros and eight lanes.
 The figures below come from commit 6a50329: the full sign-off run R22 from a
 clean clone (`make signoff SIGNOFF_FLAGS=--record`,
 runs/r22_spares_scan_enable.rst). The full sign-off of commit b43e4d0 (R23,
-runs/r23_views_and_route_draws.rst) built the same layout byte for byte and
-gave the same figures, but for the bench's time. The placed figure, the overflow and the
+runs/r23_views_and_route_draws.rst) and the full sign-off and release runs of
+commit 8376816 (R24, runs/r24_spine_crossings.rst) built the same layout byte
+for byte and gave the same figures, but for the bench's time. The placed figure, the overflow and the
 spare figures come from the flow's logs, maps and checks of that build. The
 outline is fixed at 329.616 x 206.010 um since the RTL freeze
 (runs/r09_timing_round_and_freeze.rst). The RTL changed after the freeze
@@ -49,7 +50,7 @@ netlist of release 1.3.
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23) | met |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23, 28.6 s in R24) | met |
 
 ## Status
 
@@ -65,9 +66,13 @@ commit 8fdcb84 lets the scan enable stage take clock inverters off
 `scan_en`; the layout is unchanged. The full run R23 from a clean clone of
 commit b43e4d0 gave SIGNOFF PASS with 30 checks passed (the record check
 against R22's figures among them) and `signoff/pending` empty. The commits
-after b43e4d0 change only documents; among them R24
+after b43e4d0 change only documents. Among them, R24
 (runs/r24_spine_crossings.rst) reads what crosses the spine's middle and
-draws more placements and router settings, with the layout unchanged.
+draws more placements and router settings, with the layout unchanged, and
+its full sign-off of commit 8376816 from a clean clone and the release run
+on the same build both gave SIGNOFF PASS with 30 checks passed and
+`signoff/pending` empty. Release 1.4 stays commit 6a50329, whose layout they
+built.
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
 base layers for fixes in metal only (specification, section 8.5), and the
@@ -107,7 +112,7 @@ Open and known weaknesses:
   tracks on every such edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
   and 31.6 s within minutes on this machine (R21); the same testbench and RTL
-  read 15.6 s in R22 and 24.9 s in R23.
+  read 15.6 s in R22, 24.9 s in R23 and 28.6 s in R24's release run.
 - Setup at SS after routing is +10.6 ps, on the path from the port
   `refw_data[40]` to its skid register (R22).
 - Five mutants survive. Each survivor's claim is an RTL assertion checked in
