@@ -97,12 +97,12 @@ the state at the commit that the README names.
         although synthesis moves no register                     packed, table removed                          block with no point undecided
    K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
                                                                  neighbor-line assertion that catches it        run
-   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 to R24             open
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 to R25             open
                                                                  the pin channels, a tall band for the keep-out (first route 1 on the final layout,
                                                                  (R14); the shifter in a spine beside the       5 after the repair; 0 to 12 over ten
-                                                                 window block, no stack within 2 um of a pin    placer draws of the flow, no change
-                                                                 edge (R18); the spine's region dropped after   tried lower on any draw)
-                                                                 global placement (R20); spares placed after
+                                                                 window block, no stack within 2 um of a pin    placer draws of the flow, 0 to 5 for
+                                                                 edge (R18); the spine's region dropped after   R21's flow, no change tried lower on
+                                                                 global placement (R20); spares placed after    any draw)
                                                                  global placement where it left room (R22)
    K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, R21, bench figure of   closed
                                                                  first pass shortened (R13); profile and        each sign-off run (17.6 s in R21)

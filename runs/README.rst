@@ -48,6 +48,8 @@ area (cells and macros).
    R23   b43e4d0  full sign-off     +10.6    0          +9.6   1        0     47,671
    R24   00a25ad  global route      +14.0    0          +10.0  1        n/a   n/a
    R24   8376816  full sign-off     +10.6    0          +9.6   1        0     47,671
+   R25   3c8701f  global route      +15.5    0          +10.0  0        n/a   n/a
+   R25   4eea03c  global route      +14.0    0          +10.0  1        n/a   n/a
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -87,3 +89,4 @@ The records below give the cause and the fix of each run.
 - ``r22_spares_scan_enable.rst``: the spare cells, the scan enable timed in shift and built as a tree, the base rebuilt from a release commit, and the full sign-off and release runs of commit 6a50329.
 - ``r23_views_and_route_draws.rst``: the views check timed one mode a session, clock inverters on ``scan_en`` with other placer seeds, draws of the first global route, and the full sign-off of commit b43e4d0.
 - ``r24_spine_crossings.rst``: what crosses the middle of the shifter's spine, more draws of the first global route over placer seeds and router settings, and the full sign-off and release runs of commit 8376816.
+- ``r25_r21_route_draws.rst``: the first global route of R21's flow and of the release flow over the same ten placer seeds, and the placement annealed after its repair.

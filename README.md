@@ -40,7 +40,7 @@ netlist of release 1.3.
 | Port registers from their pins | about 20 um | at most 6.1 um | met |
 | SLVT share | at most 28% of cells | 7.9% | met |
 | Scan chains | 16, near-equal | 16 of 1,871 to 1,872 | met |
-| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 12 over ten placer draws, one at 0 (R23, R24) | missed by one track |
+| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 12 over ten placer draws, one at 0 (R23, R24), where R21's flow gives 0 to 5, one at 0 (R25) | missed by one track |
 | Global-route overflow, after the repair on global routes | no worse than R21's 5 | 5 tracks | met, 0 still open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 28.4 ps, 8.2 ps | met |
@@ -72,7 +72,8 @@ draws more placements and router settings, with the layout unchanged, and
 its full sign-off of commit 8376816 from a clean clone and the release run
 on the same build both gave SIGNOFF PASS with 30 checks passed and
 `signoff/pending` empty. Release 1.4 stays commit 6a50329, whose layout they
-built.
+built. R25 (runs/r25_r21_route_draws.rst) draws R21's flow over the same ten
+placer seeds as the release flow, with the layout unchanged.
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
 base layers for fixes in metal only (specification, section 8.5), and the
@@ -104,12 +105,17 @@ Open and known weaknesses:
   twelve placement changes of R23 and R24 (placement density, the placer's
   congestion aim, padding, wider or taller spines, spares kept out of the
   spine's middle and others) nor the router's capacity cut in the spine's
-  middle or a spreading after a trial route did better than the flow. The vertical layers in the middle of the
-  spine are near full, two thirds of the wires crossing it are the
-  shifter's funnel and write data, and a wider spine moves the excess to M2
-  north of the keep-out (R20 to R24, runs/r20_congestion.png). The placer
-  already folds the shifter's window as a designed order would (R24). The router reports free
-  tracks on every such edge, and the detailed router leaves no violation.
+  middle or a spreading after a trial route did better than the flow, nor
+  did an annealing pass after the placement's repair (R20, R25).
+  R21's own flow, drawn with the same ten seeds, ends its first route 0 to 5
+  tracks over (0 once, on seed 1, which gave R21's figure), and has more of
+  the die above what detailed routing can fill on every seed (R25). The
+  vertical layers in the middle of the spine are near full, two thirds of
+  the wires crossing it are the shifter's funnel and write data, and a wider
+  spine moves the excess to M2 north of the keep-out (R20 to R24,
+  runs/r20_congestion.png). The placer already folds the shifter's window as
+  a designed order would (R24). The router reports free tracks on every such
+  edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
   and 31.6 s within minutes on this machine (R21); the same testbench and RTL
   read 15.6 s in R22, 24.9 s in R23 and 28.6 s in R24's release run.
