@@ -54,12 +54,13 @@ share of the die above 100% of that.
 R21's flow meets the bar of a first route at 0 on one draw in ten, seed 1,
 which is the flow's own seed and gave R21's figure. The release flow also
 meets it on one draw in ten, seed 2. The first route averages 3.3 tracks
-over the ten draws of R21's flow and 4.1 over those of the release flow,
-and the route after the repair 5.7 and 8.0, the latter mostly from seed 8.
-In both flows the tightest area lies in the spine (x 175.6 to 177.8 um, y
-78.7 to 165.3 um) or at the keep-out's east edge (x 144.8 to 149.3 um), at
-112% to 115% of what detailed routing can fill. The share of the die above 100% is lower with
-the release flow on every seed, 1.3% to 2.1% against 1.5% to 2.5%.
+over the ten draws of R21's flow and 4.1 over those of the release flow, and
+the route after the repair 5.7 and 8.0, the latter mostly from seed 8. In
+both flows the tightest area lies in the spine (x 175.6 to 177.8 um, y 78.7
+to 165.3 um) or at the keep-out's east edge (x 144.8 to 149.3 um), at 112%
+to 115% of what detailed routing can fill. The share of the die above 100%
+is lower with the release flow on every seed, 1.3% to 2.1% against 1.5% to
+2.5%.
 
 So the spare cells and the timed scan enable did not make the first route
 worse in any way that ten draws show. R21's 0 was one draw of a flow whose
@@ -70,11 +71,11 @@ real tracks on every edge that was over the adjusted capacity.
 Placement Annealing
 ===================
 
-A pass that anneals the legal placement for wire length, timing and room
-for routes (``improve_placement``) was added after the last legalization of
-the placement stage, at its default effort and at ten times that, on seeds
-1 to 4. R20 had tried the same pass on seeds 1 and 2 of its own flow. The following table
-gives first route and after the repair.
+A pass that anneals the legal placement for wire length, timing and room for
+routes (``improve_placement``) was added after the last legalization of the
+placement stage, at its default effort and at ten times that, on seeds 1 to
+4. R20 had tried the same pass on seeds 1 and 2 of its own flow. The
+following table gives first route and after the repair.
 
 .. table:: Placement annealed after the repair, first / after
 
