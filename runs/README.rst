@@ -89,4 +89,4 @@ The records below give the cause and the fix of each run.
 - ``r22_spares_scan_enable.rst``: the spare cells, the scan enable timed in shift and built as a tree, the base rebuilt from a release commit, and the full sign-off and release runs of commit 6a50329.
 - ``r23_views_and_route_draws.rst``: the views check timed one mode a session, clock inverters on ``scan_en`` with other placer seeds, draws of the first global route, and the full sign-off of commit b43e4d0.
 - ``r24_spine_crossings.rst``: what crosses the middle of the shifter's spine, more draws of the first global route over placer seeds and router settings, and the full sign-off and release runs of commit 8376816.
-- ``r25_r21_route_draws.rst``: the first global route of R21's flow and of the release flow over the same ten placer seeds, and the placement annealed after its repair.
+- ``r25_r21_route_draws.rst``: the first global route of R21's flow and of the release flow over the same ten placer seeds, the placement annealed after its repair, long nets on M6 and M7, and the segment registers spread over the spine.

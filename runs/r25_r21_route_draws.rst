@@ -89,6 +89,38 @@ following table gives first route and after the repair.
 
 Neither did better over the four draws, and the pass was not kept.
 
+Two More Changes
+================
+
+Two more changes were drawn, each aimed at the crossing that R24 counted in
+the spine's middle. The first held every long north-south net near the spine
+to M6 and M7 for the global route, so that such nets could leave M3 and M5
+to the shifter and cross over the window block's macros, where M7 is nearly
+empty. It was drawn on seed 1, from the flow's own clock tree, once with the
+854 nets whose pins span at least 40 um in y and reach x 160 to 191 um and
+that touch no shifter cell, and once with the 916 such nets that include the
+shifter's. The second held the shifter's 240 segment registers before global
+placement in 24 rows, one sample to a row, 5.4 um apart from y 40 to 170 um,
+so that the funnel converges along the whole spine and not at one place. The
+following table gives first route and after the repair.
+
+.. table:: Two more changes, first / after
+
+   ============================================ ======= ======= ======= =======
+   Change                                       Seed 1  Seed 2  Seed 3  Seed 4
+   ============================================ ======= ======= ======= =======
+   release flow                                 1 / 5   0 / 8   7 / 7   3 / 2
+   long nets on M6 and M7, shifter's left out   6 / 7   not run not run not run
+   long nets on M6 and M7, shifter's included   5 / 8   not run not run not run
+   segment registers spread over the spine      2 / 2   0 / 8   6 / 9   5 / 4
+   ============================================ ======= ======= ======= =======
+
+With the shifter's nets included, setup at global route fell to -34.8 ps.
+The tightest area stayed at 114% in all six draws. It stayed in the
+spine's middle with the shifter's nets left out, moved to the keep-out's
+east edge with them included, and to y 79 to 105 um in the spine with the
+spread segment registers. Neither change was kept.
+
 Not Run
 =======
 

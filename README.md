@@ -106,7 +106,8 @@ Open and known weaknesses:
   congestion aim, padding, wider or taller spines, spares kept out of the
   spine's middle and others) nor the router's capacity cut in the spine's
   middle or a spreading after a trial route did better than the flow, nor
-  did an annealing pass after the placement's repair (R20, R25).
+  did an annealing pass after the placement's repair, long nets held to M6
+  and M7, or the segment registers spread over the spine (R20, R25).
   R21's own flow, drawn with the same ten seeds, ends its first route 0 to 5
   tracks over (0 once, on seed 1, which gave R21's figure), and has more of
   the die above what detailed routing can fill on every seed (R25). The
