@@ -97,7 +97,7 @@ the state at the commit that the README names.
         although synthesis moves no register                     packed, table removed                          block with no point undecided
    K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
                                                                  neighbor-line assertion that catches it        run
-   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 to R25             open
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 to R26             open
                                                                  the pin channels, a tall band for the keep-out (first route 1 on the final layout,
                                                                  (R14); the shifter in a spine beside the       5 after the repair; 0 to 12 over ten
                                                                  window block, no stack within 2 um of a pin    placer draws of the flow, 0 to 5 for

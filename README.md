@@ -73,7 +73,8 @@ its full sign-off of commit 8376816 from a clean clone and the release run
 on the same build both gave SIGNOFF PASS with 30 checks passed and
 `signoff/pending` empty. Release 1.4 stays commit 6a50329, whose layout they
 built. R25 (runs/r25_r21_route_draws.rst) draws R21's flow over the same ten
-placer seeds as the release flow, with the layout unchanged.
+placer seeds as the release flow, and R26 (runs/r26_spine_room.rst) gives
+the spine more vertical room in two ways, both with the layout unchanged.
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
 base layers for fixes in metal only (specification, section 8.5), and the
@@ -107,7 +108,9 @@ Open and known weaknesses:
   spine's middle and others) nor the router's capacity cut in the spine's
   middle or a spreading after a trial route did better than the flow, nor
   did an annealing pass after the placement's repair, long nets held to M6
-  and M7, or the segment registers spread over the spine (R20, R25).
+  and M7, the segment registers spread over the spine (R20, R25), every
+  other pair of the power grid's M5 straps taken out over the spine, or a
+  wider, shorter spine of the same area (R26).
   R21's own flow, drawn with the same ten seeds, ends its first route 0 to 5
   tracks over (0 once, on seed 1, which gave R21's figure), and has more of
   the die above what detailed routing can fill on every seed (R25). The
@@ -115,7 +118,9 @@ Open and known weaknesses:
   the wires crossing it are the shifter's funnel and write data, and a wider
   spine moves the excess to M2 north of the keep-out (R20 to R24,
   runs/r20_congestion.png). The placer already folds the shifter's window as
-  a designed order would (R24). The router reports free tracks on every such
+  a designed order would (R24), so lowering the crossing needs another
+  structure of its segment select, a change of the RTL beyond release 1.4
+  that was not made (R26). The router reports free tracks on every such
   edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
   and 31.6 s within minutes on this machine (R21); the same testbench and RTL
