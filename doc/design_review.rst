@@ -105,8 +105,8 @@ the state at the commit that the README names.
                                                                  global placement (R20); spares placed after    any draw)
                                                                  global placement where it left room (R22)
    K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, R21, bench figure of   closed
-                                                                 first pass shortened (R13); profile and        each sign-off run (17.6 s in R21)
-                                                                 window floor recorded (R19); profile by unit
+                                                                 first pass shortened (R13); profile and        each sign-off run (17.6 s in R21,
+                                                                 window floor recorded (R19); profile by unit   31.1 s in R26's release run)
                                                                  (R20); the shifter's selects and the
                                                                  interpolation products evaluated at their
                                                                  gated edges, logic unchanged (R21)

@@ -52,13 +52,14 @@ area (cells and macros).
    R25   4eea03c  global route      +14.0    0          +10.0  1        n/a   n/a
    R26   bf2537c  global route      +12.5    0          +10.0  3        n/a   n/a
    R26   bf2537c  global route      +3.1     0          +10.1  49       n/a   n/a
+   R26   620fa24  full sign-off     +10.6    0          +9.6   1        0     47,671
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
 were being written, so they name no commit. Their figures are kept because
 they decided the lane count, the timing pass and the macro gap.
 
-R26's two rows ran on commit bf2537c's files with the trial of its record
+R26's two global route rows ran on commit bf2537c's files with the trial of its record
 applied, placer seed 1: the M5 straps thinned over the spine, and the spine
 28 um wide and 111.4 um tall. Neither trial was committed.
 
@@ -96,4 +97,4 @@ The records below give the cause and the fix of each run.
 - ``r23_views_and_route_draws.rst``: the views check timed one mode a session, clock inverters on ``scan_en`` with other placer seeds, draws of the first global route, and the full sign-off of commit b43e4d0.
 - ``r24_spine_crossings.rst``: what crosses the middle of the shifter's spine, more draws of the first global route over placer seeds and router settings, and the full sign-off and release runs of commit 8376816.
 - ``r25_r21_route_draws.rst``: the first global route of R21's flow and of the release flow over the same ten placer seeds, the placement annealed after its repair, long nets on M6 and M7, and the segment registers spread over the spine.
-- ``r26_spine_room.rst``: more vertical room in the spine, by thinning the power grid's straps over it and by a wider, shorter spine of the same area.
+- ``r26_spine_room.rst``: more vertical room in the spine, by thinning the power grid's straps over it and by a wider, shorter spine of the same area, and the full sign-off and release runs of commit 620fa24.

@@ -1,20 +1,20 @@
 .. ============================================================================
-.. r26_spine_room.rst : more vertical room in the spine, two ways, judged at
-.. the first global route
+.. r26_spine_room.rst : more vertical room in the spine, two ways, and the
+.. sign-off and release run of 620fa24
 .. ============================================================================
 
-=================================================================
-R26: More Vertical Room in the Spine, Judged at Global Route
-=================================================================
+=====================================================================
+R26: More Vertical Room in the Spine, and the Sign-off of 620fa24
+=====================================================================
 
 R24 and R25 left the first global route of the released layout 1 track over
-the adjusted capacity, against R21's 0, with the tightest area in the
-middle of the shifter's spine, and found that only more vertical room there
-or less crossing from the shifter would lower the count on every draw. This
-record tries the two ways of giving the spine more vertical room that no
-earlier record drew: taking power straps out of it, and a spine wider and
-shorter at the same area. Neither was kept, and no file of the flow
-changed.
+the adjusted capacity, against R21's 0, with the tightest area in the middle
+of the shifter's spine, and found that only more vertical room there or less
+crossing from the shifter would lower the count on every draw. This record
+tries the two ways of giving the spine more vertical room that no earlier
+record drew: taking power straps out of it, and a spine wider and shorter at
+the same area. Neither was kept, and no file of the flow changed. The record
+also gives the full sign-off and release run of commit 620fa24.
 
 Both were built from commit bf2537c's files with a patch, from synthesis to
 the end of the global route stage at eight threads, on placer seeds 1 to 4,
@@ -28,18 +28,18 @@ Power Straps Out of the Spine
 =============================
 
 The M5 straps of the power grid stand 5.4 um apart over the whole core, a
-pair of VDD and VSS, each with a stack of vias from the M2 rails at every
-row, which takes M3 tracks under the strap as well as the strap's own M5
-tracks. Over the logic the drop does not call for that pitch: the grid's own
-estimate puts the rails' share at 0.2 mV at 5.4 um, which grows with the
-square of the distance to about 0.8 mV at 10.8 um. The trial took every
-other pair of straps out over the spine's 24 um, with their vias from M2 and
-their stacks to M8, after the grid was built: of the four straps of each net
-there, those at x 174.8 and 185.6 um (VSS) and 175.0 and 185.8 um (VDD)
-went, over the core's full height. The router's capacity after the
-adjustment rose by 4,406 on M3 and 6,821 on M5, which, counted against the
-spine's share of the die's width, is about 4% of M3 and 5% of M5 across the
-spine.
+pair of VDD and VSS, each with a stack of vias down to its net's M2 rails
+every 0.54 um (every other row edge), which takes M3 and M4 tracks under the
+strap as well as the strap's own M5 tracks. Over the logic the drop does not
+call for that pitch: the grid's own estimate puts the rails' share at 0.2 mV
+at 5.4 um, which grows with the square of the distance to about 0.8 mV at
+10.8 um. The trial took every other pair of straps out over the spine's 24
+um, with their vias from M2 and their stacks to M8, after the grid was
+built: of the four straps of each net there, those at x 174.8 and 185.6 um
+(VSS) and 175.0 and 185.8 um (VDD) went, over the core's full height. The
+router's capacity after the adjustment rose by 4,406 on M3 and 6,821 on M5,
+which, counted against the spine's share of the die's width, is about 4% of
+M3 and 5% of M5 across the spine.
 
 .. table:: M5 straps thinned over the spine, first / after
 
@@ -91,6 +91,39 @@ between them moves north of the keep-out, as with the wider spines of R23.
 The tightest area lay there or at the spine's ends, at 111% to 114%. Setup
 at SS after the repair was +1.2 to +15.2 ps.
 
+Full Sign-off and Release Run of Commit 620fa24
+===============================================
+
+From a fresh clone of commit 620fa24 (the flow of b43e4d0, with only
+documents changed since, this record's first version among them) with an
+empty build folder, ``make signoff`` (without ``--record``) took 77
+minutes, and ``signoff run signoff/gpm_blender.toml --release`` on the same
+build took 43 minutes. The netlist, placed DEF, final DEF and GDS were those
+of R22 byte for byte (sha256 17d58af153c0, 6ab26c2a37a7, 3d83cdd7b41f and
+a76d890e947c). Both runs ended with the same verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS gpm_blender: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The check ``record`` passed 16 of 16 figures against R22's ``signoff.csv``,
+and ``signoff/pending`` is empty. The figures below are those of the release
+run's ``report.json``, since each run empties the report folder. Setup is
++10.6 ps at SS and hold +9.6 ps at FF in mode ``func``, +2,348.8 ps and
++9.6 ps in mode ``shift``, IR drop 1.60% on VDD and 1.50% on VSS, clock
+slew 28.4 ps, power 197.4 mW, lines and branches 99.5% and 98.2%, mutants
+93.3% and 85% with the same five survivors, and ``cu64_cycles`` 2,128, all
+as in R22 to R24.
+
+The bench read 31.1 s in the release run, against the limit of 40 s, and
+so missed the aim of 30 s (a margin of 25%) on that reading. Run alone
+with ``--only bench`` on the same build just after it, twice, it read
+26.9 s and 23.1 s. The command reads the sum of the CPU times of the twelve
+runs, which it runs side by side with its other checks in a full run, and
+the same testbench and RTL have now read 15.6 s (R22), 24.9 s (R23), 28.6 s
+(R24) and 31.1 s. Nothing in the bench or the RTL changed between these
+runs. Release 1.4 stays commit 6a50329, whose layout this is.
+
 Where It Stands
 ===============
 
@@ -124,5 +157,4 @@ Not Run
 
 No draw of this record went past the global route stage, so detailed
 routing, the repair after it, the drop analysis and sign-off were not run
-on them. The released layout is unchanged, and release 1.4 stays commit
-6a50329.
+on them. The released layout is unchanged.

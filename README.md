@@ -15,14 +15,15 @@ The figures below come from commit 6a50329: the full sign-off run R22 from a
 clean clone (`make signoff SIGNOFF_FLAGS=--record`,
 runs/r22_spares_scan_enable.rst). The full sign-off of commit b43e4d0 (R23,
 runs/r23_views_and_route_draws.rst) and the full sign-off and release runs of
-commit 8376816 (R24, runs/r24_spine_crossings.rst) built the same layout byte
-for byte and gave the same figures, but for the bench's time. The placed figure, the overflow and the
+commit 8376816 (R24, runs/r24_spine_crossings.rst) and of commit 620fa24 (R26,
+runs/r26_spine_room.rst) built the same layout byte for byte and gave the same
+figures, but for the bench's time. The placed figure, the overflow and the
 spare figures come from the flow's logs, maps and checks of that build. The
 outline is fixed at 329.616 x 206.010 um since the RTL freeze
-(runs/r09_timing_round_and_freeze.rst). The RTL changed after the freeze
-only in commit 1178a3c (R16), by assertions (R13) and in commit 3c8701f
-(R21), which left the synthesized netlist unchanged, and release 1.4 has the
-netlist of release 1.3.
+(runs/r09_timing_round_and_freeze.rst). The RTL changed after the freeze only
+in commit 1178a3c (R16), by assertions (R13) and in commit 3c8701f (R21),
+which left the synthesized netlist unchanged, and release 1.4 has the netlist
+of release 1.3.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -50,30 +51,31 @@ netlist of release 1.3.
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23, 28.6 s in R24) | met |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23, 28.6 s in R24, 31.1 s in R26's release run, 26.9 s and 23.1 s alone after it) | limit met, margin missed on R26's release reading |
 
 ## Status
 
-The block is signed off at commit 6a50329: the full run R22 from a clean
-clone gave SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, record)
-and `signoff/pending` empty, and `runs/signoff.csv` holds its figures. The
-release run on the same build (`signoff run signoff/gpm_blender.toml
---release`) gave SIGNOFF PASS with 30 checks passed, so release 1.4 is
-commit 6a50329 (release 1.3 was commit 3c8701f, R21; 1.2 commit d9b902f,
-R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). After it, commit
-5c26679 times each mode of the views check in a session of its own and
-commit 8fdcb84 lets the scan enable stage take clock inverters off
+The block is signed off at commit 6a50329: the full run R22 from a clean clone
+gave SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna,
+rebuilt, levels, record) and `signoff/pending` empty, and `runs/signoff.csv`
+holds its figures. The release run on the same build (`signoff run
+signoff/gpm_blender.toml --release`) gave SIGNOFF PASS with 30 checks passed,
+so release 1.4 is commit 6a50329 (release 1.3 was commit 3c8701f, R21; 1.2
+commit d9b902f, R20; 1.1 commit 3c73064, R18; 1.0 commit 8f7387e, R17). After
+it, commit 5c26679 times each mode of the views check in a session of its own
+and commit 8fdcb84 lets the scan enable stage take clock inverters off
 `scan_en`; the layout is unchanged. The full run R23 from a clean clone of
 commit b43e4d0 gave SIGNOFF PASS with 30 checks passed (the record check
 against R22's figures among them) and `signoff/pending` empty. The commits
 after b43e4d0 change only documents. Among them, R24
-(runs/r24_spine_crossings.rst) reads what crosses the spine's middle and
-draws more placements and router settings, with the layout unchanged, and
-its full sign-off of commit 8376816 from a clean clone and the release run
-on the same build both gave SIGNOFF PASS with 30 checks passed and
-`signoff/pending` empty. Release 1.4 stays commit 6a50329, whose layout they
-built. R25 (runs/r25_r21_route_draws.rst) draws R21's flow over the same ten
-placer seeds as the release flow, and R26 (runs/r26_spine_room.rst) gives
+(runs/r24_spine_crossings.rst) reads what crosses the spine's middle and draws
+more placements and router settings, with the layout unchanged, and its full
+sign-off of commit 8376816 from a clean clone and the release run on the same
+build both gave SIGNOFF PASS with 30 checks passed and `signoff/pending`
+empty. So did the full sign-off of commit 620fa24 from a clean clone and the
+release run on its build (R26). Release 1.4 stays commit 6a50329, whose layout
+they built. R25 (runs/r25_r21_route_draws.rst) draws R21's flow over the same
+ten placer seeds as the release flow, and R26 (runs/r26_spine_room.rst) gives
 the spine more vertical room in two ways, both with the layout unchanged.
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
@@ -89,13 +91,12 @@ Closed: the specification, the model, the RTL of every unit with all twelve
 bench runs passing, the flow from synthesis to GDS with its own checks
 (floorplan, port registers, spare cells, layout, routing, clocks, scan shift
 through all 16 chains, four-state reset), the equivalence proof of the final
-netlist with the spares in, the register comparison with the RTL of every
-unit (R16, R22), the fault test of the six-cycle return bound (R13), the
-hand-off views and their checks (`make handoff`, R15), the bench's 25%
-margin (R21), the spare cells, the timed scan enable and the base rebuild
-(R22), the views check one mode a session and the scan enable stage on
-other placer seeds (R23), and the integration notes, whose figures come
-from R22's layout.
+netlist with the spares in, the register comparison with the RTL of every unit
+(R16, R22), the fault test of the six-cycle return bound (R13), the hand-off
+views and their checks (`make handoff`, R15), the bench's time cut to 17.6 s
+(R21), the spare cells, the timed scan enable and the base rebuild (R22), the
+views check one mode a session and the scan enable stage on other placer seeds
+(R23), and the integration notes, whose figures come from R22's layout.
 
 Open and known weaknesses:
 
@@ -124,7 +125,9 @@ Open and known weaknesses:
   edge, and the detailed router leaves no violation.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
   and 31.6 s within minutes on this machine (R21); the same testbench and RTL
-  read 15.6 s in R22, 24.9 s in R23 and 28.6 s in R24's release run.
+  read 15.6 s in R22, 24.9 s in R23, 28.6 s in R24's release run and 31.1 s
+  in R26's, above the aim of 30 s, and 26.9 s and 23.1 s when run alone just
+  after it (R26).
 - Setup at SS after routing is +10.6 ps, on the path from the port
   `refw_data[40]` to its skid register (R22).
 - Five mutants survive. Each survivor's claim is an RTL assertion checked in
