@@ -41,7 +41,7 @@ of release 1.3.
 | Port registers from their pins | about 20 um | at most 6.1 um | met |
 | SLVT share | at most 28% of cells | 7.9% | met |
 | Scan chains | 16, near-equal | 16 of 1,871 to 1,872 | met |
-| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 12 over ten placer draws, one at 0 (R23, R24), where R21's flow gives 0 to 5, one at 0 (R25) | missed by one track |
+| Global-route overflow, first route | 0 | 1 track (0 in R21, 10 in R18, 27 in R17); 0 to 12 over ten placer draws, one at 0 (R23, R24), where R21's flow gives 0 to 5, one at 0 (R25) | missed by one track, listed open |
 | Global-route overflow, after the repair on global routes | no worse than R21's 5 | 5 tracks | met, 0 still open |
 | Router violations, judged layout-rule markers | 0 | 0, 0 | met |
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 28.4 ps, 8.2 ps | met |
@@ -122,7 +122,9 @@ Open and known weaknesses:
   a designed order would (R24), so lowering the crossing needs another
   structure of its segment select, a change of the RTL beyond release 1.4
   that was not made (R26). The router reports free tracks on every such
-  edge, and the detailed router leaves no violation.
+  edge, and the detailed router leaves no violation. Since more than three
+  well-founded attempts missed this bar, it stays listed here with its best
+  figure and its cause, and release 1.4 went on from the released layout.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
   and 31.6 s within minutes on this machine (R21); the same testbench and RTL
   read 15.6 s in R22, 24.9 s in R23, 28.6 s in R24's release run and 31.1 s
