@@ -17,7 +17,8 @@ runs/r22_spares_scan_enable.rst). The full sign-off of commit b43e4d0 (R23,
 runs/r23_views_and_route_draws.rst) and the full sign-off and release runs of
 commit 8376816 (R24, runs/r24_spine_crossings.rst) and of commit 620fa24 (R26,
 runs/r26_spine_room.rst) built the same layout byte for byte and gave the same
-figures, but for the bench's time. The placed figure, the overflow and the
+figures, but for the bench's time, and so did the full sign-off and release
+runs of commit cac84ba on a replaced machine (R27, runs/r27_new_machine.rst). The placed figure, the overflow and the
 spare figures come from the flow's logs, maps and checks of that build. The
 outline is fixed at 329.616 x 206.010 um since the RTL freeze
 (runs/r09_timing_round_and_freeze.rst). The RTL changed after the freeze only
@@ -51,7 +52,7 @@ of release 1.3.
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23, 28.6 s in R24, 31.1 s in R26's release run, 26.9 s and 23.1 s alone after it) | limit met, margin missed on R26's release reading |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.6 s (17.6 s in R21, 24.9 s in R23, 28.6 s in R24, 31.1 s in R26's release run, 26.9 s and 23.1 s alone after it, 21.3 s and 27.3 s in R27) | limit met, margin missed on R26's release reading |
 
 ## Status
 
@@ -77,6 +78,11 @@ release run on its build (R26). Release 1.4 stays commit 6a50329, whose layout
 they built. R25 (runs/r25_r21_route_draws.rst) draws R21's flow over the same
 ten placer seeds as the release flow, and R26 (runs/r26_spine_room.rst) gives
 the spine more vertical room in two ways, both with the layout unchanged.
+On a replaced machine with the same tool versions, the full sign-off of
+commit cac84ba from a clean clone gave SIGNOFF PASS with 29 checks passed
+(the lock check had no locked copy to compare there) and `signoff/pending`
+empty, and the release run on its build gave SIGNOFF PASS with 30 checks
+passed. Both built the released layout byte for byte (R27).
 
 Release 1.4 changes no function. It adds 122 groups of spare cells to the
 base layers for fixes in metal only (specification, section 8.5), and the
@@ -126,10 +132,10 @@ Open and known weaknesses:
   well-founded attempts missed this bar, it stays listed here with its best
   figure and its cause, and release 1.4 went on from the released layout.
 - The bench's time is read as CPU seconds, and the same binary read 24.1 s
-  and 31.6 s within minutes on this machine (R21); the same testbench and RTL
+  and 31.6 s within minutes on one machine (R21); the same testbench and RTL
   read 15.6 s in R22, 24.9 s in R23, 28.6 s in R24's release run and 31.1 s
   in R26's, above the aim of 30 s, and 26.9 s and 23.1 s when run alone just
-  after it (R26).
+  after it (R26), then 21.3 s and 27.3 s in R27's two runs.
 - Setup at SS after routing is +10.6 ps, on the path from the port
   `refw_data[40]` to its skid register (R22).
 - Five mutants survive. Each survivor's claim is an RTL assertion checked in
