@@ -69,11 +69,24 @@ Its figures are the sign-off run's, but for the bench, which read 27.3 s,
 under the aim of 30 s. The same testbench and RTL have now read 15.6 s
 (R22) to 31.1 s (R26) over these runs.
 
+Base Rebuild
+============
+
+A second clean clone of commit 09100e2 changed the RTL (the blend lane's
+carry in one difference, committed in the clone) and ran
+``make finish BASE_COMMIT=c66ec8f``, which synthesized the RTL, constraints
+and synthesis script of the base commit taken from git, as in R22. It took
+6 minutes. Its netlist, placed DEF, final DEF and GDS have the hashes in the
+table above, and its final DEF and GDS are the same as the sign-off build's,
+byte for byte (``cmp``). In the same clone ``make base-check
+BASE_COMMIT=c66ec8f`` failed and named ``rtl/gpm_blend_lane.sv``, as it
+must. Equivalence, the views and sign-off were not run on the base build.
+
 Where It Stands
 ===============
 
 Release 1.4 stays commit 6a50329, whose layout this is, and it rebuilds
-exactly on the new machine. The first global route stays 1 track over,
+exactly on the new machine, from the working tree and from its base commit
+after an RTL change. The first global route stays 1 track over,
 against R21's 0, as listed in the README; this record tried nothing new on
-it. The base rebuild from the release commit after an RTL change (R22) was
-not run again on this machine.
+it.

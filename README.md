@@ -48,7 +48,7 @@ of release 1.3.
 | Clock slew at TT, port skew at SS | 60 ps, 34 ps | 28.4 ps, 8.2 ps | met |
 | Static IR drop, VDD and VSS | at most 2% | 1.60%, 1.50% (estimate) | met |
 | Register comparison with the RTL | every register proved | 30,252 of 30,252, none undecided | met |
-| Base layout rebuilt after an RTL change | final DEF and GDS the same | the same, byte for byte (R22) | met |
+| Base layout rebuilt after an RTL change | final DEF and GDS the same | the same, byte for byte (R22, R27) | met |
 | Synthesized cells | about 80,000 planned | 112,623 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
