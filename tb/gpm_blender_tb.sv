@@ -833,6 +833,24 @@ module gpm_blender_tb;
   // ---------------------------------------------------------------- drive
   task automatic drive();
     int u;
+    int rel_up;
+
+    // every input port offers a beat at E1 and E2 of a mid-traffic reset
+    rel_up = reset_active ? cycle + 1 - reset_e0 : -1;
+    if (reset_mode && !reset_initial && (rel_up == 1 || rel_up == 2)) begin
+      if (!desc_valid) begin
+        desc_valid = 1'b1;
+        desc_data  = desc_sched[min_int(desc_pos, desc_len - 1)];
+      end
+      if (!refw_valid) begin
+        refw_valid = 1'b1;
+        refw_data  = refw_mem[refw_sched[min_int(refw_pos, refw_len - 1)]];
+      end
+      if (!recon_valid) begin
+        recon_valid = 1'b1;
+        recon_data  = recon_mem[min_int(recon_pos, recon_count - 1)];
+      end
+    end
 
     if (!desc_valid && desc_pos < desc_len && desc_allowed() && !stalled(0)) begin
       desc_valid = 1'b1;
@@ -882,6 +900,16 @@ module gpm_blender_tb;
       if (pred_valid !== 1'b0) fail($sformatf("pred_valid is %b at edge F3", pred_valid));
       if (reset_mode && !reset_initial && (!desc_valid || !refw_valid))
         fail("no descriptor and window beat offered at edge F3");
+    end
+
+    // No input beat transfers at E2, where its skid buffer is cleared.
+    if (rel_up == 2 && !reset_initial) begin
+      if (take_desc) fail("a descriptor beat transferred at edge E2");
+      if (take_refw) fail("a window beat transferred at edge E2");
+      if (take_recon) fail("a return beat transferred at edge E2");
+      if (reset_mode && !(desc_valid && refw_valid && recon_valid))
+        fail($sformatf("not every input offered at edge E2: desc %b refw %b recon %b", desc_valid, refw_valid,
+                       recon_valid));
     end
 
     // control outputs known
