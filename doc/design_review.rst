@@ -38,8 +38,9 @@ figure is an estimate.
    R2   a late chroma or planar far-side sample went through     serious  every intra reference has a register path into late run (luma, chroma, planar beats    closed
         an SRAM and missed the six-cycle bound                            the reference store, planar uses row registers withheld), RTL assertions, fault
                                                                                                                          test of one more stage
-   R3   readies could not fall while ``rst_n`` was low, so beats serious  readies and ``pred_valid`` clear one tree      reset run on every port at the        closed
-        taken in the first cycles of reset were lost silently             stage before the leaf                          minimum length
+   R3   readies could not fall while ``rst_n`` was low, so beats serious  input readies clear at the port register's     reset run on every port at the        closed
+        taken in the first cycles of reset were lost silently             stage, the skid buffers and ``pred_valid`` one minimum length, every input offering
+                                                                          tree stage before the leaf                     at E2
    R4   a gated register missed the synchronous reset and kept   serious  the clock-gate wrapper ORs reset into the      four-state simulation after reset,    closed
         a stale valid bit                                                 enable, valid flops are ungated                gate-level runs from random starts
    R5   the kit's SRAM model ORs writes and drives X after an    serious  own plain-write models in every simulation,    windows run (complementary rewrite)   closed

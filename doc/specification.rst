@@ -153,15 +153,17 @@ scan outputs left out.
 
 The kit's scan flip-flops have no asynchronous reset, so ``rst_n`` is
 synchronous. It is registered at the port and passed through two more
-stages. The second stage clears the skid buffers, every ready and
-``pred_valid``, and the third stage resets the rest of the block one cycle
-later, so no port transfers while the logic behind it is in reset. Every
-clock gate is open while reset is asserted, because the wrapper ORs the reset
-into the enable, and handshake and valid flip-flops are on the ungated clock.
-Reset therefore reaches every control register from any start state. The
-edge-by-edge sequence and the minimum length of 4 cycles are given in the
-interface document, section 8. The minimum covers the three tree stages and
-the one-cycle SRAM read that may be in flight.
+stages. The port register's stage clears every input ready, the second stage
+clears the skid buffers and ``pred_valid``, and the third stage resets the
+rest of the block one cycle later. No input beat therefore transfers at the
+edge that clears its skid buffer, and no port transfers while the logic
+behind it is in reset. Every clock gate is open while reset is asserted,
+because the wrapper ORs the reset into the enable, and handshake and valid
+flip-flops are on the ungated clock. Reset therefore reaches every control
+register from any start state. The edge-by-edge sequence and the minimum
+length of 4 cycles are given in the interface document, section 8. The
+minimum covers the three tree stages and the one-cycle SRAM read that may be
+in flight.
 
 7 Timing Plan
 =============

@@ -52,6 +52,7 @@ module gpm_blender
   // early per user: desc skid, refw skid, recon skid, output
   // leaf per unit: intake, control, refwin, sad, neighbor, interp,
   // interbuf, intra, weight, blend
+  logic       rst_ahead;
   logic [3:0] rst_early;
   logic [9:0] rst_leaf;
 
@@ -61,6 +62,7 @@ module gpm_blender
   ) u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_ahead (rst_ahead),
     .rst_early (rst_early),
     .rst_leaf  (rst_leaf)
   );
@@ -82,7 +84,9 @@ module gpm_blender
   logic         recon_hold;
   logic         recon_hold_on_take;
 
-  // reserved descriptor and window bits are dropped at the port
+  // Reserved descriptor and window bits are dropped at the port. Every input
+  // ready falls at the edge before its buffer is reset (rst_ahead as hold),
+  // so no beat transfers at the edge that clears the buffer.
   gpm_skid #(
     .WIDTH (46)
   ) u_desc_skid (
@@ -91,7 +95,7 @@ module gpm_blender
     .in_valid     (desc_valid),
     .in_ready     (desc_ready),
     .in_data      (desc_data[45:0]),
-    .hold         (1'b0),
+    .hold         (rst_ahead),
     .hold_on_take (1'b0),
     .out_ready    (desc_beat_ready),
     .out_valid    (desc_beat_valid),
@@ -109,7 +113,7 @@ module gpm_blender
     .in_valid     (refw_valid),
     .in_ready     (refw_ready),
     .in_data      (refw_data[121:0]),
-    .hold         (1'b0),
+    .hold         (rst_ahead),
     .hold_on_take (1'b0),
     .out_ready    (refw_beat_ready),
     .out_valid    (refw_beat_valid),
@@ -127,7 +131,7 @@ module gpm_blender
     .in_valid     (recon_valid),
     .in_ready     (recon_ready),
     .in_data      (recon_data),
-    .hold         (recon_hold),
+    .hold         (recon_hold | rst_ahead),
     .hold_on_take (recon_hold_on_take),
     .out_ready    (recon_beat_ready),
     .out_valid    (recon_beat_valid),

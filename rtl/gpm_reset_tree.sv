@@ -8,6 +8,7 @@ module gpm_reset_tree #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  output logic               rst_ahead,
   output logic [EARLIES-1:0] rst_early,
   output logic [LEAVES-1:0]  rst_leaf
 );
@@ -35,6 +36,10 @@ module gpm_reset_tree #(
     end
   end
 
+  // rst_ahead is high from the edge at which the port register first takes
+  // rst_n low, one edge before the early users see their reset, so that a
+  // user can refuse input at the edge at which its reset takes effect.
+  assign rst_ahead = ~port_q;
   assign rst_early = early_q[EARLIES-1:0];
   assign rst_leaf  = leaf_q;
 
