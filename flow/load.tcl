@@ -40,8 +40,13 @@ proc microns {value} {
 }
 
 # Reads one mode's constraints, on the tree's clocks once it is built.
+# Reading an SDC adds to what is loaded: the clock, the port delays and the
+# derates of the new mode replace the old ones, but a case analysis that the
+# new mode does not state would stay. So every port's case analysis is
+# removed first, and scan_en is free again in every mode but func.
 proc read_mode {mode} {
     set ::env(SIGNOFF_MODE) $mode
+    unset_case_analysis [all_inputs]
     read_sdc $::env(FLOW_SDC)
     if {[info exists ::clock_tree_built]} {
         set_propagated_clock [all_clocks]
