@@ -386,9 +386,12 @@ in the following table.
    ========= ==================================================================
    Edge      Effect
    ========= ==================================================================
-   E0, E1    beats still transfer where valid and ready are high
-   E2        the skid buffers, readies and ``pred_valid`` are cleared; a beat
-             that transfers at E0, E1 or E2 is discarded
+   E0        beats still transfer where valid and ready are high
+   E1        beats still transfer where valid and ready are high, and the
+             input readies are cleared. An input beat that transfers at E0 or
+             E1 is discarded.
+   E2        the skid buffers and ``pred_valid`` are cleared, and no input beat
+             transfers
    E3        every other register of the block is reset
    F0, F1    readies and ``pred_valid`` stay low
    F2        readies rise where their skid buffer is empty
