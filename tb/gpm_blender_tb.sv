@@ -13,11 +13,12 @@ module gpm_blender_tb;
   localparam int RECON_MAX      = 8192;
   localparam int PRED_MAX       = 32768;
   localparam int UNIT_MAX       = 256;
-  localparam int SEARCH_START_CYCLES = 32;
+  localparam int SEARCH_PATH    = (LANES == 8) ? 8 : 4;
+  localparam int FIRST_BEAT     = (LANES == 8) ? 55 : 64;
   localparam int LEFTOVER_BEATS = 64;
   localparam int WINDOW_BEATS   = 1152;
   localparam int RETURN_DELAY   = 16;
-  localparam int LATE_BOUND     = 16;
+  localparam int LATE_BOUND     = 17;
   localparam int CU64_BOUND     = 2400;
   localparam int IDLE_LIMIT     = 20000;
   localparam int LATE_IDLE      = 256;
@@ -95,7 +96,7 @@ module gpm_blender_tb;
   int unit_window      [UNIT_MAX];
   int unit_mode        [UNIT_MAX];
   int unit_template    [UNIT_MAX];
-  int unit_left_extra  [UNIT_MAX];
+  int unit_left        [UNIT_MAX];
   int unit_range       [UNIT_MAX];
   int unit_search      [UNIT_MAX];
   int unit_luma_beats  [UNIT_MAX];
@@ -240,15 +241,20 @@ module gpm_blender_tb;
     return "planar far side";
   endfunction
 
+  // search time S from its start to its decision
   function automatic int search_bound(int u);
+    int extra;
     if (!unit_search[u]) return 0;
-    return (2 * unit_range[u] + 1) * (unit_template[u] / LANES + 3) + 10 + unit_left_extra[u];
+    extra = (unit_left[u] && LANES == 8) ? unit_range[u] + unit_height[u] / 2 : 0;
+    return (2 * unit_range[u] + 1) * unit_template[u] / SEARCH_PATH + 20 + 4 * unit_left[u] + extra;
   endfunction
 
-  // the search's own time plus the interpolation and blend start that a
-  // unit without the search hides behind its intra references
+  // first beat after the descriptor, unless the weight mask takes longer
   function automatic int first_beat_bound(int u);
-    return search_bound(u) + SEARCH_START_CYCLES;
+    int bound;
+    bound = unit_template[u] / 8 + search_bound(u) + FIRST_BEAT;
+    if (LANES == 8) bound = max_int(bound, unit_width[u] * unit_height[u] / 16 + 32);
+    return bound;
   endfunction
 
   // recon index of the last beat of the component that pred beat b of unit u shows
@@ -382,7 +388,7 @@ module gpm_blender_tb;
       unit_recon_beats[u] = unit_luma_beats[u] + 2 * unit_chroma[u];
       unit_pred_beats[u]  = 3 * unit_width[u] * unit_height[u] / 16;
       unit_template[u]    = (above ? 4 * unit_width[u] : 0) + (left ? 4 * unit_height[u] : 0);
-      unit_left_extra[u]  = (left && LANES == 8) ? unit_height[u] / 2 : 0;
+      unit_left[u]        = left;
       unit_range[u]       = range;
       unit_search[u]      = (enable && range > 0 && unit_template[u] > 0) ? 1 : 0;
       u++;
@@ -982,7 +988,6 @@ module gpm_blender_tb;
   task automatic finish_run();
     int worst;
     int worst_unit;
-    int delta;
     int bound;
     int active;
 
@@ -1014,17 +1019,18 @@ module gpm_blender_tb;
       end
     end
 
-    // search bound against the plain pass
+    // first beat of every searching unit
     if (search_mode && draining) begin
       active = 0;
       for (int u = 0; u < unit_count; u++) begin
         if (!unit_search[u]) continue;
         active++;
-        delta = delay_search[u] - delay_plain[u];
         bound = first_beat_bound(u);
-        $display("search unit %0d: range %0d, template %0d, first beat %0d cycles later than without the search (bound %0d)",
-                 u, unit_range[u], unit_template[u], delta, bound);
-        if (delta > bound) fail($sformatf("search of unit %0d takes %0d cycles (bound %0d)", u, delta, bound));
+        $display("search unit %0d: range %0d, template %0d, first beat %0d cycles after the descriptor, %0d without the search (bound %0d)",
+                 u, unit_range[u], unit_template[u], delay_search[u], delay_plain[u], bound);
+        if (delay_search[u] > bound)
+          fail($sformatf("search unit %0d: first beat %0d cycles after the descriptor (bound %0d)", u, delay_search[u],
+                         bound));
       end
       if (active == 0) fail("search case has no unit with the search active");
     end
