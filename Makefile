@@ -13,7 +13,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 
 .PHONY: check model-test cases-check bench xcheck route-check handoff signoff signoff-run clean run-script \
-        doc-tables base-check
+        doc-tables base-check latency latency-ports
 
 # ---------------------------------------------------------------- landing checks
 # The test command of every landing: model, cases, bench, the flow through
@@ -39,6 +39,18 @@ xcheck:
 # Negative slack or router violations fail unless signoff/pending lists them.
 route-check: $(FINAL_DEF)
 	$(PYTHON) scripts/check_route.py --log $(FLOW_LOGS)/5_3_eco.log --pending signoff/pending --design $(DESIGN)
+
+# ---------------------------------------------------------------- latency measurements
+# Outside check and signoff, because the simulations take about 13 minutes.
+latency:
+	mkdir -p $(LATENCY_DIR)
+	$(PYTHON) tests/latency/make_units.py $(LATENCY_DIR)
+	$(LATENCY_RUN)
+	$(PYTHON) tests/latency/latency_report.py $(LATENCY_DIR) > $(LATENCY_DIR)/report.txt; status=$$?; \
+	    cat $(LATENCY_DIR)/report.txt; exit $$status
+
+latency-ports:
+	$(PORTS_RUN)
 
 # ---------------------------------------------------------------- hand-off and sign-off
 handoff: views check-views
