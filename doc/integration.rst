@@ -409,9 +409,11 @@ following table for two transitions at the pin.
 ``rst_n`` is synchronous and active low. It is registered at the port and
 passed through two more register stages, and it must be held low for at least
 4 consecutive rising edges of ``clk``. The port behavior edge by edge is given
-in the interface document, section 8. A beat that transfers at one of the
-first two edges of a reset is discarded, and the first beat after the reset
-can transfer at the fourth edge at which ``rst_n`` is sampled high. Reset
+in the interface document, section 8. An input beat that transfers at one of
+the first two edges of a reset is discarded, a prediction beat that transfers
+at one of the first three is the next beat of its unit, and the first beat
+after the reset can transfer at the fourth edge at which ``rst_n`` is sampled
+high. Reset
 clears every window, buffer and queue to empty and the configuration to its
 default. The SRAM contents are kept but not used.
 

@@ -12,9 +12,11 @@ Arvika-GPM Prediction Blender: Interface
 The block has one clock and four valid/ready interfaces. A beat transfers at
 a rising edge of ``clk`` at which both valid and ready are high. A source that
 raises valid holds it, and holds its data unchanged, until the beat transfers.
-No valid depends on the ready of its own interface. Every input interface
-lands in a two-entry skid buffer, so each ready is the output of a flip-flop.
-The ports are listed in the following table.
+While ``rst_n`` is low a source may drop valid at any edge. No valid depends
+on the ready of its own interface. Every input interface lands in a two-entry
+skid buffer, so each ready is the output of a flip-flop. With no unit in
+flight and no beat waiting, every ready is high. The ports are listed in the
+following table.
 
 .. table:: Ports of ``gpm_blender``
 
@@ -106,8 +108,8 @@ select.
    6       search_enable    1 enables the template search
    ======= ================ ===================================================
 
-A ``search_range`` of 9 to 15 acts as 8. After reset the configuration is a
-range of 8 with the search enabled.
+Bits 63:7 are reserved and ignored. A ``search_range`` of 9 to 15 acts as 8.
+After reset the configuration is a range of 8 with the search enabled.
 
 3 Reference Window Port
 =======================
@@ -149,8 +151,9 @@ off is never completed by its remaining beats.
 A window is complete when its last beat has been written. A complete window is
 held until a unit that selects it has finished its interpolation, and is then
 empty. Each window write therefore serves exactly one unit. A first beat for
-a window that is held, or that a unit is reading, waits (``refw_ready`` low)
-until the window is empty. A unit whose window is not complete waits for it.
+a window that is held, or that a unit is reading, waits in the port's skid
+buffer, which takes it and one more beat before ``refw_ready`` falls, until
+the window is empty. A unit whose window is not complete waits for it.
 
 4 Return Port
 =============
@@ -193,11 +196,12 @@ component one row beat and one above-right beat (2 samples), 13 beats in all.
 4.2 Acceptance
 --------------
 
-Return beats are taken in unit order. The beats of a unit are accepted only
-after its descriptor has been accepted, and ``recon_ready`` stays low while
-the intra side still serves the previous unit. ``pred_ready`` must never wait
-on ``recon_ready`` or on a return beat being accepted, because the block
-holds ``recon_ready`` low while its prediction output is stalled.
+Beats are assigned to units in order. Up to two beats (the skid buffer) can
+be taken before their unit's descriptor is accepted or while the intra side
+still serves the previous unit. Further beats wait with ``recon_ready`` low.
+``pred_ready`` must never wait on ``recon_ready`` or on a return beat being
+accepted, because the block holds ``recon_ready`` low while its prediction
+output is stalled.
 
 After a reset the return stream restarts with the first unit whose
 descriptor is accepted after the reset. The residual adder must therefore
@@ -354,8 +358,11 @@ in the following table.
    Requests                               Outcome
    ====================================== ==================================================
    window write and search or             the read goes first, and the write waits a cycle
-   interpolation read on one bank         (its skid buffer fills and ``refw_ready`` falls)
-   first beat for a held window           waits until the unit reading it ends interpolation
+   interpolation read on one bank         for each read that takes its bank (``refw_ready``
+                                          falls once its skid buffer is full)
+   first beat for a held window           waits in the port's skid buffer, which takes it and
+                                          one more beat before ``refw_ready`` falls, until the
+                                          unit reading it ends interpolation
    two windows written ahead              both are held, each for one unit
    inter-buffer write and blend read      the write goes first, and the blend issues the
    on one bank                            refused read again four cycles later
@@ -366,8 +373,10 @@ in the following table.
                                           separate macros
    configuration packet and units         applies only to units accepted after it
    in flight
-   return beats of the next unit and      held (``recon_ready`` low) until the intra side has
-   the intra side of the current one      served the current unit's last beat
+   return beats of the next unit and      up to two beats wait in the port's skid buffer, and
+   the intra side of the current one      further beats wait with ``recon_ready`` low, until
+                                          the intra side has served the current unit's last
+                                          beat
    prediction stall and return port       ``recon_ready`` may stay low; ``pred_ready`` must not
                                           wait on the return port
    ====================================== ==================================================
@@ -398,6 +407,9 @@ in the following table.
    F3        first edge at which a beat can transfer
    ========= ==================================================================
 
+A prediction beat that transfers at E0, E1 or E2 is the next beat of its
+unit.
+
 The minimum reset is ``rst_n`` low for 4 consecutive rising edges of ``clk``.
 Reset clears every window, buffer and queue to empty and the configuration to
 its default, while the SRAM contents are kept. A unit whose output was cut
@@ -413,19 +425,57 @@ The figure ``cu64_cycles`` of a 64x64 unit is the number of cycles from the
 edge at which its descriptor transfers to the edge at which its last
 prediction beat transfers. With 8 lanes it is at most 2,400 when the window
 is complete before the descriptor, the return starts 16 cycles after the
-descriptor at one beat a cycle, and ``pred_ready`` stays high.
+descriptor at one beat a cycle, ``pred_ready`` stays high and no other unit
+is in flight. With 4 to 7 lanes it is at most 4,800.
 
-Two further bounds can be seen at the ports. With the search enabled at range
-``R > 0``, the search of a unit whose available template holds ``T`` samples
-takes at most ``S = (2R + 1)(T / LANES + 3) + 10 + E`` cycles. ``E`` is
-``H/2`` when the left template is available at 8 lanes, and 0 otherwise,
-because one window row a cycle serves two template rows of two candidate rows,
-and the odd count of candidate rows leaves one of them at half rate. The first
-prediction beat of such a unit leaves no more than ``S + 32`` cycles later
-than it does with the search disabled. The 32 cycles are the interpolation and
-blend start, which a unit without the search spends while it waits for its
-intra references. A reconstructed sample reaches an intra
-lane's filter input at most 6 cycles after it transfers on the return port.
-When the prediction output waits on a return beat, the next prediction beat
-therefore leaves at most 16 cycles after that return beat transfers, provided
-``pred_ready`` is high.
+With the search enabled at a range ``R`` above 0, the search of a unit whose
+available template holds ``T`` samples takes ``S`` cycles from its start to
+its decision::
+
+   S = (2R + 1) T / P + 20 + 4L + E
+
+``P`` is the number of template samples that the engine compares a cycle, 8
+with 8 lanes and 4 with 4 to 7 lanes. ``L`` is 1 when the left template is
+available and 0 otherwise, for the four cycles that load it into the engine.
+``E`` is ``R + H/2`` when the left template is available with 8 lanes, and 0
+otherwise. One window row a cycle then serves two template rows of two
+candidate rows, which takes ``H + 1`` cycles for each pair of candidate rows,
+and the odd count of candidate rows leaves the last one at half rate. The 20
+cycles take the last candidate row through the difference, sum and compare
+stages.
+
+Under the conditions of ``cu64_cycles``, the first prediction beat of such a
+unit transfers ``T/8 + S + 55`` cycles after its descriptor with 8 lanes and
+``T/8 + S + 64`` cycles with 4 to 7 lanes. The template fills the first
+``T/8`` return beats, so its last beat transfers ``T/8 + 15`` cycles after the
+descriptor. Apart from ``S``, the remaining 40 cycles (49 with 4 to 7 lanes)
+start the search, take the interpolation through its first window rows and
+run the blend. With 8 lanes a large unit at a small range can wait for its
+weight mask instead, because the blend starts only when the mask is complete,
+and its first beat then transfers at most ``WH/16 + 32`` cycles after the
+descriptor.
+
+A reconstructed sample reaches an intra lane's filter input at most 6 cycles
+after it transfers on the return port. When the prediction output waits on a
+return beat and ``pred_ready`` is high, the next prediction beat therefore
+leaves 15 cycles after that return beat transfers if the intra lanes finish
+its strip row in the segment cycle that waited on the beat. Each further
+segment cycle of the strip row adds one, and a strip row takes up to three
+segment cycles with 8 lanes. With fewer lanes a strip row takes two passes.
+The blend then enters the second pass into its lanes 1 to 4 cycles after the
+first, because it reads the inter-prediction word of that pass again every 4
+cycles while the first pass waits, and 4 cycles later when a buffer write
+refuses that read (section 7). The bound for each lane count is given in the
+following table.
+
+.. table:: Next prediction beat after the return beat that it waits on
+
+   ===== ============================== ===============
+   Lanes Segment cycles of a strip row  Cycles, at most
+   ===== ============================== ===============
+   8     3                              17
+   7     4                              26
+   6     3                              25
+   5     3                              25
+   4     4                              26
+   ===== ============================== ===============

@@ -71,8 +71,9 @@ A unit passes through five steps, which the control unit starts in order.
    and sends each beat to the output.
 
 Two unit slots alternate, so the next unit's weights and intake overlap the
-current unit's blend. The return port holds ``recon_ready`` low while the
-intra side still serves the previous unit.
+current unit's blend. The return port takes up to two beats of the next
+unit into its skid buffer while the intra side still serves the previous
+unit, and holds ``recon_ready`` low for further beats.
 
 Every returned intra reference sample reaches an intra lane's filter input
 through at most six register stages: port register, assembly, reference
@@ -136,8 +137,8 @@ gives the planned budget.
    Total                         2,202  8% under the target
    ============================= ====== ==============================================
 
-At 4 lanes the search and the interpolation take twice as long, about 4,250
-cycles.
+At 4 to 7 lanes the search and the interpolation take about twice as long,
+and a 64x64 unit takes 4,012 cycles (run record R29).
 
 6 Clocking, Reset and Test
 ==========================
@@ -812,15 +813,15 @@ finding.
 
 ``LANES`` is 8. Strips and buffer words stay eight samples wide for every lane
 count, so 5 to 7 lanes need two passes per strip row as 4 lanes do and would
-miss the 2,400-cycle target by about 40%. The 80,000-cell figure is an
-estimate, not a limit. The first synthesis gave 100,045 cells (run record
-R01, First Synthesis and Lane Count), and the timing work took the frozen RTL
-to 113,511 cells (R12). Packing six one-bit register arrays of the search and
-intra units (run record R16, Register Comparison of the Search and Intra
-Units) brought the final RTL to 112,623 cells in the build of commit d9b902f,
-still a little above the sign-off's stated capacity of about 110,000 cells on
-one level. Fewer lanes would miss the latency target, so 8 lanes are kept,
-and the full sign-off runs at four jobs.
+miss the 2,400-cycle target (4,012 cycles, run record R29). The 80,000-cell
+figure is an estimate, not a limit. The first synthesis gave 100,045 cells
+(run record R01, First Synthesis and Lane Count), and the timing work took the
+frozen RTL to 113,511 cells (R12). Packing six one-bit register arrays of the
+search and intra units (run record R16, Register Comparison of the Search and
+Intra Units) brought the final RTL to 112,623 cells in the build of commit
+d9b902f, still a little above the sign-off's stated capacity of about 110,000
+cells on one level. Fewer lanes would miss the latency target, so 8 lanes are
+kept, and the full sign-off runs at four jobs.
 
 11.2 Size by Unit
 -----------------

@@ -100,3 +100,4 @@ The records below give the cause and the fix of each run.
 - ``r25_r21_route_draws.rst``: the first global route of R21's flow and of the release flow over the same ten placer seeds, the placement annealed after its repair, long nets on M6 and M7, and the segment registers spread over the spine.
 - ``r26_spine_room.rst``: more vertical room in the spine, by thinning the power grid's straps over it and by a wider, shorter spine of the same area, and the full sign-off and release runs of commit 620fa24.
 - ``r27_new_machine.rst``: the full sign-off and release runs of commit cac84ba and the base rebuild on a replaced machine.
+- ``r29_latency_bounds.rst``: the search time, the first prediction beat, ``cu64_cycles`` and the next beat after a late return beat at 4 to 8 lanes, and the port acceptance ahead of a descriptor and for a held window.
