@@ -271,8 +271,8 @@ carry the block's signal wires and supply straps over the box.
    M3    yes                             0
    M4    yes                             0
    M5    yes                             0
-   M6    no                            234
-   M7    no                            324
+   M6    no                            303
+   M7    no                            347
    M8    no                              2
    M9    no                              2
    ===== ======= =========================

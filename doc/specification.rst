@@ -374,7 +374,7 @@ lanes whose columns of a stage stand alike share a line.
    desc_data         92 1.19 to 2.54     128.52 to 151.74
    refw_data        244 166.10 to 216.00 202.23 to 204.66
    recon_data       160 325.73 to 327.08 116.37 to 156.60
-   pred_data        160 325.67 to 327.08 50.22 to 90.72
+   pred_data        160 325.73 to 327.08 50.22 to 90.72
    ========== ========= ================ ================
 
 .. generated slice columns, end
@@ -447,18 +447,18 @@ build (``make doc-tables``).
    =================== ========== ============
    Cell                In a group In the block
    =================== ========== ============
-   TIELOx1_ASAP7_75t_R          1          122
-   INVx2_ASAP7_75t_R            2          244
-   INVx4_ASAP7_75t_R            1          122
-   BUFx2_ASAP7_75t_R            1          122
-   BUFx4_ASAP7_75t_R            1          122
-   NAND2x1_ASAP7_75t_R          2          244
-   NOR2x1_ASAP7_75t_R           2          244
-   AOI21x1_ASAP7_75t_R          1          122
-   OAI21x1_ASAP7_75t_R          1          122
-   XOR2x1_ASAP7_75t_R           1          122
-   SDFHx1_ASAP7_75t_L           1          122
-   Total                       14        1,708
+   TIELOx1_ASAP7_75t_R          1          124
+   INVx2_ASAP7_75t_R            2          248
+   INVx4_ASAP7_75t_R            1          124
+   BUFx2_ASAP7_75t_R            1          124
+   BUFx4_ASAP7_75t_R            1          124
+   NAND2x1_ASAP7_75t_R          2          248
+   NOR2x1_ASAP7_75t_R           2          248
+   AOI21x1_ASAP7_75t_R          1          124
+   OAI21x1_ASAP7_75t_R          1          124
+   XOR2x1_ASAP7_75t_R           1          124
+   SDFHx1_ASAP7_75t_L           1          124
+   Total                       14        1,736
    =================== ========== ============
 
 .. table:: Spare cell groups
@@ -466,128 +466,130 @@ build (``make doc-tables``).
    ========== =============== ==========
    Group      West end x (um) Row y (um)
    ========== =============== ==========
-   spare_g000          40.662      1.350
-   spare_g001         246.456      2.970
-   spare_g002         220.374     11.880
-   spare_g003           5.076     12.150
-   spare_g004         195.750     12.150
-   spare_g005         314.010     12.420
-   spare_g006         173.664     12.690
-   spare_g007         282.312     12.960
-   spare_g008         151.038     13.500
-   spare_g009         267.246     13.770
-   spare_g010          81.108     14.310
-   spare_g011          53.190     14.850
-   spare_g012         112.212     15.660
-   spare_g013         126.900     18.090
-   spare_g014          30.888     23.220
-   spare_g015         170.424     29.700
-   spare_g016         229.392     31.050
-   spare_g017         183.546     31.590
-   spare_g018         227.232     32.940
-   spare_g019         320.652     33.210
-   spare_g020         149.472     34.830
-   spare_g021           3.132     35.100
-   spare_g022         276.912     35.100
-   spare_g023          90.666     36.720
-   spare_g024         122.256     39.150
-   spare_g025          83.862     39.960
-   spare_g026         273.942     40.770
-   spare_g027         321.732     49.680
-   spare_g028         230.256     52.650
-   spare_g029         227.232     53.460
-   spare_g030         183.546     53.730
-   spare_g031         143.640     54.540
-   spare_g032          32.940     55.620
-   spare_g033          89.910     55.620
-   spare_g034         117.828     57.240
-   spare_g035         174.474     57.510
-   spare_g036         273.942     57.510
-   spare_g037           3.132     57.780
-   spare_g038         163.674     58.050
-   spare_g039         122.256     59.130
-   spare_g040         276.912     59.130
-   spare_g041         320.652     69.930
-   spare_g042          82.782     75.060
-   spare_g043         115.020     76.680
-   spare_g044         183.546     78.300
-   spare_g045         120.096     78.840
-   spare_g046         174.420     79.380
-   spare_g047         228.852     79.380
-   spare_g048         276.912     80.190
-   spare_g049           3.132     80.460
-   spare_g050          32.940     80.460
-   spare_g051         273.942     80.460
-   spare_g052         227.232     81.810
-   spare_g053         150.606     88.560
-   spare_g054          80.190     93.690
-   spare_g055          32.184     97.200
-   spare_g056         183.546     98.550
-   spare_g057          78.246     99.090
-   spare_g058         125.280    100.170
-   spare_g059           3.132    102.870
-   spare_g060         313.956    104.490
-   spare_g061         161.460    107.460
-   spare_g062         229.284    108.270
-   spare_g063         303.696    108.270
-   spare_g064         230.256    108.540
-   spare_g065         100.440    111.510
-   spare_g066         274.266    111.510
-   spare_g067         177.660    113.130
-   spare_g068         102.384    118.530
-   spare_g069         276.912    123.120
-   spare_g070         182.250    123.930
-   spare_g071          32.940    125.550
-   spare_g072           3.132    125.820
-   spare_g073         150.120    125.820
-   spare_g074         122.742    126.090
-   spare_g075         314.712    126.900
-   spare_g076         273.942    127.710
-   spare_g077         230.256    130.140
-   spare_g078          79.758    134.460
-   spare_g079         168.318    134.730
-   spare_g080         227.232    138.510
-   spare_g081         178.524    139.320
-   spare_g082          76.734    143.640
-   spare_g083         161.730    144.450
-   spare_g084         121.284    144.990
-   spare_g085         273.942    145.530
-   spare_g086         303.696    145.800
-   spare_g087           3.132    147.690
-   spare_g088         230.256    147.960
-   spare_g089          32.940    148.230
-   spare_g090         227.232    148.500
-   spare_g091         313.200    149.040
-   spare_g092         115.236    152.820
-   spare_g093         183.006    153.360
-   spare_g094         150.228    159.300
-   spare_g095         116.748    160.110
-   spare_g096         230.256    162.540
-   spare_g097         183.546    164.430
-   spare_g098         230.256    164.700
-   spare_g099         303.696    169.020
-   spare_g100         316.872    169.020
-   spare_g101         170.964    170.100
-   spare_g102           3.132    170.910
-   spare_g103          32.940    170.910
-   spare_g104          80.082    170.910
-   spare_g105         273.942    170.910
-   spare_g106         115.020    174.420
-   spare_g107         150.390    174.690
-   spare_g108         244.296    187.650
-   spare_g109         101.574    190.890
-   spare_g110         320.166    191.160
-   spare_g111         143.154    192.780
-   spare_g112         219.186    193.320
+   spare_g000          79.596      1.080
+   spare_g001         271.620      1.080
+   spare_g002         152.766      8.100
+   spare_g003         104.274     11.340
+   spare_g004          53.298     11.610
+   spare_g005         220.374     11.880
+   spare_g006         126.792     12.420
+   spare_g007           9.936     12.690
+   spare_g008          34.182     14.040
+   spare_g009         197.046     14.040
+   spare_g010         173.664     14.850
+   spare_g011         245.376     14.850
+   spare_g012         282.852     14.850
+   spare_g013         313.956     14.850
+   spare_g014          86.670     20.790
+   spare_g015         273.942     31.050
+   spare_g016          81.918     33.480
+   spare_g017         276.912     33.750
+   spare_g018           3.132     35.100
+   spare_g019         148.932     35.370
+   spare_g020         321.300     35.640
+   spare_g021          90.666     36.720
+   spare_g022         230.256     38.610
+   spare_g023         122.256     39.150
+   spare_g024         183.546     39.420
+   spare_g025         228.204     39.420
+   spare_g026         173.610     39.690
+   spare_g027          30.996     42.660
+   spare_g028         227.232     46.710
+   spare_g029          84.294     50.220
+   spare_g030         115.020     51.030
+   spare_g031         230.256     52.650
+   spare_g032         173.610     54.810
+   spare_g033         276.912     55.620
+   spare_g034           3.132     57.780
+   spare_g035          32.940     57.780
+   spare_g036         122.256     58.320
+   spare_g037         320.652     58.320
+   spare_g038         183.546     58.860
+   spare_g039         146.016     61.560
+   spare_g040         273.942     66.420
+   spare_g041         183.546     76.410
+   spare_g042         119.340     76.680
+   spare_g043         320.652     77.220
+   spare_g044          87.750     78.030
+   spare_g045         230.256     79.380
+   spare_g046         115.020     79.650
+   spare_g047         276.912     80.190
+   spare_g048           3.132     80.460
+   spare_g049          32.940     80.460
+   spare_g050         273.942     80.460
+   spare_g051         228.528     81.810
+   spare_g052         173.664     86.400
+   spare_g053         149.148     91.530
+   spare_g054          90.234     94.770
+   spare_g055         273.942     94.770
+   spare_g056         276.912     97.470
+   spare_g057         130.356    100.170
+   spare_g058           3.132    102.870
+   spare_g059         230.256    104.220
+   spare_g060         310.392    104.490
+   spare_g061         170.748    105.570
+   spare_g062         227.880    106.380
+   spare_g063         182.574    106.920
+   spare_g064          30.024    111.510
+   spare_g065         101.736    113.130
+   spare_g066          76.626    113.940
+   spare_g067         152.820    114.210
+   spare_g068         102.924    116.370
+   spare_g069         148.932    119.070
+   spare_g070         183.546    123.660
+   spare_g071           3.132    125.550
+   spare_g072          32.940    125.550
+   spare_g073         303.696    125.550
+   spare_g074         125.550    126.090
+   spare_g075         273.942    127.710
+   spare_g076         313.956    127.710
+   spare_g077         230.148    127.980
+   spare_g078         230.256    130.140
+   spare_g079          84.726    135.540
+   spare_g080         163.998    136.890
+   spare_g081         115.884    142.020
+   spare_g082         163.566    142.290
+   spare_g083         115.020    142.830
+   spare_g084         166.482    143.370
+   spare_g085         145.692    143.910
+   spare_g086          82.134    145.530
+   spare_g087         182.466    145.530
+   spare_g088          32.940    148.230
+   spare_g089         227.232    148.230
+   spare_g090         273.942    148.230
+   spare_g091         311.904    148.230
+   spare_g092         230.256    148.500
+   spare_g093           3.132    148.770
+   spare_g094         303.696    152.010
+   spare_g095         146.016    159.300
+   spare_g096         120.096    161.190
+   spare_g097         229.176    167.940
+   spare_g098           3.132    170.910
+   spare_g099          32.940    170.910
+   spare_g100          80.082    170.910
+   spare_g101         230.256    170.910
+   spare_g102         273.942    170.910
+   spare_g103         303.696    171.180
+   spare_g104         115.020    171.450
+   spare_g105         311.148    173.070
+   spare_g106         164.970    173.610
+   spare_g107         183.546    174.690
+   spare_g108         169.128    179.280
+   spare_g109         135.540    183.600
+   spare_g110         171.828    187.110
+   spare_g111         198.774    189.540
+   spare_g112         142.938    192.240
    spare_g113           9.936    193.590
    spare_g114          33.318    193.590
-   spare_g115         290.628    193.590
-   spare_g116          56.646    193.860
-   spare_g117         197.046    194.130
-   spare_g118          76.356    194.400
-   spare_g119         173.664    194.670
-   spare_g120         267.246    200.610
-   spare_g121         128.736    204.660
+   spare_g115         126.900    193.590
+   spare_g116         291.924    193.590
+   spare_g117          50.058    193.860
+   spare_g118         265.086    194.670
+   spare_g119         312.390    196.020
+   spare_g120         250.884    198.450
+   spare_g121         220.158    199.800
+   spare_g122         104.706    202.770
+   spare_g123          83.808    204.660
    ========== =============== ==========
 
 .. generated spare cells, end
@@ -756,6 +758,12 @@ equal those of ``BASE_RELEASE`` (or of ``BASE_COMMIT``, where given). Where a
 release changes any of them, ``BASE_RELEASE`` is set to the last commit that
 changed them, because a commit cannot name its own id.
 
+Commit f03073b changed how the layout stages read the modes (a mode switch
+now removes the case analysis of the previous mode), so the working tree's
+layout scripts no longer build the layout of release 1.4. Its base layout is
+rebuilt from a checkout of commit ff1f3e6, the last commit with its layout
+scripts, by ``make finish BASE_COMMIT=c66ec8f``.
+
 The base of commit 6a50329 was built twice from clean clones. The first
 build ran ``make finish`` and then ``make base-check``, which passed. The
 second changed ``rtl/`` first (the blend lane's rounding offset from 64 to
@@ -849,20 +857,20 @@ whose inputs and outputs both belong to more than one unit.
    ======================= ================================== ======= ======= =========
    Unit                    Instances                          Planned   Cells Registers
    ======================= ================================== ======= ======= =========
-   Descriptor intake       u_intake, u_desc_skid                1,500     698       201
-   Unit control            u_control                            3,000     713       226
-   Reference windows       u_refwin, u_refw_skid                7,000   5,660     1,253
-   Template SAD engine     u_sad                               12,000  21,594     6,933
-   Interpolation lanes     u_interp                            28,000  27,703     8,893
-   Inter-prediction buffer u_interbuf                          macros   1,341       276
-   Intra lanes             u_intra                             18,000  45,030     9,601
-   Weight generation       u_weight                             2,500   3,367       821
-   Blend lanes             u_blend                              3,200   4,139     1,154
-   Neighbor lines, output  u_neighbor, u_recon_skid, u_output   2,800   2,332       577
-   Reset tree              u_reset                               none      17        16
+   Descriptor intake       u_intake, u_desc_skid                1,500     737       201
+   Unit control            u_control                            3,000     719       226
+   Reference windows       u_refwin, u_refw_skid                7,000   5,691     1,253
+   Template SAD engine     u_sad                               12,000  21,643     6,933
+   Interpolation lanes     u_interp                            28,000  27,679     8,893
+   Inter-prediction buffer u_interbuf                          macros   1,320       276
+   Intra lanes             u_intra                             18,000  45,184     9,601
+   Weight generation       u_weight                             2,500   3,342       821
+   Blend lanes             u_blend                              3,200   4,111     1,154
+   Neighbor lines, output  u_neighbor, u_recon_skid, u_output   2,800   2,333       577
+   Reset tree              u_reset                               none      18        16
    Port ties                                                               16         0
-   Logic of several units                                                  13         0
-   Total                                                       78,000 112,623    29,951
+   Logic of several units                                                  15         0
+   Total                                                       78,000 112,808    29,951
    ======================= ================================== ======= ======= =========
 
 .. generated unit size, end
