@@ -54,6 +54,8 @@ area (cells and macros).
    R26   bf2537c  global route      +3.1     0          +10.1  49       n/a   n/a
    R26   620fa24  full sign-off     +10.6    0          +9.6   1        0     47,671
    R27   cac84ba  full sign-off     +10.6    0          +9.6   1        0     47,671
+   R28   f03073b  placement         +32.2    0          +10.0  n/a      n/a   n/a
+   R28   f03073b  full sign-off     +13.3    0          +9.6   2        0     47,597
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units
@@ -64,7 +66,7 @@ R26's two global route rows ran on commit bf2537c's files with the trial of its 
 applied, placer seed 1: the M5 straps thinned over the spine, and the spine
 28 um wide and 111.4 um tall. Neither trial was committed.
 
-The file ``signoff.csv`` holds the main figures of R22 as the sign-off
+The file ``signoff.csv`` holds the main figures of R28 as the sign-off
 command wrote them with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``),
 and later runs are compared with it. It is not edited by hand.
 
@@ -100,4 +102,5 @@ The records below give the cause and the fix of each run.
 - ``r25_r21_route_draws.rst``: the first global route of R21's flow and of the release flow over the same ten placer seeds, the placement annealed after its repair, long nets on M6 and M7, and the segment registers spread over the spine.
 - ``r26_spine_room.rst``: more vertical room in the spine, by thinning the power grid's straps over it and by a wider, shorter spine of the same area, and the full sign-off and release runs of commit 620fa24.
 - ``r27_new_machine.rst``: the full sign-off and release runs of commit cac84ba and the base rebuild on a replaced machine.
+- ``r28_reset_edge_and_modes.rst``: input readies low at reset edge E2, the flow's mode switch that kept ``scan_en`` held low, and the full sign-off of commit f03073b with its new layout.
 - ``r29_latency_bounds.rst``: the search time, the first prediction beat, ``cu64_cycles`` and the next beat after a late return beat at 4 to 8 lanes, and the port acceptance ahead of a descriptor and for a held window.
