@@ -17,40 +17,43 @@ in the interface document (Arvika-GPM Prediction Blender: Interface), and the
 floorplan in the specification (Arvika-GPM Prediction Blender:
 Specification, section 8).
 
-The figures of these notes come from the layout of commit 6a50329, release
-1.4, and its full sign-off run R22, which gave SIGNOFF PASS (Arvika-GPM
-Prediction Blender: Runs). Release 1.4 adds 122 groups of spare cells
-(section 10) and builds ``scan_en`` as a buffer tree that is timed in mode
-``shift`` (section 8). Its synthesized netlist is byte for byte that of
-releases 1.2 and 1.3, but its layout is new, so every layout figure of these
-notes was measured again unless it is labelled with an older run. The main
-figures are listed in the following table. Figures marked as estimates rest
-on the SRAMs' typical-only models (section 9). The hand-off views were
-written from the same layout by the flow of that build and checked by its
-views check (``make check-views``), which gives the figures of the views in
-sections 2, 4 and 6. Figures labelled R15 come from the first check of the
-views, on the layout of commit c758dc2 (Arvika-GPM Prediction Blender: Runs,
-record R15), and figures labelled R17 from the layout of commit 8f7387e,
-release 1.0 (record R17).
+The figures of these notes come from the layout of commit f03073b and its
+full sign-off run R28 from a clean clone, which gave SIGNOFF PASS
+(Arvika-GPM Prediction Blender: Runs). This layout is not a release. Release
+1.4 is commit 6a50329, signed off in run R22, and its base layout is rebuilt
+as the specification gives in section 8.8. In the RTL of commit f03073b each
+input ready falls at the edge before its skid buffer is reset (interface
+document, section 8), and the layout stages time ``scan_en`` in their own
+mode and in mode ``shift``. Its netlist and layout are therefore new, and
+every layout figure of these notes was measured on them unless it is
+labelled with an older run. The main figures are listed in the following
+table. Figures marked as estimates rest on the SRAMs' typical-only models
+(section 9). The hand-off views were written from the same layout by the
+flow of that build and checked by its views check (``make check-views``),
+which gives the figures of the views in sections 2, 4 and 6. Figures
+labelled R15 come from the first check of the views, on the layout of commit
+c758dc2 (Arvika-GPM Prediction Blender: Runs, record R15), figures labelled
+R17 from the layout of commit 8f7387e, release 1.0 (record R17), and figures
+labelled R22 from the layout of release 1.4.
 
-.. table:: Block figures (R22)
+.. table:: Block figures (R28)
 
    ================================== ======================== ==========================
    Figure                             Value                    Condition
    ================================== ======================== ==========================
    die                                329.616 x 206.010 um     67,904 um2
-   standard cells after synthesis     112,623                  29,951 flip-flops
-   spare cells                        1,586 and 122 tie cells  122 groups (section 10)
-   setup slack, func                  +10.6 ps                 SS, after routing
+   standard cells after synthesis     112,808                  29,951 flip-flops
+   spare cells                        1,612 and 124 tie cells  124 groups (section 10)
+   setup slack, func                  +13.3 ps                 SS, after routing
    hold slack, func                   +9.6 ps                  FF, after routing
-   setup and hold slack, shift        +2,349 ps, +9.6 ps       SS, FF
-   clock insertion delay              349 ps, 263 ps, 215 ps   SS, TT, FF, mean at the
+   setup and hold slack, shift        +2,342 ps, +9.6 ps       SS, FF
+   clock insertion delay              333 ps, 252 ps, 206 ps   SS, TT, FF, mean at the
                                                                port registers
-   port register skew                 8.2 ps (limit 34 ps)     SS
-   clock slew                         28.4 ps (limit 60 ps)    TT
-   power                              197.4 mW, estimate       SS, workload run, 146.2 mW
+   port register skew                 8.0 ps (limit 34 ps)     SS
+   clock slew                         27.4 ps (limit 60 ps)    TT
+   power                              197.7 mW, estimate       SS, workload run, 146.2 mW
                                                                of it macros
-   static IR drop, VDD and VSS        1.60%, 1.50%, estimate   SS, limit 2% each
+   static IR drop, VDD and VSS        1.97%, 1.50%, estimate   SS, limit 2% each
    ================================== ======================== ==========================
 
 2 Views
@@ -106,8 +109,8 @@ analysis in that mode, so it has no arcs in the models. Scan shift is timed
 at the SoC on the netlist with its parasitics under the hand-off SDC of mode
 ``shift``, or against the shift budgets of section 6. Each model holds the
 multi-bit ports as buses and ``clk`` as its clock pin, with an area of
-46,905.2 um2 (cells and macros, without taps and fillers, in the views of
-commit 6a50329). Its arcs count from the clock edge at ``clk`` and include
+46,831.5 um2 (cells and macros, without taps and fillers, in the views of
+commit f03073b). Its arcs count from the clock edge at ``clk`` and include
 the clock insertion delay of section 6. Each model is written in a timing
 session of its own with only its corner's cell libraries loaded, since a
 session with both corners loaded gives the fast model the slow
@@ -122,37 +125,37 @@ instance's derates set to 1, the late clock-to-output of ``desc_ready`` in
 the SS model read 455.1 ps against 477.3 ps, 22 ps early, and the early one
 read 21 ps late (R15). The input checks did not move.
 
-With the instance derated, each model was within 0.5 ps of the netlist timed
+With the instance derated, each model was within 0.7 ps of the netlist timed
 with its parasitics under the hand-off SDC, at both corners, in the setup,
 hold and clock-to-output of one bit of each interface. This is the views
-check (``make check-views``) of the build of commit 6a50329.
+check (``make check-views``) of R28's build.
 
 2.3 Timing against Sign-off
 ---------------------------
 
 The netlist view was timed with its own SPEF under the hand-off SDC in a
 session of the layout tool's timer, with the Liberty of one corner loaded.
-Its worst slack is compared with that of sign-off R22 in the following
-table. Both columns are of the layout of commit 6a50329. The views column
-comes from the views check, which times each corner and each mode in a
-session of its own, run on a build of commit b43e4d0 whose final DEF and
-GDS are byte for byte those of R22 (R23). Until commit 5c26679 the views
-check read mode ``shift`` after mode ``func`` in one session, so it kept
-``scan_en`` held low in shift (section 2.1) and read +2,583.4 ps at SS and
-+2,772.0 ps at FF, the slack without the paths from ``scan_en``.
+Its worst slack is compared with that of sign-off R28 in the following
+table. Both columns are of the layout of commit f03073b. The views column
+comes from the views check of R28's build, which times each corner and each
+mode in a session of its own. Until commit 5c26679 the views check read
+mode ``shift`` after mode ``func`` in one session, so it kept ``scan_en``
+held low in shift (section 2.1) and read +2,583.4 ps at SS and +2,772.0 ps
+at FF on the layout of release 1.4 (R22), the slack without the paths from
+``scan_en``.
 
 .. table:: Worst slack of the views against sign-off, ps
 
    ====== ====== ===== ============ ==========
-   Mode   Corner Check Sign-off R22 Views
+   Mode   Corner Check Sign-off R28 Views
    ====== ====== ===== ============ ==========
-   func   SS     setup +10.6        +11.4
-   func   SS     hold  +26.9        +27.6
-   func   FF     setup +169.0       +163.4
+   func   SS     setup +13.3        +8.6
+   func   SS     hold  +22.8        +23.5
+   func   FF     setup +161.7       +158.2
    func   FF     hold  +9.6         +10.2
-   shift  SS     setup +2,348.8     +2,370.5
-   shift  SS     hold  +26.9        +27.6
-   shift  FF     setup +2,563.8     +2,583.0
+   shift  SS     setup +2,342.4     +2,357.7
+   shift  SS     hold  +22.8        +23.5
+   shift  FF     setup +2,573.4     +2,591.1
    shift  FF     hold  +9.6         +10.2
    ====== ====== ===== ============ ==========
 
@@ -172,12 +175,12 @@ never lower. The rest of the difference is the extraction. This comparison
 was not repeated on later commits. The SPEF view comes from the layout
 tool's extractor, whose total capacitance was a median 14% above that of
 the open extractor that sign-off runs on the same layout and rules (R15).
-On the views of commit 6a50329, setup reads 0.8 ps better than sign-off at
-SS in mode ``func`` and 5.6 ps worse at FF. On the paths from ``scan_en`` in
-mode ``shift``, setup reads 21.7 ps better at SS and 19.2 ps better at FF. Hold
-reads 0.7 ps better than sign-off at SS and 0.6 ps better at FF. The views
-are therefore optimistic by these amounts wherever they read better, and
-the decode core must keep that margin when it signs off with them.
+On the views of commit f03073b, setup reads 4.7 ps worse than sign-off at
+SS in mode ``func`` and 3.5 ps worse at FF. On the paths from ``scan_en`` in
+mode ``shift``, setup reads 15.3 ps better at SS and 17.7 ps better at FF.
+Hold reads 0.7 ps better than sign-off at SS and 0.6 ps better at FF. The
+views are therefore optimistic by these amounts wherever they read better,
+and the decode core must keep that margin when it signs off with them.
 
 Mode ``shift`` leaves ``scan_en`` free, so OpenSTA times every register in
 that mode with the kit's own Liberty. A shift analysis must not hold
@@ -191,25 +194,26 @@ check.
 ------------------------
 
 The netlist, both SPEF files and the GDS name the same instances and nets.
-In the views check of the build of commit 6a50329 all 143,057 instances of
-the netlist (19 of them SRAMs, and the spare cells of section 10) were found
-in the GDS by name and cell, the SPEF files named no instance or net outside
-the netlist, and every one of the 152,142 nets with two or more connections
-had parasitics and shapes. The GDS carries the name of each instance and
-wire as a property, and it alone holds the taps and fillers (508,864
-instances). ASAP7 has one set of extraction rules, so the SS and FF files
-are the same extraction, identical byte for byte, and the corners differ in
-their cell libraries alone.
+In the views check of R28's build all 142,093 instances of the netlist (19
+of them SRAMs, and the spare cells of section 10) were found in the GDS by
+name and cell, the SPEF files named no instance or net outside the netlist,
+and every one of the 151,246 nets with two or more connections had
+parasitics and shapes. The GDS carries the name of each instance and wire as
+a property, and it alone holds the taps and fillers (511,015 instances).
+ASAP7 has one set of extraction rules, so the SS and FF files are the same
+extraction, identical byte for byte, and the corners differ in their cell
+libraries alone.
 
 3 Pins
 ======
 
-Every pin is a shape 0.032 um wide and 0.070 um deep on the die edge of its
-interface. The reference window port faces the reference cache on the north
-edge, and the return and prediction ports face the residual adder on the east
-edge. The descriptor port is on the west edge, and clock, reset and scan enter
-the logic region from the south. Along each edge the handshake pins come
-first, and the data bits follow from bit 0 up.
+Every pin is a shape on the die edge of its interface, 0.032 um wide and
+0.070 um deep on M6 and M7 and 0.024 um wide and 0.084 um deep on M5. The
+reference window port faces the reference cache on the north edge, and the
+return and prediction ports face the residual adder on the east edge. The
+descriptor port is on the west edge, and clock, reset and scan enter the
+logic region from the south. Along each edge the handshake pins come first,
+and the data bits follow from bit 0 up.
 
 The pins are listed in the following table. It is generated by
 ``scripts/boundary_table.py`` from the final DEF with ``make doc-tables``.
@@ -281,11 +285,11 @@ carry the block's signal wires and supply straps over the box.
 
 The abstract leaves M1 to M5 open over the box and nowhere else. Each of
 these layers has four obstructions, the rectangles around the box that
-together cover the rest of the die, so the opening is exactly the box
-above, 629.2 um2, which contains the specified square (abstract check of
-the build of commit 6a50329). M6 to M9 are obstructed over the whole die,
-the box included. The SoC can place the monitor in the box and wire it on M1
-to M5 inside the box, and it must use no layer above M5 there.
+together cover the rest of the die, so the opening is exactly the box above,
+629.2 um2, which contains the specified square (abstract check of R28's
+build). M6 to M9 are obstructed over the whole die, the box included. The
+SoC can place the monitor in the box and wire it on M1 to M5 inside the box,
+and it must use no layer above M5 there.
 
 The abstract gives the monitor no way out of the box, because every layer
 is obstructed around it and above it. How the monitor's signals and supply
@@ -359,24 +363,24 @@ every input with a BUFx2_ASAP7_75t_R and load every output with 4 fF.
 
 The hand-off SDC counts every port delay from the rising edge at the
 ``clk`` port instead. It moves each budget by the mean clock arrival at the
-30,073 registers (the 29,951 scan flip-flops of the chains and the 122
+30,075 registers (the 29,951 scan flip-flops of the chains and the 124
 spare flip-flops), early and late, which the views step measures on the
 final layout. An input's -max delay is its budget plus the late arrival,
 and its -min delay is the early arrival. An output's -max delay is its
 budget less the early arrival, and its -min delay is the negative of the
 late arrival. The arrivals are given in the following table.
 
-.. table:: Mean clock arrival at the registers (commit 6a50329), ps
+.. table:: Mean clock arrival at the registers (commit f03073b), ps
 
    ====== ======= =======
    Corner Early   Late
    ====== ======= =======
-   SS     317.3   372.1
-   FF     196.1   227.7
+   SS     297.3   348.2
+   FF     183.7   213.5
    ====== ======= =======
 
 With these figures, an input of the descriptor port has a delay of
-612.1 ps -max and 317.3 ps -min at SS. The output delays lose the
+588.2 ps -max and 297.3 ps -min at SS. The output delays lose the
 common-path credit that the sign-off constraints give between an output's
 register and the register that they count from, so output slack on the
 views reads lower than at sign-off. On the ``pred_data[0]`` path at SS the
@@ -392,15 +396,15 @@ under the hand-off SDC. The models hold the insertion delay from the
 as their minimum and maximum clock tree paths. These are given in the
 following table for two transitions at the pin.
 
-.. table:: Clock insertion delay in the timing models (commit 6a50329), ps
+.. table:: Clock insertion delay in the timing models (commit f03073b), ps
 
    ====== ================ ======== ========
    Corner Clock transition Earliest Latest
    ====== ================ ======== ========
-   SS     0                310.9    360.3
-   SS     20               316.8    366.1
-   FF     0                192.1    227.6
-   FF     20               196.5    232.0
+   SS     0                289.2    343.4
+   SS     20               295.0    349.2
+   FF     0                179.1    211.2
+   FF     20               183.4    215.6
    ====== ================ ======== ========
 
 7 Reset
@@ -497,26 +501,26 @@ it hold 5, 29, 169 and 1,010 buffers, each of the last driving about 30
 enables near it. The spare flip-flops of section 10 have their scan enables
 tied low and are not on the tree. The following table gives the delay from
 the ``scan_en`` pin to the enables and the worst slack of those paths and of
-the chains in mode ``shift``, for the layout of commit 6a50329. The slack is
-that of sign-off R22. The delays were timed in the layout tool on sign-off's
-parasitics (``make scan-enable-timing``), the latest with the late derate
-and the earliest with the early one.
+the chains in mode ``shift``, for the layout of commit f03073b. The slack is
+that of sign-off R28. The delays were timed in the layout tool on the
+parasitics of R28 (``make scan-enable-timing``), the latest with the late
+derate and the earliest with the early one.
 
 .. table:: Scan enable timing in mode shift, ps
 
    ============================================ ======== ========
    Figure                                       SS       FF
    ============================================ ======== ========
-   delay to the latest scan flip-flop              387.7    272.7
-   delay to the earliest scan flip-flop            236.5    141.4
-   delay to the latest clock gate                  416.6    294.4
-   delay to the earliest clock gate                239.6    144.9
-   setup slack at the scan flip-flops            2,474.0  2,646.8
-   hold slack at the scan flip-flops               155.7     98.6
-   setup slack at the clock gates                2,348.8  2,563.8
-   hold slack at the clock gates                   217.2    132.1
-   setup slack of the chains                     2,696.0  2,840.1
-   hold slack of the chains                         26.9      9.6
+   delay to the latest scan flip-flop              394.3    265.4
+   delay to the earliest scan flip-flop            237.8    140.4
+   delay to the latest clock gate                  381.6    261.1
+   delay to the earliest clock gate                240.1    142.0
+   setup slack at the scan flip-flops            2,480.7  2,649.4
+   hold slack at the scan flip-flops               159.2     99.7
+   setup slack at the clock gates                2,342.4  2,573.4
+   hold slack at the clock gates                   225.0    133.8
+   setup slack of the chains                     2,700.4  2,843.5
+   hold slack of the chains                         22.8      9.6
    ============================================ ======== ========
 
 Shifting leaves every register, the handshake and valid registers among
@@ -541,11 +545,11 @@ rest on it and are estimates.
   256x128 and 2 mW for each 256x64 macro.
 - The static IR drop of section 1, which takes that power.
 
-No port's arc in the timing models passes through a macro, because every port
-is registered. The GDS holds the 19 macros as instances of two empty cells
-named after them, ``fakeram_256x128`` (15 instances) and ``fakeram_256x64``
-(4 instances), with no shapes and no outline, because the kit has no layout
-for them (views check of the build of commit 6a50329). The SoC's GDS merge
+No port's arc in the timing models passes through a macro, because every
+port is registered. The GDS holds the 19 macros as instances of two empty
+cells named after them, ``fakeram_256x128`` (15 instances) and
+``fakeram_256x64`` (4 instances), with no shapes and no outline, because the
+kit has no layout for them (views check of R28's build). The SoC's GDS merge
 must supply their layout or treat them as black boxes, and their pins and
 obstructions are given only in the kit's LEF. The layout checks of sign-off
 took the macros as their LEF pins. The kit's behavioral model of the macros
@@ -555,7 +559,7 @@ project's own models (``tests/models``), which write plainly.
 10 Spare Cells
 ==============
 
-The base layers hold 122 groups of spare cells for fixes in metal only
+The base layers hold 124 groups of spare cells for fixes in metal only
 (Arvika-GPM Prediction Blender: Specification, section 8.5). Every group
 stands in one row and holds two INVx2, one INVx4, one BUFx2, one BUFx4, two
 NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1 and one XOR2x1 (all RVT), one

@@ -114,7 +114,7 @@ sign-off run below.
    hold slack, func, FF, ps                   +9.6         +9.6
    setup slack, shift, SS, ps                 +2,348.8     +2,342.4
    clock slew at TT, ps                       28.4         27.4
-   port register skew at SS, ps               8.2          18.8
+   port register skew at SS, ps               8.2          8.0
    static IR drop, VDD                        1.60%        1.97%
    power, mW                                  197.4        197.7
    wire length, um                            1,292,100    1,256,270
