@@ -98,12 +98,12 @@ the state at the commit that the README names.
         although synthesis moves no register                     packed, table removed                          block with no point undecided
    K2   the R2 bound assertion was never seen to fire            fault test of one more register stage, and a   R13, fault check of every sign-off    closed
                                                                  neighbor-line assertion that catches it        run
-   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 to R26             open
-                                                                 the pin channels, a tall band for the keep-out (first route 1 on the final layout,
-                                                                 (R14); the shifter in a spine beside the       5 after the repair; 0 to 12 over ten
-                                                                 window block, no stack within 2 um of a pin    placer draws of the flow, 0 to 5 for
-                                                                 edge (R18); the spine's region dropped after   R21's flow, no change tried lower on
-                                                                 global placement (R20); spares placed after    any draw)
+   K3   global-route overflow rose to 299 with the M8 straps     rail vias on M4 tracks, sparser stacks outside R14, R17, R18, R20 to R26, R28        open
+                                                                 the pin channels, a tall band for the keep-out (first route 2 on R28's layout, 3
+                                                                 (R14); the shifter in a spine beside the       after the repair; 0 to 12 over ten
+                                                                 window block, no stack within 2 um of a pin    placer draws of R22's flow, 0 to 5
+                                                                 edge (R18); the spine's region dropped after   for R21's flow, no change tried lower
+                                                                 global placement (R20); spares placed after    on any draw)
                                                                  global placement where it left room (R22)
    K4   the bench took 37.1 s of the 40 s allowed                clock toggled in the main loop, search run's   R13, R19, R20, R21, bench figure of   closed
                                                                  first pass shortened (R13); profile and        each sign-off run (17.6 s in R21,
@@ -119,13 +119,22 @@ the state at the commit that the README names.
    K8   no mode timed ``scan_en``, and the placer's chain of 18  the shift mode times ``scan_en`` under its     R22, sign-off slack and electrical    closed
         stages took 1,529 ps; timed, the reset register's        port budget; the flow builds it as a tree of   checks in mode ``shift``,
         enable missed hold by 62 ps and the pin had no buffer    1,215 buffers from a buffer at the pin         ``make scan-enable-timing``
-   K9   the base layers held no spare cells for a fix in metal   122 groups of 13 spares and a tie cell, every  R22, spare check of                   closed
-        only                                                     row site within 20 um, fixed before repair     ``make check-floorplan`` and
-                                                                                                                ``make check-layout``
+   K9   the base layers held no spare cells for a fix in metal   groups of 13 spares and a tie cell, every row  R22, spare check of                   closed
+        only                                                     site within 20 um, fixed before repair (122    ``make check-floorplan`` and
+                                                                 groups in R22, 124 in R28)                     ``make check-layout``
    K10  a release's layout could not be rebuilt once ``rtl/``    the base build synthesizes the release         R22, two clean builds with the same   closed
         changed                                                  commit's sources from git                      final DEF and GDS
    K11  the views check timed mode ``shift`` after ``func`` in   each kind, corner and mode timed in a session  R23, ``make check-views``, which      closed
         one session, so ``scan_en`` stayed held low in shift     of its own, one table each                     fails on a missing or mixed table
    K12  with placer seed 3 the scan enable stage stopped on a    the kit's clock buffers and inverters taken    R23, seeds 1 to 5 built through the   closed
         clock inverter that the placer put on ``scan_en``        off ``scan_en`` with the rest                  global route
+   K13  input beats transferred at reset edge E2 into skid       the input readies take the port register's     R28, reset run with every input port  closed
+        buffers that the same edge cleared, because each         stage as hold and are low at E2                offering at E1 and E2
+        ready shared its buffer's reset stage
+   K14  the layout stages read mode ``func`` before the flow's   a mode switch removes every port's case        R28, stage shift lines, a route check closed
+        own mode and ``shift`` in one session, so ``scan_en``    analysis before it reads the constraints       on a late ``scan_en``
+        stayed held low in their hold repair and shift slack
+   K15  the interface's search time, first-beat bound and late   bounds restated from the pipeline for 4 to 8   R29, ``make latency`` and ``make      closed
+        return bound failed at small ranges and below 8          lanes, acceptance of two beats into the skid   latency-ports``, search and late runs
+        lanes, and its port acceptance rules were wrong          buffers stated
    ==== ======================================================== ============================================== ===================================== ======
