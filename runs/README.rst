@@ -56,6 +56,7 @@ area (cells and macros).
    R27   cac84ba  full sign-off     +10.6    0          +9.6   1        0     47,671
    R28   f03073b  placement         +32.2    0          +10.0  n/a      n/a   n/a
    R28   f03073b  full sign-off     +13.3    0          +9.6   2        0     47,597
+   R28   71d1f0d  full sign-off     +13.3    0          +9.6   2        0     47,597
    ===== ======== ================= ======== ========== ====== ======== ===== ==========
 
 R01 to R03 ran on working copies of the RTL between commits, while the units

@@ -150,6 +150,24 @@ same as the build of the working tree from which the documents' tables and
 the picture were made. The release run was not made, since this layout is
 not a release.
 
+Second Full Sign-off
+====================
+
+After R28 the testbench's search and late runs took the interface's
+restated bounds (commit 5da4291), the latency harness of R29 was added, and
+the documents changed. From a fresh clone of commit 71d1f0d, ``make
+signoff`` (without ``--record``) took 85 minutes (5,108 s) and ended:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gpm_blender: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The netlist, placed DEF, final DEF and GDS were those of the first run byte
+for byte, and so were its figures, but for the bench, which read 14.7 s.
+``signoff/pending`` is empty. ``.ci/run`` on a clean clone of commit a22c238
+with an empty HOME passed in 1,295 s.
+
 Base of Release 1.4
 ===================
 

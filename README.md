@@ -31,7 +31,7 @@ Release 1.4 (commit 6a50329, R22) has the layout that R22 to R27 describe.
 | `scan_en` timed in the flow's own mode and shift lines | every stage | worst shift setup from `scan_en` to a clock gate's test enable at the tree, global route, route and eco stages, as in sign-off | met |
 | `scan_en` to the scan flip-flops, SS | timed in mode `shift` | 394.3 ps latest, 237.8 ps earliest | met |
 | Input beats at reset edge E2 | none transfers | none in the reset run, which offers on every input port at E1 and E2 | met |
-| Spare cells | 1% to 2% of cells, every site within about 20 um | 1,612 in 124 groups (1.3%), every row site within 19.4 um | met |
+| Spare cells | 1% to 2% of cells, every site within about 20 um | 1,612 in 124 groups (1.4% of the synthesized cells), every row site within 19.4 um | met |
 | Outline | 67,900 to 67,910 um2, aspect 1.59 to 1.61 | 67,904 um2, 1.600 | met |
 | Starting utilization, spares counted | 63% | 63.27% | met |
 | Keep-out 25 x 25 um, no cells or M1 to M5 | empty | empty | met |
@@ -49,7 +49,7 @@ Release 1.4 (commit 6a50329, R22) has the layout that R22 to R27 describe.
 | Synthesized cells | about 80,000 planned | 112,808 | 8 lanes kept (specification, section 11) |
 | Lines and branches covered | 90% | 99.5%, 98.2% | met |
 | Mutants over all modules, control | 85%, 70% | 93.3%, 85% | met |
-| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.7 s (15.6 s to 31.1 s over R22 to R27) | limit met, margin missed once (R26's release run) |
+| Bench, twelve runs | under 40 s, with 25% margin (30 s) | 15.7 s, and 14.7 s in R28's second run (15.6 s to 31.1 s over R22 to R27) | limit met, margin missed once (R26's release run) |
 | Latency at 4 to 7 lanes, interface bounds at 4 to 8 lanes | interface, section 9 | `cu64_cycles` 4,012 at 4 to 7 lanes, every bound met over 12,576 units a lane count (R29) | met |
 
 ## Status
@@ -57,8 +57,12 @@ Release 1.4 (commit 6a50329, R22) has the layout that R22 to R27 describe.
 The block is signed off at commit f03073b: the full run R28 from a clean
 clone gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
 antenna, rebuilt, levels, record), `signoff/pending` empty, and
-`runs/signoff.csv` holds its figures. The layout is not a release, and no
-release run was made on it. Release 1.4 stays commit 6a50329 (release
+`runs/signoff.csv` holds its figures. The full run of commit 71d1f0d from a
+clean clone, which adds the testbench's restated bounds and the latency
+harness, built the same layout byte for byte and gave SIGNOFF PASS with 30
+checks passed, the record check against R28's figures among them, and
+`signoff/pending` empty (R28). The commits after 71d1f0d change only
+documents. The layout is not a release, and no release run was made on it. Release 1.4 stays commit 6a50329 (release
 1.3 was commit 3c8701f, R21; 1.2 commit d9b902f, R20; 1.1 commit 3c73064,
 R18; 1.0 commit 8f7387e, R17), signed off and released in R22 and rebuilt
 byte for byte in R23, R24, R26 and R27.
